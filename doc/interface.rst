@@ -477,8 +477,10 @@ Resets
 ------
 
 ``rst_n`` is sampled by two ``clk`` registers, so both its fall and its rise
-act on ``clk`` edges. Keep ``rst_n`` low for at least 4 rising edges of a
-running ``clk``. The core is in reset from the second rising edge at which
+act on ``clk`` edges. Keep ``rst_n`` low for at least 16 rising edges of a
+running ``clk``. Four edges would clear every register, and the rest cover a
+reset that interrupts BIST, whose select must settle for 16 cycles before the
+memories are used again. The core is in reset from the second rising edge at which
 ``rst_n`` is sampled low until the second rising edge at which it is sampled
 high. In that time every ``ready`` and ``valid`` output is low, so no port
 takes or offers a transfer, every walk and queued response is lost, the

@@ -1,0 +1,173 @@
+// JTAG TAP controller
+
+module ptw_tap #(
+  // Version 1, part A7E0, manufacturer field 7FF (a continuation code, no manufacturer)
+  parameter logic [31:0] IDCODE = 32'h1A7E_0FFF
+) (
+  input  logic        tck,
+  input  logic        trst_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  output logic        bist_run,
+  input  logic        bist_done,
+  input  logic        bist_pass,
+  input  logic [20:0] bist_fail_map
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET = 4'd0,
+    RUN_TEST_IDLE    = 4'd1,
+    SELECT_DR_SCAN   = 4'd2,
+    CAPTURE_DR       = 4'd3,
+    SHIFT_DR         = 4'd4,
+    EXIT1_DR         = 4'd5,
+    PAUSE_DR         = 4'd6,
+    EXIT2_DR         = 4'd7,
+    UPDATE_DR        = 4'd8,
+    SELECT_IR_SCAN   = 4'd9,
+    CAPTURE_IR       = 4'd10,
+    SHIFT_IR         = 4'd11,
+    EXIT1_IR         = 4'd12,
+    PAUSE_IR         = 4'd13,
+    EXIT2_IR         = 4'd14,
+    UPDATE_IR        = 4'd15
+  } tap_state_e;
+
+  // Instructions, with BYPASS for 1111 and every code not listed
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+
+  localparam int STATUS_BITS = 23;
+
+  tap_state_e             state_q;
+  tap_state_e             state_next;
+  logic [3:0]             ir_shift_q;
+  logic [3:0]             ir_q;
+  logic [31:0]            dr_shift_q;
+  logic                   run_q;
+  logic                   tdo_q;
+  logic                   tap_reset;
+  logic                   done_sync;
+  logic [STATUS_BITS-1:0] status;
+
+  // Advance the TAP state
+  always_comb begin
+    unique case (state_q)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state_q <= TEST_LOGIC_RESET;
+    end else begin
+      state_q <= state_next;
+    end
+  end
+
+  // Capture and shift the instruction
+  always_ff @(posedge tck) begin
+    if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= IR_CAPTURE;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
+
+  // Update on the rising edge that leaves Update-IR or Update-DR, half a cycle
+  // later than IEEE 1149.1 asks, so that every TAP flop but tdo uses one edge.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
+    end
+  end
+
+  // Synchronize BIST done
+  assign tap_reset = !trst_n;
+
+  ptw_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0),
+    .ASYNC_RESET(1'b1)
+  ) u_done_sync (
+    .clk(tck),
+    .rst(tap_reset),
+    .async_in(bist_done),
+    .sync_out(done_sync)
+  );
+
+  // Take pass and fail map only behind the synchronized done
+  // The engine holds them static while done is high, so they need no
+  // synchronizer of their own.
+  assign status = done_sync ? {bist_fail_map, bist_pass, 1'b1} : '0;
+
+  // Capture and shift the selected data register
+  always_ff @(posedge tck) begin
+    if (state_q == CAPTURE_DR) begin
+      unique case (ir_q)
+        IR_IDCODE:      dr_shift_q <= IDCODE;
+        IR_BIST_CTRL:   dr_shift_q <= {31'b0, run_q};
+        IR_BIST_STATUS: dr_shift_q <= {{(32 - STATUS_BITS){1'b0}}, status};
+        default:        dr_shift_q <= '0;
+      endcase
+    end else if (state_q == SHIFT_DR) begin
+      unique case (ir_q)
+        IR_IDCODE:      dr_shift_q <= {tdi, dr_shift_q[31:1]};
+        IR_BIST_STATUS: dr_shift_q[STATUS_BITS-1:0] <= {tdi, dr_shift_q[STATUS_BITS-1:1]};
+        default:        dr_shift_q[0] <= tdi;
+      endcase
+    end
+  end
+
+  // Update the run bit
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      run_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      run_q <= 1'b0;
+    end else if (state_q == UPDATE_DR && ir_q == IR_BIST_CTRL) begin
+      run_q <= dr_shift_q[0];
+    end
+  end
+
+  assign bist_run = run_q;
+
+  // Drive tdo on the falling edge, low outside the shift states
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q <= 1'b0;
+    end else if (state_q == SHIFT_IR) begin
+      tdo_q <= ir_shift_q[0];
+    end else if (state_q == SHIFT_DR) begin
+      tdo_q <= dr_shift_q[0];
+    end else begin
+      tdo_q <= 1'b0;
+    end
+  end
+
+  assign tdo = tdo_q;
+
+endmodule
