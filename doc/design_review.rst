@@ -1,0 +1,195 @@
+Design review
+=============
+
+The architecture was read twice against the requirements by readers who had
+no part in writing it, each working concrete cases through it step by step.
+The table keeps every fault that a case could show, what was changed, and the
+test or run that covers it. Rows R1 to R14 come from the first reading and
+rows S1 to S5 from the second. The test names are runs of the top-level
+testbench (see the verification guide), and "unit" names a unit test under
+``tests/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A request registered in cycle 8 reads the directory in cycle 10. A
+       message masking level 3 is registered in cycle 10. In cycle 11 the
+       slot shows no level passed, and the sweep starting in cycle 11 is too
+       late for the read of cycle 10, so the walk uses a stale pointer.
+     - serious
+     - From its handshake until its lookup resolves, a walk counts as having
+       used levels 5 to 2, so the message poisons it and it restarts at
+       level 5.
+     - ``test=races``: a matching message in each cycle of a lookup; the
+       pipeline model
+   * - R2
+     - Bank 0 hits at level 2 and banks 1 and 2 miss. A message masking
+       level 4 covers the page. The walk must reread its level 4 entry, whose
+       table frame it never held, and the directory misses during the sweep.
+       The accumulated permissions had no place in a directory word.
+     - serious
+     - The slot records the frame of every level that hit, with a held bit
+       each, and restarts at the affected level only when it holds that
+       frame, otherwise at level 5. A directory word keeps the permissions
+       accumulated from level 5 through its entry.
+     - ``test=races``: a poison after each hit pattern, restart reads and
+       permissions against the reference model
+   * - R3
+     - A message and a leaf line for the matching walk arrive together. The
+       idle engine takes the line by the bypass while the compare sets the
+       poison, so a stale response is sent. A pointer read before the message
+       enters the install queue and lands after the sweep.
+     - serious
+     - The engine commits a line one cycle after taking it and squashes it
+       if the slot was poisoned in between or is poisoned in the commit
+       cycle. A sweep flushes the install queue, including an install of its
+       first cycle, and no install is made while it runs.
+     - ``test=races``: a message and a matching line in the same cycle and
+       one cycle apart at every level; the pipeline model
+   * - R4
+     - ``rsp0_ready`` is low from cycle 100 to 300. A walk queues its leaf in
+       cycle 120 and frees its slot. A level 1 message covering its page is
+       compared with the slots only, and the stale leaf leaves in cycle 301.
+     - serious
+     - A walk keeps its slot until its response handshake. Queue entries
+       carry the slot number and are cleared by a poison. A response already
+       valid at its port stays valid and is ordered before the message.
+     - ``test=races``: back-pressure, then messages against queued, parked
+       and valid responses
+   * - R5
+     - With a two-flop synchronizer the synchronous resets act two to three
+       edges after ``rst_n`` falls, so a port can take a transfer while the
+       logic behind it is being reset.
+     - serious
+     - The internal reset and the gating of every ready and valid output come
+       from the same synchronizer register, so they assert on the same
+       edge. See S3 for why the assertion is synchronized too.
+     - ``test=resets``; the four-state reset simulation
+   * - R6
+     - A read is in flight when the core is reset. A new walk takes the same
+       slot, and the old line is taken as its level 5 entry.
+     - serious
+     - The memory tag carries an epoch bit that toggles at each core reset,
+       and a line with the other epoch is dropped. Core resets must be at
+       least the fabric's longest round trip apart.
+     - ``test=resets``: core reset with reads in flight whose lines return
+       afterwards
+   * - R7
+     - Port 0 is back-pressured and its queue is full. A configuration read
+       waits in the invalidation register with ``inv_ready`` low, and 20
+       invalidations are refused.
+     - serious
+     - Port 0 has its own configuration answer register ahead of the queue,
+       and ``inv_ready`` falls only for a second read before the first is
+       answered.
+     - ``test=config``: reads under back-pressure with a message every
+       cycle
+   * - R8
+     - In the sustained workload, walks complete in consecutive cycles and
+       each single-port state memory needs a read for a response and a write
+       for the next walk in the same cycle.
+     - serious
+     - Tag, port, context and permissions are flops. The memories hold
+       table frames and held responses only, each takes one access a cycle
+       under a fixed priority, and a lost resolve write only clears a held
+       bit.
+     - an assertion in the slot-state unit (one access per memory per
+       cycle); ``test=sustained``
+   * - R9
+     - 6 + 500 + 4 + 2 cycles meet the 512-cycle limit exactly, and a
+       10,000-cycle window gives 8.22 or 7.81 cycles a walk from the same
+       RTL.
+     - serious
+     - The budget is 5 + 500 + 3 + 1 cycles, and the interval is measured
+       over whole turns of the slots (64 x m completions, m at least 8).
+     - ``test=sustained``: figures ``walk_interval`` and ``walk_slots``
+   * - R10
+     - Lookup cycle 3 carried a Hsiao syndrome over 125 bits, the zero
+       detect, 210 um of wire and the select, about 950 ps of 952.
+     - serious
+     - Each way's syndrome is computed in cycle 2 beside the tag compare,
+       and each bank registers one clean-hit bit, so cycle 3 carries only
+       the wire and the select.
+     - placed timing at SS, lookup stages in the run records
+   * - R11
+     - The core was sized from synthesized area only, so the routed layout
+       would read 65.5 to 68.3%.
+     - serious
+     - The outline is sized for the placed and routed area and fixed from a
+       routed trial.
+     - the floorplan check on the placed and routed layout
+   * - R12
+     - M8 straps of a few microns break the 2.0 um maximum width of M8.
+     - minor
+     - M8 and M9 straps are at most 2.0 um wide, and their pitch is set from
+       the drop.
+     - sign-off DRC; the IR analysis at 1.25 times the virus power
+   * - R13
+     - A pin pitch of 0.21 um is on neither the M5 nor the M7 tracks.
+     - minor
+     - Pins alternate between M5 and M7 at 0.192 um.
+     - the floorplan check (pin sides and layers); sign-off routing
+   * - R14
+     - Port registers reached first by the clock trunk sit more than 47.6 ps
+       ahead of the mean arrival and fail the port-skew bar.
+     - minor
+     - The tree aims the port registers, the invalidation register included,
+       at the mean arrival.
+     - sign-off clocks check; the skew and insertion report
+   * - S1
+     - A walk passes a read-only level 3 entry and reads its leaf. Software
+       makes the entry writable and invalidates level 3. The walk restarts
+       at level 3 from its held frame, but its single permission field still
+       holds the old restriction, and clearing it would drop those of levels
+       5 and 4.
+     - serious
+     - Each held frame is stored with the permissions accumulated above it,
+       and a restart reloads them.
+     - ``test=races``: permissions above the restart level, against the
+       reference model
+   * - S2
+     - A poisoned walk waits for its leaf line. A second message masking
+       level 2 matches it and would lower its restart level to 2, whose frame
+       came from the replaced level 3 entry.
+     - serious
+     - A walk that is already poisoned keeps the higher restart level, and
+       each match drops the held frames below the restart level.
+     - ``test=races``: two messages against one waiting walk; the pipeline
+       model; the slots unit test
+   * - S3
+     - Only this block is reset. An asynchronous assertion drops
+       ``req0_ready`` inside the setup window of the slice's flops, so the
+       slice may lose or repeat a miss. No timing check covers that edge.
+     - serious
+     - Both the assertion and the release of ``rst_n`` are synchronized by
+       two clk registers, and the internal reset and the port gating come
+       from the second. The minimum reset is 4 clk edges.
+     - ``test=resets``: outputs change only on clk edges; reset at its
+       minimum length
+   * - S4
+     - Slot 5 waits in the port 0 queue. A message restarts it, its queue
+       entry stays, and the refetched response is queued again. The first
+       entry answers and frees the slot, and the second then answers for the
+       next walk in that slot.
+     - serious
+     - Each queue entry has a valid bit that a poison clears, and the port
+       skips cleared entries.
+     - ``test=races``: a poisoned queued response answers once; the response
+       port unit test
+   * - S5
+     - The select of the BIST muxes is held by case analysis in func and
+       mbist, so its paths to about 2,950 macro inputs are timed only at the
+       10 ns of shift. March C- starting in the cycle after the select rises
+       would lose writes in distant macros.
+     - serious
+     - Every memory stays idle and every port not ready for 16 clk cycles
+       after each change of the select, which covers the 10 ns that shift
+       mode checks.
+     - shift-mode timing of the select paths; ``test=bist``

@@ -1,0 +1,701 @@
+Tinian-PTW design specification
+===============================
+
+Tinian-PTW is the page-table walker and page-directory cache of one
+memory-management partition of a discrete GPU, and the GPU has four of these
+blocks. Each block takes translation misses from four L2 TLB slices, walks a
+five-level radix page table in memory and returns the leaf entry. It caches
+the non-leaf entries of levels 5 to 2 in a directory of 16 SRAM macros, so a
+walk usually reads only its leaf from memory. The block is one flat level,
+``tinian_ptw``, in ASAP7. It has 21 SRAM macros and about 80,000 cells, and
+it runs at 1.05 GHz (952 ps) at the SS corner (0.63 V, 100 C).
+
+The ports, the configuration registers and the outcome of requests that meet
+are given in the interface specification and are not repeated here. Figures
+that rest on the typical-only SRAM models are estimates, and figures from the
+routed layout are kept in the run records.
+
+Data flow
+---------
+
+A walk passes through the block in this order:
+
+#. A request port registers the miss, and the lookup arbiter grants one port
+   a cycle while a walk slot is free.
+#. The lookup hashes a set index for each of levels 5 to 2, reads all four
+   directory banks at once and registers the frame of every level that hit.
+#. The walk slot takes the deepest hit and issues a line read for the next
+   level on the memory port. A walk has one read outstanding.
+#. The line returns into the slot's entry of the line buffer, or straight to
+   the walk engine when the engine is free.
+#. The walk engine takes one line a cycle, decodes the entry and commits it
+   one cycle later. A non-leaf entry leads to the next read and to a
+   directory install, and a leaf or a fault builds the response.
+#. The response port sends the response and frees the slot at its handshake.
+
+Beside this path, the invalidation port registers one message a cycle and
+compares it in the next cycle with the walks in flight. A matching walk is
+poisoned and refetches from the first affected level. A message that names a
+directory level also starts a sweep that clears the directory.
+
+Clocks, resets and modes
+------------------------
+
+=======  ==================  ======================================  =========================
+clock    pin                 period                                  drives
+=======  ==================  ======================================  =========================
+clk      south edge, centre  952 ps in func and mbist, 10 ns in      functional logic, the 21
+                             shift                                   macros, the BIST engine
+tck      south edge          20 ns, asynchronous to clk              TAP and BIST control
+=======  ==================  ======================================  =========================
+
+======  =======================  ===================================  ===================
+mode    constraints              held by case analysis                clocks
+======  =======================  ===================================  ===================
+func    constraints/func.sdc     ``scan_en`` = 0, BIST select = 0     clk 952 ps, tck 20 ns
+shift   constraints/shift.sdc    ``scan_en`` = 1                      clk 10 ns, tck 20 ns
+mbist   constraints/mbist.sdc    ``scan_en`` = 0, BIST select = 1     clk 952 ps, tck 20 ns
+======  =======================  ===================================  ===================
+
+The BIST select is the output of one register in the BIST engine
+(``select_q`` in ``u_mbist``), and the func and mbist constraints name its
+output pin. Setup uncertainty is 30 ps and hold uncertainty 8 ps on both
+clocks, and hold is also met at the FF corner. Signals that cross between
+``clk`` and ``tck`` pass two-flop synchronizers (the ``ptw_sync`` wrapper).
+
+=========  ======  =======================================  ==========================================
+reset      domain  how it acts                              minimum length
+=========  ======  =======================================  ==========================================
+rst_n      clk     both edges sampled by two plain clk      16 rising edges of a running clk
+                   registers in ``u_reset_sync``
+trst_n     tck     asynchronous, directly on the TAP flops  one tck period
+=========  ======  =======================================  ==========================================
+
+Every clk flop that needs a reset has a synchronous reset from the second
+synchronizer register, because no ASAP7 scan flop has an asynchronous reset.
+The same register also gates each ready and valid output (output = register
+AND NOT reset). The internal reset and the port gating therefore assert on
+the same clk edge, so no port takes a transfer while the logic behind it is
+in reset, and a neighbour sees ready and valid change only on clk edges.
+Internal handshakes are taken from the gated values, so the block and its
+neighbours agree on which transfers happened.
+
+Two rising edges carry a low ``rst_n`` through the synchronizer, and a third
+is needed for the synchronous resets to act. A fourth edge is margin for a
+fall of ``rst_n`` too close to an edge for the first register to capture it.
+The minimum is 16 edges because a reset can interrupt BIST, as derived under
+BIST and TAP. The release is synchronized in the same way, and the core
+leaves reset on the second rising edge at which ``rst_n`` is sampled high.
+
+A core reset alone clears the walks, queues, configuration registers and the
+BIST engine, toggles the epoch bit of the memory tag once and starts a
+directory sweep as the core leaves reset. The TAP keeps its instruction and
+data registers and can be used throughout, and ``BIST_STATUS`` reads 0
+afterwards. The run bit crosses into clk through a synchronizer whose reset
+value is 1, and the engine starts only on a rise of the synchronized bit. A
+run bit that is still set after a core reset therefore does not start BIST
+again, and a rise of the run bit during the core reset is lost as well. You
+must write it to 0 and then to 1 to start a test.
+
+A TAP reset alone puts the TAP in Test-Logic-Reset with IDCODE selected and
+clears the run bit. Functional traffic does not see it. A BIST test that has
+started goes on to its end, and you can read its status once the TAP is out
+of reset. Hold ``tms`` high while ``trst_n`` rises, so that the controller
+stays in Test-Logic-Reset whatever ``tck`` edge the release meets.
+
+When both resets are asserted together, each has the effect above, and the
+order of release is free. The epoch bit is not reset, so two core resets must
+be spaced as the interface specification states.
+
+Units
+-----
+
+The layout finds units by these instance names, so keep them.
+
+=========================  ===================  ==========================================================
+instance                   module               function
+=========================  ===================  ==========================================================
+``u_reset_sync``           ptw_reset_sync       core reset synchronizer, first-cycle flag for the epoch
+``g_req[i].u_req_port``    ptw_req_port (x4)    request register, ready register set by the arbiter
+``u_lookup``               ptw_lookup           arbiter, set index, deepest-hit select, install queue,
+                                                sweep counter
+``g_bank[b].u_bank``       ptw_dir_bank (x4)    four way macros, tag compare, syndrome, scrub register
+``u_inval``                ptw_inval            message register, mask decode, configuration packets
+``u_config``               ptw_config           configuration registers, counters, read answer
+``u_slots``                ptw_slots            slot flops, allocation, invalidation compare, poison
+``u_slot_state``           ptw_slot_state       the three 128x64 macros and their arbitration
+``u_walk``                 ptw_walk             pick, take, decode and commit, installs, responses
+``u_mem_port``             ptw_mem_port         read issue, memory request register, line intake, epoch
+``u_line_buffer``          ptw_line_buffer      the two 64x256 macros, one 64-byte line a slot
+                                                (macro 0 holds line bits 255 to 0)
+``g_rsp[i].u_rsp_port``    ptw_rsp_port (x4)    response queue, output register, configuration answer
+                                                on port 0
+``u_tap``, ``u_mbist``     ptw_tap, ptw_mbist   IEEE 1149.1 TAP, March C- engine for all 21 macros
+=========================  ===================  ==========================================================
+
+Each SRAM sits behind a ``ptw_sram_*`` wrapper with the BIST mux and the fail
+flag. A macro read samples its inputs at the end of cycle X, and its data is
+valid in cycle X+1.
+
+Lookup pipeline
+---------------
+
+Cycle 0 is the request handshake at the pins.
+
+=====  ========================================================================
+cycle  what happens
+=====  ========================================================================
+c      The arbiter grants, in round-robin order, one port that shows valid
+       with its ready low. It grants only while the free slots outnumber the
+       grants of cycles c-1 and c-2, and not in reset or under the BIST hold.
+       The free count includes a slot whose response is handshaken in c. The
+       grant sets the port's ready register, so ready is high in c+1.
+0      Handshake. The port register takes page number, context and tag.
+1      The request is written into the lowest free slot in phase LOOKUP.
+       Four set indices are hashed and all 16 macros are read. During a
+       sweep, or with lookups disabled, the lookup is a full miss and reads
+       no macro.
+2      Each bank compares valid, context and prefix in its four ways and
+       computes each way's syndrome beside the compare. It registers one
+       clean-hit bit and the frame and permissions of the hitting way.
+3      The four bank results are carried to the centre, the deepest clean hit
+       is selected and the result is registered. The lookup is resolved at
+       the end of this cycle.
+4      The slot takes the permissions of its deepest hit and the level below
+       it. The frame of each bank that hit is queued for the slot-state
+       memories. The first read address is formed and loaded into the memory
+       request register.
+5      ``mem_req_valid`` is high, and the read is handshaken when
+       ``mem_req_ready`` is high.
+=====  ========================================================================
+
+Bank k holds the entries of level k+2, so one lookup probes levels 5 to 2 at
+once and the directory serves one lookup a cycle. The deepest hit is the
+lowest level found. Without a hit the walk reads level 5, whose table is
+``ROOT_BASE`` + context.
+
+Walks and slots
+---------------
+
+A walk owns a slot from its request handshake to its response handshake. The
+fields that the compare and the response read are flops, because a response
+must read them in the cycles in which new walks are written.
+
+==================================================  ====  ================================================
+slot flops                                          bits  meaning
+==================================================  ====  ================================================
+``valid``, ``port``                                 3     slot in use, and the response port
+``vpn``, ``ctx``, ``tag``                           96    the request, written at allocation behind one
+                                                          clock gate a slot
+``phase``                                           2     LOOKUP, WALK or DONE
+``level``                                           3     the level being read, 0 in DONE
+``perm``                                            8     permissions accumulated above ``level``
+``held[4:1]``                                       4     bit L set when the level L table frame is stored
+``read_inflight``, ``need_read``                    2     read state
+``line_ready``, ``line_error``, ``wait_restart``    3     line state
+``restart_level``                                   3     where a waiting poisoned walk restarts
+response place                                      2     queued, parked or at the port
+total                                               126
+==================================================  ====  ================================================
+
+The compare uses an effective level E. A slot matches a message when its
+context equals the message's, E is at most the highest masked level H, and
+its page number equals the base page in bits 44 to T (T as in the interface
+specification).
+
+===================================  ==============  =====================================================
+state                                E               a match does this
+===================================  ==============  =====================================================
+free                                 not compared    nothing
+request being written into its slot  2               the slot is written poisoned, restart level 5
+LOOKUP                               2               ``wait_restart``, and at resolve the hits are ignored
+                                                     and the walk restarts at level 5
+WALK, read to issue                  ``level``       restart now
+WALK, read in flight                 ``level``       ``wait_restart`` with restart level R
+WALK, waiting to restart             old ``level``   R becomes the higher of the old and new levels
+WALK, line in the buffer             ``level``       line dropped, restart now
+WALK, line taken, not committed      ``level``       commit squashed, restart now
+DONE, queued or parked               0               entry cleared or parked words dropped, restart now
+DONE, at the port                    not compared    nothing, the response is ordered before the message
+===================================  ==============  =====================================================
+
+The memory port loads its request register, when it is empty or being
+handshaken, from three sources in this order: the commit bypass (the next
+read of a walk whose entry commits now), the resolve bypass (the first read
+after a lookup) and the slow path. A bypass that cannot load sets the slot's
+``need_read``. The slow path picks a ``need_read`` slot in cycle X, reads its
+frame word from the slot-state memories and forms the address in X+1, with a
+one-entry holding register in front of the request register. A slow-path
+read of level L uses the stored word only when ``held[L]`` is set, and
+otherwise the walk reads level 5 with all permissions set. Loading the
+request register sets ``read_inflight``.
+
+Returned lines are registered at the pins, and the 512-bit line register sits
+behind a clock gate that ``mem_rsp_valid`` enables. In the next cycle a line
+of the other epoch, or for a slot with no read in flight, is dropped. A line
+for a slot in ``wait_restart`` is discarded and the slot restarts. Any other
+line goes to the walk engine by the bypass when the engine's take stage is
+free. Otherwise it is written into the line buffer at the slot's address and
+sets ``line_ready``.
+
+The walk engine picks the lowest ``line_ready`` slot in cycle X-1, unless the
+line buffer is written in that cycle, and takes the line in X. In X it
+selects the entry (address bits 5 to 3), decodes it and registers the slot's
+fields. It commits in X+1 unless the slot was poisoned in X or X+1. A
+non-leaf commit writes the frame of the next table with the new permissions
+into the slot-state memories, sets the next held bit, issues the next read by
+the commit bypass and, for levels 5 to 2, pushes an install. A leaf or a
+fault builds the response. The response goes into the port's output register
+when the queue is empty and the register free, into the queue otherwise, and
+into the slot rows (parked) when the queue is full, so the engine does not
+stall.
+
+Each response queue has four entries with a valid bit each. A poison clears
+the valid bit of each entry that holds the slot, and the port skips cleared
+entries, so a restarted walk takes a new entry and answers once. The output
+register loads the lowest valid entry, and it does not load a slot that is
+poisoned in that cycle. While a queue has a free entry and one of its slots
+is parked, the port asks for an unpark read, and the two words enter the
+queue a cycle later. An unparked response whose slot is poisoned in the read
+cycle or the cycle after is not entered. On port 0 the configuration answer
+goes ahead of the queue.
+
+Invalidation, poison and sweep
+------------------------------
+
+The message is decoded while it enters its register in cycle t. The decode
+gives the highest masked level H, the compare mask of bits 44 to T, and
+whether the message starts a sweep. In cycle t+1 the message is compared with
+each slot that is not at its port and with the request being written into a
+slot. A match sets ``poison_now`` for the slot in that cycle. This squashes
+the walk engine, clears queue entries, blocks output-register loads and drops
+the slot's queued resolve writes.
+
+A matching walk restarts as follows. The message model checks these rules,
+and the testbench has a case for each.
+
+#. The restart level R is H, or the higher of H and the old restart level for
+   a walk that is already waiting. A walk in LOOKUP restarts at 5.
+#. Each match drops the held frames below R. If R is below 5 and the walk
+   does not hold the level R frame, R becomes 5.
+#. A walk with a read in flight waits for its line and discards it. Any other
+   walk restarts now and drops its line or response.
+#. The restart read takes the frame word of level R, which holds the
+   permissions accumulated above that table, and reloads ``perm`` from it.
+   Level 5 uses ``ROOT_BASE`` + context and all permissions. A restarted walk
+   therefore keeps no stale restriction and loses no valid one.
+#. A read that is being formed for the slot on the slow path is cancelled,
+   and ``need_read`` issues it again at the new level.
+
+When a match meets another event of the same slot in one cycle, the two
+merge. An allocation is written poisoned, a resolve restarts at level 5, a
+returning line is discarded, a commit is squashed and an output-register load
+is blocked.
+
+A line that returns in the cycle of a matching message or later is not
+installed or used. The reason is the split of the walk engine into take and
+commit stages. A line at the pins in cycle t is taken in t+1 at the earliest
+and could commit only in t+2, after the compare of t+1 has poisoned the walk.
+A line taken in t or t+1 would commit in t+1 or t+2 and is squashed by
+``poison_now``. If take and commit were one stage, a line taken by the bypass
+in t+1 would commit in the cycle of the compare, and the squash would come
+too late.
+
+A message whose mask names any of levels 2 to 5 starts a sweep in cycle t+1.
+The sweep writes all four ways of one set in each bank every cycle and takes
+256 cycles. While it runs, lookups miss without reading the macros and no
+install is written or accepted. Its start empties the install queue,
+including an install that arrives in that cycle, because those entries may
+predate the message. A new such message restarts the sweep at set 0. The
+sweep also runs after each core reset and after BIST, and a sweep that starts
+while BIST holds the block waits at set 0.
+
+Installs wait in a queue of four and are dropped when the queue is full or
+installs are disabled. Lookup reads come first at the macros. A cycle without
+a lookup read writes the sweep, a pending scrub or the oldest install, in
+that order. Each bank picks the install way with a 2-bit round-robin counter.
+Duplicate entries in one bank are harmless, and the lowest way wins.
+
+Slot-state memories
+-------------------
+
+The three 128x64 macros hold two rows a slot (row = 2 x slot + r).
+
+=====  ===============================  ===========================================
+macro  row r = 0                        row r = 1
+=====  ===============================  ===========================================
+0      frame word of the level 1 table  frame word of the level 4 table
+1      frame word of the level 2 table  parked response, ``entry``
+2      frame word of the level 3 table  parked response, ``size``, ``perm``,
+                                        ``status``, ``ctx``, ``tag`` (64 bits)
+=====  ===============================  ===========================================
+
+A frame word holds the 36-bit frame in bits 35 to 0 and, in bits 43 to 36,
+the permissions accumulated from level 5 through the entry that points to the
+table. Bits 63 to 44 are 0. The level 5 frame is not stored, because it is
+``ROOT_BASE`` + context.
+
+Each macro takes at most one access a cycle, in this order of priority:
+
+#. a commit write (a frame word, or both parked words), so that the engine
+   does not wait
+#. a queued resolve write
+#. a slow-path read (a restart, or a read that a bypass could not issue)
+#. an unpark read of both parked words
+
+A lookup that hits in all four banks produces four frame words, two of them
+for macro 0. Each kind of word has one pending register, and a new resolve
+overwrites a pending word that was not yet written. A held bit is set only
+when its word is written, so a lost resolve write only makes a later restart
+begin at level 5. For the same reason the order of the two macro 0 kinds is
+free. The RTL asserts in simulation that no macro is accessed twice in one
+cycle.
+
+Directory
+---------
+
+==========  ===========================================================
+bits        directory word field
+==========  ===========================================================
+0           valid
+16 to 1     context
+52 to 17    prefix of the entry's level, right-aligned, zero-extended
+88 to 53    frame of the next lower table
+96 to 89    permissions accumulated from level 5 through this entry
+119 to 97   0
+127 to 120  check bits
+==========  ===========================================================
+
+The prefix of level L is ``vpn[44 : 9 x (L-1)]``, which is 9, 18, 27 or 36
+bits for levels 5 to 2. The set index is the XOR of the five 8-bit chunks of
+the prefix zero-extended to 40 bits, XORed with ``ctx[7:0]`` and
+``ctx[15:8]``.
+
+The check bits are a (128,120) Hsiao SECDED code over bits 119 to 0. Data bit
+j takes the j-th 8-bit column of odd weight 3 or more in ascending order.
+There are 56 + 56 + 8 = 120 such columns of weight 3, 5 and 7, so each check
+bit covers 63 data bits and each syndrome bit is an XOR of 64 bits. The code
+is linear, so a cleared word reads as invalid with a clean syndrome. The
+directory does not correct. A word with any nonzero syndrome is a miss at its
+level, is counted in ``ECC_ERRORS`` (each such word of a lookup counts) and
+is cleared by a scrub write from the bank's scrub register. Note that the
+all-ones word is also a codeword, with valid set. March C- leaves the
+memories at 0, but a core reset during a test can leave ones, which the sweep
+after that reset must clear.
+
+Configuration and status
+------------------------
+
+The registers, their addresses and reset values, and the configuration
+packets are given in the interface specification. The counters are 32 bits
+and wrap. A write takes effect in the cycle after its handshake. A read is
+answered from one answer register in ``u_config``, which port 0 sends ahead
+of its walk responses. The register empties when port 0 loads the answer
+into its output register but stays busy until the answer is handshaken.
+``inv_ready`` falls only for a second read that arrives while it is busy, so
+invalidations are taken while port 0 is back-pressured. ``ID`` bits 7 to 0 follow ``WALK_SLOTS``.
+
+BIST and TAP
+------------
+
+The TAP implements IDCODE, BYPASS, ``BIST_CTRL`` and ``BIST_STATUS`` as the
+interface specification gives them. A rise of the run bit starts the engine,
+which goes through these steps:
+
+=======  ======================================================================
+step     action
+=======  ======================================================================
+quiesce  The engine raises its hold, and the request and invalidation ports
+         stop raising ready. Walks in flight finish, and their responses must
+         be taken. The engine waits until the core is idle in 4 consecutive
+         cycles.
+select   The select rises, and 16 cycles pass with the memories idle.
+march    March C- runs over each address of all 21 memories. Each wrapper
+         compares a read in the following cycle and keeps a sticky fail flag.
+drain    17 idle cycles pass, the first of which still carries the last access
+         on the registered bus, and the select falls.
+release  16 more idle cycles pass. The engine then releases the hold, starts
+         the sweep and sets done with the pass bit and the fail flags.
+=======  ======================================================================
+
+The idle cycles are needed because the select drives about 2,955 macro input
+muxes (16 x 138 + 3 x 73 + 2 x 264 inputs), and its paths are timed only in
+the shift mode, at 10 ns. 11 cycles of 952 ps (10.47 ns) cover 10 ns, and 16
+leave margin.
+The ports stay not ready through both idle windows. Pass and the fail flags
+are loaded as done rises and stay static while done is high, so the TAP
+synchronizes only done and reads the other status bits behind it.
+
+A core reset during a test returns the select to 0 on the third rising edge
+of the reset, and the sweep writes the directory from the first cycle after
+the core leaves reset. With ``rst_n`` low for N rising edges, the first sweep
+write is sampled N cycles after the change of the select. The minimum of 16 rising
+edges keeps the 16 idle cycles after the select change even then.
+
+Scan and clock gating
+---------------------
+
+Each clk flop is on one of 16 scan chains, except the flops of the reset
+synchronizer. The chains are balanced within one flop and stitched in
+placement order, and ``scan_in`` and ``scan_out`` are on the south edge. TAP
+flops run on ``tck`` with ``trst_n`` and are not scanned. No chain ends on
+the first stage of a synchronizer. Shift runs at 100 MHz.
+
+Wide registers with one enable (slot request fields, the 512-bit line
+register, queue entries and configuration registers) use ``ptw_clock_gate``.
+Its test enable is ``scan_en``, so each gated register shifts.
+
+Sizes and margins
+-----------------
+
+Lookup latency
+^^^^^^^^^^^^^^
+
+The request is handshaken in cycle 0 and the lookup is resolved at the end of
+cycle 3. That is 4 cycles, within the 5 that the specification requires.
+
+Slot occupancy and throughput
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the sustained workload each walk hits at levels 5 to 2 and reads only its
+leaf, and memory returns each line 500 cycles after its read handshake.
+
+===============================  =============================================  ======
+from                             to                                             cycles
+===============================  =============================================  ======
+request handshake (cycle 0)      read handshake (cycle 5)                       5
+read handshake                   line at the pins (cycle 505)                   500
+line at the pins                 response valid (cycle 508), through intake,    3
+                                 take and commit
+response handshake (cycle 508)   next request handshake in the slot (509)       1
+total                            against 512 for 64 slots at 8 cycles a walk    509
+===============================  =============================================  ======
+
+The next request is granted in cycle 508, because the free count includes
+the slot whose response is handshaken in that cycle. The block completes one
+walk every 509 / 64 = 7.95 cycles. The limit is the product of the walk
+interval and ``WALK_SLOTS``, at most 512, so it scales with the slots. The
+testbench prints ``FIGURE walk_interval`` and ``FIGURE walk_slots``. It
+measures the interval over whole turns of the slots, from one completion to
+the one 64 x m completions later with m at least 8, after the directory is
+warm, so that the figure does not depend on where the window starts.
+
+Cells and walk slots
+^^^^^^^^^^^^^^^^^^^^
+
+A slot costs about 250 cells, an estimate made of its 126 flops and about as
+many gates for its compare and control. Each step of 16 slots therefore moves
+the block by about 4,000 cells. ``WALK_SLOTS`` is 64 in this build and can be
+16 to 64. It cannot exceed 64, because each slot owns one of the 64
+line-buffer lines, two of the 128 slot-state rows and a 6-bit memory tag.
+Trial synthesis sets the value, and the total stays near 80,000 cells.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+Each budget below is the period less the 30 ps setup uncertainty and the
+stated port delay. Clock-to-output, setup, the 5% on-chip variation and skew
+still come out of it. Wire lengths are taken from the floorplan below. Macro
+figures are estimates from the typical-only models with the 10% derate that
+the constraints apply (access 218 ps, 240 ps derated, and setup and hold
+50 ps each, 55 ps derated).
+
+===========================  ======================  =========================================================
+path                         budget (ps)             what it carries
+===========================  ======================  =========================================================
+request in, response out     952 - 380 - 30 = 542    pins to port registers, output registers and reset
+                                                     gating to pins
+memory in and out            952 - 475 - 30 = 447    includes ``mem_rsp_valid`` to the enable of the line
+                                                     register's clock gate
+invalidation in, inv_ready   952 - 430 - 30 = 492    includes the mask decode on the way into the register
+lookup cycle 1               952 - 30 - 55 = 867     port select, set index (three XOR levels), and about
+                                                     400 um of wire from a slice 0 register by way of the
+                                                     centre to the farthest way macro
+lookup cycle 2               952 - 30 - 240 = 682    way compare beside the 64-input syndrome tree (six XOR
+                                                     levels), zero detect, clean hit, way select
+lookup cycle 3               952 - 30 = 922          about 160 um across and 50 um up from the outer channel
+                                                     of bank 0 to the centre, deepest-hit select
+invalidation compare         952 - 30 = 922          110 message bits to 65 compares (7,150 loads), match,
+                                                     poison next state, and ``poison_now`` to the walk
+                                                     engine, the slot-state unit and about 200 um to the
+                                                     port 0 queue and output-register load
+===========================  ======================  =========================================================
+
+The compare is the path of highest fan-out. The message register and its
+copies sit in the fenced slot region, so that each copy drives a group of
+slots over a short distance, and the 64-bit ``poison_now`` is the only signal
+of the compare that leaves the fence. The port budgets count from the mean
+clock arrival, at which the clock tree aims the port registers (see
+Clocking).
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long edges north and south. The core is
+sized for the placed and routed area at 63% utilization.
+
+==========================================  ==================================  ================
+item                                        derivation                          area (um2)
+==========================================  ==================================  ================
+directory macros                            16 x 16.72 x 84.0                   22,472
+slot-state macros                           3 x 16.72 x 21.6                    1,083
+line-buffer macros                          2 x 33.25 x 46.8                    3,112
+macros                                                                          26,667
+cells after synthesis                       about 80,000 cells, an estimate     10,500
+cells after hold buffers, tree and repair   10,500 x 1.08 to 1.24               11,340 to 13,020
+placed total                                                                    38,007 to 39,687
+core                                        (26,667 + 10,500 x 1.18) / 0.63     about 62,000
+==========================================  ==================================  ================
+
+A 2:1 core of 62,000 um2 is sqrt(31,000) = 176 um high and 353 um wide, and
+it reads 61.3 to 64.0% over the growth range. The floorplan settings round
+the core to whole rows and sites inside a 2:1 die. Hold buffers are part of
+the growth, because the 50 ps hold of the macro inputs in the model needs
+several buffers on each of the 2,955 inputs. A routed trial fixes the outline, which is
+frozen with the pin order at RTL freeze.
+
+North pins run west to east in the order of the L2 TLB and the fabric hub,
+each bus in bit order with bit 0 to the west. Pins alternate between M5 and
+M7 at a pitch of 0.192 um, which is 4 tracks of M5 (0.048 um) and 3 of M7
+(0.064 um). The 1,606 pins span 1,605 x 0.192 = 308.2 um centred on the
+edge, which leaves about 22 um at each end of a 353 um core. The test pins,
+the resets and ``clk`` are on the south edge, with ``clk`` on the centre
+line.
+
+=================================  =========  ==============================
+north pin group                    pins       position from the first pin (um)
+=================================  =========  ==============================
+slice 0, request then response     98 + 130   0 to 43.6
+slice 1                            228        43.8 to 87.4
+memory request                     73         87.6 to 101.4
+memory response                    521        101.6 to 201.4
+invalidation                       100        201.6 to 220.6
+slice 2                            228        220.8 to 264.4
+slice 3                            228        264.6 to 308.2
+=================================  =========  ==============================
+
+The 512-bit read data lands in the middle of the edge over the line buffer,
+and the invalidation pins sit just east of it over the slot region.
+
+================  ==========================  ===========================================================
+region            place                       contents
+================  ==========================  ===========================================================
+north band        full width, about 20 um     request registers, response queues and output registers
+                  deep                        under each slice, memory request and line registers
+                                              under the memory pins
+line-buffer pair  middle, under the memory    the two 64x256 macros as a mirrored pair with their pins
+                  response pins               facing one shared channel, and the walk engine
+slot region       middle, under the           slot flops and compare, the message register and its
+                  invalidation pins, fenced   copies
+slot state        east side of the fence,     the three 128x64 macros, pins facing the fence
+                  stacked
+centre south      centre, north of the        lookup arbiter, set index, result stage, install queue,
+                  south band                  sweep counter
+south band        full width, 84 um deep      the 16 directory macros, banks 0 and 1 from the west edge
+                                              and 2 and 3 to the east edge, each bank two mirrored pairs
+                                              with its compare and ECC in each pair's channel
+south edge        pins                        test pins, resets and ``clk``, with the TAP and BIST
+                                              control beside them
+================  ==========================  ===========================================================
+
+The bands leave 176 - 20 - 84 = 72 um for the middle, which holds the 46.8 um
+line-buffer macros. The directory macros take 16 x 16.72 = 267.5 um of the
+width, so 85.5 um remain for the eight pair channels and the centre gap. The
+north band holds about 3,670 flops (four queues of 4 x 135 bits, four 135-bit
+output registers, four 96-bit request registers and the memory registers).
+That is about 1,340 um2 of scan flops in 353 x 20 = 7,060 um2. The fence
+holds the 64 x 126 = 8,064 slot flops (about 2,940 um2 at 0.3645 um2 a scan
+flop) and the compare logic. Each macro has its pins on its left edge on M4,
+so each mirrored pair puts one macro in MY orientation.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the south edge, in the gap between banks 1
+and 2. The tree builder balances the flops and the clock gates. The macro
+clock pins are connected to the register tree after it is built, next to the
+registers that drive and capture each macro. Because sign-off holds the port
+registers within 47.6 ps of the mean arrival over all ``clk`` sinks, the tree
+aims the north band and the message register copies at the mean arrival, not
+ahead of it.
+
+Power grid
+----------
+
+=======  ====================================================================
+layers   use
+=======  ====================================================================
+M1, M2   rails on each cell row
+M5, M6   straps over the core at the stock 5.4 um pitch, with the macros' M4
+         supply pins joined to the M5 straps that cross them
+M7       sparse straps that join M6 to M8, shared with signal routing
+M8, M9   power-only meshes with straps at most 2.0 um wide and a pitch set
+         from the drop, with the bumps on M9
+=======  ====================================================================
+
+Signals route on M1 to M7. The 2.0 um limit is the maximum width of M8 in the
+technology LEF, and it is well under the width of about 10 um at which copper
+lines start to dish during polishing ("Chemical mechanical planarization
+overview", the paragraph on dishing). The analysis raises the resistance of
+M8 and M9 by 15% for the thinning that remains.
+
+Bumps sit on a 50 um pitch with VDD and VSS in a checkerboard. The grid
+script places whole pitches centred on the die. Any die from 350 to 400 um
+wide and 150 to 200 um high holds 7 columns by 3 rows, 21 bumps, of which 11
+are VDD and 10 VSS. Each
+rail is fed at the M9 strap of its net under each of its bumps.
+
+==================  ========================  ============
+SRAM current        derivation                value
+==================  ========================  ============
+directory           16 x 3.0 mW               48.0 mW
+slot state          3 x 1.5 mW                4.5 mW
+line buffer         2 x 2.5 mW                5.0 mW
+current at 0.7 V    57.5 mW / 0.7 V           82.1 mA
+at 1.25 times       82.1 x 1.25               102.7 mA
+per VDD bump        102.7 / 11                about 9.3 mA
+==================  ========================  ============
+
+The directory draws 48 of the 57.5 mW in the south band, so the bumps over it
+carry more than this average. The static analysis runs at the typical corner
+with 1.25 times the power of the testbench's power-virus run and the SRAM
+figures added to each macro. It must hold each rail within 3% of 0.7 V,
+which is 21 mV. The block is one level fed straight from the bumps, so the
+whole 21 mV belongs to it.
+
+In the power-virus run each request port issues every cycle, the directory
+hits in all banks, memory returns a line every other cycle with alternating
+data, and an invalidation every cycle matches half the walks. Those messages
+name level 1 only, because a message that names a directory level starts a
+sweep and the directory would stop hitting.
+
+Hot spots, most likely the north band, are cleared with local M6 and M7
+straps, extra vias and spread clock buffers. They are listed in the added
+straps file of the flow settings, which the grid script reads and which is
+handed over with the layout. Each added strap costs M6 and M7 tracks where
+the routing is densest, so timing and routing are checked again after each
+change to that list.
+
+Threshold voltage
+-----------------
+
+Cells are LVT and RVT by default. SLVT is used only on paths whose slack
+needs it, and it must stay at or below 25% of the cells.
+
+Protocol models
+---------------
+
+The invalidation, poison, refetch, install and sweep rules are model-checked
+before the slot and walk RTL is written. A message model checks that no
+state receives a message it does not expect, that no response or installed
+word is older than the messages before it, that permissions come from one
+version of each entry on the path, and that no walk deadlocks. A pipeline
+model follows the lookup, take and commit stages cycle by cycle with the
+tables and only the bypasses stated here. Four of the rules under
+Invalidation, poison and sweep carry most of the safety: the higher restart
+level, the drop of held frames at each match, the valid bits of the queue
+entries and the permissions stored with each frame. The message model keeps
+each of them as a constant, so that setting one to its unsafe value shows
+whether the checks catch it. Each counterexample is a testbench
+case. ``make model`` runs the models outside CI, and ``model/README.rst``
+gives their sizes, results and what they leave out.
