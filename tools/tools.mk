@@ -1,0 +1,18 @@
+# Tinian-PTW tool commands, included by the Makefile
+
+THREADS ?= 4
+
+# Synthesis: the script reads its inputs from the environment
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+SYNTH_SCRIPT := tools/synth.tcl
+# $(call synthesize,top,file list,include folders,constraints,output folder)
+synthesize = SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_INCLUDE="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) \
+	SYNTH_THREADS=$(THREADS) gatesyn $(SYNTH_SCRIPT)
+
+# Place and route: flow scripts in OpenROAD's commands, with this tool's own settings in the hooks
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+# $(call layout,script)
+layout = FLOW_HOOKS=tools/hooks laypnr -exit $(1)
+
+TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(LAYOUT_HOOKS)
