@@ -1,0 +1,112 @@
+# Tinian-PTW build
+
+DESIGN := tinian_ptw
+BUILD := build/$(DESIGN)
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# RTL from the integration file: top-level files and include folders
+json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL_FILES := $(call json_list,files)
+RTL_INCLUDE := $(call json_list,inc)
+RTL_HEADERS := $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*.svh $(folder)/*.vh $(folder)/*.sv))
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_LIBRARY := flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/scan.tcl flow/reports.tcl \
+	flow/$(DESIGN)/settings.tcl
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/$(DESIGN)/pin_order.txt flow/$(DESIGN)/straps.txt
+PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
+
+# Progress lines of a stage's log
+progress = grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)'
+
+.PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function ci clean FORCE
+all: place
+
+# Stage keys: a hash of each stage's inputs by content, chained to the stage before.
+# A key file changes only when its hash does, so a fresh checkout redoes only the stages whose inputs changed.
+$(BUILD)/keys:
+	@mkdir -p $@
+
+# $(call stage_key,stage,input files,earlier key,tool version)
+define stage_key
+$(BUILD)/keys/$(1).key: $(3) FORCE | $(BUILD)/keys
+	@{ for file in $(sort $(2)); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; \
+	   cat $(3) /dev/null; echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "make: $(1) inputs changed"; fi
+endef
+$(eval $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS) $(TOOL_FILES),,$(SYNTH_VERSION)))
+$(eval $(call stage_key,floorplan,$(FLOW_LIBRARY) $(FLOORPLAN_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/synth.key,$(LAYOUT_VERSION)))
+$(eval $(call stage_key,place,$(FLOW_LIBRARY) $(PLACE_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/floorplan.key,$(LAYOUT_VERSION)))
+
+# Synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/keys/synth.key
+	@test -n "$(RTL_FILES)" || { echo "make: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@echo "make: synthesis of $(DESIGN) from $(DESIGN_JSON)"
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
+	$(call synthesize,$(DESIGN),$(BUILD)/rtl.f,$(RTL_INCLUDE),constraints/layout.sdc,$(BUILD)) \
+		> $(BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(BUILD)/synth_results.txt | sed 's/^/make: synthesis /'
+
+# Floorplan: die, pins, macros, fence, taps, grid and scan flops
+floorplan: $(BUILD)/floorplan.def
+$(BUILD)/floorplan.def: $(BUILD)/keys/floorplan.key $(BUILD)/synth.v
+	@echo "make: floorplan"
+	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v $(call layout,flow/floorplan.tcl) 2>&1 \
+		| tee $(BUILD)/logs/floorplan.log | $(progress)
+
+# Placement with the scan chains stitched, then timing in each mode
+place: $(BUILD)/place.def
+$(BUILD)/place.def: $(BUILD)/keys/place.key $(BUILD)/floorplan.def
+	@echo "make: placement"
+	BUILD_DIR=$(BUILD) $(call layout,flow/place.tcl) 2>&1 | tee $(BUILD)/logs/place.log | $(progress)
+	BUILD_DIR=$(BUILD) STAGE=place $(call layout,flow/report_modes.tcl) 2>&1 \
+		| tee $(BUILD)/logs/place_modes.log | $(progress)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Floorplan and scan targets held on the placed layout, and a damaged layout that the check must refuse
+check-floorplan: $(BUILD)/place.def
+	CHECK_DEF=$(BUILD)/place.def openroad -no_splash -exit flow/check_floorplan.tcl
+
+check-floorplan-cases: $(BUILD)/place.def
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/*.tcl; do \
+		name=$$(basename $$case .tcl); expected=$$(sed -n 's/^# expect: //p' $$case); \
+		echo "make: case $$name must give '$$expected'"; \
+		CASE_SOURCE=$(BUILD)/place.def CASE_DEF=$(BUILD)/cases/$$name.def openroad -no_splash -exit $$case \
+			> $(BUILD)/cases/$$name.log 2>&1 || { tail -n 5 $(BUILD)/cases/$$name.log; exit 1; }; \
+		if CHECK_DEF=$(BUILD)/cases/$$name.def openroad -no_splash -exit flow/check_floorplan.tcl \
+			> $(BUILD)/cases/$$name.check.log 2>&1; then \
+			echo "make: case $$name passed the floorplan check"; exit 1; \
+		fi; \
+		grep -E '^(FAIL|check_floorplan)' $(BUILD)/cases/$$name.check.log; \
+		grep -q "^$$expected" $(BUILD)/cases/$$name.check.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
+
+# Sign-off's constraint checks on the placed layout
+early: $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function
+
+ci: function place early check-floorplan check-floorplan-cases
+	@echo "make: ci done"
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+FORCE:

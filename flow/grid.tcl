@@ -1,0 +1,90 @@
+# Tinian-PTW power grid
+
+# Bump sites on a square pitch centred on the die, VDD and VSS in a checkerboard: a list of {net x y}
+proc bump_sites {} {
+    global bump_pitch
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set columns [expr {int(floor($width / $bump_pitch))}]
+    set rows [expr {int(floor($height / $bump_pitch))}]
+    set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
+    set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
+    set sites {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+            lappend sites [list $net [expr {$x0 + $column * $bump_pitch}] [expr {$y0 + $row * $bump_pitch}]]
+        }
+    }
+    return $sites
+}
+
+proc strap {layer setting {offset ""}} {
+    lassign $setting width spacing pitch stock_offset
+    if {$offset eq ""} { set offset $stock_offset }
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+proc build_grid {} {
+    global rail_width m5_strap m6_strap m7_strap m8_strap m9_strap straps_file macro_masters macro_halo build_dir
+
+    # Supplies
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+    define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
+
+    # Rails, the stock M5 and M6 straps, and sparse M7 straps under the power-only layers
+    add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+    add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+    strap M5 $m5_strap
+    strap M6 $m6_strap
+    strap M7 $m7_strap
+    strap M8 $m8_strap
+
+    # M9 pairs straddle each bump column, so that every bump sits on a strap of its own net
+    lassign [core_box] left bottom right top
+    lassign $m9_strap width spacing pitch
+    set column [lindex [lsort -real [lmap site [bump_sites] { lindex $site 1 }]] 0]
+    set offset [expr {fmod($column - $spacing / 2.0 - $width - $left, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    strap M9 $m9_strap [format %.3f $offset]
+
+    # Added local straps
+    set channel [open $straps_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line layer width spacing pitch offset count
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count
+        log_step "grid: added $count $layer straps at $offset"
+    }
+    close $channel
+
+    # Vias. The cut pitches keep V6, V7 and V8 arrays at the deck's spacing.
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # Macros: their M4 supply pins join the M5 straps that cross them
+    define_pdn_grid -name macros -voltage_domains {CORE} -macro -cells $macro_masters \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid macros -layers {M4 M5}
+
+    pdngen
+
+    # Feed points for the drop analysis: the M9 strap of each bump's net under the bump
+    set channel [open $build_dir/bumps.txt w]
+    puts $channel "# net layer x y (um): one feed point a bump, on its net's M9 strap"
+    foreach site [bump_sites] {
+        lassign $site net x y
+        set strap_x [expr {$net eq "VDD" ? $x - $spacing / 2.0 - $width / 2.0 : $x + $spacing / 2.0 + $width / 2.0}]
+        puts $channel [format "%s M9 %.3f %.3f" $net $strap_x $y]
+    }
+    close $channel
+    log_step "grid: [llength [bump_sites]] bumps, M9 offset $offset"
+}

@@ -1,0 +1,30 @@
+# Tinian-PTW placement stage
+
+source flow/setup.tcl
+load_stage floorplan
+set_thread_count $threads
+flow_hook place_begin
+
+# Buffers on the ports, which the scan ports get when they are stitched
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+
+# First global placement, which the chains are stitched on
+log_step "place: global placement"
+global_placement -timing_driven -density $place_density
+stitch_scan_chains [report_path scan_chains]
+
+# Place again with the chains, then repair drive and timing
+log_step "place: incremental global placement"
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+log_step "place: repair design"
+repair_design
+log_step "place: repair timing"
+repair_timing -setup
+detailed_placement
+check_placement
+
+flow_hook place_end
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,233 @@
+# Tinian-PTW scan insertion
+
+proc signal_iterms {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lappend found $iterm
+    }
+    return $found
+}
+
+proc is_buffer_or_inverter {master} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+# The port that clocks a pin, through buffers, inverters and clock gates; "" if none is found
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set terms [$net getBTerms]
+        if {[llength $terms]} { return [[lindex $terms 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_buffer_or_inverter $master]} {
+            set net [[$inst getFirstInput] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc is_excluded {name} {
+    global scan_exclude
+    set name [string map {\\ ""} $name]
+    foreach pattern $scan_exclude {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# A synchronizer's first stage: a clk flop named as one, or one whose data cone, within a few gates, starts at a
+# register of another clock or at an input that the constraints leave asynchronous
+proc is_first_stage {inst} {
+    global scan_first_stages
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $scan_first_stages {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    set queue [list [list [[$inst findITerm D] getNet] 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        foreach term [$net getBTerms] {
+            if {[$term getName] in {rst_n trst_n tms tdi}} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        set clock [$source findITerm CLK]
+        if {$clock ne "NULL"} {
+            if {[clock_source $clock] ni {"" clk}} { return 1 }
+            continue
+        }
+        if {$depth >= 4 || [[$source getMaster] isBlock]} continue
+        foreach iterm [signal_iterms $source] {
+            if {[$iterm isInputSignal]} { lappend queue [list [$iterm getNet] [expr {$depth + 1}]] }
+        }
+    }
+    return 0
+}
+
+# Swap each scannable clk flop for its scan twin. SE goes to scan_en and SI to a tie cell until the chains are stitched.
+proc swap_scan_flops {} {
+    global scan_swap scan_tie_master
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [$block findNet scan_en]
+    if {$scan_enable eq "NULL"} { error "scan: no scan_en net" }
+    set tie [odb::dbInst_create $block [$db findMaster $scan_tie_master] scan_tie]
+    set tie_net [odb::dbNet_create $block scan_tie_low]
+    [lindex [signal_iterms $tie] 0] connect $tie_net
+
+    set swapped 0
+    set left {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst findITerm D] eq "NULL" || [set clock [$inst findITerm CLK]] eq "NULL"} continue
+        if {[clock_source $clock] ne "clk"} continue
+        set name [$inst getName]
+        if {[is_excluded $name]} continue
+        if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} [$master getName] -> kind flavour]} continue
+        if {![dict exists $scan_swap $kind]} {
+            if {![string match SDF* $kind]} { lappend left "$name ($kind)" }
+            continue
+        }
+        set twin [$db findMaster [dict get $scan_swap $kind]$flavour]
+        set nets [dict create]
+        foreach iterm [signal_iterms $inst] {
+            if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+        [$inst findITerm SE] connect $scan_enable
+        [$inst findITerm SI] connect $tie_net
+        incr swapped
+    }
+    log_step "scan: swapped $swapped flops for scan flops"
+    if {[llength $left]} {
+        log_step "scan: [llength $left] clk flops have no scan twin, such as [lrange $left 0 4]"
+    }
+    return $swapped
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order one strip of flops so that the chain climbs the west half and comes down the east half,
+# serpentine by rows in each, and so starts and ends near the south edge
+proc order_strip {flops} {
+    set xs [lsort -integer [lmap flop $flops { lindex [inst_centre $flop] 0 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set rise {}
+    set fall {}
+    foreach flop $flops {
+        lassign [inst_centre $flop] x y
+        if {$x < $middle} { lappend rise [list $flop $x $y] } else { lappend fall [list $flop $x $y] }
+    }
+    set order {}
+    foreach half [list $rise $fall] direction {up down} {
+        set band_height [ord::microns_to_dbu 8.64]
+        set bands [dict create]
+        foreach item $half {
+            dict lappend bands [expr {[lindex $item 2] / $band_height}] $item
+        }
+        set keys [lsort -integer [dict keys $bands]]
+        if {$direction eq "down"} { set keys [lreverse $keys] }
+        set flip 0
+        foreach key $keys {
+            set band [lsort -integer -index 1 [dict get $bands $key]]
+            if {$flip} { set band [lreverse $band] }
+            foreach item $band { lappend order [lindex $item 0] }
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
+# Stitch the scan flops into balanced chains by location: vertical strips of equal count from west to east,
+# each from scan_in[i] to scan_out[i]. Writes the chain report.
+proc stitch_scan_chains {report} {
+    global scan_chains scan_buffer_master
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
+    set count [llength $flops]
+    if {!$count} { error "scan: no scan flops to stitch" }
+    set flops [lmap item [lsort -integer -index 0 [lmap flop $flops { list [lindex [inst_centre $flop] 0] $flop }]] {
+        lindex $item 1
+    }]
+
+    set tie_net [$block findNet scan_tie_low]
+    set channel [open $report w]
+    puts $channel "# chain scan_in scan_out flops first last"
+    set start 0
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+        set order [order_strip [lrange $flops $start [expr {$start + $length - 1}]]]
+        incr start $length
+
+        # A chain may not end on a synchronizer's first stage: end it on the last flop that is none
+        if {[is_first_stage [lindex $order end]]} {
+            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+                if {![is_first_stage [lindex $order $index]]} break
+            }
+            if {$index < 0} { error "scan: chain $chain holds only first stages" }
+            set flop [lindex $order $index]
+            set order [lreplace $order $index $index]
+            lappend order $flop
+        }
+
+        # scan_in[i] through a buffer to the first SI, each QN to the next SI
+        set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_in_buffer_$chain]
+        set net [odb::dbNet_create $block scan_in_buffer_${chain}_net]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $net
+            set qn [$flop findITerm QN]
+            if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "scan_chain_[string map {\\ ""} [$flop getName]]"] }
+            set net [$qn getNet]
+        }
+
+        # The last QN drives scan_out[i] through the port's buffer, which held it low
+        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set driver [$out_net getFirstOutput]
+        if {$driver ne "NULL" && [is_buffer_or_inverter [[$driver getInst] getMaster]]} {
+            set input [[$driver getInst] getFirstInput]
+            $input disconnect
+            $input connect $net
+        } else {
+            if {$driver ne "NULL"} { $driver disconnect }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_out_buffer_$chain]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out_net
+        }
+        lappend lengths [llength $order]
+        puts $channel [format "%2d scan_in\[%d\] scan_out\[%d\] %5d %s %s" $chain $chain $chain [llength $order] \
+            [[lindex $order 0] getName] [[lindex $order end] getName]]
+    }
+    close $channel
+
+    # The tie cell served only until now
+    if {[llength [$tie_net getITerms]] <= 1} {
+        foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $tie_net
+    }
+    log_step "scan: stitched $count flops into $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}

@@ -1,0 +1,72 @@
+# Tinian-PTW flow settings
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set slow_corner SS
+set flavours {L R SL}
+set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set layout_sdc constraints/layout.sdc
+set modes {func shift mbist}
+
+# Floorplan: a 2:1 die whose core holds the placed and routed cells at 63%
+set site asap7sc7p5t
+set core_margin 2.16
+set core_rows 648
+set core_sites 6560
+set die_aspect 2.0
+set utilization_target 63.0
+set north_band_depth 20.0
+set south_band_depth 84.0
+
+# Floorplan: pins alternate between two layers on each edge at a pitch on both layers' tracks
+set pin_order_file flow/tinian_ptw/pin_order.txt
+set pin_layers {M5 M7}
+set pin_pitch 0.192
+set pin_depth 0.2
+
+# Floorplan: directory banks along the south edge, each bank two mirrored pairs around a channel
+set directory_channel 8.0
+set directory_pair_gap 1.08
+set directory_bank_gap 2.16
+
+# Floorplan: line buffer pair under the memory pins, around one channel
+set line_buffer_channel 12.0
+
+# Floorplan: slot fence under the invalidation pins, slot state macros on its east side
+set slot_fence_density 0.55
+set slot_state_channel 6.0
+
+# Floorplan: keep-outs, taps and hold room
+set macro_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# Floorplan: routing layers and power grid
+set signal_layers M1-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.48 21.6 3.0}
+set m8_strap {1.6 1.2 10.8 2.0}
+set m9_strap {1.6 2.4 12.5 0.0}
+set bump_pitch 50.0
+set straps_file flow/tinian_ptw/straps.txt
+
+# Scan
+set scan_chains 16
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*u_reset_sync?stage1_q* *u_reset_sync?stage2_q* *u_tap?*}
+set scan_first_stages {*sync*stage1_q*}
+set scan_tie_master TIELOx1_ASAP7_75t_R
+set scan_buffer_master BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+set port_buffer_master BUFx2_ASAP7_75t_R
+set placed_utilization_window {56.0 63.0}
+set threads 4
