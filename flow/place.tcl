@@ -15,7 +15,7 @@ stitch_scan_chains [report_path scan_chains]
 
 # Place again with the chains, then repair drive and timing
 log_step "place: incremental global placement"
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 log_step "place: repair design"
 repair_design
