@@ -1,7 +1,12 @@
 # Tinian-PTW constraints for synthesis and layout
-# The functional clock with scan_en and the BIST select left free, so that one set of constraints covers the paths of all three modes.
+# The functional clock with scan_en and the BIST select left free, so that one set of constraints covers the
+# paths of all three modes and hold repair sees the shift paths.
 
 set mode layout
 set clk_period 952
 source constraints/clocks.sdc
 source constraints/interfaces.sdc
+
+# Leave scan_en itself untimed, because every sign-off mode holds it constant (low in func and mbist, high in
+# shift). Its tree then needs only the repairs of slew and load, not the speed of the functional clock.
+set_false_path -from [get_ports scan_en]

@@ -48,6 +48,18 @@ lassign $placed_utilization_window low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.2f %% placed, window %.1f to %.1f %% for a routed target of %.1f %%" $utilization $low $high $utilization_target]
 
+# Threshold mix: SLVT only where slack needs it, at most a quarter of the cells
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / max(1, $counted)}]
+verdict threshold_mix [expr {$share <= $slvt_limit}] [format "%.1f %% of %d cells SLVT, limit %.0f %%" $share $counted $slvt_limit]
+
 # Macros: inside the core, no overlaps, and no cells or rows in their halos
 set inside 1
 foreach inst $macros {
@@ -94,6 +106,34 @@ foreach inst [$block getInsts] {
 verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
 verdict macro_keepout [expr {![llength $intruders] && !$rows_in_halo}] \
     "[llength $intruders] cells and $rows_in_halo rows within $macro_halo um of a macro [lrange $intruders 0 4]"
+
+# Hold room: rows within reach of each macro's pin edge for a few hold buffers on every input
+set buffer_master [[ord::get_db] findMaster $hold_buffer_master]
+set buffer_area [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
+set reach [expr {round($hold_reach * $dbu)}]
+set short {}
+foreach inst $macros {
+    set inputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr inputs }
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+        set x1 [$box xMax]; set x2 [expr {[$box xMax] + $reach}]
+    } else {
+        set x1 [expr {[$box xMin] - $reach}]; set x2 [$box xMin]
+    }
+    set room 0.0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set width [expr {min($x2, [$rbox xMax]) - max($x1, [$rbox xMin])}]
+        set height [expr {min([$box yMax], [$rbox yMax]) - max([$box yMin], [$rbox yMin])}]
+        if {$width > 0 && $height > 0} { set room [expr {$room + [um $width] * [um $height]}] }
+    }
+    if {$room < $inputs * $hold_buffers_per_input * $buffer_area} { lappend short [plain [$inst getName]] }
+}
+verdict hold_room [expr {![llength $short]}] \
+    "rows within $hold_reach um of the pins for $hold_buffers_per_input buffers an input: [llength $short] macros short [lrange $short 0 2]"
 
 # Macro orientations: each mirrored pair has its pins facing across its own channel
 proc named_macros {pattern} {

@@ -142,3 +142,27 @@ proc place_slots {directory_top line_buffer_east} {
     }
     log_step "slot state: 3 macros at x [format %.2f $x]"
 }
+
+# Repair buffers join no group, so those that repair left inside the fence would be legalized outside it,
+# far from their nets. Give each cell that stands inside a fence and in no group to that fence's group.
+proc adopt_fence_cells {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "EXCLUSIVE"} continue
+        set group [lindex [$region getGroups] 0]
+        set boxes [$region getBoundaries]
+        set adopted 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
+            lassign [$inst getLocation] x y
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+        }
+        log_step "[$region getName]: $adopted new cells join the fence"
+    }
+}

@@ -21,6 +21,7 @@ log_step "place: repair design"
 repair_design
 log_step "place: repair timing"
 repair_timing -setup
+adopt_fence_cells
 detailed_placement
 check_placement
 

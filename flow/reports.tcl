@@ -62,7 +62,7 @@ proc format_figures {figures} {
 
 # Macros with their places, and the row area in reach of each macro's pins against the hold buffers it may need
 proc report_floorplan {} {
-    global hold_buffers_per_input hold_buffer_master macro_halo
+    global hold_buffers_per_input hold_buffer_master hold_reach
     set block [ord::get_db_block]
     set buffer_area [area_um2 [[ord::get_db] findMaster $hold_buffer_master]]
     set lines [list [format_figures [cell_figures]] "" "# macro master x y orientation inputs hold_room_um2 hold_need_um2"]
@@ -79,7 +79,7 @@ proc report_floorplan {} {
         }
         set box [$inst getBBox]
         set pins_west [expr {[$inst getOrient] in {R0 MX}}]
-        set reach [ord::microns_to_dbu 6.0]
+        set reach [ord::microns_to_dbu $hold_reach]
         if {$pins_west} {
             set x1 [expr {[$box xMin] - $reach}]; set x2 [$box xMin]
         } else {
@@ -87,7 +87,7 @@ proc report_floorplan {} {
         }
         set room [row_area $x1 [$box yMin] $x2 [$box yMax]]
         set need [expr {$inputs * $hold_buffers_per_input * $buffer_area}]
-        lappend lines [format "%s %s %.2f %.2f %s %d %.1f %.1f" [$inst getName] [$master getName] \
+        lappend lines [format "%s %s %.2f %.2f %s %d %.1f %.1f" [string map {\\ ""} [$inst getName]] [$master getName] \
             [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient] $inputs $room $need]
         if {$room < $need} { puts "Warning: [$inst getName] has [format %.1f $room] um2 of rows by its pins for [format %.1f $need] um2 of hold buffers" }
     }

@@ -43,6 +43,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set hold_buffers_per_input 5
 set hold_buffer_master BUFx2_ASAP7_75t_R
+set hold_reach 6.0
 
 # Floorplan: routing layers and power grid
 set signal_layers M1-M7
@@ -69,4 +70,5 @@ set scan_buffer_master BUFx2_ASAP7_75t_R
 set place_density 0.62
 set port_buffer_master BUFx2_ASAP7_75t_R
 set placed_utilization_window {56.0 63.0}
+set slvt_limit 25.0
 set threads 4
