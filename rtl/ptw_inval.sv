@@ -1,0 +1,151 @@
+// Invalidation and configuration port
+
+module ptw_inval
+  import ptw_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                hold,
+
+  // Port
+  input  logic                inv_valid,
+  output logic                inv_ready,
+  input  logic [1:0]          inv_op,
+  input  logic [71:0]         inv_data,
+
+  // Invalidation to the slots and the sweep
+  output message_t            message,
+  output logic                inval_taken,
+
+  // Configuration packets
+  output logic                config_write,
+  output logic                config_read,
+  output logic [7:0]          config_address,
+  output logic [63:0]         config_data,
+  output logic [TAG_BITS-1:0] config_tag,
+  input  logic                answer_busy,
+  input  logic                answer_done
+);
+
+  logic                handshake;
+  logic                is_invalidate;
+  logic [4:0]          level_mask;
+  logic [5:0]          size;
+  logic [2:0]          level;
+  logic [VPN_BITS-1:0] compare_mask;
+  logic                read_pending_next;
+  logic                busy_next;
+
+  logic                ready_q;
+  logic                message_valid_q;
+  logic                sweep_q;
+  logic                taken_q;
+  logic                write_q;
+  logic                read_pending_q;
+  logic                data_clk;
+  logic [71:0]         data_q;
+  logic [VPN_BITS-1:0] compare_mask_q;
+  logic [2:0]          level_q;
+
+  assign inv_ready = ready_q && !rst;
+  assign handshake = inv_valid && inv_ready;
+  assign is_invalidate = inv_op == OP_INVALIDATE;
+  assign level_mask = inv_data[71:67];
+  assign size = inv_data[50:45];
+
+  // Find the highest level in the mask
+  always_comb begin
+    level = 3'd0;
+    for (int index = 0; index < 5; index++) begin
+      if (level_mask[index]) begin
+        level = 3'(index + 1);
+      end
+    end
+  end
+
+  // Compare bits 44 down to the larger of the size and the level's span
+  // Bit i lies in the span of level i/9 + 1, and is compared only when the
+  // size is at most i and no level above that span is in the mask.
+  always_comb begin
+    for (int index = 0; index < VPN_BITS; index++) begin
+      compare_mask[index] = 6'(index) >= size && (level_mask >> (index / 9 + 1)) == 5'd0;
+    end
+  end
+
+  // Register the message
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_valid_q <= 1'b0;
+      sweep_q <= 1'b0;
+      taken_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      message_valid_q <= handshake && is_invalidate && level_mask != 5'd0;
+      sweep_q <= handshake && is_invalidate && level_mask[4:1] != 4'd0;
+      taken_q <= handshake && is_invalidate;
+      write_q <= handshake && inv_op == OP_CFG_WRITE;
+    end
+  end
+
+  ptw_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(handshake),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= inv_data;
+    compare_mask_q <= compare_mask;
+    level_q <= level;
+  end
+
+  assign message.valid = message_valid_q;
+  assign message.ctx = data_q[66:51];
+  assign message.base = data_q[44:0];
+  assign message.compare_mask = compare_mask_q;
+  assign message.level = level_q;
+  assign message.sweep = sweep_q;
+  assign inval_taken = taken_q;
+
+  // Pass configuration packets on
+  // A read waits here while the previous answer is not handshaken.
+  assign config_write = write_q;
+  assign config_read = read_pending_q && !answer_busy;
+  assign config_address = data_q[71:64];
+  assign config_data = data_q[63:0];
+  assign config_tag = data_q[TAG_BITS-1:0];
+
+  assign read_pending_next = (handshake && inv_op == OP_CFG_READ) || (read_pending_q && answer_busy);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending_q <= 1'b0;
+    end else begin
+      read_pending_q <= read_pending_next;
+    end
+  end
+
+  // Drop ready while a read will still wait next cycle
+  assign busy_next = config_read || (answer_busy && !answer_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !hold && !(read_pending_next && busy_next);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check that a waiting read is never overwritten
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(handshake && read_pending_q && answer_busy))
+        else $error("message taken over a waiting configuration read");
+    end
+  end
+`endif
+
+endmodule
