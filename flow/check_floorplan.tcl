@@ -231,6 +231,18 @@ foreach term [$block getBTerms] {
 if {$stray} { lappend problems "$stray pins off the north and south edges"; set pins_ok 0 }
 verdict pins $pins_ok "[llength [dict get $order north]] north and [llength [dict get $order south]] south pins in order [lrange $problems 0 4]"
 
+# Supplies: every cell's supply pins on the net of their kind
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} { incr unconnected }
+    }
+}
+verdict supplies [expr {!$unconnected}] "$unconnected supply pins off their nets"
+
 # Routing layers: signals up to the top signal layer, the two top layers for supplies alone
 set top_signal [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]

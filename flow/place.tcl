@@ -26,6 +26,7 @@ detailed_placement
 check_placement
 
 flow_hook place_end
+global_connect
 estimate_parasitics -placement
 report_stage place
 save_stage place

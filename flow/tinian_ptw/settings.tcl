@@ -46,7 +46,7 @@ set hold_buffer_master BUFx2_ASAP7_75t_R
 set hold_reach 6.0
 
 # Floorplan: routing layers and power grid
-set signal_layers M1-M7
+set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 set rail_width 0.018
