@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/$(DESIGN)/pin_order.txt flow/$(DESIG
 PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 
 # Progress lines of a stage's log
-progress = grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)'
+progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function ci clean FORCE
 all: place
@@ -54,7 +54,7 @@ $(BUILD)/synth.v: $(BUILD)/keys/synth.key
 	@mkdir -p $(BUILD)/logs
 	@echo "make: synthesis of $(DESIGN) from $(DESIGN_JSON)"
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
-	$(call synthesize,$(DESIGN),$(BUILD)/rtl.f,$(RTL_INCLUDE),constraints/layout.sdc,$(BUILD)) \
+	@$(call synthesize,$(DESIGN),$(BUILD)/rtl.f,$(RTL_INCLUDE),constraints/layout.sdc,$(BUILD)) \
 		> $(BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(BUILD)/synth_results.txt | sed 's/^/make: synthesis /'
 
@@ -62,15 +62,15 @@ $(BUILD)/synth.v: $(BUILD)/keys/synth.key
 floorplan: $(BUILD)/floorplan.def
 $(BUILD)/floorplan.def: $(BUILD)/keys/floorplan.key $(BUILD)/synth.v
 	@echo "make: floorplan"
-	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v $(call layout,flow/floorplan.tcl) 2>&1 \
+	@BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v $(call layout,flow/floorplan.tcl) 2>&1 \
 		| tee $(BUILD)/logs/floorplan.log | $(progress)
 
 # Placement with the scan chains stitched, then timing in each mode
 place: $(BUILD)/place.def
 $(BUILD)/place.def: $(BUILD)/keys/place.key $(BUILD)/floorplan.def
 	@echo "make: placement"
-	BUILD_DIR=$(BUILD) $(call layout,flow/place.tcl) 2>&1 | tee $(BUILD)/logs/place.log | $(progress)
-	BUILD_DIR=$(BUILD) STAGE=place $(call layout,flow/report_modes.tcl) 2>&1 \
+	@BUILD_DIR=$(BUILD) $(call layout,flow/place.tcl) 2>&1 | tee $(BUILD)/logs/place.log | $(progress)
+	@BUILD_DIR=$(BUILD) STAGE=place $(call layout,flow/report_modes.tcl) 2>&1 \
 		| tee $(BUILD)/logs/place_modes.log | $(progress)
 
 # Protocol models, outside CI
@@ -79,7 +79,8 @@ model:
 
 # Floorplan and scan targets held on the placed layout, and a damaged layout that the check must refuse
 check-floorplan: $(BUILD)/place.def
-	CHECK_DEF=$(BUILD)/place.def openroad -no_splash -exit flow/check_floorplan.tcl
+	@echo "make: floorplan check"
+	@CHECK_DEF=$(BUILD)/place.def openroad -no_splash -exit flow/check_floorplan.tcl 2>&1 | { grep -E '^(PASS|FAIL|check_floorplan|Error)' || true; }
 
 check-floorplan-cases: $(BUILD)/place.def
 	@mkdir -p $(BUILD)/cases

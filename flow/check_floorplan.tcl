@@ -1,5 +1,6 @@
 # Tinian-PTW floorplan and scan check
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets. Run by openroad from the project root.
+
+# Hold a placed DEF and the flow's settings to the floorplan and scan targets (openroad, from the project root)
 
 set design tinian_ptw
 source flow/$design/settings.tcl
@@ -26,15 +27,15 @@ proc verdict {name ok detail} {
     }
 }
 
-# Die: a 2:1 rectangle with its long edges north and south
+# Check for a 2:1 die with its long edges north and south
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict die [expr {abs($aspect - $die_aspect) < 0.005}] [format "%.2f x %.2f um, width over height %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 
-# Utilization of the placed stage: cells, taps and macros over the core. The tree, hold buffers and repair still
-# add 8 to 24% of the cell area (up to about 5 points), so the placed layout may lie up to 6 points under the
-# routed target of 63%, never over it.
+# Hold the placed utilization (cells, taps and macros over the core) to its window. The tree, hold buffers and
+# repair still add 8 to 24% of the cell area, up to about 5 points, so the placed layout may lie up to 6 points
+# under the routed target of 63%, never over it.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -48,7 +49,7 @@ lassign $placed_utilization_window low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.2f %% placed, window %.1f to %.1f %% for a routed target of %.1f %%" $utilization $low $high $utilization_target]
 
-# Threshold mix: SLVT only where slack needs it, at most a quarter of the cells
+# Hold SLVT to a quarter of the cells
 set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $slvt / max(1, $counted)}]
 verdict threshold_mix [expr {$share <= $slvt_limit}] [format "%.1f %% of %d cells SLVT, limit %.0f %%" $share $counted $slvt_limit]
 
-# Macros: inside the core, no overlaps, and no cells or rows in their halos
+# Check that macros lie inside the core, overlap nothing and have no cells or rows in their halos
 set inside 1
 foreach inst $macros {
     set box [$inst getBBox]
@@ -107,7 +108,7 @@ verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
 verdict macro_keepout [expr {![llength $intruders] && !$rows_in_halo}] \
     "[llength $intruders] cells and $rows_in_halo rows within $macro_halo um of a macro [lrange $intruders 0 4]"
 
-# Hold room: rows within reach of each macro's pin edge for a few hold buffers on every input
+# Check for rows by each macro's pin edge with room for a few hold buffers on every input
 set buffer_master [[ord::get_db] findMaster $hold_buffer_master]
 set buffer_area [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
 set reach [expr {round($hold_reach * $dbu)}]
@@ -135,7 +136,7 @@ foreach inst $macros {
 verdict hold_room [expr {![llength $short]}] \
     "rows within $hold_reach um of the pins for $hold_buffers_per_input buffers an input: [llength $short] macros short [lrange $short 0 2]"
 
-# Macro orientations: each mirrored pair has its pins facing across its own channel
+# Check that each mirrored pair faces its pins across its own channel
 proc named_macros {pattern} {
     set found [dict create]
     foreach inst $::macros {
@@ -175,7 +176,7 @@ dict for {key inst} $ways { if {[[$inst getBBox] yMax] > $south_top} { set bands
 foreach inst $macros { if {[[$inst getBBox] yMax] > $north_bottom} { set bands_ok 0 } }
 verdict bands $bands_ok "directory within the south $south_band_depth um, no macro in the north $north_band_depth um"
 
-# Slot fence: every cell of u_slots inside its region
+# Check that every cell of u_slots lies inside the fence
 set fence_ok 0
 set outside 0
 foreach region [$block getRegions] {
@@ -190,7 +191,7 @@ foreach region [$block getRegions] {
 }
 verdict slot_fence [expr {$fence_ok && !$outside}] "$outside slot cells outside the fence"
 
-# Pins: each edge in the frozen order, on alternating layers, at the pitch, on its layer's tracks
+# Check each edge's pins against the frozen order, the alternating layers and the pitch
 set order [read_pin_order $pin_order_file]
 set pins_ok 1
 set problems {}
@@ -231,7 +232,7 @@ foreach term [$block getBTerms] {
 if {$stray} { lappend problems "$stray pins off the north and south edges"; set pins_ok 0 }
 verdict pins $pins_ok "[llength [dict get $order north]] north and [llength [dict get $order south]] south pins in order [lrange $problems 0 4]"
 
-# Supplies: every cell's supply pins on the net of their kind
+# Check that every cell's supply pins are on the net of their kind
 set unconnected 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -243,7 +244,7 @@ foreach inst [$block getInsts] {
 }
 verdict supplies [expr {!$unconnected}] "$unconnected supply pins off their nets"
 
-# Routing layers: signals up to the top signal layer, the two top layers for supplies alone
+# Check that signals stop at M7 and that the two top layers carry supplies alone
 set top_signal [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
 set high_pins 0
@@ -258,7 +259,7 @@ set supply_ok 1
 foreach layer $supply_layers {
     if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top_level} { set supply_ok 0 }
 }
-# Signal nets carry no special wiring; routed signal wires stop at the router's top layer, which the settings give
+# Refuse special wiring on signal nets (routed signal wires stop at the router's top layer, which the settings give)
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getSWires]]} { set supply_ok 0 }
@@ -266,8 +267,8 @@ foreach net [$block getNets] {
 verdict routing_layers [expr {!$high_pins && $supply_ok && $top_signal eq "M7"}] \
     "signals on $signal_layers, $supply_layers for supplies alone; $high_pins signal pins above $top_signal"
 
-# Scan: every clk flop but the excluded ones on one of the chains, the chains balanced within one flop,
-# from scan_in[i] to scan_out[i], none ending on a synchronizer's first stage
+# Trace the chains from scan_in[i] to scan_out[i]. Every clk flop but the excluded ones must be on one, the
+# chains balanced within one flop, and none may end on a synchronizer's first stage.
 proc follow_to_scan_input {net} {
     set seen 0
     set queue [list $net]

@@ -9,10 +9,10 @@ read_constraints
 set_thread_count $threads
 flow_hook floorplan_begin
 
-# Scan flops first, so that the slot fence is sized with them
+# Swap in the scan flops first, so that the slot fence is sized with them
 swap_scan_flops
 
-# Die and core: 2:1 with the long edges north and south, the core a whole number of rows and sites
+# Size a 2:1 die with its long edges north and south, and a core of whole rows and sites
 set row_height 0.27
 set site_width 0.054
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
@@ -23,16 +23,17 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
-# Pins, macros and the slot fence
+# Place pins, macros and the slot fence
 place_ordered_pins
 set directory_top [place_directory]
 set line_buffer_east [place_line_buffer]
 place_slots $directory_top $line_buffer_east
 
-# Rows stop at the macros' halos; taps go into every row piece
+# Cut the rows at the macros' halos and put taps into every row piece
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Build and check the power grid
 build_grid
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

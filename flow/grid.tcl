@@ -1,6 +1,6 @@
 # Tinian-PTW power grid
 
-# Bump sites on a square pitch centred on the die, VDD and VSS in a checkerboard: a list of {net x y}
+# List the bump sites as {net x y}, on a square pitch centred on the die with VDD and VSS in a checkerboard
 proc bump_sites {} {
     global bump_pitch
     set die [[ord::get_db_block] getDieArea]
@@ -29,14 +29,14 @@ proc strap {layer setting {offset ""}} {
 proc build_grid {} {
     global rail_width m5_strap m6_strap m7_strap m8_strap m9_strap straps_file macro_masters macro_halo build_dir
 
-    # Supplies
+    # Connect the supplies
     add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
     global_connect
     set_voltage_domain -name CORE -power VDD -ground VSS
     define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
 
-    # Rails, the stock M5 and M6 straps, and sparse M7 straps under the power-only layers
+    # Draw the rails, the stock M5 and M6 straps, and sparse M7 straps under the power-only layers
     add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
     add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
     strap M5 $m5_strap
@@ -44,7 +44,7 @@ proc build_grid {} {
     strap M7 $m7_strap
     strap M8 $m8_strap
 
-    # M9 pairs straddle each bump column, so that every bump sits on a strap of its own net
+    # Centre an M9 pair on each bump column, so that every bump sits on a strap of its own net
     lassign [core_box] left bottom right top
     lassign $m9_strap width spacing pitch
     set column [lindex [lsort -real [lmap site [bump_sites] { lindex $site 1 }]] 0]
@@ -52,7 +52,7 @@ proc build_grid {} {
     if {$offset < 0} { set offset [expr {$offset + $pitch}] }
     strap M9 $m9_strap [format %.3f $offset]
 
-    # Added local straps
+    # Add the local straps of the table
     set channel [open $straps_file]
     foreach line [split [read $channel] \n] {
         if {[regexp {^\s*(#|$)} $line]} continue
@@ -62,7 +62,7 @@ proc build_grid {} {
     }
     close $channel
 
-    # Vias. The cut pitches keep V6, V7 and V8 arrays at the deck's spacing.
+    # Join the layers. The cut pitches keep the V6, V7 and V8 arrays at the deck's spacing.
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -70,14 +70,14 @@ proc build_grid {} {
     add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-    # Macros: their M4 supply pins join the M5 straps that cross them
+    # Join the macros' M4 supply pins to the M5 straps that cross them
     define_pdn_grid -name macros -voltage_domains {CORE} -macro -cells $macro_masters \
         -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
     add_pdn_connect -grid macros -layers {M4 M5}
 
     pdngen
 
-    # Feed points for the drop analysis: the M9 strap of each bump's net under the bump
+    # Write a feed point for the drop analysis on the M9 strap of each bump's net, under the bump
     set channel [open $build_dir/bumps.txt w]
     puts $channel "# net layer x y (um): one feed point a bump, on its net's M9 strap"
     foreach site [bump_sites] {

@@ -5,7 +5,7 @@ proc core_box {} {
     return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
 }
 
-# Macros whose instance name matches the pattern, as a dict of the captured index (or indices) to the instance
+# Find the macros whose instance name matches the pattern, as a dict of the captured indices to the instance
 proc find_macros {pattern} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -33,8 +33,8 @@ proc snap {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# Directory: banks 0 and 1 from the west edge, 2 and 3 to the east edge, along the south side of the core.
-# Each bank is two mirrored pairs of ways; each pair faces its pins across a channel.
+# Place the directory along the south side of the core, banks 0 and 1 from the west edge and 2 and 3 to the
+# east edge. Each bank is two mirrored pairs of ways, and each pair faces its pins across a channel.
 proc place_directory {} {
     global directory_channel directory_pair_gap directory_bank_gap
     set ways [find_macros {g_bank\[(\d+)\].*g_way\[(\d+)\].*u_macro$}]
@@ -58,7 +58,7 @@ proc place_directory {} {
     return [expr {$bottom + $height}]
 }
 
-# Centre x of a set of pins
+# Find the centre x of a set of pins
 proc pins_centre {patterns} {
     set sum 0.0
     set count 0
@@ -76,7 +76,7 @@ proc pins_centre {patterns} {
     return [ord::dbu_to_microns [expr {round($sum / $count)}]]
 }
 
-# Line buffer: a mirrored pair under the memory response data, line bits 255:0 on the west side
+# Place the line buffer as a mirrored pair under the memory response data, line bits 255:0 on the west side
 proc place_line_buffer {} {
     global line_buffer_channel north_band_depth macro_halo
     set halves [find_macros {u_line_buffer.*g_sram\[(\d+)\].*u_macro$}]
@@ -93,7 +93,7 @@ proc place_line_buffer {} {
     return [expr {$east + $width}]
 }
 
-# Slots: a fence under the invalidation pins, sized from the slot cells' area, with the slot state macros east of it
+# Fence the slots under the invalidation pins, sized from the slot cells' area, with the slot state macros east of it
 proc place_slots {directory_top line_buffer_east} {
     global slot_fence_density slot_state_channel north_band_depth macro_halo
     set block [ord::get_db_block]
@@ -128,7 +128,7 @@ proc place_slots {directory_top line_buffer_east} {
     foreach inst $members { $group addInst $inst }
     log_step "slots: [llength $members] cells, [format %.0f $area] um2, fence x [format %.2f $west] to [format %.2f $east], y [format %.2f $low] to [format %.2f $high]"
 
-    # Slot state macros face the fence with their pins, stacked in the middle band
+    # Stack the slot state macros in the middle band with their pins facing the fence
     set rows [find_macros {u_slot_state.*g_sram\[(\d+)\].*u_macro$}]
     if {[dict size $rows] != 3} { error "slot state: found [dict size $rows] macros, expected 3" }
     lassign [macro_size [dict get $rows 0]] macro_width macro_height

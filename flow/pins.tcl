@@ -1,6 +1,6 @@
 # Tinian-PTW pins
 
-# Read the pin order: a dict of edge to port names, west to east
+# Read the pin order as a dict of edge to port names, west to east
 proc read_pin_order {path} {
     set order [dict create north {} south {}]
     set channel [open $path]
@@ -13,7 +13,7 @@ proc read_pin_order {path} {
     return $order
 }
 
-# Track of a vertical layer nearest to x, in microns
+# Find the track of a vertical layer nearest to x, in microns
 proc nearest_track {layer x} {
     set block [ord::get_db_block]
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -58,7 +58,7 @@ proc place_ordered_pins {} {
         log_step "placed $count $edge pins from x [format %.3f $first]"
     }
 
-    # Every port must be in the order, and nothing else
+    # Refuse a netlist whose ports differ from the order
     set ports [lmap term [[ord::get_db_block] getBTerms] { $term getName }]
     set missing {}
     foreach port $ports {

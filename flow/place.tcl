@@ -5,10 +5,10 @@ load_stage floorplan
 set_thread_count $threads
 flow_hook place_begin
 
-# Buffers on the ports, which the scan ports get when they are stitched
+# Buffer the ports (the scan ports get theirs when the chains are stitched)
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
 
-# First global placement, which the chains are stitched on
+# Place once and stitch the chains by the places found
 log_step "place: global placement"
 global_placement -timing_driven -density $place_density
 stitch_scan_chains [report_path scan_chains]

@@ -7,7 +7,7 @@ read_db $build_dir/$stage.odb
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 
-# Each mode's own constraints, as sign-off reads them
+# Read each mode's own constraints, as sign-off does
 set libraries [lmap library [get_libs *] { get_name $library }]
 foreach mode $modes {
     set_mode $mode

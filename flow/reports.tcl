@@ -10,7 +10,7 @@ proc area_um2 {master} {
     return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Cells, areas, utilization and threshold mix of the block
+# Count cells, areas, utilization and the threshold mix of the block
 proc cell_figures {} {
     set figures [dict create cells 0 cell_area 0.0 taps 0 tap_area 0.0 macros 0 macro_area 0.0 scan_flops 0 flops 0]
     set flavour_count [dict create L 0 R 0 SL 0]
@@ -60,7 +60,7 @@ proc format_figures {figures} {
     return [join $lines \n]
 }
 
-# Macros with their places, and the row area in reach of each macro's pins against the hold buffers it may need
+# Report the macros with their places, and the row area by each macro's pins against the hold buffers it may need
 proc report_floorplan {} {
     global hold_buffers_per_input hold_buffer_master hold_reach
     set block [ord::get_db_block]
@@ -98,7 +98,7 @@ proc report_floorplan {} {
     log_step "floorplan report in $path"
 }
 
-# Row area inside a box, in um2 (rows that halos cut are left out)
+# Sum the row area inside a box in um2 (rows that halos cut are left out)
 proc row_area {x1 y1 x2 y2} {
     set total 0.0
     foreach row [[ord::get_db_block] getRows] {
@@ -114,7 +114,7 @@ proc row_area {x1 y1 x2 y2} {
     return $total
 }
 
-# Figures and the worst paths of a placed stage under the layout constraints
+# Report the figures and the worst paths of a placed stage under the layout constraints
 proc report_stage {stage} {
     set path [report_path $stage]
     set figures [cell_figures]

@@ -13,7 +13,7 @@ proc is_buffer_or_inverter {master} {
     return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
 }
 
-# The port that clocks a pin, through buffers, inverters and clock gates; "" if none is found
+# Find the port that clocks a pin, through buffers, inverters and clock gates, or "" if there is none
 proc clock_source {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -43,8 +43,8 @@ proc is_excluded {name} {
     return 0
 }
 
-# A synchronizer's first stage: a clk flop named as one, or one whose data cone, within a few gates, starts at a
-# register of another clock or at an input that the constraints leave asynchronous
+# Tell a synchronizer's first stage. It is a clk flop named as one, or one whose data cone, within a few gates,
+# starts at a register of another clock or at an asynchronous input.
 proc is_first_stage {inst} {
     global scan_first_stages
     set name [string map {\\ ""} [$inst getName]]
@@ -75,7 +75,7 @@ proc is_first_stage {inst} {
     return 0
 }
 
-# Swap each scannable clk flop for its scan twin. SE goes to scan_en and SI to a tie cell until the chains are stitched.
+# Swap each scannable clk flop for its scan twin. SE goes to scan_en, and SI to a tie cell until the chains are stitched.
 proc swap_scan_flops {} {
     global scan_swap scan_tie_master
     set block [ord::get_db_block]
@@ -123,8 +123,8 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order one strip of flops so that the chain climbs the west half and comes down the east half,
-# serpentine by rows in each, and so starts and ends near the south edge
+# Order one strip of flops so that the chain climbs the west half and comes down the east half, serpentine by
+# bands of rows in each, and so starts and ends near the south edge
 proc order_strip {flops} {
     set xs [lsort -integer [lmap flop $flops { lindex [inst_centre $flop] 0 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
@@ -154,8 +154,8 @@ proc order_strip {flops} {
     return $order
 }
 
-# Stitch the scan flops into balanced chains by location: vertical strips of equal count from west to east,
-# each from scan_in[i] to scan_out[i]. Writes the chain report.
+# Stitch the scan flops into balanced chains by location, in strips of equal count from west to east, each from
+# scan_in[i] to scan_out[i], and write the chain report
 proc stitch_scan_chains {report} {
     global scan_chains scan_buffer_master
     set block [ord::get_db_block]
@@ -179,7 +179,7 @@ proc stitch_scan_chains {report} {
         set order [order_strip [lrange $flops $start [expr {$start + $length - 1}]]]
         incr start $length
 
-        # A chain may not end on a synchronizer's first stage: end it on the last flop that is none
+        # End the chain on its last flop that is no synchronizer's first stage
         if {[is_first_stage [lindex $order end]]} {
             for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
                 if {![is_first_stage [lindex $order $index]]} break
@@ -190,7 +190,7 @@ proc stitch_scan_chains {report} {
             lappend order $flop
         }
 
-        # scan_in[i] through a buffer to the first SI, each QN to the next SI
+        # Join scan_in[i] through a buffer to the first SI, and each QN to the next SI
         set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_in_buffer_$chain]
         set net [odb::dbNet_create $block scan_in_buffer_${chain}_net]
@@ -205,7 +205,7 @@ proc stitch_scan_chains {report} {
             set net [$qn getNet]
         }
 
-        # The last QN drives scan_out[i] through the port's buffer, which held it low
+        # Drive scan_out[i] from the last QN through the port's buffer, which held it low
         set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         set driver [$out_net getFirstOutput]
         if {$driver ne "NULL" && [is_buffer_or_inverter [[$driver getInst] getMaster]]} {
@@ -224,7 +224,7 @@ proc stitch_scan_chains {report} {
     }
     close $channel
 
-    # The tie cell served only until now
+    # Remove the tie cell, which served only until now
     if {[llength [$tie_net getITerms]] <= 1} {
         foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
         odb::dbNet_destroy $tie_net

@@ -7,7 +7,7 @@ foreach part {pins macros grid scan reports} {
     source flow/$part.tcl
 }
 
-# Run a hook of the layout tool, if the tool layer gives one for this point
+# Run the layout tool's hook for this point, if the tool layer has one
 proc flow_hook {point} {
     if {![info exists ::env(FLOW_HOOKS)]} return
     set path [file join $::env(FLOW_HOOKS) $point.tcl]
@@ -42,7 +42,7 @@ proc read_libraries {} {
     }
 }
 
-# Constraints, wire values and the cells that layout may not use
+# Read the constraints, the wire values and the cells that layout may not use
 proc read_constraints {} {
     global platform_dir layout_sdc dont_use_cells
     read_sdc $layout_sdc
@@ -50,7 +50,7 @@ proc read_constraints {} {
     set_dont_use $dont_use_cells
 }
 
-# Signals end at M7, since M8 and M9 carry power alone; needs the tracks
+# Keep signals at M7 and below, since M8 and M9 carry power alone (needs the tracks)
 proc set_layers {} {
     global signal_layers clock_layers
     set_routing_layers -signal $signal_layers -clock $clock_layers
