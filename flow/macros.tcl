@@ -95,7 +95,7 @@ proc place_line_buffer {} {
 
 # Fence the slots under the invalidation pins, sized from the slot cells' area, with the slot state macros east of it
 proc place_slots {directory_top line_buffer_east} {
-    global slot_fence_density slot_state_channel north_band_depth macro_halo
+    global slot_fence_density slot_fence_max_density slot_state_channel north_band_depth macro_halo
     set block [ord::get_db_block]
     lassign [core_box] left bottom right top
 
@@ -110,15 +110,26 @@ proc place_slots {directory_top line_buffer_east} {
     }
     if {![llength $members]} { error "slots: no cell under u_slots" }
 
-    set low [expr {$directory_top + 2 * $macro_halo}]
-    set high [expr {$top - $north_band_depth}]
-    set width [expr {$area / $slot_fence_density / ($high - $low)}]
+    # Centre the fence under the invalidation pins at its density, between the line buffer and the slot state
+    # macros at the core's east edge. A fence that cannot get its density there stops the floorplan.
+    set rows [find_macros {u_slot_state.*g_sram\[(\d+)\].*u_macro$}]
+    if {[dict size $rows] != 3} { error "slot state: found [dict size $rows] macros, expected 3" }
+    lassign [macro_size [dict get $rows 0]] macro_width macro_height
+    set low [snap [expr {$directory_top + 2 * $macro_halo}] 0.27]
+    set high [snap [expr {$top - $north_band_depth}] 0.27]
+    set height [expr {$high - $low}]
+    set west_limit [expr {$line_buffer_east + 2 * $macro_halo + 2.0}]
+    set east_limit [expr {$right - $macro_width - $slot_state_channel}]
+    set width [expr {min($area / $slot_fence_density / $height, $east_limit - $west_limit)}]
     set centre [pins_centre {inv_*}]
-    set west [expr {max($centre - $width / 2.0, $line_buffer_east + 2 * $macro_halo + 2.0)}]
-    set west [snap $west 0.054]
+    set west [expr {max($centre - $width / 2.0, $west_limit)}]
+    set west [snap [expr {min($west, $east_limit - $width)}] 0.054]
     set east [snap [expr {$west + $width}] 0.054]
-    set low [snap $low 0.27]
-    set high [snap $high 0.27]
+    set density [expr {$area / (($east - $west) * $height)}]
+    if {$density > $slot_fence_max_density} {
+        error [format "slots: %.0f um2 of cells need %.0f um of fence width at most %.2f dense, %.0f um is free" \
+            $area [expr {$area / $slot_fence_max_density / $height}] $slot_fence_max_density [expr {$east_limit - $west_limit}]]
+    }
 
     set region [odb::dbRegion_create $block slots_fence]
     odb::dbBox_create $region [ord::microns_to_dbu $west] [ord::microns_to_dbu $low] \
@@ -126,12 +137,10 @@ proc place_slots {directory_top line_buffer_east} {
     $region setRegionType EXCLUSIVE
     set group [odb::dbGroup_create $region slots]
     foreach inst $members { $group addInst $inst }
-    log_step "slots: [llength $members] cells, [format %.0f $area] um2, fence x [format %.2f $west] to [format %.2f $east], y [format %.2f $low] to [format %.2f $high]"
+    log_step [format "slots: %d cells, %.0f um2, fence x %.2f to %.2f, y %.2f to %.2f, %.0f%% dense" [llength $members] \
+        $area $west $east $low $high [expr {100.0 * $density}]]
 
     # Stack the slot state macros in the middle band with their pins facing the fence
-    set rows [find_macros {u_slot_state.*g_sram\[(\d+)\].*u_macro$}]
-    if {[dict size $rows] != 3} { error "slot state: found [dict size $rows] macros, expected 3" }
-    lassign [macro_size [dict get $rows 0]] macro_width macro_height
     set x [snap [expr {$east + $slot_state_channel}] 0.054]
     set stack [expr {3 * $macro_height + 2 * 2 * $macro_halo}]
     set y [snap [expr {($low + $high - $stack) / 2.0}] 2.16]

@@ -35,6 +35,7 @@ set line_buffer_channel 12.0
 
 # Floorplan: slot fence under the invalidation pins, slot state macros on its east side
 set slot_fence_density 0.55
+set slot_fence_max_density 0.70
 set slot_state_channel 8.0
 
 # Floorplan: keep-outs, taps and hold room
