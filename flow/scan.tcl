@@ -220,7 +220,7 @@ proc stitch_scan_chains {report} {
         }
         lappend lengths [llength $order]
         puts $channel [format "%2d scan_in\[%d\] scan_out\[%d\] %5d %s %s" $chain $chain $chain [llength $order] \
-            [[lindex $order 0] getName] [[lindex $order end] getName]]
+            [string map {\\ ""} [[lindex $order 0] getName]] [string map {\\ ""} [[lindex $order end] getName]]]
     }
     close $channel
 
