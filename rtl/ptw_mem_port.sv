@@ -1,0 +1,508 @@
+// Memory read port
+
+module ptw_mem_port
+  import ptw_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+  input  logic                                 reset_start,
+
+  output logic                                 mem_req_valid,
+  input  logic                                 mem_req_ready,
+  output logic [63:0]                          mem_req_addr,
+  output logic [MEM_TAG_BITS-1:0]              mem_req_tag,
+  input  logic                                 mem_rsp_valid,
+  input  logic [MEM_TAG_BITS-1:0]              mem_rsp_tag,
+  input  logic                                 mem_rsp_error,
+  input  logic [LINE_BITS-1:0]                 mem_rsp_data,
+
+  input  logic [FRAME_BITS-1:0]                root_base,
+  input  alloc_t                               alloc,
+  input  resolve_t                             resolve,
+  input  message_t                             message,
+
+  input  logic [WALK_SLOTS-1:0]                slot_need_read,
+  input  logic [WALK_SLOTS-1:0]                slot_read_inflight,
+  input  logic [WALK_SLOTS-1:0]                slot_wait_restart,
+  input  logic [WALK_SLOTS-1:0]                poison_now,
+  input  logic [WALK_SLOTS-1:0][3:0]           slot_held,
+  input  logic [WALK_SLOTS-1:0][2:0]           slot_level,
+  input  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn,
+  input  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx,
+
+  output logic                                 issue_request,
+  output logic [SLOT_BITS-1:0]                 issue_slot,
+  output logic [2:0]                           issue_level,
+  input  logic                                 issue_grant,
+  input  logic [63:0]                          issue_word,
+  input  logic [3:0]                           pending_valid,
+  input  logic [3:0][SLOT_BITS-1:0]            pending_slot,
+  output logic                                 resolve_drop,
+
+  input  logic                                 commit_read_valid,
+  input  logic [SLOT_BITS-1:0]                 commit_read_slot,
+  input  logic [41:0]                          commit_read_line,
+  input  logic                                 take_busy,
+
+  output logic                                 line_intake_valid,
+  output logic                                 line_valid,
+  output logic [SLOT_BITS-1:0]                 line_slot,
+  output logic                                 line_error,
+  output logic [LINE_BITS-1:0]                 line_data,
+  output logic                                 buffer_write,
+
+  output logic                                 line_accept,
+  output logic                                 line_bypass,
+  output logic                                 read_load,
+  output logic [SLOT_BITS-1:0]                 read_load_slot,
+  output logic                                 issue_done,
+  output logic [SLOT_BITS-1:0]                 issue_done_slot,
+  output logic [2:0]                           issue_done_level,
+  output logic [PERM_BITS-1:0]                 issue_done_perm
+);
+
+  localparam int INDEX_BITS = $clog2(WALK_SLOTS);
+  localparam int LINE_ADDR_BITS = FRAME_BITS + 6;
+
+  // Pick the line with bits 8 to 3 of the table index of a level
+  function automatic logic [5:0] line_index(input logic [VPN_BITS-1:0] vpn, input logic [2:0] level);
+    case (level)
+      3'd1: return vpn[8:3];
+      3'd2: return vpn[17:12];
+      3'd3: return vpn[26:21];
+      3'd4: return vpn[35:30];
+      default: return vpn[44:39];
+    endcase
+  endfunction
+
+  // Compare a walk with the message at a given level
+  function automatic logic walk_matches(
+    input message_t               msg,
+    input logic [VPN_BITS-1:0]    vpn,
+    input logic [CTX_BITS-1:0]    ctx,
+    input logic [2:0]             level
+  );
+    return msg.valid && ctx == msg.ctx && level <= msg.level
+           && ((vpn ^ msg.base) & msg.compare_mask) == '0;
+  endfunction
+
+  // Find the lowest set bit in log depth
+  function automatic logic [WALK_SLOTS-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] requests);
+    logic [WALK_SLOTS-1:0] below;
+    below = requests << 1;
+    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return requests & ~below;
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
+    logic [SLOT_BITS-1:0] index;
+    logic [WALK_SLOTS-1:0] mask;
+    for (int b = 0; b < SLOT_BITS; b++) begin
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        mask[s] = ((s >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
+
+  // Copy requests for the resolve read
+  logic                       delay_valid_q [3];
+  logic [SLOT_BITS-1:0]       delay_slot_q [3];
+  logic [VPN_BITS-1:0]        delay_vpn_q [3];
+  logic [CTX_BITS-1:0]        delay_ctx_q [3];
+  logic [FRAME_BITS-1:0]      root_frame_q;
+
+  // Follow each request from its alloc to its resolve
+  // The lookup resolves exactly three cycles after the alloc, so this copy
+  // gives the page number and context without a 64:1 read of the slots.
+  for (genvar d = 0; d < 3; d++) begin : g_delay
+    logic                  stage_clk;
+    logic                  load;
+    logic [SLOT_BITS-1:0]  slot_q;
+    logic [VPN_BITS-1:0]   vpn_q;
+    logic [CTX_BITS-1:0]   ctx_q;
+    logic                  valid_q;
+
+    if (d == 0) begin : g_first
+      assign load = alloc.valid;
+    end else begin : g_next
+      assign load = delay_valid_q[d-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= load;
+      end
+    end
+
+    ptw_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    if (d == 0) begin : g_first_data
+      always_ff @(posedge stage_clk) begin
+        slot_q <= alloc.slot;
+        vpn_q <= alloc.vpn;
+        ctx_q <= alloc.ctx;
+      end
+    end else begin : g_next_data
+      always_ff @(posedge stage_clk) begin
+        slot_q <= delay_slot_q[d-1];
+        vpn_q <= delay_vpn_q[d-1];
+        ctx_q <= delay_ctx_q[d-1];
+      end
+    end
+
+    if (d == 2) begin : g_root
+      always_ff @(posedge stage_clk) begin
+        root_frame_q <= root_base + FRAME_BITS'(delay_ctx_q[1]);
+      end
+    end
+
+    assign delay_valid_q[d] = valid_q;
+    assign delay_slot_q[d] = slot_q;
+    assign delay_vpn_q[d] = vpn_q;
+    assign delay_ctx_q[d] = ctx_q;
+  end
+
+  // Resolve read
+
+  logic                       resolve_wait;
+  logic                       resolve_match;
+  logic                       resolve_read;
+  logic [2:0]                 resolve_level;
+  logic [FRAME_BITS-1:0]      resolve_frame;
+  logic [LINE_ADDR_BITS-1:0]  resolve_line;
+
+  assign resolve_wait = slot_wait_restart[resolve.slot[INDEX_BITS-1:0]];
+  assign resolve_match = walk_matches(message, delay_vpn_q[2], delay_ctx_q[2], 3'd2);
+
+  // Read below the deepest hit, or the root after a poisoned lookup
+  always_comb begin
+    resolve_level = 3'd5;
+    resolve_frame = root_frame_q;
+    if (!resolve_wait) begin
+      for (int k = BANKS - 1; k >= 0; k--) begin
+        if (resolve.hit[k]) begin
+          resolve_level = 3'(k + 1);
+          resolve_frame = resolve.frame[k];
+        end
+      end
+    end
+  end
+
+  assign resolve_line = {resolve_frame, line_index(delay_vpn_q[2], resolve_level)};
+  assign resolve_read = resolve.valid && !resolve_match;
+  assign resolve_drop = resolve_match || resolve_wait;
+
+  // Slow path: pick a slot that needs a read
+
+  logic                       stage_valid_q;
+  logic                       hold_valid_q;
+  logic [WALK_SLOTS-1:0]      pick_onehot;
+  logic                       pick_any;
+  logic [SLOT_BITS-1:0]       pick_slot;
+  logic [2:0]                 pick_level;
+  logic [3:0]                 pick_held;
+  logic [VPN_BITS-1:0]        pick_vpn;
+  logic [CTX_BITS-1:0]        pick_ctx;
+  logic                       pick_poison;
+  logic                       pick_held_here;
+  logic                       pick_pending_here;
+  logic                       pick_root;
+  logic                       pick_go;
+
+  assign pick_onehot = lowest_slot(slot_need_read);
+  assign pick_any = slot_need_read != '0 && !stage_valid_q && !hold_valid_q;
+  assign pick_slot = encode_slot(pick_onehot);
+
+  // Read the picked slot through its one-hot select
+  always_comb begin
+    pick_level = '0;
+    pick_held = '0;
+    pick_vpn = '0;
+    pick_ctx = '0;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      pick_level = pick_level | ({3{pick_onehot[s]}} & slot_level[s]);
+      pick_held = pick_held | ({4{pick_onehot[s]}} & slot_held[s]);
+      pick_vpn = pick_vpn | ({VPN_BITS{pick_onehot[s]}} & slot_vpn[s]);
+      pick_ctx = pick_ctx | ({CTX_BITS{pick_onehot[s]}} & slot_ctx[s]);
+    end
+  end
+
+  assign pick_poison = (pick_onehot & poison_now) != '0;
+
+  // Read the frame word if held, wait for a resolve word still pending,
+  // else fall back to the root
+  always_comb begin
+    pick_held_here = 1'b0;
+    pick_pending_here = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (pick_level == 3'(k + 1)) begin
+        pick_held_here = pick_held[k];
+        pick_pending_here = pending_valid[k] && pending_slot[k] == pick_slot;
+      end
+    end
+  end
+
+  assign pick_root = !pick_held_here && !pick_pending_here;
+
+  assign issue_request = pick_any && pick_held_here;
+  assign issue_slot = pick_slot;
+  assign issue_level = pick_level;
+
+  assign pick_go = pick_any && !pick_poison && (pick_root || issue_grant);
+
+  // Slow path: form the address a cycle later
+
+  logic [SLOT_BITS-1:0]       stage_slot_q;
+  logic [2:0]                 stage_level_q;
+  logic                       stage_root_q;
+  logic [VPN_BITS-1:0]        stage_vpn_q;
+  logic [CTX_BITS-1:0]        stage_ctx_q;
+  logic                       stage_clk;
+  logic                       stage_match;
+  logic                       stage_ok;
+  logic [2:0]                 stage_read_level;
+  logic [FRAME_BITS-1:0]      stage_frame;
+  logic [LINE_ADDR_BITS-1:0]  stage_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= pick_go;
+    end
+  end
+
+  ptw_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(pick_go),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_slot_q <= pick_slot;
+    stage_level_q <= pick_level;
+    stage_root_q <= pick_root;
+    stage_vpn_q <= pick_vpn;
+    stage_ctx_q <= pick_ctx;
+  end
+
+  // Compare at the level the slot holds, before the root fallback moves it
+  assign stage_match = walk_matches(message, stage_vpn_q, stage_ctx_q, stage_level_q);
+  assign stage_ok = stage_valid_q && !stage_match;
+
+  assign stage_read_level = stage_root_q ? 3'd5 : stage_level_q;
+  assign stage_frame = stage_root_q ? root_base + FRAME_BITS'(stage_ctx_q) : issue_word[FRAME_BITS-1:0];
+  assign stage_line = {stage_frame, line_index(stage_vpn_q, stage_read_level)};
+
+  assign issue_done = stage_ok;
+  assign issue_done_slot = stage_slot_q;
+  assign issue_done_level = stage_read_level;
+  assign issue_done_perm = stage_root_q ? '1 : issue_word[FRAME_BITS +: PERM_BITS];
+
+  // Slow path: hold the read until the request register takes it
+
+  logic [SLOT_BITS-1:0]       hold_slot_q;
+  logic [2:0]                 hold_level_q;
+  logic [VPN_BITS-1:0]        hold_vpn_q;
+  logic [CTX_BITS-1:0]        hold_ctx_q;
+  logic [LINE_ADDR_BITS-1:0]  hold_line_q;
+  logic                       hold_clk;
+  logic                       hold_load;
+  logic                       hold_match;
+  logic                       hold_ok;
+
+  assign hold_match = walk_matches(message, hold_vpn_q, hold_ctx_q, hold_level_q);
+  assign hold_ok = hold_valid_q && !hold_match;
+
+  // Memory request register
+
+  logic                       req_valid_q;
+  logic [SLOT_BITS-1:0]       req_slot_q;
+  logic [LINE_ADDR_BITS-1:0]  req_line_q;
+  logic                       req_clk;
+  logic                       loadable;
+  logic                       take_commit;
+  logic                       take_resolve;
+  logic                       take_hold;
+  logic                       take_stage;
+  logic [SLOT_BITS-1:0]       load_slot;
+  logic [LINE_ADDR_BITS-1:0]  load_line;
+  logic                       epoch_q;
+
+  // Take the commit read first, then the resolve read, then the slow path
+  assign loadable = !req_valid_q || mem_req_ready;
+  assign take_commit = loadable && commit_read_valid;
+  assign take_resolve = loadable && !commit_read_valid && resolve_read;
+  assign take_hold = loadable && !commit_read_valid && !resolve_read && hold_ok;
+  assign take_stage = loadable && !commit_read_valid && !resolve_read && !hold_valid_q && stage_ok;
+  assign read_load = take_commit || take_resolve || take_hold || take_stage;
+
+  always_comb begin
+    if (commit_read_valid) begin
+      load_slot = commit_read_slot;
+      load_line = commit_read_line;
+    end else if (resolve_read) begin
+      load_slot = resolve.slot;
+      load_line = resolve_line;
+    end else if (hold_valid_q) begin
+      load_slot = hold_slot_q;
+      load_line = hold_line_q;
+    end else begin
+      load_slot = stage_slot_q;
+      load_line = stage_line;
+    end
+  end
+
+  assign read_load_slot = load_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid_q <= 1'b0;
+    end else if (read_load) begin
+      req_valid_q <= 1'b1;
+    end else if (mem_req_ready) begin
+      req_valid_q <= 1'b0;
+    end
+  end
+
+  ptw_clock_gate u_req_gate (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_slot_q <= load_slot;
+    req_line_q <= load_line;
+  end
+
+  // Park a slow-path read that the request register cannot take now
+  assign hold_load = stage_ok && !take_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid_q <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid_q <= 1'b1;
+    end else if (hold_match || take_hold) begin
+      hold_valid_q <= 1'b0;
+    end
+  end
+
+  ptw_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_slot_q <= stage_slot_q;
+    hold_level_q <= stage_read_level;
+    hold_vpn_q <= stage_vpn_q;
+    hold_ctx_q <= stage_ctx_q;
+    hold_line_q <= stage_line;
+  end
+
+  // Toggle the epoch at each core reset
+  // The epoch is not reset, so a line of a read from before the reset can
+  // never match a new walk in the same slot.
+  always_ff @(posedge clk) begin
+    if (reset_start) begin
+      epoch_q <= !epoch_q;
+    end
+  end
+
+  assign mem_req_valid = req_valid_q && !rst;
+  assign mem_req_addr = {16'b0, req_line_q, 6'b0};
+  assign mem_req_tag = {epoch_q, req_slot_q};
+
+  // Line intake
+
+  logic                       rsp_valid_q;
+  logic [MEM_TAG_BITS-1:0]    rsp_tag_q;
+  logic                       rsp_error_q;
+  logic [LINE_BITS-1:0]       rsp_data_q;
+  logic                       rsp_clk;
+  logic [SLOT_BITS-1:0]       rsp_slot;
+  logic                       rsp_accept;
+  logic                       rsp_use;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= mem_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_rsp_valid) begin
+      rsp_tag_q <= mem_rsp_tag;
+      rsp_error_q <= mem_rsp_error;
+    end
+  end
+
+  ptw_clock_gate u_rsp_gate (
+    .clk(clk),
+    .enable(mem_rsp_valid),
+    .test_enable(scan_en),
+    .gated_clk(rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_data_q <= mem_rsp_data;
+  end
+
+  // Drop a line of the old epoch or for a slot that is not waiting
+  assign rsp_slot = rsp_tag_q[SLOT_BITS-1:0];
+  assign rsp_accept = rsp_valid_q
+                      && rsp_tag_q[SLOT_BITS] == epoch_q
+                      && int'(rsp_slot) < WALK_SLOTS
+                      && slot_read_inflight[rsp_slot[INDEX_BITS-1:0]];
+
+  // Discard the line of a poisoned walk, else pass it to the engine or
+  // write it into the buffer
+  assign rsp_use = rsp_accept && !slot_wait_restart[rsp_slot[INDEX_BITS-1:0]];
+
+  assign line_intake_valid = rsp_valid_q;
+  assign line_valid = rsp_use && !take_busy;
+  assign line_slot = rsp_slot;
+  assign line_error = rsp_error_q;
+  assign line_data = rsp_data_q;
+  assign buffer_write = rsp_use && take_busy;
+
+  assign line_accept = rsp_accept;
+  assign line_bypass = line_valid;
+
+`ifndef SYNTHESIS
+  // Check that the request copy tracks the lookup
+  a_resolve_tracks_alloc: assert property (@(posedge clk) disable iff (rst)
+    resolve.valid |-> delay_valid_q[2] && delay_slot_q[2] == resolve.slot);
+
+  // Check the slow path state
+  a_pick_level: assert property (@(posedge clk) disable iff (rst)
+    pick_any |-> pick_level inside {[3'd1:3'd5]});
+  a_stage_hold_exclusive: assert property (@(posedge clk) disable iff (rst)
+    !(stage_valid_q && hold_valid_q));
+
+  // Check that a loaded read belongs to a walk that is not poisoned now
+  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst)
+    read_load |-> !poison_now[load_slot[INDEX_BITS-1:0]]);
+`endif
+
+endmodule

@@ -1,0 +1,382 @@
+// Response port
+
+module ptw_rsp_port
+  import ptw_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+
+  output logic                                 rsp_valid,
+  input  logic                                 rsp_ready,
+  output logic [PTE_BITS-1:0]                  rsp_entry,
+  output logic [1:0]                           rsp_size,
+  output logic [PERM_BITS-1:0]                 rsp_perm,
+  output logic [STATUS_BITS-1:0]               rsp_status,
+  output logic [CTX_BITS-1:0]                  rsp_ctx,
+  output logic [TAG_BITS-1:0]                  rsp_tag,
+
+  input  logic                                 commit_valid,
+  input  logic                                 commit_kill,
+  input  logic [SLOT_BITS-1:0]                 commit_slot,
+  input  logic [PTE_BITS-1:0]                  commit_entry,
+  input  logic [1:0]                           commit_size,
+  input  logic [PERM_BITS-1:0]                 commit_perm,
+  input  logic [STATUS_BITS-1:0]               commit_status,
+  input  logic [CTX_BITS-1:0]                  commit_ctx,
+  input  logic [TAG_BITS-1:0]                  commit_tag,
+  output logic                                 direct_ready,
+  output logic                                 queue_ready,
+
+  input  logic [WALK_SLOTS-1:0]                poison_now,
+  input  logic [WALK_SLOTS-1:0]                slot_parked,
+  input  logic [WALK_SLOTS-1:0]                slot_done,
+  input  logic [WALK_SLOTS-1:0][1:0]           slot_port,
+
+  output logic                                 unpark_request,
+  output logic [SLOT_BITS-1:0]                 unpark_slot,
+  input  logic                                 unpark_grant,
+  input  logic [PTE_BITS-1:0]                  unpark_entry,
+  input  logic [63:0]                          unpark_info,
+
+  input  config_response_t                     config_response,
+  output logic                                 config_taken,
+  output logic                                 config_done,
+
+  output logic                                 load_valid,
+  output logic [SLOT_BITS-1:0]                 load_slot,
+  output logic                                 walk_done,
+  output logic [SLOT_BITS-1:0]                 walk_done_slot
+);
+
+  localparam int DEPTH = 4;
+  localparam int INDEX_BITS = $clog2(WALK_SLOTS);
+
+  typedef struct packed {
+    logic [PTE_BITS-1:0]    entry;
+    logic [1:0]             size;
+    logic [PERM_BITS-1:0]   perm;
+    logic [STATUS_BITS-1:0] status;
+    logic [CTX_BITS-1:0]    ctx;
+    logic [TAG_BITS-1:0]    tag;
+  } response_t;
+
+  // Find the lowest set bit in log depth
+  function automatic logic [WALK_SLOTS-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] requests);
+    logic [WALK_SLOTS-1:0] below;
+    below = requests << 1;
+    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return requests & ~below;
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
+    logic [SLOT_BITS-1:0] index;
+    logic [WALK_SLOTS-1:0] mask;
+    for (int b = 0; b < SLOT_BITS; b++) begin
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        mask[s] = ((s >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [DEPTH-1:0] lowest_entry(input logic [DEPTH-1:0] requests);
+    logic [DEPTH-1:0] below;
+    below = '0;
+    for (int i = 1; i < DEPTH; i++) begin
+      below[i] = below[i-1] || requests[i-1];
+    end
+    return requests & ~below;
+  endfunction
+
+  function automatic logic [DEPTH-1:0] highest_entry(input logic [DEPTH-1:0] requests);
+    logic [DEPTH-1:0] above;
+    above = '0;
+    for (int i = DEPTH - 2; i >= 0; i--) begin
+      above[i] = above[i+1] || requests[i+1];
+    end
+    return requests & ~above;
+  endfunction
+
+  logic                       out_valid_q;
+  logic                       out_config_q;
+  logic [SLOT_BITS-1:0]       out_slot_q;
+  response_t                  out_q;
+  logic [DEPTH-1:0]           entry_valid_q;
+  logic [DEPTH-1:0]           entry_reserved_q;
+  logic [SLOT_BITS-1:0]       entry_slot_q [DEPTH];
+  response_t                  entry_q [DEPTH];
+  logic                       arrive_valid_q;
+  logic [DEPTH-1:0]           arrive_onehot_q;
+  logic [SLOT_BITS-1:0]       arrive_slot_q;
+
+  logic                       config_valid;
+  logic                       handshake;
+  logic                       out_free;
+  logic [DEPTH-1:0]           open;
+  logic                       open_many;
+  logic                       commit_direct;
+  logic                       commit_queue;
+  logic [DEPTH-1:0]           commit_entry_onehot;
+  logic [DEPTH-1:0]           reserve_onehot;
+  logic [DEPTH-1:0]           arrive_onehot;
+  logic                       arrive_alive;
+  logic [DEPTH-1:0]           entry_poison;
+  logic [DEPTH-1:0]           head;
+  logic [DEPTH-1:0]           head_take;
+  logic                       load_config;
+  logic                       load_commit;
+  logic                       load_queue;
+  logic                       load_any;
+  logic [SLOT_BITS-1:0]       head_slot;
+  response_t                  head_response;
+  response_t                  commit_response;
+  response_t                  config_answer;
+  response_t                  arrive_response;
+  response_t                  out_d;
+  logic [WALK_SLOTS-1:0]      parked_here;
+  logic [WALK_SLOTS-1:0]      parked_first;
+
+  // Gather payloads
+  assign commit_response = '{
+    entry: commit_entry,
+    size: commit_size,
+    perm: commit_perm,
+    status: commit_status,
+    ctx: commit_ctx,
+    tag: commit_tag
+  };
+
+  assign config_answer = '{
+    entry: config_response.data,
+    size: 2'd0,
+    perm: '0,
+    status: config_response.status,
+    ctx: '0,
+    tag: config_response.tag
+  };
+
+  assign arrive_response = '{
+    entry: unpark_entry,
+    size: unpark_info[63:62],
+    perm: unpark_info[61:54],
+    status: unpark_info[53:51],
+    ctx: unpark_info[50:35],
+    tag: unpark_info[34:0]
+  };
+
+  // Answer configuration reads on port 0 only
+  assign config_valid = (PORT == 0) && config_response.valid;
+
+  assign handshake = out_valid_q && rsp_ready;
+  assign out_free = !out_valid_q || handshake;
+
+  // Report where a commit can go, from registers only
+  assign open = ~entry_valid_q & ~entry_reserved_q;
+  assign direct_ready = !out_valid_q && (entry_valid_q == '0) && !config_valid;
+  assign queue_ready = open != '0;
+
+  assign commit_direct = commit_valid && direct_ready;
+  assign commit_queue = commit_valid && !direct_ready && queue_ready;
+  assign commit_entry_onehot = commit_queue ? lowest_entry(open) : '0;
+
+  // Look up poison of every queued slot
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry_poison
+    assign entry_poison[i] = poison_now[entry_slot_q[i][INDEX_BITS-1:0]];
+  end
+
+  // Offer the oldest-placed entry only
+  // The head is chosen from registered valid bits, and a poisoned head loads
+  // nothing this cycle. This keeps the poison select off the priority logic.
+  assign head = lowest_entry(entry_valid_q);
+  assign head_take = head & ~entry_poison;
+
+  always_comb begin
+    head_slot = '0;
+    head_response = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head[i]) begin
+        head_slot = entry_slot_q[i];
+        head_response = entry_q[i];
+      end
+    end
+  end
+
+  // Choose the output register source
+  assign load_config = out_free && config_valid;
+  assign load_commit = out_free && !config_valid && commit_direct && !commit_kill;
+  assign load_queue = out_free && !config_valid && !commit_direct && (head_take != '0);
+  assign load_any = load_config || load_commit || load_queue;
+
+  always_comb begin
+    if (load_config) begin
+      out_d = config_answer;
+    end else if (load_commit) begin
+      out_d = commit_response;
+    end else begin
+      out_d = head_response;
+    end
+  end
+
+  // Hold the output until its handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+    end else if (load_any) begin
+      out_valid_q <= 1'b1;
+    end else if (handshake) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_any) begin
+      out_config_q <= load_config;
+      out_slot_q <= load_commit ? commit_slot : head_slot;
+    end
+  end
+
+  logic out_clk;
+
+  ptw_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(load_any),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_q <= out_d;
+  end
+
+  // Find the lowest parked slot of this port
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_parked
+    assign parked_here[s] = slot_parked[s] && slot_port[s] == 2'(PORT);
+  end
+
+  assign parked_first = lowest_slot(parked_here);
+  assign unpark_slot = encode_slot(parked_first);
+
+  // Reserve a queue entry for each unpark read
+  // A commit in this cycle may take the lowest open entry, so the reservation
+  // takes the highest and asks for two open entries when a commit is present.
+  assign open_many = (open & (open - DEPTH'(1))) != '0;
+  assign unpark_request = (parked_here != '0) && (open_many || (queue_ready && !commit_valid));
+  assign reserve_onehot = unpark_grant ? highest_entry(open) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_valid_q <= 1'b0;
+    end else begin
+      arrive_valid_q <= unpark_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unpark_grant) begin
+      arrive_onehot_q <= reserve_onehot;
+      arrive_slot_q <= unpark_slot;
+    end
+  end
+
+  // Accept the unparked words unless the slot restarted meanwhile
+  assign arrive_onehot = arrive_valid_q ? arrive_onehot_q : '0;
+  assign arrive_alive = slot_done[arrive_slot_q[INDEX_BITS-1:0]] && !poison_now[arrive_slot_q[INDEX_BITS-1:0]];
+
+  // Update queue entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic      entry_clk;
+    logic      entry_write;
+    response_t payload_q;
+
+    assign entry_write = commit_entry_onehot[i] || arrive_onehot[i];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid_q[i] <= 1'b0;
+        entry_reserved_q[i] <= 1'b0;
+      end else begin
+        if (commit_entry_onehot[i]) begin
+          entry_valid_q[i] <= !commit_kill;
+        end else if (arrive_onehot[i]) begin
+          entry_valid_q[i] <= arrive_alive;
+        end else if (entry_poison[i] || (load_queue && head[i])) begin
+          entry_valid_q[i] <= 1'b0;
+        end
+
+        if (reserve_onehot[i]) begin
+          entry_reserved_q[i] <= 1'b1;
+        end else if (arrive_onehot[i]) begin
+          entry_reserved_q[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        entry_slot_q[i] <= commit_entry_onehot[i] ? commit_slot : arrive_slot_q;
+      end
+    end
+
+    ptw_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      payload_q <= commit_entry_onehot[i] ? commit_response : arrive_response;
+    end
+
+    assign entry_q[i] = payload_q;
+  end
+
+  // Drive the pins
+  assign rsp_valid = out_valid_q && !rst;
+  assign rsp_entry = out_q.entry;
+  assign rsp_size = out_q.size;
+  assign rsp_perm = out_q.perm;
+  assign rsp_status = out_q.status;
+  assign rsp_ctx = out_q.ctx;
+  assign rsp_tag = out_q.tag;
+
+  // Report loads and handshakes of walk responses
+  assign config_taken = load_config;
+  assign config_done = handshake && out_config_q;
+  assign load_valid = load_commit || load_queue;
+  assign load_slot = load_commit ? commit_slot : head_slot;
+  assign walk_done = handshake && !out_config_q;
+  assign walk_done_slot = out_slot_q;
+
+`ifndef SYNTHESIS
+  // Check the queue bookkeeping
+  a_arrive_reserved: assert property (@(posedge clk) disable iff (rst)
+    arrive_valid_q |-> $onehot(arrive_onehot_q) && (arrive_onehot_q & ~entry_reserved_q) == '0
+      && (arrive_onehot_q & entry_valid_q) == '0);
+  a_reserve_open: assert property (@(posedge clk) disable iff (rst)
+    unpark_grant |-> unpark_request && (reserve_onehot & commit_entry_onehot) == '0);
+  a_slot_in_range: assert property (@(posedge clk) disable iff (rst)
+    commit_valid |-> int'(commit_slot) < WALK_SLOTS);
+
+  // Check that a slot has one response here at most
+  always @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (!rst && entry_valid_q[i] && entry_valid_q[j]) begin
+          a_entry_unique: assert (entry_slot_q[i] != entry_slot_q[j]);
+        end
+      end
+      if (!rst && entry_valid_q[i] && out_valid_q && !out_config_q) begin
+        a_output_unique: assert (entry_slot_q[i] != out_slot_q);
+      end
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,498 @@
+// Walk slots
+
+module ptw_slots
+  import ptw_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+
+  input  alloc_t                               alloc,
+  input  message_t                             message,
+  input  resolve_t                             resolve,
+
+  input  logic                                 line_accept,
+  input  logic                                 line_bypass,
+  input  logic [SLOT_BITS-1:0]                 line_slot,
+  input  logic                                 line_error,
+  input  logic                                 read_load,
+  input  logic [SLOT_BITS-1:0]                 read_load_slot,
+  input  logic                                 issue_done,
+  input  logic [SLOT_BITS-1:0]                 issue_done_slot,
+  input  logic [2:0]                           issue_done_level,
+  input  logic [PERM_BITS-1:0]                 issue_done_perm,
+
+  input  logic                                 pick_valid,
+  input  logic [SLOT_BITS-1:0]                 pick_slot,
+  input  logic                                 commit_valid,
+  input  logic [SLOT_BITS-1:0]                 commit_slot,
+  input  logic                                 commit_next,
+  input  logic [2:0]                           commit_level,
+  input  logic [PERM_BITS-1:0]                 commit_perm,
+  input  logic                                 commit_park,
+
+  input  logic [3:0]                           held_set_valid,
+  input  logic [3:0][SLOT_BITS-1:0]            held_set_slot,
+  input  logic                                 unpark_valid,
+  input  logic [SLOT_BITS-1:0]                 unpark_slot,
+  input  logic                                 pending_empty,
+
+  input  logic [PORTS-1:0]                     load_valid,
+  input  logic [PORTS-1:0][SLOT_BITS-1:0]      load_slot,
+  input  logic [PORTS-1:0]                     walk_done,
+  input  logic [PORTS-1:0][SLOT_BITS-1:0]      walk_done_slot,
+
+  output logic [SLOT_BITS-1:0]                 next_free_slot,
+  output logic [6:0]                           free_slots,
+  output logic [7:0]                           slots_in_use,
+  output logic                                 core_idle,
+  output logic                                 poison_any,
+  output logic [WALK_SLOTS-1:0]                poison_now,
+
+  output logic [WALK_SLOTS-1:0]                slot_valid,
+  output logic [WALK_SLOTS-1:0]                slot_need_read,
+  output logic [WALK_SLOTS-1:0]                slot_read_inflight,
+  output logic [WALK_SLOTS-1:0]                slot_wait_restart,
+  output logic [WALK_SLOTS-1:0]                slot_line_ready,
+  output logic [WALK_SLOTS-1:0]                slot_line_error,
+  output logic [WALK_SLOTS-1:0]                slot_parked,
+  output logic [WALK_SLOTS-1:0]                slot_done,
+  output logic [WALK_SLOTS-1:0][3:0]           slot_held,
+  output logic [WALK_SLOTS-1:0][2:0]           slot_level,
+  output logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm,
+  output logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn,
+  output logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx,
+  output logic [WALK_SLOTS-1:0][TAG_BITS-1:0]  slot_tag,
+  output logic [WALK_SLOTS-1:0][1:0]           slot_port
+);
+
+  typedef enum logic [1:0] {
+    PHASE_LOOKUP = 2'd0,
+    PHASE_WALK   = 2'd1,
+    PHASE_DONE   = 2'd2
+  } phase_e;
+
+  // Compare a walk with the message at a given level
+  function automatic logic walk_matches(
+    input message_t               msg,
+    input logic [VPN_BITS-1:0]    vpn,
+    input logic [CTX_BITS-1:0]    ctx,
+    input logic [2:0]             level
+  );
+    return msg.valid && ctx == msg.ctx && level <= msg.level
+           && ((vpn ^ msg.base) & msg.compare_mask) == '0;
+  endfunction
+
+  // Find the lowest set bit in log depth
+  function automatic logic [WALK_SLOTS-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] requests);
+    logic [WALK_SLOTS-1:0] below;
+    below = requests << 1;
+    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return requests & ~below;
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
+    logic [SLOT_BITS-1:0] index;
+    logic [WALK_SLOTS-1:0] mask;
+    for (int b = 0; b < SLOT_BITS; b++) begin
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        mask[s] = ((s >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [WALK_SLOTS-1:0] decode_slot(input logic valid, input logic [SLOT_BITS-1:0] slot);
+    logic [WALK_SLOTS-1:0] hit;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      hit[s] = valid && slot == SLOT_BITS'(s);
+    end
+    return hit;
+  endfunction
+
+  // Decode the events of this cycle
+  logic [WALK_SLOTS-1:0]      alloc_here;
+  logic [WALK_SLOTS-1:0]      resolve_here;
+  logic [WALK_SLOTS-1:0]      line_here;
+  logic [WALK_SLOTS-1:0]      pick_here;
+  logic [WALK_SLOTS-1:0]      commit_here;
+  logic [WALK_SLOTS-1:0]      issue_here;
+  logic [WALK_SLOTS-1:0]      load_read_here;
+  logic [WALK_SLOTS-1:0]      unpark_here;
+  logic [WALK_SLOTS-1:0]      at_port_here;
+  logic [WALK_SLOTS-1:0]      free_here;
+  logic [WALK_SLOTS-1:0][3:0] held_here;
+
+  assign alloc_here = decode_slot(alloc.valid, alloc.slot);
+  assign resolve_here = decode_slot(resolve.valid, resolve.slot);
+  assign line_here = decode_slot(line_accept, line_slot);
+  assign pick_here = decode_slot(pick_valid, pick_slot);
+  assign commit_here = decode_slot(commit_valid, commit_slot);
+  assign issue_here = decode_slot(issue_done, issue_done_slot);
+  assign load_read_here = decode_slot(read_load, read_load_slot);
+  assign unpark_here = decode_slot(unpark_valid, unpark_slot);
+
+  always_comb begin
+    at_port_here = '0;
+    free_here = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      at_port_here = at_port_here | decode_slot(load_valid[p], load_slot[p]);
+      free_here = free_here | decode_slot(walk_done[p], walk_done_slot[p]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [WALK_SLOTS-1:0] landed;
+      landed = decode_slot(held_set_valid[k], held_set_slot[k]);
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        held_here[s][k] = landed[s];
+      end
+    end
+  end
+
+  // Resolve the deepest hit for the slot fields
+  logic [2:0]            resolve_level;
+  logic [PERM_BITS-1:0]  resolve_perm;
+
+  always_comb begin
+    resolve_level = 3'd5;
+    resolve_perm = '1;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      if (resolve.hit[k]) begin
+        resolve_level = 3'(k + 1);
+        resolve_perm = resolve.perm[k];
+      end
+    end
+  end
+
+  // Compare the request being written into its slot
+  logic alloc_match;
+
+  assign alloc_match = walk_matches(message, alloc.vpn, alloc.ctx, 3'd2);
+
+  // Keep the state of each slot
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_slot
+    logic                  request_clk;
+    logic [VPN_BITS-1:0]   vpn_q;
+    logic [CTX_BITS-1:0]   ctx_q;
+    logic [TAG_BITS-1:0]   tag_q;
+    logic [1:0]            port_q;
+
+    logic                  valid_q;
+    phase_e                phase_q;
+    logic [2:0]            level_q;
+    logic [PERM_BITS-1:0]  perm_q;
+    logic [3:0]            held_q;
+    logic                  read_inflight_q;
+    logic                  need_read_q;
+    logic                  line_ready_q;
+    logic                  line_error_q;
+    logic                  wait_restart_q;
+    logic [2:0]            restart_level_q;
+    logic                  parked_q;
+    logic                  at_port_q;
+
+    logic                  valid_d;
+    phase_e                phase_d;
+    logic [2:0]            level_d;
+    logic [PERM_BITS-1:0]  perm_d;
+    logic [3:0]            held_d;
+    logic                  read_inflight_d;
+    logic                  need_read_d;
+    logic                  line_ready_d;
+    logic                  line_error_d;
+    logic                  wait_restart_d;
+    logic [2:0]            restart_level_d;
+    logic                  parked_d;
+    logic                  at_port_d;
+
+    logic [2:0]            compare_level;
+    logic                  poison;
+    logic [3:0]            held_now;
+    logic [2:0]            restart_first;
+    logic [3:0]            held_kept;
+    logic [2:0]            restart_level;
+    logic                  read_pending;
+
+    // Write the request fields at alloc only
+    ptw_clock_gate u_request_gate (
+      .clk(clk),
+      .enable(alloc_here[s]),
+      .test_enable(scan_en),
+      .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      vpn_q <= alloc.vpn;
+      ctx_q <= alloc.ctx;
+      tag_q <= alloc.tag;
+      port_q <= alloc.port;
+    end
+
+    // Compare the message with this walk
+    // A walk in its lookup counts as reading level 2, and a walk whose
+    // response is built counts as having used every level.
+    always_comb begin
+      case (phase_q)
+        PHASE_LOOKUP: compare_level = 3'd2;
+        PHASE_DONE: compare_level = 3'd0;
+        default: compare_level = level_q;
+      endcase
+    end
+
+    assign poison = (valid_q && !at_port_q && walk_matches(message, vpn_q, ctx_q, compare_level))
+                    || (alloc_here[s] && alloc_match);
+
+    // Work out the restart level
+    // The level of an unserved earlier message is kept when it is higher,
+    // and a level whose table frame is not held restarts at the root.
+    assign held_now = held_q | held_here[s];
+
+    always_comb begin
+      restart_first = message.level;
+      if (wait_restart_q && restart_level_q > message.level) begin
+        restart_first = restart_level_q;
+      end
+      if (phase_q == PHASE_LOOKUP) begin
+        restart_first = 3'd5;
+      end
+      for (int k = 0; k < 4; k++) begin
+        held_kept[k] = held_now[k] && 3'(k + 1) >= restart_first;
+      end
+      restart_level = restart_first;
+      for (int k = 0; k < 4; k++) begin
+        if (restart_first == 3'(k + 1) && !held_kept[k]) begin
+          restart_level = 3'd5;
+        end
+      end
+    end
+
+    assign read_pending = read_inflight_q && !line_here[s];
+
+    // Merge every event of this cycle
+    always_comb begin
+      valid_d = valid_q;
+      phase_d = phase_q;
+      level_d = level_q;
+      perm_d = perm_q;
+      held_d = held_now;
+      read_inflight_d = read_inflight_q;
+      need_read_d = need_read_q;
+      line_ready_d = line_ready_q;
+      line_error_d = line_error_q;
+      wait_restart_d = wait_restart_q;
+      restart_level_d = restart_level_q;
+      parked_d = parked_q;
+      at_port_d = at_port_q;
+
+      if (alloc_here[s]) begin
+        // Start a walk, poisoned if the message matches its request
+        valid_d = 1'b1;
+        phase_d = PHASE_LOOKUP;
+        level_d = 3'd5;
+        perm_d = '1;
+        held_d = '0;
+        read_inflight_d = 1'b0;
+        need_read_d = 1'b0;
+        line_ready_d = 1'b0;
+        line_error_d = 1'b0;
+        wait_restart_d = alloc_match;
+        restart_level_d = 3'd5;
+        parked_d = 1'b0;
+        at_port_d = 1'b0;
+      end else if (poison) begin
+        held_d = held_kept;
+        if (phase_q == PHASE_LOOKUP && !resolve_here[s]) begin
+          // Ignore the lookup result when it resolves
+          wait_restart_d = 1'b1;
+          restart_level_d = 3'd5;
+        end else if (read_pending) begin
+          // Wait for the line in flight and discard it
+          wait_restart_d = 1'b1;
+          restart_level_d = restart_level;
+        end else begin
+          // Drop any line or response and read the restart level
+          phase_d = PHASE_WALK;
+          level_d = restart_level;
+          read_inflight_d = 1'b0;
+          need_read_d = 1'b1;
+          line_ready_d = 1'b0;
+          wait_restart_d = 1'b0;
+          parked_d = 1'b0;
+        end
+      end else begin
+        // Leave the lookup below the deepest hit, or at the root
+        if (resolve_here[s]) begin
+          phase_d = PHASE_WALK;
+          read_inflight_d = load_read_here[s];
+          need_read_d = !load_read_here[s];
+          if (wait_restart_q) begin
+            level_d = 3'd5;
+            perm_d = '1;
+            held_d = '0;
+            wait_restart_d = 1'b0;
+          end else begin
+            level_d = resolve_level;
+            perm_d = resolve_perm;
+          end
+        end
+
+        // Take a returning line, or restart on it after a poison
+        if (line_here[s]) begin
+          read_inflight_d = 1'b0;
+          if (wait_restart_q) begin
+            level_d = restart_level_q;
+            need_read_d = 1'b1;
+            wait_restart_d = 1'b0;
+          end else if (!line_bypass) begin
+            line_ready_d = 1'b1;
+            line_error_d = line_error;
+          end
+        end
+
+        if (pick_here[s]) begin
+          line_ready_d = 1'b0;
+        end
+
+        // Step down a level or build the response
+        if (commit_here[s]) begin
+          if (commit_next) begin
+            level_d = commit_level - 3'd1;
+            perm_d = commit_perm;
+            held_d[2'(commit_level - 3'd2)] = 1'b1;
+            read_inflight_d = load_read_here[s];
+            need_read_d = !load_read_here[s];
+          end else begin
+            phase_d = PHASE_DONE;
+            level_d = 3'd0;
+            parked_d = commit_park;
+          end
+        end
+
+        // Take the permissions kept with the restart frame
+        if (issue_here[s]) begin
+          need_read_d = 1'b0;
+          level_d = issue_done_level;
+          perm_d = issue_done_perm;
+        end
+
+        if (load_read_here[s]) begin
+          read_inflight_d = 1'b1;
+        end
+
+        if (unpark_here[s]) begin
+          parked_d = 1'b0;
+        end
+
+        if (at_port_here[s]) begin
+          at_port_d = 1'b1;
+        end
+
+        if (free_here[s]) begin
+          valid_d = 1'b0;
+          at_port_d = 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+        read_inflight_q <= 1'b0;
+        need_read_q <= 1'b0;
+        line_ready_q <= 1'b0;
+        wait_restart_q <= 1'b0;
+        parked_q <= 1'b0;
+        at_port_q <= 1'b0;
+        held_q <= '0;
+        phase_q <= PHASE_LOOKUP;
+      end else begin
+        valid_q <= valid_d;
+        read_inflight_q <= read_inflight_d;
+        need_read_q <= need_read_d;
+        line_ready_q <= line_ready_d;
+        wait_restart_q <= wait_restart_d;
+        parked_q <= parked_d;
+        at_port_q <= at_port_d;
+        held_q <= held_d;
+        phase_q <= phase_d;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      level_q <= level_d;
+      perm_q <= perm_d;
+      line_error_q <= line_error_d;
+      restart_level_q <= restart_level_d;
+    end
+
+    assign poison_now[s] = poison;
+    assign slot_valid[s] = valid_q;
+    assign slot_need_read[s] = need_read_q;
+    assign slot_read_inflight[s] = read_inflight_q;
+    assign slot_wait_restart[s] = wait_restart_q;
+    assign slot_line_ready[s] = line_ready_q;
+    assign slot_line_error[s] = line_error_q;
+    assign slot_parked[s] = parked_q;
+    assign slot_done[s] = valid_q && phase_q == PHASE_DONE;
+    assign slot_held[s] = held_q;
+    assign slot_level[s] = level_q;
+    assign slot_perm[s] = perm_q;
+    assign slot_vpn[s] = vpn_q;
+    assign slot_ctx[s] = ctx_q;
+    assign slot_tag[s] = tag_q;
+    assign slot_port[s] = port_q;
+  end
+
+  // Count free slots, with handshakes of this cycle
+  logic [6:0] free_count_q;
+  logic [2:0] frees_now;
+
+  always_comb begin
+    frees_now = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      frees_now = frees_now + 3'(walk_done[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count_q <= 7'(WALK_SLOTS);
+    end else begin
+      free_count_q <= free_count_q + 7'(frees_now) - 7'(alloc.valid);
+    end
+  end
+
+  assign free_slots = free_count_q + 7'(frees_now);
+  assign slots_in_use = 8'(WALK_SLOTS) - 8'(free_count_q);
+  assign next_free_slot = encode_slot(lowest_slot(~slot_valid));
+  assign core_idle = free_count_q == 7'(WALK_SLOTS) && pending_empty;
+
+  // Flag messages that poisoned a walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      poison_any <= 1'b0;
+    end else begin
+      poison_any <= poison_now != '0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check allocation, counts and event ordering
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+    alloc.valid |-> (alloc_here & slot_valid) == '0 && int'(alloc.slot) < WALK_SLOTS);
+  a_free_count: assert property (@(posedge clk) disable iff (rst)
+    int'(free_count_q) == WALK_SLOTS - $countones(slot_valid));
+  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst)
+    (load_read_here & poison_now) == '0);
+  a_at_port_not_poisoned: assert property (@(posedge clk) disable iff (rst)
+    (at_port_here & poison_now) == '0);
+  a_line_for_waiting_slot: assert property (@(posedge clk) disable iff (rst)
+    (line_here & ~slot_read_inflight) == '0);
+`endif
+
+endmodule

@@ -1,0 +1,369 @@
+// Walk engine
+
+module ptw_walk
+  import ptw_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+
+  input  message_t                             message,
+  input  logic [WALK_SLOTS-1:0]                poison_now,
+  input  logic [WALK_SLOTS-1:0]                slot_line_ready,
+  input  logic [WALK_SLOTS-1:0]                slot_line_error,
+  input  logic [WALK_SLOTS-1:0][2:0]           slot_level,
+  input  logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm,
+  input  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn,
+  input  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx,
+  input  logic [WALK_SLOTS-1:0][TAG_BITS-1:0]  slot_tag,
+  input  logic [WALK_SLOTS-1:0][1:0]           slot_port,
+
+  input  logic                                 line_intake_valid,
+  input  logic                                 line_valid,
+  input  logic [SLOT_BITS-1:0]                 line_slot,
+  input  logic                                 line_error,
+  input  logic [LINE_BITS-1:0]                 line_data,
+  input  logic [LINE_BITS-1:0]                 buffer_line,
+  output logic                                 pick_valid,
+  output logic [SLOT_BITS-1:0]                 pick_slot,
+  output logic                                 take_busy,
+
+  output logic                                 commit_valid,
+  output logic [SLOT_BITS-1:0]                 commit_slot,
+  output logic                                 commit_next,
+  output logic [2:0]                           commit_level,
+  output logic [PERM_BITS-1:0]                 commit_perm,
+  output logic                                 commit_park,
+  output logic                                 commit_kill,
+
+  output logic                                 commit_read_valid,
+  output logic [41:0]                          commit_read_line,
+
+  output logic                                 commit_write_valid,
+  output logic                                 commit_write_park,
+  output logic [2:0]                           commit_write_level,
+  output logic [63:0]                          commit_frame_word,
+  output logic [63:0]                          commit_park_entry,
+  output logic [63:0]                          commit_park_info,
+
+  output logic [PORTS-1:0]                     rsp_commit_valid,
+  output logic [PTE_BITS-1:0]                  rsp_entry,
+  output logic [1:0]                           rsp_size,
+  output logic [PERM_BITS-1:0]                 rsp_perm,
+  output logic [STATUS_BITS-1:0]               rsp_status,
+  output logic [CTX_BITS-1:0]                  rsp_ctx,
+  output logic [TAG_BITS-1:0]                  rsp_tag,
+  input  logic [PORTS-1:0]                     direct_ready,
+  input  logic [PORTS-1:0]                     queue_ready,
+
+  output install_t                             install
+);
+
+  localparam int INDEX_BITS = $clog2(WALK_SLOTS);
+
+  // Compare a walk with the message at a given level
+  function automatic logic walk_matches(
+    input message_t               msg,
+    input logic [VPN_BITS-1:0]    vpn,
+    input logic [CTX_BITS-1:0]    ctx,
+    input logic [2:0]             level
+  );
+    return msg.valid && ctx == msg.ctx && level <= msg.level
+           && ((vpn ^ msg.base) & msg.compare_mask) == '0;
+  endfunction
+
+  // Find the lowest set bit in log depth
+  function automatic logic [WALK_SLOTS-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] requests);
+    logic [WALK_SLOTS-1:0] below;
+    below = requests << 1;
+    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return requests & ~below;
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
+    logic [SLOT_BITS-1:0] index;
+    logic [WALK_SLOTS-1:0] mask;
+    for (int b = 0; b < SLOT_BITS; b++) begin
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        mask[s] = ((s >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
+
+  // Pick the lowest ready line unless the intake writes the buffer
+  logic                  pick_q;
+  logic [SLOT_BITS-1:0]  pick_slot_q;
+  logic                  pick_squash_q;
+  logic [WALK_SLOTS-1:0] pick_onehot;
+  logic                  pick_allowed;
+
+  assign pick_allowed = !(line_intake_valid && pick_q);
+  assign pick_onehot = lowest_slot(slot_line_ready);
+  assign pick_valid = slot_line_ready != '0 && pick_allowed;
+  assign pick_slot = encode_slot(pick_onehot);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_q <= 1'b0;
+    end else begin
+      pick_q <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      pick_slot_q <= pick_slot;
+      pick_squash_q <= (pick_onehot & poison_now) != '0;
+    end
+  end
+
+  assign take_busy = pick_q;
+
+  // Take the picked line from the buffer, or the registered line
+  logic                  take_valid;
+  logic [SLOT_BITS-1:0]  take_slot;
+  logic [LINE_BITS-1:0]  take_line;
+  logic                  take_error;
+  logic                  take_squash;
+  logic [2:0]            take_entry_index;
+  logic [PTE_BITS-1:0]   take_entry;
+  logic [2:0]            entry_index [WALK_SLOTS];
+
+  assign take_valid = pick_q || line_valid;
+  assign take_slot = pick_q ? pick_slot_q : line_slot;
+  assign take_line = pick_q ? buffer_line : line_data;
+  assign take_error = pick_q ? slot_line_error[take_slot[INDEX_BITS-1:0]] : line_error;
+  assign take_squash = (pick_q && pick_squash_q) || poison_now[take_slot[INDEX_BITS-1:0]];
+
+  // Select the entry in the line from index bits 2 to 0 of the level
+  // These are formed per slot ahead of the slot select to keep the take
+  // path short.
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_index
+    always_comb begin
+      case (slot_level[s])
+        3'd1: entry_index[s] = slot_vpn[s][2:0];
+        3'd2: entry_index[s] = slot_vpn[s][11:9];
+        3'd3: entry_index[s] = slot_vpn[s][20:18];
+        3'd4: entry_index[s] = slot_vpn[s][29:27];
+        default: entry_index[s] = slot_vpn[s][38:36];
+      endcase
+    end
+  end
+
+  assign take_entry_index = entry_index[take_slot[INDEX_BITS-1:0]];
+  assign take_entry = take_line[take_entry_index * PTE_BITS +: PTE_BITS];
+
+  // Register the entry and the slot fields for the commit
+  logic                  commit_valid_q;
+  logic                  commit_squash_q;
+  logic [SLOT_BITS-1:0]  commit_slot_q;
+  logic                  commit_error_q;
+  logic [PTE_BITS-1:0]   commit_entry_q;
+  logic [VPN_BITS-1:0]   commit_vpn_q;
+  logic [CTX_BITS-1:0]   commit_ctx_q;
+  logic [TAG_BITS-1:0]   commit_tag_q;
+  logic [1:0]            commit_port_q;
+  logic [PERM_BITS-1:0]  commit_perm_q;
+  logic [2:0]            commit_level_q;
+  logic                  commit_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_valid_q <= 1'b0;
+    end else begin
+      commit_valid_q <= take_valid;
+    end
+  end
+
+  ptw_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(take_valid),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_squash_q <= take_squash;
+    commit_slot_q <= take_slot;
+    commit_error_q <= take_error;
+    commit_entry_q <= take_entry;
+    commit_vpn_q <= slot_vpn[take_slot[INDEX_BITS-1:0]];
+    commit_ctx_q <= slot_ctx[take_slot[INDEX_BITS-1:0]];
+    commit_tag_q <= slot_tag[take_slot[INDEX_BITS-1:0]];
+    commit_port_q <= slot_port[take_slot[INDEX_BITS-1:0]];
+    commit_perm_q <= slot_perm[take_slot[INDEX_BITS-1:0]];
+    commit_level_q <= slot_level[take_slot[INDEX_BITS-1:0]];
+  end
+
+  // Decode the entry
+  logic                    live;
+  logic                    entry_valid;
+  logic                    entry_leaf;
+  logic [PERM_BITS-1:0]    entry_perm;
+  logic [FRAME_BITS-1:0]   entry_frame;
+  logic [PERM_BITS-1:0]    perm_through;
+  logic                    misaligned;
+  logic                    next;
+  logic [STATUS_BITS-1:0]  status;
+  logic [1:0]              size;
+  logic [5:0]              next_index;
+  logic                    park;
+
+  assign live = commit_valid_q && !commit_squash_q;
+  assign entry_valid = commit_entry_q[PTE_VALID];
+  assign entry_leaf = commit_entry_q[PTE_LEAF];
+  assign entry_perm = commit_entry_q[PTE_PERM_LO +: PERM_BITS];
+  assign entry_frame = commit_entry_q[PTE_FRAME_LO +: FRAME_BITS];
+  assign perm_through = commit_perm_q & entry_perm;
+
+  always_comb begin
+    case (commit_level_q)
+      3'd2: misaligned = entry_frame[8:0] != '0;
+      3'd3: misaligned = entry_frame[17:0] != '0;
+      default: misaligned = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    next = 1'b0;
+    size = SIZE_4K;
+    if (commit_error_q) begin
+      status = STATUS_MEM_ERROR;
+    end else if (!entry_valid) begin
+      status = STATUS_NOT_PRESENT;
+    end else if (entry_leaf && commit_level_q >= 3'd4) begin
+      status = STATUS_BAD_LEAF;
+    end else if (entry_leaf || commit_level_q == 3'd1) begin
+      if (misaligned) begin
+        status = STATUS_MISALIGNED;
+      end else begin
+        status = STATUS_OK;
+        case (commit_level_q)
+          3'd2: size = SIZE_2M;
+          3'd3: size = SIZE_1G;
+          default: size = SIZE_4K;
+        endcase
+      end
+    end else begin
+      status = STATUS_OK;
+      next = 1'b1;
+    end
+  end
+
+  // Squash a commit of a walk that the message of this cycle poisons
+  assign commit_kill = walk_matches(message, commit_vpn_q, commit_ctx_q, commit_level_q);
+
+  // Report the commit to the slots
+  assign park = !direct_ready[commit_port_q] && !queue_ready[commit_port_q];
+
+  assign commit_valid = live;
+  assign commit_slot = commit_slot_q;
+  assign commit_next = next;
+  assign commit_level = commit_level_q;
+  assign commit_perm = perm_through;
+  assign commit_park = park;
+
+  // Issue the read of the next level
+  always_comb begin
+    case (commit_level_q)
+      3'd2: next_index = commit_vpn_q[8:3];
+      3'd3: next_index = commit_vpn_q[17:12];
+      3'd4: next_index = commit_vpn_q[26:21];
+      default: next_index = commit_vpn_q[35:30];
+    endcase
+  end
+
+  assign commit_read_valid = live && next && !commit_kill;
+  assign commit_read_line = {entry_frame, next_index};
+
+  // Write the next table frame, or park the response
+  // These writes are not squashed by the message of this cycle: a squashed
+  // walk restarts above the level written and drops its held bit.
+  assign commit_write_valid = live && (next || park);
+  assign commit_write_park = !next;
+  assign commit_write_level = commit_level_q - 3'd1;
+  assign commit_frame_word = 64'({perm_through, entry_frame});
+
+  // Build the response
+  assign rsp_entry = commit_error_q ? '0 : commit_entry_q;
+  assign rsp_size = size;
+  assign rsp_perm = commit_error_q ? commit_perm_q : perm_through;
+  assign rsp_status = status;
+  assign rsp_ctx = commit_ctx_q;
+  assign rsp_tag = commit_tag_q;
+
+  assign commit_park_entry = rsp_entry;
+  assign commit_park_info = {rsp_size, rsp_perm, rsp_status, rsp_ctx, rsp_tag};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rsp
+    assign rsp_commit_valid[p] = live && !next && commit_port_q == 2'(p);
+  end
+
+  // Register the directory install
+  logic                  install_valid_q;
+  logic [1:0]            install_bank_q;
+  logic [CTX_BITS-1:0]   install_ctx_q;
+  logic [FRAME_BITS-1:0] install_prefix_q;
+  logic [FRAME_BITS-1:0] install_frame_q;
+  logic [PERM_BITS-1:0]  install_perm_q;
+  logic                  install_load;
+  logic                  install_clk;
+
+  assign install_load = live && next && !commit_kill;
+
+  // Right-align the page number bits above the level
+  logic [FRAME_BITS-1:0] install_prefix;
+
+  always_comb begin
+    case (commit_level_q)
+      3'd2: install_prefix = commit_vpn_q[44:9];
+      3'd3: install_prefix = FRAME_BITS'(commit_vpn_q[44:18]);
+      3'd4: install_prefix = FRAME_BITS'(commit_vpn_q[44:27]);
+      default: install_prefix = FRAME_BITS'(commit_vpn_q[44:36]);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      install_valid_q <= 1'b0;
+    end else begin
+      install_valid_q <= install_load;
+    end
+  end
+
+  ptw_clock_gate u_install_gate (
+    .clk(clk),
+    .enable(install_load),
+    .test_enable(scan_en),
+    .gated_clk(install_clk)
+  );
+
+  always_ff @(posedge install_clk) begin
+    install_bank_q <= 2'(commit_level_q - 3'd2);
+    install_ctx_q <= commit_ctx_q;
+    install_prefix_q <= install_prefix;
+    install_frame_q <= entry_frame;
+    install_perm_q <= perm_through;
+  end
+
+  assign install = '{
+    valid: install_valid_q,
+    bank: install_bank_q,
+    ctx: install_ctx_q,
+    prefix: install_prefix_q,
+    frame: install_frame_q,
+    perm: install_perm_q
+  };
+
+`ifndef SYNTHESIS
+  a_take_once: assert property (@(posedge clk) disable iff (rst)
+    !(pick_q && line_valid));
+  a_next_level: assert property (@(posedge clk) disable iff (rst)
+    live && next |-> commit_level_q inside {[3'd2:3'd5]});
+`endif
+
+endmodule
