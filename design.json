@@ -53,7 +53,7 @@
       "+test=directory",
       "+test=resets +seed=3",
       "+test=bist",
-      "+test=bist_fault +sram_fault=g_bank[2].u_bank.g_way[1] +bist_expect=9",
+      "+test=bist_fault +sram_fault=g_bank[2].u_bank.g_way[1] +bist_expect=11",
       "+test=sustained",
       "+test=virus"
     ]

@@ -57,8 +57,17 @@ module ptw_line_buffer
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one access per cycle
-  a_one_access: assert property (@(posedge clk) disable iff (rst)
+  a_one_access: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(write_valid && read_valid));
 `endif
 

@@ -46,6 +46,7 @@ module ptw_mem_port
   input  logic                                 take_busy,
 
   output logic                                 line_intake_valid,
+  output logic [SLOT_BITS-1:0]                 arrival_slot,
   output logic                                 line_valid,
   output logic [SLOT_BITS-1:0]                 line_slot,
   output logic                                 line_error,
@@ -468,18 +469,44 @@ module ptw_mem_port
     rsp_data_q <= mem_rsp_data;
   end
 
-  // Drop a line of the old epoch or for a slot that is not waiting
+  // Remember the read loaded in the last cycle
+  // A line that was at the pins in that cycle cannot answer it, because the
+  // read reaches the pins only now. Such a line is dropped as one for a slot
+  // that is not waiting.
+  logic                       last_load_q;
+  logic [SLOT_BITS-1:0]       last_load_slot_q;
+  logic                       rsp_too_early;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_load_q <= 1'b0;
+    end else begin
+      last_load_q <= read_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      last_load_slot_q <= load_slot;
+    end
+  end
+
   assign rsp_slot = rsp_tag_q[SLOT_BITS-1:0];
+  assign rsp_too_early = last_load_q && last_load_slot_q == rsp_slot;
+
+  // Drop a line of the old epoch or for a slot that is not waiting
   assign rsp_accept = rsp_valid_q
                       && rsp_tag_q[SLOT_BITS] == epoch_q
                       && int'(rsp_slot) < WALK_SLOTS
-                      && slot_read_inflight[rsp_slot[INDEX_BITS-1:0]];
+                      && slot_read_inflight[rsp_slot[INDEX_BITS-1:0]]
+                      && !rsp_too_early;
 
   // Discard the line of a poisoned walk, else pass it to the engine or
   // write it into the buffer
   assign rsp_use = rsp_accept && !slot_wait_restart[rsp_slot[INDEX_BITS-1:0]];
 
   assign line_intake_valid = rsp_valid_q;
+  assign arrival_slot = mem_rsp_tag[SLOT_BITS-1:0];
   assign line_valid = rsp_use && !take_busy;
   assign line_slot = rsp_slot;
   assign line_error = rsp_error_q;
@@ -490,18 +517,27 @@ module ptw_mem_port
   assign line_bypass = line_valid;
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the request copy tracks the lookup
-  a_resolve_tracks_alloc: assert property (@(posedge clk) disable iff (rst)
+  a_resolve_tracks_alloc: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     resolve.valid |-> delay_valid_q[2] && delay_slot_q[2] == resolve.slot);
 
   // Check the slow path state
-  a_pick_level: assert property (@(posedge clk) disable iff (rst)
+  a_pick_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     pick_any |-> pick_level inside {[3'd1:3'd5]});
-  a_stage_hold_exclusive: assert property (@(posedge clk) disable iff (rst)
+  a_stage_hold_exclusive: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(stage_valid_q && hold_valid_q));
 
   // Check that a loaded read belongs to a walk that is not poisoned now
-  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst)
+  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     read_load |-> !poison_now[load_slot[INDEX_BITS-1:0]]);
 `endif
 

@@ -45,8 +45,8 @@ module ptw_rsp_port
   output logic                                 config_taken,
   output logic                                 config_done,
 
-  output logic                                 load_valid,
-  output logic [SLOT_BITS-1:0]                 load_slot,
+  output logic                                 at_port_valid,
+  output logic [SLOT_BITS-1:0]                 at_port_slot,
   output logic                                 walk_done,
   output logic [SLOT_BITS-1:0]                 walk_done_slot
 );
@@ -133,6 +133,7 @@ module ptw_rsp_port
   logic                       load_commit;
   logic                       load_queue;
   logic                       load_any;
+  logic                       load_data;
   logic [SLOT_BITS-1:0]       head_slot;
   response_t                  head_response;
   response_t                  commit_response;
@@ -141,6 +142,9 @@ module ptw_rsp_port
   response_t                  out_d;
   logic [WALK_SLOTS-1:0]      parked_here;
   logic [WALK_SLOTS-1:0]      parked_first;
+  logic                       candidate_valid_q;
+  logic [SLOT_BITS-1:0]       candidate_slot_q;
+  logic                       candidate_live;
 
   // Gather payloads
   assign commit_response = '{
@@ -213,10 +217,18 @@ module ptw_rsp_port
   assign load_queue = out_free && !config_valid && !commit_direct && (head_take != '0);
   assign load_any = load_config || load_commit || load_queue;
 
+  // Load the output data whenever a source is offered, poisoned or not
+  // Only the valid bit waits for the poison and kill terms, so the slot
+  // compare reaches one flop here. Data loaded with the valid bit low is
+  // never seen.
+  assign load_data = out_free && (config_valid || commit_direct || head != '0);
+
+  // Select the output data from early terms only
+  // The poison of this cycle reaches only the load enable.
   always_comb begin
-    if (load_config) begin
+    if (config_valid) begin
       out_d = config_answer;
-    end else if (load_commit) begin
+    end else if (commit_direct) begin
       out_d = commit_response;
     end else begin
       out_d = head_response;
@@ -235,9 +247,9 @@ module ptw_rsp_port
   end
 
   always_ff @(posedge clk) begin
-    if (load_any) begin
-      out_config_q <= load_config;
-      out_slot_q <= load_commit ? commit_slot : head_slot;
+    if (load_data) begin
+      out_config_q <= config_valid;
+      out_slot_q <= commit_direct ? commit_slot : head_slot;
     end
   end
 
@@ -245,7 +257,7 @@ module ptw_rsp_port
 
   ptw_clock_gate u_out_gate (
     .clk(clk),
-    .enable(load_any),
+    .enable(load_data),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
@@ -254,19 +266,36 @@ module ptw_rsp_port
     out_q <= out_d;
   end
 
-  // Find the lowest parked slot of this port
+  // Find the lowest parked slot of this port a cycle ahead
+  // The 64-slot priority encoder would otherwise sit in front of the unpark
+  // grant and the slot state address. A candidate that was unparked or
+  // restarted meanwhile is no longer parked and is skipped.
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_parked
     assign parked_here[s] = slot_parked[s] && slot_port[s] == 2'(PORT);
   end
 
   assign parked_first = lowest_slot(parked_here);
-  assign unpark_slot = encode_slot(parked_first);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid_q <= 1'b0;
+    end else begin
+      candidate_valid_q <= parked_here != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_slot_q <= encode_slot(parked_first);
+  end
+
+  assign candidate_live = candidate_valid_q && slot_parked[candidate_slot_q[INDEX_BITS-1:0]];
+  assign unpark_slot = candidate_slot_q;
 
   // Reserve a queue entry for each unpark read
   // A commit in this cycle may take the lowest open entry, so the reservation
   // takes the highest and asks for two open entries when a commit is present.
   assign open_many = (open & (open - DEPTH'(1))) != '0;
-  assign unpark_request = (parked_here != '0) && (open_many || (queue_ready && !commit_valid));
+  assign unpark_request = candidate_live && (open_many || (queue_ready && !commit_valid));
   assign reserve_onehot = unpark_grant ? highest_entry(open) : '0;
 
   always_ff @(posedge clk) begin
@@ -346,33 +375,42 @@ module ptw_rsp_port
   assign rsp_ctx = out_q.ctx;
   assign rsp_tag = out_q.tag;
 
-  // Report loads and handshakes of walk responses
+  // Report the walk response at the port and the handshakes
   assign config_taken = load_config;
   assign config_done = handshake && out_config_q;
-  assign load_valid = load_commit || load_queue;
-  assign load_slot = load_commit ? commit_slot : head_slot;
+  assign at_port_valid = out_valid_q && !out_config_q;
+  assign at_port_slot = out_slot_q;
   assign walk_done = handshake && !out_config_q;
   assign walk_done_slot = out_slot_q;
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the queue bookkeeping
-  a_arrive_reserved: assert property (@(posedge clk) disable iff (rst)
+  a_arrive_reserved: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     arrive_valid_q |-> $onehot(arrive_onehot_q) && (arrive_onehot_q & ~entry_reserved_q) == '0
       && (arrive_onehot_q & entry_valid_q) == '0);
-  a_reserve_open: assert property (@(posedge clk) disable iff (rst)
+  a_reserve_open: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     unpark_grant |-> unpark_request && (reserve_onehot & commit_entry_onehot) == '0);
-  a_slot_in_range: assert property (@(posedge clk) disable iff (rst)
+  a_slot_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     commit_valid |-> int'(commit_slot) < WALK_SLOTS);
 
   // Check that a slot has one response here at most
   always @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = i + 1; j < DEPTH; j++) begin
-        if (!rst && entry_valid_q[i] && entry_valid_q[j]) begin
+        if (!rst && reset_seen && entry_valid_q[i] && entry_valid_q[j]) begin
           a_entry_unique: assert (entry_slot_q[i] != entry_slot_q[j]);
         end
       end
-      if (!rst && entry_valid_q[i] && out_valid_q && !out_config_q) begin
+      if (!rst && reset_seen && entry_valid_q[i] && out_valid_q && !out_config_q) begin
         a_output_unique: assert (entry_slot_q[i] != out_slot_q);
       end
     end

@@ -93,11 +93,30 @@ module ptw_slot_state
   assign commit_on[2] = commit_write_valid && (commit_write_park || commit_write_level == 3'd3);
   assign commit_row = commit_write_park || commit_write_level == 3'd4;
 
+  // Register the poison of each slot for the pending writes
+  // A write granted in the poison cycle itself is harmless, because the slot
+  // table masks the held bits of that cycle below the restart level. Taking
+  // the poison a cycle late keeps the slot compare off this unit's paths.
+  logic [WALK_SLOTS-1:0] poison_q;
+  logic [3:0]            pend_poisoned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      poison_q <= '0;
+    end else begin
+      poison_q <= poison_now;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pending_poison
+    assign pend_poisoned[k] = poison_q[pend_slot_q[k][INDEX_BITS-1:0]];
+  end
+
   // Grant pending resolve writes below commits
-  assign pend_grant[0] = pend_valid_q[0] && !commit_on[0];
-  assign pend_grant[3] = pend_valid_q[3] && !commit_on[0] && !pend_valid_q[0];
-  assign pend_grant[1] = pend_valid_q[1] && !commit_on[1];
-  assign pend_grant[2] = pend_valid_q[2] && !commit_on[2];
+  assign pend_grant[0] = pend_valid_q[0] && !pend_poisoned[0] && !commit_on[0];
+  assign pend_grant[3] = pend_valid_q[3] && !pend_poisoned[3] && !commit_on[0] && !pend_valid_q[0];
+  assign pend_grant[1] = pend_valid_q[1] && !pend_poisoned[1] && !commit_on[1];
+  assign pend_grant[2] = pend_valid_q[2] && !pend_poisoned[2] && !commit_on[2];
 
   assign busy[0] = commit_on[0] || pend_valid_q[0] || pend_valid_q[3];
   assign busy[1] = commit_on[1] || pend_valid_q[1];
@@ -244,7 +263,7 @@ module ptw_slot_state
 
     assign pend_load[k] = resolve.valid && resolve.hit[k] && !resolve_drop;
     assign pend_drop[k] = pend_grant[k]
-                          || poison_now[pend_slot_q[k][INDEX_BITS-1:0]]
+                          || pend_poisoned[k]
                           || (alloc_valid && alloc_slot == pend_slot_q[k]);
 
     always_ff @(posedge clk) begin
@@ -281,24 +300,33 @@ module ptw_slot_state
   assign pending_empty = pend_valid_q == '0;
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one access per macro and cycle
-  a_macro0_once: assert property (@(posedge clk) disable iff (rst)
+  a_macro0_once: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $onehot0({commit_on[0], pend_grant[0], pend_grant[3], issue_on[0]}));
-  a_macro1_once: assert property (@(posedge clk) disable iff (rst)
+  a_macro1_once: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $onehot0({commit_on[1], pend_grant[1], issue_on[1], unpark_any}));
-  a_macro2_once: assert property (@(posedge clk) disable iff (rst)
+  a_macro2_once: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $onehot0({commit_on[2], pend_grant[2], issue_on[2], unpark_any}));
 
   // Check request encodings
-  a_commit_level: assert property (@(posedge clk) disable iff (rst)
+  a_commit_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     commit_write_valid && !commit_write_park |-> commit_write_level inside {[3'd1:3'd4]});
-  a_issue_level: assert property (@(posedge clk) disable iff (rst)
+  a_issue_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     issue_request |-> issue_level inside {[3'd1:3'd4]});
-  a_unpark_onehot: assert property (@(posedge clk) disable iff (rst)
+  a_unpark_onehot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $onehot0(unpark_grant));
 
   // Check that BIST finds the macros idle
-  a_idle_in_bist: assert property (@(posedge clk) disable iff (rst)
+  a_idle_in_bist: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     bist_select |-> macro_ce == '0);
 `endif
 

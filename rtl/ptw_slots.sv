@@ -37,8 +37,8 @@ module ptw_slots
   input  logic [SLOT_BITS-1:0]                 unpark_slot,
   input  logic                                 pending_empty,
 
-  input  logic [PORTS-1:0]                     load_valid,
-  input  logic [PORTS-1:0][SLOT_BITS-1:0]      load_slot,
+  input  logic [PORTS-1:0]                     at_port_valid,
+  input  logic [PORTS-1:0][SLOT_BITS-1:0]      at_port_slot,
   input  logic [PORTS-1:0]                     walk_done,
   input  logic [PORTS-1:0][SLOT_BITS-1:0]      walk_done_slot,
 
@@ -122,7 +122,7 @@ module ptw_slots
   logic [WALK_SLOTS-1:0]      issue_here;
   logic [WALK_SLOTS-1:0]      load_read_here;
   logic [WALK_SLOTS-1:0]      unpark_here;
-  logic [WALK_SLOTS-1:0]      at_port_here;
+  logic [WALK_SLOTS-1:0]      at_port;
   logic [WALK_SLOTS-1:0]      free_here;
   logic [WALK_SLOTS-1:0][3:0] held_here;
 
@@ -135,11 +135,14 @@ module ptw_slots
   assign load_read_here = decode_slot(read_load, read_load_slot);
   assign unpark_here = decode_slot(unpark_valid, unpark_slot);
 
+  // Exclude walks whose response is valid at a port
+  // This comes from the output registers of the ports, so the poison of a
+  // queued response never loops back into the compare.
   always_comb begin
-    at_port_here = '0;
+    at_port = '0;
     free_here = '0;
     for (int p = 0; p < PORTS; p++) begin
-      at_port_here = at_port_here | decode_slot(load_valid[p], load_slot[p]);
+      at_port = at_port | decode_slot(at_port_valid[p], at_port_slot[p]);
       free_here = free_here | decode_slot(walk_done[p], walk_done_slot[p]);
     end
   end
@@ -194,7 +197,6 @@ module ptw_slots
     logic                  wait_restart_q;
     logic [2:0]            restart_level_q;
     logic                  parked_q;
-    logic                  at_port_q;
 
     logic                  valid_d;
     phase_e                phase_d;
@@ -208,7 +210,6 @@ module ptw_slots
     logic                  wait_restart_d;
     logic [2:0]            restart_level_d;
     logic                  parked_d;
-    logic                  at_port_d;
 
     logic [2:0]            compare_level;
     logic                  poison;
@@ -244,7 +245,7 @@ module ptw_slots
       endcase
     end
 
-    assign poison = (valid_q && !at_port_q && walk_matches(message, vpn_q, ctx_q, compare_level))
+    assign poison = (valid_q && !at_port[s] && walk_matches(message, vpn_q, ctx_q, compare_level))
                     || (alloc_here[s] && alloc_match);
 
     // Work out the restart level
@@ -287,7 +288,6 @@ module ptw_slots
       wait_restart_d = wait_restart_q;
       restart_level_d = restart_level_q;
       parked_d = parked_q;
-      at_port_d = at_port_q;
 
       if (alloc_here[s]) begin
         // Start a walk, poisoned if the message matches its request
@@ -303,7 +303,6 @@ module ptw_slots
         wait_restart_d = alloc_match;
         restart_level_d = 3'd5;
         parked_d = 1'b0;
-        at_port_d = 1'b0;
       end else if (poison) begin
         held_d = held_kept;
         if (phase_q == PHASE_LOOKUP && !resolve_here[s]) begin
@@ -388,13 +387,8 @@ module ptw_slots
           parked_d = 1'b0;
         end
 
-        if (at_port_here[s]) begin
-          at_port_d = 1'b1;
-        end
-
         if (free_here[s]) begin
           valid_d = 1'b0;
-          at_port_d = 1'b0;
         end
       end
     end
@@ -407,7 +401,6 @@ module ptw_slots
         line_ready_q <= 1'b0;
         wait_restart_q <= 1'b0;
         parked_q <= 1'b0;
-        at_port_q <= 1'b0;
         held_q <= '0;
         phase_q <= PHASE_LOOKUP;
       end else begin
@@ -417,7 +410,6 @@ module ptw_slots
         line_ready_q <= line_ready_d;
         wait_restart_q <= wait_restart_d;
         parked_q <= parked_d;
-        at_port_q <= at_port_d;
         held_q <= held_d;
         phase_q <= phase_d;
       end
@@ -482,16 +474,25 @@ module ptw_slots
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check allocation, counts and event ordering
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     alloc.valid |-> (alloc_here & slot_valid) == '0 && int'(alloc.slot) < WALK_SLOTS);
-  a_free_count: assert property (@(posedge clk) disable iff (rst)
+  a_free_count: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     int'(free_count_q) == WALK_SLOTS - $countones(slot_valid));
-  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst)
+  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (load_read_here & poison_now) == '0);
-  a_at_port_not_poisoned: assert property (@(posedge clk) disable iff (rst)
-    (at_port_here & poison_now) == '0);
-  a_line_for_waiting_slot: assert property (@(posedge clk) disable iff (rst)
+  a_at_port_is_done: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    (at_port & ~slot_done) == '0);
+  a_line_for_waiting_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (line_here & ~slot_read_inflight) == '0);
 `endif
 

@@ -19,6 +19,7 @@ module ptw_walk
   input  logic [WALK_SLOTS-1:0][1:0]           slot_port,
 
   input  logic                                 line_intake_valid,
+  input  logic [SLOT_BITS-1:0]                 arrival_slot,
   input  logic                                 line_valid,
   input  logic [SLOT_BITS-1:0]                 line_slot,
   input  logic                                 line_error,
@@ -94,9 +95,24 @@ module ptw_walk
     return index;
   endfunction
 
+  // Form the entry index of each slot from bits 2 to 0 of its level's index
+  // This is done ahead of the slot select to keep the take path short.
+  logic [2:0] entry_index [WALK_SLOTS];
+
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_index
+    always_comb begin
+      case (slot_level[s])
+        3'd1: entry_index[s] = slot_vpn[s][2:0];
+        3'd2: entry_index[s] = slot_vpn[s][11:9];
+        3'd3: entry_index[s] = slot_vpn[s][20:18];
+        3'd4: entry_index[s] = slot_vpn[s][29:27];
+        default: entry_index[s] = slot_vpn[s][38:36];
+      endcase
+    end
+  end
+
   // Pick the lowest ready line unless the intake writes the buffer
   logic                  pick_q;
-  logic [SLOT_BITS-1:0]  pick_slot_q;
   logic                  pick_squash_q;
   logic [WALK_SLOTS-1:0] pick_onehot;
   logic                  pick_allowed;
@@ -116,46 +132,41 @@ module ptw_walk
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      pick_slot_q <= pick_slot;
       pick_squash_q <= (pick_onehot & poison_now) != '0;
     end
   end
 
   assign take_busy = pick_q;
 
-  // Take the picked line from the buffer, or the registered line
-  logic                  take_valid;
-  logic [SLOT_BITS-1:0]  take_slot;
-  logic [LINE_BITS-1:0]  take_line;
-  logic                  take_error;
-  logic                  take_squash;
-  logic [2:0]            take_entry_index;
-  logic [PTE_BITS-1:0]   take_entry;
-  logic [2:0]            entry_index [WALK_SLOTS];
+  // Register the slot of the next take
+  // A take is the line picked in this cycle or, if none, the line now at the
+  // memory response pins. Registering the slot here keeps a multiplexer off
+  // the select lines of the slot field reads, which fan out to about 7,000
+  // inputs.
+  logic [SLOT_BITS-1:0]  take_slot_q;
 
-  assign take_valid = pick_q || line_valid;
-  assign take_slot = pick_q ? pick_slot_q : line_slot;
-  assign take_line = pick_q ? buffer_line : line_data;
-  assign take_error = pick_q ? slot_line_error[take_slot[INDEX_BITS-1:0]] : line_error;
-  assign take_squash = (pick_q && pick_squash_q) || poison_now[take_slot[INDEX_BITS-1:0]];
-
-  // Select the entry in the line from index bits 2 to 0 of the level
-  // These are formed per slot ahead of the slot select to keep the take
-  // path short.
-  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_index
-    always_comb begin
-      case (slot_level[s])
-        3'd1: entry_index[s] = slot_vpn[s][2:0];
-        3'd2: entry_index[s] = slot_vpn[s][11:9];
-        3'd3: entry_index[s] = slot_vpn[s][20:18];
-        3'd4: entry_index[s] = slot_vpn[s][29:27];
-        default: entry_index[s] = slot_vpn[s][38:36];
-      endcase
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      take_slot_q <= pick_slot;
+    end else begin
+      take_slot_q <= arrival_slot;
     end
   end
 
-  assign take_entry_index = entry_index[take_slot[INDEX_BITS-1:0]];
-  assign take_entry = take_line[take_entry_index * PTE_BITS +: PTE_BITS];
+  // Take the picked line from the buffer, or the registered line
+  logic                  take_valid;
+  logic [LINE_BITS-1:0]  take_line;
+  logic                  take_error;
+  logic                  take_squash;
+  logic [2:0]            take_index;
+  logic [PTE_BITS-1:0]   take_entry;
+
+  assign take_valid = pick_q || line_valid;
+  assign take_line = pick_q ? buffer_line : line_data;
+  assign take_error = pick_q ? slot_line_error[take_slot_q[INDEX_BITS-1:0]] : line_error;
+  assign take_squash = (pick_q && pick_squash_q) || poison_now[take_slot_q[INDEX_BITS-1:0]];
+  assign take_index = entry_index[take_slot_q[INDEX_BITS-1:0]];
+  assign take_entry = take_line[take_index * PTE_BITS +: PTE_BITS];
 
   // Register the entry and the slot fields for the commit
   logic                  commit_valid_q;
@@ -188,15 +199,15 @@ module ptw_walk
 
   always_ff @(posedge commit_clk) begin
     commit_squash_q <= take_squash;
-    commit_slot_q <= take_slot;
+    commit_slot_q <= take_slot_q;
     commit_error_q <= take_error;
     commit_entry_q <= take_entry;
-    commit_vpn_q <= slot_vpn[take_slot[INDEX_BITS-1:0]];
-    commit_ctx_q <= slot_ctx[take_slot[INDEX_BITS-1:0]];
-    commit_tag_q <= slot_tag[take_slot[INDEX_BITS-1:0]];
-    commit_port_q <= slot_port[take_slot[INDEX_BITS-1:0]];
-    commit_perm_q <= slot_perm[take_slot[INDEX_BITS-1:0]];
-    commit_level_q <= slot_level[take_slot[INDEX_BITS-1:0]];
+    commit_vpn_q <= slot_vpn[take_slot_q[INDEX_BITS-1:0]];
+    commit_ctx_q <= slot_ctx[take_slot_q[INDEX_BITS-1:0]];
+    commit_tag_q <= slot_tag[take_slot_q[INDEX_BITS-1:0]];
+    commit_port_q <= slot_port[take_slot_q[INDEX_BITS-1:0]];
+    commit_perm_q <= slot_perm[take_slot_q[INDEX_BITS-1:0]];
+    commit_level_q <= slot_level[take_slot_q[INDEX_BITS-1:0]];
   end
 
   // Decode the entry
@@ -360,9 +371,20 @@ module ptw_walk
   };
 
 `ifndef SYNTHESIS
-  a_take_once: assert property (@(posedge clk) disable iff (rst)
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_take_once: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(pick_q && line_valid));
-  a_next_level: assert property (@(posedge clk) disable iff (rst)
+  a_take_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    line_valid |-> take_slot_q == line_slot);
+  a_next_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     live && next |-> commit_level_q inside {[3'd2:3'd5]});
 `endif
 

@@ -461,8 +461,9 @@ module tinian_ptw
   logic [63:0]                           unpark_entry;
   logic [63:0]                           unpark_info;
 
-  logic [PORTS-1:0]                      load_valid;
-  logic [PORTS-1:0][SLOT_BITS-1:0]       load_slot;
+  logic [PORTS-1:0]                      at_port_valid;
+  logic [PORTS-1:0][SLOT_BITS-1:0]       at_port_slot;
+  logic [SLOT_BITS-1:0]                  arrival_slot;
   logic [PORTS-1:0][SLOT_BITS-1:0]       walk_done_slot;
   logic [PORTS-1:0]                      config_taken;
   logic [PORTS-1:0]                      config_done;
@@ -497,8 +498,8 @@ module tinian_ptw
     .unpark_valid(unpark_valid),
     .unpark_slot(unpark_granted_slot),
     .pending_empty(pending_empty),
-    .load_valid(load_valid),
-    .load_slot(load_slot),
+    .at_port_valid(at_port_valid),
+    .at_port_slot(at_port_slot),
     .walk_done(walk_done),
     .walk_done_slot(walk_done_slot),
     .next_free_slot(next_free_slot),
@@ -612,6 +613,7 @@ module tinian_ptw
     .line_slot(line_slot),
     .line_error(line_error),
     .line_data(line_data),
+    .arrival_slot(arrival_slot),
     .buffer_write(buffer_write),
     .line_accept(line_accept),
     .line_bypass(line_bypass),
@@ -664,6 +666,7 @@ module tinian_ptw
     .line_slot(line_slot),
     .line_error(line_error),
     .line_data(line_data),
+    .arrival_slot(arrival_slot),
     .buffer_line(buffer_line),
     .pick_valid(pick_valid),
     .pick_slot(pick_slot),
@@ -738,8 +741,8 @@ module tinian_ptw
       .config_response(port_answer),
       .config_taken(config_taken[i]),
       .config_done(config_done[i]),
-      .load_valid(load_valid[i]),
-      .load_slot(load_slot[i]),
+      .at_port_valid(at_port_valid[i]),
+      .at_port_slot(at_port_slot[i]),
       .walk_done(walk_done[i]),
       .walk_done_slot(walk_done_slot[i])
     );

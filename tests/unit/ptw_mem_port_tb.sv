@@ -396,6 +396,21 @@ module ptw_mem_port_tb;
     slot_wait_restart[20] = 1'b0;
     cycle();
 
+    $display("line at the pins before its read is raised");
+    slot_read_inflight[22] = 1'b0;
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd22;
+    line(22, epoch, '0);
+    cycle();
+    slot_read_inflight[22] = 1'b1;
+    #0.1;
+    check("line older than the read dropped", line_intake_valid && !line_accept && !line_valid && !buffer_write);
+    line(22, epoch, {16{32'hCAFE_0022}});
+    cycle();
+    #0.1;
+    check("next line accepted", line_accept && line_valid && line_slot == 6'd22);
+    cycle();
+
     $display("epoch toggles at reset");
     reset_start = 1'b1;
     rst = 1'b1;

@@ -45,6 +45,9 @@ module ptw_rsp_port_tb;
   logic [63:0]                     unpark_info = '0;
   config_response_t                config_response = '0;
   logic                            config_taken;
+  logic                            config_done;
+  logic                            at_port_valid;
+  logic [SLOT_BITS-1:0]            at_port_slot;
   logic                            load_valid;
   logic [SLOT_BITS-1:0]            load_slot;
   logic                            walk_done;
@@ -101,13 +104,18 @@ module ptw_rsp_port_tb;
     .unpark_info(unpark_info),
     .config_response(config_response),
     .config_taken(config_taken),
-    .load_valid(load_valid),
-    .load_slot(load_slot),
+    .config_done(config_done),
+    .at_port_valid(at_port_valid),
+    .at_port_slot(at_port_slot),
     .walk_done(walk_done),
     .walk_done_slot(walk_done_slot)
   );
 
   always #0.476 clk = ~clk;
+
+  // Watch the output register loads inside the port
+  assign load_valid = u_dut.load_commit || u_dut.load_queue;
+  assign load_slot = u_dut.load_commit ? commit_slot : u_dut.head_slot;
 
   task automatic check(input string name, input logic ok);
     if (ok) begin
@@ -132,13 +140,17 @@ module ptw_rsp_port_tb;
   // Mirror the slot side at each clock edge
   always @(posedge clk) begin
     if (!rst) begin
+      // Check the slot reported at the port
+      check("slot at the port", at_port_valid == (rsp_valid && !u_dut.out_config_q)
+            && (!at_port_valid || at_port[at_port_slot]));
+
       // Check every handshake against the scoreboard
       if (rsp_valid && rsp_ready) begin
         if (u_dut.out_config_q) begin
           check("config answer expected", config_expected);
           check("config answer data", rsp_entry == config_copy.data && rsp_tag == config_copy.tag
                 && rsp_status == config_copy.status && rsp_ctx == '0 && rsp_perm == '0 && rsp_size == '0);
-          check("config answer is no walk", !walk_done);
+          check("config answer is no walk", !walk_done && config_done);
           config_expected = 1'b0;
           config_sent++;
         end else begin

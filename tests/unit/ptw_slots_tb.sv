@@ -34,8 +34,8 @@ module ptw_slots_tb;
   logic                                 unpark_valid = 1'b0;
   logic [SLOT_BITS-1:0]                 unpark_slot = '0;
   logic                                 pending_empty = 1'b1;
-  logic [PORTS-1:0]                     load_valid = '0;
-  logic [PORTS-1:0][SLOT_BITS-1:0]      load_slot = '0;
+  logic [PORTS-1:0]                     at_port_valid = '0;
+  logic [PORTS-1:0][SLOT_BITS-1:0]      at_port_slot = '0;
   logic [PORTS-1:0]                     walk_done = '0;
   logic [PORTS-1:0][SLOT_BITS-1:0]      walk_done_slot = '0;
   logic [SLOT_BITS-1:0]                 next_free_slot;
@@ -93,8 +93,8 @@ module ptw_slots_tb;
     .unpark_valid(unpark_valid),
     .unpark_slot(unpark_slot),
     .pending_empty(pending_empty),
-    .load_valid(load_valid),
-    .load_slot(load_slot),
+    .at_port_valid(at_port_valid),
+    .at_port_slot(at_port_slot),
     .walk_done(walk_done),
     .walk_done_slot(walk_done_slot),
     .next_free_slot(next_free_slot),
@@ -160,7 +160,6 @@ module ptw_slots_tb;
     commit_valid = 1'b0;
     held_set_valid = '0;
     unpark_valid = 1'b0;
-    load_valid = '0;
     walk_done = '0;
   endtask
 
@@ -396,8 +395,8 @@ module ptw_slots_tb;
     check("unparked and queued", slot_done[8] && !slot_parked[8]);
 
     $display("response at the port is not compared");
-    load_valid[2] = 1'b1;
-    load_slot[2] = 6'd8;
+    at_port_valid[2] = 1'b1;
+    at_port_slot[2] = 6'd8;
     cycle();
     message = make_message(16'h000C, vpn_b, 45, 5);
     #0.1;
@@ -407,6 +406,7 @@ module ptw_slots_tb;
     #0.1;
     check("handshake counts as free now", free_slots == 7'(64 - 8));
     cycle();
+    at_port_valid[2] = 1'b0;
     check("slot 8 free", !slot_valid[8] && next_free_slot == 6'd8);
 
     $display("messages that miss");

@@ -19,6 +19,7 @@ module ptw_walk_tb;
   logic [WALK_SLOTS-1:0][TAG_BITS-1:0] slot_tag = '0;
   logic [WALK_SLOTS-1:0][1:0]          slot_port = '0;
   logic                                line_intake_valid = 1'b0;
+  logic [SLOT_BITS-1:0]                arrival_slot = '0;
   logic                                line_valid = 1'b0;
   logic [SLOT_BITS-1:0]                line_slot = '0;
   logic                                line_error = 1'b0;
@@ -71,6 +72,7 @@ module ptw_walk_tb;
     .slot_tag(slot_tag),
     .slot_port(slot_port),
     .line_intake_valid(line_intake_valid),
+    .arrival_slot(arrival_slot),
     .line_valid(line_valid),
     .line_slot(line_slot),
     .line_error(line_error),
@@ -171,7 +173,10 @@ module ptw_walk_tb;
   endtask
 
   // Hand a line to the engine by the bypass and step to its commit
+  // The tag is at the pins a cycle before the line reaches the engine.
   task automatic bypass(input int slot, input logic [LINE_BITS-1:0] line, input logic error);
+    arrival_slot = SLOT_BITS'(slot);
+    @(negedge clk);
     line_intake_valid = 1'b1;
     line_valid = 1'b1;
     line_slot = SLOT_BITS'(slot);
@@ -284,6 +289,8 @@ module ptw_walk_tb;
     check("poisoned pick squashed", !commit_valid && !commit_read_valid && !commit_write_valid);
     cycle();
     set_slot(51, 2, vpn, 8'hFF, 0);
+    arrival_slot = 6'd51;
+    @(negedge clk);
     line_intake_valid = 1'b1;
     line_valid = 1'b1;
     line_slot = 6'd51;
