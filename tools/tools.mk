@@ -16,3 +16,8 @@ LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 layout = FLOW_HOOKS=tools/hooks laypnr -exit $(1)
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(LAYOUT_HOOKS)
+
+# Stop early when a tool of the flow is missing
+TOOL_COMMANDS := gatesyn laypnr
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "make: $$tool is not installed"; exit 1; }; done
