@@ -1,0 +1,1958 @@
+// Tinian-PTW testbench runs
+
+  // ---------------------------------------------------------------------
+  // Common start
+
+  int case_number = 0;
+
+  task automatic start_run(int latency, bit wait_sweep = 1);
+    bit [63:0] value;
+    set_memory(MEMORY_ALWAYS, 100, latency, latency);
+    fork
+      begin
+        repeat (2) @(negedge tck);
+        #3.0;
+        trst_n = 1'b1;
+      end
+    join_none
+    wait_cycles(6);
+    rst_n = 1'b1;
+    wait_cycles(3);
+    wait (trst_n === 1'b1);
+    tap_move(1'b0);
+    if (!wait_sweep) return;
+    config_read_register(REG_ID, value);
+    walk_slots = int'(value[7:0]);
+    note($sformatf("out of reset, WALK_SLOTS %0d", walk_slots));
+    wait_sweep_done();
+  endtask
+
+  function automatic bit [44:0] case_vpn(int first_index);
+    case_number++;
+    return vpn_of((first_index + case_number) % 509 + 1, case_number % 509 + 1, 3, 17, 33);
+  endfunction
+
+  task automatic read_counter(bit [7:0] address, output longint value);
+    bit [63:0] raw;
+    config_read_register(address, raw);
+    value = longint'(raw[31:0]);
+  endtask
+
+  task automatic expect_counter(bit [7:0] address, longint start_value, longint delta, string what);
+    longint value;
+    read_counter(address, value);
+    if (value - start_value != delta)
+      fail($sformatf("%s: counter %h moved by %0d, expected %0d", what, address, value - start_value, delta));
+  endtask
+
+  // Several walks matched by one message: the count lies between one and the
+  // number of walks, whether POISONS counts walks or cycles with a match
+  task automatic expect_counter_range(bit [7:0] address, longint start_value, longint low, longint high, string what);
+    longint value;
+    read_counter(address, value);
+    if (value - start_value < low || value - start_value > high)
+      fail($sformatf("%s: counter %h moved by %0d, expected %0d to %0d", what, address, value - start_value, low, high));
+    else note($sformatf("%s: counter %h moved by %0d", what, address, value - start_value));
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(cycle_done);
+  endtask
+
+  // Warm the directory with a lone walk of a page
+  task automatic warm_page(bit [44:0] vpn, bit [15:0] ctx);
+    completion_t done;
+    walk_once(0, vpn, ctx, done);
+    wait_cycles(16);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Directed walks
+
+  typedef struct {
+    string name;
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [2:0] status;
+    bit [1:0] size;
+    bit [7:0] perm;
+  } walk_case_t;
+
+  task automatic test_walks();
+    walk_case_t cases [$];
+    walk_case_t item;
+    completion_t done;
+    completion_t twins [$];
+    bit [34:0] tags [$];
+    bit [34:0] tag;
+    bit [47:0] addresses [$];
+    bit [47:0] address;
+    bit [63:0] entry;
+    bit [35:0] frame;
+    longint hits;
+    int from;
+    int expected_hits;
+    int deepest;
+
+    start_run(24);
+
+    // Build one page per case, each under its own level 5 entry of context 1
+    item = '{name: "4 KB page, reserved bits set", vpn: vpn_of(1, 2, 3, 4, 5), ctx: 16'h0001,
+             status: OK, size: SIZE_4K, perm: 8'hE0};
+    void'(builder.map(item.ctx, item.vpn, 1, make_entry(1'b1, 1'b0, 8'hEF, 36'h9_8765_4321, 18'h3_FFFF), path_perms));
+    for (int level = 5; level >= 2; level--) begin
+      address = path_address(item.ctx, item.vpn, level);
+      entry = memory.latest({16'h0, address});
+      entry[11:10] = 2'b11;
+      entry[63:48] = 16'hA5C3;
+      builder.set_entry(address, entry);
+    end
+    cases.push_back(item);
+
+    item = '{name: "4 KB page with leaf bit set", vpn: vpn_of(2, 511, 0, 256, 511), ctx: 16'h0001,
+             status: OK, size: SIZE_4K, perm: 8'hE0};
+    void'(builder.map(item.ctx, item.vpn, 1, make_entry(1'b1, 1'b1, 8'hEF, 36'h1_2345_6789), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "2 MB page", vpn: vpn_of(3, 7, 9, 11, 13), ctx: 16'h0001, status: OK, size: SIZE_2M, perm: 8'hF0};
+    void'(builder.map(item.ctx, item.vpn, 2, make_entry(1'b1, 1'b1, 8'hF7, 36'hA_BCDE_F200), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "2 MB page with frame bit 9 set", vpn: vpn_of(27, 1, 1, 1, 1), ctx: 16'h0001,
+             status: OK, size: SIZE_2M, perm: 8'hF0};
+    void'(builder.map(item.ctx, item.vpn, 2, make_entry(1'b1, 1'b1, 8'hF7, 36'h0_0000_0200), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "1 GB page", vpn: vpn_of(4, 100, 200, 300, 400), ctx: 16'h0001, status: OK, size: SIZE_1G, perm: 8'hF8};
+    void'(builder.map(item.ctx, item.vpn, 3, make_entry(1'b1, 1'b1, 8'hFB, 36'h7_FFFC_0000), path_perms));
+    cases.push_back(item);
+
+    for (int level = 5; level >= 1; level--) begin
+      item = '{name: "", vpn: vpn_of(10 + level, 3, 4, 5, 6), ctx: 16'h0001,
+               status: NOT_PRESENT, size: SIZE_4K, perm: 8'h7F};
+      item.name = $sformatf("not present at level %0d", level);
+      for (int above = 5; above > level; above--) item.perm &= path_perms[above];
+      void'(builder.map(item.ctx, item.vpn, level, make_entry(1'b0, level % 2 == 0, 8'h7F, 36'h5_5555_5555), path_perms));
+      cases.push_back(item);
+    end
+
+    item = '{name: "zero entry at level 3", vpn: vpn_of(20, 1, 2, 3, 4), ctx: 16'h0001, status: NOT_PRESENT, size: SIZE_4K,
+             perm: 8'h00};
+    void'(builder.address_of(item.ctx, item.vpn, 3, path_perms));
+    cases.push_back(item);
+
+    item = '{name: "bad leaf at level 5", vpn: vpn_of(21, 1, 2, 3, 4), ctx: 16'h0001, status: BAD_LEAF, size: SIZE_4K,
+             perm: 8'hBF};
+    void'(builder.map(item.ctx, item.vpn, 5, make_entry(1'b1, 1'b1, 8'hBF, 36'h0_0004_0000), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "bad leaf at level 4", vpn: vpn_of(22, 1, 2, 3, 4), ctx: 16'h0001, status: BAD_LEAF, size: SIZE_4K,
+             perm: 8'hBE};
+    void'(builder.map(item.ctx, item.vpn, 4, make_entry(1'b1, 1'b1, 8'hBF, 36'h0_0004_0000), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "misaligned 2 MB, frame bit 0", vpn: vpn_of(23, 1, 2, 3, 4), ctx: 16'h0001, status: MISALIGNED,
+             size: SIZE_4K, perm: 8'hF0};
+    void'(builder.map(item.ctx, item.vpn, 2, make_entry(1'b1, 1'b1, 8'hF7, 36'h0_0000_0201), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "misaligned 2 MB, frame bit 8", vpn: vpn_of(24, 1, 2, 3, 4), ctx: 16'h0001, status: MISALIGNED,
+             size: SIZE_4K, perm: 8'hF0};
+    void'(builder.map(item.ctx, item.vpn, 2, make_entry(1'b1, 1'b1, 8'hF7, 36'h0_0000_0100), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "misaligned 1 GB, frame bit 17", vpn: vpn_of(25, 1, 2, 3, 4), ctx: 16'h0001, status: MISALIGNED,
+             size: SIZE_4K, perm: 8'hF8};
+    void'(builder.map(item.ctx, item.vpn, 3, make_entry(1'b1, 1'b1, 8'hFB, 36'h0_0006_0000 | 36'h2_0000), path_perms));
+    cases.push_back(item);
+
+    item = '{name: "misaligned 1 GB, frame bit 9", vpn: vpn_of(26, 1, 2, 3, 4), ctx: 16'h0001, status: MISALIGNED,
+             size: SIZE_4K, perm: 8'hF8};
+    void'(builder.map(item.ctx, item.vpn, 3, make_entry(1'b1, 1'b1, 8'hFB, 36'h0_0004_0200), path_perms));
+    cases.push_back(item);
+
+    // Memory errors, the level 5 one alone in its line of the root table
+    for (int level = 5; level >= 1; level--) begin
+      item = '{name: "", vpn: vpn_of(level == 5 ? 40 : 48 + level, 9, 8, 7, 6),
+               ctx: 16'h0001, status: MEM_ERROR, size: SIZE_4K, perm: 8'hFF};
+      item.name = $sformatf("memory error at level %0d", level);
+      for (int above = 5; above > level; above--) item.perm &= path_perms[above];
+      void'(map_4k(item.ctx, item.vpn));
+      memory.mark_error(path_address(item.ctx, item.vpn, level));
+      cases.push_back(item);
+    end
+
+    item = '{name: "context 2, same page as the first case", vpn: vpn_of(1, 2, 3, 4, 5), ctx: 16'h0002, status: OK,
+             size: SIZE_4K, perm: 8'h60};
+    void'(map_4k(item.ctx, item.vpn, 8'h6F));
+    cases.push_back(item);
+
+    item = '{name: "context FFFF, top indices", vpn: vpn_of(511, 511, 511, 511, 511), ctx: 16'hFFFF, status: OK,
+             size: SIZE_4K, perm: 8'hE0};
+    void'(map_4k(item.ctx, item.vpn));
+    cases.push_back(item);
+
+    item = '{name: "context 0, page 0", vpn: 45'h0, ctx: 16'h0000, status: OK, size: SIZE_4K, perm: 8'hE0};
+    void'(map_4k(item.ctx, item.vpn));
+    cases.push_back(item);
+
+    // Cold walks, one at a time, with their line reads
+    note($sformatf("%0d directed pages, cold walks", cases.size()));
+    read_counter(REG_DIR_HITS, hits);
+    foreach (cases[index]) begin
+      from = read_log.size();
+      walk_once(index % PORTS, cases[index].vpn, cases[index].ctx, done);
+      if (done.result.status != cases[index].status || done.result.size != cases[index].size ||
+          done.result.perm != cases[index].perm)
+        fail($sformatf("%s: got %s, expected status %0d size %0d perm %h", cases[index].name, result_text(done.result),
+                       cases[index].status, cases[index].size, cases[index].perm));
+      walker.path(cases[index].vpn, cases[index].ctx, memory.current, 5, addresses);
+      expect_reads(from, addresses, {cases[index].name, ", cold"});
+      wait_cycles(12);
+    end
+    expect_counter(REG_DIR_HITS, hits, 0, "cold walks");
+
+    // Same pages with the directory warm
+    note("warm walks");
+    expected_hits = 0;
+    read_counter(REG_DIR_HITS, hits);
+    foreach (cases[index]) begin
+      deepest = deepest_cached(cases[index].ctx, cases[index].vpn);
+      if (deepest <= 5) expected_hits++;
+      from = read_log.size();
+      walk_once((index + 1) % PORTS, cases[index].vpn, cases[index].ctx, done);
+      if (done.result.status != cases[index].status || done.result.perm != cases[index].perm)
+        fail($sformatf("%s, warm: got %s", cases[index].name, result_text(done.result)));
+      walker.path(cases[index].vpn, cases[index].ctx, memory.current, deepest == 6 ? 5 : deepest - 1, addresses);
+      expect_reads(from, addresses, {cases[index].name, ", warm"});
+      wait_cycles(4);
+    end
+    expect_counter(REG_DIR_HITS, hits, expected_hits, "warm walks");
+
+    // Four ports and one port twice on the same page
+    note("same page on every port, and twice on one port");
+    tags.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      issue(port, cases[0].vpn, cases[0].ctx, tag, cycle + 3);
+      tags.push_back(tag);
+    end
+    issue(2, cases[0].vpn, cases[0].ctx, tag, cycle + 3);
+    tags.push_back(tag);
+    twins.delete();
+    foreach (tags[index]) begin
+      wait_walk(tags[index], done);
+      twins.push_back(done);
+    end
+    foreach (twins[index])
+      if (twins[index].result != twins[0].result)
+        fail($sformatf("same page gave %s and %s", result_text(twins[0].result), result_text(twins[index].result)));
+
+    // Every case at once on random ports, with back-pressure
+    note("all pages together under back-pressure");
+    set_responses(READY_RANDOM, 40);
+    set_memory(MEMORY_RANDOM, 60, 5, 60);
+    repeat (3)
+      foreach (cases[index]) issue(random.below(PORTS), cases[index].vpn, cases[index].ctx, tag);
+    wait_quiet();
+    set_responses(READY_ALWAYS);
+    expect_counter(REG_WALKS, 0, walks_taken, "WALKS after the directed walks");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random traffic
+
+  bit [44:0] pool_vpn [$];
+  bit [15:0] pool_ctx [$];
+
+  function automatic void build_pool(bit [15:0] contexts [$]);
+    bit [8:0] upper [5:2][$];
+    bit [44:0] vpn;
+    foreach (contexts[index]) begin
+      for (int level = 5; level >= 2; level--) begin
+        upper[level].delete();
+        repeat (level == 2 ? 4 : (level == 5 ? 2 : 3)) upper[level].push_back(9'(random.next()));
+      end
+      repeat (90) begin
+        vpn = {upper[5][random.below(upper[5].size())], upper[4][random.below(upper[4].size())],
+               upper[3][random.below(upper[3].size())], upper[2][random.below(upper[2].size())], 9'(random.next())};
+        pool_vpn.push_back(vpn);
+        pool_ctx.push_back(contexts[index]);
+        builder.random_page(random, contexts[index], vpn, 1);
+      end
+    end
+  endfunction
+
+  function automatic void random_change();
+    int pick;
+    int level;
+    int high;
+    int size;
+    int change;
+    bit [47:0] addresses [$];
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [4:0] mask;
+    pick = random.below(pool_vpn.size());
+    vpn = pool_vpn[pick];
+    ctx = pool_ctx[pick];
+    walker.path(vpn, ctx, memory.current, 5, addresses);
+    pick = random.below(addresses.size());
+    if (memory.is_error(addresses[pick])) return;
+    level = 5 - pick;
+    change = open_change();
+    builder.set_entry(addresses[pick], builder.random_entry(random, level));
+    foreach (pool_vpn[index])
+      if (pool_ctx[index] == ctx) builder.random_page(random, ctx, pool_vpn[index], 0);
+    high = level;
+    if (level < 5 && random.chance(10)) high = random.range(level + 1, 5);
+    mask = 5'(1 << (high - 1));
+    if (random.chance(30)) mask |= 5'(random.below(1 << (high - 1)));
+    size = random.range(0, level_size(high) + 2);
+    void'(send(OP_INVALIDATE, invalidation(vpn, size, ctx, mask, 24'(random.next())), change));
+  endfunction
+
+  function automatic void random_message(bit [15:0] contexts [$]);
+    bit [44:0] base;
+    bit [4:0] mask;
+    int size;
+    int pick;
+    base = pool_vpn[random.below(pool_vpn.size())] ^ 45'(random.below(1 << random.below(12)));
+    pick = random.below(100);
+    if (pick < 5) mask = 5'h00;
+    else if (pick < 8) mask = 5'(random.range(2, 31));
+    else mask = 5'h01;
+    size = random.chance(5) ? random.range(45, 63) : random.range(0, 12);
+    void'(send(OP_INVALIDATE, invalidation(base, size, random.chance(80) ? contexts[random.below(contexts.size())] :
+                                           16'(random.next()), mask, 24'(random.next()))));
+  endfunction
+
+  task automatic test_random();
+    bit [15:0] contexts [$];
+    bit [34:0] tag;
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [44:0] recent_vpn [PORTS];
+    bit [15:0] recent_ctx [PORTS];
+    bit [63:0] value;
+    longint taken;
+    longint held_until [PORTS];
+    int length;
+    int pick;
+
+    length = 50000;
+    void'($value$plusargs("length=%d", length));
+    start_run(40);
+    contexts = '{16'h0001, 16'h0002, 16'h00F0, 16'hFFFF};
+
+    // An even seed moves the root tables away from frame 0
+    if (seed % 2 == 0) begin
+      config_write_register(REG_ROOT_BASE, 64'h0000_0000_0004_0000);
+      invalidate('0, 45, 16'h0001, 5'h10, last_root_change, 0, taken);
+      wait_sweep_done();
+    end
+    build_pool(contexts);
+    note($sformatf("%0d pages in the pool, %0d entries", pool_vpn.size(), memory.cells.size()));
+    for (int port = 0; port < PORTS; port++) begin
+      recent_vpn[port] = pool_vpn[port];
+      recent_ctx[port] = pool_ctx[port];
+      held_until[port] = 0;
+    end
+
+    set_memory(MEMORY_RANDOM, 80, 10, 150, 1, 2);
+    set_responses(READY_RANDOM, 75);
+    junk_payload = 1;
+    junk_message = 1;
+
+    for (int step = 0; step < length; step++) begin
+      @(cycle_done);
+      for (int port = 0; port < PORTS; port++) begin
+        if (request_queue[port].size() < 2 && random.chance(60)) begin
+          pick = random.below(100);
+          if (pick < 85) begin
+            pick = random.below(pool_vpn.size());
+            vpn = pool_vpn[pick];
+            ctx = pool_ctx[pick];
+          end else if (pick < 95) begin
+            pick = random.below(PORTS);
+            vpn = recent_vpn[pick];
+            ctx = recent_ctx[pick];
+          end else begin
+            vpn = 45'(random.next());
+            ctx = contexts[random.below(contexts.size())];
+          end
+          issue(port, vpn, ctx, tag);
+          recent_vpn[port] = vpn;
+          recent_ctx[port] = ctx;
+        end
+        if (held_until[port] != 0 && cycle >= held_until[port]) begin
+          response_mode[port] = READY_RANDOM;
+          held_until[port] = 0;
+        end
+      end
+      if (random.below(1000) < 80 && message_queue.size() < 4) random_message(contexts);
+      if (random.below(1000) < 10 && message_queue.size() < 4) begin
+        pick = random.below(14);
+        config_read_start(pick == 13 ? 8'(random.range(10, 255)) : 8'(pick), tag);
+      end
+      if (random.below(1000) < 2) begin
+        if (random.chance(50)) void'(send(OP_WRITE, config_write(REG_ECC_INJECT, random.chance(50) ? 64'h0 : random.next())));
+        else void'(send(OP_WRITE, config_write(REG_CONTROL, random.chance(60) ? 64'h3 : random.next())));
+      end
+      if (random.below(1000) < 2) void'(send(OP_NONE, {random.next(), random.next()}));
+      if (step % 600 == 300) random_change();
+      if (step % 3000 == 1500) begin
+        pick = random.below(PORTS);
+        response_mode[pick] = READY_HELD;
+        held_until[pick] = cycle + random.range(150, 400);
+      end
+      if (step % 4000 == 0) note($sformatf("%0d walks answered, %0d waiting, %0d versions", walks_accepted - outstanding.size(),
+                                           outstanding.size(), memory.current));
+    end
+
+    // Drain and check the counters exactly
+    note("draining");
+    junk_message = 0;
+    void'(send(OP_WRITE, config_write(REG_CONTROL, 64'h3)));
+    set_responses(READY_ALWAYS);
+    set_memory(MEMORY_ALWAYS, 100, 10, 150, 0, 0);
+    wait_quiet(40);
+    expect_counter(REG_WALKS, 0, walks_taken, "WALKS after random traffic");
+    expect_counter(REG_INVALIDATIONS, 0, invalidations_taken, "INVALIDATIONS after random traffic");
+    config_read_register(REG_STATUS, value);
+    if (value[15:8] != 0) fail($sformatf("STATUS shows %0d slots in use after every walk was answered", value[15:8]));
+    note($sformatf("%0d lines returned, %0d spurious lines sent, %0d changes", lines_returned, spurious_sent, memory.current));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Invalidation races
+
+  // A message in each cycle of a walk that hits the directory
+  task automatic race_lookup(int first_offset, int last_offset, int latency);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    completion_t done;
+    longint poisons;
+    longint present;
+    longint taken;
+    int high;
+    int change;
+    int id;
+    int from;
+    bit expect_poison;
+    bit checked;
+    ctx = 16'h0003;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      high = offset <= 8 ? 3 : offset % 5 + 1;
+      vpn = case_vpn(60);
+      void'(map_4k(ctx, vpn));
+      wait_sweep_done();
+      warm_page(vpn, ctx);
+      read_counter(REG_POISONS, poisons);
+      present = cycle + 4;
+      from = read_log.size();
+      issue(1, vpn, ctx, tag, present);
+      wait_until(present + offset);
+      change = open_change();
+      replace_at(ctx, vpn, high);
+      id = send(OP_INVALIDATE, invalidation(vpn, level_size(high), ctx, 5'(1 << (high - 1))), change, present + 1 + offset);
+      wait_walk(tag, done);
+      wait_message(id, taken);
+      if (done.accepted != present + 1)
+        fail($sformatf("lookup race: request shown in cycle %0d to an idle block taken in cycle %0d", present, done.accepted));
+      if (taken != present + 1 + offset)
+        fail($sformatf("lookup race: message due in cycle %0d taken in cycle %0d", present + 1 + offset, taken));
+      if (done.first_valid > taken + 1 && done.result != walker.walk(vpn, ctx, change))
+        fail($sformatf("lookup race, message %0d cycles after the request: got %s, expected the new %s", offset,
+                       result_text(done.result), result_text(walker.walk(vpn, ctx, change))));
+      checked = 1;
+      expect_poison = done.first_valid > taken + 1;
+      if (offset < 0) checked = 0;
+      if (high == 1 && expect_poison) begin
+        // Level 1 only matches once the walk has left its lookup
+        checked = reads_since(from) > 0 && read_log[from].accepted < taken;
+      end
+      wait_cycles(8);
+      if (checked) expect_counter(REG_POISONS, poisons, expect_poison, $sformatf("lookup race offset %0d level %0d", offset, high));
+    end
+  endtask
+
+  // Restart from every pattern of directory hits
+  task automatic race_hit_patterns(int latency);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [7:0] masks [4];
+    bit [7:0] mask;
+    bit [47:0] expected [$];
+    bit [47:0] alternative [$];
+    bit [47:0] addresses [$];
+    completion_t done;
+    longint errors_before;
+    longint hits_before;
+    longint poisons_before;
+    longint taken;
+    int from;
+    int deepest;
+    int change;
+    int bad_count;
+    bit hit [2:5];
+    bit same;
+    bit same_alternative;
+    masks = '{8'h01, 8'h03, 8'h80, 8'h81};
+    ctx = 16'h0004;
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      deepest = 6;
+      bad_count = 0;
+      for (int level = 5; level >= 2; level--) begin
+        hit[level] = pattern[level - 2];
+        if (hit[level]) deepest = level;
+        else bad_count++;
+      end
+      for (int high = (deepest - 1 < 2 ? 2 : deepest - 1); high <= 5; high++) begin
+        vpn = case_vpn(120);
+        void'(map_4k(ctx, vpn));
+        mask = masks[case_number % 4];
+        wait_sweep_done();
+        read_counter(REG_ECC_ERRORS, errors_before);
+        read_counter(REG_DIR_HITS, hits_before);
+        read_counter(REG_POISONS, poisons_before);
+
+        // Install with a check-bit error at every level that must miss
+        config_write_register(REG_ECC_INJECT, hit[5] ? 64'h0 : 64'(mask));
+        from = read_log.size();
+        issue(0, vpn, ctx, tag);
+        for (int level = 4; level >= 1; level--) begin
+          wait_reads(from, 6 - level);
+          wait_until(read_log[from + 5 - level].accepted + latency / 2);
+          config_write_register(REG_ECC_INJECT, level >= 2 && !hit[level] ? 64'(mask) : 64'h0);
+        end
+        wait_walk(tag, done);
+        wait_cycles(16);
+
+        // Poison the second walk while its first line read is in flight
+        from = read_log.size();
+        issue(1, vpn, ctx, tag);
+        wait_reads(from, 1);
+        walker.path(vpn, ctx, memory.current, deepest == 6 ? 5 : deepest - 1, addresses);
+        if (read_log[from].address != line_of(addresses[0]))
+          fail($sformatf("hit pattern %b: first read %h, expected %h for a deepest hit at level %0d", pattern,
+                         read_log[from].address, line_of(addresses[0]), deepest));
+        wait_until(read_log[from].accepted + latency / 2);
+        change = open_change();
+        replace_at(ctx, vpn, high);
+        invalidate(vpn, level_size(high), ctx, 5'(1 << (high - 1)), change, 0, taken);
+        wait_walk(tag, done);
+        if (done.result != walker.walk(vpn, ctx, change))
+          fail($sformatf("hit pattern %b, restart at level %0d: got %s, expected %s", pattern, high,
+                         result_text(done.result), result_text(walker.walk(vpn, ctx, change))));
+
+        // The restart reads the restart level, or level 5 when its frame is not held
+        walker.path(vpn, ctx, change, high, expected);
+        walker.path(vpn, ctx, change, 5, alternative);
+        same = read_log.size() - from - 1 == expected.size();
+        same_alternative = read_log.size() - from - 1 == alternative.size();
+        for (int index = 0; index < expected.size() && same; index++)
+          if (read_log[from + 1 + index].address != line_of(expected[index])) same = 0;
+        for (int index = 0; index < alternative.size() && same_alternative; index++)
+          if (read_log[from + 1 + index].address != line_of(alternative[index])) same_alternative = 0;
+        if (high == 5 || high + 1 == deepest) begin
+          if (!same) fail($sformatf("hit pattern %b: restart did not read from level %0d, whose frame the walk holds", pattern, high));
+        end else if (hit[high + 1]) begin
+          if (!same && !same_alternative)
+            fail($sformatf("hit pattern %b: restart read neither from level %0d nor from level 5", pattern, high));
+        end else if (!same_alternative) begin
+          fail($sformatf("hit pattern %b: restart at level %0d without its frame did not read from level 5", pattern, high));
+        end
+        wait_cycles(8);
+        expect_counter(REG_ECC_ERRORS, errors_before, bad_count, $sformatf("hit pattern %b ECC_ERRORS", pattern));
+        expect_counter(REG_DIR_HITS, hits_before, deepest <= 5, $sformatf("hit pattern %b DIR_HITS", pattern));
+        expect_counter(REG_POISONS, poisons_before, 1, $sformatf("hit pattern %b POISONS", pattern));
+      end
+    end
+  endtask
+
+  // A message and the matching line in the same cycle, and cycles apart
+  task automatic race_line(int latency);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [47:0] expected [$];
+    completion_t done;
+    read_record_t line;
+    longint poisons;
+    longint taken;
+    int from;
+    int change;
+    int id;
+    int after;
+    ctx = 16'h0005;
+    for (int level = 5; level >= 1; level--) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        vpn = case_vpn(200);
+        void'(map_4k(ctx, vpn));
+        wait_sweep_done();
+        read_counter(REG_POISONS, poisons);
+        from = read_log.size();
+        issue(2, vpn, ctx, tag);
+        wait_reads(from, 6 - level);
+        line = read_log[from + 5 - level];
+        change = open_change();
+        replace_at(ctx, vpn, level);
+        id = send(OP_INVALIDATE, invalidation(vpn, level_size(level), ctx, 5'(1 << (level - 1))), change, line.due + offset);
+        wait_walk(tag, done);
+        wait_message(id, taken);
+        if (taken != line.due + offset) fail($sformatf("line race: message due in cycle %0d taken in %0d", line.due + offset, taken));
+
+        // Reads after the message start again at the level of the message
+        after = from;
+        while (after < read_log.size() && read_log[after].accepted <= taken + 1) after++;
+        if (done.first_valid > taken + 1) begin
+          walker.path(vpn, ctx, change, level, expected);
+          expect_reads(after, expected, $sformatf("line race level %0d offset %0d, reads after the message", level, offset));
+        end
+        wait_cycles(8);
+        expect_counter(REG_POISONS, poisons, done.first_valid > taken + 1, $sformatf("line race level %0d offset %0d", level, offset));
+
+        // No stale entry may be left in the directory
+        if (level >= 2) wait_sweep_done();
+        from = read_log.size();
+        walk_once(3, vpn, ctx, done);
+        if (done.result != walker.walk(vpn, ctx, change))
+          fail($sformatf("line race level %0d offset %0d: later walk got %s", level, offset, result_text(done.result)));
+        walker.path(vpn, ctx, change, level >= 2 ? 5 : 1, expected);
+        expect_reads(from, expected, $sformatf("line race level %0d offset %0d, later walk", level, offset));
+      end
+    end
+  endtask
+
+  // Queued, parked and valid responses behind a held port
+  task automatic race_backpressure(int high, int latency);
+    bit [44:0] base;
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tags [$];
+    bit [34:0] side_tags [$];
+    bit [34:0] tag;
+    bit [34:0] shown;
+    completion_t done;
+    longint poisons;
+    longint taken;
+    int from;
+    int change;
+    int count;
+    ctx = 16'h0006;
+    count = 40;
+    base = case_vpn(300) & ~45'h1FF;
+    for (int index = 0; index < count + 8; index++) void'(map_4k(ctx, base | 45'(index)));
+    wait_sweep_done();
+    warm_page(base, ctx);
+    read_counter(REG_POISONS, poisons);
+    response_mode[0] = READY_HELD;
+    from = read_log.size();
+    tags.delete();
+    side_tags.delete();
+    for (int index = 0; index < count; index++) begin
+      issue(0, base | 45'(index), ctx, tag);
+      tags.push_back(tag);
+    end
+    for (int index = 0; index < 8; index++) begin
+      issue(1, base | 45'(count + index), ctx, tag);
+      side_tags.push_back(tag);
+    end
+    foreach (side_tags[index]) wait_walk(side_tags[index], done);
+    wait_reads(from, count + 8);
+    wait_cycles(latency + 30);
+    if (rsp_valid[0] !== 1'b1) fail("back-pressure race: no response valid at the held port");
+    shown = rsp_tag[0];
+    change = open_change();
+    if (high == 1) begin
+      for (int index = 0; index < count; index++) replace_at(ctx, base | 45'(index), 1);
+    end else begin
+      replace_at(ctx, base, high);
+      for (int index = 1; index < count; index++)
+        void'(builder.map(ctx, base | 45'(index), 1, make_entry(1'b1, 1'b0, 8'hFF, 36'(random.next())), open_perms));
+    end
+    from = read_log.size();
+    invalidate(base, level_size(high < 2 ? 2 : high), ctx, 5'(1 << (high - 1)), change, 0, taken);
+    wait_cycles(latency * 6 + 60);
+    if (high == 1 && reads_since(from) != count - 1)
+      fail($sformatf("back-pressure race: %0d reads after the message, expected %0d", reads_since(from), count - 1));
+    response_mode[0] = READY_ALWAYS;
+    foreach (tags[index]) begin
+      wait_walk(tags[index], done);
+      vpn = base | 45'(index);
+      if (tags[index] == shown) begin
+        if (done.result != walker.walk(vpn, ctx, change - 1))
+          fail($sformatf("back-pressure race: the response valid at the message changed to %s", result_text(done.result)));
+      end else if (done.result != walker.walk(vpn, ctx, change)) begin
+        fail($sformatf("back-pressure race level %0d: queued or parked response for page %0d gave %s, expected %s", high, index,
+                       result_text(done.result), result_text(walker.walk(vpn, ctx, change))));
+      end
+    end
+    wait_quiet();
+    expect_counter_range(REG_POISONS, poisons, 1, count - 1, $sformatf("back-pressure race level %0d", high));
+  endtask
+
+  // A second message for a walk that waits to restart
+  task automatic race_second_message(bit raise, int latency);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [47:0] expected [$];
+    bit [47:0] alternative [$];
+    completion_t done;
+    longint poisons;
+    longint first_taken;
+    longint taken;
+    int from;
+    int after;
+    int first_change;
+    int change;
+    bit same;
+    bit same_alternative;
+    ctx = 16'h0007;
+    vpn = case_vpn(400);
+    void'(map_4k(ctx, vpn));
+    wait_sweep_done();
+    warm_page(vpn, ctx);
+    read_counter(REG_POISONS, poisons);
+    from = read_log.size();
+    issue(2, vpn, ctx, tag);
+    wait_reads(from, 1);
+    wait_until(read_log[from].accepted + 10);
+    first_change = open_change();
+    replace_at(ctx, vpn, raise ? 1 : 3);
+    invalidate(vpn, raise ? 0 : level_size(3), ctx, raise ? 5'h01 : 5'h04, first_change, 0, first_taken);
+    wait_cycles(3);
+    change = open_change();
+    replace_at(ctx, vpn, raise ? 3 : 1);
+    invalidate(vpn, raise ? level_size(3) : 0, ctx, raise ? 5'h04 : 5'h01, change, 0, taken);
+    wait_walk(tag, done);
+    if (done.result != walker.walk(vpn, ctx, change))
+      fail($sformatf("second message (%s): got %s, expected %s", raise ? "higher" : "lower", result_text(done.result),
+                     result_text(walker.walk(vpn, ctx, change))));
+    after = from;
+    while (after < read_log.size() && read_log[after].accepted <= taken + 1) after++;
+    walker.path(vpn, ctx, change, 3, expected);
+    walker.path(vpn, ctx, change, 5, alternative);
+    same = read_log.size() - after == expected.size();
+    same_alternative = read_log.size() - after == alternative.size();
+    for (int index = 0; index < expected.size() && same; index++)
+      if (read_log[after + index].address != line_of(expected[index])) same = 0;
+    for (int index = 0; index < alternative.size() && same_alternative; index++)
+      if (read_log[after + index].address != line_of(alternative[index])) same_alternative = 0;
+    if (!same && !same_alternative)
+      fail($sformatf("second message (%s): restart did not read from level 3 or 5", raise ? "higher" : "lower"));
+    wait_cycles(8);
+    expect_counter(REG_POISONS, poisons, 2, "second message");
+  endtask
+
+  // The match rule: context, level used and page bits from T up
+  bit [34:0] match_tag;
+
+  task automatic expect_match(bit [95:0] data, bit poisoned, string what);
+    longint poisons;
+    longint taken;
+    int id;
+    read_counter(REG_POISONS, poisons);
+    if (!outstanding.exists(match_tag)) fail($sformatf("match rules: the walk ended before the message (%s)", what));
+    id = send(OP_INVALIDATE, data);
+    wait_message(id, taken);
+    wait_cycles(6);
+    expect_counter(REG_POISONS, poisons, poisoned, what);
+  endtask
+
+  task automatic race_match_rules();
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    completion_t done;
+    longint poisons;
+    longint invalidations;
+    longint taken;
+    int from;
+    int id;
+    ctx = 16'h0008;
+    set_memory(MEMORY_ALWAYS, 100, 200, 200);
+    read_counter(REG_INVALIDATIONS, invalidations);
+
+    // A walk that waits for its level 1 line
+    vpn = case_vpn(450);
+    void'(map_4k(ctx, vpn));
+    warm_page(vpn, ctx);
+    from = read_log.size();
+    issue(3, vpn, ctx, tag);
+    match_tag = tag;
+    wait_reads(from, 1);
+    expect_match(invalidation(vpn, 0, ctx + 16'h1, 5'h01), 0, "other context");
+    expect_match(invalidation(vpn ^ 45'h20, 5, ctx, 5'h01), 0, "page bit 5 differs, size 5");
+    expect_match(invalidation(vpn ^ 45'h1F, 5, ctx, 5'h01), 1, "page bits 4 to 0 differ, size 5");
+    expect_match(invalidation(vpn, 0, ctx, 5'h00), 0, "empty level mask");
+    expect_match(invalidation(45'(random.next()), 45, ctx, 5'h01), 1, "size 45 covers every page");
+    expect_match(invalidation(vpn ^ 45'h1FF, 0, ctx, 5'h03), 1, "levels 1 and 2, page bits below 9 differ");
+    expect_match(invalidation(vpn ^ 45'h200, 0, ctx, 5'h02), 0, "level 2, page bit 9 differs");
+    expect_match(invalidation(vpn ^ 45'h10_0000_0000, 0, ctx, 5'h10), 0, "level 5, page bit 36 differs");
+    expect_match(invalidation(vpn ^ 45'h0_8000_0000, 0, ctx, 5'h10), 1, "level 5, page bit 35 differs");
+    wait_walk(tag, done);
+
+    // A cold walk that waits for its level 3 line
+    vpn = case_vpn(450);
+    void'(map_4k(ctx, vpn));
+    wait_sweep_done();
+    from = read_log.size();
+    issue(3, vpn, ctx, tag);
+    match_tag = tag;
+    wait_reads(from, 3);
+    expect_match(invalidation(vpn, 0, ctx, 5'h01), 0, "walk reading level 3, level 1 message");
+    expect_match(invalidation(vpn, 0, ctx, 5'h02), 0, "walk reading level 3, level 2 message");
+    expect_match(invalidation(vpn, 0, ctx, 5'h04), 1, "walk reading level 3, level 3 message");
+    expect_match(invalidation(vpn, 0, ctx, 5'h08), 1, "walk reading level 3, level 4 message");
+    wait_walk(tag, done);
+
+    // A walk in its lookup does not use level 1
+    set_memory(MEMORY_ALWAYS, 100, 20, 20);
+    vpn = case_vpn(450);
+    void'(map_4k(ctx, vpn));
+    wait_sweep_done();
+    warm_page(vpn, ctx);
+    read_counter(REG_POISONS, poisons);
+    issue(1, vpn, ctx, tag, cycle + 4);
+    id = send(OP_INVALIDATE, invalidation(vpn, 0, ctx, 5'h01), NO_CHANGE, cycle + 6);
+    wait_walk(tag, done);
+    wait_message(id, taken);
+    if (taken != done.accepted + 1) fail("match rules: lookup message not taken in the cycle after the request");
+    wait_cycles(6);
+    expect_counter(REG_POISONS, poisons, 0, "walk in its lookup, level 1 message");
+    wait_quiet();
+    expect_counter(REG_INVALIDATIONS, invalidations, invalidations_taken - invalidations, "match rules INVALIDATIONS");
+  endtask
+
+  task automatic test_races();
+    int latency;
+    latency = 16;
+    start_run(latency);
+    note("message in each cycle of a walk (R1)");
+    race_lookup(-1, latency + 14, latency);
+    note("restart from every directory hit pattern (R2)");
+    set_memory(MEMORY_ALWAYS, 100, 24, 24);
+    race_hit_patterns(24);
+    note("message and line in the same cycle and apart, every level (R3)");
+    set_memory(MEMORY_ALWAYS, 100, latency, latency);
+    race_line(latency);
+    note("queued, parked and valid responses (R4)");
+    set_memory(MEMORY_ALWAYS, 100, 30, 30);
+    race_backpressure(1, 30);
+    race_backpressure(3, 30);
+    note("second message for a poisoned walk");
+    set_memory(MEMORY_ALWAYS, 100, 40, 40);
+    race_second_message(0, 40);
+    race_second_message(1, 40);
+    note("match rules");
+    race_match_rules();
+    note("model counterexamples");
+    race_counterexamples();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Configuration
+
+  task automatic test_config();
+    bit [44:0] vpn;
+    bit [44:0] base;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [34:0] tag_first;
+    bit [34:0] tag_second;
+    bit [34:0] shown;
+    bit [34:0] tags [$];
+    bit [63:0] value;
+    bit [63:0] earlier [bit [7:0]];
+    completion_t done;
+    longint taken;
+    longint second_taken;
+    longint answer_cycle;
+    longint start;
+    bit [7:0] addresses [$];
+    int ids [$];
+    int id;
+    int from;
+    int position;
+    int change;
+
+    start_run(20, 0);
+    note("reset values");
+    expect_register(REG_CONTROL, 64'h3, "CONTROL after reset");
+    expect_register(REG_ROOT_BASE, 64'h0, "ROOT_BASE after reset");
+    expect_register(REG_ECC_INJECT, 64'h0, "ECC_INJECT after reset");
+    expect_register(REG_STATUS, 64'h1, "STATUS just after reset, sweep running");
+    for (bit [7:0] address = REG_WALKS; address <= REG_POISONS; address++)
+      expect_register(address, 64'h0, "counter after reset");
+    config_read_register(REG_ID, value);
+    walk_slots = int'(value[7:0]);
+    wait_sweep_done();
+    expect_register(REG_STATUS, 64'h0, "STATUS idle");
+
+    note("missing registers");
+    addresses = '{8'h0A, 8'h0B, 8'h10, 8'h3F, 8'h80, 8'hFE, 8'hFF};
+    foreach (addresses[index]) config_read_register(addresses[index], value);
+
+    note("writes and read-back");
+    config_write_register(REG_CONTROL, '1);
+    expect_register(REG_CONTROL, 64'h3, "CONTROL written with all ones");
+    for (int setting = 0; setting < 4; setting++) begin
+      config_write_register(REG_CONTROL, 64'(setting));
+      expect_register(REG_CONTROL, 64'(setting), "CONTROL");
+    end
+    config_write_register(REG_ECC_INJECT, '1);
+    expect_register(REG_ECC_INJECT, 64'hFF, "ECC_INJECT written with all ones");
+    config_write_register(REG_ECC_INJECT, 64'hFFFF_FF5A);
+    expect_register(REG_ECC_INJECT, 64'h5A, "ECC_INJECT");
+    config_write_register(REG_ECC_INJECT, 64'h0);
+    config_write_register(REG_ROOT_BASE, '1);
+    expect_register(REG_ROOT_BASE, 64'hF_FFFF_FFFF, "ROOT_BASE written with all ones", 64'hF_FFFF_FFFF);
+    config_write_register(REG_ROOT_BASE, 64'h1_2345_6789);
+    expect_register(REG_ROOT_BASE, 64'h1_2345_6789, "ROOT_BASE", 64'hF_FFFF_FFFF);
+    config_write_register(REG_ROOT_BASE, 64'h0);
+    invalidate('0, 45, 16'h0000, 5'h10, last_root_change, 0, taken);
+
+    // A read in the cycle after a write sees the new value
+    note("read in the cycle after a write");
+    addresses = '{REG_CONTROL, REG_ECC_INJECT, REG_ROOT_BASE};
+    foreach (addresses[index]) begin
+      start = cycle + 3;
+      void'(send(OP_WRITE, config_write(addresses[index], 64'h1), NO_CHANGE, start));
+      config_read_start(addresses[index], tag, start);
+      config_read_wait(tag, value);
+      if (value != 64'h1) fail($sformatf("register read in the cycle after its write reads %h", value));
+    end
+    config_write_register(REG_CONTROL, 64'h3);
+    config_write_register(REG_ECC_INJECT, 64'h0);
+    config_write_register(REG_ROOT_BASE, 64'h0);
+    invalidate('0, 45, 16'h0000, 5'h10, last_root_change, 0, taken);
+    wait_sweep_done();
+
+    // Tags travel unchanged, all ones included
+    next_config_tag = 35'h7_FFFF_FFFF;
+    config_read_register(REG_ID, value);
+    next_config_tag = 35'h5_5555_5555;
+    config_read_register(REG_ID, value);
+    next_config_tag = 35'h4_0000_1000;
+
+    note("read-only and missing registers ignore writes");
+    for (bit [7:0] address = REG_WALKS; address <= REG_POISONS; address++) begin
+      config_read_register(address, value);
+      earlier[address] = value;
+    end
+    addresses = '{REG_ID, REG_STATUS, REG_WALKS, REG_DIR_HITS, REG_ECC_ERRORS, REG_INVALIDATIONS, REG_POISONS, 8'h0A, 8'hFF};
+    foreach (addresses[index]) config_write_register(addresses[index], 64'hDEAD_BEEF_0BAD_F00D);
+    config_read_register(REG_ID, value);
+    expect_register(REG_STATUS, 64'h0, "STATUS after a write");
+    expect_register(REG_CONTROL, 64'h3, "CONTROL after writes elsewhere");
+    expect_register(REG_ROOT_BASE, 64'h0, "ROOT_BASE after writes elsewhere");
+    expect_register(REG_ECC_INJECT, 64'h0, "ECC_INJECT after writes elsewhere");
+    for (bit [7:0] address = REG_DIR_HITS; address <= REG_POISONS; address++)
+      if (address != REG_INVALIDATIONS) expect_register(address, earlier[address], "counter after a write");
+    expect_counter(REG_INVALIDATIONS, 0, invalidations_taken, "INVALIDATIONS after writes");
+
+    note("no-operation and invalidation counting");
+    void'(send(OP_NONE, {random.next(), random.next()}));
+    void'(send(OP_NONE, '1));
+    for (int index = 0; index < 6; index++)
+      void'(send(OP_INVALIDATE, invalidation(45'(random.next()), random.range(0, 8), 16'(random.next()), index == 0 ? 5'h0 : 5'h1)));
+    wait_quiet();
+    expect_counter(REG_INVALIDATIONS, 0, invalidations_taken, "INVALIDATIONS after six messages and two no-operations");
+
+    // ROOT_BASE moves the level 5 tables of every context
+    note("ROOT_BASE");
+    ctx = 16'h0009;
+    vpn = vpn_of(77, 1, 2, 3, 4);
+    void'(map_4k(ctx, vpn));
+    walk_once(1, vpn, ctx, done);
+    config_write_register(REG_ROOT_BASE, 64'h0000_0000_0030_0000);
+    change = last_root_change;
+    void'(builder.map(ctx, vpn, 1, make_entry(1'b1, 1'b0, 8'h3C, 36'h0_0ABC_D000), path_perms));
+    for (int port = 0; port < PORTS; port++) issue(port, vpn, ctx, tag);
+    invalidate('0, 45, 16'h0000, 5'h10, change, 0, taken);
+    wait_quiet();
+    walk_once(2, vpn, ctx, done);
+    if (done.result != walker.walk(vpn, ctx, change) || done.result.perm != 8'h30)
+      fail($sformatf("walk after moving ROOT_BASE got %s", result_text(done.result)));
+    config_write_register(REG_ROOT_BASE, 64'h0);
+    invalidate('0, 45, 16'h0000, 5'h10, last_root_change, 0, taken);
+    walk_once(3, vpn, ctx, done);
+    if (done.result != walker.walk(vpn, ctx, memory.current))
+      fail($sformatf("walk after restoring ROOT_BASE got %s", result_text(done.result)));
+    wait_sweep_done();
+
+    // Configuration reads against a held port 0 while messages arrive every cycle (R7)
+    note("reads against a held port 0 (R7)");
+    ctx = 16'h000A;
+    base = vpn_of(78, 5, 6, 7, 0);
+    for (int index = 0; index < 40; index++) void'(map_4k(ctx, base | 45'(index)));
+    warm_page(base, ctx);
+    response_mode[0] = READY_HELD;
+    from = read_log.size();
+    tags.delete();
+    for (int index = 0; index < 30; index++) begin
+      issue(0, base | 45'(index), ctx, tag);
+      tags.push_back(tag);
+    end
+    wait_reads(from, 30);
+    wait_cycles(60);
+    if (rsp_valid[0] !== 1'b1) fail("R7: no walk response valid at the held port 0");
+    shown = rsp_tag[0];
+    position = port_taken_tags[0].size();
+    config_read_start(REG_ID, tag_first);
+    ids.delete();
+    for (int index = 0; index < 30; index++)
+      ids.push_back(send(OP_INVALIDATE, invalidation(45'(random.next()), 0, 16'h7777, 5'h01)));
+    wait_message(ids[$], taken);
+    wait_message(ids[0], start);
+    if (taken - start != 29) fail($sformatf("R7: 30 messages took %0d cycles behind a pending read", taken - start + 1));
+    config_read_start(REG_CONTROL, tag_second);
+    wait_message(next_message_id - 1, second_taken);
+    ids.delete();
+    for (int index = 0; index < 10; index++)
+      ids.push_back(send(OP_INVALIDATE, invalidation(45'(random.next()), 0, 16'h7777, 5'h01)));
+    wait_cycles(40);
+    if (message_taken.exists(ids[0])) fail("R7: a message was taken while the second read waited");
+    response_mode[0] = READY_ALWAYS;
+    config_read_wait(tag_first, value);
+    config_read_wait(tag_second, value);
+    answer_cycle = config_answer_cycle[tag_first];
+    wait_message(ids[0], taken);
+    if (taken != answer_cycle + 1)
+      fail($sformatf("R7: first answer taken in cycle %0d, next message taken in %0d, expected %0d", answer_cycle, taken,
+                     answer_cycle + 1));
+    if (port_taken_tags[0].size() < position + 2 || port_taken_tags[0][position] != shown ||
+        port_taken_tags[0][position + 1] != tag_first)
+      fail("R7: after the held port was released, the first answer did not follow the response that was valid");
+    wait_quiet();
+
+    // STATUS counts the slots in use
+    note("STATUS slots in use");
+    for (int port = 1; port < PORTS; port++) response_mode[port] = READY_HELD;
+    from = read_log.size();
+    for (int index = 0; index < 12; index++) issue(1 + index % 3, base | 45'(index), ctx, tag);
+    wait_reads(from, 12);
+    wait_cycles(60);
+    config_read_register(REG_STATUS, value);
+    if (value[15:8] != 12) fail($sformatf("STATUS shows %0d slots in use with 12 responses held", value[15:8]));
+    set_responses(READY_ALWAYS);
+    wait_quiet();
+    expect_register(REG_STATUS, 64'h0, "STATUS after the held responses");
+    expect_counter(REG_WALKS, 0, walks_taken, "WALKS");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Directory, check bits and sweeps
+
+  // Walk a page up to three times; each level is where its reads must start, or -1
+  task automatic three_walks(bit [44:0] vpn, bit [15:0] ctx, int first_start, int second_start, int third_start, string what);
+    bit [47:0] expected [$];
+    completion_t done;
+    int from;
+    int starts [3];
+    starts = '{first_start, second_start, third_start};
+    foreach (starts[index]) begin
+      if (starts[index] < 0) continue;
+      from = read_log.size();
+      walk_once(index, vpn, ctx, done);
+      walker.path(vpn, ctx, memory.current, starts[index], expected);
+      expect_reads(from, expected, $sformatf("%s, walk %0d", what, index + 1));
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic test_directory();
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [63:0] value;
+    bit [34:0] tag;
+    bit [47:0] expected [$];
+    completion_t done;
+    longint errors_before;
+    longint hits_before;
+    longint taken;
+    longint latency;
+    longint start;
+    bit [7:0] masks [$];
+    bit [4:0] level_masks [$];
+    int from;
+
+    start_run(20);
+    ctx = 16'h000B;
+
+    // One walk installs with a check-bit mask, the next misses at every level
+    masks = '{8'h01, 8'h80, 8'h03, 8'hC0, 8'h81, 8'hFF};
+    foreach (masks[index]) begin
+      note($sformatf("ECC_INJECT %h", masks[index]));
+      vpn = case_vpn(10);
+      void'(map_4k(ctx, vpn));
+      read_counter(REG_ECC_ERRORS, errors_before);
+      read_counter(REG_DIR_HITS, hits_before);
+      config_write_register(REG_ECC_INJECT, 64'(masks[index]));
+      three_walks(vpn, ctx, 5, -1, -1, "install with check-bit errors");
+      config_write_register(REG_ECC_INJECT, 64'h0);
+      three_walks(vpn, ctx, 5, 1, -1, "lookup of words with check-bit errors");
+      expect_counter(REG_ECC_ERRORS, errors_before, 4, "ECC_ERRORS after one lookup of four bad words");
+      expect_counter(REG_DIR_HITS, hits_before, 1, "DIR_HITS after bad words and a clean install");
+    end
+
+    note("CONTROL lookups and installs");
+    vpn = case_vpn(11);
+    void'(map_4k(ctx, vpn));
+    three_walks(vpn, ctx, 5, 1, -1, "lookups and installs enabled");
+    read_counter(REG_DIR_HITS, hits_before);
+    config_write_register(REG_CONTROL, 64'h2);
+    three_walks(vpn, ctx, 5, 5, -1, "lookups disabled");
+    expect_counter(REG_DIR_HITS, hits_before, 0, "DIR_HITS with lookups disabled");
+    config_write_register(REG_CONTROL, 64'h3);
+    three_walks(vpn, ctx, 1, -1, -1, "lookups enabled again");
+    vpn = case_vpn(12);
+    void'(map_4k(ctx, vpn));
+    config_write_register(REG_CONTROL, 64'h1);
+    three_walks(vpn, ctx, 5, 5, -1, "installs disabled");
+    config_write_register(REG_CONTROL, 64'h0);
+    three_walks(vpn, ctx, 5, -1, -1, "lookups and installs disabled");
+    config_write_register(REG_CONTROL, 64'h3);
+    three_walks(vpn, ctx, 5, 1, -1, "installs enabled again");
+
+    // Answer latency of a configuration read in an idle block
+    config_read_start(REG_STATUS, tag);
+    config_read_wait(tag, value);
+    latency = config_answer_cycle[tag] - message_taken[next_message_id - 1];
+    note($sformatf("configuration read answered %0d cycles after its handshake", latency));
+
+    // A sweep runs 256 cycles from the cycle after its message
+    note("sweep timing");
+    invalidate(45'h0, 0, 16'h7777, 5'h02, NO_CHANGE, 0, taken);
+    config_read_start(REG_STATUS, tag, taken + 2);
+    config_read_wait(tag, value);
+    if (!value[0]) fail("STATUS bit 0 clear just after a level 2 message");
+    from = read_log.size();
+    walk_once(1, vpn, ctx, done);
+    walker.path(vpn, ctx, memory.current, 5, expected);
+    expect_reads(from, expected, "walk during a sweep");
+    config_read_start(REG_STATUS, tag, taken + 1 + 256 - latency - 4);
+    config_read_wait(tag, value);
+    if (!value[0]) fail("STATUS bit 0 clear before 256 cycles of sweep");
+    config_read_start(REG_STATUS, tag, taken + 1 + 256 + 4);
+    config_read_wait(tag, value);
+    if (value[0]) fail("STATUS bit 0 still set after 256 cycles of sweep");
+    three_walks(vpn, ctx, 5, 1, -1, "after a sweep, nothing installed during it");
+
+    note("sweep restart");
+    invalidate(45'h0, 0, 16'h7777, 5'h10, NO_CHANGE, 0, taken);
+    invalidate(45'h0, 0, 16'h7777, 5'h08, NO_CHANGE, taken + 200, start);
+    config_read_start(REG_STATUS, tag, taken + 300);
+    config_read_wait(tag, value);
+    if (!value[0]) fail("STATUS bit 0 clear 100 cycles after a second level 4 message");
+    config_read_start(REG_STATUS, tag, start + 1 + 256 + 4);
+    config_read_wait(tag, value);
+    if (value[0]) fail("STATUS bit 0 still set 256 cycles after the restart");
+
+    note("messages that start no sweep");
+    wait_sweep_done();
+    three_walks(vpn, ctx, 5, 1, -1, "warm page");
+    level_masks = '{5'h01, 5'h00};
+    foreach (level_masks[index]) begin
+      invalidate(45'h0, 0, 16'h7777, level_masks[index], NO_CHANGE, 0, taken);
+      config_read_start(REG_STATUS, tag, taken + 4);
+      config_read_wait(tag, value);
+      if (value[0]) fail($sformatf("level mask %b started a sweep", level_masks[index]));
+      three_walks(vpn, ctx, 1, -1, -1, "after a message without a sweep");
+    end
+    level_masks = '{5'h04, 5'h09, 5'h1F};
+    foreach (level_masks[index]) begin
+      invalidate(45'h0, 0, 16'h7777, level_masks[index], NO_CHANGE, 0, taken);
+      config_read_start(REG_STATUS, tag, taken + 4);
+      config_read_wait(tag, value);
+      if (!value[0]) fail($sformatf("level mask %b started no sweep", level_masks[index]));
+      wait_sweep_done();
+    end
+    expect_counter(REG_WALKS, 0, walks_taken, "WALKS");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  task automatic random_burst(int length, bit [15:0] ctx);
+    bit [34:0] tag;
+    for (int step = 0; step < length; step++) begin
+      @(cycle_done);
+      for (int port = 0; port < PORTS; port++)
+        if (request_queue[port].size() < 2 && random.chance(50))
+          issue(port, pool_vpn[random.below(pool_vpn.size())], ctx, tag);
+      if (random.chance(5) && message_queue.size() < 3)
+        void'(send(OP_INVALIDATE, invalidation(pool_vpn[random.below(pool_vpn.size())], random.range(0, 9), ctx, 5'h01)));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int port = 0; port < PORTS; port++) request_queue[port].delete();
+    message_queue.delete();
+  endtask
+
+  // Fresh pages for after a reset, so that stale lines would show
+  function automatic void fresh_pages(bit [15:0] ctx, int first_index, ref bit [44:0] pages [PORTS]);
+    for (int port = 0; port < PORTS; port++) begin
+      pages[port] = vpn_of(first_index + port, 1, 2, 3, 4);
+      void'(map_4k(ctx, pages[port]));
+    end
+  endfunction
+
+  task automatic check_after_core_reset(string what);
+    bit [22:0] status;
+    bit [63:0] value;
+    expect_register(REG_CONTROL, 64'h3, {what, ": CONTROL"});
+    expect_register(REG_ECC_INJECT, 64'h0, {what, ": ECC_INJECT"});
+    expect_register(REG_ROOT_BASE, 64'h0, {what, ": ROOT_BASE"});
+  endtask
+
+  // Start BIST and report the cycle of the update and the cycle the ports were held
+  task automatic bist_start_measure(output longint update_cycle, output longint held_cycle, input int limit = 200);
+    longint update_seen;
+    longint held_seen;
+    bist_free = 1;
+    held_seen = -1;
+    fork
+      bist_run_bit(1'b1);
+      begin
+        @(tap_update);
+        @(cycle_done);
+        update_seen = cycle;
+        repeat (limit) begin
+          if (inv_ready !== 1'b1 && !hold_active && held_seen < 0) held_seen = cycle;
+          @(cycle_done);
+        end
+      end
+    join
+    update_cycle = update_seen;
+    held_cycle = held_seen;
+  endtask
+
+  task automatic test_resets();
+    bit [44:0] pages [PORTS];
+    bit [34:0] tags [PORTS];
+    bit [22:0] status;
+    bit [63:0] value;
+    completion_t done;
+    longint update_cycle;
+    longint held_cycle;
+    longint finished;
+    longint crossing;
+    longint exit_cycle;
+    int offset;
+    bit started;
+
+    start_run(60);
+    build_pool('{16'h000C});
+    note("core reset alone in mid-traffic, lines returning after it");
+    set_memory(MEMORY_RANDOM, 85, 60, 180, 0, 0);
+    set_responses(READY_RANDOM, 70);
+    for (int round = 0; round < 3; round++) begin
+      random_burst(random.range(300, 900), 16'h000C);
+      config_write_register(REG_CONTROL, 64'h1);
+      config_write_register(REG_ECC_INJECT, 64'h5);
+      random_burst(random.range(20, 200), 16'h000C);
+      note($sformatf("core reset %0d with %0d walks and %0d lines in flight", round, outstanding.size(), returns.size()));
+      fresh_pages(16'h000C, 100 + 8 * round, pages);
+      core_reset(4, 0);
+      stop_traffic();
+      access_after_reset(pages, 16'h000C, tags);
+      foreach (tags[port]) wait_walk(tags[port], done);
+      check_after_core_reset("after a core reset");
+      random_burst(400, 16'h000C);
+      stop_traffic();
+      wait_quiet();
+      wait_cycles(200);
+    end
+    set_responses(READY_ALWAYS);
+    set_memory(MEMORY_ALWAYS, 100, 30, 30);
+
+    note("TAP reset alone in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      fork
+        random_burst(1200, 16'h000C);
+        begin
+          wait_cycles(random.range(50, 500));
+          tap_reset_pin(1);
+          read_idcode("first access after a TAP reset");
+          bist_status(status);
+          if (status != 0) fail($sformatf("BIST_STATUS reads %h after a TAP reset with no BIST run", status));
+        end
+      join
+      stop_traffic();
+      wait_quiet();
+    end
+
+    note("both resets together");
+    fresh_pages(16'h000C, 140, pages);
+    trst_n = 1'b0;
+    fork
+      begin
+        wait_cycles(24);
+        trst_n = 1'b1;
+      end
+    join_none
+    core_reset(4, 0);
+    access_after_reset(pages, 16'h000C, tags);
+    wait (trst_n === 1'b1);
+    tap_ir_value = IR_IDCODE;
+    tap_move(1'b0);
+    foreach (tags[port]) wait_walk(tags[port], done);
+    read_idcode("after both resets");
+    bist_status(status);
+    if (status != 0) fail($sformatf("BIST_STATUS reads %h after both resets", status));
+    check_after_core_reset("after both resets");
+    wait_sweep_done();
+
+    // Cycles the run bit takes to reach the core
+    note("BIST run bit crossing");
+    bist_start_measure(update_cycle, held_cycle);
+    if (held_cycle < 0) begin
+      fail("BIST run bit did not hold the ports within 200 cycles");
+      return;
+    end
+    crossing = held_cycle - update_cycle;
+    note($sformatf("ports held %0d cycles after the falling edge in Update-DR", crossing));
+
+    // A core reset while BIST runs clears it, and it does not start again
+    wait_cycles(1000);
+    core_reset(4, 1);
+    wait_cycles(600);
+    bist_status(status);
+    if (status != 0) fail($sformatf("BIST_STATUS reads %h after a core reset during BIST, expected 0", status));
+    bist_run_bit(1'b0);
+
+    // Core reset in each cycle of the crossing
+    for (offset = crossing - 8; offset <= crossing + 1; offset++) begin
+      if (offset < 0) continue;
+      keep_bist_free = 1;
+      bist_free = 1;
+      started = 0;
+      fork
+        bist_run_bit(1'b1);
+        begin
+          @(tap_update);
+          @(cycle_done);
+          update_cycle = cycle;
+          wait_until(update_cycle + offset);
+          core_reset(4, 0);
+          wait_cycles(3);
+          exit_cycle = cycle;
+          repeat (300) begin
+            @(cycle_done);
+            if (inv_ready !== 1'b1 && !hold_active) started = 1;
+          end
+        end
+      join
+      if (started) begin
+        if (exit_cycle > update_cycle + crossing + 2)
+          fail($sformatf("core reset at crossing offset %0d: BIST started again after the reset", offset));
+        bist_wait_done(23'h3, $sformatf("BIST after a core reset at crossing offset %0d", offset), finished);
+      end else begin
+        bist_status(status);
+        if (status != 0) fail($sformatf("core reset at crossing offset %0d: BIST_STATUS reads %h, expected 0", offset, status));
+      end
+      keep_bist_free = 0;
+      bist_free = 0;
+      bist_run_bit(1'b0);
+      wait_cycles(50);
+    end
+
+    // TAP reset in each cycle of the crossing
+    for (offset = crossing - 6; offset <= crossing + 1; offset++) begin
+      if (offset < 0) continue;
+      bist_free = 1;
+      started = 0;
+      fork
+        bist_run_bit(1'b1);
+        begin
+          @(tap_update);
+          @(cycle_done);
+          update_cycle = cycle;
+          wait_until(update_cycle + offset);
+          trst_n = 1'b0;
+          started = inv_ready !== 1'b1;
+          repeat (24) begin
+            @(cycle_done);
+            if (inv_ready !== 1'b1) started = 1;
+          end
+          trst_n = 1'b1;
+        end
+      join
+      tap_ir_value = IR_IDCODE;
+      tap_move(1'b0);
+      repeat (100) begin
+        @(cycle_done);
+        if (inv_ready !== 1'b1) started = 1;
+      end
+      if (offset > crossing && !started)
+        fail($sformatf("TAP reset at crossing offset %0d: BIST that had started did not run", offset));
+      if (started) bist_wait_done(23'h3, $sformatf("BIST through a TAP reset at crossing offset %0d", offset), finished);
+      else begin
+        bist_status(status);
+        if (status != 0) fail($sformatf("TAP reset at crossing offset %0d: BIST_STATUS reads %h, expected 0", offset, status));
+      end
+      bist_free = 0;
+      wait_cycles(50);
+    end
+
+    // Run bit written 0 then 1 starts a full test after all that
+    bist_run_bit(1'b0);
+    bist_free = 1;
+    bist_run_bit(1'b1);
+    bist_wait_done(23'h3, "BIST after the resets", finished);
+    bist_free = 0;
+    wait_sweep_done();
+    fresh_pages(16'h000C, 160, pages);
+    foreach (pages[port]) walk_once(port, pages[port], 16'h000C, done);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // BIST
+
+  task automatic check_bypass(bit [3:0] code);
+    bit [63:0] value;
+    bit [3:0] captured;
+    tap_ir(code, captured);
+    tap_dr(17, 64'h1_2D5B, value);
+    if (value[16:0] != {16'h2D5B, 1'b0})
+      fail($sformatf("instruction %b: data register shifted %h, expected the one-bit bypass %h", code, value[16:0],
+                     {16'h2D5B, 1'b0}));
+  endtask
+
+  task automatic test_bist();
+    bit [44:0] pages [PORTS];
+    bit [34:0] tags [$];
+    bit [34:0] tag;
+    bit [22:0] status;
+    bit [22:0] expected;
+    bit [63:0] value;
+    completion_t done;
+    longint update_cycle;
+    longint held_cycle;
+    longint finished;
+    longint started;
+    longint accepted_before;
+    longint messages_before;
+    longint duration;
+    int fail_bit;
+    int from;
+
+    start_run(30);
+    note("IDCODE, BYPASS and reset of the TAP state machine");
+    read_idcode("after trst_n");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0101);
+    check_bypass(4'b0000);
+    tap_reset_fsm();
+    read_idcode("after five TMS ones");
+    bist_status(status);
+    if (status != 0) fail($sformatf("BIST_STATUS reads %h before any BIST", status));
+
+    // A full test with requests and messages offered all along
+    note("BIST run over all memories");
+    fresh_pages(16'h000D, 180, pages);
+    foreach (pages[port]) warm_page(pages[port], 16'h000D);
+    bist_free = 1;
+    bist_run_bit(1'b1);
+    started = cycle;
+    accepted_before = walks_accepted;
+    for (int port = 0; port < PORTS; port++) begin
+      issue(port, pages[port], 16'h000D, tag, cycle + 200);
+      tags.push_back(tag);
+    end
+    void'(send(OP_READ, config_read(REG_STATUS, 35'h4_0000_0777), NO_CHANGE, cycle + 200));
+    bist_wait_done(23'h3, "BIST", finished);
+    duration = finished - started;
+    note($sformatf("BIST took about %0d cycles", duration));
+    bist_free = 0;
+    foreach (tags[index]) wait_walk(tags[index], done);
+    config_read_register(REG_STATUS, value);
+    from = read_log.size();
+    walk_once(0, pages[0], 16'h000D, done);
+    if (reads_since(from) != 5) fail($sformatf("first walk after BIST made %0d line reads, expected 5 after its sweep", reads_since(from)));
+    wait_quiet();
+
+    // BIST waits for walks whose responses are held
+    note("BIST started with walks in flight");
+    set_responses(READY_HELD);
+    response_mode[0] = READY_ALWAYS;
+    tags.delete();
+    for (int index = 0; index < 24; index++) void'(map_4k(16'h000D, pages[1 + index % 3] ^ 45'(index + 1)));
+    for (int index = 0; index < 24; index++) begin
+      issue(1 + index % 3, pages[1 + index % 3] ^ 45'(index + 1), 16'h000D, tag);
+      tags.push_back(tag);
+    end
+    wait_cycles(20);
+    bist_run_bit(1'b0);
+    bist_start_measure(update_cycle, held_cycle, 100);
+    for (int port = 0; port < PORTS; port++) issue(port, pages[port], 16'h000D, tag);
+    messages_before = messages_taken;
+    void'(send(OP_INVALIDATE, invalidation(pages[0], 0, 16'h000D, 5'h01)));
+    wait_cycles(int'(duration) + 1000);
+    bist_status(status);
+    if (status[0]) fail("BIST finished while walk responses were still held");
+    if (messages_taken != messages_before) fail("a message was taken while BIST waited for walks");
+    set_responses(READY_ALWAYS);
+    foreach (tags[index]) wait_walk(tags[index], done);
+    started = cycle;
+
+    // A TAP reset in the middle of the test does not stop it
+    wait_cycles(int'(duration) / 3);
+    tap_reset_pin(2);
+    tap_move(1'b0);
+    read_idcode("TAP reset during BIST");
+    if (inv_ready === 1'b1) fail("BIST stopped holding the ports at a TAP reset");
+    bist_wait_done(23'h3, "BIST through a TAP reset", finished);
+    if (finished - started < duration / 2)
+      fail($sformatf("BIST done %0d cycles after the held walks were answered, a full test takes about %0d", finished - started,
+                     duration));
+    bist_free = 0;
+    wait_quiet();
+    expect_counter(REG_WALKS, 0, walks_taken, "WALKS after BIST");
+  endtask
+
+  task automatic test_bist_fault();
+    bit [22:0] expected;
+    bit [22:0] status;
+    longint finished;
+    string pattern;
+    int fail_bit;
+    if (!$value$plusargs("bist_expect=%d", fail_bit)) begin
+      fail("run needs +bist_expect=<fail flag bit> beside +sram_fault=<memory>");
+      return;
+    end
+    if (!$value$plusargs("sram_fault=%s", pattern)) begin
+      fail("run needs +sram_fault=<memory>");
+      return;
+    end
+    start_run(20);
+    note($sformatf("BIST with a stuck bit in the memory named by %s", pattern));
+    expected = 23'h1 | (23'h1 << fail_bit);
+    bist_free = 1;
+    bist_run_bit(1'b1);
+    bist_wait_done(expected, "BIST with one faulty memory", finished);
+    bist_free = 0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_sustained();
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [34:0] tags [$];
+    longint times [$];
+    longint hits_before;
+    longint walks_before;
+    real interval;
+    int turns;
+    int next_page [PORTS];
+    int total;
+    int issued;
+    int from;
+    int first;
+
+    turns = 10;
+    start_run(500);
+    ctx = 16'h000E;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 512; index++) void'(map_4k(ctx, vpn_of(300, 4, 5, port, index)));
+    note("warming the directory");
+    for (int port = 0; port < PORTS; port++) begin
+      issue(port, vpn_of(300, 4, 5, port, 0), ctx, tag);
+      next_page[port] = 1;
+    end
+    wait_quiet(16);
+    read_counter(REG_DIR_HITS, hits_before);
+    walks_before = walks_taken;
+    total = walk_slots * (turns + 2);
+    issued = 0;
+    from = read_log.size();
+    note($sformatf("issuing %0d walks on four ports, 500-cycle memory", total));
+    while (issued < total) begin
+      @(cycle_done);
+      for (int port = 0; port < PORTS && issued < total; port++) begin
+        if (request_queue[port].size() < 2) begin
+          issue(port, vpn_of(300, 4, 5, port, next_page[port]), ctx, tag);
+          tags.push_back(tag);
+          next_page[port] = (next_page[port] + 1) % 512;
+          issued++;
+        end
+      end
+    end
+    wait_quiet();
+    foreach (tags[index]) times.push_back(completed[tags[index]].taken);
+    times.sort();
+    if (reads_since(from) != total) fail($sformatf("%0d line reads for %0d walks, every walk should hit above the leaf", reads_since(from), total));
+    expect_counter(REG_DIR_HITS, hits_before, total, "DIR_HITS in the sustained workload");
+    if (late_returns != 0) fail($sformatf("%0d lines returned late", late_returns));
+    first = walk_slots;
+    interval = real'(times[first + walk_slots * turns] - times[first]) / real'(walk_slots * turns);
+    note($sformatf("%0d walks from cycle %0d to %0d", walk_slots * turns, times[first], times[first + walk_slots * turns]));
+    $display("FIGURE walk_interval %0.3f", interval);
+    $display("FIGURE walk_slots %0d", walk_slots);
+    if (interval * real'(walk_slots) > 512.0)
+      fail($sformatf("walk interval %0.3f x %0d slots is %0.1f, above 512", interval, walk_slots, interval * real'(walk_slots)));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Power virus
+
+  task automatic test_virus();
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [47:0] address;
+    bit [63:0] pattern [2];
+    longint poisons_before;
+    longint walks_before;
+    longint hits_before;
+    longint lines_before;
+    longint alternating_before;
+    longint start;
+    real start_ns;
+    int next_line [PORTS];
+    int next_message;
+    int length;
+    int region;
+    int part;
+    int line;
+
+    length = 6000;
+    void'($value$plusargs("length=%d", length));
+    start_run(10);
+    ctx = 16'h000F;
+    pattern[0] = 64'h5555_5555_5555_5555;
+    pattern[1] = 64'hAAAA_AAAA_AAAA_AAAB;
+
+    // Every line of a level 1 table is one of two patterns that differ in every bit but valid
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 512; index++) begin
+        address = builder.address_of(ctx, vpn_of(400, 6, 7, port, index), 1, path_perms);
+        builder.set_entry(address, pattern[(index / 8) % 2]);
+      end
+      next_line[port] = port % 2;
+    end
+    note("warming the directory at every level");
+    for (int port = 0; port < PORTS; port++) issue(port, vpn_of(400, 6, 7, port, 0), ctx, tag);
+    wait_quiet(16);
+    read_counter(REG_POISONS, poisons_before);
+    read_counter(REG_DIR_HITS, hits_before);
+    walks_before = walks_taken;
+    lines_before = lines_returned;
+    alternating_before = lines_alternating;
+    set_memory(MEMORY_ALTERNATE, 100, 10, 10);
+    next_message = 0;
+    start = cycle;
+    start_ns = $realtime;
+    note($sformatf("virus for %0d cycles", length));
+    for (int step = 0; step < length; step++) begin
+      @(cycle_done);
+      for (int port = 0; port < PORTS; port++) begin
+        while (request_queue[port].size() < 2) begin
+          line = next_line[port];
+          issue(port, vpn_of(400, 6, 7, port, line * 8 + (line / 2) % 8), ctx, tag);
+          next_line[port] = (line + 2) % 64;
+        end
+      end
+      while (message_queue.size() < 2) begin
+        region = next_message % 4;
+        part = (next_message / 4) % 8;
+        void'(send(OP_INVALIDATE, invalidation(vpn_of(400, 6, 7, region, 256 + 32 * part), 5, ctx, 5'h01, 24'(random.next()))));
+        next_message++;
+      end
+    end
+    $display("FIGURE virus_start_ns %0.1f", start_ns);
+    $display("FIGURE virus_end_ns %0.1f", $realtime);
+    stop_traffic();
+    message_queue.delete();
+    set_memory(MEMORY_ALWAYS, 100, 10, 10);
+    wait_quiet();
+    begin
+      longint poisons;
+      longint hits;
+      longint walks;
+      longint lines;
+      read_counter(REG_POISONS, poisons);
+      read_counter(REG_DIR_HITS, hits);
+      walks = walks_taken - walks_before;
+      lines = lines_returned - lines_before;
+      note($sformatf("%0d walks, %0d poisoned, %0d lines, %0d of them the complement of the line before", walks,
+                     poisons - poisons_before, lines, lines_alternating - alternating_before));
+      note($sformatf("a walk every %0.2f cycles, a line every %0.2f cycles", real'(length) / real'(walks), real'(length) / real'(lines)));
+      if (hits - hits_before != walks) fail($sformatf("%0d of %0d virus lookups hit the directory", hits - hits_before, walks));
+      if (poisons == poisons_before) fail("the virus messages poisoned no walk");
+      if (walks < length / 8) fail($sformatf("only %0d walks in %0d virus cycles", walks, length));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Protocol model counterexamples
+
+  // Reads handshaken after a cycle must be the path of a version from a level
+  function automatic void expect_reads_after(longint after_cycle, int from, bit [44:0] vpn, bit [15:0] ctx, int version,
+                                             int level, string what);
+    bit [47:0] expected [$];
+    int first;
+    first = from;
+    while (first < read_log.size() && read_log[first].accepted <= after_cycle) first++;
+    walker.path(vpn, ctx, version, level, expected);
+    expect_reads(first, expected, what);
+  endfunction
+
+  // T1: a queued response is poisoned behind a valid one
+  task automatic counterexample_queued(int offset, int latency);
+    bit [44:0] first_page;
+    bit [44:0] second_page;
+    bit [15:0] ctx;
+    bit [34:0] tag_first;
+    bit [34:0] tag_second;
+    completion_t done;
+    longint taken;
+    int from;
+    int change;
+    int id;
+    ctx = 16'h0010;
+    first_page = case_vpn(470) & ~45'h1FF;
+    second_page = first_page | 45'h1;
+    void'(map_4k(ctx, first_page));
+    void'(map_4k(ctx, second_page));
+    wait_sweep_done();
+    warm_page(first_page, ctx);
+    response_mode[0] = READY_HELD;
+    issue(0, second_page, ctx, tag_first);
+    while (!(rsp_valid[0] === 1'b1 && rsp_tag[0] == tag_first)) @(cycle_done);
+    from = read_log.size();
+    issue(0, second_page, ctx, tag_second);
+    wait_reads(from, 1);
+    change = open_change();
+    replace_at(ctx, second_page, 5);
+    id = send(OP_INVALIDATE, invalidation(second_page, 0, ctx, 5'h10), change, read_log[from].due + offset);
+    wait_message(id, taken);
+    wait_until(taken + 2);
+    response_mode[0] = READY_ALWAYS;
+    wait_walk(tag_first, done);
+    if (done.result != walker.walk(second_page, ctx, change - 1))
+      fail($sformatf("T1: the response valid before the message changed to %s", result_text(done.result)));
+    wait_walk(tag_second, done);
+    if (done.result != walker.walk(second_page, ctx, change))
+      fail($sformatf("T1 offset %0d: poisoned queued response gave %s", offset, result_text(done.result)));
+    expect_reads_after(taken + 1, from, second_page, ctx, change, 5, $sformatf("T1 offset %0d refetch", offset));
+    wait_quiet();
+  endtask
+
+  // T2 and T3: permissions after a restart from memory-held frames
+  task automatic counterexample_permissions(int read_level, int message_level, bit [7:0] old_perm, bit [7:0] new_perm,
+                                            bit [7:0] perm_above, string what);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [7:0] perms [1:5];
+    bit [47:0] address;
+    bit [63:0] entry;
+    completion_t done;
+    longint taken;
+    int from;
+    int change;
+    ctx = 16'h0011;
+    vpn = case_vpn(470);
+    perms = open_perms;
+    perms[message_level] = old_perm;
+    if (message_level < 5) perms[message_level + 1] = perm_above;
+    void'(builder.map(ctx, vpn, 1, make_entry(1'b1, 1'b0, 8'hFF, 36'(random.next())), perms));
+    wait_sweep_done();
+    from = read_log.size();
+    issue(0, vpn, ctx, tag);
+    wait_reads(from, 6 - read_level);
+    wait_until(read_log[from + 5 - read_level].accepted + 4);
+    change = open_change();
+    address = path_address(ctx, vpn, message_level);
+    entry = memory.latest({16'h0, address});
+    entry[9:2] = new_perm;
+    builder.set_entry(address, entry);
+    invalidate(vpn, 0, ctx, 5'(1 << (message_level - 1)), change, 0, taken);
+    wait_walk(tag, done);
+    if (done.result != walker.walk(vpn, ctx, change))
+      fail($sformatf("%s: got %s, expected %s", what, result_text(done.result), result_text(walker.walk(vpn, ctx, change))));
+    expect_reads_after(taken + 1, from, vpn, ctx, change, message_level, {what, ", refetch"});
+  endtask
+
+  // T4: a second message at a lower level while the line is in flight
+  task automatic counterexample_two_messages(int latency);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    completion_t done;
+    longint first_taken;
+    longint taken;
+    int from;
+    int change;
+    ctx = 16'h0012;
+    vpn = case_vpn(470);
+    void'(map_4k(ctx, vpn));
+    wait_sweep_done();
+    from = read_log.size();
+    issue(0, vpn, ctx, tag);
+    wait_reads(from, 4);
+    change = open_change();
+    replace_at(ctx, vpn, 2, 8'hFF);
+    replace_at(ctx, vpn, 5, 8'hFF);
+    invalidate(vpn, 0, ctx, 5'h10, change, 0, first_taken);
+    invalidate(vpn, 0, ctx, 5'h02, change, first_taken + 2, taken);
+    wait_walk(tag, done);
+    if (done.result != walker.walk(vpn, ctx, change))
+      fail($sformatf("T4: got %s, expected %s", result_text(done.result), result_text(walker.walk(vpn, ctx, change))));
+    expect_reads_after(first_taken + 1, from, vpn, ctx, change, 5, "T4 refetch after two messages");
+    wait_sweep_done();
+    three_walks(vpn, ctx, 5, 1, -1, "T4 later walks");
+  endtask
+
+  // T5: a level 2 message in each cycle around the lookup
+  task automatic counterexample_lookup();
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    completion_t done;
+    longint present;
+    longint taken;
+    int from;
+    int change;
+    int id;
+    ctx = 16'h0013;
+    for (int offset = -1; offset <= 2; offset++) begin
+      vpn = case_vpn(470);
+      void'(map_4k(ctx, vpn));
+      wait_sweep_done();
+      warm_page(vpn, ctx);
+      present = cycle + 4;
+      from = read_log.size();
+      issue(1, vpn, ctx, tag, present);
+      wait_until(present + offset);
+      change = open_change();
+      replace_at(ctx, vpn, 2);
+      id = send(OP_INVALIDATE, invalidation(vpn, 0, ctx, 5'h02), change, present + 1 + offset);
+      wait_walk(tag, done);
+      wait_message(id, taken);
+      if (done.result != walker.walk(vpn, ctx, change))
+        fail($sformatf("T5 offset %0d: got %s", offset, result_text(done.result)));
+      expect_reads_after(0, from, vpn, ctx, change, 5, $sformatf("T5 message %0d cycles after the request handshake", offset));
+    end
+  endtask
+
+  // T6: a line at the pins beside a level 5 message, leaf and upper levels
+  task automatic counterexample_line(int latency);
+    bit [44:0] vpn;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    completion_t done;
+    read_record_t line;
+    longint taken;
+    int from;
+    int change;
+    int id;
+    ctx = 16'h0014;
+    for (int level = 1; level <= 5; level++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        vpn = case_vpn(470);
+        void'(map_4k(ctx, vpn));
+        wait_sweep_done();
+        if (level == 1) warm_page(vpn, ctx);
+        from = read_log.size();
+        issue(2, vpn, ctx, tag);
+        wait_reads(from, level == 1 ? 1 : 6 - level);
+        line = read_log[read_log.size() - 1];
+        change = open_change();
+        replace_at(ctx, vpn, 5);
+        id = send(OP_INVALIDATE, invalidation(vpn, 0, ctx, 5'h10), change, line.due - offset);
+        wait_walk(tag, done);
+        wait_message(id, taken);
+        if (done.first_valid > taken + 1 && done.result != walker.walk(vpn, ctx, change))
+          fail($sformatf("T6 level %0d, line %0d cycles from the message: got %s", level, offset, result_text(done.result)));
+        if (done.first_valid > taken + 1)
+          expect_reads_after(taken + 1, from, vpn, ctx, change, 5, $sformatf("T6 level %0d offset %0d refetch", level, offset));
+        wait_sweep_done();
+        three_walks(vpn, ctx, 5, 1, -1, $sformatf("T6 level %0d offset %0d later walks", level, offset));
+      end
+    end
+  endtask
+
+  // T7: an install that waits behind lookups when the message arrives
+  task automatic counterexample_install(int latency);
+    bit [44:0] first_page;
+    bit [44:0] second_page;
+    bit [44:0] busy_page;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    completion_t done;
+    longint taken;
+    int from;
+    int change;
+    int id;
+    ctx = 16'h0015;
+    first_page = case_vpn(470) & ~45'h1FF;
+    second_page = first_page | 45'h2;
+    busy_page = vpn_of(471, 1, 1, 1, 0);
+    void'(map_4k(ctx, first_page));
+    void'(map_4k(ctx, second_page));
+    for (int index = 0; index < 64; index++) void'(map_4k(16'h0016, busy_page | 45'(index)));
+    wait_sweep_done();
+    warm_page(busy_page, 16'h0016);
+    from = read_log.size();
+    issue(0, first_page, ctx, tag);
+    wait_reads(from, 1);
+    for (int step = 0; step < latency + 40; step++) begin
+      for (int port = 1; port < PORTS; port++)
+        if (request_queue[port].size() < 2) begin
+          bit [34:0] busy_tag;
+          issue(port, busy_page | 45'(random.below(64)), 16'h0016, busy_tag);
+        end
+      if (step == latency + 2) begin
+        change = open_change();
+        replace_at(ctx, first_page, 5);
+        id = send(OP_INVALIDATE, invalidation(first_page, 0, ctx, 5'h10), change, read_log[from].due + 3);
+      end
+      @(cycle_done);
+    end
+    stop_traffic();
+    wait_walk(tag, done);
+    wait_quiet();
+    wait_sweep_done();
+    from = read_log.size();
+    walk_once(1, second_page, ctx, done);
+    expect_reads_after(0, from, second_page, ctx, change, 5, "T7 walk after the sweep");
+  endtask
+
+  task automatic race_counterexamples();
+    set_memory(MEMORY_ALWAYS, 100, 20, 20);
+    for (int offset = 1; offset <= 3; offset++) counterexample_queued(offset, 20);
+    counterexample_permissions(4, 5, 8'hFD, 8'hFF, 8'hFF, "T2 level 5 allows write after the change");
+    counterexample_permissions(2, 2, 8'hFF, 8'hEF, 8'hF7, "T3 restart at level 2 keeps the level 4 denial");
+    counterexample_two_messages(20);
+    counterexample_lookup();
+    counterexample_line(20);
+    counterexample_install(20);
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  task automatic run_test();
+    case (test_name)
+      "walks": test_walks();
+      "random": test_random();
+      "races": test_races();
+      "config": test_config();
+      "directory": test_directory();
+      "resets": test_resets();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "sustained": test_sustained();
+      "virus": test_virus();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    wait_cycles(20);
+  endtask
