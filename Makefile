@@ -28,7 +28,7 @@ PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 # Progress lines of a stage's log
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function ci clean FORCE
+.PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function unit picture ci clean tools-check FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -104,7 +104,16 @@ early: $(BUILD)/place.def
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function
 
-ci: function place early check-floorplan check-floorplan-cases
+# Unit tests of the RTL units
+unit:
+	tests/unit/run_units.sh
+
+# Picture of the placed layout
+picture: $(BUILD)/place.def
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+ci: function unit place early check-floorplan check-floorplan-cases
 	@echo "make: ci done"
 
 clean:

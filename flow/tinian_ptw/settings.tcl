@@ -12,8 +12,8 @@ set modes {func shift mbist}
 # Floorplan: a 2:1 die whose core holds the placed and routed cells at 63%
 set site asap7sc7p5t
 set core_margin 2.16
-set core_rows 648
-set core_sites 6560
+set core_rows 668
+set core_sites 6760
 set die_aspect 2.0
 set utilization_target 63.0
 set north_band_depth 20.0
