@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size block (64 walk slots, all 21
+memories). Timing is the functional mode at the SS corner with ideal clocks,
+scan flops, clock gates, OCV derates and uncertainty, from the placement
+report of the flow. Overflow, DRC count and hold after routing do not exist
+yet because no run has gone past placement. Cell counts leave out the tap
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - place-1
+     - 008cb13
+     - placement
+     - -137.1
+     - -37.9
+     - 17.4
+     - not routed
+     - not routed
+     - 89,037
+     - 64.9 % of 61,978 um2
+     - `place-1 and place-2 <place_trial.rst>`_
+   * - place-2
+     - uncommitted tree between 008cb13 and 85ee5d7
+     - placement
+     - -130.7
+     - -10.9
+     - 19.2
+     - not routed
+     - not routed
+     - 83,239
+     - 60.3 % of 65,839 um2
+     - `place-1 and place-2 <place_trial.rst>`_
+   * - place-3
+     - 85ee5d7
+     - placement
+     - -144.8
+     - -16.6
+     - 19.3
+     - not routed
+     - not routed
+     - 85,684
+     - 60.6 % of 65,839 um2
+     - `place-3 <place_trial.rst>`_
