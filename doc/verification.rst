@@ -140,7 +140,7 @@ Runs
      - 
      - line reads and counters exact
    * - ``+test=resets +seed=3``
-     - core reset at 4 edges in mid-traffic with lines returning after it
+     - core reset at its minimum of 16 edges in mid-traffic with lines returning after it
        (R6), TAP reset alone, both together, an access on every port in the
        first cycle after each, resets in each cycle of the BIST run bit
        crossing, core reset during BIST

@@ -1259,7 +1259,7 @@
       random_burst(random.range(20, 200), 16'h000C);
       note($sformatf("core reset %0d with %0d walks and %0d lines in flight", round, outstanding.size(), returns.size()));
       fresh_pages(16'h000C, 100 + 8 * round, pages);
-      core_reset(4, 0);
+      core_reset(16, 0);
       stop_traffic();
       access_after_reset(pages, 16'h000C, tags);
       foreach (tags[port]) wait_walk(tags[port], done);
@@ -1297,7 +1297,7 @@
         trst_n = 1'b1;
       end
     join_none
-    core_reset(4, 0);
+    core_reset(16, 0);
     access_after_reset(pages, 16'h000C, tags);
     wait (trst_n === 1'b1);
     tap_ir_value = IR_IDCODE;
@@ -1321,7 +1321,7 @@
 
     // A core reset while BIST runs clears it, and it does not start again
     wait_cycles(1000);
-    core_reset(4, 1);
+    core_reset(16, 1);
     wait_cycles(600);
     bist_status(status);
     if (status != 0) fail($sformatf("BIST_STATUS reads %h after a core reset during BIST, expected 0", status));
@@ -1340,7 +1340,7 @@
           @(cycle_done);
           update_cycle = cycle;
           wait_until(update_cycle + offset);
-          core_reset(4, 0);
+          core_reset(16, 0);
           wait_cycles(3);
           exit_cycle = cycle;
           repeat (300) begin

@@ -1010,7 +1010,7 @@ module tinian_ptw_tb;
   // Core reset
 
   // Drive rst_n low after the sample of this cycle, for the given number of rising edges
-  task automatic core_reset(int edges = 4, bit wait_release = 1);
+  task automatic core_reset(int edges = 16, bit wait_release = 1);
     rst_n = 1'b0;
     wait_cycles(edges);
     rst_n = 1'b1;
