@@ -55,3 +55,7 @@ cells.
      - 85,684
      - 60.6 % of 65,839 um2
      - `place-3 <place_trial.rst>`_
+
+The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
+`mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
+bars).

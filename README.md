@@ -33,6 +33,7 @@ tree, routing and the whole sign-off run are still to come.
 | cells | about 80,000 | 71,935 synthesized, 85,684 placed (no taps) | 85ee5d7, place-3 |
 | static IR drop at 1.25 x virus power | within 3% per rail | not measured | |
 | testbench on RTL | every run passes | 11 of 11 runs pass | 85ee5d7, `signoff --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | 76.7% and 65% | 85ee5d7, runs/mutants.rst |
 | sign-off | SIGNOFF PASS in all modes at SS and FF | not run past placement | |
 
 What is open stands in [signoff/pending](signoff/pending), with its figure.
