@@ -63,28 +63,6 @@ module ptw_rsp_port
     logic [TAG_BITS-1:0]    tag;
   } response_t;
 
-  // Find the lowest set bit in log depth
-  function automatic logic [WALK_SLOTS-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] requests);
-    logic [WALK_SLOTS-1:0] below;
-    below = requests << 1;
-    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return requests & ~below;
-  endfunction
-
-  function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
-    logic [SLOT_BITS-1:0] index;
-    logic [WALK_SLOTS-1:0] mask;
-    for (int b = 0; b < SLOT_BITS; b++) begin
-      for (int s = 0; s < WALK_SLOTS; s++) begin
-        mask[s] = ((s >> b) & 1) == 1;
-      end
-      index[b] = |(onehot & mask);
-    end
-    return index;
-  endfunction
-
   function automatic logic [DEPTH-1:0] lowest_entry(input logic [DEPTH-1:0] requests);
     logic [DEPTH-1:0] below;
     below = '0;

@@ -62,39 +62,6 @@ module ptw_walk
 
   localparam int INDEX_BITS = $clog2(WALK_SLOTS);
 
-  // Compare a walk with the message at a given level
-  function automatic logic walk_matches(
-    input message_t               msg,
-    input logic [VPN_BITS-1:0]    vpn,
-    input logic [CTX_BITS-1:0]    ctx,
-    input logic [2:0]             level
-  );
-    return msg.valid && ctx == msg.ctx && level <= msg.level
-           && ((vpn ^ msg.base) & msg.compare_mask) == '0;
-  endfunction
-
-  // Find the lowest set bit in log depth
-  function automatic logic [WALK_SLOTS-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] requests);
-    logic [WALK_SLOTS-1:0] below;
-    below = requests << 1;
-    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return requests & ~below;
-  endfunction
-
-  function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
-    logic [SLOT_BITS-1:0] index;
-    logic [WALK_SLOTS-1:0] mask;
-    for (int b = 0; b < SLOT_BITS; b++) begin
-      for (int s = 0; s < WALK_SLOTS; s++) begin
-        mask[s] = ((s >> b) & 1) == 1;
-      end
-      index[b] = |(onehot & mask);
-    end
-    return index;
-  endfunction
-
   // Form the entry index of each slot from bits 2 to 0 of its level's index
   // This is done ahead of the slot select to keep the take path short.
   logic [2:0] entry_index [WALK_SLOTS];
