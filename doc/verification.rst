@@ -106,7 +106,7 @@ Runs
        MISALIGNED 2 MB and 1 GB, MEM_ERROR at each level, reserved bits,
        permissions over the levels, cold and warm walks with their line
        reads, one page on four ports and twice on one port
-     - 
+     - 4,300
      - every result and line read as expected, ``DIR_HITS`` and ``WALKS``
        exact
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -114,7 +114,7 @@ Runs
        memory, out-of-order and late lines, memory errors, spurious lines,
        random messages and configuration packets, table changes with their
        messages, a moved ``ROOT_BASE`` for seed 2
-     - 
+     - 51,000 each
      - every response allowed, counters exact after draining
    * - ``+test=races``
      - messages in each cycle of a walk (R1), restart from each of the 16
@@ -123,7 +123,7 @@ Runs
        (R3), queued, parked and valid responses behind a held port (R4), a
        second message lower and higher than the first, the match rule, and
        cases T1 to T7 of Directed tests from the protocol models
-     - 
+     - 67,000
      - responses new after the message, restart reads from the right level,
        ``POISONS``, ``ECC_ERRORS`` and ``DIR_HITS`` exact
    * - ``+test=config``
@@ -131,39 +131,39 @@ Runs
        missing registers, a read in the cycle after a write, tags,
        ``ROOT_BASE`` moving the tables, reads against a held port 0 while
        messages arrive every cycle (R7), slots in use in ``STATUS``
-     - 
+     - 1,900
      - values, order of answers and ``inv_ready`` as specified
    * - ``+test=directory``
      - ``ECC_INJECT`` with single-bit and double-bit masks, ``CONTROL``
        lookups and installs, the 256-cycle sweep, its restart, masks that
        start a sweep and masks that do not
-     - 
+     - 5,500
      - line reads and counters exact
    * - ``+test=resets +seed=3``
-     - core reset at its minimum of 16 edges in mid-traffic with lines returning after it
-       (R6), TAP reset alone, both together, an access on every port in the
+     - core reset at its minimum of 16 edges in mid-traffic with lines
+       returning after it (R6), TAP reset alone, both together, an access on every port in the
        first cycle after each, resets in each cycle of the BIST run bit
        crossing, core reset during BIST
-     - 
+     - 60,000
      - no transfer in reset, first cycles as specified, registers reset,
        BIST outcome allowed
    * - ``+test=bist``
      - IDCODE, BYPASS, TAP state machine reset, March C- over all 21
        memories with ports offered, BIST with walks in flight, TAP reset
        during BIST
-     - 
+     - 19,400
      - pass flag, no fail flag, ports held, BIST waits for the walks
    * - ``+test=bist_fault +sram_fault=NAME +bist_expect=BIT``
      - BIST with bit 0 of address 5 stuck at 1 in one memory
-     - 
+     - 4,400
      - done, pass 0, exactly that fail flag
    * - ``+test=sustained``
      - four ports, hits above the leaf, 500-cycle memory
-     - 
+     - 9,000
      - walk interval x walk slots at most 512
    * - ``+test=virus``
      - the power virus (below)
-     - 
+     - 6,500
      - every response allowed, every lookup hits, messages poison walks
 
 The sustained run warms the directory, then keeps every request port busy
@@ -177,14 +177,25 @@ later. It prints ``FIGURE walk_interval`` (cycles per walk) and
 The virus run holds every ``req<i>_valid`` high with a new request after each
 handshake, and ``inv_valid`` high with a level-1 message after each
 handshake. The messages rotate over 32 ranges that cover the upper half of
-the four level-1 tables in use, so that half of the walks are poisoned, and
-no sweep starts. The memory takes a read on every other cycle and returns it
+the four level-1 tables in use, so that they match the walks of half of the
+pages, and no sweep starts. The memory takes a read on every other cycle and returns it
 10 cycles later. Every line of those tables is 0x5555_5555_5555_5555 or
 0xAAAA_AAAA_AAAA_AAAB in all eight entries, alternating line by line, and the
 ports ask for lines of the two kinds in turn, so that consecutive lines
 mostly differ in every bit but the valid bits. The run prints
 ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` around the virus
 phase, and how many returned lines were the complement of the line before.
+
+All eleven runs take about 6 seconds together on the RTL. The sustained run
+gives a walk interval of 7.953 cycles at 64 slots (509 cycles a walk). The
+virus run completes a walk every 3.2 cycles and returns a line every 2.0
+cycles. About 55% of the walks refetch after a poison, 64% of the messages
+poison at least one walk, and 82% of the lines are the complement of the
+line before.
+
+To add a memory to the fault run, name it by a part of its hierarchical name
+and give its fail flag: bank b and way w of the directory have flag 2 + 4b +
+w, the slot-state memories 18 to 20 and the line-buffer memories 21 and 22.
 
 Running the bench
 -----------------
@@ -215,3 +226,57 @@ Specification points settled by the bench
 
 The specification leaves these points open. The bench takes the reading
 below and checks only what the specification fixes beyond it.
+
+* A line whose tag names a slot that raises its read in the next cycle is
+  dropped. The specification counts a read as in flight only from the cycle
+  in which ``mem_req_valid`` rises, so the random runs send such lines.
+* A lone walk in an idle block, with installs enabled and no sweep running,
+  installs every valid non-leaf entry of levels 5 to 2 that it reads. The
+  line-read and ``DIR_HITS`` checks of the directed runs rely on this.
+* After a directory lookup, a walk holds the frame from its deepest hit. A
+  restart that needs a frame from a higher hit may read the restart level
+  or level 5. A frame that came from a memory read is always held, so the
+  restart must then read the restart level.
+* A walk in its lookup is not matched by a message that names level 1 only.
+* A read raised in the cycle after a message (t + 1) may still belong to the
+  old path. Only reads handshaken from t + 2 on must follow the restart.
+* ``inv_ready`` rises in the cycle after the first configuration answer is
+  handshaken, and is low from the cycle after the second read until then.
+* After a core reset, one request port gets ready in the cycle after the
+  first cycle out of reset, and all four ports that showed valid in that
+  first cycle are taken within four cycles.
+* Unused bits of ``STATUS`` and the upper 32 bits of the counters read 0.
+  Bits 63 to 36 of ``ROOT_BASE`` are not checked.
+* ``INVALIDATIONS`` counts messages with ``inv_op`` = 0, empty masks
+  included, and no configuration packets or no-operations.
+* A configuration read may return any value that the register held between
+  the read handshake and its answer. ``WALKS`` and ``INVALIDATIONS`` are
+  checked against the handshakes up to two cycles before the read and up to
+  the answer.
+* Bits of a configuration packet that the specification does not name are
+  sent as 0. The ignored bits 95 to 72 of an invalidation are random.
+* ``ROOT_BASE`` plus the context is kept below 2^36, since the address of a
+  larger sum is not given.
+* ``STATUS`` bit 1 cannot be read while BIST holds the ports, because
+  ``inv_ready`` is low then. It is only checked to be 0 outside BIST.
+* The ports may take a transfer in the first cycle after ``inv_ready`` falls
+  for BIST, but not later while BIST holds them.
+* A core reset during the BIST run bit crossing clears BIST, so
+  ``BIST_STATUS`` reads 0. BIST may still run after the reset when the core
+  left reset no later than two cycles after the crossing delay measured in
+  the same run, since the run bit may then have risen after the reset. A
+  TAP reset during the crossing gives either no test or a full test that
+  passes, and a full test when the ports were already held.
+* The sweep is checked to run from the cycle after its message for 256
+  cycles, with a margin of four cycles and the answer delay of a
+  configuration read.
+
+Limits of the bench
+-------------------
+
+The bench needs the cell model of the clock gate from the platform. It does
+not check ``scan_out``, ``tdo`` outside TAP scans, the number of idle cycles
+around a change of the BIST select, or the arbitration of the slot-state
+memories, which are not visible at the ports. The virus run cannot measure
+how many walks were poisoned at least once, only the refetches that follow
+and the messages counted in ``POISONS``.

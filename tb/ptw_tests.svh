@@ -45,16 +45,6 @@
       fail($sformatf("%s: counter %h moved by %0d, expected %0d", what, address, value - start_value, delta));
   endtask
 
-  // Several walks matched by one message: the count lies between one and the
-  // number of walks, whether POISONS counts walks or cycles with a match
-  task automatic expect_counter_range(bit [7:0] address, longint start_value, longint low, longint high, string what);
-    longint value;
-    read_counter(address, value);
-    if (value - start_value < low || value - start_value > high)
-      fail($sformatf("%s: counter %h moved by %0d, expected %0d to %0d", what, address, value - start_value, low, high));
-    else note($sformatf("%s: counter %h moved by %0d", what, address, value - start_value));
-  endtask
-
   task automatic wait_until(longint target);
     while (cycle < target) @(cycle_done);
   endtask
@@ -691,7 +681,7 @@
       end
     end
     wait_quiet();
-    expect_counter_range(REG_POISONS, poisons, 1, count - 1, $sformatf("back-pressure race level %0d", high));
+    expect_counter(REG_POISONS, poisons, 1, $sformatf("back-pressure race level %0d, one message for %0d walks", high, count - 1));
   endtask
 
   // A second message for a walk that waits to restart
