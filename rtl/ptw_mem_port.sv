@@ -41,6 +41,7 @@ module ptw_mem_port
   output logic                                 resolve_drop,
 
   input  logic                                 commit_read_valid,
+  input  logic                                 commit_kill,
   input  logic [SLOT_BITS-1:0]                 commit_read_slot,
   input  logic [41:0]                          commit_read_line,
   input  logic                                 take_busy,
@@ -146,7 +147,6 @@ module ptw_mem_port
 
   logic                       resolve_wait;
   logic                       resolve_match;
-  logic                       resolve_read;
   logic [2:0]                 resolve_level;
   logic [FRAME_BITS-1:0]      resolve_frame;
   logic [LINE_ADDR_BITS-1:0]  resolve_line;
@@ -169,10 +169,9 @@ module ptw_mem_port
   end
 
   assign resolve_line = {resolve_frame, line_index(delay_vpn_q[2], resolve_level)};
-  assign resolve_read = resolve.valid && !resolve_match;
   assign resolve_drop = resolve_match || resolve_wait;
 
-  // Slow path: pick a slot that needs a read
+  // Pick a slot that needs a slow-path read
 
   logic                       stage_valid_q;
   logic                       hold_valid_q;
@@ -230,7 +229,7 @@ module ptw_mem_port
 
   assign pick_go = pick_any && !pick_poison && (pick_root || issue_grant);
 
-  // Slow path: form the address a cycle later
+  // Form the slow-path address a cycle later
 
   logic [SLOT_BITS-1:0]       stage_slot_q;
   logic [2:0]                 stage_level_q;
@@ -280,7 +279,7 @@ module ptw_mem_port
   assign issue_done_level = stage_read_level;
   assign issue_done_perm = stage_root_q ? '1 : issue_word[FRAME_BITS +: PERM_BITS];
 
-  // Slow path: hold the read until the request register takes it
+  // Hold a slow-path read until the request register takes it
 
   logic [SLOT_BITS-1:0]       hold_slot_q;
   logic [2:0]                 hold_level_q;
@@ -302,30 +301,53 @@ module ptw_mem_port
   logic [LINE_ADDR_BITS-1:0]  req_line_q;
   logic                       req_clk;
   logic                       loadable;
-  logic                       take_commit;
-  logic                       take_resolve;
+  logic                       sel_commit;
+  logic                       sel_resolve;
+  logic                       sel_hold;
+  logic                       sel_stage;
+  logic                       sel_kill;
+  logic                       req_load;
   logic                       take_hold;
   logic                       take_stage;
   logic [SLOT_BITS-1:0]       load_slot;
   logic [LINE_ADDR_BITS-1:0]  load_line;
   logic                       epoch_q;
 
-  // Take the commit read first, then the resolve read, then the slow path
+  // Choose the commit read first, then the resolve read, then the slow path
+  // The choice ignores the invalidation compare, which only blocks the load.
+  // A chosen read whose walk is poisoned now loads nothing, and its slot
+  // restarts. This keeps the compare off the slot state and the choice.
   assign loadable = !req_valid_q || mem_req_ready;
-  assign take_commit = loadable && commit_read_valid;
-  assign take_resolve = loadable && !commit_read_valid && resolve_read;
-  assign take_hold = loadable && !commit_read_valid && !resolve_read && hold_ok;
-  assign take_stage = loadable && !commit_read_valid && !resolve_read && !hold_valid_q && stage_ok;
-  assign read_load = take_commit || take_resolve || take_hold || take_stage;
+  assign sel_commit = commit_read_valid;
+  assign sel_resolve = !commit_read_valid && resolve.valid;
+  assign sel_hold = !commit_read_valid && !resolve.valid && hold_valid_q;
+  assign sel_stage = !commit_read_valid && !resolve.valid && !hold_valid_q && stage_valid_q;
 
   always_comb begin
-    if (commit_read_valid) begin
+    if (sel_commit) begin
+      sel_kill = commit_kill;
+    end else if (sel_resolve) begin
+      sel_kill = resolve_match;
+    end else if (sel_hold) begin
+      sel_kill = hold_match;
+    end else begin
+      sel_kill = stage_match;
+    end
+  end
+
+  assign read_load = loadable && (sel_commit || sel_resolve || sel_hold || sel_stage);
+  assign req_load = read_load && !sel_kill;
+  assign take_hold = req_load && sel_hold;
+  assign take_stage = req_load && sel_stage;
+
+  always_comb begin
+    if (sel_commit) begin
       load_slot = commit_read_slot;
       load_line = commit_read_line;
-    end else if (resolve_read) begin
+    end else if (sel_resolve) begin
       load_slot = resolve.slot;
       load_line = resolve_line;
-    end else if (hold_valid_q) begin
+    end else if (sel_hold) begin
       load_slot = hold_slot_q;
       load_line = hold_line_q;
     end else begin
@@ -339,7 +361,7 @@ module ptw_mem_port
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid_q <= 1'b0;
-    end else if (read_load) begin
+    end else if (req_load) begin
       req_valid_q <= 1'b1;
     end else if (mem_req_ready) begin
       req_valid_q <= 1'b0;
@@ -348,7 +370,7 @@ module ptw_mem_port
 
   ptw_clock_gate u_req_gate (
     .clk(clk),
-    .enable(read_load),
+    .enable(req_load),
     .test_enable(scan_en),
     .gated_clk(req_clk)
   );
@@ -448,12 +470,12 @@ module ptw_mem_port
     if (rst) begin
       last_load_q <= 1'b0;
     end else begin
-      last_load_q <= read_load;
+      last_load_q <= req_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_load) begin
+    if (req_load) begin
       last_load_slot_q <= load_slot;
     end
   end
@@ -505,7 +527,9 @@ module ptw_mem_port
 
   // Check that a loaded read belongs to a walk that is not poisoned now
   a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    read_load |-> !poison_now[load_slot[INDEX_BITS-1:0]]);
+    req_load |-> !poison_now[load_slot[INDEX_BITS-1:0]]);
+  a_kill_is_poison: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    read_load && sel_kill |-> poison_now[load_slot[INDEX_BITS-1:0]]);
 `endif
 
 endmodule

@@ -455,8 +455,6 @@ module ptw_slots
     alloc.valid |-> (alloc_here & slot_valid) == '0 && int'(alloc.slot) < WALK_SLOTS);
   a_free_count: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     int'(free_count_q) == WALK_SLOTS - $countones(slot_valid));
-  a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    (load_read_here & poison_now) == '0);
   a_at_port_is_done: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (at_port & ~slot_done) == '0);
   a_line_for_waiting_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)

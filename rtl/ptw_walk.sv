@@ -255,12 +255,12 @@ module ptw_walk
     endcase
   end
 
-  assign commit_read_valid = live && next && !commit_kill;
+  assign commit_read_valid = live && next;
   assign commit_read_line = {entry_frame, next_index};
 
   // Write the next table frame, or park the response
-  // These writes are not squashed by the message of this cycle: a squashed
-  // walk restarts above the level written and drops its held bit.
+  // These writes are not squashed by the message of this cycle, because a
+  // squashed walk restarts above the level written and drops its held bit.
   assign commit_write_valid = live && (next || park);
   assign commit_write_park = !next;
   assign commit_write_level = commit_level_q - 3'd1;

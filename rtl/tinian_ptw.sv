@@ -605,6 +605,7 @@ module tinian_ptw
     .pending_slot(pending_slot),
     .resolve_drop(resolve_drop),
     .commit_read_valid(commit_read_valid),
+    .commit_kill(commit_kill),
     .commit_read_slot(commit_slot),
     .commit_read_line(commit_read_line),
     .take_busy(take_busy),

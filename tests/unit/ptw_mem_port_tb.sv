@@ -38,6 +38,7 @@ module ptw_mem_port_tb;
   logic [3:0][SLOT_BITS-1:0]           pending_slot = '0;
   logic                                resolve_drop;
   logic                                commit_read_valid = 1'b0;
+  logic                                commit_kill = 1'b0;
   logic [SLOT_BITS-1:0]                commit_read_slot = '0;
   logic [41:0]                         commit_read_line = '0;
   logic                                take_busy = 1'b0;
@@ -93,6 +94,7 @@ module ptw_mem_port_tb;
     .pending_slot(pending_slot),
     .resolve_drop(resolve_drop),
     .commit_read_valid(commit_read_valid),
+    .commit_kill(commit_kill),
     .commit_read_slot(commit_read_slot),
     .commit_read_line(commit_read_line),
     .take_busy(take_busy),
@@ -241,8 +243,9 @@ module ptw_mem_port_tb;
     resolve.slot = 6'd6;
     resolve.hit = 4'b0001;
     message = make_message(16'h0042, vpn_a, 0, 2);
+    poison_now[6] = 1'b1;
     #0.1;
-    check("matching resolve loads nothing", !read_load && resolve_drop);
+    check("matching resolve loads nothing", read_load && !u_dut.req_load && resolve_drop);
     cycle();
 
     $display("commit read ahead of the resolve read");
@@ -259,6 +262,23 @@ module ptw_mem_port_tb;
     check("commit read wins", read_load && read_load_slot == 6'd8);
     cycle();
     check("commit read address", mem_req_addr == {16'b0, 42'h2AB_CDEF_0123, 6'b0} && mem_req_tag[5:0] == 6'd8);
+
+    $display("killed commit read blocks the load");
+    alloc_request(17, vpn_a, 16'h0011);
+    cycle();
+    cycle();
+    cycle();
+    resolve.valid = 1'b1;
+    resolve.slot = 6'd17;
+    commit_read_valid = 1'b1;
+    commit_kill = 1'b1;
+    commit_read_slot = 6'd18;
+    poison_now[18] = 1'b1;
+    #0.1;
+    check("killed commit chosen but not loaded", read_load && read_load_slot == 6'd18 && !u_dut.req_load);
+    cycle();
+    commit_kill = 1'b0;
+    check("nothing raised", !mem_req_valid);
 
     $display("back-pressure on the request register");
     commit_read_valid = 1'b1;
@@ -328,8 +348,9 @@ module ptw_mem_port_tb;
     cycle();
     slot_need_read[13] = 1'b0;
     message = make_message(16'h0013, vpn_a, 45, 5);
+    poison_now[13] = 1'b1;
     #0.1;
-    check("matching stage dropped", !issue_done && !read_load);
+    check("matching stage dropped", !issue_done && !u_dut.req_load);
     cycle();
     check("nothing held", !u_dut.hold_valid_q && !u_dut.stage_valid_q);
 
@@ -364,6 +385,7 @@ module ptw_mem_port_tb;
     cycle();
     check("second read held", u_dut.hold_valid_q);
     message = make_message(16'h0016, vpn_b, 0, 5);
+    poison_now[16] = 1'b1;
     cycle();
     check("poisoned held read dropped", !u_dut.hold_valid_q);
     mem_req_ready = 1'b1;

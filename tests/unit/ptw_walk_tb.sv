@@ -305,7 +305,7 @@ module ptw_walk_tb;
     bypass(52, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h52), entry_of(vpn, 2)), 1'b0);
     message = make_message(16'h134, vpn, 0, 2);
     #0.1;
-    check("matching commit killed", commit_valid && commit_kill && !commit_read_valid);
+    check("matching commit killed", commit_valid && commit_kill);
     cycle();
     check("killed commit installs nothing", !install.valid);
     set_slot(53, 2, vpn, 8'hFF, 0);
