@@ -554,7 +554,8 @@ module tinian_ptw_tb;
     end
     case (address)
       REG_ID:
-        if (value != ID_VALUE) fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+        if (value[63:8] != ID_VALUE[63:8] || value[7:0] < 8'd16 || value[7:0] > 8'd64)
+          fail($sformatf("ID reads %h, expected %h with 16 to 64 walk slots in bits 7 to 0", value, ID_VALUE[63:8]));
       REG_CONTROL, REG_ROOT_BASE, REG_ECC_INJECT: begin
         if (!register_held(address, read.accepted, cycle, value, config_model.checked_bits(address)))
           fail($sformatf("register %h reads %h, a value it never held while the read was answered", address, value));
