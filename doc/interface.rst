@@ -378,7 +378,7 @@ first answer is handshaken. No other message lowers ``inv_ready``.
    * - 0x00
      - ``ID``
      - read
-     - 0x5449_4E49_0001_0030
+     - 0x5449_4E49_0001_0034
      - block identifier; bits 7 to 0 give ``WALK_SLOTS``
    * - 0x01
      - ``CONTROL``

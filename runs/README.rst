@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size block (64 walk slots, all 21
-memories). Timing is the functional mode at the SS corner with ideal clocks,
+Each row is one run of the flow on the full-size block (all 21 memories, with
+the walk slots that the row gives). Timing is the functional mode at the SS corner with ideal clocks,
 scan flops, clock gates, OCV derates and uncertainty, from the placement
 report of the flow. Overflow, DRC count and hold after routing do not exist
 yet because no run has gone past placement. Cell counts leave out the tap
@@ -55,6 +55,39 @@ cells.
      - 85,684
      - 60.6 % of 65,839 um2
      - `place-3 <place_trial.rst>`_
+   * - place-4
+     - ef40352 (48 slots)
+     - placement
+     - -121.7
+     - -2.4
+     - 19.8
+     - not routed
+     - not routed
+     - 74,788
+     - 57.1 % of 65,839 um2
+     - `walk slots <walk_slots.rst>`_
+   * - place-5
+     - slot count commit (52 slots)
+     - placement
+     - -27.5
+     - -0.1
+     - 20.7
+     - not routed
+     - not routed
+     - 81,070
+     - 58.2 % of 65,839 um2
+     - `walk slots <walk_slots.rst>`_
+   * - place-6
+     - slot count commit with 56 slots
+     - placement
+     - -20.5
+     - -0.1
+     - 17.5
+     - not routed
+     - not routed
+     - 84,060
+     - 58.7 % of 65,839 um2
+     - `walk slots <walk_slots.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
