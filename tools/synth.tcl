@@ -43,9 +43,9 @@ set include_options {}
 foreach folder $::env(SYNTH_INCLUDE) { lappend include_options -include $folder }
 read_rtl -top $top {*}$include_options {*}$files
 
-# Constrain and build
+# Constrain and build, keeping the inner stages that guide the equivalence check
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize
+synthesize -stages $out/stages
 report_results
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt

@@ -17,7 +17,10 @@ layout = FLOW_HOOKS=tools/hooks laypnr -exit $(1)
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(LAYOUT_HOOKS)
 
+# Four-state simulation: $(SIM4) FILE_LIST TOP [PLUSARGS..], exit 1 on $error or a failed assertion
+SIM4 := tools/sim4.sh
+
 # Stop early when a tool of the flow is missing
-TOOL_COMMANDS := gatesyn laypnr
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 tools-check:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "make: $$tool is not installed"; exit 1; }; done
