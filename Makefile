@@ -28,7 +28,8 @@ PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 # Progress lines of a stage's log
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function unit picture ci clean tools-check FORCE
+.PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function unit picture ci clean tools-check \
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -72,6 +73,58 @@ $(BUILD)/place.def: $(BUILD)/keys/place.key $(BUILD)/floorplan.def
 	@BUILD_DIR=$(BUILD) $(call layout,flow/place.tcl) 2>&1 | tee $(BUILD)/logs/place.log | $(progress)
 	@BUILD_DIR=$(BUILD) STAGE=place $(call layout,flow/report_modes.tcl) 2>&1 \
 		| tee $(BUILD)/logs/place_modes.log | $(progress)
+
+# Netlist of the placed layout, with the stitched scan chains
+NETLIST ?= $(BUILD)/place.v
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+$(BUILD)/place.v: $(BUILD)/place.def
+	@echo "make: netlist of the placed layout"
+	@BUILD_DIR=$(BUILD) STAGE=place NETLIST=$@ $(call layout,flow/write_netlist.tcl) 2>&1 \
+		| tee $(BUILD)/logs/netlist.log | $(progress)
+
+# Scan shift through every chain of the netlist, and a cut chain that the shift must refuse
+scan-sim: $(NETLIST)
+	@SIM4=$(SIM4) tests/scan/run_scan.sh $(NETLIST) $(SCAN_REPORT) $(BUILD)/scan
+
+scan-sim-cases: $(NETLIST)
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/scan/*.tcl; do \
+		name=$$(basename $$case .tcl); expected=$$(sed -n 's/^# expect: //p' $$case); \
+		echo "make: case $$name must give '$$expected'"; \
+		CASE_SOURCE=$(NETLIST) CASE_NETLIST=$(BUILD)/cases/$$name.v openroad -no_splash -exit $$case \
+			> $(BUILD)/cases/$$name.log 2>&1 || { tail -n 5 $(BUILD)/cases/$$name.log; exit 1; }; \
+		grep -E "^$$name:" $(BUILD)/cases/$$name.log; \
+		if SIM4=$(SIM4) tests/scan/run_scan.sh $(BUILD)/cases/$$name.v $(SCAN_REPORT) $(BUILD)/cases/$$name \
+			> $(BUILD)/cases/$$name.scan.log 2>&1; then \
+			echo "make: case $$name passed the scan shift"; exit 1; \
+		fi; \
+		grep -E 'ERROR|^run_scan: FAIL' $(BUILD)/cases/$$name.scan.log; \
+		grep -q "$$expected" $(BUILD)/cases/$$name.scan.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
+
+# Control outputs known after reset in four states, on the RTL and the netlist, and RTL faults that must fail
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl:
+	@SIM4=$(SIM4) tests/xprop/run_xprop.sh rtl $(BUILD)/xprop/rtl
+
+xprop-netlist: $(NETLIST)
+	@SIM4=$(SIM4) tests/xprop/run_xprop.sh $(NETLIST) $(BUILD)/xprop/netlist --chains $(SCAN_REPORT)
+
+xprop-cases:
+	@for case in tests/cases/xprop/*.patch; do \
+		name=$$(basename $$case .patch); expected=$$(sed -n 's/^expect: //p' $$case); folder=$(BUILD)/cases/$$name; \
+		echo "make: case $$name must give '$$expected'"; \
+		rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.sv $$folder/rtl/; \
+		patch -s -p1 -d $$folder < $$case || { echo "make: case $$name does not apply"; exit 1; }; \
+		if SIM4=$(SIM4) tests/xprop/run_xprop.sh rtl $$folder/run --rtl-dir $$folder/rtl > $$folder/xprop.log 2>&1; then \
+			echo "make: case $$name passed the four-state check"; exit 1; \
+		fi; \
+		grep -E 'ERROR: .*xprop:|^run_xprop: FAIL' $$folder/xprop.log; \
+		grep -q "$$expected" $$folder/xprop.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
+
+include tools/equivalence.mk
 
 # Protocol models, outside CI
 model:

@@ -271,6 +271,143 @@ below and checks only what the specification fixes beyond it.
   cycles, with a margin of four cycles and the answer delay of a
   configuration read.
 
+Netlist checks
+--------------
+
+Three checks of the project run on a netlist of the layout, and the
+four-state check also runs on the RTL. By default they take
+``build/tinian_ptw/place.v``, which make writes from the placed database
+with the stitched scan chains, placing the design first if needed. You can
+check another netlist, such as the routed one, with ``NETLIST=PATH`` and its
+chain report with ``SCAN_REPORT=PATH``. Each check has a target that must
+fail on a damaged input kept under ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - damaged input that it must refuse
+   * - ``make scan-sim``
+     - every chain shifts a random pattern back after exactly its length
+     - ``make scan-sim-cases``: chain 5 cut in its middle
+   * - ``make xprop``
+     - no control output is unknown after reset, on the RTL and the netlist
+     - ``make xprop-cases``: the response output register without reset
+   * - ``make equiv``
+     - the netlist is equal to the RTL
+     - ``make equiv-cases``: the next state of the memory request valid
+       register inverted
+
+The simulations use the kit's cell models without their specify blocks. The
+kit models RVT cells only, so ``tests/gates/cell_models.tcl`` repeats them
+under the LVT and SLVT names in the build folder and gives flop outputs a
+10 ps delay, so that a flop behind a clock gate never sees the new value of a
+flop on the ungated clock. The memories use the project's models in
+``tests/models``.
+
+Scan shift
+^^^^^^^^^^
+
+``tests/scan/run_scan.sh`` reads the chain lengths from the placement's chain
+report and fails unless there are 16 chains, they differ by at most one flop,
+and their lengths add up to the scan flops of the netlist. The testbench
+``tests/scan/ptw_scan_tb.sv`` then holds ``scan_en`` high, clocks at 10 ns,
+and drives a random bit into every ``scan_in`` for twice the longest chain.
+Each ``scan_out`` must give back the bit driven exactly one chain length
+earlier, inverted when the chain holds an odd number of flops, because the
+scan flops have only an inverted output. On a miss, the testbench reports
+the delay after which the pattern did come back, or the first cycle with an
+unknown ``scan_out``.
+
+Control outputs after reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/xprop/ptw_xprop_tb.sv`` starts the design with every register and
+memory word unknown. It holds ``rst_n`` low for its minimum of 16 rising
+edges and ``trst_n`` low for one ``tck`` period, then drives random
+requests, configuration packets, level 1 invalidations and back-pressure for
+about 800 cycles, with a memory model that returns every line 20 to 27
+cycles after its read. The TAP shifts IDCODE out meanwhile. Last, ``scan_en``
+rises and every chain is filled with known bits. These outputs must be
+known in every cycle from the second rising edge of the core reset on:
+
+* ``req<i>_ready``, ``rsp<i>_valid``, ``mem_req_valid`` and ``inv_ready``,
+  which must also be low in reset, up to the end of the traffic
+* ``tdo`` throughout (the TAP has no output enable)
+* ``scan_out`` once the chains are full
+
+The block has no ``mem_rsp_ready``. The run also fails unless at least 20
+walks are answered, so that a design that stalls cannot pass.
+
+The reset epoch of the memory tag (``epoch_q`` in ``u_mem_port``) has no
+reset by design, and its power-up value cannot matter. In four states it
+stays unknown, though. On the netlist every control output then becomes
+unknown with the first returned line, and on the RTL every line is silently
+dropped and no walk is answered. The testbench therefore holds each register
+of ``tests/xprop/unreset.txt`` at 0 through the first four rising edges of
+reset. Add a register there only when the design needs no reset value for
+it.
+
+Equivalence
+^^^^^^^^^^^
+
+``make equiv`` proves the netlist equal to the RTL with ``scan_en`` held at
+0, ``scan_out`` removed from both designs and both clocks listed. Glitches on
+clocks and resets, and the crossings between ``clk`` and ``tck``, are not
+checked by it. Synthesis keeps its inner stages in
+``build/tinian_ptw/stages`` to guide the proof. Only a proof passes: a
+difference, a run out of time (30 minutes by default, ``EQUIV_BUDGET``) or
+no answer fails the target. The commands are in ``tools/equivalence.mk``.
+
+BIST on the netlists
+^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's gate simulation runs every run of the bench, ``test=bist``
+and ``test=bist_fault`` included, on the synthesized netlist and on the
+netlist of ``[files] def`` in ``signoff/tinian_ptw.toml``. Pointing that entry
+at the routed DEF therefore shows BIST on the final netlist, and the project
+has no script of its own for it.
+
+Results
+^^^^^^^
+
+The figures below come from the placed layout of commit ef40352 (48 walk
+slots), with no clock tree. The equivalence check of the damaged netlist
+takes longer because the proof must find its difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - scan shift
+     - 16 chains of 779 to 780 flops (12,473 in all) pass, 1,624 shift cycles
+     - 1 s
+   * - scan shift, chain 5 cut
+     - fails: chain 5 gives an unknown ``scan_out``
+     - 1 s
+   * - control outputs, RTL
+     - 12 of 12 known, 165 requests, 117 walks answered, 659 line reads
+     - 1 s
+   * - control outputs, netlist
+     - 12 of 12 known, the same traffic as the RTL
+     - 2 s
+   * - control outputs, response register without reset
+     - fails: every ``rsp<i>_valid`` and ``inv_ready`` unknown, no walk
+       answered
+     - 1 s
+   * - equivalence
+     - equivalent
+     - 16 s
+   * - equivalence, request register inverted
+     - fails: not equivalent, first at ``mem_req_valid``
+     - 165 s
+
+The sign-off's gate simulation, and so BIST on a netlist, has not been run
+on this layout.
+
 Limits of the bench
 -------------------
 

@@ -54,13 +54,15 @@ scan check (which must also refuse a damaged layout). Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place` | one stage of the flow into `build/tinian_ptw/`, redone only when the content of its inputs changes |
 | `make unit` | the unit tests under `tests/unit` |
+| `make scan-sim`, `make xprop`, `make equiv` | scan shift through every chain of the placed netlist, control outputs known after reset in four states on the RTL and the netlist, and equivalence of the netlist with the RTL (`NETLIST=PATH` for another netlist) |
+| `make scan-sim-cases`, `make xprop-cases`, `make equiv-cases` | the damaged inputs under `tests/cases` that these checks must refuse |
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
 | `make picture` | the layout picture of the placed design |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
 Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
-the synthesis and layout tools named in [tools/](tools/README.rst), which
+the synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst), which
 also says which tool runs each step. `rumur` (a Debian package) runs the
 protocol models. `build/` holds every result and is never committed.
 
@@ -69,7 +71,7 @@ protocol models. `build/` holds every result and is never committed.
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan, clocking, power grid and derived budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, status codes and the outcome where requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
-- [doc/verification.rst](doc/verification.rst): the testbench and its runs
+- [doc/verification.rst](doc/verification.rst): the testbench and its runs, and the netlist checks
 - [model/README.rst](model/README.rst): the protocol models, their sizes and results
 
 The block is one level, so timing flat across a hierarchy does not apply.
