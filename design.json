@@ -15,6 +15,7 @@
     "rtl/ptw_inval.sv",
     "rtl/ptw_config.sv",
     "rtl/ptw_slots.sv",
+    "rtl/ptw_request_copy.sv",
     "rtl/ptw_slot_state.sv",
     "rtl/ptw_walk.sv",
     "rtl/ptw_mem_port.sv",

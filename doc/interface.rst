@@ -185,7 +185,7 @@ one request every second cycle. The four ports together can hand over one
 request a cycle.
 
 Each accepted request owns one walk slot from its handshake to its response
-handshake. There are ``WALK_SLOTS`` slots (64 in this build). When every
+handshake. There are ``WALK_SLOTS`` slots (50 in this build). When every
 slot is taken, every ``req<i>_ready`` stays low.
 
 Walks
@@ -378,7 +378,7 @@ first answer is handshaken. No other message lowers ``inv_ready``.
    * - 0x00
      - ``ID``
      - read
-     - 0x5449_4E49_0001_0034
+     - 0x5449_4E49_0001_0032
      - block identifier; bits 7 to 0 give ``WALK_SLOTS``
    * - 0x01
      - ``CONTROL``

@@ -122,7 +122,10 @@ instance                   module               function
 ``g_bank[b].u_bank``       ptw_dir_bank (x4)    four way macros, tag compare, syndrome, scrub register
 ``u_inval``                ptw_inval            message register, mask decode, configuration packets
 ``u_config``               ptw_config           configuration registers, counters, read answer
-``u_slots``                ptw_slots            slot flops, allocation, invalidation compare, poison
+``u_slots``                ptw_slots            slot flops, allocation, message register copies,
+                                                invalidation compare, poison
+``u_request_copy``         ptw_request_copy     second page number and context of each slot, read by
+                                                the walk engine and the memory port
 ``u_slot_state``           ptw_slot_state       the three 128x64 macros and their arbitration
 ``u_walk``                 ptw_walk             pick, take, decode and commit, installs, responses
 ``u_mem_port``             ptw_mem_port         read issue, memory request register, line intake, epoch
@@ -198,6 +201,14 @@ response place                                      2     queued, parked or at t
 total                                               126
 ==================================================  ====  ================================================
 
+The slot's ``vpn`` and ``ctx`` flops feed its own compare alone. The walk
+engine and the memory port select these fields from ``u_request_copy``,
+which is written at allocation in the same way, so that the selects add no
+load and no wire to the compare inputs. The slot table also keeps four
+copies of the message register, one for each quarter of the slots. Each copy
+loads with the register in ``u_inval`` and feeds only the compares of its
+slots and the compare of the request being written.
+
 The compare uses an effective level E. A slot matches a message when its
 context equals the message's, E is at most the highest masked level H, and
 its page number equals the base page in bits 44 to T (T as in the interface
@@ -241,7 +252,11 @@ sets ``line_ready``.
 The walk engine picks the lowest ``line_ready`` slot in cycle X-1, unless the
 line buffer is written in that cycle, and takes the line in X. In X it
 selects the entry (address bits 5 to 3), decodes it and registers the slot's
-fields. It commits in X+1 unless the slot was poisoned in X or X+1. A
+fields. The engine keeps the level and the entry index of each slot's read,
+written when the read loads into the memory request register. They are
+registered with the slot number of the take in X-1, so the entry select in X
+starts from registers. A slot has one read at a time, so the record stays
+valid until its line is taken. It commits in X+1 unless the slot was poisoned in X or X+1. A
 non-leaf commit writes the frame of the next table with the new permissions
 into the slot-state memories, sets the next held bit, issues the next read by
 the commit bypass and, for levels 5 to 2, pushes an install. A leaf or a
@@ -472,23 +487,26 @@ total                            against 512 for 64 slots at 8 cycles a walk    
 ===============================  =============================================  ======
 
 The next request is granted in cycle 508, because the free count includes
-the slot whose response is handshaken in that cycle. The block completes one
-walk every 509 / 64 = 7.95 cycles. The limit is the product of the walk
+the slot whose response is handshaken in that cycle. With the 50 slots of this
+build the block completes one walk every 509 / 50 = 10.2 cycles. The limit is the product of the walk
 interval and ``WALK_SLOTS``, at most 512, so it scales with the slots. The
 testbench prints ``FIGURE walk_interval`` and ``FIGURE walk_slots``. It
 measures the interval over whole turns of the slots, from one completion to
-the one 64 x m completions later with m at least 8, after the directory is
+the one ``WALK_SLOTS`` x m completions later with m at least 8, after the directory is
 warm, so that the figure does not depend on where the window starts.
 
 Cells and walk slots
 ^^^^^^^^^^^^^^^^^^^^
 
-A slot costs about 250 cells, an estimate made of its 126 flops and about as
-many gates for its compare and control. Each step of 16 slots therefore moves
-the block by about 4,000 cells. ``WALK_SLOTS`` is 64 in this build and can be
+A slot was estimated at about 250 cells, its 126 flops and about as many
+gates for its compare and control. Placement measured about 800 placed cells
+a slot, with the request copy, the read record and the slot's share of the
+selects and repair buffers, so each step of 2 slots moves the block by about
+1,600 cells. ``WALK_SLOTS`` is 50 in this build and can be
 16 to 64. It cannot exceed 64, because each slot owns one of the 64
 line-buffer lines, two of the 128 slot-state rows and a 6-bit memory tag.
-Trial synthesis sets the value, and the total stays near 80,000 cells.
+Trial placement set the value: 50 slots give 79,015 placed cells, the count
+nearest 80,000.
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -515,7 +533,8 @@ lookup cycle 2               952 - 30 - 240 = 682    way compare beside the 64-i
                                                      levels), zero detect, clean hit, way select
 lookup cycle 3               952 - 30 = 922          about 160 um across and 50 um up from the outer channel
                                                      of bank 0 to the centre, deepest-hit select
-invalidation compare         952 - 30 = 922          110 message bits to 65 compares (7,150 loads), match,
+invalidation compare         952 - 30 = 922          110 message bits from four register copies to 49
+                                                     compares (about 1,350 loads a copy), match,
                                                      poison next state, and ``poison_now`` to the walk
                                                      engine, the slot-state unit and about 200 um to the
                                                      port 0 queue and output-register load
@@ -523,8 +542,8 @@ invalidation compare         952 - 30 = 922          110 message bits to 65 comp
 
 The compare is the path of highest fan-out. The message register and its
 copies sit in the fenced slot region, so that each copy drives a group of
-slots over a short distance, and the 64-bit ``poison_now`` is the only signal
-of the compare that leaves the fence. The port budgets count from the mean
+slots over a short distance, and ``poison_now`` (one bit a slot) is the only
+signal of the compare that leaves the fence. The port budgets count from the mean
 clock arrival, at which the clock tree aims the port registers (see
 Clocking).
 
@@ -604,8 +623,9 @@ width, so 85.5 um remain for the eight pair channels and the centre gap. The
 north band holds about 3,670 flops (four queues of 4 x 135 bits, four 135-bit
 output registers, four 96-bit request registers and the memory registers).
 That is about 1,340 um2 of scan flops in 353 x 20 = 7,060 um2. The fence
-holds the 64 x 126 = 8,064 slot flops (about 2,940 um2 at 0.3645 um2 a scan
-flop) and the compare logic. Each macro has its pins on its left edge on M4,
+holds the 50 x 126 = 6,300 slot flops and the 4 x 110 = 440 flops of the
+message copies (about 2,460 um2 at 0.3645 um2 a scan flop) and the compare
+logic. Each macro has its pins on its left edge on M4,
 so each mirrored pair puts one macro in MY orientation.
 
 Clocking

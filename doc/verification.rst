@@ -187,8 +187,8 @@ mostly differ in every bit but the valid bits. The run prints
 phase, and how many returned lines were the complement of the line before.
 
 All eleven runs take about 6 seconds together on the RTL. The sustained run
-gives a walk interval of 7.953 cycles at 64 slots (509 cycles a walk). The
-virus run completes a walk every 3.2 cycles and returns a line every 2.0
+gives a walk interval of 10.18 cycles at 50 slots (509 cycles a walk). The
+virus run completes a walk every 3.2 cycles and returns a line every 2.1
 cycles. About 55% of the walks refetch after a poison, 64% of the messages
 poison at least one walk, and 82% of the lines are the complement of the
 line before.

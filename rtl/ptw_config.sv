@@ -161,7 +161,7 @@ module ptw_config
     read_data = '0;
     read_status = STATUS_CFG_DATA;
     unique case (config_address)
-      REG_ID: read_data = {ID_VALUE[63:8], 8'(WALK_SLOTS)};
+      REG_ID: read_data = ID_VALUE;
       REG_CONTROL: read_data = 64'(control_q);
       REG_ROOT_BASE: read_data = 64'(root_base_q);
       REG_ECC_INJECT: read_data = 64'(ecc_inject_q);

@@ -16,6 +16,8 @@ module ptw_inval
 
   // Invalidation to the slots and the sweep
   output message_t            message,
+  output message_t            message_next,
+  output logic                message_load,
   output logic                inval_taken,
 
   // Configuration packets
@@ -73,6 +75,17 @@ module ptw_inval
     end
   end
 
+  // Offer the next message to the copies in the slot table
+  assign message_load = handshake;
+  assign message_next = '{
+    valid: handshake && is_invalidate && level_mask != 5'd0,
+    ctx: inv_data[66:51],
+    base: inv_data[44:0],
+    compare_mask: compare_mask,
+    level: level,
+    sweep: handshake && is_invalidate && level_mask[4:1] != 4'd0
+  };
+
   // Register the message
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,8 +94,8 @@ module ptw_inval
       taken_q <= 1'b0;
       write_q <= 1'b0;
     end else begin
-      message_valid_q <= handshake && is_invalidate && level_mask != 5'd0;
-      sweep_q <= handshake && is_invalidate && level_mask[4:1] != 4'd0;
+      message_valid_q <= message_next.valid;
+      sweep_q <= message_next.sweep;
       taken_q <= handshake && is_invalidate;
       write_q <= handshake && inv_op == OP_CFG_WRITE;
     end

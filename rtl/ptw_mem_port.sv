@@ -44,6 +44,8 @@ module ptw_mem_port
   input  logic                                 commit_kill,
   input  logic [SLOT_BITS-1:0]                 commit_read_slot,
   input  logic [41:0]                          commit_read_line,
+  input  logic [2:0]                           commit_read_level,
+  input  logic [2:0]                           commit_read_entry,
   input  logic                                 take_busy,
 
   output logic                                 line_intake_valid,
@@ -58,6 +60,8 @@ module ptw_mem_port
   output logic                                 line_bypass,
   output logic                                 read_load,
   output logic [SLOT_BITS-1:0]                 read_load_slot,
+  output logic [2:0]                           read_load_level,
+  output logic [2:0]                           read_load_entry,
   output logic                                 issue_done,
   output logic [SLOT_BITS-1:0]                 issue_done_slot,
   output logic [2:0]                           issue_done_level,
@@ -75,6 +79,17 @@ module ptw_mem_port
       3'd3: return vpn[26:21];
       3'd4: return vpn[35:30];
       default: return vpn[44:39];
+    endcase
+  endfunction
+
+  // Pick the entry in its line with bits 2 to 0 of the table index
+  function automatic logic [2:0] line_entry(input logic [VPN_BITS-1:0] vpn, input logic [2:0] level);
+    case (level)
+      3'd1: return vpn[2:0];
+      3'd2: return vpn[11:9];
+      3'd3: return vpn[20:18];
+      3'd4: return vpn[29:27];
+      default: return vpn[38:36];
     endcase
   endfunction
 
@@ -311,6 +326,8 @@ module ptw_mem_port
   logic                       take_stage;
   logic [SLOT_BITS-1:0]       load_slot;
   logic [LINE_ADDR_BITS-1:0]  load_line;
+  logic [2:0]                 load_level;
+  logic [2:0]                 load_entry;
   logic                       epoch_q;
 
   // Choose the commit read first, then the resolve read, then the slow path
@@ -344,19 +361,29 @@ module ptw_mem_port
     if (sel_commit) begin
       load_slot = commit_read_slot;
       load_line = commit_read_line;
+      load_level = commit_read_level;
+      load_entry = commit_read_entry;
     end else if (sel_resolve) begin
       load_slot = resolve.slot;
       load_line = resolve_line;
+      load_level = resolve_level;
+      load_entry = line_entry(delay_vpn_q[2], resolve_level);
     end else if (sel_hold) begin
       load_slot = hold_slot_q;
       load_line = hold_line_q;
+      load_level = hold_level_q;
+      load_entry = line_entry(hold_vpn_q, hold_level_q);
     end else begin
       load_slot = stage_slot_q;
       load_line = stage_line;
+      load_level = stage_read_level;
+      load_entry = line_entry(stage_vpn_q, stage_read_level);
     end
   end
 
   assign read_load_slot = load_slot;
+  assign read_load_level = load_level;
+  assign read_load_entry = load_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin

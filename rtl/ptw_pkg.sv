@@ -3,7 +3,7 @@
 package ptw_pkg;
 
   // Sizing
-  parameter int WALK_SLOTS = 52;
+  parameter int WALK_SLOTS = 50;
   parameter int SLOT_BITS = 6;
   parameter int PORTS = 4;
   parameter int BANKS = 4;
@@ -59,7 +59,7 @@ package ptw_pkg;
   parameter logic [7:0] REG_INVALS      = 8'h08;
   parameter logic [7:0] REG_POISONS     = 8'h09;
 
-  parameter logic [63:0] ID_VALUE = 64'h5449_4E49_0001_0040;
+  parameter logic [63:0] ID_VALUE = {56'h5449_4E49_0001_00, 8'(WALK_SLOTS)};
 
   // Page table entry fields
   parameter int PTE_VALID = 0;

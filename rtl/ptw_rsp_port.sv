@@ -106,7 +106,8 @@ module ptw_rsp_port
   logic                       arrive_alive;
   logic [DEPTH-1:0]           entry_poison;
   logic [DEPTH-1:0]           head;
-  logic [DEPTH-1:0]           head_take;
+  logic                       head_poison;
+  logic                       queue_offer;
   logic                       load_config;
   logic                       load_commit;
   logic                       load_queue;
@@ -176,7 +177,6 @@ module ptw_rsp_port
   // The head is chosen from registered valid bits, and a poisoned head loads
   // nothing this cycle. This keeps the poison select off the priority logic.
   assign head = lowest_entry(entry_valid_q);
-  assign head_take = head & ~entry_poison;
 
   always_comb begin
     head_slot = '0;
@@ -190,9 +190,13 @@ module ptw_rsp_port
   end
 
   // Choose the output register source
+  // The head's poison is looked up by its registered slot and enters last,
+  // because the compare arrives late in the cycle.
+  assign head_poison = poison_now[head_slot[INDEX_BITS-1:0]];
+  assign queue_offer = out_free && !config_valid && !commit_direct && head != '0;
   assign load_config = out_free && config_valid;
   assign load_commit = out_free && !config_valid && commit_direct && !commit_kill;
-  assign load_queue = out_free && !config_valid && !commit_direct && (head_take != '0);
+  assign load_queue = queue_offer && !head_poison;
   assign load_any = load_config || load_commit || load_queue;
 
   // Load the output data whenever a source is offered, poisoned or not
@@ -303,6 +307,8 @@ module ptw_rsp_port
 
     assign entry_write = commit_entry_onehot[i] || arrive_onehot[i];
 
+    // Clear an offered head whether it loads or is poisoned now, so that its
+    // valid bit does not wait for the head's poison select
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid_q[i] <= 1'b0;
@@ -312,7 +318,7 @@ module ptw_rsp_port
           entry_valid_q[i] <= !commit_kill;
         end else if (arrive_onehot[i]) begin
           entry_valid_q[i] <= arrive_alive;
-        end else if (entry_poison[i] || (load_queue && head[i])) begin
+        end else if (entry_poison[i] || (queue_offer && head[i])) begin
           entry_valid_q[i] <= 1'b0;
         end
 

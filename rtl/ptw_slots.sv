@@ -9,6 +9,8 @@ module ptw_slots
 
   input  alloc_t                               alloc,
   input  message_t                             message,
+  input  message_t                             message_next,
+  input  logic                                 message_load,
   input  resolve_t                             resolve,
 
   input  logic                                 line_accept,
@@ -60,8 +62,6 @@ module ptw_slots
   output logic [WALK_SLOTS-1:0][3:0]           slot_held,
   output logic [WALK_SLOTS-1:0][2:0]           slot_level,
   output logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm,
-  output logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn,
-  output logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx,
   output logic [WALK_SLOTS-1:0][TAG_BITS-1:0]  slot_tag,
   output logic [WALK_SLOTS-1:0][1:0]           slot_port
 );
@@ -139,10 +139,59 @@ module ptw_slots
     end
   end
 
+  // Keep copies of the message register, one for each group of slots
+  // Each copy loads with the register in the invalidation unit, so the
+  // compare of every slot reads flops beside it and only poison_now leaves
+  // the slot table.
+  localparam int COPIES = 4;
+  localparam int GROUP = (WALK_SLOTS + COPIES - 1) / COPIES;
+
+  message_t message_copy [COPIES];
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_message
+    logic                  valid_q;
+    logic                  copy_clk;
+    logic [CTX_BITS-1:0]   ctx_q;
+    logic [VPN_BITS-1:0]   base_q;
+    logic [VPN_BITS-1:0]   compare_mask_q;
+    logic [2:0]            level_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= message_next.valid;
+      end
+    end
+
+    ptw_clock_gate u_copy_gate (
+      .clk(clk),
+      .enable(message_load),
+      .test_enable(scan_en),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      ctx_q <= message_next.ctx;
+      base_q <= message_next.base;
+      compare_mask_q <= message_next.compare_mask;
+      level_q <= message_next.level;
+    end
+
+    assign message_copy[c] = '{
+      valid: valid_q,
+      ctx: ctx_q,
+      base: base_q,
+      compare_mask: compare_mask_q,
+      level: level_q,
+      sweep: 1'b0
+    };
+  end
+
   // Compare the request being written into its slot
   logic alloc_match;
 
-  assign alloc_match = walk_matches(message, alloc.vpn, alloc.ctx, 3'd2);
+  assign alloc_match = walk_matches(message_copy[0], alloc.vpn, alloc.ctx, 3'd2);
 
   // Keep the state of each slot
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_slot
@@ -185,6 +234,9 @@ module ptw_slots
     logic [3:0]            held_kept;
     logic [2:0]            restart_level;
     logic                  read_pending;
+    message_t              local_message;
+
+    assign local_message = message_copy[s / GROUP];
 
     // Write the request fields at alloc only
     ptw_clock_gate u_request_gate (
@@ -212,7 +264,7 @@ module ptw_slots
       endcase
     end
 
-    assign poison = (valid_q && !at_port[s] && walk_matches(message, vpn_q, ctx_q, compare_level))
+    assign poison = (valid_q && !at_port[s] && walk_matches(local_message, vpn_q, ctx_q, compare_level))
                     || (alloc_here[s] && alloc_match);
 
     // Work out the restart level
@@ -221,8 +273,8 @@ module ptw_slots
     assign held_now = held_q | held_here[s];
 
     always_comb begin
-      restart_first = message.level;
-      if (wait_restart_q && restart_level_q > message.level) begin
+      restart_first = local_message.level;
+      if (wait_restart_q && restart_level_q > local_message.level) begin
         restart_first = restart_level_q;
       end
       if (phase_q == PHASE_LOOKUP) begin
@@ -401,8 +453,6 @@ module ptw_slots
     assign slot_held[s] = held_q;
     assign slot_level[s] = level_q;
     assign slot_perm[s] = perm_q;
-    assign slot_vpn[s] = vpn_q;
-    assign slot_ctx[s] = ctx_q;
     assign slot_tag[s] = tag_q;
     assign slot_port[s] = port_q;
   end
@@ -448,6 +498,15 @@ module ptw_slots
     if (rst) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // Check that every copy of the message register follows the register
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy_check
+    a_message_copy: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      message_copy[c].valid == message.valid
+      && (!message.valid || (message_copy[c].ctx == message.ctx && message_copy[c].base == message.base
+                             && message_copy[c].compare_mask == message.compare_mask
+                             && message_copy[c].level == message.level)));
   end
 
   // Check allocation, counts and event ordering

@@ -11,12 +11,16 @@ module ptw_walk
   input  logic [WALK_SLOTS-1:0]                poison_now,
   input  logic [WALK_SLOTS-1:0]                slot_line_ready,
   input  logic [WALK_SLOTS-1:0]                slot_line_error,
-  input  logic [WALK_SLOTS-1:0][2:0]           slot_level,
   input  logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm,
   input  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn,
   input  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx,
   input  logic [WALK_SLOTS-1:0][TAG_BITS-1:0]  slot_tag,
   input  logic [WALK_SLOTS-1:0][1:0]           slot_port,
+
+  input  logic                                 read_load,
+  input  logic [SLOT_BITS-1:0]                 read_load_slot,
+  input  logic [2:0]                           read_load_level,
+  input  logic [2:0]                           read_load_entry,
 
   input  logic                                 line_intake_valid,
   input  logic [SLOT_BITS-1:0]                 arrival_slot,
@@ -39,6 +43,8 @@ module ptw_walk
 
   output logic                                 commit_read_valid,
   output logic [41:0]                          commit_read_line,
+  output logic [2:0]                           commit_read_level,
+  output logic [2:0]                           commit_read_entry,
 
   output logic                                 commit_write_valid,
   output logic                                 commit_write_park,
@@ -62,19 +68,19 @@ module ptw_walk
 
   localparam int INDEX_BITS = $clog2(WALK_SLOTS);
 
-  // Form the entry index of each slot from bits 2 to 0 of its level's index
-  // This is done ahead of the slot select to keep the take path short.
-  logic [2:0] entry_index [WALK_SLOTS];
+  // Keep the level and entry index of each slot's read
+  // They are written as the read loads and hold until its line is taken,
+  // because a slot has one read at a time. The take registers them beside
+  // its slot, so the entry select does not wait for a slot field read.
+  logic [2:0]            read_level_q [WALK_SLOTS];
+  logic [2:0]            read_entry_q [WALK_SLOTS];
 
-  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_index
-    always_comb begin
-      case (slot_level[s])
-        3'd1: entry_index[s] = slot_vpn[s][2:0];
-        3'd2: entry_index[s] = slot_vpn[s][11:9];
-        3'd3: entry_index[s] = slot_vpn[s][20:18];
-        3'd4: entry_index[s] = slot_vpn[s][29:27];
-        default: entry_index[s] = slot_vpn[s][38:36];
-      endcase
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_read
+    always_ff @(posedge clk) begin
+      if (read_load && read_load_slot == SLOT_BITS'(s)) begin
+        read_level_q[s] <= read_load_level;
+        read_entry_q[s] <= read_load_entry;
+      end
     end
   end
 
@@ -105,18 +111,36 @@ module ptw_walk
 
   assign take_busy = pick_q;
 
-  // Register the slot of the next take
+  // Read the record of the picked slot
+  logic [2:0]            pick_level;
+  logic [2:0]            pick_entry;
+
+  always_comb begin
+    pick_level = '0;
+    pick_entry = '0;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      pick_level = pick_level | ({3{pick_onehot[s]}} & read_level_q[s]);
+      pick_entry = pick_entry | ({3{pick_onehot[s]}} & read_entry_q[s]);
+    end
+  end
+
+  // Register the slot of the next take with its read record
   // A take is the line picked in this cycle or, if none, the line now at the
   // memory response pins. Registering the slot here keeps a multiplexer off
-  // the select lines of the slot field reads, which fan out to about 7,000
-  // inputs.
+  // the select lines of the slot field reads, which fan out to every slot.
   logic [SLOT_BITS-1:0]  take_slot_q;
+  logic [2:0]            take_level_q;
+  logic [2:0]            take_entry_q;
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       take_slot_q <= pick_slot;
+      take_level_q <= pick_level;
+      take_entry_q <= pick_entry;
     end else begin
       take_slot_q <= arrival_slot;
+      take_level_q <= read_level_q[arrival_slot[INDEX_BITS-1:0]];
+      take_entry_q <= read_entry_q[arrival_slot[INDEX_BITS-1:0]];
     end
   end
 
@@ -125,15 +149,13 @@ module ptw_walk
   logic [LINE_BITS-1:0]  take_line;
   logic                  take_error;
   logic                  take_squash;
-  logic [2:0]            take_index;
   logic [PTE_BITS-1:0]   take_entry;
 
   assign take_valid = pick_q || line_valid;
   assign take_line = pick_q ? buffer_line : line_data;
   assign take_error = pick_q ? slot_line_error[take_slot_q[INDEX_BITS-1:0]] : line_error;
   assign take_squash = (pick_q && pick_squash_q) || poison_now[take_slot_q[INDEX_BITS-1:0]];
-  assign take_index = entry_index[take_slot_q[INDEX_BITS-1:0]];
-  assign take_entry = take_line[take_index * PTE_BITS +: PTE_BITS];
+  assign take_entry = take_line[take_entry_q * PTE_BITS +: PTE_BITS];
 
   // Register the entry and the slot fields for the commit
   logic                  commit_valid_q;
@@ -174,7 +196,7 @@ module ptw_walk
     commit_tag_q <= slot_tag[take_slot_q[INDEX_BITS-1:0]];
     commit_port_q <= slot_port[take_slot_q[INDEX_BITS-1:0]];
     commit_perm_q <= slot_perm[take_slot_q[INDEX_BITS-1:0]];
-    commit_level_q <= slot_level[take_slot_q[INDEX_BITS-1:0]];
+    commit_level_q <= take_level_q;
   end
 
   // Decode the entry
@@ -255,8 +277,22 @@ module ptw_walk
     endcase
   end
 
+  // Find the entry of the next read in its line
+  logic [2:0]            next_entry;
+
+  always_comb begin
+    case (commit_level_q)
+      3'd2: next_entry = commit_vpn_q[2:0];
+      3'd3: next_entry = commit_vpn_q[11:9];
+      3'd4: next_entry = commit_vpn_q[20:18];
+      default: next_entry = commit_vpn_q[29:27];
+    endcase
+  end
+
   assign commit_read_valid = live && next;
   assign commit_read_line = {entry_frame, next_index};
+  assign commit_read_level = commit_level_q - 3'd1;
+  assign commit_read_entry = next_entry;
 
   // Write the next table frame, or park the response
   // These writes are not squashed by the message of this cycle, because a
@@ -353,6 +389,11 @@ module ptw_walk
     line_valid |-> take_slot_q == line_slot);
   a_next_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     live && next |-> commit_level_q inside {[3'd2:3'd5]});
+
+  // Check the read record against the page number of the slot
+  a_take_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    take_valid && !take_squash |-> take_level_q inside {[3'd1:3'd5]}
+      && take_entry_q == slot_vpn[take_slot_q[INDEX_BITS-1:0]][9 * (take_level_q - 3'd1) +: 3]);
 `endif
 
 endmodule

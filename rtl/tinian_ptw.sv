@@ -188,6 +188,8 @@ module tinian_ptw
   alloc_t             alloc;
   resolve_t           resolve;
   message_t           message;
+  message_t           message_next;
+  logic               message_load;
   install_t           install;
   config_response_t   answer;
 
@@ -341,6 +343,8 @@ module tinian_ptw
     .inv_op(inv_op),
     .inv_data(inv_data[71:0]),
     .message(message),
+    .message_next(message_next),
+    .message_load(message_load),
     .inval_taken(inval_taken),
     .config_write(config_write),
     .config_read(config_read),
@@ -391,8 +395,6 @@ module tinian_ptw
   logic [WALK_SLOTS-1:0][3:0]            slot_held;
   logic [WALK_SLOTS-1:0][2:0]            slot_level;
   logic [WALK_SLOTS-1:0][PERM_BITS-1:0]  slot_perm;
-  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]   slot_vpn;
-  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]   slot_ctx;
   logic [WALK_SLOTS-1:0][TAG_BITS-1:0]   slot_tag;
   logic [WALK_SLOTS-1:0][1:0]            slot_port;
   logic                                  slots_idle;
@@ -408,6 +410,8 @@ module tinian_ptw
   logic                                  line_bypass;
   logic                                  read_load;
   logic [SLOT_BITS-1:0]                  read_load_slot;
+  logic [2:0]                            read_load_level;
+  logic [2:0]                            read_load_entry;
   logic                                  issue_done;
   logic [SLOT_BITS-1:0]                  issue_done_slot;
   logic [2:0]                            issue_done_level;
@@ -425,6 +429,8 @@ module tinian_ptw
   logic                                  commit_kill;
   logic                                  commit_read_valid;
   logic [41:0]                           commit_read_line;
+  logic [2:0]                            commit_read_level;
+  logic [2:0]                            commit_read_entry;
   logic                                  commit_write_valid;
   logic                                  commit_write_park;
   logic [2:0]                            commit_write_level;
@@ -474,6 +480,8 @@ module tinian_ptw
     .scan_en(scan_en),
     .alloc(alloc),
     .message(message),
+    .message_next(message_next),
+    .message_load(message_load),
     .resolve(resolve),
     .line_accept(line_accept),
     .line_bypass(line_bypass),
@@ -519,10 +527,20 @@ module tinian_ptw
     .slot_held(slot_held),
     .slot_level(slot_level),
     .slot_perm(slot_perm),
-    .slot_vpn(slot_vpn),
-    .slot_ctx(slot_ctx),
     .slot_tag(slot_tag),
     .slot_port(slot_port)
+  );
+
+  // Request copy for the walk engine and the memory port
+  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]   copy_vpn;
+  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]   copy_ctx;
+
+  ptw_request_copy u_request_copy (
+    .clk(clk),
+    .scan_en(scan_en),
+    .alloc(alloc),
+    .copy_vpn(copy_vpn),
+    .copy_ctx(copy_ctx)
   );
 
   // Slot state memories
@@ -594,8 +612,8 @@ module tinian_ptw
     .poison_now(poison_now),
     .slot_held(slot_held),
     .slot_level(slot_level),
-    .slot_vpn(slot_vpn),
-    .slot_ctx(slot_ctx),
+    .slot_vpn(copy_vpn),
+    .slot_ctx(copy_ctx),
     .issue_request(issue_request),
     .issue_slot(issue_slot),
     .issue_level(issue_level),
@@ -608,6 +626,8 @@ module tinian_ptw
     .commit_kill(commit_kill),
     .commit_read_slot(commit_slot),
     .commit_read_line(commit_read_line),
+    .commit_read_level(commit_read_level),
+    .commit_read_entry(commit_read_entry),
     .take_busy(take_busy),
     .line_intake_valid(line_intake_valid),
     .line_valid(line_valid),
@@ -620,6 +640,8 @@ module tinian_ptw
     .line_bypass(line_bypass),
     .read_load(read_load),
     .read_load_slot(read_load_slot),
+    .read_load_level(read_load_level),
+    .read_load_entry(read_load_entry),
     .issue_done(issue_done),
     .issue_done_slot(issue_done_slot),
     .issue_done_level(issue_done_level),
@@ -656,12 +678,15 @@ module tinian_ptw
     .poison_now(poison_now),
     .slot_line_ready(slot_line_ready),
     .slot_line_error(slot_line_error),
-    .slot_level(slot_level),
     .slot_perm(slot_perm),
-    .slot_vpn(slot_vpn),
-    .slot_ctx(slot_ctx),
+    .slot_vpn(copy_vpn),
+    .slot_ctx(copy_ctx),
     .slot_tag(slot_tag),
     .slot_port(slot_port),
+    .read_load(read_load),
+    .read_load_slot(read_load_slot),
+    .read_load_level(read_load_level),
+    .read_load_entry(read_load_entry),
     .line_intake_valid(line_intake_valid),
     .line_valid(line_valid),
     .line_slot(line_slot),
@@ -681,6 +706,8 @@ module tinian_ptw
     .commit_kill(commit_kill),
     .commit_read_valid(commit_read_valid),
     .commit_read_line(commit_read_line),
+    .commit_read_level(commit_read_level),
+    .commit_read_entry(commit_read_entry),
     .commit_write_valid(commit_write_valid),
     .commit_write_park(commit_write_park),
     .commit_write_level(commit_write_level),
@@ -786,5 +813,20 @@ module tinian_ptw
     .fail_map(bist_fail_map),
     .sweep_start(bist_sweep_start)
   );
+
+`ifndef SYNTHESIS
+  // Check only after the first core reset, since the state is undefined before it
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that the walk engine's read record agrees with the slot
+  a_commit_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    commit_valid |-> commit_level == slot_level[commit_slot[$clog2(WALK_SLOTS)-1:0]]);
+`endif
 
 endmodule

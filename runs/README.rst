@@ -88,6 +88,61 @@ cells.
      - 84,060
      - 58.7 % of 65,839 um2
      - `walk slots <walk_slots.rst>`_
+   * - place-7
+     - uncommitted tree on ef40352, 48 slots (request copy, read records)
+     - placement
+     - -51.8
+     - -0.7
+     - 17.5
+     - not routed
+     - not routed
+     - 64,190 synthesized
+     - not kept
+     - `slot fields <place_slot_fields.rst>`_
+   * - place-8
+     - uncommitted tree on ef40352 (and message copies)
+     - placement
+     - -62.1
+     - -1.5
+     - 17.9
+     - not routed
+     - not routed
+     - 65,863 synthesized
+     - not kept
+     - `slot fields <place_slot_fields.rst>`_
+   * - place-9
+     - uncommitted tree on ef40352 (and head poison last); the slot-field commit at 48 slots
+     - placement
+     - +14.2
+     - 0
+     - 16.4
+     - not routed
+     - not routed
+     - 78,202
+     - 59.2 % of 65,839 um2
+     - `slot fields <place_slot_fields.rst>`_
+   * - place-10
+     - WALK_SLOTS commit (50 slots, slot-field copies)
+     - placement
+     - -18.2
+     - -0.1
+     - 16.9
+     - not routed
+     - not routed
+     - 79,015
+     - 59.5 % of 65,839 um2
+     - `walk slots <walk_slots.rst>`_
+   * - place-11
+     - that commit with 52 slots
+     - placement
+     - +11.0
+     - 0
+     - 18.3
+     - not routed
+     - not routed
+     - 81,403
+     - 60.0 % of 65,839 um2
+     - `walk slots <walk_slots.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their

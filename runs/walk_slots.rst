@@ -58,13 +58,62 @@ floorplan and flow, with the memory-port change of commit c221c12 in all three.
 
 Placed cells leave out the 9,652 tap cells. The count does not follow the
 slots in a straight line, because repair buffers the compare and the selects
-differently at each size. 52 slots come nearest the estimate (81,070 cells,
-1.3% over), so ``WALK_SLOTS`` is 52. The sustained run then gives 9.788 cycles
-a walk, and 9.788 x 52 = 509 cycles against the limit of 512.
+differently at each size. At this point 52 slots came nearest the estimate
+(81,070 cells, 1.3% over), so ``WALK_SLOTS`` was set to 52.
 
 The worst path at 48 slots ran from a slot's page number through the
 invalidation compare and the poison into the queue valid bits of response
 port 0 (-121.7 ps). At 52 and 56 slots the same path closed within 28 ps, so
 the slack of this path at placement moves by about 100 ps with the placement
-alone. The fan-out of the slot fields stays the cause to remove in the RTL,
-and placed slack is judged again after the clock tree.
+alone. The RTL changes of `slot fields <place_slot_fields.rst>`_ (runs place-7
+to place-9) then removed the cause.
+
+Count again with the slot-field copies
+--------------------------------------
+
+The request copy, the read records and the message copies add about 3,600
+flops, so the count was taken again on the merged RTL.
+
+.. list-table:: Cell count with the slot-field copies (func, SS, ideal clocks)
+   :header-rows: 1
+
+   * - run
+     - slots
+     - synthesized cells
+     - registers
+     - placed cells
+     - utilization
+     - setup WNS (ps)
+     - setup TNS (ns)
+   * - place-9
+     - 48
+     - 65,440
+     - 16,185
+     - 78,202
+     - 59.17 %
+     - +14.2
+     - 0
+   * - place-10
+     - 50
+     - 65,605
+     - 16,571
+     - 79,015
+     - 59.51 %
+     - -18.2
+     - -0.1
+   * - place-11
+     - 52
+     - 67,312
+     - 16,957
+     - 81,403
+     - 59.98 %
+     - +11.0
+     - 0
+
+50 slots come nearest the estimate (79,015 placed cells, 1.2% under), so
+``WALK_SLOTS`` is 50. The sustained run gives 10.18 cycles a walk, and
+10.18 x 50 = 509 cycles against the limit of 512. All 16 unit tests and all
+11 testbench runs pass at 50 slots. The -18.2 ps of place-10 is within the
+-48 ps aimed at before the clock tree, and its worst path is again the
+request compare into the response queue valid bits, whose slack moves by
+about 30 ps from one placement to the next.

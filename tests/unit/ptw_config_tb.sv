@@ -6,6 +6,9 @@ module ptw_config_tb;
 
   import ptw_pkg::*;
 
+  // Identifier of the interface specification, with the slot count in bits 7 to 0
+  localparam logic [63:0] ID_EXPECTED = {56'h5449_4E49_0001_00, 8'(WALK_SLOTS)};
+
   logic                  clk = 1'b0;
   logic                  rst = 1'b1;
   logic                  config_write = 1'b0;
@@ -126,7 +129,7 @@ module ptw_config_tb;
     // Reset values
     $display("reset values");
     read_register(REG_ID, data, status);
-    check(data == 64'h5449_4E49_0001_0040 && status == STATUS_CFG_DATA, "ID");
+    check(data == ID_EXPECTED && status == STATUS_CFG_DATA, "ID");
     read_register(REG_CONTROL, data, status);
     check(data == 64'h3 && lookup_enable && install_enable, "CONTROL reset");
     read_register(REG_ROOT_BASE, data, status);
@@ -155,7 +158,7 @@ module ptw_config_tb;
     write_register(REG_WALKS, 64'h55);
     write_register(8'h40, 64'h55);
     read_register(REG_ID, data, status);
-    check(data == ID_VALUE, "ID ignores writes");
+    check(data == ID_EXPECTED, "ID ignores writes");
     read_register(REG_WALKS, data, status);
     check(data == 64'h0, "WALKS ignores writes");
 

@@ -14,6 +14,8 @@ module ptw_inval_tb;
   logic [1:0]          inv_op = OP_NONE;
   logic [71:0]         inv_data = '0;
   message_t            message;
+  message_t            message_next;
+  logic                message_load;
   logic                inval_taken;
   logic                config_write;
   logic                config_read;
@@ -38,6 +40,8 @@ module ptw_inval_tb;
     .inv_op(inv_op),
     .inv_data(inv_data),
     .message(message),
+    .message_next(message_next),
+    .message_load(message_load),
     .inval_taken(inval_taken),
     .config_write(config_write),
     .config_read(config_read),
@@ -47,6 +51,29 @@ module ptw_inval_tb;
     .answer_busy(answer_busy),
     .answer_done(answer_done)
   );
+
+  // Register the offered message as a copy in the slot table does
+  message_t offered;
+  int       copy_mismatches = 0;
+
+  always @(posedge clk) begin
+    offered.valid <= !rst && message_next.valid;
+    if (message_load) begin
+      offered.ctx <= message_next.ctx;
+      offered.base <= message_next.base;
+      offered.compare_mask <= message_next.compare_mask;
+      offered.level <= message_next.level;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst && (offered.valid != message.valid
+                 || (message.valid && (offered.ctx != message.ctx || offered.base != message.base
+                                       || offered.compare_mask != message.compare_mask
+                                       || offered.level != message.level)))) begin
+      copy_mismatches++;
+    end
+  end
 
   // Model the answer register: busy from a read until its handshake
   always_ff @(posedge clk) begin
@@ -296,6 +323,7 @@ module ptw_inval_tb;
     step();
     check(inv_ready, "ready after reset");
 
+    check(copy_mismatches == 0, "copy of the message follows the register");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

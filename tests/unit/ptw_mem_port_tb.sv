@@ -41,6 +41,8 @@ module ptw_mem_port_tb;
   logic                                commit_kill = 1'b0;
   logic [SLOT_BITS-1:0]                commit_read_slot = '0;
   logic [41:0]                         commit_read_line = '0;
+  logic [2:0]                          commit_read_level = '0;
+  logic [2:0]                          commit_read_entry = '0;
   logic                                take_busy = 1'b0;
   logic                                line_intake_valid;
   logic                                line_valid;
@@ -52,6 +54,8 @@ module ptw_mem_port_tb;
   logic                                line_bypass;
   logic                                read_load;
   logic [SLOT_BITS-1:0]                read_load_slot;
+  logic [2:0]                          read_load_level;
+  logic [2:0]                          read_load_entry;
   logic                                issue_done;
   logic [SLOT_BITS-1:0]                issue_done_slot;
   logic [2:0]                          issue_done_level;
@@ -97,6 +101,8 @@ module ptw_mem_port_tb;
     .commit_kill(commit_kill),
     .commit_read_slot(commit_read_slot),
     .commit_read_line(commit_read_line),
+    .commit_read_level(commit_read_level),
+    .commit_read_entry(commit_read_entry),
     .take_busy(take_busy),
     .line_intake_valid(line_intake_valid),
     .line_valid(line_valid),
@@ -108,6 +114,8 @@ module ptw_mem_port_tb;
     .line_bypass(line_bypass),
     .read_load(read_load),
     .read_load_slot(read_load_slot),
+    .read_load_level(read_load_level),
+    .read_load_entry(read_load_entry),
     .issue_done(issue_done),
     .issue_done_slot(issue_done_slot),
     .issue_done_level(issue_done_level),
@@ -200,6 +208,7 @@ module ptw_mem_port_tb;
     resolve.frame[3] = 36'h9_8765_4321;
     #0.1;
     check("resolve read loads", read_load && read_load_slot == 6'd3 && !resolve_drop);
+    check("resolve read record", read_load_level == 3'd2 && read_load_entry == vpn_a[11:9]);
     cycle();
     check("resolve read address", mem_req_valid && mem_req_addr == line_address(36'h1_2345_6789, vpn_a, 2)
           && mem_req_tag[5:0] == 6'd3);
@@ -258,8 +267,11 @@ module ptw_mem_port_tb;
     commit_read_valid = 1'b1;
     commit_read_slot = 6'd8;
     commit_read_line = 42'h2AB_CDEF_0123;
+    commit_read_level = 3'd4;
+    commit_read_entry = 3'd5;
     #0.1;
     check("commit read wins", read_load && read_load_slot == 6'd8);
+    check("commit read record", read_load_level == 3'd4 && read_load_entry == 3'd5);
     cycle();
     check("commit read address", mem_req_addr == {16'b0, 42'h2AB_CDEF_0123, 6'b0} && mem_req_tag[5:0] == 6'd8);
 
@@ -309,6 +321,7 @@ module ptw_mem_port_tb;
     #0.1;
     check("issue done with the word", issue_done && issue_done_slot == 6'd11 && issue_done_level == 3'd3
           && issue_done_perm == 8'h5A && read_load && read_load_slot == 6'd11);
+    check("slow-path read record", read_load_level == 3'd3 && read_load_entry == vpn_b[20:18]);
     cycle();
     check("slow-path address", mem_req_addr == line_address(36'h3_3333_3333, vpn_b, 3));
 
@@ -330,6 +343,7 @@ module ptw_mem_port_tb;
     slot_need_read[12] = 1'b0;
     #0.1;
     check("root fallback done", issue_done && issue_done_level == 3'd5 && issue_done_perm == 8'hFF);
+    check("root fallback record", read_load && read_load_level == 3'd5 && read_load_entry == vpn_a[38:36]);
     cycle();
     check("root fallback address", mem_req_addr == line_address(root_base + 36'h12, vpn_a, 5));
 
@@ -373,6 +387,7 @@ module ptw_mem_port_tb;
     mem_req_ready = 1'b1;
     #0.1;
     check("held read loads", read_load && read_load_slot == 6'd14);
+    check("held read record", read_load_level == 3'd5 && read_load_entry == vpn_b[38:36]);
     cycle();
     check("held read address", mem_req_addr == line_address(root_base + 36'h14, vpn_b, 5));
     slot_need_read[16] = 1'b1;

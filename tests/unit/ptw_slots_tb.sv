@@ -10,6 +10,8 @@ module ptw_slots_tb;
   logic                                 rst = 1'b1;
   alloc_t                               alloc = '0;
   message_t                             message = '0;
+  message_t                             message_next = '0;
+  logic                                 message_load = 1'b0;
   resolve_t                             resolve = '0;
   logic                                 line_accept = 1'b0;
   logic                                 line_bypass = 1'b0;
@@ -55,8 +57,6 @@ module ptw_slots_tb;
   logic [WALK_SLOTS-1:0][3:0]           slot_held;
   logic [WALK_SLOTS-1:0][2:0]           slot_level;
   logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm;
-  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn;
-  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx;
   logic [WALK_SLOTS-1:0][TAG_BITS-1:0]  slot_tag;
   logic [WALK_SLOTS-1:0][1:0]           slot_port;
 
@@ -69,6 +69,8 @@ module ptw_slots_tb;
     .scan_en(1'b0),
     .alloc(alloc),
     .message(message),
+    .message_next(message_next),
+    .message_load(message_load),
     .resolve(resolve),
     .line_accept(line_accept),
     .line_bypass(line_bypass),
@@ -114,8 +116,6 @@ module ptw_slots_tb;
     .slot_held(slot_held),
     .slot_level(slot_level),
     .slot_perm(slot_perm),
-    .slot_vpn(slot_vpn),
-    .slot_ctx(slot_ctx),
     .slot_tag(slot_tag),
     .slot_port(slot_port)
   );
@@ -147,10 +147,30 @@ module ptw_slots_tb;
     return m;
   endfunction
 
+  // Register the message as the invalidation unit does
+  always @(posedge clk) begin
+    message.valid <= !rst && message_next.valid;
+    if (message_load) begin
+      message.ctx <= message_next.ctx;
+      message.base <= message_next.base;
+      message.compare_mask <= message_next.compare_mask;
+      message.level <= message_next.level;
+      message.sweep <= message_next.sweep;
+    end
+  end
+
+  // Load a message, which is compared in the cycle after this one
+  task automatic send(input message_t m);
+    message_next = m;
+    message_load = 1'b1;
+    @(negedge clk);
+    message_next = '0;
+    message_load = 1'b0;
+  endtask
+
   task automatic cycle();
     @(negedge clk);
     alloc = '0;
-    message = '0;
     resolve = '0;
     line_accept = 1'b0;
     line_bypass = 1'b0;
@@ -235,6 +255,7 @@ module ptw_slots_tb;
 
   logic [VPN_BITS-1:0] vpn_a;
   logic [VPN_BITS-1:0] vpn_b;
+  message_t            empty_message;
 
   initial begin
     vpn_a = 45'h0A_1234_5678;
@@ -244,20 +265,20 @@ module ptw_slots_tb;
     @(negedge clk);
 
     $display("allocation");
-    check("all free after reset", free_slots == 7'd64 && next_free_slot == 6'd0 && core_idle);
+    check("all free after reset", free_slots == 7'(WALK_SLOTS) && next_free_slot == 6'd0 && core_idle);
     allocate(0, vpn_a, 16'h0005, 1);
     cycle();
-    check("slot 0 in lookup", slot_valid[0] && !slot_done[0] && !slot_need_read[0] && slot_vpn[0] == vpn_a
-          && slot_ctx[0] == 16'h0005 && slot_port[0] == 2'd1 && slot_tag[0] == 35'd7);
-    check("counts after alloc", free_slots == 7'd63 && next_free_slot == 6'd1 && slots_in_use == 8'd1
+    check("slot 0 in lookup", slot_valid[0] && !slot_done[0] && !slot_need_read[0] && u_dut.g_slot[0].vpn_q == vpn_a
+          && u_dut.g_slot[0].ctx_q == 16'h0005 && slot_port[0] == 2'd1 && slot_tag[0] == 35'd7);
+    check("counts after alloc", free_slots == 7'(WALK_SLOTS - 1) && next_free_slot == 6'd1 && slots_in_use == 8'd1
           && !core_idle);
 
     $display("message in the lookup phase");
-    message = make_message(16'h0005, vpn_a, 0, 1);
+    send(make_message(16'h0005, vpn_a, 0, 1));
     #0.1;
     check("level 1 message misses a lookup", !poison_now[0]);
     cycle();
-    message = make_message(16'h0005, vpn_a, 0, 2);
+    send(make_message(16'h0005, vpn_a, 0, 2));
     #0.1;
     check("level 2 message poisons a lookup", poison_now[0]);
     cycle();
@@ -270,8 +291,8 @@ module ptw_slots_tb;
           && slot_held[0] == '0 && slot_read_inflight[0] && !slot_wait_restart[0]);
 
     $display("message with the alloc and with the resolve");
+    send(make_message(16'h0005, vpn_a, 45, 5));
     allocate(1, vpn_a, 16'h0005, 0);
-    message = make_message(16'h0005, vpn_a, 45, 5);
     #0.1;
     check("request poisoned as it is written", poison_now[1]);
     cycle();
@@ -279,9 +300,8 @@ module ptw_slots_tb;
     allocate(2, vpn_b, 16'h0006, 0);
     cycle();
     cycle();
-    cycle();
+    send(make_message(16'h0006, vpn_b, 0, 3));
     resolve_slot(2, 4'b0100, 1'b0);
-    message = make_message(16'h0006, vpn_b, 0, 3);
     #0.1;
     check("resolve poisoned", poison_now[2]);
     cycle();
@@ -295,14 +315,14 @@ module ptw_slots_tb;
     check("held words landed", slot_held[3] == 4'b1010);
 
     $display("second message raises the restart level");
-    message = make_message(16'h0007, vpn_b, 0, 2);
+    send(make_message(16'h0007, vpn_b, 0, 2));
     cycle();
     check("wait with restart level 2", slot_wait_restart[3] && u_dut.g_slot[3].restart_level_q == 3'd2
           && slot_held[3] == 4'b1010);
-    message = make_message(16'h0007, vpn_b, 0, 4);
+    send(make_message(16'h0007, vpn_b, 0, 4));
     cycle();
     check("restart level raised to 4", u_dut.g_slot[3].restart_level_q == 3'd4 && slot_held[3] == 4'b1000);
-    message = make_message(16'h0007, vpn_b, 0, 3);
+    send(make_message(16'h0007, vpn_b, 0, 3));
     cycle();
     check("lower message keeps 4", u_dut.g_slot[3].restart_level_q == 3'd4);
     line_in(3, 1'b1);
@@ -320,7 +340,7 @@ module ptw_slots_tb;
 
     $display("restart falls back to the root without the frame");
     walk_to(4, vpn_a, 16'h0008, 4'b0001);
-    message = make_message(16'h0008, vpn_a, 0, 3);
+    send(make_message(16'h0008, vpn_a, 0, 3));
     cycle();
     check("root restart level", u_dut.g_slot[4].restart_level_q == 3'd5 && slot_held[4] == '0);
     line_in(4, 1'b0);
@@ -329,8 +349,8 @@ module ptw_slots_tb;
 
     $display("a line and a message in the same cycle");
     walk_to(5, vpn_a, 16'h0009, 4'b0011);
+    send(make_message(16'h0009, vpn_a, 0, 1));
     line_in(5, 1'b0);
-    message = make_message(16'h0009, vpn_a, 0, 1);
     cycle();
     check("line dropped and restart now", slot_need_read[5] && !slot_line_ready[5] && !slot_wait_restart[5]
           && !slot_read_inflight[5] && slot_level[5] == 3'd1);
@@ -341,7 +361,7 @@ module ptw_slots_tb;
     line_in(6, 1'b0);
     cycle();
     check("line ready", slot_line_ready[6]);
-    message = make_message(16'h000A, vpn_a, 0, 1);
+    send(make_message(16'h000A, vpn_a, 0, 1));
     cycle();
     check("ready line dropped", !slot_line_ready[6] && slot_need_read[6]);
     issue(6, 1, 8'hF0);
@@ -354,7 +374,7 @@ module ptw_slots_tb;
     pick_slot = 6'd6;
     cycle();
     check("picked line cleared", !slot_line_ready[6] && !slot_need_read[6]);
-    message = make_message(16'h000A, vpn_a, 0, 1);
+    send(make_message(16'h000A, vpn_a, 0, 1));
     commit(6, 1'b0, 1, 8'hF0, 1'b0, 1'b0);
     cycle();
     check("commit squashed by poison", slot_need_read[6] && !slot_done[6]);
@@ -375,7 +395,7 @@ module ptw_slots_tb;
     commit(8, 1'b0, 1, 8'h11, 1'b0, 1'b1);
     cycle();
     check("parked", slot_done[8] && slot_parked[8] && slot_level[8] == 3'd0);
-    message = make_message(16'h000C, vpn_b, 0, 1);
+    send(make_message(16'h000C, vpn_b, 0, 1));
     #0.1;
     check("level 1 message poisons a done walk", poison_now[8]);
     cycle();
@@ -398,29 +418,30 @@ module ptw_slots_tb;
     at_port_valid[2] = 1'b1;
     at_port_slot[2] = 6'd8;
     cycle();
-    message = make_message(16'h000C, vpn_b, 45, 5);
+    send(make_message(16'h000C, vpn_b, 45, 5));
     #0.1;
     check("no poison at the port", !poison_now[8]);
     walk_done[2] = 1'b1;
     walk_done_slot[2] = 6'd8;
     #0.1;
-    check("handshake counts as free now", free_slots == 7'(64 - 8));
+    check("handshake counts as free now", free_slots == 7'(WALK_SLOTS - 8));
     cycle();
     at_port_valid[2] = 1'b0;
     check("slot 8 free", !slot_valid[8] && next_free_slot == 6'd8);
 
     $display("messages that miss");
-    message = make_message(16'h000B, vpn_b ^ 45'h200, 9, 2);
+    send(make_message(16'h000B, vpn_b ^ 45'h200, 9, 2));
     #0.1;
     check("range just outside", !poison_now[7]);
-    message = make_message(16'h000B, vpn_b ^ 45'h200, 10, 2);
+    send(make_message(16'h000B, vpn_b ^ 45'h200, 10, 2));
     #0.1;
     check("range just covering", poison_now[7]);
-    message = make_message(16'h000D, vpn_b, 45, 5);
+    send(make_message(16'h000D, vpn_b, 45, 5));
     #0.1;
     check("other context", !poison_now[7]);
-    message.valid = 1'b0;
-    message.ctx = 16'h000B;
+    empty_message = make_message(16'h000B, vpn_b, 45, 5);
+    empty_message.valid = 1'b0;
+    send(empty_message);
     #0.1;
     check("empty mask", poison_now == '0);
     cycle();

@@ -6,18 +6,24 @@ module ptw_walk_tb;
 
   import ptw_pkg::*;
 
+  // Highest slot, where the squash cases run
+  localparam int TOP = WALK_SLOTS - 1;
+
   logic                                clk = 1'b0;
   logic                                rst = 1'b1;
   message_t                            message = '0;
   logic [WALK_SLOTS-1:0]               poison_now = '0;
   logic [WALK_SLOTS-1:0]               slot_line_ready = '0;
   logic [WALK_SLOTS-1:0]               slot_line_error = '0;
-  logic [WALK_SLOTS-1:0][2:0]          slot_level = '0;
   logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm = '0;
   logic [WALK_SLOTS-1:0][VPN_BITS-1:0] slot_vpn = '0;
   logic [WALK_SLOTS-1:0][CTX_BITS-1:0] slot_ctx = '0;
   logic [WALK_SLOTS-1:0][TAG_BITS-1:0] slot_tag = '0;
   logic [WALK_SLOTS-1:0][1:0]          slot_port = '0;
+  logic                                read_load = 1'b0;
+  logic [SLOT_BITS-1:0]                read_load_slot = '0;
+  logic [2:0]                          read_load_level = '0;
+  logic [2:0]                          read_load_entry = '0;
   logic                                line_intake_valid = 1'b0;
   logic [SLOT_BITS-1:0]                arrival_slot = '0;
   logic                                line_valid = 1'b0;
@@ -37,6 +43,8 @@ module ptw_walk_tb;
   logic                                commit_kill;
   logic                                commit_read_valid;
   logic [41:0]                         commit_read_line;
+  logic [2:0]                          commit_read_level;
+  logic [2:0]                          commit_read_entry;
   logic                                commit_write_valid;
   logic                                commit_write_park;
   logic [2:0]                          commit_write_level;
@@ -65,12 +73,15 @@ module ptw_walk_tb;
     .poison_now(poison_now),
     .slot_line_ready(slot_line_ready),
     .slot_line_error(slot_line_error),
-    .slot_level(slot_level),
     .slot_perm(slot_perm),
     .slot_vpn(slot_vpn),
     .slot_ctx(slot_ctx),
     .slot_tag(slot_tag),
     .slot_port(slot_port),
+    .read_load(read_load),
+    .read_load_slot(read_load_slot),
+    .read_load_level(read_load_level),
+    .read_load_entry(read_load_entry),
     .line_intake_valid(line_intake_valid),
     .arrival_slot(arrival_slot),
     .line_valid(line_valid),
@@ -90,6 +101,8 @@ module ptw_walk_tb;
     .commit_kill(commit_kill),
     .commit_read_valid(commit_read_valid),
     .commit_read_line(commit_read_line),
+    .commit_read_level(commit_read_level),
+    .commit_read_entry(commit_read_entry),
     .commit_write_valid(commit_write_valid),
     .commit_write_park(commit_write_park),
     .commit_write_level(commit_write_level),
@@ -154,14 +167,20 @@ module ptw_walk_tb;
     return m;
   endfunction
 
+  // Set the slot fields and load the slot's read at the given level
   task automatic set_slot(input int slot, input int level, input logic [VPN_BITS-1:0] vpn,
                           input logic [7:0] perm, input int port);
-    slot_level[slot] = 3'(level);
     slot_vpn[slot] = vpn;
     slot_ctx[slot] = 16'(16'h100 + slot);
     slot_tag[slot] = 35'(35'h4_0000_0000 + slot);
     slot_perm[slot] = perm;
     slot_port[slot] = 2'(port);
+    read_load = 1'b1;
+    read_load_slot = SLOT_BITS'(slot);
+    read_load_level = 3'(level);
+    read_load_entry = entry_of(vpn, level);
+    @(negedge clk);
+    read_load = 1'b0;
   endtask
 
   task automatic cycle();
@@ -199,7 +218,8 @@ module ptw_walk_tb;
     #0.1;
     check("commit steps down", commit_valid && commit_slot == 6'd2 && commit_next && commit_level == 3'd4
           && commit_perm == 8'h76 && !commit_kill);
-    check("next read address", commit_read_valid && commit_read_line == {36'h1_2345_6780, vpn[26:21]});
+    check("next read address", commit_read_valid && commit_read_line == {36'h1_2345_6780, vpn[26:21]}
+          && commit_read_level == 3'd3 && commit_read_entry == entry_of(vpn, 3));
     check("frame word of level 3", commit_write_valid && !commit_write_park && commit_write_level == 3'd3
           && commit_frame_word == {20'b0, 8'h76, 36'h1_2345_6780});
     check("no response", rsp_commit_valid == '0);
@@ -225,43 +245,43 @@ module ptw_walk_tb;
       for (int i = 0; i < 9; i++) begin
         logic [63:0] entry;
         entry = pte(cases[i].valid, cases[i].leaf, 8'hC3, cases[i].frame);
-        set_slot(10 + i, cases[i].level, vpn ^ 45'(i * 4681), 8'h5F, i % 4);
-        bypass(10 + i, line_with(entry, entry_of(vpn ^ 45'(i * 4681), cases[i].level)), cases[i].error);
+        set_slot(3 + i, cases[i].level, vpn ^ 45'(i * 4681), 8'h5F, i % 4);
+        bypass(3 + i, line_with(entry, entry_of(vpn ^ 45'(i * 4681), cases[i].level)), cases[i].error);
         #0.1;
         check($sformatf("case %0d response", i), commit_valid && !commit_next
               && rsp_commit_valid == 4'(1) << (i % 4) && !commit_read_valid);
         check($sformatf("case %0d status", i), rsp_status == cases[i].status && rsp_size == cases[i].size);
         check($sformatf("case %0d entry", i), rsp_entry == (cases[i].error ? 64'd0 : entry));
         check($sformatf("case %0d perm", i), rsp_perm == (cases[i].error ? 8'h5F : 8'h43));
-        check($sformatf("case %0d fields", i), rsp_ctx == 16'(16'h100 + 10 + i)
-              && rsp_tag == 35'(35'h4_0000_0000 + 10 + i));
+        check($sformatf("case %0d fields", i), rsp_ctx == 16'(16'h100 + 3 + i)
+              && rsp_tag == 35'(35'h4_0000_0000 + 3 + i));
         cycle();
         check($sformatf("case %0d no install", i), !install.valid);
       end
     end
 
     $display("parking when the port is full");
-    set_slot(30, 1, vpn, 8'hFF, 3);
+    set_slot(12, 1, vpn, 8'hFF, 3);
     direct_ready[3] = 1'b0;
     queue_ready[3] = 1'b0;
-    bypass(30, line_with(pte(1'b1, 1'b0, 8'hAA, 36'h5), entry_of(vpn, 1)), 1'b0);
+    bypass(12, line_with(pte(1'b1, 1'b0, 8'hAA, 36'h5), entry_of(vpn, 1)), 1'b0);
     #0.1;
     check("response parks", commit_park && commit_write_valid && commit_write_park
           && commit_park_entry == pte(1'b1, 1'b0, 8'hAA, 36'h5)
-          && commit_park_info == {SIZE_4K, 8'hAA, STATUS_OK, 16'h11E, 35'h4_0000_001E});
+          && commit_park_info == {SIZE_4K, 8'hAA, STATUS_OK, 16'h10C, 35'h4_0000_000C});
     direct_ready[3] = 1'b1;
     queue_ready[3] = 1'b1;
     cycle();
 
     $display("buffer pick and take");
-    set_slot(40, 3, vpn, 8'hFF, 0);
-    set_slot(41, 2, vpn, 8'hFF, 0);
-    slot_line_ready[41] = 1'b1;
-    slot_line_ready[40] = 1'b1;
+    set_slot(13, 3, vpn, 8'hFF, 0);
+    set_slot(14, 2, vpn, 8'hFF, 0);
+    slot_line_ready[14] = 1'b1;
+    slot_line_ready[13] = 1'b1;
     #0.1;
-    check("lowest ready slot picked", pick_valid && pick_slot == 6'd40);
+    check("lowest ready slot picked", pick_valid && pick_slot == 6'd13);
     @(negedge clk);
-    slot_line_ready[40] = 1'b0;
+    slot_line_ready[13] = 1'b0;
     buffer_line = line_with(pte(1'b1, 1'b0, 8'hFF, 36'h40), entry_of(vpn, 3));
     line_intake_valid = 1'b1;
     #0.1;
@@ -269,57 +289,57 @@ module ptw_walk_tb;
     check("no pick while the buffer is written", !pick_valid);
     cycle();
     #0.1;
-    check("commit of the picked line", commit_valid && commit_slot == 6'd40 && commit_next
+    check("commit of the picked line", commit_valid && commit_slot == 6'd13 && commit_next
           && commit_read_line == {36'h40, vpn[17:12]});
-    check("next pick", pick_valid && pick_slot == 6'd41);
+    check("next pick", pick_valid && pick_slot == 6'd14);
     cycle();
-    slot_line_ready[41] = 1'b0;
+    slot_line_ready[14] = 1'b0;
     cycle();
 
     $display("squash by poison at the pick, the take and the commit");
-    set_slot(50, 2, vpn, 8'hFF, 0);
-    slot_line_ready[50] = 1'b1;
-    poison_now[50] = 1'b1;
+    set_slot(TOP - 4, 2, vpn, 8'hFF, 0);
+    slot_line_ready[TOP - 4] = 1'b1;
+    poison_now[TOP - 4] = 1'b1;
     @(negedge clk);
-    slot_line_ready[50] = 1'b0;
+    slot_line_ready[TOP - 4] = 1'b0;
     poison_now = '0;
     buffer_line = line_with(pte(1'b1, 1'b0, 8'hFF, 36'h50), entry_of(vpn, 2));
     cycle();
     #0.1;
     check("poisoned pick squashed", !commit_valid && !commit_read_valid && !commit_write_valid);
     cycle();
-    set_slot(51, 2, vpn, 8'hFF, 0);
-    arrival_slot = 6'd51;
+    set_slot(TOP - 3, 2, vpn, 8'hFF, 0);
+    arrival_slot = SLOT_BITS'(TOP - 3);
     @(negedge clk);
     line_intake_valid = 1'b1;
     line_valid = 1'b1;
-    line_slot = 6'd51;
+    line_slot = SLOT_BITS'(TOP - 3);
     line_error = 1'b0;
     line_data = line_with(pte(1'b1, 1'b0, 8'hFF, 36'h51), entry_of(vpn, 2));
-    poison_now[51] = 1'b1;
+    poison_now[TOP - 3] = 1'b1;
     cycle();
     #0.1;
     check("poisoned take squashed", !commit_valid && !commit_read_valid);
     cycle();
-    set_slot(52, 2, vpn, 8'hFF, 0);
-    bypass(52, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h52), entry_of(vpn, 2)), 1'b0);
-    message = make_message(16'h134, vpn, 0, 2);
+    set_slot(TOP - 2, 2, vpn, 8'hFF, 0);
+    bypass(TOP - 2, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h52), entry_of(vpn, 2)), 1'b0);
+    message = make_message(16'(16'h100 + TOP - 2), vpn, 0, 2);
     #0.1;
     check("matching commit killed", commit_valid && commit_kill);
     cycle();
     check("killed commit installs nothing", !install.valid);
-    set_slot(53, 2, vpn, 8'hFF, 0);
-    bypass(53, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h53), entry_of(vpn, 2)), 1'b0);
-    message = make_message(16'h135, vpn, 0, 1);
+    set_slot(TOP - 1, 2, vpn, 8'hFF, 0);
+    bypass(TOP - 1, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h53), entry_of(vpn, 2)), 1'b0);
+    message = make_message(16'(16'h100 + TOP - 1), vpn, 0, 1);
     #0.1;
     check("message below the level does not kill", commit_valid && !commit_kill && commit_read_valid);
     cycle();
-    set_slot(54, 1, vpn, 8'hFF, 2);
-    bypass(54, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h54), entry_of(vpn, 1)), 1'b0);
-    message = make_message(16'h136, vpn ^ 45'h1000, 12, 1);
+    set_slot(TOP, 1, vpn, 8'hFF, 2);
+    bypass(TOP, line_with(pte(1'b1, 1'b0, 8'hFF, 36'h54), entry_of(vpn, 1)), 1'b0);
+    message = make_message(16'(16'h100 + TOP), vpn ^ 45'h1000, 12, 1);
     #0.1;
     check("message outside the range does not kill", commit_valid && !commit_kill);
-    message = make_message(16'h136, vpn ^ 45'h1000, 13, 1);
+    message = make_message(16'(16'h100 + TOP), vpn ^ 45'h1000, 13, 1);
     #0.1;
     check("message covering the range kills", commit_valid && commit_kill);
     cycle();

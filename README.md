@@ -4,15 +4,15 @@ Tinian-PTW is the page-table walker and page-directory cache of one
 memory-management partition of a discrete GPU. It takes translation misses
 from four L2 TLB slices, walks a five-level radix page table of 64-bit entries
 (4 KB, 2 MB and 1 GB pages) and returns the leaf entry, caching the four upper
-levels in a directory of 16 SRAM macros. Walks keep their state in 64 walk
+levels in a directory of 16 SRAM macros. Walks keep their state in 50 walk
 slots, invalidations poison and restart the walks that they touch, and a
 background sweep clears the directory. It is one flat block, `tinian_ptw`, in
 ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 21 fakeram macros and
-about 86,000 placed cells.
+about 79,000 placed cells.
 
 ![Placed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region and the three slot-state memories to its east](doc/images/placed.png)
 
-The picture is the placed layout of run place-3 (commit 85ee5d7). The block
+The picture is the placed layout of run place-9 (48 slots). The block
 is **not signed off**: it has been taken through placement, and the clock
 tree, routing and the whole sign-off run are still to come.
 
@@ -20,19 +20,19 @@ tree, routing and the whole sign-off run are still to come.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, func at SS | 952 ps, setup uncertainty 30 ps | placed WNS -144.8 ps, TNS -16.6 ns (ideal clocks) | 85ee5d7, place-3 |
+| core clock, func at SS | 952 ps, setup uncertainty 30 ps | placed WNS -18.2 ps, TNS -0.1 ns (ideal clocks) | place-10 |
 | hold at FF, with 8 ps uncertainty | met | not measured (no clock tree) | |
-| scan shift at 10 ns, 16 balanced chains | met | placed WNS +4,806.5 ps; 16 chains of 905 to 906 flops | 85ee5d7, place-3 |
-| memory BIST at the core clock | met | placed WNS -144.8 ps (same paths as func) | 85ee5d7, place-3 |
-| port budgets 380, 475, 430 ps | held by the constraints | constraint checks pass on the placed layout | 85ee5d7, early |
-| throughput: walk interval x slots | at most 512 cycles | 7.953 x 64 = 509 cycles | 85ee5d7, bench `test=sustained` |
+| scan shift at 10 ns, 16 balanced chains | met | placed WNS +4,803.4 ps; 16 chains of 1,032 to 1,033 flops | place-10 |
+| memory BIST at the core clock | met | placed WNS -18.2 ps (same paths as func) | place-10 |
+| port budgets 380, 475, 430 ps | held by the constraints | constraint checks pass on the placed layout | place-9, early |
+| throughput: walk interval x slots | at most 512 cycles | 10.18 x 50 = 509 cycles | bench `test=sustained` on the place-10 tree |
 | lookup resolved | within 5 cycles of the port | end of cycle 3 (by design, bench checks responses) | 85ee5d7 |
-| SLVT share | at most 25% of cells | 16.9% at placement | 85ee5d7, place-3 |
-| utilization | 63% on the routed layout | 60.6% at placement | 85ee5d7, place-3 |
+| SLVT share | at most 25% of cells | 11.9% at placement | place-10 |
+| utilization | 63% on the routed layout | 59.5% at placement | place-10 |
 | outline | 2:1 rectangle | 369.36 x 184.68 um die, trial outline | 85ee5d7, place-3 |
-| cells | about 80,000 | 71,935 synthesized, 85,684 placed (no taps) | 85ee5d7, place-3 |
+| cells | about 80,000 | 65,605 synthesized, 79,015 placed (no taps), 50 walk slots | place-10 |
 | static IR drop at 1.25 x virus power | within 3% per rail | not measured | |
-| testbench on RTL | every run passes | 11 of 11 runs pass | 85ee5d7, `signoff --only bench` |
+| testbench on RTL | every run passes | 11 of 11 runs pass | place-10 tree, `signoff --only bench` |
 | mutants | 85% of 30, 70% of 20 in control | 76.7% and 65% | 85ee5d7, runs/mutants.rst |
 | sign-off | SIGNOFF PASS in all modes at SS and FF | not run past placement | |
 
