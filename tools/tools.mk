@@ -17,6 +17,15 @@ layout = FLOW_HOOKS=tools/hooks laypnr -exit $(1)
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(LAYOUT_HOOKS)
 
+# Simulation of a netlist with the kit's cell models, from a random start as sign-off does
+# $(call simulate,file list,top,plusargs)
+simulate = poppy sim -f $(1) -I tb --top $(2) -nospecify --timescale 1ns/1ps -initreg random:1 \
+	--threads $(THREADS) --build-threads $(THREADS) $(3)
+# The same run writing each net's activity as SAIF from a start time
+# $(call simulate_activity,file list,top,plusargs,scope,start in ns,SAIF file)
+simulate_activity = $(call simulate,$(1),$(2),$(3)) --activity $(6) --activity-scope $(4) \
+	--activity-from $$(python3 -c 'import sys; print(round(float(sys.argv[1]) * 1000))' $(5))
+
 # Four-state simulation: $(SIM4) FILE_LIST TOP [PLUSARGS..], exit 1 on $error or a failed assertion
 SIM4 := tools/sim4.sh
 
