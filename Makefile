@@ -29,7 +29,7 @@ PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -150,6 +150,61 @@ check-floorplan-cases: $(BUILD)/place.def
 		grep -q "^$$expected" $(BUILD)/cases/$$name.check.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 	done
 
+# Bump feed points for sign-off, from the floorplan's bump list
+BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+feed-points:
+	@test -f $(BUILD)/bumps.txt || { echo "make: no $(BUILD)/bumps.txt, so run make floorplan first"; exit 1; }
+	tclsh flow/feed_points.tcl $(BUILD)/bumps.txt $(BUMP_SOURCES)
+
+# Virus power of the placed layout, an estimate without clock tree or extracted wires
+POWER_DIR := $(BUILD)/power
+BENCH_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+BENCH_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+CLOCK_PERIOD := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+VIRUS_ARGS := +test=virus +period_ns=$(CLOCK_PERIOD)
+POWER_DATABASE ?= $(BUILD)/place.odb
+power: $(NETLIST)
+	@mkdir -p $(POWER_DIR)
+	@echo "make: virus run on $(NETLIST)"
+	@tclsh tests/gates/cell_models.tcl $(POWER_DIR)/cells.v
+	@printf '%s\n' $(POWER_DIR)/cells.v $(NETLIST) $(BENCH_FILES) > $(POWER_DIR)/sim.f
+	@$(call simulate,$(POWER_DIR)/sim.f,$(BENCH_TOP),$(VIRUS_ARGS)) > $(POWER_DIR)/virus.log 2>&1 || { tail -n 5 $(POWER_DIR)/virus.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/virus.log || { echo "make: the virus run failed on the netlist"; exit 1; }
+	@start=$$(sed -n 's/^FIGURE virus_start_ns //p' $(POWER_DIR)/virus.log); \
+		test -n "$$start" || { echo "make: the virus run gave no start time"; exit 1; }; \
+		echo "make: activity from $$start ns"; \
+		$(call simulate_activity,$(POWER_DIR)/sim.f,$(BENCH_TOP),$(VIRUS_ARGS),$(BENCH_TOP).dut,$$start,$(POWER_DIR)/virus.saif) \
+			> $(POWER_DIR)/activity.log 2>&1 || { tail -n 5 $(POWER_DIR)/activity.log; exit 1; }
+	@POWER_DATABASE=$(POWER_DATABASE) POWER_ACTIVITY=$(POWER_DIR)/virus.saif POWER_OUT=$(POWER_DIR)/instances.tsv \
+		$(call layout,flow/power.tcl) 2>&1 | tee $(POWER_DIR)/power.log | { grep -E '^(power:|Error)' || true; }
+
+# Static drop at 1.25 times the virus power with derated M8 and M9; give IR_DATABASE and IR_POWER for a later layout
+IR_DATABASE ?= $(BUILD)/place.odb
+IR_POWER ?= $(POWER_DIR)/instances.tsv
+# $(call drop_analysis,feed points,output folder)
+drop_analysis = IR_DATABASE=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_SOURCES=$(1) IR_LIMITS=signoff/$(DESIGN).limits.toml \
+	IR_OUT=$(2) $(call layout,flow/ir.tcl)
+ir:
+	@test -f $(IR_POWER) || { echo "make: no instance powers in $(IR_POWER), so run make power first"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@echo "make: drop analysis of $(IR_DATABASE)"
+	@$(call drop_analysis,$(BUMP_SOURCES),$(BUILD)/ir) 2>&1 | tee $(BUILD)/logs/ir.log | { grep -E '^(ir:|PASS|FAIL|Error)' || true; }
+
+# Bad feeds that the drop analysis must refuse
+ir-cases:
+	@test -f $(IR_POWER) || { echo "make: no instance powers in $(IR_POWER), so run make power first"; exit 1; }
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/ir/*.tcl; do \
+		name=$$(basename $$case .tcl); expected=$$(sed -n 's/^# expect: //p' $$case); \
+		echo "make: drop case $$name must give '$$expected'"; \
+		tclsh $$case $(BUMP_SOURCES) $(BUILD)/cases/$$name.toml || exit 1; \
+		if $(call drop_analysis,$(BUILD)/cases/$$name.toml,$(BUILD)/cases/$$name) > $(BUILD)/cases/$$name.log 2>&1; then \
+			echo "make: case $$name passed the drop analysis"; exit 1; \
+		fi; \
+		grep -E '^(PASS|FAIL|Error)' $(BUILD)/cases/$$name.log; \
+		grep -q "^$$expected" $(BUILD)/cases/$$name.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
+
 # Sign-off's constraint checks on the placed layout
 early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
@@ -166,7 +221,7 @@ picture: $(BUILD)/place.def
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-ci: function unit place early check-floorplan check-floorplan-cases
+ci: function unit place early check-floorplan check-floorplan-cases power ir ir-cases
 	@echo "make: ci done"
 
 clean:

@@ -649,8 +649,8 @@ M1, M2   rails on each cell row
 M5, M6   straps over the core at the stock 5.4 um pitch, with the macros' M4
          supply pins joined to the M5 straps that cross them
 M7       sparse straps that join M6 to M8, shared with signal routing
-M8, M9   power-only meshes with straps at most 2.0 um wide and a pitch set
-         from the drop, with the bumps on M9
+M8, M9   power-only meshes of 2.0 um straps, VDD and VSS alternating, with
+         the bumps on M9
 =======  ====================================================================
 
 Signals route on M1 to M7. The 2.0 um limit is the maximum width of M8 in the
@@ -662,8 +662,44 @@ M8 and M9 by 15% for the thinning that remains.
 Bumps sit on a 50 um pitch with VDD and VSS in a checkerboard. The grid
 script places whole pitches centred on the die. Any die from 350 to 400 um
 wide and 150 to 200 um high holds 7 columns by 3 rows, 21 bumps, of which 11
-are VDD and 10 VSS. Each
-rail is fed at the M9 strap of its net under each of its bumps.
+are VDD and 10 VSS.
+
+Top meshes
+^^^^^^^^^^
+
+M8 and M9 carry no signals, so their pitch costs no routing tracks and is set
+by the drop alone. Each layer is filled as far as the spacing rule allows,
+which is 1.0 um between lines wider than 1 um.
+
+=====  ============  ==============  =========  ===============  =========================
+layer  width (um)    spacing (um)    pitch      share of a net   sheet of a net (ohm/sq)
+=====  ============  ==============  =========  ===============  =========================
+M8     2.0           1.0             6.0        33%              0.389 x 6.0 / 2.0 = 1.17
+M9     2.0           1.125           6.25       32%              0.409 x 6.25 / 2.0 = 1.28
+=====  ============  ==============  =========  ===============  =========================
+
+The pitch is the distance between two straps of one net. The M9 pitch is the
+bump pitch over 8, so that each bump column has a VSS strap 1.5625 um to its
+west and a VDD strap 1.5625 um to its east, and a bump always lands between
+the two straps of one pair. The earlier mesh of 1.6 um straps at 10.8 um (M8)
+and 12.5 um (M9) gave 2.62 and 3.20 ohm a square for each net. That missed the
+limit on both rails, and the record is in ``runs/ir_place.rst``.
+
+Feed points
+^^^^^^^^^^^
+
+A bump's pad is about 16 um across and is joined to every strap of its net
+that lies wholly under it. At the M9 pitch above, that is two straps a bump,
+one 1.5625 um and one 4.6875 um from the bump's centre. On thin M9 a single
+feed point a bump overstates the drop by a third to a half (run ir-3 in
+``runs/ir_place.rst``). Each strap is therefore fed over the 16 um under the
+pad by 8 points 2.0 um apart, each a square of the strap's width. That gives 176 VDD and 160 VSS points. The floorplan writes
+one line a strap under a bump to ``bumps.txt``, and ``make feed-points``
+turns that into ``signoff/tinian_ptw.bumps.toml``, which the sign-off
+configuration includes and the drop analysis reads.
+
+Drop analysis
+^^^^^^^^^^^^^
 
 ==================  ========================  ============
 SRAM current        derivation                value
@@ -677,11 +713,38 @@ per VDD bump        102.7 / 11                about 9.3 mA
 ==================  ========================  ============
 
 The directory draws 48 of the 57.5 mW in the south band, so the bumps over it
-carry more than this average. The static analysis runs at the typical corner
-with 1.25 times the power of the testbench's power-virus run and the SRAM
-figures added to each macro. It must hold each rail within 3% of 0.7 V,
-which is 21 mV. The block is one level fed straight from the bumps, so the
-whole 21 mV belongs to it.
+carry more than this average. The SRAM figures are added to the power that
+the memory models' Liberty gives, as sign-off does. These models give about
+3 mW each on their own, so the SRAMs count about twice over, which is on the
+safe side.
+
+``make ir`` runs the static analysis at the typical corner with 1.25 times
+the power of the testbench's power-virus run, with the bumps as the only
+sources. It must hold each rail within 3% of 0.7 V, which is 21 mV. The block
+is one level fed straight from the bumps, so the whole 21 mV belongs to it.
+The resistances are those of the platform's wire settings, with M8 and M9
+taken from the extraction rules and raised by 15%.
+
+=====  ==============================  ===================  ============
+layer  rules (kOhm/um at 0.04 um)      ohm a square         analysis
+=====  ==============================  ===================  ============
+M8     8.44656e-3                      0.338                0.389
+M9     8.89465e-3                      0.356                0.409
+=====  ==============================  ===================  ============
+
+The layer values are per micron at the minimum width, in the units of the
+platform's Liberty files (kOhm and um). The analysis states those units
+itself, because without a Liberty file the session takes ohms and metres.
+Sign-off's own drop check runs at 1.0 times the power and takes 0.401 ohm a
+square for M8 and M9.
+
+Sign-off measures power only on a routed layout. Until then ``make power``
+writes the instance powers of the placed layout: the testbench's virus run
+on the placed netlist gives each net's activity from the start of the virus
+phase, and the timer adds wire estimates from the placement. That power is
+an estimate, with no clock tree and no extracted wires. For a routed layout,
+give ``make ir`` the database and sign-off's ``power/instances.tsv``
+(``IR_DATABASE`` and ``IR_POWER``).
 
 In the power-virus run each request port issues every cycle, the directory
 hits in all banks, memory returns a line every other cycle with alternating
@@ -689,12 +752,19 @@ data, and an invalidation every cycle matches half the walks. Those messages
 name level 1 only, because a message that names a directory level starts a
 sweep and the directory would stop hitting.
 
-Hot spots, most likely the north band, are cleared with local M6 and M7
-straps, extra vias and spread clock buffers. They are listed in the added
-straps file of the flow settings, which the grid script reads and which is
-handed over with the layout. Each added strap costs M6 and M7 tracks where
-the routing is densest, so timing and routing are checked again after each
-change to that list.
+Hot spots
+^^^^^^^^^
+
+The worst drop sits on the SRAMs. VSS is worst at the east end of the
+directory (bank 3), where the nearest VSS bumps are 54 um and 74 um away,
+and VDD at the slot-state memories. Hot spots that remain after routing are
+cleared with local M6 and M7 straps, extra vias and spread clock buffers.
+They are listed in the added straps file of the flow settings, which the
+grid script reads and which is handed over with the layout. Each added strap
+costs M6 and M7 tracks, most of all at the north edge where the routing is
+densest, so timing and routing are checked again after each change to that
+list. The list is empty, because the meshes above meet the limit at
+placement.
 
 Threshold voltage
 -----------------

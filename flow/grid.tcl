@@ -26,6 +26,34 @@ proc strap {layer setting {offset ""}} {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# Write a feed point on the centre line of each M9 strap of a bump's net that lies wholly under its pad, level with the bump
+proc write_bump_feeds {path} {
+    global bump_pad
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu [expr {$bump_pad / 2.0}]]
+    set channel [open $path w]
+    puts $channel "# net layer x y (um): a feed point on each M9 strap of the net under a bump's pad, level with the bump"
+    foreach site [bump_sites] {
+        lassign $site net x y
+        set bump_x [ord::microns_to_dbu $x]
+        set bump_y [ord::microns_to_dbu $y]
+        set centres {}
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                if {$bump_y < [$box yMin] || $bump_y > [$box yMax]} continue
+                if {[$box xMin] < $bump_x - $reach || [$box xMax] > $bump_x + $reach} continue
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        if {![llength $centres]} { error "grid: no M9 strap of $net under the bump at $x $y" }
+        foreach centre [lsort -integer -unique $centres] {
+            puts $channel [format "%s M9 %.3f %.3f" $net [ord::dbu_to_microns $centre] $y]
+        }
+    }
+    close $channel
+}
+
 proc build_grid {} {
     global rail_width m5_strap m6_strap m7_strap m8_strap m9_strap straps_file macro_masters macro_halo build_dir
 
@@ -44,11 +72,12 @@ proc build_grid {} {
     strap M7 $m7_strap
     strap M8 $m8_strap
 
-    # Centre an M9 pair on each bump column, so that every bump sits on a strap of its own net
+    # Centre an M9 pair on each bump column, so that each pad covers straps of its own net.
+    # The offset places the centre of the pair's first strap, which is the ground strap.
     lassign [core_box] left bottom right top
     lassign $m9_strap width spacing pitch
     set column [lindex [lsort -real [lmap site [bump_sites] { lindex $site 1 }]] 0]
-    set offset [expr {fmod($column - $spacing / 2.0 - $width - $left, $pitch)}]
+    set offset [expr {fmod($column - $spacing / 2.0 - $width / 2.0 - $left, $pitch)}]
     if {$offset < 0} { set offset [expr {$offset + $pitch}] }
     strap M9 $m9_strap [format %.3f $offset]
 
@@ -77,14 +106,6 @@ proc build_grid {} {
 
     pdngen
 
-    # Write a feed point for the drop analysis on the M9 strap of each bump's net, under the bump
-    set channel [open $build_dir/bumps.txt w]
-    puts $channel "# net layer x y (um): one feed point a bump, on its net's M9 strap"
-    foreach site [bump_sites] {
-        lassign $site net x y
-        set strap_x [expr {$net eq "VDD" ? $x - $spacing / 2.0 - $width / 2.0 : $x + $spacing / 2.0 + $width / 2.0}]
-        puts $channel [format "%s M9 %.3f %.3f" $net $strap_x $y]
-    }
-    close $channel
+    write_bump_feeds $build_dir/bumps.txt
     log_step "grid: [llength [bump_sites]] bumps, M9 offset $offset"
 }

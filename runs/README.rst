@@ -144,6 +144,18 @@ cells.
      - 60.0 % of 65,839 um2
      - `walk slots <walk_slots.rst>`_
 
+   * - ir-3
+     - uncommitted tree on ef40352 (48 walk slots, denser M8 and M9)
+     - placement
+     - -117.5
+     - -8.0
+     - 18.3
+     - not routed
+     - not routed
+     - 78,021
+     - 57.5 % of 65,839 um2
+     - `static drop at placement <ir_place.rst>`_
+
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
 bars).

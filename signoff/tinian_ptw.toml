@@ -1,4 +1,4 @@
-include = "signoff/tinian_ptw.limits.toml"
+include = ["signoff/tinian_ptw.limits.toml", "signoff/tinian_ptw.bumps.toml"]
 design = "design.json"
 patience = 2
 

@@ -54,9 +54,10 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.48 21.6 3.0}
-set m8_strap {1.6 1.2 10.8 2.0}
-set m9_strap {1.6 2.4 12.5 0.0}
+set m8_strap {2.0 1.0 6.0 2.0}
+set m9_strap {2.0 1.125 6.25 0.0}
 set bump_pitch 50.0
+set bump_pad 16.0
 set straps_file flow/tinian_ptw/straps.txt
 
 # Scan
@@ -73,3 +74,10 @@ set port_buffer_master BUFx2_ASAP7_75t_R
 set placed_utilization_window {56.0 63.0}
 set slvt_limit 25.0
 set threads 4
+
+# Drop analysis at the typical supply, with M8 and M9 at the extraction rules' kOhm/um raised for dishing
+set ir_supply 0.70
+set ir_load_scale 1.25
+set ir_layer_resistance {M8 8.44656e-3 M9 8.89465e-3}
+set ir_layer_derate 1.15
+set ir_tile 25.0
