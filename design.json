@@ -56,7 +56,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=g_bank[2].u_bank.g_way[1] +bist_expect=11",
       "+test=sustained",
-      "+test=virus"
+      "+test=virus",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

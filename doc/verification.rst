@@ -69,6 +69,8 @@ Checks made in every run
   was in progress, ``WALKS`` and ``INVALIDATIONS`` a count between the
   handshakes before the read and those before its answer, and the other
   counters never go back.
+* ``tdo`` changes only on a falling edge of ``tck`` or when ``trst_n``
+  falls, inside and outside TAP scans.
 * A watchdog stops a run that reaches its cycle limit, or that has walks
   waiting and no response for 20,000 cycles.
 
@@ -107,8 +109,8 @@ Runs
        permissions over the levels, cold and warm walks with their line
        reads, one page on four ports and twice on one port
      - 4,300
-     - every result and line read as expected, ``DIR_HITS`` and ``WALKS``
-       exact
+     - every result and line read as expected, each cold response valid 3
+       cycles after its last line, ``DIR_HITS`` and ``WALKS`` exact
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random traffic on all ports, random back-pressure on responses and
        memory, out-of-order and late lines, memory errors, spurious lines,
@@ -136,22 +138,25 @@ Runs
    * - ``+test=directory``
      - ``ECC_INJECT`` with single-bit and double-bit masks, ``CONTROL``
        lookups and installs, the 256-cycle sweep, its restart, masks that
-       start a sweep and masks that do not
-     - 5,500
-     - line reads and counters exact
+       start a sweep and masks that do not, four entries in one set of
+       every bank with the fourth installed with bad check bits
+     - 20,300
+     - line reads and counters exact, an entry that hit still hits after the
+       scrub of its set
    * - ``+test=resets +seed=3``
-     - core reset at its minimum of 16 edges in mid-traffic with lines
-       returning after it (R6), TAP reset alone, both together, an access on every port in the
-       first cycle after each, resets in each cycle of the BIST run bit
-       crossing, core reset during BIST
-     - 60,000
+     - core reset at its minimum of 16 edges and at odd lengths up to 23
+       edges in mid-traffic with lines returning after it (R6), TAP reset
+       alone, both together, an access on every port in the first cycle
+       after each, resets in each cycle of the BIST run bit crossing, core
+       reset during BIST
+     - 62,500
      - no transfer in reset, first cycles as specified, registers reset,
        BIST outcome allowed
    * - ``+test=bist``
-     - IDCODE, BYPASS, TAP state machine reset, March C- over all 21
-       memories with ports offered, BIST with walks in flight, TAP reset
-       during BIST
-     - 19,400
+     - IDCODE, BYPASS, scans through Pause-IR and Pause-DR, TAP state
+       machine reset, March C- over all 21 memories with ports offered,
+       BIST with walks in flight, TAP reset during BIST
+     - 20,600
      - pass flag, no fail flag, ports held, BIST waits for the walks
    * - ``+test=bist_fault +sram_fault=NAME +bist_expect=BIT``
      - BIST with bit 0 of address 5 stuck at 1 in one memory
@@ -165,6 +170,12 @@ Runs
      - the power virus (below)
      - 6,500
      - every response allowed, every lookup hits, messages poison walks
+   * - ``+test=slots``
+     - every walk slot poisoned while reading, while queued or parked and
+       at its port, every slot waiting at every port, a full block
+     - 51,600
+     - restart reads, ``POISONS`` and the slot of each walk exact, no read
+       for a response at its port
 
 The sustained run warms the directory, then keeps every request port busy
 with pages whose levels 5 to 2 are held in the directory, so that each walk
@@ -186,9 +197,24 @@ mostly differ in every bit but the valid bits. The run prints
 ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` around the virus
 phase, and how many returned lines were the complement of the line before.
 
-All eleven runs take about 6 seconds together on the RTL. The sustained run
+The slots run fills the walk slots from 0 up, one at a time, and reads the
+slot of each walk from bits 5 to 0 of its memory tag. In each slot a cold walk
+gets a level 3 and then a level 2 message while its level 2 line is in
+flight, and must restart at level 3. Its response then waits at the held port
+0 while a message for its page arrives, which must poison nothing. A filler
+walk on port 1, 2 or 3 then takes the slot back and keeps it with its
+response held, and a level 1 message restarts it unless its response is at
+its port. With every slot held, a further request must wait and ``STATUS``
+shows every slot in use. The held responses are then released one at a time,
+each after a message for its own page. Three more fills put each slot behind
+every port. In the first of them the ports take 16 slots each, so that most
+walks are queued or parked, and each is restarted by a level 3 message and
+then missed by a level 1 message during its level 3 read. A last message that
+covers every page finds only free slots.
+
+All twelve runs take about 8 seconds together on the RTL. The sustained run
 gives a walk interval of 10.18 cycles at 50 slots (509 cycles a walk). The
-virus run completes a walk every 3.2 cycles and returns a line every 2.1
+virus run completes a walk every 3.2 cycles and returns a line every 2.0
 cycles. About 55% of the walks refetch after a poison, 64% of the messages
 poison at least one walk, and 82% of the lines are the complement of the
 line before.
@@ -230,6 +256,9 @@ below and checks only what the specification fixes beyond it.
 * A line whose tag names a slot that raises its read in the next cycle is
   dropped. The specification counts a read as in flight only from the cycle
   in which ``mem_req_valid`` rises, so the random runs send such lines.
+* A walk is written into the lowest free slot, which the slots run reads from
+  the memory tag. The response of a lone walk in an idle block is valid 3
+  cycles after its last line is at the pins, through intake, take and commit.
 * A lone walk in an idle block, with installs enabled and no sweep running,
   installs every valid non-leaf entry of levels 5 to 2 that it reads. The
   line-read and ``DIR_HITS`` checks of the directed runs rely on this.
@@ -412,8 +441,9 @@ Limits of the bench
 -------------------
 
 The bench needs the cell model of the clock gate from the platform. It does
-not check ``scan_out``, ``tdo`` outside TAP scans, the number of idle cycles
-around a change of the BIST select, or the arbitration of the slot-state
-memories, which are not visible at the ports. The virus run cannot measure
+not check ``scan_out``, which carries no function until the chains are
+stitched in the layout, the value of ``tdo`` outside TAP scans, the number
+of idle cycles around a change of the BIST select, or the arbitration of the
+slot-state memories, which are not visible at the ports. The virus run cannot measure
 how many walks were poisoned at least once, only the refetches that follow
 and the messages counted in ``POISONS``.

@@ -158,4 +158,6 @@ cells.
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
-bars).
+bars). The same file records the run on the RTL of ef40352 at 48 walk slots,
+where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
+both bars.

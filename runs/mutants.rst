@@ -74,3 +74,154 @@ slot (all 64 slots busy, each poisoned in each state), a back-pressure case
 that parks a response in every slot, a scrub followed by hits in every way
 of every bank, and a reset of odd length with lines of the old epoch. The
 check stays in CI and in ``signoff/pending`` until they are written.
+
+Mutant run at 48 walk slots
+===========================
+
+``WALK_SLOTS`` went to 48, so the check was run again on the unchanged RTL,
+with the same draw. It still missed both bars with the eleven runs, with the
+same survivors as before at their new places:
+
+::
+
+  fail all: 76.667 % (at least 85), 23 of 30 caught (4 others proved equivalent)
+  fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+Each survivor was repeated from its ``.cmd`` file against new tests. The slot
+mutants need a walk in one slot in a given state, so a twelfth run
+(``+test=slots``) now puts a walk in every slot in turn and poisons it while
+it reads, while it is queued or parked and at its port. The other tests went
+into the runs that already cover their area: the response latency on every
+port in the walks run, core resets of odd length in the resets run, and a
+set filled in all four ways of every bank with one bad word in the directory
+run. With these the check passes both bars, and the twelve runs take 7.7 s
+together:
+
+::
+
+  pass all: 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+  pass control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - all modules
+     - 23 of 30
+     - 28 of 30
+   * - control logic
+     - 13 of 20
+     - 17 of 20
+
+.. list-table:: Mutants caught by the new tests
+   :header-rows: 1
+
+   * - draw
+     - place
+     - caught by
+   * - all
+     - ``ptw_rsp_port.sv:163``, ``direct_ready`` of port 1
+     - walks: the response of a lone walk on port 1 is valid 4 cycles after
+       its line, not 3
+   * - all
+     - ``ptw_reset_sync.sv:29``, ``reset_start``
+     - resets: after a reset of 19 edges the epoch bit does not toggle
+   * - all
+     - ``ptw_dir_bank.sv:101``, bank 3 scrub of way 0
+     - directory: a level 5 entry that hit misses after the scrub of
+       another way of its set
+   * - all
+     - ``ptw_slots.sv:275``, slot 1, ``phase_d``
+     - slots: the restarted walk still compares as done, and a level 1
+       message poisons it during its level 3 read
+   * - all
+     - ``ptw_slots.sv:78``, ``at_port`` of slot 39
+     - slots: a message poisons the walk whose response is at its port
+   * - control
+     - ``ptw_slots.sv:225``, restart level of slot 28
+     - slots: the second, lower message makes the walk restart at level 5
+       instead of level 3
+   * - control
+     - ``ptw_dir_bank.sv:100``, bank 1 way 3
+     - directory: a level 3 entry in way 3 is cleared once the install
+       counter stands at 3
+   * - control
+     - ``ptw_slots.sv:329``, ``parked_d`` of slot 46
+     - slots: the parked response of slot 46 is never sent
+   * - control
+     - ``ptw_slots.sv:215``, poison of slot 19
+     - slots: a free slot and a response at its port are poisoned
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - draw
+     - place
+     - reason
+   * - all
+     - ``ptw_mem_port.sv:219``, ``pending_valid[0]`` stuck at 0
+     - a slow-path read of level 1 no longer waits for a resolve word that
+       is still pending and reads level 5 instead. The walk then makes more
+       line reads with the same response. The specification states that a
+       slow-path read without its held bit reads level 5, so both
+       behaviours meet it and no test can tell them apart
+   * - all
+     - ``ptw_slots.sv:78``, ``held_here`` of slot 29 decodes slot 25
+     - slot 29 takes the held bits of slot 25's resolve writes. It shows
+       only when slot 25 resolves with directory hits while slot 29 waits
+       without those frames, and slot 29 is then restarted at such a level.
+       No run makes that pair of slots, since a lower slot must be freed
+       while a higher one waits
+   * - control
+     - ``ptw_slots.sv:275``, slot 34, ``read_inflight_d``
+     - a walk poisoned in the cycle that its line is taken keeps
+       ``read_inflight`` until the slow path issues its restart read a few
+       cycles later. Only a line for that slot inside those cycles, which
+       the memory never sends for a slot that waits for nothing, would be
+       used
+   * - control
+     - ``ptw_slot_state.sv:91``, ``commit_write_level == 3'd1`` stuck at 1
+     - commit writes of levels 2 and 3 also write the level 1 frame word of
+       the same slot. A walk that commits at level 3 or 4 never holds a
+       level 1 frame, and its own level 2 commit writes that word again
+       before it is read. The extra writes only delay resolve writes and
+       slow-path reads of memory 0
+   * - control
+     - ``ptw_rsp_port.sv:202``, ``load_data`` of port 0
+     - the output payload is loaded while ``rsp0_valid`` is low. The
+       interface specification leaves the payload free while valid is low
+
+The coverage check passed before and after these tests, with 98.2% of lines
+and 94.2% of branches before and 98.6% and 97.2% after. The lines that are
+still not reached include the line-buffer path (``ptw_slots.sv:317`` and
+``:323``, ``ptw_walk.sv:101`` and ``:116``). A line is written into the
+buffer only while the take stage is busy, and the take stage is busy only
+with a line picked from the buffer, so no run, and no input, ever starts
+that path.
+
+Mutant run at 50 walk slots
+===========================
+
+The slot-field copies changed the RTL, so the draw moved. The twelve runs on
+the RTL of 50 slots (run ``mutcov-50``, on the commit that adds the slots
+run) gave:
+
+::
+
+  pass all: 96.667 % (at least 85), 29 of 30 caught
+  pass control: 80 % (at least 70), 16 of 20 caught
+  pass lines: 98.424 % (at least 90), 1062 of 1079 covered
+  pass branches: 97.24 % (at least 90), 458 of 471 covered
+
+The survivors are ``ptw_mem_port.sv:234`` (``pending_valid[0]``),
+``ptw_slots.sv:327`` (``read_inflight_d`` of slot 34),
+``ptw_slot_state.sv:91`` and ``ptw_rsp_port.sv:206``, which are the
+survivors of the table above at their new lines, and one new one:
+``ptw_rsp_port.sv:195``, where bit 1 of the head slot of port 1 is stuck at
+0 in the lookup of the head's poison. It shows only when a message poisons
+the head of port 1's queue, whose slot number has bit 1 set, in the cycle
+that the head is offered, while the slot with bit 1 clear is not poisoned.
+No run aims a message at a queued head in that cycle, so this survivor
+still needs a better test.

@@ -198,6 +198,9 @@
                        cases[index].status, cases[index].size, cases[index].perm));
       walker.path(cases[index].vpn, cases[index].ctx, memory.current, 5, addresses);
       expect_reads(from, addresses, {cases[index].name, ", cold"});
+      if (done.first_valid != last_line_cycle + 3)
+        fail($sformatf("%s on port %0d: response valid %0d cycles after its last line, expected 3 in an idle block",
+                       cases[index].name, index % PORTS, done.first_valid - last_line_cycle));
       wait_cycles(12);
     end
     expect_counter(REG_DIR_HITS, hits, 0, "cold walks");
@@ -1055,6 +1058,110 @@
     end
   endtask
 
+  // Walk a page alone and find the level its line reads started at
+  task automatic walk_start(bit [44:0] vpn, bit [15:0] ctx, int port, output int start, input string what);
+    bit [47:0] expected [$];
+    completion_t done;
+    bit same;
+    int from;
+    from = read_log.size();
+    walk_once(port, vpn, ctx, done);
+    start = -1;
+    for (int level = 1; level <= 5 && start < 0; level++) begin
+      walker.path(vpn, ctx, memory.current, level, expected);
+      same = reads_since(from) == expected.size();
+      for (int index = 0; same && index < expected.size(); index++)
+        if (read_log[from + index].address != line_of(expected[index])) same = 0;
+      if (same) start = level;
+    end
+    if (start < 0) fail($sformatf("%s: line reads are no path of the page from any level", what));
+    wait_cycles(8);
+  endtask
+
+  // Four entries in one set of each bank, the fourth installed with bad check bits
+  task automatic directory_ways();
+    bit [44:0] vpn;
+    bit [15:0] ctx [4];
+    bit [63:0] entry;
+    longint hits_before;
+    longint hits;
+    longint taken;
+    bit held [3];
+    int level;
+    int start;
+    string what;
+
+    vpn = vpn_of(333, 44, 55, 66, 77);
+    read_counter(REG_DIR_HITS, hits_before);
+    hits = 0;
+
+    // Each round moves every install counter on by one
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("four ways of one set in every bank, round %0d", round));
+      invalidate('0, 0, 16'h7777, 5'h10, NO_CHANGE, 0, taken);
+      wait_sweep_done();
+      for (int group = 0; group < 4; group++) begin
+        level = 5 - group;
+
+        // Give contexts of equal hash the same set in each bank
+        for (int page = 0; page < 4; page++) begin
+          ctx[page] = {8'(8'h40 + page), 8'(8'h40 + page) ^ 8'(group + 1)};
+          case (level)
+            5: entry = make_entry(1'b1, 1'b1, 8'hFF, 36'h0_0004_0000);
+            4: entry = make_entry(1'b1, 1'b1, 8'hFF, 36'h0_0008_0000);
+            3: entry = make_entry(1'b1, 1'b1, 8'hFF, 36'h0_0000_3200);
+            default: entry = make_entry(1'b1, 1'b0, 8'hFF, 36'h0_0000_4567 + 36'(page));
+          endcase
+          if (round == 0) void'(builder.map(ctx[page], vpn, level - 1, entry, open_perms));
+        end
+
+        // Install three clean entries and see which of them hit
+        config_write_register(REG_CONTROL, 64'h3);
+        for (int page = 0; page < 3; page++) begin
+          walk_start(vpn, ctx[page], page, start, $sformatf("level %0d page %0d after a sweep", level, page));
+          hits += start < 5;
+          if (start != 5) fail($sformatf("level %0d page %0d: walk after a sweep read from level %0d", level, page, start));
+        end
+        config_write_register(REG_CONTROL, 64'h1);
+        for (int page = 0; page < 3; page++) begin
+          walk_start(vpn, ctx[page], page, start, $sformatf("level %0d page %0d first lookup", level, page));
+          held[page] = start == level - 1;
+          hits += start < 5;
+        end
+
+        // Install the fourth with a double-bit error
+        config_write_register(REG_CONTROL, 64'h3);
+        config_write_register(REG_ECC_INJECT, 64'h81);
+        walk_start(vpn, ctx[3], 3, start, $sformatf("level %0d page 3", level));
+        hits += start < 5;
+        wait_cycles(4);
+        config_write_register(REG_ECC_INJECT, 64'h0);
+        config_write_register(REG_CONTROL, 64'h1);
+
+        // The scrub of the bad words must leave the other three ways alone
+        repeat (2) begin
+          for (int page = 0; page < 3; page++) begin
+            what = $sformatf("level %0d page %0d after the scrub of the fourth way", level, page);
+            walk_start(vpn, ctx[page], page, start, what);
+            hits += start < 5;
+            if (held[page] && start != level - 1)
+              fail($sformatf("%s: read from level %0d, but the entry hit before", what, start));
+          end
+        end
+        walk_start(vpn, ctx[3], 3, start, $sformatf("level %0d page 3 after its scrub", level));
+        hits += start < 5;
+        if (start != 5) fail($sformatf("level %0d page 3: entries installed with bad check bits hit, reads from %0d", level, start));
+      end
+
+      // Install one entry in every bank
+      config_write_register(REG_CONTROL, 64'h3);
+      void'(map_4k(16'h2000, vpn_of(334 + round, 1, 2, 3, 4)));
+      walk_start(vpn_of(334 + round, 1, 2, 3, 4), 16'h2000, 0, start, "install counter step");
+      hits += start < 5;
+    end
+    expect_counter(REG_DIR_HITS, hits_before, hits, "DIR_HITS over the walks that read below level 5");
+  endtask
+
   task automatic test_directory();
     bit [44:0] vpn;
     bit [15:0] ctx;
@@ -1162,6 +1269,8 @@
       if (!value[0]) fail($sformatf("level mask %b started no sweep", level_masks[index]));
       wait_sweep_done();
     end
+
+    directory_ways();
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS");
   endtask
 
@@ -1235,6 +1344,7 @@
     longint crossing;
     longint exit_cycle;
     int offset;
+    int length;
     bit started;
 
     start_run(60);
@@ -1247,9 +1357,12 @@
       config_write_register(REG_CONTROL, 64'h1);
       config_write_register(REG_ECC_INJECT, 64'h5);
       random_burst(random.range(20, 200), 16'h000C);
-      note($sformatf("core reset %0d with %0d walks and %0d lines in flight", round, outstanding.size(), returns.size()));
+      // Make later resets odd in length, since the epoch must toggle once whatever the length
+      length = round == 0 ? 16 : 15 + 2 * random.range(1, 4);
+      note($sformatf("core reset %0d, %0d edges long, with %0d walks and %0d lines in flight", round, length, outstanding.size(),
+                     returns.size()));
       fresh_pages(16'h000C, 100 + 8 * round, pages);
-      core_reset(16, 0);
+      core_reset(length, 0);
       stop_traffic();
       access_after_reset(pages, 16'h000C, tags);
       foreach (tags[port]) wait_walk(tags[port], done);
@@ -1439,6 +1552,12 @@
     check_bypass(IR_BYPASS);
     check_bypass(4'b0101);
     check_bypass(4'b0000);
+    note("scans through Pause-IR and Pause-DR");
+    tap_scan_paused(1'b1, 4, {60'h0, IR_IDCODE}, 2, value);
+    if (value[1:0] != 2'b01) fail($sformatf("instruction register captured %b, its two low bits must be 01", value[3:0]));
+    tap_scan_paused(1'b0, 32, 64'h0, 13, value);
+    if (value[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE read through a pause in Shift-DR gave %h, expected %h", value[31:0], IDCODE_VALUE));
     tap_reset_fsm();
     read_idcode("after five TMS ones");
     bist_status(status);
@@ -1679,6 +1798,266 @@
       if (poisons == poisons_before) fail("the virus messages poisoned no walk");
       if (walks < length / 8) fail($sformatf("only %0d walks in %0d virus cycles", walks, length));
     end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Every walk slot
+
+  task automatic wait_response_at(int port, bit [34:0] tag, string what);
+    longint start;
+    start = cycle;
+    while (!(rsp_valid[port] === 1'b1 && rsp_tag[port] == tag)) begin
+      @(cycle_done);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: response with tag %h not valid at port %0d", what, tag, port));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  endtask
+
+  // Hand over exactly one response at a held port, then let its outputs settle
+  task automatic release_one(int port);
+    longint handed;
+    handed = port_taken[port];
+    response_mode[port] = READY_ALWAYS;
+    while (port_taken[port] == handed) @(cycle_done);
+    response_mode[port] = READY_HELD;
+    @(cycle_done);
+  endtask
+
+  task automatic slot_check(int from, int slot, string what);
+    if (read_log[from].tag[5:0] != 6'(slot))
+      fail($sformatf("%s: walk read with tag %h, expected the lowest free slot %0d", what, read_log[from].tag, slot));
+  endtask
+
+  // Wait until the memory has answered every read and no walk has read for a while
+  task automatic wait_reads_settle();
+    do wait_cycles(6);
+    while (returns.size() > 0 || mem_req_valid === 1'b1 || last_line_cycle > cycle - 8 ||
+           (read_log.size() > 0 && read_log[$].accepted > cycle - 8));
+    wait_cycles(4);
+  endtask
+
+  // Hand over every held response one by one, each after a message for its page
+  task automatic release_held(bit [15:0] ctx, int count, longint expected_poisons, string what);
+    longint taken;
+    bit [44:0] page;
+    int reads_before;
+    int port;
+    reads_before = read_log.size();
+    for (int index = 0; index < count; index++) begin
+      port = 0;
+      while (port == 0) begin
+        for (int candidate = 1; candidate < PORTS; candidate++)
+          if (port == 0 && rsp_valid[candidate] === 1'b1 && !rsp_tag[candidate][34]) port = candidate;
+        if (port == 0) @(cycle_done);
+      end
+      page = outstanding.exists(rsp_tag[port]) ? outstanding[rsp_tag[port]].vpn : '0;
+      invalidate(page, 0, ctx, 5'h01, NO_CHANGE, 0, taken);
+      wait_cycles(2);
+      release_one(port);
+    end
+    wait_quiet();
+    if (reads_since(reads_before) != 0)
+      fail($sformatf("%s: %0d line reads while held responses were released", what, reads_since(reads_before)));
+    expect_counter(REG_POISONS, 0, expected_poisons, {what, ": POISONS after messages for responses valid at their ports"});
+  endtask
+
+  // Fill every slot with a held walk, the port following the slot by a rule
+  task automatic fill_slots(int rule, bit poison_held, bit [15:0] ctx, ref longint expected_poisons);
+    bit [47:0] expected [$];
+    bit [47:0] alternative [$];
+    bit [44:0] page;
+    bit [34:0] tag;
+    longint taken;
+    longint second;
+    string what;
+    int change;
+    int from;
+    int port;
+    bit at_port;
+    bit same;
+    bit same_alternative;
+    for (int slot = 0; slot < walk_slots; slot++) begin
+      what = $sformatf("fill rule %0d, slot %0d", rule, slot);
+      port = rule == 0 ? 1 + slot / 16 % 3 : 1 + (slot + rule) % 3;
+      page = vpn_of(200 + slot, 5, 6, 7, slot);
+      from = read_log.size();
+      issue(port, page, ctx, tag);
+      wait_reads(from, 1);
+      wait_reads_settle();
+      slot_check(from, slot, what);
+      if (!poison_held) continue;
+
+      // A level 3 message restarts the held walk, and a level 1 message during the level 3 read misses it
+      at_port = rsp_valid[port] === 1'b1 && rsp_tag[port] == tag;
+      change = open_change();
+      replace_at(ctx, page, 3);
+      from = read_log.size();
+      invalidate(page, level_size(3), ctx, 5'h04, change, 0, taken);
+      if (at_port) begin
+        wait_cycles(40);
+        if (reads_since(from) != 0) fail($sformatf("%s: response at port %0d was refetched after a message", what, port));
+        continue;
+      end
+      expected_poisons++;
+      wait_reads(from, 1);
+      invalidate(page, 0, ctx, 5'h01, NO_CHANGE, 0, second);
+      if (second + 1 >= read_log[from].due) fail($sformatf("%s: level 1 message not taken during the first restart read", what));
+      wait_reads_settle();
+      walker.path(page, ctx, change, 3, expected);
+      walker.path(page, ctx, change, 5, alternative);
+      same = reads_since(from) == expected.size();
+      same_alternative = reads_since(from) == alternative.size();
+      for (int index = 0; same && index < expected.size(); index++)
+        if (read_log[from + index].address != line_of(expected[index])) same = 0;
+      for (int index = 0; same_alternative && index < alternative.size(); index++)
+        if (read_log[from + index].address != line_of(alternative[index])) same_alternative = 0;
+      if (!same && !same_alternative) fail($sformatf("%s: held walk did not restart at level 3 or 5", what));
+    end
+  endtask
+
+  task automatic test_slots();
+    bit [44:0] page;
+    bit [44:0] fill_page;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [34:0] fill_tag;
+    bit [34:0] extra_tag;
+    bit [63:0] value;
+    completion_t done;
+    longint poisons;
+    longint expected_poisons;
+    longint taken;
+    longint second;
+    int latency;
+    int from;
+    int first_change;
+    int change;
+    int port;
+    int reads_before;
+    bit at_port;
+    string what;
+
+    latency = 30;
+    start_run(latency);
+    ctx = 16'h0020;
+    set_responses(READY_HELD);
+    response_mode[0] = READY_ALWAYS;
+    read_counter(REG_POISONS, expected_poisons);
+
+    // Fill the slots from 0 up, each with a walk that is poisoned in several states
+    note($sformatf("one walk and one held filler in each of the %0d slots", walk_slots));
+    for (int slot = 0; slot < walk_slots; slot++) begin
+      what = $sformatf("slot %0d", slot);
+      page = vpn_of(100 + slot, 1 + slot % 7, 2 + slot % 5, 3, 4);
+      fill_page = vpn_of(200 + slot, 5, 6, 7, slot);
+      void'(map_4k(ctx, page));
+      void'(map_4k(ctx, fill_page));
+
+      // Two messages while the level 2 line is in flight: the restart reads level 3, whose frame came from memory
+      response_mode[0] = READY_HELD;
+      from = read_log.size();
+      issue(0, page, ctx, tag);
+      wait_reads(from, 4);
+      slot_check(from, slot, what);
+      wait_until(read_log[from + 3].accepted + latency / 2);
+      first_change = open_change();
+      replace_at(ctx, page, 3);
+      invalidate(page, level_size(3), ctx, 5'h04, first_change, 0, taken);
+      change = open_change();
+      replace_at(ctx, page, 2);
+      invalidate(page, level_size(2), ctx, 5'h02, change, taken + 3, second);
+      if (second >= read_log[from + 3].due)
+        fail($sformatf("%s: second message taken in cycle %0d, after its line was due", what, second));
+      wait_response_at(0, tag, what);
+      expect_reads_after(taken + 1, from, page, ctx, change, 3, {what, ", restart after two messages"});
+
+      // A response valid at its port is not poisoned
+      change = open_change();
+      replace_at(ctx, page, 1);
+      from = read_log.size();
+      invalidate(page, 0, ctx, 5'h01, change, 0, taken);
+      wait_cycles(latency + 10);
+      if (reads_since(from) != 0) fail($sformatf("%s: a response valid at its port was refetched after a message", what));
+      response_mode[0] = READY_ALWAYS;
+      wait_walk(tag, done);
+      expected_poisons += 2;
+
+      // A filler takes the slot back and keeps it with its response held
+      port = 1 + slot % 3;
+      from = read_log.size();
+      issue(port, fill_page, ctx, fill_tag);
+      wait_reads(from, 5);
+      slot_check(from, slot, {what, " filler"});
+      wait_until(read_log[from + 4].due + 8);
+      at_port = rsp_valid[port] === 1'b1 && rsp_tag[port] == fill_tag;
+
+      // Poison it in its queue, parked or at the port
+      change = open_change();
+      replace_at(ctx, fill_page, 1);
+      from = read_log.size();
+      invalidate(fill_page, 0, ctx, 5'h01, change, 0, taken);
+      wait_cycles(latency + 12);
+      if (at_port) begin
+        if (reads_since(from) != 0) fail($sformatf("%s: filler at port %0d was refetched after a message", what, port));
+      end else begin
+        expect_reads_after(taken + 1, from, fill_page, ctx, change, 1, {what, ", filler restart at level 1"});
+        expected_poisons++;
+      end
+      expect_counter(REG_POISONS, 0, expected_poisons, {what, ", POISONS"});
+    end
+
+    // A full block takes no request
+    issue(0, vpn_of(99, 1, 2, 3, 4), ctx, extra_tag);
+    wait_cycles(60);
+    if (!outstanding.exists(extra_tag) && !completed.exists(extra_tag)) begin
+      config_read_register(REG_STATUS, value);
+      if (value[15:8] != walk_slots)
+        fail($sformatf("STATUS shows %0d slots in use with every slot held, expected %0d", value[15:8], walk_slots));
+    end else begin
+      fail("a request was taken while every walk slot was held");
+    end
+
+    // Release the held responses one by one, each after a message for its page
+    note("releasing the held responses, each after a message for its page");
+    reads_before = read_log.size();
+    for (int index = 0; index < walk_slots; index++) begin
+      port = 1 + index % 3;
+      while (rsp_valid[port] !== 1'b1) @(cycle_done);
+      fill_page = outstanding.exists(rsp_tag[port]) ? outstanding[rsp_tag[port]].vpn : '0;
+      invalidate(fill_page, 0, ctx, 5'h01, NO_CHANGE, 0, taken);
+      wait_cycles(2);
+      release_one(port);
+    end
+    wait_quiet();
+    if (reads_since(reads_before) != 1)
+      fail($sformatf("%0d line reads while the held responses were released, expected 1 for the waiting request",
+                     reads_since(reads_before)));
+    expect_counter(REG_POISONS, 0, expected_poisons, "POISONS after messages for responses valid at their ports");
+
+    // Fill again with other ports, so that each slot waits at each port, and poison walks held in the queues
+    note("held walks poisoned in their queues, slots 0 to 15 on port 1, 16 to 31 on port 2, 32 to 47 on port 3");
+    fill_slots(0, 1, ctx, expected_poisons);
+    expect_counter(REG_POISONS, 0, expected_poisons, "POISONS after held walks were poisoned");
+    release_held(ctx, walk_slots, expected_poisons, "fill rule 0");
+    for (int rule = 1; rule <= 2; rule++) begin
+      note($sformatf("slots filled with the port rotated by %0d", rule));
+      fill_slots(rule, 0, ctx, expected_poisons);
+      release_held(ctx, walk_slots, expected_poisons, $sformatf("fill rule %0d", rule));
+    end
+    set_responses(READY_ALWAYS);
+
+    // A message for every page of the context finds only free slots
+    reads_before = read_log.size();
+    invalidate('0, 45, ctx, 5'h1F, NO_CHANGE, 0, taken);
+    wait_cycles(latency + 20);
+    if (reads_since(reads_before) != 0) fail("line reads after a message while no walk was in flight");
+    expect_counter(REG_POISONS, 0, expected_poisons, "POISONS after a message that no walk could match");
+    wait_sweep_done();
+    expect_register(REG_STATUS, 64'h0, "STATUS after the slot run");
+    expect_counter(REG_WALKS, 0, walks_taken, "WALKS after the slot run");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1942,6 +2321,7 @@
       "bist_fault": test_bist_fault();
       "sustained": test_sustained();
       "virus": test_virus();
+      "slots": test_slots();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(20);

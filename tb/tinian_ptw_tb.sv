@@ -253,6 +253,7 @@ module tinian_ptw_tb;
   bit current_epoch = 0;
   int epoch_reset = -1;
   longint lines_returned = 0;
+  longint last_line_cycle = -1;
   longint late_returns = 0;
   bit [511:0] last_line = '0;
   longint lines_alternating = 0;
@@ -419,6 +420,7 @@ module tinian_ptw_tb;
       if (trace_from >= 0 && cycle >= trace_from)
         $display("[%0d] trace: line %h tag %h error %0d", cycle, line.address, line.tag, line.error);
       lines_returned++;
+      last_line_cycle = cycle;
       if ((line.data ^ last_line) == {8{64'hFFFF_FFFF_FFFF_FFFE}}) lines_alternating++;
       last_line = line.data;
     end else if (spurious_percent > 0 && out_of_reset && epoch_known && random.chance(spurious_percent)) begin
@@ -642,6 +644,7 @@ module tinian_ptw_tb;
                        accepted: outstanding[tag].accepted, first_valid: first_valid[port], taken: cycle, port: port};
     outstanding.delete(tag);
     walks_taken++;
+    if (trace_from >= 0 && cycle >= trace_from) $display("[%0d] trace: response tag %h on port %0d", cycle, tag, port);
     last_progress = cycle;
   endfunction
 
@@ -1059,6 +1062,20 @@ module tinian_ptw_tb;
   // ---------------------------------------------------------------------
   // Test access port
 
+  // Check that tdo moves only on a falling edge of tck or at a TAP reset, in and out of scans
+  realtime tck_fall_time = -1.0;
+  realtime trst_fall_time = -1.0;
+  longint tdo_changes = 0;
+
+  always @(negedge tck) tck_fall_time = $realtime;
+  always @(negedge trst_n) trst_fall_time = $realtime;
+
+  always @(tdo) begin
+    tdo_changes++;
+    if ($realtime > 0.0 && $realtime != tck_fall_time && $realtime != trst_fall_time)
+      fail($sformatf("tdo changed at %0.3f ns, away from a falling edge of tck", $realtime));
+  end
+
   bit tap_ir_loaded = 0;
   bit [3:0] tap_ir_value = IR_IDCODE;
   time last_update_time;
@@ -1116,6 +1133,30 @@ module tinian_ptw_tb;
     tms = 1'b0;
     tdi = 1'b0;
     @(posedge tck);
+  endtask
+
+  // Scan an instruction or data register with a stop in Pause after the first bits
+  task automatic tap_scan_paused(bit instruction, int width, bit [63:0] data_in, int pause_after, output bit [63:0] data_out);
+    bit bit_out;
+    tap_move(1'b1);
+    if (instruction) tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    data_out = '0;
+    for (int index = 0; index < width; index++) begin
+      tap_step(index == pause_after - 1 || index == width - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+      if (index == pause_after - 1) begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (instruction) tap_ir_value = data_in[3:0];
   endtask
 
   task automatic tap_select(bit [3:0] code);

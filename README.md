@@ -32,8 +32,8 @@ tree, routing and the whole sign-off run are still to come.
 | outline | 2:1 rectangle | 369.36 x 184.68 um die, trial outline | 85ee5d7, place-3 |
 | cells | about 80,000 | 65,605 synthesized, 79,015 placed (no taps), 50 walk slots | place-10 |
 | static IR drop at 1.25 x virus power | within 3% per rail | not measured | |
-| testbench on RTL | every run passes | 11 of 11 runs pass | place-10 tree, `signoff --only bench` |
-| mutants | 85% of 30, 70% of 20 in control | 76.7% and 65% | 85ee5d7, runs/mutants.rst |
+| testbench on RTL | every run passes | 12 of 12 runs pass | RTL of bcc75e4, `signoff --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst (rerun at 50 slots pending) | runs/mutants.rst |
 | sign-off | SIGNOFF PASS in all modes at SS and FF | not run past placement | |
 
 What is open stands in [signoff/pending](signoff/pending), with its figure.
