@@ -21,14 +21,19 @@ RTL_HEADERS := $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*.svh $(fold
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/scan.tcl flow/reports.tcl \
-	flow/$(DESIGN)/settings.tcl
+	flow/clocks.tcl flow/$(DESIGN)/settings.tcl
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/$(DESIGN)/pin_order.txt flow/$(DESIGN)/straps.txt
 PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
+CTS_INPUTS := flow/cts.tcl flow/report_modes.tcl
+ROUTE_INPUTS := flow/route.tcl flow/report_modes.tcl
+CORNERS := SS TT FF
+PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Progress lines of a stage's log
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan place timing model check-floorplan check-floorplan-cases early function unit picture ci clean tools-check \
+.PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
+	check-floorplan-cases check-routed check-routed-cases early function unit picture ci clean tools-check \
 	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases FORCE
 all: place
 
@@ -47,6 +52,9 @@ endef
 $(eval $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS) $(TOOL_FILES),,$(SYNTH_VERSION)))
 $(eval $(call stage_key,floorplan,$(FLOW_LIBRARY) $(FLOORPLAN_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/synth.key,$(LAYOUT_VERSION)))
 $(eval $(call stage_key,place,$(FLOW_LIBRARY) $(PLACE_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/floorplan.key,$(LAYOUT_VERSION)))
+$(eval $(call stage_key,cts,$(FLOW_LIBRARY) $(CTS_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/place.key,$(LAYOUT_VERSION)))
+$(eval $(call stage_key,groute,$(FLOW_LIBRARY) $(ROUTE_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/cts.key,$(LAYOUT_VERSION)))
+$(eval $(call stage_key,route,$(FLOW_LIBRARY) $(ROUTE_INPUTS) $(CONSTRAINTS) $(TOOL_FILES),$(BUILD)/keys/groute.key,$(LAYOUT_VERSION)))
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -73,6 +81,58 @@ $(BUILD)/place.def: $(BUILD)/keys/place.key $(BUILD)/floorplan.def
 	@BUILD_DIR=$(BUILD) $(call layout,flow/place.tcl) 2>&1 | tee $(BUILD)/logs/place.log | $(progress)
 	@BUILD_DIR=$(BUILD) STAGE=place $(call layout,flow/report_modes.tcl) 2>&1 \
 		| tee $(BUILD)/logs/place_modes.log | $(progress)
+
+# Clock trees, port registers aimed at the mean arrival, repair with the trees, hold at the slow and fast corners
+cts: $(BUILD)/cts.def
+$(BUILD)/cts.def: $(BUILD)/keys/cts.key $(BUILD)/place.def
+	@echo "make: clock tree"
+	@BUILD_DIR=$(BUILD) $(call layout,flow/cts.tcl) 2>&1 | tee $(BUILD)/logs/cts.log | $(progress)
+	@BUILD_DIR=$(BUILD) STAGE=cts $(call layout,flow/report_modes.tcl) 2>&1 \
+		| tee $(BUILD)/logs/cts_modes.log | $(progress)
+
+# Global route with repair; it stops on overflow, and the congestion report stays in reports/
+groute: $(BUILD)/groute.def
+$(BUILD)/groute.def: $(BUILD)/keys/groute.key $(BUILD)/cts.def
+	@echo "make: global route"
+	@BUILD_DIR=$(BUILD) ROUTE_STEP=global $(call layout,flow/route.tcl) 2>&1 | tee $(BUILD)/logs/groute.log | $(progress)
+	@BUILD_DIR=$(BUILD) STAGE=groute $(call layout,flow/report_modes.tcl) 2>&1 \
+		| tee $(BUILD)/logs/groute_modes.log | $(progress)
+
+# Detailed route and the antenna check
+route: $(BUILD)/route.def
+$(BUILD)/route.def: $(BUILD)/keys/route.key $(BUILD)/groute.def
+	@echo "make: detailed route"
+	@BUILD_DIR=$(BUILD) ROUTE_STEP=detailed $(call layout,flow/route.tcl) 2>&1 | tee $(BUILD)/logs/route.log | $(progress)
+	@BUILD_DIR=$(BUILD) STAGE=route $(call layout,flow/report_modes.tcl) 2>&1 \
+		| tee $(BUILD)/logs/route_modes.log | $(progress)
+
+# ECO on the routed layout: it runs every time and repairs only what still fails
+eco: $(BUILD)/eco.def
+$(BUILD)/eco.def: $(BUILD)/route.def flow/eco.tcl FORCE
+	@echo "make: ECO"
+	@BUILD_DIR=$(BUILD) $(call layout,flow/eco.tcl) 2>&1 | tee $(BUILD)/logs/eco.log | $(progress)
+
+# Fill, final layout, netlists, abstract, SPEF of each corner and the hand-off constraints
+final: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl
+	@echo "make: finish"
+	@BUILD_DIR=$(BUILD) $(call layout,flow/final.tcl) 2>&1 | tee $(BUILD)/logs/final.log | $(progress)
+	@BUILD_DIR=$(BUILD) STAGE=final $(call layout,flow/report_modes.tcl) 2>&1 \
+		| tee $(BUILD)/logs/final_modes.log | $(progress)
+
+# GDS from the final DEF and the platform's cell layouts
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	@echo "make: GDS"
+	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM) \
+		2>&1 | tee $(BUILD)/logs/gds.log | { grep -E '^(gds:|ERROR)' || true; }
+
+# Liberty timing models, each corner in a session of its own
+VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib)
+views: $(VIEWS) $(BUILD)/final.gds
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/views.tcl
+	@echo "make: timing view at $*"
+	@BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(call layout,flow/views.tcl) 2>&1 | tee $(BUILD)/logs/views_$*.log | $(progress)
 
 # Netlist of the placed layout, with the stitched scan chains
 NETLIST ?= $(BUILD)/place.v
@@ -137,7 +197,7 @@ check-floorplan: $(BUILD)/place.def
 
 check-floorplan-cases: $(BUILD)/place.def
 	@mkdir -p $(BUILD)/cases
-	@for case in tests/cases/*.tcl; do \
+	@for case in $$(grep -L '^# check:' tests/cases/*.tcl); do \
 		name=$$(basename $$case .tcl); expected=$$(sed -n 's/^# expect: //p' $$case); \
 		echo "make: case $$name must give '$$expected'"; \
 		CASE_SOURCE=$(BUILD)/place.def CASE_DEF=$(BUILD)/cases/$$name.def openroad -no_splash -exit $$case \
@@ -149,6 +209,36 @@ check-floorplan-cases: $(BUILD)/place.def
 		grep -E '^(FAIL|check_floorplan)' $(BUILD)/cases/$$name.check.log; \
 		grep -q "^$$expected" $(BUILD)/cases/$$name.check.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 	done
+
+# Routed utilization, threshold mix, routed layers and port register clocks on the final layout
+check-routed: $(BUILD)/final.def
+	@echo "make: routed layout checks"
+	@failed=0; \
+	CHECK_DEF=$(BUILD)/final.def openroad -no_splash -exit flow/check_floorplan.tcl 2>&1 \
+		| tee $(BUILD)/logs/check_floorplan.log | grep -E '^(PASS|FAIL|check_floorplan|Error)' || failed=1; \
+	CHECK_DEF=$(BUILD)/final.def openroad -no_splash -exit flow/check_cells.tcl 2>&1 \
+		| tee $(BUILD)/logs/check_cells.log | grep -E '^(PASS|FAIL|check_cells|Error)' || failed=1; \
+	for corner in $(CORNERS); do \
+		CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final_$$corner.spef CHECK_CORNER=$$corner \
+			openroad -no_splash -exit flow/check_clocks.tcl 2>&1 \
+			| tee $(BUILD)/logs/check_clocks_$$corner.log | grep -E '^(PASS|FAIL|check_clocks|Error)' || failed=1; \
+	done; \
+	exit $$failed
+
+# Damaged copies of the final layout that the routed checks must refuse, each naming its check
+check-routed-cases: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/cases
+	@for case in $$(grep -l '^# check:' tests/cases/*.tcl); do \
+		name=$$(basename $$case .tcl); expected=$$(sed -n 's/^# expect: //p' $$case); check=$$(sed -n 's/^# check: //p' $$case); \
+		echo "make: case $$name must give '$$expected' in $$check"; \
+		CASE_SOURCE=$(BUILD)/final.def CASE_DEF=$(BUILD)/cases/$$name.def openroad -no_splash -exit $$case \
+			> $(BUILD)/cases/$$name.log 2>&1 || { tail -n 5 $(BUILD)/cases/$$name.log; exit 1; }; \
+		if CHECK_DEF=$(BUILD)/cases/$$name.def CHECK_SPEF=$(BUILD)/final_SS.spef CHECK_CORNER=SS \
+			openroad -no_splash -exit $$check > $(BUILD)/cases/$$name.check.log 2>&1; then \
+			echo "make: case $$name passed $$check"; exit 1; \
+		fi; \
+		grep -E '^(FAIL|check_)' $(BUILD)/cases/$$name.check.log; \
+		grep -q "^$$expected" $(BUILD)/cases/$$name.check.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 
 # Bump feed points for sign-off, from the floorplan's bump list
 BUMP_SOURCES := signoff/$(DESIGN).bumps.toml

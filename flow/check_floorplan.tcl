@@ -17,6 +17,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 proc plain {name} { return [string map {\\ ""} $name] }
 
+# Tell whether any signal net has routed wire
+proc any_routed_net {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
 set failures 0
 proc verdict {name ok detail} {
     if {$ok} {
@@ -33,9 +41,9 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict die [expr {abs($aspect - $die_aspect) < 0.005}] [format "%.2f x %.2f um, width over height %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 
-# Hold the placed utilization (cells, taps and macros over the core) to its window. The tree, hold buffers and
-# repair still add 8 to 24% of the cell area, up to about 5 points, so the placed layout may lie up to 6 points
-# under the routed target of 63%, never over it.
+# Hold the utilization (cells, taps and macros over the core) to its window. On a placed layout the tree, hold
+# buffers and repair still add 8 to 24% of the cell area, up to about 5 points, so it may lie up to 6 points under
+# the routed target of 63%, never over it. A routed layout is held to the routed band.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -45,16 +53,23 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-lassign $placed_utilization_window low high
+set routed [any_routed_net $block]
+if {$routed} {
+    lassign $routed_utilization_band low high
+    set stage "routed, band"
+} else {
+    lassign $placed_utilization_window low high
+    set stage "placed, window"
+}
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.2f %% placed, window %.1f to %.1f %% for a routed target of %.1f %%" $utilization $low $high $utilization_target]
+    [format "%.2f %% %s %.1f to %.1f %% for a routed target of %.1f %%" $utilization $stage $low $high $utilization_target]
 
 # Hold SLVT to a quarter of the cells
 set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
     incr counted
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
 }
@@ -264,8 +279,23 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getSWires]]} { set supply_ok 0 }
 }
-verdict routing_layers [expr {!$high_pins && $supply_ok && $top_signal eq "M7"}] \
-    "signals on $signal_layers, $supply_layers for supplies alone; $high_pins signal pins above $top_signal"
+
+# Count routed signal nets with wire or vias on the supply layers, from the DEF's regular nets
+set channel [open $::env(CHECK_DEF)]
+set text [read $channel]
+close $channel
+set high_nets 0
+set first [string first "\nNETS " $text]
+set last [string first "\nEND NETS" $text]
+if {$first >= 0 && $last > $first} {
+    set layers [join $supply_layers |]
+    foreach net [split [string range $text $first $last] ";"] {
+        if {[regexp "(ROUTED|NEW|FIXED|COVER)\\s+($layers)\\s" $net]} { incr high_nets }
+    }
+}
+unset text
+verdict routing_layers [expr {!$high_pins && !$high_nets && $supply_ok && $top_signal eq "M7"}] \
+    "signals on $signal_layers, $supply_layers for supplies alone; $high_pins signal pins and $high_nets routed signal nets above $top_signal"
 
 # Trace the chains from scan_in[i] to scan_out[i]. Every clk flop but the excluded ones must be on one, the
 # chains balanced within one flop, and none may end on a synchronizer's first stage.

@@ -3,31 +3,51 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
 read_libraries
+read_cell_libraries FF
 read_db $build_dir/$stage.odb
 source $platform_dir/setRC.tcl
 set_thread_count $threads
+set extract_options {}
+flow_hook extract_begin
 
-# Read each mode's own constraints, as sign-off does
-set libraries [lmap library [get_libs *] { get_name $library }]
+# Propagate the clocks once the tree is built, so that the port budgets count from the mean arrival
+set built [expr {$stage ni {floorplan place}}]
+set ::clock_tree_built $built
+if {$built} { set_wire_rc -clock -layer $clock_wire_layer }
+
+# Read each mode's own constraints, as sign-off does, and time each at the slow and the fast corner
 foreach mode $modes {
     set_mode $mode
     read_sdc constraints/$mode.sdc
-    define_scene $mode -mode $mode -liberty $libraries
+    foreach corner {SS FF} {
+        set libraries [lmap library [get_libs *_${corner}_nldm_*] { get_name $library }]
+        define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries $macro_masters]
+    }
 }
-estimate_parasitics -placement
+
+# Take wires from the placement, the global routes or the extracted layout
+switch $stage {
+    floorplan - place - cts { estimate_parasitics -placement; set wires "estimated from placement" }
+    groute { estimate_parasitics -global_routing; set wires "estimated from global routes" }
+    default {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+        set wires "extracted"
+    }
+}
 
 set path [report_path ${stage}_modes]
 set channel [open $path w]
-puts $channel "# mode worst_setup_ps total_negative_setup_ps worst_hold_ps (estimated wires, ideal clocks)"
+puts $channel "# mode setup_wns_ss_ps setup_tns_ss_ps hold_wns_ss_ps hold_wns_ff_ps ([expr {$built ? "propagated" : "ideal"}] clocks, wires $wires)"
 foreach mode $modes {
-    set line [format "%-6s %9.1f %11.1f %9.1f" $mode [worst_slack -max -scene $mode] \
-        [total_negative_slack -max -scene $mode] [worst_slack -min -scene $mode]]
+    set line [format "%-6s %9.1f %11.1f %9.1f %9.1f" $mode [worst_slack -max -scene ${mode}_SS] \
+        [total_negative_slack -max -scene ${mode}_SS] [worst_slack -min -scene ${mode}_SS] [worst_slack -min -scene ${mode}_FF]]
     puts $channel $line
     log_step "timing $line"
 }
 foreach mode $modes {
     with_output_to_variable paths {
-        report_checks -path_delay max -scenes $mode -group_path_count 3 -fields {slew cap fanout} -digits 1
+        report_checks -path_delay max -scenes ${mode}_SS -group_path_count 3 -fields {slew cap fanout} -digits 1
+        report_checks -path_delay min -scenes ${mode}_FF -group_path_count 3 -digits 1
     }
     puts $channel "\n# $mode\n$paths"
 }

@@ -132,3 +132,11 @@ proc report_stage {stage} {
     puts [format_figures $figures]
     return $figures
 }
+
+# Count the violations in a report of the router's checker
+proc count_violations {path} {
+    set channel [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}

@@ -3,7 +3,7 @@
 set design tinian_ptw
 set build_dir $::env(BUILD_DIR)
 source flow/$design/settings.tcl
-foreach part {pins macros grid scan reports} {
+foreach part {pins macros grid scan reports clocks} {
     source flow/$part.tcl
 }
 
@@ -21,9 +21,10 @@ proc log_step {text} {
     puts "flow: [clock format [clock seconds] -format %H:%M:%S] $text"
 }
 
-# Read technology, cells and macros at the slow corner
-proc read_libraries {} {
+# Read technology, cells and macros, at the slow corner unless another is named
+proc read_libraries {{corner ""}} {
     global platform_dir slow_corner flavours macro_masters
+    if {$corner eq ""} { set corner $slow_corner }
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach flavour $flavours {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -31,14 +32,30 @@ proc read_libraries {} {
     foreach macro $macro_masters {
         read_lef $platform_dir/lef/$macro.lef
     }
-    foreach flavour $flavours {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${slow_corner}_nldm_*.lib.gz]
-        }
-        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${slow_corner}_nldm_*.lib]
-    }
+    read_cell_libraries $corner
     foreach macro $macro_masters {
         read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+}
+
+# Read the standard cells' Liberty of one corner, at the release dates that the platform uses for every corner
+proc read_cell_libraries {corner} {
+    global platform_dir flavours liberty_releases
+    foreach flavour $flavours {
+        dict for {group release} $liberty_releases {
+            read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${release}.lib*]
+        }
+    }
+}
+
+# Define one scene a corner under the current mode, each with its own cells and the typical macros.
+# The slow corner's cells are read already; the others are read here.
+proc define_corner_scenes {corners} {
+    global slow_corner macro_masters
+    foreach corner $corners {
+        if {$corner ne $slow_corner} { read_cell_libraries $corner }
+        set libraries [lmap library [get_libs *_${corner}_nldm_*] { get_name $library }]
+        define_scene $corner -liberty [concat $libraries $macro_masters]
     }
 }
 

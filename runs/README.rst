@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow on the full-size block (all 21 memories, with
 the walk slots that the row gives). Timing is the functional mode at the SS corner with ideal clocks,
 scan flops, clock gates, OCV derates and uncertainty, from the placement
-report of the flow. Overflow, DRC count and hold after routing do not exist
-yet because no run has gone past placement. Cell counts leave out the tap
-cells.
+report of the flow, or from the clock tree stage with propagated clocks. No
+run has yet routed without overflow, so DRC count and timing after routing do
+not exist. Cell counts leave out the tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,29 @@ cells.
      - 78,021
      - 57.5 % of 65,839 um2
      - `static drop at placement <ir_place.rst>`_
+
+   * - cts-3
+     - slot count commit (52 slots)
+     - clock tree
+     - 4.6
+     - 0.0
+     - 7.6 (FF)
+     - not routed
+     - not routed
+     - 90,882
+     - 59.7 % of 65,839 um2
+     - `clock tree and global route <route_trial.rst>`_
+   * - groute-2
+     - slot count commit (52 slots)
+     - global route, stopped on overflow
+     - not reached
+     - not reached
+     - not reached
+     - 57,348
+     - not routed
+     - 90,882
+     - 59.7 % of 65,839 um2
+     - `clock tree and global route <route_trial.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their

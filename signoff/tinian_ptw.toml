@@ -4,7 +4,8 @@ patience = 2
 
 [files]
 synth = "build/tinian_ptw/synth.v"
-def = "build/tinian_ptw/place.def"
+def = "build/tinian_ptw/final.def"
+gds = "build/tinian_ptw/final.gds"
 
 # Modes
 [[mode]]

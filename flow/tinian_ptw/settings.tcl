@@ -3,6 +3,7 @@
 # Libraries
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set slow_corner SS
+set liberty_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set flavours {L R SL}
 set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -72,8 +73,37 @@ set scan_buffer_master BUFx2_ASAP7_75t_R
 set place_density 0.62
 set port_buffer_master BUFx2_ASAP7_75t_R
 set placed_utilization_window {56.0 63.0}
+# Hold the routed layout within 3 points of the target. The cell area grows 8 to 24% from the scan netlist to
+# routing, about 2,000 um2 on 12,400 um2 of cells, which is 3 points of the core.
+set routed_utilization_band {60.0 66.0}
 set slvt_limit 25.0
-set threads 4
+set threads 6
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_slew 50
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_reach 30.0
+set macro_clock_aim -10.0
+set macro_clock_buffer_delay 48.0
+set macro_clock_wire_delay 0.85
+set port_aim_tolerance 10
+set port_aim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set hold_corners {SS FF}
+set hold_margin 5
+set report_corners {SS TT FF}
+set port_skew_share 0.05
+set clock_slew_limit 60.0
+
+# Routing
+set route_adjustments {M2 0.25 M3 0.25 M4 0.1 M5 0.25 M6 0.1 M7 0.25}
+set route_iterations 64
+
+# Finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Drop analysis at the typical supply, with M8 and M9 at the extraction rules' kOhm/um raised for dishing
 set ir_supply 0.70

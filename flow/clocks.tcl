@@ -1,0 +1,237 @@
+# Tinian-PTW clock tree helpers
+
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+# Take the macros off the clock before the tree is built, so that the tree balances the registers alone
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        lappend detached [list $inst [$net getName]]
+        $pin disconnect
+    }
+    log_step "cts: [llength $detached] macro clock pins taken off the tree"
+    return $detached
+}
+
+# Find the clock port that drives a net through tree buffers alone, or "" where a clock gate or other logic intervenes
+proc ungated_clock_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set terms [$net getBTerms]
+        if {[llength $terms]} { return [[lindex $terms 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![is_buffer_or_inverter [$inst getMaster]]} { return "" }
+        set net [[$inst getFirstInput] getNet]
+    }
+    return ""
+}
+
+# Find the nets of a register tree: the outputs of its buffers that no clock gate precedes
+proc register_tree_nets {clock} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_buffer_or_inverter [$inst getMaster]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set input [[$inst getFirstInput] getNet]
+        if {$input eq "NULL" || [ungated_clock_root $input] ne $clock} continue
+        lappend nets [list [$output getNet] $inst]
+    }
+    return $nets
+}
+
+# Hang each macro's clock pin on the register tree beside it, through a buffer of its own. The buffer is fed from
+# the tree net near the pin whose arrival, with the buffer and the wire beyond the reach, comes nearest the aim (an
+# offset from the mean arrival of the registers). A macro a little ahead of its registers has easier hold at its
+# inputs.
+proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
+    set trees [dict create]
+    set lines {}
+    set index 0
+    foreach item $detached {
+        lassign $item inst root
+        if {![dict exists $trees $root]} {
+            set mean [mean_clock_arrival $root]
+            set candidates {}
+            foreach entry [register_tree_nets $root] {
+                lassign $entry net driver
+                set arrival [clock_arrival $root [plain_name [$driver getName]]/[[[$driver getFirstOutput] getMTerm] getName]]
+                if {$arrival ne ""} { lappend candidates [list $net $driver [expr {$arrival - $mean}]] }
+            }
+            dict set trees $root $candidates
+        }
+        set name [plain_name [$inst getName]]
+        set pin [$inst findITerm clk]
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        set best_miss 0
+        foreach limit [list $reach [expr {2 * $reach}] [expr {4 * $reach}]] {
+            foreach candidate [dict get $trees $root] {
+                lassign $candidate net driver offset
+                lassign [$driver getLocation] driver_x driver_y
+                set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+                if {$distance > $limit} continue
+                set delay [expr {$buffer_delay + $wire_delay * max(0.0, $distance - $reach)}]
+                set miss [expr {abs($offset + $delay - $aim)}]
+                if {$best eq "" || $miss < $best_miss} {
+                    set best [list $net $offset $distance $driver]
+                    set best_miss $miss
+                }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} { error "cts: no net of the $root tree near $name" }
+        lassign $best feed offset distance
+        $pin connect $feed
+
+        # Place the buffer beside the feed's driver, so that the wire to the macro hangs on the buffer, not on the tree
+        lassign [[lindex $best 3] getLocation] buffer_x buffer_y
+        incr index
+        insert_buffer -buffer_cell $master -load_pins [list $name/clk] \
+            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+            -buffer_name macro_clock_$index -net_name macro_clock_net_$index
+        lappend lines [format "%s: fed from %s at %+.1f ps of the mean, driver %.1f um away" $name [$feed getName] $offset $distance]
+    }
+    log_step "cts: [llength $detached] macro clock pins hung on the register tree"
+    return $lines
+}
+
+# Find the registers on port paths, by the clock pin of each, for the clock that reaches it. Clock ports and
+# scan_en, which every mode holds constant, start no port path. Clock gates are no registers here.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in {clk tck scan_en}} continue
+        lappend inputs $port
+    }
+    set pins [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]]
+    set found [dict create]
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_full_name $cell] eq "" || [get_property $cell is_macro]} continue
+        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+        if {$clock_pin eq ""} continue
+        dict set found [get_full_name [lindex $clock_pin 0]] 1
+    }
+    return [lsort [dict keys $found]]
+}
+
+# Arrival of the rising clock at a register pin, midway between early and late, or "" if the clock is not found
+proc clock_arrival {clock pin {scene ""}} {
+    set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    sta::redirect_string_begin
+    report_arrival {*}$options -digits 3 $pin
+    set text [sta::redirect_string_end]
+    set number {-?[0-9.]+}
+    if {[regexp "\\($clock \\^\\) r ($number):($number)" $text -> early late] ||
+        [regexp "\\($clock \\^\\) r \\S+ f ($number):($number)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Offsets of the port registers of one clock from its mean arrival, as a sorted list of {offset pin}
+proc port_register_offsets {clock pins {scene ""}} {
+    set mean [expr {$scene eq "" ? [mean_clock_arrival $clock] : [mean_clock_arrival $clock $scene]}]
+    set offsets {}
+    foreach pin $pins {
+        set arrival [clock_arrival $clock $pin $scene]
+        if {$arrival eq ""} continue
+        lappend offsets [list [expr {$arrival - $mean}] $pin]
+    }
+    return [list $mean [lsort -real -index 0 $offsets]]
+}
+
+# Mean offset of a group of register clock pins from the clock's mean arrival
+proc group_offset {clock pins mean} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [clock_arrival $clock $pin] - $mean}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delay the port registers that the tree clocks early, one leaf net at a time, with a buffer in front of their
+# clock pins, so that they sit at the mean arrival that their port budgets count from. Each group takes the buffer
+# that brings it nearest the mean, and none where every buffer would overshoot.
+proc aim_port_registers {clock pins tolerance masters} {
+    lassign [port_register_offsets $clock $pins] mean offsets
+    set early [dict create]
+    foreach item $offsets {
+        lassign $item offset pin
+        if {$offset >= -$tolerance} continue
+        dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    set index 0
+    set delayed 0
+    dict for {net loads} $early {
+        set best ""
+        set best_offset [group_offset $clock $loads $mean]
+        foreach master $masters {
+            incr index
+            set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+                -buffer_name port_clock_delay_$index -net_name port_clock_delay_net_$index]
+            estimate_parasitics -placement
+            set offset [group_offset $clock $loads $mean]
+            remove_buffers [list [get_full_name $buffer]]
+            if {abs($offset) < abs($best_offset)} {
+                set best $master
+                set best_offset $offset
+            }
+        }
+        if {$best ne ""} {
+            incr index
+            insert_buffer -buffer_cell $best -load_pins [get_pins $loads] \
+                -buffer_name port_clock_delay_$index -net_name port_clock_delay_net_$index
+            incr delayed
+        }
+    }
+    estimate_parasitics -placement
+    log_step [format "cts: %s mean arrival %.1f ps, %d port registers, %d of %d early leaf groups delayed" \
+        $clock $mean [llength $offsets] $delayed [dict size $early]]
+    return $delayed
+}
+
+# Write the skew, the latency and the port register offsets of every clock at every scene
+proc report_clocks {stage scenes} {
+    set path [report_path ${stage}_clocks]
+    set channel [open $path w]
+    set pins [port_register_pins]
+    foreach scene $scenes {
+        foreach clock {clk tck} {
+            set own {}
+            foreach pin $pins {
+                if {[clock_arrival $clock $pin $scene] ne ""} { lappend own $pin }
+            }
+            lassign [port_register_offsets $clock $own $scene] mean offsets
+            if {![llength $offsets]} {
+                puts $channel [format "%-5s %-4s mean %.1f ps, no port registers" $scene $clock $mean]
+                continue
+            }
+            lassign [lindex $offsets 0] low low_pin
+            lassign [lindex $offsets end] high high_pin
+            puts $channel [format "%-5s %-4s mean %.1f ps, %d port registers from %+.1f to %+.1f ps (%s, %s)" \
+                $scene $clock $mean [llength $offsets] $low $high $low_pin $high_pin]
+        }
+        set mean [mean_clock_arrival clk $scene]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set name [plain_name [$inst getName]]
+            set arrival [clock_arrival clk $name/clk $scene]
+            if {$arrival eq ""} continue
+            puts $channel [format "%-5s macro %s clock at %+.1f ps of the mean" $scene $name [expr {$arrival - $mean}]]
+        }
+        sta::redirect_string_begin
+        report_clock_skew -scenes $scene -digits 1
+        puts $channel [sta::redirect_string_end]
+    }
+    close $channel
+    log_step "clock report in $path"
+}

@@ -1,0 +1,68 @@
+# Tinian-PTW ECO stage
+
+source flow/setup.tcl
+load_stage route
+set_thread_count $threads
+flow_hook eco_begin
+set extract_options {}
+flow_hook extract_begin
+set ::clock_tree_built 1
+read_sdc $layout_sdc
+define_corner_scenes $hold_corners
+set rules $platform_dir/rcx_patterns.rules
+
+# Measure what is left on the extracted layout
+proc eco_figures {rules} {
+    extract_parasitics -ext_model_file $rules {*}$::extract_options
+    drt::check_drc -output_file [report_path eco_drc]
+    return [dict create setup [worst_slack -max] hold [worst_slack -min] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        drc [count_violations [report_path eco_drc]]]
+}
+proc eco_line {figures} {
+    dict with figures {
+        return [format "setup %.1f ps, hold %.1f ps, %d slew, %d capacitance, %d router violations" \
+            $setup $hold $slew $capacitance $drc]
+    }
+}
+set before [eco_figures $rules]
+log_step "eco: before, [eco_line $before]"
+
+# Repair only what fails, then route the changed nets again
+dict with before {
+    set repair [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $drc > 0}]
+}
+if {$repair} {
+    global_route -start_incremental
+    if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+        log_step "eco: repair design"
+        repair_design
+    }
+    if {[dict get $before setup] < 0} {
+        log_step "eco: repair setup"
+        repair_timing -setup
+    }
+    if {[dict get $before hold] < 0} {
+        log_step "eco: repair hold at [join $hold_corners {, }]"
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    adopt_fence_cells
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    log_step "eco: detailed route of the changes"
+    detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
+    set after [eco_figures $rules]
+    log_step "eco: after, [eco_line $after]"
+} else {
+    log_step "eco: nothing to repair"
+    set after $before
+}
+
+flow_hook eco_end
+global_connect
+set channel [open [report_path eco] w]
+puts $channel "before [eco_line $before]\nafter  [eco_line $after]"
+close $channel
+report_stage eco
+save_stage eco
