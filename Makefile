@@ -33,7 +33,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
-	check-floorplan-cases check-routed check-routed-cases early function unit picture ci clean tools-check \
+	check-floorplan-cases check-routed check-routed-cases routed-signoff early function unit picture ci clean tools-check \
 	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases FORCE
 all: place
 
@@ -122,6 +122,8 @@ $(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl
 
 # GDS from the final DEF and the platform's cell layouts
 gds: $(BUILD)/final.gds
+$(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final_TT.spef: $(BUILD)/final.def
+
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	@echo "make: GDS"
 	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM) \
@@ -135,7 +137,7 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/views.tcl
 	@BUILD_DIR=$(BUILD) VIEW_CORNER=$* $(call layout,flow/views.tcl) 2>&1 | tee $(BUILD)/logs/views_$*.log | $(progress)
 
 # Netlist of the placed layout, with the stitched scan chains
-NETLIST ?= $(BUILD)/place.v
+NETLIST ?= $(BUILD)/final.v
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 $(BUILD)/place.v: $(BUILD)/place.def
 	@echo "make: netlist of the placed layout"
@@ -246,13 +248,14 @@ feed-points:
 	@test -f $(BUILD)/bumps.txt || { echo "make: no $(BUILD)/bumps.txt, so run make floorplan first"; exit 1; }
 	tclsh flow/feed_points.tcl $(BUILD)/bumps.txt $(BUMP_SOURCES)
 
-# Virus power of the placed layout, an estimate without clock tree or extracted wires
+# Virus power of the final layout, from the netlist's simulated activity and the extracted wires at TT
 POWER_DIR := $(BUILD)/power
 BENCH_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 BENCH_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 CLOCK_PERIOD := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 VIRUS_ARGS := +test=virus +period_ns=$(CLOCK_PERIOD)
-POWER_DATABASE ?= $(BUILD)/place.odb
+POWER_DATABASE ?= $(BUILD)/final.odb
+POWER_SPEF ?= $(BUILD)/final_TT.spef
 power: $(NETLIST)
 	@mkdir -p $(POWER_DIR)
 	@echo "make: virus run on $(NETLIST)"
@@ -265,11 +268,11 @@ power: $(NETLIST)
 		echo "make: activity from $$start ns"; \
 		$(call simulate_activity,$(POWER_DIR)/sim.f,$(BENCH_TOP),$(VIRUS_ARGS),$(BENCH_TOP).dut,$$start,$(POWER_DIR)/virus.saif) \
 			> $(POWER_DIR)/activity.log 2>&1 || { tail -n 5 $(POWER_DIR)/activity.log; exit 1; }
-	@POWER_DATABASE=$(POWER_DATABASE) POWER_ACTIVITY=$(POWER_DIR)/virus.saif POWER_OUT=$(POWER_DIR)/instances.tsv \
+	@POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR)/virus.saif POWER_OUT=$(POWER_DIR)/instances.tsv \
 		$(call layout,flow/power.tcl) 2>&1 | tee $(POWER_DIR)/power.log | { grep -E '^(power:|Error)' || true; }
 
 # Static drop at 1.25 times the virus power with derated M8 and M9; give IR_DATABASE and IR_POWER for a later layout
-IR_DATABASE ?= $(BUILD)/place.odb
+IR_DATABASE ?= $(BUILD)/final.odb
 IR_POWER ?= $(POWER_DIR)/instances.tsv
 # $(call drop_analysis,feed points,output folder)
 drop_analysis = IR_DATABASE=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_SOURCES=$(1) IR_LIMITS=signoff/$(DESIGN).limits.toml \
@@ -311,7 +314,12 @@ picture: $(BUILD)/place.def
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-ci: function unit place early check-floorplan check-floorplan-cases power ir ir-cases
+# Sign-off's routing and slack checks on the final layout, which fail on a miss that signoff/pending does not list
+routed-signoff: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/ci_routed
+
+ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
+	routed-signoff equiv equiv-cases scan-sim scan-sim-cases xprop xprop-cases power ir ir-cases
 	@echo "make: ci done"
 
 clean:

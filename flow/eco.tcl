@@ -61,7 +61,7 @@ if {$repair} {
 
 flow_hook eco_end
 global_connect
-set channel [open [report_path eco] w]
+set channel [open [report_path eco_repairs] w]
 puts $channel "before [eco_line $before]\nafter  [eco_line $after]"
 close $channel
 report_stage eco

@@ -19,11 +19,17 @@ foreach macro $macro_masters {
 puts "power: reading $database"
 read_db $database
 
-# Estimate the wires from the placement
+# Take the extracted wires of a routed layout, else estimate them from the placement
 set mode func
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    puts "power: wires from $::env(POWER_SPEF)"
+    read_spef $::env(POWER_SPEF)
+} else {
+    puts "power: wires estimated from the placement"
+    estimate_parasitics -placement
+}
 
 # Annotate the simulated activity on each net's driver. read_saif matches none of the flat netlist's
 # names that hold a dot, so the nets under the top instance are read here.
