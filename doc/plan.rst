@@ -284,7 +284,9 @@ whether the message starts a sweep. In cycle t+1 the message is compared with
 each slot that is not at its port and with the request being written into a
 slot. A match sets ``poison_now`` for the slot in that cycle. This squashes
 the walk engine, clears queue entries, blocks output-register loads and drops
-the slot's queued resolve writes.
+the slot's queued resolve writes. The units far from the slot region take
+some of these effects a cycle late, as described under Late clears, and the
+ports see the same cycles either way.
 
 A matching walk restarts as follows. The message model checks these rules,
 and the testbench has a case for each.
@@ -306,6 +308,62 @@ When a match meets another event of the same slot in one cycle, the two
 merge. An allocation is written poisoned, a resolve restarts at level 5, a
 returning line is discarded, a commit is squashed and an output-register load
 is blocked.
+
+Late clears
+^^^^^^^^^^^
+
+Outside the slot table, ``poison_now`` ends at a few flags, so that the
+compare does not run on into the far logic of the response ports, the memory
+port or the slot-state memories. Each flag clears its unit's state one cycle
+late and masks that state in the cycle between. No clock-gate enable depends
+on ``poison_now``, and a register behind a gate can load data that its valid
+bit, a plain flop, then ignores.
+
+======================  =========================================  =============================================
+state                   set by the poison of cycle t               seen in cycle t+1
+======================  =========================================  =============================================
+queue entry             the entry's stale flag                     the entry counts as empty, and its valid bit
+                                                                   clears at the end of t+1
+output register         nothing, a poisoned head loads in t        the stale flag of the entry it came from masks
+                                                                   ``rsp_valid``, the slot at the port and the
+                                                                   free test, and the valid bit clears
+slow-path stage         a flag beside the stage, which loads       the stage counts as empty, and the slot keeps
+                                                                   ``need_read``
+pending resolve word    the registered poison of its slot          the word may still be written, but sets no held
+                                                                   bit, and it is dropped
+======================  =========================================  =============================================
+
+The response ports do not read ``poison_now`` itself. The slot table gives a
+second bit a slot, the match of the walk as a finished one (E = 0), which
+leaves out the level, the state and the allocation terms. Every slot that a
+port holds is in DONE and not at its port, so for those slots the two bits
+are equal.
+
+You can check that the ports see no change by following a queue entry. It
+is live when its valid bit is set and its stale flag is clear, and the head,
+the free entries, ``direct_ready``, ``queue_ready`` and the unpark
+reservation are all taken from the live bits. In cycle t the stale flag takes
+the poison of the slot that the entry holds at the end of t, unless a commit
+writes the entry in t, which the kill term covers. The valid bit in t+1 is the
+one that t would give without the poison, and the flag removes exactly the
+entries that an immediate clear would have removed, so the live bits match
+the valid bits of an immediate clear in every cycle. A head is never written
+in the cycle in which it is offered, so the entry behind a poisoned load has
+its stale flag set in t+1, and the output register then counts as empty, as
+if the load had been blocked. The slow-path stage follows the same argument
+with one flag, and the poisoned slot restarts in t with ``need_read`` set, so
+it is picked again at its new level. A pending word of a poisoned walk is
+written only into a row whose held bit is clear, and that row is read only
+after a later write that sets the bit.
+
+The RTL asserts these points in simulation, and the testbench checks them.
+A live queue entry belongs to a slot in DONE, whose finished-walk match
+equals ``poison_now``. A masked queue entry or output belongs to a slot that
+is no longer in DONE, and a cancelled stage belongs to a slot with
+``need_read`` set.
+
+Lines, sweep and installs
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A line that returns in the cycle of a matching message or later is not
 installed or used. The reason is the split of the walk engine into take and
@@ -535,17 +593,19 @@ lookup cycle 3               952 - 30 = 922          about 160 um across and 50 
                                                      of bank 0 to the centre, deepest-hit select
 invalidation compare         952 - 30 = 922          110 message bits from four register copies to 49
                                                      compares (about 1,350 loads a copy), match,
-                                                     poison next state, and ``poison_now`` to the walk
-                                                     engine, the slot-state unit and about 200 um to the
-                                                     port 0 queue and output-register load
+                                                     poison next state, ``poison_now`` to the take of
+                                                     the walk engine, the slow-path stage flag and the
+                                                     slot-state unit, and the finished-walk match about
+                                                     200 um to the stale flags of the port 0 queue
 ===========================  ======================  =========================================================
 
 The compare is the path of highest fan-out. The message register and its
 copies sit in the fenced slot region, so that each copy drives a group of
-slots over a short distance, and ``poison_now`` (one bit a slot) is the only
-signal of the compare that leaves the fence. The port budgets count from the mean
-clock arrival, at which the clock tree aims the port registers (see
-Clocking).
+slots over a short distance. ``poison_now`` and the finished-walk match (one
+bit a slot each) are the only signals of the compare that leave the fence,
+and beyond it they reach only flags, which act in the next cycle (see Late
+clears). The port budgets count from the mean clock arrival, at which the
+clock tree aims the port registers (see Clocking).
 
 Floorplan
 ---------

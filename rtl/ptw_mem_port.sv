@@ -189,6 +189,8 @@ module ptw_mem_port
   // Pick a slot that needs a slow-path read
 
   logic                       stage_valid_q;
+  logic                       stage_poison_q;
+  logic                       stage_live;
   logic                       hold_valid_q;
   logic [WALK_SLOTS-1:0]      pick_onehot;
   logic                       pick_any;
@@ -204,7 +206,7 @@ module ptw_mem_port
   logic                       pick_go;
 
   assign pick_onehot = lowest_slot(slot_need_read);
-  assign pick_any = slot_need_read != '0 && !stage_valid_q && !hold_valid_q;
+  assign pick_any = slot_need_read != '0 && !stage_live && !hold_valid_q;
   assign pick_slot = encode_slot(pick_onehot);
 
   // Read the picked slot through its one-hot select
@@ -242,7 +244,7 @@ module ptw_mem_port
   assign issue_slot = pick_slot;
   assign issue_level = pick_level;
 
-  assign pick_go = pick_any && !pick_poison && (pick_root || issue_grant);
+  assign pick_go = pick_any && (pick_root || issue_grant);
 
   // Form the slow-path address a cycle later
 
@@ -258,17 +260,25 @@ module ptw_mem_port
   logic [FRAME_BITS-1:0]      stage_frame;
   logic [LINE_ADDR_BITS-1:0]  stage_line;
 
+  // Stage a poisoned pick as well, and cancel it from a flag a cycle later
+  // This keeps the compare off the stage enable and its clock gate. The
+  // poisoned slot keeps need_read, so it is picked again at its new level.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid_q <= 1'b0;
+      stage_poison_q <= 1'b0;
     end else begin
       stage_valid_q <= pick_go;
+      stage_poison_q <= pick_poison;
     end
   end
 
+  assign stage_live = stage_valid_q && !stage_poison_q;
+
+  // Open the stage gate at every pick attempt, while the stage is free
   ptw_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(pick_go),
+    .enable(pick_any),
     .test_enable(scan_en),
     .gated_clk(stage_clk)
   );
@@ -283,7 +293,7 @@ module ptw_mem_port
 
   // Compare at the level the slot holds, before the root fallback moves it
   assign stage_match = walk_matches(message, stage_vpn_q, stage_ctx_q, stage_level_q);
-  assign stage_ok = stage_valid_q && !stage_match;
+  assign stage_ok = stage_live && !stage_match;
 
   assign stage_read_level = stage_root_q ? 3'd5 : stage_level_q;
   assign stage_frame = stage_root_q ? root_base + FRAME_BITS'(stage_ctx_q) : issue_word[FRAME_BITS-1:0];
@@ -338,7 +348,7 @@ module ptw_mem_port
   assign sel_commit = commit_read_valid;
   assign sel_resolve = !commit_read_valid && resolve.valid;
   assign sel_hold = !commit_read_valid && !resolve.valid && hold_valid_q;
-  assign sel_stage = !commit_read_valid && !resolve.valid && !hold_valid_q && stage_valid_q;
+  assign sel_stage = !commit_read_valid && !resolve.valid && !hold_valid_q && stage_live;
 
   always_comb begin
     if (sel_commit) begin
@@ -420,9 +430,10 @@ module ptw_mem_port
     end
   end
 
+  // Copy every live stage, because the holding register is empty then
   ptw_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_load),
+    .enable(stage_live),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -550,7 +561,11 @@ module ptw_mem_port
   a_pick_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     pick_any |-> pick_level inside {[3'd1:3'd5]});
   a_stage_hold_exclusive: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !(stage_valid_q && hold_valid_q));
+    !(stage_live && hold_valid_q));
+
+  // Check that a cancelled stage leaves its slot to be picked again
+  a_cancelled_stage_reads_again: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    stage_valid_q && stage_poison_q |-> slot_need_read[stage_slot_q[INDEX_BITS-1:0]]);
 
   // Check that a loaded read belongs to a walk that is not poisoned now
   a_load_not_poisoned: assert property (@(posedge clk) disable iff (rst || !reset_seen)

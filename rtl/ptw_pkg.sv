@@ -144,6 +144,16 @@ package ptw_pkg;
     return requests & ~below;
   endfunction
 
+  // Read one slot's bit through a decoded select
+  // The vector arrives late, so it passes one AND and an OR tree.
+  function automatic logic select_slot(input logic [WALK_SLOTS-1:0] bits, input logic [SLOT_BITS-1:0] slot);
+    logic [WALK_SLOTS-1:0] onehot;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      onehot[s] = slot == SLOT_BITS'(s);
+    end
+    return (onehot & bits) != '0;
+  endfunction
+
   function automatic logic [SLOT_BITS-1:0] encode_slot(input logic [WALK_SLOTS-1:0] onehot);
     logic [SLOT_BITS-1:0] index;
     logic [WALK_SLOTS-1:0] mask;

@@ -30,7 +30,7 @@ module ptw_rsp_port
   output logic                                 direct_ready,
   output logic                                 queue_ready,
 
-  input  logic [WALK_SLOTS-1:0]                poison_now,
+  input  logic [WALK_SLOTS-1:0]                done_match,
   input  logic [WALK_SLOTS-1:0]                slot_parked,
   input  logic [WALK_SLOTS-1:0]                slot_done,
   input  logic [WALK_SLOTS-1:0][1:0]           slot_port,
@@ -82,10 +82,15 @@ module ptw_rsp_port
   endfunction
 
   logic                       out_valid_q;
+  logic [DEPTH-1:0]           offered_q;
+  logic                       out_stale;
+  logic                       out_live;
   logic                       out_config_q;
   logic [SLOT_BITS-1:0]       out_slot_q;
   response_t                  out_q;
   logic [DEPTH-1:0]           entry_valid_q;
+  logic [DEPTH-1:0]           entry_stale_q;
+  logic [DEPTH-1:0]           entry_live;
   logic [DEPTH-1:0]           entry_reserved_q;
   logic [SLOT_BITS-1:0]       entry_slot_q [DEPTH];
   response_t                  entry_q [DEPTH];
@@ -103,14 +108,14 @@ module ptw_rsp_port
   logic [DEPTH-1:0]           commit_entry_onehot;
   logic [DEPTH-1:0]           reserve_onehot;
   logic [DEPTH-1:0]           arrive_onehot;
-  logic                       arrive_alive;
+  logic                       arrive_done;
+  logic                       arrive_poison;
   logic [DEPTH-1:0]           entry_poison;
+  logic [DEPTH-1:0]           entry_stale;
   logic [DEPTH-1:0]           head;
-  logic                       head_poison;
   logic                       queue_offer;
   logic                       load_config;
   logic                       load_commit;
-  logic                       load_queue;
   logic                       load_any;
   logic                       load_data;
   logic [SLOT_BITS-1:0]       head_slot;
@@ -156,27 +161,38 @@ module ptw_rsp_port
   // Answer configuration reads on port 0 only
   assign config_valid = (PORT == 0) && config_response.valid;
 
-  assign handshake = out_valid_q && rsp_ready;
-  assign out_free = !out_valid_q || handshake;
+  // Mask the entries that a poison cleared in the cycle before
+  // The poison sets a stale flag, and the valid bit clears a cycle later. The
+  // flag masks it meanwhile, so every use below sees an immediate clear. A
+  // poisoned head still loads, and the flag of its entry masks the output.
+  assign entry_live = entry_valid_q & ~entry_stale_q;
+  assign out_stale = (offered_q & entry_stale_q) != '0;
+  assign out_live = out_valid_q && !out_stale;
+
+  assign handshake = out_live && rsp_ready;
+  assign out_free = !out_live || handshake;
 
   // Report where a commit can go, from registers only
-  assign open = ~entry_valid_q & ~entry_reserved_q;
-  assign direct_ready = !out_valid_q && (entry_valid_q == '0) && !config_valid;
+  assign open = ~entry_live & ~entry_reserved_q;
+  assign direct_ready = !out_live && (entry_live == '0) && !config_valid;
   assign queue_ready = open != '0;
 
   assign commit_direct = commit_valid && direct_ready;
   assign commit_queue = commit_valid && !direct_ready && queue_ready;
   assign commit_entry_onehot = commit_queue ? lowest_entry(open) : '0;
 
-  // Look up poison of every queued slot
+  // Look up poison of every queued slot and of the unparked slot
+  // A slot here is a finished walk, so its match as one is its poison.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry_poison
-    assign entry_poison[i] = poison_now[entry_slot_q[i][INDEX_BITS-1:0]];
+    assign entry_poison[i] = select_slot(done_match, entry_slot_q[i]);
   end
 
+  assign arrive_poison = select_slot(done_match, arrive_slot_q);
+
   // Offer the oldest-placed entry only
-  // The head is chosen from registered valid bits, and a poisoned head loads
-  // nothing this cycle. This keeps the poison select off the priority logic.
-  assign head = lowest_entry(entry_valid_q);
+  // The head is chosen from registered bits, and a poisoned head is loaded
+  // as stale. This keeps the poison select off the priority logic.
+  assign head = lowest_entry(entry_live);
 
   always_comb begin
     head_slot = '0;
@@ -190,23 +206,17 @@ module ptw_rsp_port
   end
 
   // Choose the output register source
-  // The head's poison is looked up by its registered slot and enters last,
-  // because the compare arrives late in the cycle.
-  assign head_poison = poison_now[head_slot[INDEX_BITS-1:0]];
+  // An offered head always loads, poisoned or not.
   assign queue_offer = out_free && !config_valid && !commit_direct && head != '0;
   assign load_config = out_free && config_valid;
   assign load_commit = out_free && !config_valid && commit_direct && !commit_kill;
-  assign load_queue = queue_offer && !head_poison;
-  assign load_any = load_config || load_commit || load_queue;
+  assign load_any = load_config || load_commit || queue_offer;
 
   // Load the output data whenever a source is offered, poisoned or not
-  // Only the valid bit waits for the poison and kill terms, so the slot
-  // compare reaches one flop here. Data loaded with the valid bit low is
-  // never seen.
+  // Data loaded with the valid bit low is never seen.
   assign load_data = out_free && (config_valid || commit_direct || head != '0);
 
   // Select the output data from early terms only
-  // The poison of this cycle reaches only the load enable.
   always_comb begin
     if (config_valid) begin
       out_d = config_answer;
@@ -217,14 +227,23 @@ module ptw_rsp_port
     end
   end
 
-  // Hold the output until its handshake
+  // Hold the output until its handshake, or clear it a cycle after a poison
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
     end else if (load_any) begin
       out_valid_q <= 1'b1;
-    end else if (handshake) begin
+    end else if (handshake || out_stale) begin
       out_valid_q <= 1'b0;
+    end
+  end
+
+  // Remember which entry the output register took
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offered_q <= '0;
+    end else begin
+      offered_q <= queue_offer ? head : '0;
     end
   end
 
@@ -296,8 +315,9 @@ module ptw_rsp_port
   end
 
   // Accept the unparked words unless the slot restarted meanwhile
+  // A poison of the arrival cycle marks the new entry stale.
   assign arrive_onehot = arrive_valid_q ? arrive_onehot_q : '0;
-  assign arrive_alive = slot_done[arrive_slot_q[INDEX_BITS-1:0]] && !poison_now[arrive_slot_q[INDEX_BITS-1:0]];
+  assign arrive_done = slot_done[arrive_slot_q[INDEX_BITS-1:0]];
 
   // Update queue entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_queue
@@ -307,20 +327,27 @@ module ptw_rsp_port
 
     assign entry_write = commit_entry_onehot[i] || arrive_onehot[i];
 
-    // Clear an offered head whether it loads or is poisoned now, so that its
-    // valid bit does not wait for the head's poison select
+    // Mark an entry stale when its slot is poisoned now
+    // A commit written now is checked by the kill term instead.
+    assign entry_stale[i] = (entry_poison[i] && !entry_write) || (arrive_onehot[i] && arrive_poison);
+
+    // Clear an offered head whether it loads or is poisoned now, and a stale
+    // entry one cycle after its poison
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid_q[i] <= 1'b0;
+        entry_stale_q[i] <= 1'b0;
         entry_reserved_q[i] <= 1'b0;
       end else begin
         if (commit_entry_onehot[i]) begin
           entry_valid_q[i] <= !commit_kill;
         end else if (arrive_onehot[i]) begin
-          entry_valid_q[i] <= arrive_alive;
-        end else if (entry_poison[i] || (queue_offer && head[i])) begin
+          entry_valid_q[i] <= arrive_done;
+        end else if (entry_stale_q[i] || (queue_offer && head[i])) begin
           entry_valid_q[i] <= 1'b0;
         end
+
+        entry_stale_q[i] <= entry_stale[i];
 
         if (reserve_onehot[i]) begin
           entry_reserved_q[i] <= 1'b1;
@@ -351,7 +378,7 @@ module ptw_rsp_port
   end
 
   // Drive the pins
-  assign rsp_valid = out_valid_q && !rst;
+  assign rsp_valid = out_live && !rst;
   assign rsp_entry = out_q.entry;
   assign rsp_size = out_q.size;
   assign rsp_perm = out_q.perm;
@@ -362,7 +389,7 @@ module ptw_rsp_port
   // Report the walk response at the port and the handshakes
   assign config_taken = load_config;
   assign config_done = handshake && out_config_q;
-  assign at_port_valid = out_valid_q && !out_config_q;
+  assign at_port_valid = out_live && !out_config_q;
   assign at_port_slot = out_slot_q;
   assign walk_done = handshake && !out_config_q;
   assign walk_done_slot = out_slot_q;
@@ -385,6 +412,23 @@ module ptw_rsp_port
     unpark_grant |-> unpark_request && (reserve_onehot & commit_entry_onehot) == '0);
   a_slot_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     commit_valid |-> int'(commit_slot) < WALK_SLOTS);
+
+  // Check that every response here belongs to a finished walk
+  for (genvar i = 0; i < DEPTH; i++) begin : g_done_check
+    a_entry_done: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      entry_live[i] |-> slot_done[entry_slot_q[i][INDEX_BITS-1:0]]);
+  end
+
+  // Check that a stale entry or output no longer holds a response
+  // The poison restarted the slot, so the cycle in which the stale flag
+  // masks the valid bit cannot meet a new response of that slot.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_stale_check
+    a_stale_entry_restarted: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      entry_valid_q[i] && entry_stale_q[i] |-> !slot_done[entry_slot_q[i][INDEX_BITS-1:0]]);
+  end
+
+  a_stale_output_restarted: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    out_valid_q && out_stale |-> !out_config_q && !slot_done[out_slot_q[INDEX_BITS-1:0]]);
 
   // Check that a slot has one response here at most
   always @(posedge clk) begin

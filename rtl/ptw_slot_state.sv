@@ -97,6 +97,9 @@ module ptw_slot_state
   // A write granted in the poison cycle itself is harmless, because the slot
   // table masks the held bits of that cycle below the restart level. Taking
   // the poison a cycle late keeps the slot compare off this unit's paths.
+  // A poisoned word can still be written a cycle later, which keeps the
+  // poison off the macro inputs, but it sets no held bit. Its row is read
+  // only after a later write of that row sets the bit.
   logic [WALK_SLOTS-1:0] poison_q;
   logic [3:0]            pend_poisoned;
 
@@ -113,10 +116,10 @@ module ptw_slot_state
   end
 
   // Grant pending resolve writes below commits
-  assign pend_grant[0] = pend_valid_q[0] && !pend_poisoned[0] && !commit_on[0];
-  assign pend_grant[3] = pend_valid_q[3] && !pend_poisoned[3] && !commit_on[0] && !pend_valid_q[0];
-  assign pend_grant[1] = pend_valid_q[1] && !pend_poisoned[1] && !commit_on[1];
-  assign pend_grant[2] = pend_valid_q[2] && !pend_poisoned[2] && !commit_on[2];
+  assign pend_grant[0] = pend_valid_q[0] && !commit_on[0];
+  assign pend_grant[3] = pend_valid_q[3] && !commit_on[0] && !pend_valid_q[0];
+  assign pend_grant[1] = pend_valid_q[1] && !commit_on[1];
+  assign pend_grant[2] = pend_valid_q[2] && !commit_on[2];
 
   assign busy[0] = commit_on[0] || pend_valid_q[0] || pend_valid_q[3];
   assign busy[1] = commit_on[1] || pend_valid_q[1];
@@ -291,7 +294,7 @@ module ptw_slot_state
     assign pend_slot_q[k] = slot_q;
     assign pend_word_q[k] = word_q;
 
-    assign held_set_valid[k] = pend_grant[k];
+    assign held_set_valid[k] = pend_grant[k] && !pend_poisoned[k];
     assign held_set_slot[k] = pend_slot_q[k];
     assign pending_slot[k] = pend_slot_q[k];
   end

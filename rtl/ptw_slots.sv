@@ -50,6 +50,7 @@ module ptw_slots
   output logic                                 core_idle,
   output logic                                 poison_any,
   output logic [WALK_SLOTS-1:0]                poison_now,
+  output logic [WALK_SLOTS-1:0]                done_match,
 
   output logic [WALK_SLOTS-1:0]                slot_valid,
   output logic [WALK_SLOTS-1:0]                slot_need_read,
@@ -266,6 +267,11 @@ module ptw_slots
 
     assign poison = (valid_q && !at_port[s] && walk_matches(local_message, vpn_q, ctx_q, compare_level))
                     || (alloc_here[s] && alloc_match);
+
+    // Match the walk as a finished one, for the response ports
+    // Every slot that a port holds is in DONE and not at its port, so this
+    // equals the poison there without the level, state and alloc terms.
+    assign done_match[s] = walk_matches(local_message, vpn_q, ctx_q, 3'd0);
 
     // Work out the restart level
     // The level of an unserved earlier message is kept when it is higher,
@@ -518,6 +524,10 @@ module ptw_slots
     (at_port & ~slot_done) == '0);
   a_line_for_waiting_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (line_here & ~slot_read_inflight) == '0);
+
+  // Check that the finished-walk match is the poison of every finished walk
+  a_done_match: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    ((done_match ^ poison_now) & slot_done & ~at_port) == '0);
 `endif
 
 endmodule

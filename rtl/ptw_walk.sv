@@ -154,7 +154,7 @@ module ptw_walk
   assign take_valid = pick_q || line_valid;
   assign take_line = pick_q ? buffer_line : line_data;
   assign take_error = pick_q ? slot_line_error[take_slot_q[INDEX_BITS-1:0]] : line_error;
-  assign take_squash = (pick_q && pick_squash_q) || poison_now[take_slot_q[INDEX_BITS-1:0]];
+  assign take_squash = (pick_q && pick_squash_q) || select_slot(poison_now, take_slot_q);
   assign take_entry = take_line[take_entry_q * PTE_BITS +: PTE_BITS];
 
   // Register the entry and the slot fields for the commit

@@ -384,6 +384,7 @@ module tinian_ptw
 
   // Walk slots
   logic [WALK_SLOTS-1:0]                 poison_now;
+  logic [WALK_SLOTS-1:0]                 done_match;
   logic [WALK_SLOTS-1:0]                 slot_valid;
   logic [WALK_SLOTS-1:0]                 slot_need_read;
   logic [WALK_SLOTS-1:0]                 slot_read_inflight;
@@ -516,6 +517,7 @@ module tinian_ptw
     .core_idle(slots_idle),
     .poison_any(poison_any),
     .poison_now(poison_now),
+    .done_match(done_match),
     .slot_valid(slot_valid),
     .slot_need_read(slot_need_read),
     .slot_read_inflight(slot_read_inflight),
@@ -757,7 +759,7 @@ module tinian_ptw
       .commit_tag(commit_rsp_tag),
       .direct_ready(direct_ready[i]),
       .queue_ready(queue_ready[i]),
-      .poison_now(poison_now),
+      .done_match(done_match),
       .slot_parked(slot_parked),
       .slot_done(slot_done),
       .slot_port(slot_port),

@@ -178,6 +178,28 @@ not exist. Cell counts leave out the tap cells.
      - 90,882
      - 59.7 % of 65,839 um2
      - `clock tree and global route <route_trial.rst>`_
+   * - groute-3
+     - 2a81f76 (50 slots)
+     - global route
+     - -134.9
+     - -4.35
+     - 7.6 (SS), -37.9 (FF)
+     - not read
+     - not routed
+     - not read
+     - not read
+     - `poison at global route <groute_poison.rst>`_
+   * - groute-8
+     - uncommitted tree on 2a81f76 (50 slots, late clears)
+     - global route
+     - -65.5
+     - -0.58
+     - -28.4 (SS), -15.8 (FF)
+     - not read
+     - not routed
+     - 92,990
+     - 61.6 % of 65,839 um2
+     - `poison at global route <groute_poison.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their

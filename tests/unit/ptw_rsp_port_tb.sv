@@ -93,7 +93,7 @@ module ptw_rsp_port_tb;
     .commit_tag(commit_response.tag),
     .direct_ready(direct_ready),
     .queue_ready(queue_ready),
-    .poison_now(poison_now),
+    .done_match(poison_now),
     .slot_parked(slot_parked),
     .slot_done(slot_done),
     .slot_port(slot_port),
@@ -114,7 +114,7 @@ module ptw_rsp_port_tb;
   always #0.476 clk = ~clk;
 
   // Watch the output register loads inside the port
-  assign load_valid = u_dut.load_commit || u_dut.load_queue;
+  assign load_valid = u_dut.load_commit || (u_dut.queue_offer && (u_dut.head & u_dut.entry_poison) == '0);
   assign load_slot = u_dut.load_commit ? commit_slot : u_dut.head_slot;
 
   task automatic check(input string name, input logic ok);

@@ -46,6 +46,7 @@ module ptw_slots_tb;
   logic                                 core_idle;
   logic                                 poison_any;
   logic [WALK_SLOTS-1:0]                poison_now;
+  logic [WALK_SLOTS-1:0]                done_match;
   logic [WALK_SLOTS-1:0]                slot_valid;
   logic [WALK_SLOTS-1:0]                slot_need_read;
   logic [WALK_SLOTS-1:0]                slot_read_inflight;
@@ -105,6 +106,7 @@ module ptw_slots_tb;
     .core_idle(core_idle),
     .poison_any(poison_any),
     .poison_now(poison_now),
+    .done_match(done_match),
     .slot_valid(slot_valid),
     .slot_need_read(slot_need_read),
     .slot_read_inflight(slot_read_inflight),
