@@ -152,6 +152,7 @@ module tinian_ptw_tb;
   int high_edges = 0;
   bit was_in_reset = 0;
   bit out_of_reset = 0;
+  bit reset_seen = 0;
   bit core_quiet = 1;
   int resets_seen = 0;
   longint reset_entry_cycle = -1;
@@ -353,6 +354,7 @@ module tinian_ptw_tb;
     if (low_edges == 2) begin
       enter_reset();
       was_in_reset = 1;
+      reset_seen = 1;
     end
     if (was_in_reset && high_edges == 3) begin
       was_in_reset = 0;
@@ -803,10 +805,13 @@ module tinian_ptw_tb;
     drive_response_ready();
     drive_memory();
     drive_messages();
-    monitor_messages();
-    monitor_requests();
-    monitor_responses();
-    monitor_memory();
+    // Judge the outputs only once the first reset has acted, since a netlist starts in a random state
+    if (reset_seen) begin
+      monitor_messages();
+      monitor_requests();
+      monitor_responses();
+      monitor_memory();
+    end
     walks_ring[cycle % 8] = walks_taken;
     invalidations_ring[cycle % 8] = invalidations_taken;
     if (cycle >= cycle_limit) begin
