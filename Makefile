@@ -33,7 +33,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
-	check-floorplan-cases check-routed check-routed-cases routed-signoff early function unit picture ci clean tools-check \
+	check-floorplan-cases check-routed check-routed-cases routed-signoff signoff early function unit picture ci clean tools-check \
 	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases FORCE
 all: place
 
@@ -314,9 +314,18 @@ picture: $(BUILD)/place.def
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Sign-off's routing and slack checks on the final layout, which fail on a miss that signoff/pending does not list
+# Unrouted nets and router markers on the final layout, and sign-off's slack check; each fails on a miss that
+# signoff/pending does not list. Sign-off's own routing check takes about an hour here, so it runs in make signoff.
 routed-signoff: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/ci_routed
+	@CHECK_DEF=$(BUILD)/final.def CHECK_DRC=$(BUILD)/reports/eco_drc.txt openroad -no_splash -exit flow/check_routing.tcl 2>&1 \
+		| tee $(BUILD)/logs/check_routing.log | grep -E '^(PASS|FAIL|OPEN|check_routing|Error)'; \
+		grep -q '^check_routing: no unlisted miss' $(BUILD)/logs/check_routing.log
+	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/ci_slack
+
+# The whole sign-off and the project's own checks, from the flow to GDS and the views
+signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases scan-sim scan-sim-cases \
+	xprop xprop-cases power ir ir-cases
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
 	routed-signoff equiv equiv-cases scan-sim scan-sim-cases xprop xprop-cases power ir ir-cases

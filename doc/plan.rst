@@ -633,6 +633,32 @@ the growth, because the 50 ps hold of the macro inputs in the model needs
 several buffers on each of the 2,955 inputs. A routed trial fixes the outline, which is
 frozen with the pin order at RTL freeze.
 
+Proposed frozen outline
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed trial on the core of 668 rows (365.04 x 180.36 um, 65,839 um2, run
+route-1) read 61.65% after the ECO, so the routed cells, taps and macros take
+0.6165 x 65,839 = 40,590 um2. A core that holds this at 63% is 64,430 um2. With
+a margin of 2.16 um round the core and the die at 2:1, a core of r rows is
+0.27 r high and the die 0.27 r + 4.32 high, so r = 661 gives:
+
+==================  ==============================
+item                value
+==================  ==============================
+core rows           661
+die                 365.58 x 182.79 um (66,825 um2)
+core                361.26 x 178.47 um (64,474 um2)
+routed content      40,590 um2 (run route-1)
+utilization         63.0% expected
+middle band         178.47 - 20 - 84 = 74.5 um
+pin span            308.2 um, 26.5 um free at each end
+==================  ==============================
+
+A trial at 661 rows (run outline-1) read 62.97% after the ECO, with 28
+router violations against 738 at 668 rows. This is the outline proposed for
+freezing, together with the pin-order file ``flow/tinian_ptw/pin_order.txt``,
+which ``flow/tinian_ptw/make_pin_order.tcl`` writes from the port list.
+
 North pins run west to east in the order of the L2 TLB and the fabric hub,
 each bus in bit order with bit 0 to the west. Pins alternate between M5 and
 M7 at a pitch of 0.192 um, which is 4 tracks of M5 (0.048 um) and 3 of M7

@@ -13,7 +13,7 @@ set modes {func shift mbist}
 # Floorplan: a 2:1 die whose core holds the placed and routed cells at 63%
 set site asap7sc7p5t
 set core_margin 2.16
-set core_rows 668
+set core_rows 661
 set core_sites 6760
 set die_aspect 2.0
 set utilization_target 63.0
@@ -93,7 +93,7 @@ set macro_clock_wire_delay 0.85
 set port_aim_tolerance 10
 set port_aim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set hold_corners {SS FF}
-set hold_margin 5
+set hold_margin 15
 set report_corners {SS TT FF}
 set port_skew_share 0.05
 set clock_slew_limit 60.0
