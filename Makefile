@@ -106,9 +106,9 @@ $(BUILD)/route.def: $(BUILD)/keys/route.key $(BUILD)/groute.def
 	@BUILD_DIR=$(BUILD) STAGE=route $(call layout,flow/report_modes.tcl) 2>&1 \
 		| tee $(BUILD)/logs/route_modes.log | $(progress)
 
-# ECO on the routed layout: it runs every time and repairs only what still fails
+# ECO on the routed layout: it repairs only what still fails, after each new route or change of the script
 eco: $(BUILD)/eco.def
-$(BUILD)/eco.def: $(BUILD)/route.def flow/eco.tcl FORCE
+$(BUILD)/eco.def: $(BUILD)/route.def flow/eco.tcl
 	@echo "make: ECO"
 	@BUILD_DIR=$(BUILD) $(call layout,flow/eco.tcl) 2>&1 | tee $(BUILD)/logs/eco.log | $(progress)
 
@@ -216,14 +216,22 @@ check-floorplan-cases: $(BUILD)/place.def
 check-routed: $(BUILD)/final.def
 	@echo "make: routed layout checks"
 	@failed=0; \
-	CHECK_DEF=$(BUILD)/final.def openroad -no_splash -exit flow/check_floorplan.tcl 2>&1 \
-		| tee $(BUILD)/logs/check_floorplan.log | grep -E '^(PASS|FAIL|check_floorplan|Error)' || failed=1; \
-	CHECK_DEF=$(BUILD)/final.def openroad -no_splash -exit flow/check_cells.tcl 2>&1 \
-		| tee $(BUILD)/logs/check_cells.log | grep -E '^(PASS|FAIL|check_cells|Error)' || failed=1; \
+	judge() { \
+		log=$$1; shift; \
+		"$$@" > $$log 2>&1 && { grep -E '^(PASS|FAIL|check_|Error)' $$log; return 0; }; \
+		grep -E '^(PASS|FAIL|check_|Error)' $$log; \
+		keys=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $$log); \
+		test -n "$$keys" || { echo "make: $$log ended without a verdict"; return 1; }; \
+		for key in $$keys; do \
+			grep -q "^$$key " signoff/pending && echo "make: $$key is open in signoff/pending" \
+				|| { echo "make: $$key fails and signoff/pending does not list it"; return 1; }; \
+		done; \
+	}; \
+	CHECK_DEF=$(BUILD)/final.def judge $(BUILD)/logs/check_floorplan.log openroad -no_splash -exit flow/check_floorplan.tcl || failed=1; \
+	CHECK_DEF=$(BUILD)/final.def judge $(BUILD)/logs/check_cells.log openroad -no_splash -exit flow/check_cells.tcl || failed=1; \
 	for corner in $(CORNERS); do \
 		CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final_$$corner.spef CHECK_CORNER=$$corner \
-			openroad -no_splash -exit flow/check_clocks.tcl 2>&1 \
-			| tee $(BUILD)/logs/check_clocks_$$corner.log | grep -E '^(PASS|FAIL|check_clocks|Error)' || failed=1; \
+			judge $(BUILD)/logs/check_clocks_$$corner.log openroad -no_splash -exit flow/check_clocks.tcl || failed=1; \
 	done; \
 	exit $$failed
 
@@ -309,9 +317,9 @@ function:
 unit:
 	tests/unit/run_units.sh
 
-# Picture of the placed layout
-picture: $(BUILD)/place.def
-	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
+# Picture of the routed layout
+picture: $(BUILD)/final.def
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $(BUILD))/final.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 # Unrouted nets and router markers on the final layout, and sign-off's slack check; each fails on a miss that

@@ -12,12 +12,14 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Hide the power grid, routing and labels, so that cells and macros show
+# Hide the power grid and labels, and the routing too on a placed layout, so that cells and macros show
+set layers {M8 M9 Pad V7 V8 V9}
+if {![info exists ::env(PICTURE_ROUTED)]} { lappend layers M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 }
 set hidden {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+foreach layer $layers {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
 lappend hidden -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}
 lappend hidden -display_option {"Misc/Instances/Names" false}
-save_image -resolution 0.3 {*}$hidden $::env(PICTURE_PNG)
+save_image -resolution 0.5 {*}$hidden $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

@@ -200,6 +200,36 @@ not exist. Cell counts leave out the tap cells.
      - 92,990
      - 61.6 % of 65,839 um2
      - `poison at global route <groute_poison.rst>`_
+   * - route-1
+     - 5c6e6b8 (668 rows)
+     - ECO, finish, GDS; whole sign-off (signoff-1)
+     - -65.1 (sign-off)
+     - -0.81
+     - -9.0 at FF
+     - 9,646 tracks over adjusted capacity, none short
+     - 738 after the ECO, 873 in sign-off
+     - 61.65 % of 65,839 um2
+     - `first sign-off <signoff_first.rst>`_
+   * - outline-1
+     - 5c6e6b8 with 661 rows (uncommitted)
+     - ECO
+     - -121.1 (ECO's own extraction)
+     - not read
+     - +8.8
+     - not read
+     - 28 after the ECO
+     - 62.97 % of 64,474 um2
+     - `first sign-off <signoff_first.rst>`_
+   * - route-2
+     - f7670c9 (661 rows)
+     - ECO, finish, GDS; sign-off checks (signoff-2)
+     - -22.3 (sign-off)
+     - -0.03
+     - -2.6 at FF
+     - 10,191 tracks over adjusted capacity, none short
+     - 804 after the ECO
+     - 63.51 % of 64,474 um2
+     - `first sign-off <signoff_first.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
