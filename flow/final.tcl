@@ -17,7 +17,7 @@ check_placement
 # Write the layout and the netlists, one with the fill and tap cells and supplies, one without
 flow_hook final_end
 save_stage final
-set physical [lmap master [concat $fill_cells $tap_master] { get_lib_cells */$master }]
+set physical [concat $fill_cells $tap_master]
 write_verilog $build_dir/final.v -remove_cells $physical
 write_verilog -include_pwr_gnd $build_dir/final_physical.v
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef

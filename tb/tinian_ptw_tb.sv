@@ -1077,7 +1077,10 @@ module tinian_ptw_tb;
 
   always @(tdo) begin
     tdo_changes++;
-    if ($realtime > 0.0 && $realtime != tck_fall_time && $realtime != trst_fall_time)
+    // Allow 1 ns of cell and clock-tree delay after the edge, since netlists run with delays, and judge
+    // nothing before the first TAP reset, when a netlist's flops still hold their start values
+    if (trst_fall_time >= 0.0 && !(tck_fall_time >= 0.0 && $realtime - tck_fall_time <= 1.0)
+        && $realtime - trst_fall_time > 1.0)
       fail($sformatf("tdo changed at %0.3f ns, away from a falling edge of tck", $realtime));
   end
 

@@ -10,34 +10,45 @@ background sweep clears the directory. It is one flat block, `tinian_ptw`, in
 ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 21 fakeram macros and
 about 79,000 placed cells.
 
-![Placed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region and the three slot-state memories to its east](doc/images/placed.png)
+![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
-The picture is the placed layout of run place-9 (48 slots). The block
-is **not signed off**: it has been taken through placement, and the clock
-tree, routing and the whole sign-off run are still to come.
+The picture is the routed layout of run route-2 (commit f7670c9), with the
+power grid hidden. The block is **not signed off**. It has been taken to GDS
+on the proposed frozen outline, and the whole sign-off run (signoff-1, on the
+trial outline) ended in SIGNOFF FAIL. Every miss stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, func at SS | 952 ps, setup uncertainty 30 ps | placed WNS -18.2 ps, TNS -0.1 ns (ideal clocks) | place-10 |
-| hold at FF, with 8 ps uncertainty | met | not measured (no clock tree) | |
-| scan shift at 10 ns, 16 balanced chains | met | placed WNS +4,803.4 ps; 16 chains of 1,032 to 1,033 flops | place-10 |
-| memory BIST at the core clock | met | placed WNS -18.2 ps (same paths as func) | place-10 |
-| port budgets 380, 475, 430 ps | held by the constraints | constraint checks pass on the placed layout | place-9, early |
-| throughput: walk interval x slots | at most 512 cycles | 10.18 x 50 = 509 cycles | bench `test=sustained` on the place-10 tree |
-| lookup resolved | within 5 cycles of the port | end of cycle 3 (by design, bench checks responses) | 85ee5d7 |
-| SLVT share | at most 25% of cells | 11.9% at placement | place-10 |
-| utilization | 63% on the routed layout | 59.5% at placement | place-10 |
-| outline | 2:1 rectangle | 369.36 x 184.68 um die, trial outline | 85ee5d7, place-3 |
-| cells | about 80,000 | 65,605 synthesized, 79,015 placed (no taps), 50 walk slots | place-10 |
-| static IR drop at 1.25 x virus power | within 3% per rail | not measured | |
-| testbench on RTL | every run passes | 12 of 12 runs pass | RTL of bcc75e4, `signoff --only bench` |
-| mutants | 85% of 30, 70% of 20 in control | see runs/mutants.rst (rerun at 50 slots pending) | runs/mutants.rst |
-| sign-off | SIGNOFF PASS in all modes at SS and FF | not run past placement | |
+| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup -22.3 ps, 3 endpoints (sign-off, extracted) | f7670c9, signoff-2 |
+| hold at SS and FF, 8 ps uncertainty | met | +32.9 ps at SS, -2.6 ps at FF on 3 scan inputs | f7670c9, signoff-2 |
+| scan shift at 10 ns, 16 balanced chains | met | setup +4,800.7 ps; 16 chains of 1,034 to 1,035 flops | f7670c9, signoff-2 |
+| memory BIST at the core clock | met | setup -22.3 ps (the func paths) | f7670c9, signoff-2 |
+| port budgets 380, 475, 430 ps and port skew | met | port skew 30.2 ps (bar 47.6 ps), sign-off clocks check passes | f7670c9, signoff-2 |
+| slew | 320 ps | 157 pins over at SS, worst 585 ps | f7670c9, signoff-2 |
+| throughput: walk interval x slots | at most 512 cycles | 10.18 x 50 = 509 cycles | f7670c9, bench `test=sustained` |
+| SLVT share | at most 25% of cells | 13.8% | f7670c9, route-2 |
+| utilization | 63% on the routed layout | 63.51% | f7670c9, route-2 |
+| outline | 2:1 rectangle | die 365.58 x 182.79 um (66,825 um2), proposed for freezing | f7670c9, route-2 |
+| cells | about 80,000 | 65,605 synthesized, 79,015 placed at 50 walk slots, 98,687 in the final layout | aca9bec place-10, f7670c9 route-2 |
+| static IR drop at 1.25 x virus power, M8 and M9 +15% | within 3% per rail | VDD 2.48% (17.4 mV), VSS 2.60% (18.2 mV) at 171.2 mW, extracted wires at TT | f7670c9 route-2, `make ir` |
+| static IR drop, sign-off at 1.0 x | within 3% | 1.90% (13.3 mV), 136.1 mW | 5c6e6b8, signoff-1 |
+| router violations | none | 804 after the ECO | f7670c9, route-2 |
+| testbench on RTL | every run passes | 12 of 12 | f7670c9 |
+| testbench on the netlists | every run passes | 18 of 24; the slots, bist and random seed 2 runs hang on both netlists | f7670c9, signoff-2 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | c5f1948, runs/mutants.rst |
+| coverage | 90% of lines and branches | 98.4% and 97.2% | c5f1948 |
+| equivalence, netlist to RTL | proved | proved on the placed netlist; CI proves the final one | aca9bec |
+| sign-off | SIGNOFF PASS in all modes at SS and FF | SIGNOFF FAIL, 19 checks passed | 5c6e6b8, signoff-1 |
 
-What is open stands in [signoff/pending](signoff/pending), with its figure.
-The run records are in [runs/](runs/README.rst).
+Closed: the outline derivation, throughput, the Vt share, utilization,
+port skew, mutants and coverage. Open: setup and hold by a few picoseconds,
+slew, router markers and the sign-off DRC and LVS markers at the north edge
+of the slot fence, the gate-level hangs, one memory clock pin's slew, and an
+unused line buffer (see [signoff/pending](signoff/pending)). The run records
+are in [runs/](runs/README.rst).
 
 ## Building and testing
 
@@ -45,19 +56,27 @@ The test command, which `.ci/run` calls after installing what it needs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the unit tests
-of the RTL units, synthesis, the floorplan and placement at full size, the
-sign-off command's early checks on the placed layout, and the floorplan and
-scan check (which must also refuse a damaged layout). Other targets:
+It runs the sign-off command's lock, design, bench and mutant checks, the
+unit tests, and the flow at full size from synthesis through detailed
+routing, the ECO and the finish stage, with the sign-off command's early
+checks on the placed layout. On the final layout it runs the floorplan,
+cell and clock checks, the gate that fails on unrouted nets and router
+markers, the sign-off command's slack check, the equivalence proof, the
+scan shift and four-state simulations and the drop analysis, each with the
+damaged inputs that it must refuse. A miss fails CI unless signoff/pending
+lists it. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | one stage of the flow into `build/tinian_ptw/`, redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` | one stage of the flow into `build/tinian_ptw/`, redone only when the content of its inputs changes |
+| `make gds`, `make views` | the GDS, and the abstract LEF, netlists, SPEF and one Liberty model a corner |
+| `make signoff` | the whole flow, the whole sign-off run and the project's own checks, outside CI |
+| `make power`, `make ir`, `make ir-cases` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15%, and a feed that must fail |
 | `make unit` | the unit tests under `tests/unit` |
-| `make scan-sim`, `make xprop`, `make equiv` | scan shift through every chain of the placed netlist, control outputs known after reset in four states on the RTL and the netlist, and equivalence of the netlist with the RTL (`NETLIST=PATH` for another netlist) |
+| `make scan-sim`, `make xprop`, `make equiv` | scan shift through every chain of the final netlist, control outputs known after reset in four states on the RTL and the netlist, and equivalence of the netlist with the RTL (`NETLIST=PATH` for another netlist) |
 | `make scan-sim-cases`, `make xprop-cases`, `make equiv-cases` | the damaged inputs under `tests/cases` that these checks must refuse |
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
-| `make picture` | the layout picture of the placed design |
+| `make picture` | the layout picture of the routed design |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
