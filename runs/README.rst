@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow on the full-size block (all 21 memories, with
-the walk slots that the row gives). Timing is the functional mode at the SS corner with ideal clocks,
-scan flops, clock gates, OCV derates and uncertainty, from the placement
-report of the flow, or from the clock tree stage with propagated clocks. No
-run has yet routed without overflow, so DRC count and timing after routing do
-not exist. Cell counts leave out the tap cells.
+the walk slots that the row gives). Timing is the functional mode at the SS
+corner with scan flops, clock gates, OCV derates and uncertainty: with ideal
+clocks from the placement report up to place-11, with propagated clocks at
+the clock tree and global route, and from the sign-off command on extracted
+wires for route-1 and route-2, whose hold is at FF. Cell counts leave out the
+tap cells.
 
 .. list-table::
    :header-rows: 1
