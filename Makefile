@@ -249,6 +249,7 @@ check-routed-cases: $(BUILD)/final.def
 		fi; \
 		grep -E '^(FAIL|check_)' $(BUILD)/cases/$$name.check.log; \
 		grep -q "^$$expected" $(BUILD)/cases/$$name.check.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
 
 # Bump feed points for sign-off, from the floorplan's bump list
 BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
