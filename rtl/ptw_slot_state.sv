@@ -82,6 +82,7 @@ module ptw_slot_state
   logic                       unpark_free;
   logic [1:0]                 unpark_last_q;
   logic [1:0]                 unpark_port;
+  logic [1:0]                 unpark_try;
   logic                       unpark_any;
 
   logic [1:0]                 issue_macro_q;
@@ -139,21 +140,29 @@ module ptw_slot_state
   assign issue_on = issue_grant ? 3'(1) << issue_macro : '0;
 
   // Grant one unpark read last, round robin over the ports
+  // The port to try steps by a 2-bit count that wraps by itself, and each
+  // grant bit compares the chosen port. Synthesis read the earlier form,
+  // a cast of an integer sum, as a port below 2 only, so that ports 2 and 3
+  // never unparked in the netlist.
   assign unpark_free = !busy[1] && !busy[2] && !issue_on[1] && !issue_on[2];
 
   always_comb begin
     unpark_any = 1'b0;
     unpark_port = unpark_last_q;
+    unpark_try = unpark_last_q;
     for (int offset = 1; offset <= PORTS; offset++) begin
-      if (!unpark_any && unpark_request[2'(int'(unpark_last_q) + offset)]) begin
+      unpark_try = unpark_try + 2'd1;
+      if (!unpark_any && unpark_request[unpark_try]) begin
         unpark_any = 1'b1;
-        unpark_port = 2'(int'(unpark_last_q) + offset);
+        unpark_port = unpark_try;
       end
     end
     unpark_any = unpark_any && unpark_free;
   end
 
-  assign unpark_grant = unpark_any ? PORTS'(1) << unpark_port : '0;
+  for (genvar p = 0; p < PORTS; p++) begin : g_unpark_grant
+    assign unpark_grant[p] = unpark_any && unpark_port == 2'(p);
+  end
   assign unpark_valid = unpark_any;
   assign unpark_granted_slot = unpark_slot[unpark_port];
 
