@@ -47,6 +47,11 @@ proc register_tree_nets {clock} {
     return $nets
 }
 
+# Buffers added along a macro's clock feed beyond the one beside the tree: one for each twice the reach of wire
+proc macro_clock_hops {distance reach} {
+    return [expr {$distance > $reach ? int(ceil($distance / (2.0 * $reach))) : 0}]
+}
+
 # Hang each macro's clock pin on the register tree beside it, through a buffer of its own. The buffer is fed from
 # the tree net near the pin whose arrival, with the buffer and the wire beyond the reach, comes nearest the aim (an
 # offset from the mean arrival of the registers). A macro a little ahead of its registers has easier hold at its
@@ -78,7 +83,8 @@ proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
                 lassign [$driver getLocation] driver_x driver_y
                 set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
                 if {$distance > $limit} continue
-                set delay [expr {$buffer_delay + $wire_delay * max(0.0, $distance - $reach)}]
+                set delay [expr {$buffer_delay * (1 + [macro_clock_hops $distance $reach]) \
+                    + $wire_delay * max(0.0, $distance - $reach)}]
                 set miss [expr {abs($offset + $delay - $aim)}]
                 if {$best eq "" || $miss < $best_miss} {
                     set best [list $net $offset $distance $driver]
@@ -91,13 +97,24 @@ proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
         lassign $best feed offset distance
         $pin connect $feed
 
-        # Place the buffer beside the feed's driver, so that the wire to the macro hangs on the buffer, not on the tree
-        lassign [[lindex $best 3] getLocation] buffer_x buffer_y
-        incr index
-        insert_buffer -buffer_cell $master -load_pins [list $name/clk] \
-            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
-            -buffer_name macro_clock_$index -net_name macro_clock_net_$index
-        lappend lines [format "%s: fed from %s at %+.1f ps of the mean, driver %.1f um away" $name [$feed getName] $offset $distance]
+        # Place the first buffer beside the feed's driver, so that the wire to the macro hangs on buffers, not on the
+        # tree. A feed beyond the reach gets more buffers along the way, the last beside the pin, so that no buffer
+        # drives more than twice the reach of wire and the pin sees the slew of a short one.
+        lassign [[lindex $best 3] getLocation] driver_x driver_y
+        set hops [macro_clock_hops $distance $reach]
+        set load $name/clk
+        for {set step $hops} {$step >= 0} {incr step -1} {
+            set share [expr {$hops ? double($step) / $hops : 0.0}]
+            set buffer_x [expr {$driver_x + $share * ($x - $driver_x)}]
+            set buffer_y [expr {$driver_y + $share * ($y - $driver_y)}]
+            incr index
+            insert_buffer -buffer_cell $master -load_pins [list $load] \
+                -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+                -buffer_name macro_clock_$index -net_name macro_clock_net_$index
+            set load macro_clock_$index/[[[[ord::get_db_block] findInst macro_clock_$index] getFirstInput] getMTerm] getName]
+        }
+        lappend lines [format "%s: fed from %s at %+.1f ps of the mean, driver %.1f um away, %d buffers" \
+            $name [$feed getName] $offset $distance [expr {$hops + 1}]]
     }
     log_step "cts: [llength $detached] macro clock pins hung on the register tree"
     return $lines

@@ -40,11 +40,14 @@ if {$repair} {
     }
     if {[dict get $before setup] < 0} {
         log_step "eco: repair setup"
-        repair_timing -setup
+        repair_timing -setup -setup_margin $setup_margin
     }
     if {[dict get $before hold] < 0} {
         log_step "eco: repair hold at [join $hold_corners {, }]"
         repair_timing -hold -hold_margin $hold_margin
+        # Hold cells take setup slack: win it back where the hold repair left less than the margin
+        log_step "eco: repair setup after the hold cells"
+        repair_timing -setup -setup_margin $setup_margin
     }
     adopt_fence_cells
     detailed_placement

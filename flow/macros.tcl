@@ -109,6 +109,11 @@ proc place_slots {directory_top line_buffer_east} {
         }
     }
     if {![llength $members]} { error "slots: no cell under u_slots" }
+    foreach inst [slot_readers $members] {
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
 
     # Centre the fence under the invalidation pins at its density, between the line buffer and the slot state
     # macros at the core's east edge. A fence that cannot get its density there stops the floorplan.
@@ -150,6 +155,48 @@ proc place_slots {directory_top line_buffer_east} {
         set y [expr {ceil($y / 2.16 - 1e-9) * 2.16}]
     }
     log_step "slot state: 3 macros at x [format %.2f $x]"
+}
+
+# The logic that selects one slot's fields (the walk engine's, memory port's and response ports' slot
+# multiplexers) reads a bit of every slot. Left outside the fence it crowds the fence's edge, and every slot
+# bit crosses the edge. Find the gates whose inputs come mostly from the slots or from gates found before,
+# level by level for the depth of a slot multiplexer, so that they sit inside the fence beside the slots.
+proc slot_readers {members} {
+    global slot_reader_levels slot_reader_share
+    set inside [dict create]
+    foreach inst $members { dict set inside [$inst getName] 1 }
+    set found {}
+    for {set level 1} {$level <= $slot_reader_levels} {incr level} {
+        set added {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[dict exists $inside [$inst getName]]} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
+            set inputs 0
+            set from_slots 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                incr inputs
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [dict exists $inside [[$driver getInst] getName]]} { incr from_slots }
+            }
+            if {$inputs > 0 && $from_slots >= $slot_reader_share * $inputs} { lappend added $inst }
+        }
+        foreach inst $added { dict set inside [$inst getName] 1 }
+        lappend found {*}$added
+        log_step "slots: level $level adds [llength $added] gates that read the slots"
+        if {![llength $added]} break
+    }
+    set modules [dict create]
+    foreach inst $found {
+        set name [string map {\\ ""} [$inst getName]]
+        set module [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
+        dict incr modules $module
+    }
+    log_step "slots: [llength $found] gates join the fence: $modules"
+    return $found
 }
 
 # Repair buffers join no group, so those that repair left inside the fence would be legalized outside it,

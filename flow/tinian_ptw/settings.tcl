@@ -38,6 +38,8 @@ set line_buffer_channel 12.0
 set slot_fence_density 0.55
 set slot_fence_max_density 0.70
 set slot_state_channel 8.0
+set slot_reader_levels 5
+set slot_reader_share 0.5
 
 # Floorplan: keep-outs, taps and hold room
 set macro_halo 1.08
@@ -94,6 +96,9 @@ set port_aim_tolerance 10
 set port_aim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set hold_corners {SS FF}
 set hold_margin 15
+# Setup slack that repair aims to keep in hand on global routes and in the ECO, for the difference between the
+# layout tool's extraction and sign-off's (4 ps on the first layout with the slot readers fenced)
+set setup_margin 10
 set report_corners {SS TT FF}
 set port_skew_share 0.05
 set clock_slew_limit 60.0
