@@ -103,15 +103,19 @@ proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
         lassign [[lindex $best 3] getLocation] driver_x driver_y
         set hops [macro_clock_hops $distance $reach]
         set load $name/clk
+        set load_term $pin
         for {set step $hops} {$step >= 0} {incr step -1} {
             set share [expr {$hops ? double($step) / $hops : 0.0}]
-            set buffer_x [expr {$driver_x + $share * ($x - $driver_x)}]
-            set buffer_y [expr {$driver_y + $share * ($y - $driver_y)}]
+            set buffer_x [expr {round($driver_x + $share * ($x - $driver_x))}]
+            set buffer_y [expr {round($driver_y + $share * ($y - $driver_y))}]
             incr index
             insert_buffer -buffer_cell $master -load_pins [list $load] \
                 -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
                 -buffer_name macro_clock_$index -net_name macro_clock_net_$index
-            set load macro_clock_$index/[[[[ord::get_db_block] findInst macro_clock_$index] getFirstInput] getMTerm] getName]
+            # The new buffer drives the load's net; its input is the next load
+            set buffer [[[$load_term getNet] getFirstOutput] getInst]
+            set load_term [$buffer getFirstInput]
+            set load [plain_name [$buffer getName]]/[[$load_term getMTerm] getName]
         }
         lappend lines [format "%s: fed from %s at %+.1f ps of the mean, driver %.1f um away, %d buffers" \
             $name [$feed getName] $offset $distance [expr {$hops + 1}]]
