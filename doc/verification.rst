@@ -171,11 +171,12 @@ Runs
      - 6,500
      - every response allowed, every lookup hits, messages poison walks
    * - ``+test=slots``
-     - every walk slot poisoned while reading, while queued or parked and
-       at its port, every slot waiting at every port, a full block
-     - 51,600
-     - restart reads, ``POISONS`` and the slot of each walk exact, no read
-       for a response at its port
+     - every walk slot poisoned while reading, as its leaf line is taken,
+       while queued or parked and at its port, every slot waiting at every
+       port, a full block
+     - 71,500
+     - restart reads, ``POISONS`` and the slot of each walk exact, the new
+       leaf after each take race, no read for a response at its port
 
 The sustained run warms the directory, then keeps every request port busy
 with pages whose levels 5 to 2 are held in the directory, so that each walk
@@ -198,7 +199,12 @@ mostly differ in every bit but the valid bits. The run prints
 phase, and how many returned lines were the complement of the line before.
 
 The slots run fills the walk slots from 0 up, one at a time, and reads the
-slot of each walk from bits 5 to 0 of its memory tag. In each slot a cold walk
+slot of each walk from bits 5 to 0 of its memory tag. Each slot first takes
+three walks of one page on port 0. For each walk, a level 1 message that
+changes the leaf is taken one cycle before its leaf line is at the pins, in
+the same cycle or one cycle after. The message of the same cycle poisons the slot
+in the cycle that the walk engine takes the line. Each walk must read the
+leaf again and return the new entry. In each slot a cold walk
 gets a level 3 and then a level 2 message while its level 2 line is in
 flight, and must restart at level 3. Its response then waits at the held port
 0 while a message for its page arrives, which must poison nothing. A filler

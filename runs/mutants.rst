@@ -225,3 +225,20 @@ the head of port 1's queue, whose slot number has bit 1 set, in the cycle
 that the head is offered, while the slot with bit 1 clear is not poisoned.
 No run aims a message at a queued head in that cycle, so this survivor
 still needs a better test.
+
+Mutant run on the routed RTL
+============================
+
+The whole sign-off run signoff-3 (commit 34c460f) passed the mutant check with
+28 of 30 and 16 of 20 caught. One survivor was new: in the decode of
+``select_slot`` behind the walk engine's take squash, the compare with slot 43
+took bit 4 of its constant inverted, so a poison of slot 43 in the cycle that
+its line is taken was missed. No run poisoned a slot in exactly that cycle.
+
+The slots run now starts each slot's pass with three walks on port 0 whose
+leaf line is changed by a message taken one cycle before, with, and one cycle
+after the line returns. Each walk must be answered with the new leaf after one
+restart read of level 1, and ``POISONS`` must count it. Against the sign-off's
+mutant build, mutant 23 fails at slot 43 with the old leaf in the response,
+and the run without a mutant passes. The other survivors (27, 90, 100 and 105)
+are the ones argued above at their new places.

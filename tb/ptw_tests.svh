@@ -1918,6 +1918,60 @@
     end
   endtask
 
+  // Poison a walk in the cycles around the take of its leaf line, a new walk for each offset
+  // Offset 0 puts the message handshake beside the line at the pins, so the
+  // poison reaches the slot in the cycle that the walk engine takes the line.
+  task automatic poison_at_take(int slot, bit [15:0] ctx, ref longint expected_poisons);
+    bit [44:0] page;
+    bit [47:0] leaf;
+    bit [34:0] tag;
+    completion_t done;
+    read_record_t line;
+    longint taken;
+    string what;
+    int change;
+    int from;
+    int found;
+    int id;
+    page = vpn_of(300 + slot, 8, 9, 10, 11);
+    void'(map_4k(ctx, page));
+    leaf = line_of(path_address(ctx, page, 1));
+    for (int offset = -1; offset <= 1; offset++) begin
+      what = $sformatf("slot %0d, take race at offset %0d", slot, offset);
+
+      // Find the leaf read of the walk
+      from = read_log.size();
+      issue(0, page, ctx, tag);
+      found = -1;
+      while (found < 0) begin
+        @(cycle_done);
+        for (int index = from; found < 0 && index < read_log.size(); index++)
+          if (read_log[index].address == leaf) found = index;
+      end
+      slot_check(from, slot, what);
+      slot_check(found, slot, {what, ", leaf read"});
+      line = read_log[found];
+
+      // Change the leaf and announce it beside the returning line
+      change = open_change();
+      replace_at(ctx, page, 1);
+      id = send(OP_INVALIDATE, invalidation(page, 0, ctx, 5'h01), change, line.due + offset);
+      wait_walk(tag, done);
+      wait_message(id, taken);
+      if (taken != line.due + offset)
+        fail($sformatf("%s: message due in cycle %0d taken in %0d", what, line.due + offset, taken));
+
+      // Check that the walk dropped the line and read the new leaf
+      if (done.first_valid <= taken + 1)
+        fail($sformatf("%s: response valid in cycle %0d, before the message of cycle %0d could poison it", what,
+                       done.first_valid, taken));
+      if (done.result != walker.walk(page, ctx, change))
+        fail($sformatf("%s: got %s, expected %s", what, result_text(done.result), result_text(walker.walk(page, ctx, change))));
+      expect_reads_after(taken + 1, from, page, ctx, change, 1, {what, ", restart at level 1"});
+      expected_poisons++;
+    end
+  endtask
+
   task automatic test_slots();
     bit [44:0] page;
     bit [44:0] fill_page;
@@ -1948,13 +2002,14 @@
     read_counter(REG_POISONS, expected_poisons);
 
     // Fill the slots from 0 up, each with a walk that is poisoned in several states
-    note($sformatf("one walk and one held filler in each of the %0d slots", walk_slots));
+    note($sformatf("take races, one walk and one held filler in each of the %0d slots", walk_slots));
     for (int slot = 0; slot < walk_slots; slot++) begin
       what = $sformatf("slot %0d", slot);
       page = vpn_of(100 + slot, 1 + slot % 7, 2 + slot % 5, 3, 4);
       fill_page = vpn_of(200 + slot, 5, 6, 7, slot);
       void'(map_4k(ctx, page));
       void'(map_4k(ctx, fill_page));
+      poison_at_take(slot, ctx, expected_poisons);
 
       // Two messages while the level 2 line is in flight: the restart reads level 3, whose frame came from memory
       response_mode[0] = READY_HELD;
