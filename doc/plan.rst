@@ -691,9 +691,10 @@ north band        full width, about 20 um     request registers, response queues
 line-buffer pair  middle, under the memory    the two 64x256 macros as a mirrored pair with their pins
                   response pins               facing one shared channel, and the walk engine
 slot region       middle, under the           slot flops and compare, the message register and its
-                  invalidation pins, fenced   copies
+                  invalidation pins, fenced   copies, and the gates that select one slot's fields for
+                                              the walk engine, memory port and response ports
 slot state        east side of the fence,     the three 128x64 macros, pins facing the fence
-                  stacked
+                  stacked at the east edge
 centre south      centre, north of the        lookup arbiter, set index, result stage, install queue,
                   south band                  sweep counter
 south band        full width, 84 um deep      the 16 directory macros, banks 0 and 1 from the west edge
@@ -711,7 +712,19 @@ output registers, four 96-bit request registers and the memory registers).
 That is about 1,340 um2 of scan flops in 353 x 20 = 7,060 um2. The fence
 holds the 50 x 126 = 6,300 slot flops and the 4 x 110 = 440 flops of the
 message copies (about 2,460 um2 at 0.3645 um2 a scan flop) and the compare
-logic. Each macro has its pins on its left edge on M4,
+logic.
+
+The floorplan also puts into the fence every gate whose inputs come at least
+half from the slots or from gates already taken, level by level for five
+levels: the slot multiplexers of the walk engine, memory port and response
+ports, and slot logic that synthesis names at the top. Each of them reads a
+bit of every slot. Outside the exclusive fence they crowded its north and
+west edges, and every slot bit crossed the edge (10,419 nets in route-2):
+global routing had 4,116 congested gcells there and detailed routing left
+1,233 markers. With the 10,476 gates inside, the fence grows to 110.4 x
+72.1 um at the same 55% density, the slot-state macros move to the east edge,
+and the same netlist routes with no marker (route-3, runs/signoff_second.rst).
+Each macro has its pins on its left edge on M4,
 so each mirrored pair puts one macro in MY orientation.
 
 Clocking
@@ -720,7 +733,11 @@ Clocking
 ``clk`` enters at the centre of the south edge, in the gap between banks 1
 and 2. The tree builder balances the flops and the clock gates. The macro
 clock pins are connected to the register tree after it is built, next to the
-registers that drive and capture each macro. Because sign-off holds the port
+registers that drive and capture each macro, through a buffer beside the
+tree net that feeds it. A macro fed from beyond the reach (30 um) gets one
+more buffer for each 60 um of wire, the last beside its clock pin, so that
+no buffer drives more than 60 um and the pin's slew stays that of a short
+wire. Because sign-off holds the port
 registers within 47.6 ps of the mean arrival over all ``clk`` sinks, the tree
 aims the north band and the message register copies at the mean arrival, not
 ahead of it.
