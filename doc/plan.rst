@@ -564,7 +564,9 @@ selects and repair buffers, so each step of 2 slots moves the block by about
 16 to 64. It cannot exceed 64, because each slot owns one of the 64
 line-buffer lines, two of the 128 slot-state rows and a 6-bit memory tag.
 Trial placement set the value: 50 slots give 79,015 placed cells, the count
-nearest 80,000.
+nearest 80,000 (place-10). With the slot readers fenced the same RTL places
+76,960 cells (route-4). 52 slots would come nearer 80,000 but, at the interval
+measured at 50, would miss the throughput (10.18 x 52 = 529 cycles against 512).
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -658,6 +660,9 @@ A trial at 661 rows (run outline-1) read 62.97% after the ECO, with 28
 router violations against 738 at 668 rows. This is the outline proposed for
 freezing, together with the pin-order file ``flow/tinian_ptw/pin_order.txt``,
 which ``flow/tinian_ptw/make_pin_order.tcl`` writes from the port list.
+On this outline route-4 (commit 34c460f), with the slot readers fenced and
+the unpark search rewritten, reads 63.98% routed with no router marker, and
+passes the whole sign-off run (signoff-4).
 
 North pins run west to east in the order of the L2 TLB and the fabric hub,
 each bus in bit order with bit 0 to the west. Pins alternate between M5 and

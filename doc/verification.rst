@@ -440,8 +440,17 @@ takes longer because the proof must find its difference.
      - fails: not equivalent, first at ``mem_req_valid``
      - 165 s
 
-The sign-off's gate simulation, and so BIST on a netlist, has not been run
-on this layout.
+On route-4 (commit 34c460f) the sign-off's gate simulation passed every run,
+BIST and the BIST fault run included, on the synthesized and the final
+netlist from three random starts and from all ones (signoff-3). It is the
+check that found a misreading of the RTL by synthesis, which tied the unpark
+grants of response ports 2 and 3 low (runs/signoff_second.rst).
+
+The equivalence proof cannot find such a misreading. Its reference netlist
+is written by the same synthesis front end, so it proves the layout's
+netlist equal to synthesis's reading of the RTL, not to the language. The
+RTL bench in Verilator and the gate simulation of the synthesized netlist
+together are what compare the two readings.
 
 Limits of the bench
 -------------------

@@ -6,7 +6,7 @@ the walk slots that the row gives). Timing is the functional mode at the SS
 corner with scan flops, clock gates, OCV derates and uncertainty: with ideal
 clocks from the placement report up to place-11, with propagated clocks at
 the clock tree and global route, and from the sign-off command on extracted
-wires for route-1 and route-2, whose hold is at FF. Cell counts leave out the
+wires from route-1 on, whose hold is at FF. Cell counts leave out the
 tap cells.
 
 .. list-table::
@@ -209,6 +209,7 @@ tap cells.
      - -9.0 at FF
      - 9,646 tracks over adjusted capacity, none short
      - 738 after the ECO, 873 in sign-off
+     - 93,545
      - 61.65 % of 65,839 um2
      - `first sign-off <signoff_first.rst>`_
    * - outline-1
@@ -219,6 +220,7 @@ tap cells.
      - +8.8
      - not read
      - 28 after the ECO
+     - not read
      - 62.97 % of 64,474 um2
      - `first sign-off <signoff_first.rst>`_
    * - route-2
@@ -229,11 +231,39 @@ tap cells.
      - -2.6 at FF
      - 10,191 tracks over adjusted capacity, none short
      - 804 after the ECO
+     - 98,687
      - 63.51 % of 64,474 um2
      - `first sign-off <signoff_first.rst>`_
+   * - route-3
+     - uncommitted tree on addd772 (slot readers fenced, RTL of route-2)
+     - ECO, finish; sign-off slack, electrical and clocks
+     - -4.3 (sign-off)
+     - -0.005
+     - met at FF
+     - 33 tracks over adjusted capacity, none short
+     - 0 after the ECO
+     - 101,532
+     - 64.07 % of 64,474 um2
+     - `slot readers <signoff_second.rst>`_
+   * - route-4
+     - 34c460f
+     - ECO, finish, GDS; whole sign-off (signoff-3, signoff-4)
+     - +27.4 (sign-off)
+     - 0
+     - +6.3 at FF
+     - 27 tracks over adjusted capacity, none short
+     - 0 after the ECO, 0 in sign-off
+     - 102,289
+     - 63.98 % of 64,474 um2
+     - `slot readers <signoff_second.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
 bars). The same file records the run on the RTL of ef40352 at 48 walk slots,
 where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
-both bars.
+both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
+
+``signoff.csv`` holds the main figures of the last passing whole sign-off run
+(signoff-4, commit 34c460f for the layout and c1f6f77 for the bench). The
+sign-off command writes it with ``--record``, and later whole runs compare
+their figures with it. It is not edited by hand.

@@ -158,6 +158,33 @@ netlist, equivalence proved in 22 s, and the drop at 1.25 times the virus
 power (172.3 mW) with M8 and M9 raised 15% at 15.9 mV (2.27%) on VDD and
 18.4 mV (2.63%) on VSS. Every damaged case was refused.
 
+signoff-4: the recorded run
+---------------------------
+
+With the passing rows taken out of ``signoff/pending`` and the take race
+added to the slots run (commit c1f6f77), the whole sign-off run on route-4 was
+repeated with ``--record`` (signoff-4, 64 minutes). It wrote
+``runs/signoff.csv``. Lines from its report:
+
+::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VSS 2.0489 % (at most 3), 14.3 mV at u_slot_state.g_sram[1].u_sram.u_macro
+  PASS  mutants      2 of 2 items passed
+          all: 29 of 30 caught; control: 17 of 20 caught
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tinian_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The DRC check ran the deck on 141 of the die's 703 windows, as it does by
+default, and LVS traced metal and vias to the cells' pins with the memories
+as black boxes, since the kit has no LVS deck. A clean clone of commit
+0212397 ran ``.ci/run`` with an empty home in 43 minutes and passed.
+
 Not yet seen
 ------------
 

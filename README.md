@@ -8,47 +8,49 @@ levels in a directory of 16 SRAM macros. Walks keep their state in 50 walk
 slots, invalidations poison and restart the walks that they touch, and a
 background sweep clears the directory. It is one flat block, `tinian_ptw`, in
 ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 21 fakeram macros and
-about 79,000 placed cells.
+about 77,000 placed cells.
 
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
-The picture is the routed layout of run route-2 (commit f7670c9), with the
-power grid hidden. The block is **not signed off**. It has been taken to GDS
-on the proposed frozen outline, and the whole sign-off run (signoff-1, on the
-trial outline) ended in SIGNOFF FAIL. Every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+The picture is the routed layout of run route-4 (commit 34c460f), with the
+power grid hidden. The whole sign-off run on it, signoff-4, ends in
+SIGNOFF PASS, with every mode timed at SS, TT and FF, and its figures are in
+[runs/signoff.csv](runs/signoff.csv). What is still open stands in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup -22.3 ps, 3 endpoints (sign-off, extracted) | f7670c9, signoff-2 |
-| hold at SS and FF, 8 ps uncertainty | met | +32.9 ps at SS, -2.6 ps at FF on 3 scan inputs | f7670c9, signoff-2 |
-| scan shift at 10 ns, 16 balanced chains | met | setup +4,800.7 ps; 16 chains of 1,034 to 1,035 flops | f7670c9, signoff-2 |
-| memory BIST at the core clock | met | setup -22.3 ps (the func paths) | f7670c9, signoff-2 |
-| port budgets 380, 475, 430 ps and port skew | met | port skew 30.2 ps (bar 47.6 ps), sign-off clocks check passes | f7670c9, signoff-2 |
-| slew | 320 ps | 157 pins over at SS, worst 585 ps | f7670c9, signoff-2 |
-| throughput: walk interval x slots | at most 512 cycles | 10.18 x 50 = 509 cycles | f7670c9, bench `test=sustained` |
-| SLVT share | at most 25% of cells | 13.8% | f7670c9, route-2 |
-| utilization | 63% on the routed layout | 63.51% | f7670c9, route-2 |
-| outline | 2:1 rectangle | die 365.58 x 182.79 um (66,825 um2), proposed for freezing | f7670c9, route-2 |
-| cells | about 80,000 | 65,605 synthesized, 79,015 placed at 50 walk slots, 98,687 in the final layout | aca9bec place-10, f7670c9 route-2 |
-| static IR drop at 1.25 x virus power, M8 and M9 +15% | within 3% per rail | VDD 2.48% (17.4 mV), VSS 2.60% (18.2 mV) at 171.2 mW, extracted wires at TT | f7670c9 route-2, `make ir` |
-| static IR drop, sign-off at 1.0 x | within 3% | 1.90% (13.3 mV), 136.1 mW | 5c6e6b8, signoff-1 |
-| router violations | none | 804 after the ECO | f7670c9, route-2 |
-| testbench on RTL | every run passes | 12 of 12 | f7670c9 |
-| testbench on the netlists | every run passes | 18 of 24; the slots, bist and random seed 2 runs hang on both netlists | f7670c9, signoff-2 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | c5f1948, runs/mutants.rst |
-| coverage | 90% of lines and branches | 98.4% and 97.2% | c5f1948 |
-| equivalence, netlist to RTL | proved | proved on the placed netlist; CI proves the final one | aca9bec |
-| sign-off | SIGNOFF PASS in all modes at SS and FF | SIGNOFF FAIL, 19 checks passed | 5c6e6b8, signoff-1 |
+| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup +27.4 ps (sign-off, extracted wires) | 34c460f, signoff-4 |
+| hold at SS and FF, 8 ps uncertainty | met | +20.6 ps at SS, +6.3 ps at FF | 34c460f, signoff-4 |
+| scan shift at 10 ns, 16 balanced chains | met | setup +4,815.7 ps; 16 chains of 1,034 to 1,035 flops | 34c460f, signoff-4 and `make scan-sim` |
+| memory BIST at the core clock | met | setup +27.4 ps (the func paths); BIST passes on both netlists | 34c460f, signoff-4 |
+| port budgets 380, 475, 430 ps and port skew | met | port registers -20.3 to +20.4 ps of the mean arrival (bar 47.6 ps), sign-off clocks check passes | 34c460f, signoff-4 and `make check-routed` |
+| clock-pin slew at TT | at most 60 ps | 43.1 ps, worst memory clock pin | 34c460f, `make check-routed` |
+| slew | 320 ps | no pin over | 34c460f, signoff-4 |
+| throughput: walk interval x slots | at most 512 cycles | 10.18 x 50 = 509 cycles | 34c460f, bench `test=sustained` |
+| SLVT share | at most 25% of cells | 8.0% | 34c460f, route-4 |
+| utilization | 63% on the routed layout | 63.98% | 34c460f, route-4 |
+| outline | 2:1 rectangle | die 365.58 x 182.79 um (66,825 um2), proposed for freezing | 34c460f, route-4 |
+| cells | about 80,000 | 65,422 synthesized, 76,960 placed at 50 walk slots, 102,289 in the final layout | 34c460f, route-4 |
+| static IR drop at 1.25 x virus power, M8 and M9 +15% | within 3% per rail | VDD 2.27% (15.9 mV), VSS 2.63% (18.4 mV) at 172.3 mW, extracted wires at TT | 34c460f route-4, `make ir` |
+| static IR drop, sign-off at 1.0 x | within 3% | VDD 1.88% (13.2 mV), VSS 2.05% (14.3 mV) at 136.7 mW | 34c460f, signoff-4 |
+| router violations | none | none after the ECO, none in sign-off's routing check | 34c460f, route-4 and signoff-4 |
+| testbench on RTL | every run passes | 12 of 12 | c1f6f77 |
+| testbench on the netlists | every run passes | 24 of 24, from three random starts and from all ones | 34c460f, signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | c1f6f77, signoff-4 and runs/mutants.rst |
+| coverage | 90% of lines and branches | 98.4% and 97.3% | c1f6f77, signoff-4 |
+| equivalence, netlist to RTL | proved | proved on the final netlist in 22 s | 34c460f, `make equiv` |
+| sign-off | SIGNOFF PASS in all modes at SS and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable | 34c460f, signoff-4 |
 
-Closed: the outline derivation, throughput, the Vt share, utilization,
-port skew, mutants and coverage. Open: setup and hold by a few picoseconds,
-slew, router markers and the sign-off DRC and LVS markers at the north edge
-of the slot fence, the gate-level hangs, one memory clock pin's slew, and an
-unused line buffer (see [signoff/pending](signoff/pending)). The run records
-are in [runs/](runs/README.rst).
+Closed: every target above. Open: the two rows of
+[signoff/pending](signoff/pending), the unused line buffer, which needs an
+architecture decision before the RTL freezes, and the locked cell limit,
+which is looser than the requirements. Known weaknesses, among them that the
+equivalence proof takes its reference from the synthesis front end, are in
+[doc/verification.rst](doc/verification.rst). The run records are in
+[runs/](runs/README.rst).
 
 ## Building and testing
 
