@@ -86,3 +86,8 @@ load_ff = 5.0
 figure = "walk_slot_cycles"
 value = "bench_walk_interval * bench_walk_slots"
 max = 512
+
+# Outline frozen with the pin order: a 2:1 die at 63% utilization on the routed layout
+[[goal]]
+figure = "die_area_um2"
+max = 66825
