@@ -44,10 +44,12 @@ SIGNOFF PASS, with every mode timed at SS, TT and FF, and its figures are in
 | equivalence, netlist to RTL | proved | proved on the final netlist in 22 s | 34c460f, `make equiv` |
 | sign-off | SIGNOFF PASS in all modes at SS and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable | 34c460f, signoff-4 |
 
-Closed: every target above. Open: the two rows of
+Closed: every target above. Open: the one row of
 [signoff/pending](signoff/pending), the unused line buffer, which needs an
-architecture decision before the RTL freezes, and the locked cell limit,
-which is looser than the requirements. Known weaknesses, among them that the
+architecture decision before the RTL freezes. The locked `cells` limit is the
+ceiling of sign-off's size check, set at twice the level's estimate, and not
+the size target. The target of about 80,000 cells is held by the placed count
+at the chosen `WALK_SLOTS` in the table above. Known weaknesses, among them that the
 equivalence proof takes its reference from the synthesis front end, are in
 [doc/verification.rst](doc/verification.rst). The run records are in
 [runs/](runs/README.rst).
