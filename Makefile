@@ -34,7 +34,7 @@ progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
 	check-floorplan-cases check-routed check-routed-cases routed-signoff signoff early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases density-picture FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -322,6 +322,11 @@ unit:
 picture: $(BUILD)/final.def
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $(BUILD))/final.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Cell density picture of the placed layout
+density-picture: $(BUILD)/place.def
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(abspath $(BUILD))/placed_density.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/density_picture.tcl
 
 # Unrouted nets and router markers on the final layout, and sign-off's slack check; each fails on a miss that
 # signoff/pending does not list. Sign-off's own routing check takes about an hour here, so it runs in make signoff.

@@ -732,6 +732,44 @@ and the same netlist routes with no marker (route-3, runs/signoff_second.rst).
 Each macro has its pins on its left edge on M4,
 so each mirrored pair puts one macro in MY orientation.
 
+Placement density
+^^^^^^^^^^^^^^^^^
+
+Global placement aims at a cell density of 45% outside the fence
+(``place_density``). The cells outside the fence take 29% of the free core
+there when they are placed, and the placer packs cells up to its aim and no
+further. At the earlier aim of 62% it drew them round the centre and left
+the area west of the line buffer, between the north band and the directory,
+with taps alone. In run route-4 the 90 x 73 um west of x = 92 um held
+252 um2 of cells (4%), while the north band reached 88% in its densest 10 um
+column at global route. No macro, halo, blockage or region keeps logic out
+of that area. By global route the cells in the north band grow by a third,
+mostly hold buffers on the port inputs, so the aim is the old one divided by
+that growth, 0.62 / 1.35 = 0.46, rounded down. The fence keeps its cells at
+55%, and the placer raises the aim inside it to what they need.
+
+Few nets lead into the north-west. Only the 456 pins of slices 0 and 1 lie
+above it. Their request registers feed the lookup and the slot allocation in
+the centre, and their response queues load from the response bus that the
+walk engine, the slots and the slot-state macros drive for all four ports. A
+region for those two slices would stretch each of these buses by about
+100 um, so their ports are left free. The compare and ECC of banks 0 and 1
+sit in their pair channels, and the lookup at the centre south, as planned.
+At 45% the request copy and parts of the walk engine and memory port move
+into the north-west, which then holds 1,320 um2 (20%), and the north band's
+densest column falls to 72% at global route (run density-1,
+``runs/place_northwest.rst``). The 43 um at the west edge of the middle band
+stay empty, since no net leads there.
+
+.. figure:: images/placed_density.png
+
+   Cell density of the placed layout in 10 um bins, run density-1. Macros
+   read as full bins, and the fence is the outlined rectangle east of the
+   line buffer.
+
+``make density-picture`` draws this picture of your own placed layout into
+``build/tinian_ptw/placed_density.png``.
+
 Clocking
 --------
 

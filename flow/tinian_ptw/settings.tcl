@@ -72,7 +72,9 @@ set scan_tie_master TIELOx1_ASAP7_75t_R
 set scan_buffer_master BUFx2_ASAP7_75t_R
 
 # Placement
-set place_density 0.62
+# Aim placement at 45%, well under the routed target, because the cells outside the fence fill only 29% of their
+# free core and grow by a third in the north band by global route. The placer raises the aim inside the 55% fence.
+set place_density 0.45
 set port_buffer_master BUFx2_ASAP7_75t_R
 set placed_utilization_window {56.0 63.0}
 # Hold the routed layout within 3 points of the target. The cell area grows 8 to 24% from the scan netlist to

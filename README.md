@@ -81,6 +81,7 @@ lists it. Other targets:
 | `make scan-sim-cases`, `make xprop-cases`, `make equiv-cases` | the damaged inputs under `tests/cases` that these checks must refuse |
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
 | `make picture` | the layout picture of the routed design |
+| `make density-picture` | the cell density picture of the placed layout |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
