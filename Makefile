@@ -34,7 +34,7 @@ progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
 	check-floorplan-cases check-routed check-routed-cases routed-signoff signoff early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-cases density-picture FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -283,24 +283,32 @@ power: $(NETLIST)
 # Static drop at 1.25 times the virus power with derated M8 and M9; give IR_DATABASE and IR_POWER for a later layout
 IR_DATABASE ?= $(BUILD)/final.odb
 IR_POWER ?= $(POWER_DIR)/instances.tsv
-# $(call drop_analysis,feed points,output folder)
+STRAPS := flow/$(DESIGN)/straps.txt
+# $(call drop_analysis,feed points,output folder,added straps)
 drop_analysis = IR_DATABASE=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_SOURCES=$(1) IR_LIMITS=signoff/$(DESIGN).limits.toml \
-	IR_OUT=$(2) $(call layout,flow/ir.tcl)
+	IR_STRAPS=$(3) IR_OUT=$(2) $(call layout,flow/ir.tcl)
 ir:
 	@test -f $(IR_POWER) || { echo "make: no instance powers in $(IR_POWER), so run make power first"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@echo "make: drop analysis of $(IR_DATABASE)"
-	@$(call drop_analysis,$(BUMP_SOURCES),$(BUILD)/ir) 2>&1 | tee $(BUILD)/logs/ir.log | { grep -E '^(ir:|PASS|FAIL|Error)' || true; }
+	@$(call drop_analysis,$(BUMP_SOURCES),$(BUILD)/ir,$(STRAPS)) 2>&1 | tee $(BUILD)/logs/ir.log | { grep -E '^(ir:|PASS|FAIL|Error)' || true; }
 
-# Bad feeds that the drop analysis must refuse
+# Drop maps of the last analysis, one a rail, into doc/images
+ir-maps:
+	@test -f $(BUILD)/ir/outlines.txt || { echo "make: no drop analysis in $(BUILD)/ir, so run make ir first"; exit 1; }
+	python3 flow/ir_map.py $(BUILD)/ir doc/images
+
+# Bad feeds and straps lists that the drop analysis must refuse
 ir-cases:
 	@test -f $(IR_POWER) || { echo "make: no instance powers in $(IR_POWER), so run make power first"; exit 1; }
 	@mkdir -p $(BUILD)/cases
 	@for case in tests/cases/ir/*.tcl; do \
 		name=$$(basename $$case .tcl); expected=$$(sed -n 's/^# expect: //p' $$case); \
 		echo "make: drop case $$name must give '$$expected'"; \
-		tclsh $$case $(BUMP_SOURCES) $(BUILD)/cases/$$name.toml || exit 1; \
-		if $(call drop_analysis,$(BUILD)/cases/$$name.toml,$(BUILD)/cases/$$name) > $(BUILD)/cases/$$name.log 2>&1; then \
+		rm -f $(BUILD)/cases/$$name.straps; \
+		tclsh $$case $(BUMP_SOURCES) $(BUILD)/cases/$$name.toml $(STRAPS) $(BUILD)/cases/$$name.straps || exit 1; \
+		straps=$(BUILD)/cases/$$name.straps; test -f $$straps || straps=$(STRAPS); \
+		if $(call drop_analysis,$(BUILD)/cases/$$name.toml,$(BUILD)/cases/$$name,$$straps) > $(BUILD)/cases/$$name.log 2>&1; then \
 			echo "make: case $$name passed the drop analysis"; exit 1; \
 		fi; \
 		grep -E '^(PASS|FAIL|Error)' $(BUILD)/cases/$$name.log; \

@@ -794,16 +794,15 @@ layers   use
 M1, M2   rails on each cell row
 M5, M6   straps over the core at the stock 5.4 um pitch, with the macros' M4
          supply pins joined to the M5 straps that cross them
-M7       sparse straps that join M6 to M8, shared with signal routing
+M7       sparse straps that join M6 to M8, shared with signal routing, and
+         the added local straps over the macros that the straps list names
 M8, M9   power-only meshes of 2.0 um straps, VDD and VSS alternating, with
          the bumps on M9
 =======  ====================================================================
 
 Signals route on M1 to M7. The 2.0 um limit is the maximum width of M8 in the
-technology LEF, and it is well under the width of about 10 um at which copper
-lines start to dish during polishing ("Chemical mechanical planarization
-overview", the paragraph on dishing). The analysis raises the resistance of
-M8 and M9 by 15% for the thinning that remains.
+technology LEF. Why the 15% that the analysis adds to M8 and M9 covers their
+thinning in polishing is shown under Polishing derates below.
 
 Bumps sit on a 50 um pitch with VDD and VSS in a checkerboard. The grid
 script places whole pitches centred on the die. Any die from 350 to 400 um
@@ -847,6 +846,21 @@ configuration includes and the drop analysis reads.
 Drop analysis
 ^^^^^^^^^^^^^
 
+``make power`` simulates the testbench's power-virus run on the final
+netlist, from the start of the virus phase, and the timer turns that
+activity into the power of every instance with the extracted wires of the
+typical corner. ``make ir`` then loads each instance with 1.25 times its
+power, adds the SRAM figures of the specification to each memory first, and
+solves each rail at the typical corner with the bumps as the only sources.
+It must hold each rail within 3% of 0.7 V, which is 21 mV. The block is one
+level fed straight from the bumps, so the whole 21 mV belongs to it.
+
+In the power-virus run each request port issues every cycle, the directory
+hits in all banks, memory returns a line every other cycle with alternating
+data, and an invalidation every cycle matches half the walks. Those messages
+name level 1 only, because a message that names a directory level starts a
+sweep and the directory would stop hitting.
+
 ==================  ========================  ============
 SRAM current        derivation                value
 ==================  ========================  ============
@@ -860,14 +874,11 @@ per VDD bump        102.7 / 11                about 9.3 mA
 
 The directory draws 48 of the 57.5 mW in the south band, so the bumps over it
 carry more than this average. The SRAM figures are added to the power that
-the memory models' Liberty gives, as sign-off does. These models give about
-3 mW each on their own, so the SRAMs count about twice over, which is on the
-safe side.
+the memory models' own Liberty gives, as sign-off does. The models give
+about 3 mW a macro whatever its size (62.3 mW for the 21 on route-4), so the
+SRAMs count about twice over. That errs high and is kept, and the IR report
+says so in its header.
 
-``make ir`` runs the static analysis at the typical corner with 1.25 times
-the power of the testbench's power-virus run, with the bumps as the only
-sources. It must hold each rail within 3% of 0.7 V, which is 21 mV. The block
-is one level fed straight from the bumps, so the whole 21 mV belongs to it.
 The resistances are those of the platform's wire settings, with M8 and M9
 taken from the extraction rules and raised by 15%.
 
@@ -879,38 +890,181 @@ M9     8.89465e-3                      0.356                0.409
 =====  ==============================  ===================  ============
 
 The layer values are per micron at the minimum width, in the units of the
-platform's Liberty files (kOhm and um). The analysis states those units
-itself, because without a Liberty file the session takes ohms and metres.
-Sign-off's own drop check runs at 1.0 times the power and takes 0.401 ohm a
-square for M8 and M9.
+platform's Liberty files (kOhm and um). The analysis reads the memories'
+Liberty first, so that the session has those units. Sign-off's own drop
+check runs at 1.0 times the power and takes 0.401 ohm a square for M8 and M9.
 
-Sign-off measures power only on a routed layout. Until then ``make power``
-writes the instance powers of the placed layout: the testbench's virus run
-on the placed netlist gives each net's activity from the start of the virus
-phase, and the timer adds wire estimates from the placement. That power is
-an estimate, with no clock tree and no extracted wires. For a routed layout,
-give ``make ir`` the database and sign-off's ``power/instances.tsv``
-(``IR_DATABASE`` and ``IR_POWER``).
+To analyse another layout, give ``make ir`` its database and instance
+powers (``IR_DATABASE`` and ``IR_POWER``). The analysis writes
+``build/tinian_ptw/ir/ir.rpt`` with the worst pin of each rail, the hot tiles
+of 25 um, the margin below, the derate of each added strap and the largest
+currents in M7 to M9. ``make ir-maps`` draws the drop map of each rail from
+that run into ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png`` with
+``flow/ir_map.py``, on one scale from 0 to 21 mV with the aim marked, each
+memory in the colour of its worst pin, the added straps outlined in white and
+the feed points dotted.
 
-In the power-virus run each request port issues every cycle, the directory
-hits in all banks, memory returns a line every other cycle with alternating
-data, and an invalidation every cycle matches half the walks. Those messages
-name level 1 only, because a message that names a directory level starts a
-sweep and the directory would stop hitting.
+Margin for the estimates
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-Hot spots
-^^^^^^^^^
+Three inputs of the analysis are estimates: the memory models, which are
+typical-only abstracts, the SRAM power figures, and the activity of one
+simulation run. The drop is linear in the load, so each can be bounded by
+the part of the drop that it carries. The analysis keeps a margin for those
+that its load does not cover already, and you must bring every 25 um tile
+below 21 mV less that margin, which is the aim.
 
-The worst drop sits on the SRAMs. VSS is worst at the east end of the
-directory (bank 3), where the nearest VSS bumps are 54 um and 74 um away,
-and VDD at the slot-state memories. Hot spots that remain after routing are
-cleared with local M6 and M7 straps, extra vias and spread clock buffers.
-They are listed in the added straps file of the flow settings, which the
-grid script reads and which is handed over with the layout. Each added strap
-costs M6 and M7 tracks, most of all at the north edge where the routing is
-densest, so timing and routing are checked again after each change to that
-list. The list is empty, because the meshes above meet the limit at
-placement.
+=========================  ==================================================  ==============
+estimate                   how it is covered                                   margin
+=========================  ==================================================  ==============
+stated SRAM power          counted about twice, 57.5 mW stated and 62.3 mW     none
+                           from the models, so the analysis holds for
+                           memories that draw up to 2.08 times the figure
+typical-only SRAM models   the analysis runs at the typical corner at which    none
+                           they are characterized, and their power is in the
+                           double count above
+activity, seed of the run  measured: seeds 1 to 4 give the same logic power    0.10 mV
+                           within 0.04 mW, and the drop of every pin moves by
+                           at most 0.10 mV from seed 1 to seeds 2 and 3
+activity, glitches         the simulation has zero delay and counts no         worst drop of
+                           glitches, so the analysis solves once more with     that solve,
+                           25% of the power of every cell outside the          2.27 mV on
+                           memories and the clock tree, and takes the worst    route-4
+                           drop of that solve
+total on route-4           2.27 mV + 0.10 mV                                   2.37 mV
+=========================  ==================================================  ==============
+
+The 25% is an allowance, not a measurement, because the netlist has not
+been simulated with delays. The clock tree's buffers and gates are left out
+of it, because their nets switch exactly as simulated. On route-4 the glitch
+load is 4.12 mW and its worst drop sits on the port buffers at the north
+edge (VSS, 171.6, 180.4). The margin takes that worst drop for every tile,
+which errs high elsewhere. The analysis works the margin out on each run and
+marks each tile above the aim in the report. On route-4 the aim is
+21 - 2.37 = 18.63 mV (2.66%).
+
+The abstract memories leave one thing unbounded: the analysis spreads each
+memory's current evenly over its supply pins, while a real SRAM draws most of
+it in its periphery. No figure for that is available, so it stays outside
+the margin, and the double count is what covers it.
+
+Polishing derates
+^^^^^^^^^^^^^^^^^
+
+Copper thins in polishing by dishing, which grows with line width, and by
+erosion, which grows with the metal density around the line. The analysis
+takes these figures from the reference documents.
+
+==============================================  ==============  ===========================================================
+figure                                          value           source
+==============================================  ==============  ===========================================================
+width at which dishing starts                   about 10 um     "Chemical mechanical planarization overview", the
+                                                                paragraph on dishing
+dishing of a 100 um line, 30% over-polish       over 50 nm      the same paragraph, for a 100 nm target thickness
+growth of dishing with width                    logarithmic     "Modeling CMP for copper dual damascene interconnects",
+                                                                the copper-dishing model and its Figure 5
+erosion at 50% density, 30% over-polish         20 to 40 nm     "Chemical mechanical planarization overview", the
+                                                                paragraph on erosion
+density window that fill keeps each layer in    30 to 70%       the same document, the paragraph on dummy fill
+thickness spread without fill, with fill        50 nm, 15 nm    the same paragraph
+planarization length of a stiff pad             3 to 5 mm       the same document, the paragraph on planarisation
+                                                                efficiency and length
+==============================================  ==============  ===========================================================
+
+The kit gives no metal thickness, so the analysis takes the 100 nm film of
+the overview's example for every layer. The extraction rules give the
+nominal thickness, and a line can lie half of the spread below it. A strap
+of width *w* in a layer of density *ρ* around it loses
+
+  *h* = *h*\ :sub:`D`\ (*w*) + *s*\ (*ρ*) / 2
+
+with *h*\ :sub:`D` = 0 up to 10 um and 50 nm x log10(*w* / 10 um) from 10 to
+100 um, and *s* = 15 nm for 30% ≤ *ρ* ≤ 70% and 50 nm outside the window. Its
+resistance is raised by
+
+  *d* = *t* / (*t* - *h*), with *t* = 100 nm.
+
+The analysis refuses a strap wider than 100 um, for which there is no
+figure. It measures *ρ* on the strap's layer, signal wires and supply
+straps alike, over the straps of each line of the list grown by 50 um on
+every side and kept within the die. That 100 um neighbourhood is far shorter
+than the planarization length, so that a sparse patch shows as isolation
+instead of being averaged over the block. The analysis narrows each added
+strap about its centre line to *w* / *d*, which raises its resistance by *d*
+in the solver, and lists *ρ*, the loss and *d* of each line in the report.
+It refuses a straps list that names a strap the layout does not hold, since
+that strap would go into the solve without its derate.
+
+The M8 and M9 meshes are covered by the 15% of the specification. Their
+2.0 um straps are a fifth of the width at which dishing starts, so
+*h*\ :sub:`D` = 0. Both nets together fill 67% of M8 (2 x 2.0 / 6.0) and 64%
+of M9 (2 x 2.0 / 6.25), inside the 30 to 70% window, and the meshes are the
+same over the whole block. Their loss is at most 7.5 nm of 100 nm, a derate
+of 1.08, below the 1.15 that the analysis applies. A top-layer strap wider
+than about 13 um, or a top layer outside the window, would take more than
+15%. Erosion grows with density (20 to 40 nm already at 50%), so the meshes
+must stay inside the window if their pitch is ever tightened.
+
+Hot spots and added straps
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Read the report's hot tiles against the aim, then the drop map and the
+global route's congestion of M6 and M7 at each tile above it, and clear the
+tile at its cause:
+
+* where the current of a macro has too few ways up to M8, add local straps
+  on M6 or M7 over it in ``flow/tinian_ptw/straps.txt``, which brings new via
+  arrays to M6 and M8 with each strap;
+* where the drop sits on clock buffers or dense logic in the cell rows,
+  spread the buffers or the logic instead, because straps there cost the
+  tracks that the north band lacks.
+
+Each line of the straps list gives an instance pattern, a layer, the width,
+spacing and pitch of a VSS and VDD pair, and the offset of the first strap's
+centre from each macro's west or south edge. The grid script lays each
+pattern's straps in a macro grid of their own and joins them to the layers
+above and below with the core grid's cut pitches. A strap over a macro takes
+the place of the core grid's strap on that layer over it, so the list gives
+all the straps of that layer there. The list is a floorplan input, so every
+change to it rebuilds the layout, and timing and routing must be checked
+again after it.
+
+On route-4 with no added strap, no tile is above the aim. The worst, VSS on
+the slot-state memories at the east edge, is 18.42 mV, 0.21 mV below it.
+That is less than the allowance's own uncertainty, since each 5 points of
+allowance move the aim by 0.45 mV. The three memories draw 16.8 mW at
+1.25 times, and their current reached M8 through the one M7 pair of the
+core's 21.6 um pitch that crosses the stack. The routed layout has no signal
+wire on M6 or M7 over the stack, so the list adds three M7 pairs over each
+memory, at 6.25 um from 1.5 um, which cost no track that a signal used.
+
+=======================  =====  ===========  ===========  ========  ===========
+pattern                  layer  width (um)   pitch (um)   density   derate
+=======================  =====  ===========  ===========  ========  ===========
+``^u_slot_state\..*``    M7     0.544        6.25         9%        1.333
+=======================  =====  ===========  ===========  ========  ===========
+
+The straps lie in an 8 to 9% neighbourhood of M7, well below the window, so
+they take the isolated loss of 25 nm and a derate of 1.333. With them the
+slot-state tiles fall to 16.12 mV on VSS. The straps take two more M7 pairs
+than the core grid had over the 70 um of the stack, about 52 of its 261 M7
+tracks, and none in the north band, and M6 is unchanged. The record is in
+``runs/ir_straps.rst``, and the maps below are those of its run ir-6, the
+whole flow rebuilt with the straps list (route-5).
+
+.. image:: images/ir_vdd.png
+   :alt: VDD drop map of run ir-6, worst 16.57 mV between the line buffers
+
+.. image:: images/ir_vss.png
+   :alt: VSS drop map of run ir-6, worst 17.25 mV at the top of directory bank 2
+
+
+The next tiles are the two ends of the directory on VSS (17.1 mV), which
+the memories dominate, and short row pieces between macros that hold clock
+leaf buffers or dense logic, at the top of the gap between ways 2 and 3 of
+directory bank 2 and between the two line buffers (14 to 17 mV, depending on
+placement). If one of these rises above the aim on a later layout, add M7
+pairs over the end ways of the directory, or spread the cells of those rows.
 
 Threshold voltage
 -----------------

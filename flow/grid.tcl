@@ -54,8 +54,60 @@ proc write_bump_feeds {path} {
     close $channel
 }
 
+# Read the added straps as {pattern layer width spacing pitch offset}
+proc read_straps {path} {
+    set straps {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 6} { error "grid: $path: a strap needs pattern, layer, width, spacing, pitch and offset: $line" }
+        lappend straps $fields
+    }
+    close $channel
+    return $straps
+}
+
+# Lay the added straps in one macro grid a pattern, a pair of straps at each pitch from the macro's west or
+# south edge. The macros leave the shared macro grid for this one, so it joins their pins to M5 as well.
+proc add_local_straps {} {
+    global straps_file macro_halo
+    set grids [dict create]
+    foreach strap [read_straps $straps_file] {
+        lassign $strap pattern layer width spacing pitch offset
+        if {![dict exists $grids $pattern]} {
+            set grid straps[dict size $grids]
+            define_pdn_grid -name $grid -voltage_domains {CORE} -macro -instances [list $pattern] \
+                -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+            add_pdn_connect -grid $grid -layers {M4 M5}
+            dict set grids $pattern [dict create grid $grid layers {}]
+        }
+        set grid [dict get $grids $pattern grid]
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+        dict with grids $pattern { lappend layers $layer }
+        log_step "grid: $layer straps of $width um at $pitch um over $pattern"
+    }
+
+    # Join each strap to the layers above and below it, with the core grid's cut pitches
+    dict for {pattern entry} $grids {
+        set grid [dict get $entry grid]
+        set pairs {}
+        foreach layer [dict get $entry layers] {
+            set level [string range $layer 1 end]
+            lappend pairs [list M[expr {$level - 1}] $layer] [list $layer M[expr {$level + 1}]]
+        }
+        foreach pair [lsort -unique $pairs] {
+            if {$pair in {{M6 M7} {M7 M8}}} {
+                add_pdn_connect -grid $grid -layers $pair -cut_pitch 0.078
+            } else {
+                add_pdn_connect -grid $grid -layers $pair
+            }
+        }
+    }
+}
+
 proc build_grid {} {
-    global rail_width m5_strap m6_strap m7_strap m8_strap m9_strap straps_file macro_masters macro_halo build_dir
+    global rail_width m5_strap m6_strap m7_strap m8_strap m9_strap macro_masters macro_halo build_dir
 
     # Connect the supplies
     add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -81,15 +133,9 @@ proc build_grid {} {
     if {$offset < 0} { set offset [expr {$offset + $pitch}] }
     strap M9 $m9_strap [format %.3f $offset]
 
-    # Add the local straps of the table
-    set channel [open $straps_file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*(#|$)} $line]} continue
-        lassign $line layer width spacing pitch offset count
-        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count
-        log_step "grid: added $count $layer straps at $offset"
-    }
-    close $channel
+    # Add the local straps of the list over the macros that each line names. Their grids come ahead of the
+    # shared macro grid, which then skips those macros with a warning.
+    add_local_straps
 
     # Join the layers. The cut pitches keep the V6, V7 and V8 arrays at the deck's spacing.
     add_pdn_connect -grid core -layers {M1 M2}

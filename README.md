@@ -75,7 +75,7 @@ lists it. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` | one stage of the flow into `build/tinian_ptw/`, redone only when the content of its inputs changes |
 | `make gds`, `make views` | the GDS, and the abstract LEF, netlists, SPEF and one Liberty model a corner |
 | `make signoff` | the whole flow, the whole sign-off run and the project's own checks, outside CI |
-| `make power`, `make ir`, `make ir-cases` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15%, and a feed that must fail |
+| `make power`, `make ir`, `make ir-cases`, `make ir-maps` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15% and the added straps derated, the feeds and straps lists that must fail, and the drop map of each rail into doc/images |
 | `make unit` | the unit tests under `tests/unit` |
 | `make scan-sim`, `make xprop`, `make equiv` | scan shift through every chain of the final netlist, control outputs known after reset in four states on the RTL and the netlist, and equivalence of the netlist with the RTL (`NETLIST=PATH` for another netlist) |
 | `make scan-sim-cases`, `make xprop-cases`, `make equiv-cases` | the damaged inputs under `tests/cases` that these checks must refuse |
