@@ -345,12 +345,14 @@ routed-signoff: $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/ci_slack
 
 # The whole sign-off and the project's own checks, from the flow to GDS and the views
-signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases scan-sim scan-sim-cases \
+signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases equiv-slang equiv-slang-cases \
+	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
 	xprop xprop-cases power ir ir-cases
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
-	routed-signoff equiv equiv-cases scan-sim scan-sim-cases xprop xprop-cases power ir ir-cases
+	routed-signoff equiv equiv-cases equiv-slang equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
+	xprop xprop-cases power ir ir-cases
 	@echo "make: ci done"
 
 clean:

@@ -309,13 +309,14 @@ below and checks only what the specification fixes beyond it.
 Netlist checks
 --------------
 
-Three checks of the project run on a netlist of the layout, and the
+Four checks of the project run on a netlist of the layout, and the
 four-state check also runs on the RTL. By default they take
 ``build/tinian_ptw/place.v``, which make writes from the placed database
 with the stitched scan chains, placing the design first if needed. You can
 check another netlist, such as the routed one, with ``NETLIST=PATH`` and its
-chain report with ``SCAN_REPORT=PATH``. Each check has a target that must
-fail on a damaged input kept under ``tests/cases``.
+chain report with ``SCAN_REPORT=PATH``. The reading check reads the RTL
+alone. Each check has a target that must fail on a damaged input kept under
+``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +331,15 @@ fail on a damaged input kept under ``tests/cases``.
      - no control output is unknown after reset, on the RTL and the netlist
      - ``make xprop-cases``: the response output register without reset
    * - ``make equiv``
-     - the netlist is equal to the RTL
+     - the netlist is equal to the RTL as synthesis reads it
      - ``make equiv-cases``: the next state of the memory request valid
        register inverted
+   * - ``make equiv-slang``
+     - the netlist is equal to the RTL as the slang reader in Yosys reads it
+     - ``make equiv-slang-cases``: the same damaged netlist
+   * - ``make equiv-reading``
+     - no size cast in the RTL keeps a sign that can put an index below 0
+     - ``make equiv-reading-cases``: the unpark search of commit d36368f^
 
 The simulations use the kit's cell models without their specify blocks. The
 kit models RVT cells only, so ``tests/gates/cell_models.tcl`` repeats them
@@ -390,10 +397,29 @@ Equivalence
 ``make equiv`` proves the netlist equal to the RTL with ``scan_en`` held at
 0, ``scan_out`` removed from both designs and both clocks listed. Glitches on
 clocks and resets, and the crossings between ``clk`` and ``tck``, are not
-checked by it. Synthesis keeps its inner stages in
-``build/tinian_ptw/stages`` to guide the proof. Only a proof passes: a
-difference, a run out of time (30 minutes by default, ``EQUIV_BUDGET``) or
-no answer fails the target. The commands are in ``tools/equivalence.mk``.
+checked by it. The reference netlist comes from the synthesis tool's own
+reader, and synthesis keeps its inner stages in ``build/tinian_ptw/stages``
+to guide the proof. Only a proof passes: a difference, a run out of time (30
+minutes by default, ``EQUIV_BUDGET``) or no answer fails the target. The
+commands are in ``tools/equivalence.mk``.
+
+``make equiv-slang`` runs the same proof against a reference that Yosys
+writes with its slang reader (``tests/equiv/reference.tcl``), so that a
+misreading by either front end shows as a difference. The script keeps the
+clock gate cell and the macros as black boxes, and maps every array to one
+register a word under its RTL name, because the proof pairs the registers of
+this reference with the netlist's by name. Its results are in
+``build/tinian_ptw/equiv-slang``.
+
+Both references hold x where the RTL reads past the end of an array, and
+the proof takes such an x as any value, because the 6-bit slot indices can
+read past the walk slots. A netlist may therefore resolve such a read in any
+way, and neither proof can see it when the RTL simulator resolves it
+otherwise. ``make equiv-reading`` reads the RTL with the synthesis reader and
+fails on its warning for a size cast that keeps the sign of its operand,
+which is how the unpark search below went wrong. Its case applies
+``tests/cases/equiv/unpark_cast.patch`` to a copy of ``rtl/``. The messages
+involved are listed in ``tools/README.rst``.
 
 BIST on the netlists
 ^^^^^^^^^^^^^^^^^^^^
@@ -440,17 +466,64 @@ takes longer because the proof must find its difference.
      - fails: not equivalent, first at ``mem_req_valid``
      - 165 s
 
+The second reference and the reading check were run on commit cf96ef3,
+against its synthesized netlist and the final netlist of a full flow run on
+the same RTL, and against the RTL of commit d36368f^ with a netlist
+synthesized from it. The times are those of the proof alone. Writing the
+slang reference takes about 6 s more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - equivalence, synthesis reference, synthesized netlist
+     - equivalent
+     - 32 s
+   * - equivalence, slang reference, synthesized netlist
+     - equivalent
+     - 37 s
+   * - equivalence, slang reference, final netlist
+     - equivalent
+     - 32 s
+   * - equivalence, slang reference, request register inverted in the final
+       netlist
+     - fails: not equivalent, first at ``mem_req_valid``
+     - 257 s
+   * - equivalence of the d36368f^ netlist, synthesis reference
+     - equivalent, the fault is not seen
+     - 31 s
+   * - equivalence of the d36368f^ netlist, slang reference
+     - equivalent, the fault is not seen
+     - 26 s
+   * - reading check, RTL
+     - passes
+     - 2 s
+   * - reading check, unpark search of d36368f^
+     - fails: signed size cast in ``ptw_slot_state.sv``, line 148
+     - 3 s
+
 On route-4 (commit 34c460f) the sign-off's gate simulation passed every run,
 BIST and the BIST fault run included, on the synthesized and the final
 netlist from three random starts and from all ones (signoff-3). It is the
-check that found a misreading of the RTL by synthesis, which tied the unpark
-grants of response ports 2 and 3 low (runs/signoff_second.rst).
+check that found the unpark grants of response ports 2 and 3 tied low in the
+synthesized netlist (runs/signoff_second.rst).
 
-The equivalence proof cannot find such a misreading. Its reference netlist
-is written by the same synthesis front end, so it proves the layout's
-netlist equal to synthesis's reading of the RTL, not to the language. The
-RTL bench in Verilator and the gate simulation of the synthesized netlist
-together are what compare the two readings.
+That fault was not a misreading by synthesis. The unpark search of commit
+d36368f^ indexed the request bits with ``2'(int'(unpark_last_q) + offset)``.
+A size cast keeps the signedness of its operand (IEEE 1800-2017, section
+6.24.1), so ports 2 and 3 come out as -2 and -1 and name no bit. Synthesis,
+the slang reader and Icarus Verilog read the index that way, and Verilator,
+which runs the RTL bench, reads it as unsigned. Both proofs pass the netlist
+of that RTL, because their references hold x at the read. The reading check
+now refuses the cast.
+
+The weakness that remains is any other read past the end of an array that
+the RTL simulator resolves differently from the netlist. The reading check
+does not look for these, and the proofs take the x of the reference as any
+value. They are found only by comparing the RTL bench in Verilator with the
+gate simulation of the same runs on the synthesized netlist.
 
 Limits of the bench
 -------------------

@@ -49,8 +49,8 @@ Closed: every target above. Open: the one row of
 architecture decision before the RTL freezes. The locked `cells` limit is the
 ceiling of sign-off's size check, set at twice the level's estimate, and not
 the size target. The target of about 80,000 cells is held by the placed count
-at the chosen `WALK_SLOTS` in the table above. Known weaknesses, among them that the
-equivalence proof takes its reference from the synthesis front end, are in
+at the chosen `WALK_SLOTS` in the table above. Known weaknesses, among them an out-of-range
+read that the RTL simulator and synthesis resolve differently, are in
 [doc/verification.rst](doc/verification.rst). The run records are in
 [runs/](runs/README.rst).
 
@@ -78,14 +78,15 @@ lists it. Other targets:
 | `make power`, `make ir`, `make ir-cases`, `make ir-maps` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15% and the added straps derated, the feeds and straps lists that must fail, and the drop map of each rail into doc/images |
 | `make unit` | the unit tests under `tests/unit` |
 | `make scan-sim`, `make xprop`, `make equiv` | scan shift through every chain of the final netlist, control outputs known after reset in four states on the RTL and the netlist, and equivalence of the netlist with the RTL (`NETLIST=PATH` for another netlist) |
-| `make scan-sim-cases`, `make xprop-cases`, `make equiv-cases` | the damaged inputs under `tests/cases` that these checks must refuse |
+| `make equiv-slang`, `make equiv-reading` | the same proof against a reference that Yosys's slang reader writes, and a check that synthesis reports no sign-keeping size cast in the RTL |
+| `make scan-sim-cases`, `make xprop-cases`, `make equiv-cases`, `make equiv-slang-cases`, `make equiv-reading-cases` | the damaged inputs under `tests/cases` that these checks must refuse |
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
 | `make picture` | the layout picture of the routed design |
 | `make density-picture` | the cell density picture of the placed layout |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
-Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
+Verilator, Yosys with its slang reader, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
 the synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst), which
 also says which tool runs each step. `rumur` (a Debian package) runs the
 protocol models. `build/` holds every result and is never committed.
