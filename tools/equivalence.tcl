@@ -16,10 +16,13 @@ proc fail {text} {
 set channel [open $netlist]
 set text [read $channel]
 close $channel
-set header_end [string first ");" $text]
+if {![regexp -indices {^\s*(?:/\*.*?\*/\s*|//[^\n]*\n\s*)*module\s+([^\s(]+)\s*\(} $text match name]} {
+    fail "no module in $netlist"
+}
+set top [string range $text {*}$name]
+set header_start [expr {[lindex $match 1] + 1}]
+set header_end [string first ");" $text $header_start]
 if {$header_end < 0} { fail "no module header in $netlist" }
-if {![regexp {^\s*module\s+(\S+)\s*\(} $text -> top]} { fail "no module in $netlist" }
-set header_start [expr {[string first "(" $text] + 1}]
 set ports {}
 foreach port [split [string range $text $header_start [expr {$header_end - 1}]] ,] {
     set port [string trim $port]
@@ -44,10 +47,12 @@ set clocks {}
 foreach clock $::env(EQUIV_CLOCKS) { lappend clocks '$clock' }
 set constants {}
 foreach {port value} $::env(EQUIV_CONSTANTS) { lappend constants "$port: $value" }
+set boxes {}
+if {[file exists $folder/in/reference.v.boxes]} { set boxes ", 'in/reference.v.boxes'" }
 set channel [open $folder/job.yaml w]
 puts $channel "input_paths:"
-puts $channel "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-puts $channel "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+puts $channel "  - \['in/reference.v'$boxes\]"
+puts $channel "  - \['in/netlist.v'$boxes\]"
 puts $channel "verilog_design1_top: '$top'"
 puts $channel "verilog_design2_top: '$top'"
 puts $channel "liberty_files: \[[join $libraries {, }]\]"
