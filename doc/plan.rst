@@ -26,11 +26,13 @@ A walk passes through the block in this order:
    directory banks at once and registers the frame of every level that hit.
 #. The walk slot takes the deepest hit and issues a line read for the next
    level on the memory port. A walk has one read outstanding.
-#. The line returns into the slot's entry of the line buffer, or straight to
-   the walk engine when the engine is free.
-#. The walk engine takes one line a cycle, decodes the entry and commits it
-   one cycle later. A non-leaf entry leads to the next read and to a
-   directory install, and a leaf or a fault builds the response.
+#. The line is written from the memory response pins into the slot's entry
+   of the line buffer in the cycle in which it arrives. It is the only path
+   for returned lines.
+#. The walk engine reads one line a cycle from the buffer, oldest first and
+   only in a cycle with no arrival, decodes the entry in the next cycle and
+   commits it one cycle later. A non-leaf entry leads to the next read and
+   to a directory install, and a leaf or a fault builds the response.
 #. The response port sends the response and frees the slot at its handshake.
 
 Beside this path, the invalidation port registers one message a cycle and
@@ -127,10 +129,15 @@ instance                   module               function
 ``u_request_copy``         ptw_request_copy     second page number and context of each slot, read by
                                                 the walk engine and the memory port
 ``u_slot_state``           ptw_slot_state       the three 128x64 macros and their arbitration
-``u_walk``                 ptw_walk             pick, take, decode and commit, installs, responses
-``u_mem_port``             ptw_mem_port         read issue, memory request register, line intake, epoch
-``u_line_buffer``          ptw_line_buffer      the two 64x256 macros, one 64-byte line a slot
-                                                (macro 0 holds line bits 255 to 0)
+``u_walk``                 ptw_walk             take queue, buffer read, decode and commit, installs,
+                                                responses
+``u_mem_port``             ptw_mem_port         read issue (round-robin slow path, one issue in two
+                                                cycles), memory request register, write enable of
+                                                the line buffer, registered arrival and its slot
+                                                checks, epoch
+``u_line_buffer``          ptw_line_buffer      the two 64x256 macros, one 64-byte line a slot,
+                                                written from the pins (macro 0 holds line bits 255
+                                                to 0, entries 0 to 3)
 ``g_rsp[i].u_rsp_port``    ptw_rsp_port (x4)    response queue, output register, configuration answer
                                                 on port 0
 ``u_tap``, ``u_mbist``     ptw_tap, ptw_mbist   IEEE 1149.1 TAP, March C- engine for all 21 macros
@@ -196,9 +203,11 @@ slot flops                                          bits  meaning
 ``held[4:1]``                                       4     bit L set when the level L table frame is stored
 ``read_inflight``, ``need_read``                    2     read state
 ``line_ready``, ``line_error``, ``wait_restart``    3     line state
+``line_gen``                                        1     generation of the slot's line, advanced by
+                                                          each poison and each dropped line
 ``restart_level``                                   3     where a waiting poisoned walk restarts
 response place                                      2     queued, parked or at the port
-total                                               126
+total                                               127
 ==================================================  ====  ================================================
 
 The slot's ``vpn`` and ``ctx`` flops feed its own compare alone. The walk
@@ -224,46 +233,14 @@ LOOKUP                               2               ``wait_restart``, and at re
 WALK, read to issue                  ``level``       restart now
 WALK, read in flight                 ``level``       ``wait_restart`` with restart level R
 WALK, waiting to restart             old ``level``   R becomes the higher of the old and new levels
-WALK, line in the buffer             ``level``       line dropped, restart now
-WALK, line taken, not committed      ``level``       commit squashed, restart now
+WALK, line in the buffer             ``level``       ``line_ready`` cleared, ``line_gen`` advanced,
+                                                     restart now
+WALK, line read or taken             ``level``       not committed yet: ``line_gen`` advanced (read
+                                                     cycle) or the take squashed, so the commit is
+                                                     dropped; restart now
 DONE, queued or parked               0               entry cleared or parked words dropped, restart now
 DONE, at the port                    not compared    nothing, the response is ordered before the message
 ===================================  ==============  =====================================================
-
-The memory port loads its request register, when it is empty or being
-handshaken, from three sources in this order: the commit bypass (the next
-read of a walk whose entry commits now), the resolve bypass (the first read
-after a lookup) and the slow path. A bypass that cannot load sets the slot's
-``need_read``. The slow path picks a ``need_read`` slot in cycle X, reads its
-frame word from the slot-state memories and forms the address in X+1, with a
-one-entry holding register in front of the request register. A slow-path
-read of level L uses the stored word only when ``held[L]`` is set, and
-otherwise the walk reads level 5 with all permissions set. Loading the
-request register sets ``read_inflight``.
-
-Returned lines are registered at the pins, and the 512-bit line register sits
-behind a clock gate that ``mem_rsp_valid`` enables. In the next cycle a line
-of the other epoch, or for a slot with no read in flight, is dropped. A line
-for a slot in ``wait_restart`` is discarded and the slot restarts. Any other
-line goes to the walk engine by the bypass when the engine's take stage is
-free. Otherwise it is written into the line buffer at the slot's address and
-sets ``line_ready``.
-
-The walk engine picks the lowest ``line_ready`` slot in cycle X-1, unless the
-line buffer is written in that cycle, and takes the line in X. In X it
-selects the entry (address bits 5 to 3), decodes it and registers the slot's
-fields. The engine keeps the level and the entry index of each slot's read,
-written when the read loads into the memory request register. They are
-registered with the slot number of the take in X-1, so the entry select in X
-starts from registers. A slot has one read at a time, so the record stays
-valid until its line is taken. It commits in X+1 unless the slot was poisoned in X or X+1. A
-non-leaf commit writes the frame of the next table with the new permissions
-into the slot-state memories, sets the next held bit, issues the next read by
-the commit bypass and, for levels 5 to 2, pushes an install. A leaf or a
-fault builds the response. The response goes into the port's output register
-when the queue is empty and the register free, into the queue otherwise, and
-into the slot rows (parked) when the queue is full, so the engine does not
-stall.
 
 Each response queue has four entries with a valid bit each. A poison clears
 the valid bit of each entry that holds the slot, and the port skips cleared
@@ -274,6 +251,175 @@ is parked, the port asks for an unpark read, and the two words enter the
 queue a cycle later. An unparked response whose slot is poisoned in the read
 cycle or the cycle after is not entered. On port 0 the configuration answer
 goes ahead of the queue.
+
+Read issue
+^^^^^^^^^^
+
+The memory port loads its request register, when it is empty or being
+handshaken and it did not load in the previous cycle, from four sources in
+this order: the holding register of the slow path, the commit bypass (the
+next read of a walk whose entry commits now), the resolve bypass (the first
+read after a lookup) and the slow-path stage. A bypass that cannot load sets
+the slot's ``need_read``. The slow path picks a ``need_read`` slot in cycle
+X, reads its frame word from the slot-state memories and forms the address
+in X+1, with a one-entry holding register in front of the request register.
+A slow-path read of level L uses the stored word only when ``held[L]`` is
+set, and otherwise the walk reads level 5 with all permissions set. Loading
+the request register sets ``read_inflight``.
+
+Issue rule. The request register never loads in the cycle after a load, so
+reads issue (load) at most one in two cycles, and while ``mem_req_ready`` is
+high their handshakes are at least two cycles apart too. With a fixed round
+trip no two lines then arrive in consecutive cycles, and every line is read
+from the buffer in the cycle after its arrival. Back-pressure on the
+request can put two handshakes in consecutive cycles; their lines then
+arrive back to back and the second waits a cycle, which the bound below
+covers, because it counts loads. The sustained workload needs one read in ten cycles and
+the virus one in two, so the rule costs no throughput.
+
+Slow-path order. The slow path picks round-robin: the first ``need_read``
+slot above the slot it picked last, wrapping to the lowest. A slot that
+needs a read is therefore picked after at most ``WALK_SLOTS`` - 1 picks of
+other slots. A stage that cannot load parks in the holding register, which
+loads first at the next chance, and the next pick waits until the stage and
+the register are empty. While ``mem_req_ready`` is high and the slot-state
+memories grant the slow-path read of a held frame (a root read needs none),
+picks are therefore at most 4 cycles apart: the pick, the stage, which a
+bypass may beat, one cycle blocked by the issue rule, and the load from the
+holding register. A slot that sets ``need_read`` and is not poisoned again
+then loads its read within 4 x ``WALK_SLOTS`` cycles. A pick that a poison
+cancels leaves ``need_read`` set and is picked again in the next round.
+
+Line intake
+^^^^^^^^^^^
+
+Every returned line is written from the ``mem_rsp_data`` pins straight into
+both line-buffer macros, at the row of the slot that ``mem_rsp_tag`` names,
+in the cycle in which it arrives. Macro 0 holds entries 0 to 3 (line bits 255
+to 0) and macro 1 entries 4 to 7. There is no register at the data pins. The
+write enable is ``mem_rsp_valid`` with the tag's epoch bit equal to the
+current epoch, so a line of a read from before a core reset is never
+written. The epoch bit is a flop, so the compare is a 2:1 select by the tag
+bit. The data passes only the wrapper's BIST multiplexer, and the write
+enable and the row select pass only the epoch compare, the valid gate, the
+write-or-read select of the row and the fan-out to both macros. The read
+request of the walk engine comes from flops, and a write in the same cycle
+overrides it at the macro inputs.
+
+The write enable, the slot number and the error bit are registered. In the
+next cycle the slot checks act on that registered copy: a line for a slot
+with no read in flight (or for a read that was loaded in the cycle of the
+line, which it cannot answer) is not the slot's line; a line for a slot in
+``wait_restart`` is discarded and the slot restarts; any other line is
+accepted, sets ``line_ready`` and stores its error bit in ``line_error``,
+which stays with the slot until its line commits. The line is already in the
+buffer, so the checks only decide whether it is used.
+
+Memory may send a line for a slot that is not waiting, and the write enable
+cannot see the slot state, so such a line overwrites that slot's row. When
+the slot has an accepted line that has not been read yet (``line_ready``),
+the registered check drops that line as a poison does: ``line_ready``
+clears, ``line_gen`` advances and the walk reads the same level again
+through the slow path. A line already read is not affected, because its read
+data was registered before the write.
+
+BIST keeps its rule. When it is requested, the request and invalidation
+ports stop taking transfers, every admitted walk finishes with its reads and
+answers, and the engine idles the macros and changes the select only once
+the slots and the pending resolve words are empty in 4 consecutive cycles. A walk owns its slot until
+its response handshake, and a line is read, taken and committed before its
+walk can answer, so an empty slot table means that no read is in flight, no
+line waits in the buffer and the take queue and the read stage are empty.
+BIST therefore never meets a line of a read at the pins. A line that memory
+sends for a slot that is not waiting is still written while the select is
+low, and it is ignored while the select is high; the buffer holds no line of
+any walk then, and March C- rewrites every row.
+
+Take order and the read stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each macro is single-ported and an arriving line writes both, so the walk
+engine reads the buffer only in a cycle with no arrival at the pins. A take
+reads only the macro that holds the walk's entry (bit 2 of the entry index),
+so it costs one 256-bit read. The engine keeps the level and the entry index
+of each slot's read, written when the read loads into the memory request
+register; a slot has one read at a time, so the record stays valid until its
+line commits.
+
+Ready lines are taken oldest first through the take queue, a circular
+buffer of ``WALK_SLOTS`` slot numbers in arrival order with a head and a
+tail pointer, and one ``queued`` flop a slot. In each cycle the engine does
+one of these, decided from flops and the write enable at the pins:
+
+* The queue is empty, a line arrived in the last cycle and no line is at the
+  pins: it reads the arriving line's slot at once. The read is valid if the
+  checks of this cycle accept the line.
+* The head slot has ``line_ready`` set and no line is at the pins: it reads
+  the head slot and pops it.
+* The head slot has ``line_ready`` clear (its line was dropped): it pops the
+  head without a read, in any cycle.
+
+An accepted line that is not read at once is pushed at the tail, unless its
+slot still has an entry in the queue; then the line takes that entry's place
+(a slot's line was dropped while it waited and its refetched line returned
+before the entry reached the head). The queue therefore holds at most one
+entry a slot and never overflows.
+
+=====  ========================================================================
+cycle  a line whose read is not delayed (fixed round trip)
+=====  ========================================================================
+t      The line is at the pins and is written into both macros at the row of
+       its slot. Valid (with the epoch compare), slot and error are
+       registered.
+t+1    The slot checks act on the registered copy, and an accepted line sets
+       ``line_ready``. The engine reads the macro that holds the entry at the
+       slot's row, and registers the slot, its read record and its
+       ``line_gen``.
+t+2    The read data is valid. The take selects the entry, compares the
+       registered ``line_gen`` with the slot's (a poison in t+1 advanced it)
+       and ``poison_now`` of t+2, decodes the entry and registers the slot's
+       fields. The read clears ``line_ready``.
+t+3    Commit, unless the take was squashed or ``commit_kill`` (the poison of
+       t+3) drops it. A response may load the output register.
+t+4    ``rsp_valid`` at the pins.
+=====  ========================================================================
+
+A line that waits in the buffer is read in some cycle X > t+1 instead, and
+the take and commit follow in X+1 and X+2. A non-leaf commit writes the
+frame of the next table with the new permissions into the slot-state
+memories, sets the next held bit, issues the next read by the commit bypass
+and, for levels 5 to 2, pushes an install. A leaf or a fault builds the
+response. The response goes into the port's output register when the queue
+is empty and the register free, into the queue otherwise, and into the slot
+rows (parked) when the queue is full, so the engine does not stall.
+
+Bound on a line's wait
+^^^^^^^^^^^^^^^^^^^^^^
+
+Let W be ``WALK_SLOTS``. Assume that memory returns each read once and sends
+no line for a slot that is not waiting. A line L that arrives in cycle t is
+read from the buffer by cycle t + 4W - 2 (198 cycles at W = 50, 254 at
+W = 64), so its commit is at most in t + 4W and its response valid at most
+in t + 4W + 1.
+
+Derivation. In every cycle from t+1 until L is read, either the queue pops
+its head (a read in a cycle without an arrival, or a dropped head in any
+cycle) or a line at the pins blocks the read of a head that is ready. L's
+entry has at most W - 1 entries ahead of it, one a slot. Count the cost of
+each other slot in the window: a slot with a ready line ahead of L has no
+read in flight, so it costs one pop before L and only arrivals of reads that
+it issues later; a slot with a dropped entry ahead of L costs one pop and
+one arrival of its read in flight; a slot without an entry costs at most the
+arrival of its read in flight. Reads in flight are at most W, one a slot,
+so the other slots cost at most 2(W - 1) cycles, L's own read one, and the
+reads issued inside the window one arrival each. The issue rule allows at
+most ceil((w - 1) / 2) of those in a window of w cycles whatever the round
+trips are. So w <= 2W - 1 + ceil((w - 1) / 2), that is
+floor((w + 1) / 2) <= 2W - 1, and w <= 4W - 2. Every line that memory sends
+for a slot that is not waiting adds at most one cycle.
+
+With the fixed round trip of the sustained workload no two lines arrive
+back to back, the queue stays empty and every line is read in t+1.
 
 Invalidation, poison and sweep
 ------------------------------
@@ -365,14 +511,37 @@ is no longer in DONE, and a cancelled stage belongs to a slot with
 Lines, sweep and installs
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A line that returns in the cycle of a matching message or later is not
-installed or used. The reason is the split of the walk engine into take and
-commit stages. A line at the pins in cycle t is taken in t+1 at the earliest
-and could commit only in t+2, after the compare of t+1 has poisoned the walk.
-A line taken in t or t+1 would commit in t+1 or t+2 and is squashed by
-``poison_now``. If take and commit were one stage, a line taken by the bypass
-in t+1 would commit in the cycle of the compare, and the squash would come
-too late.
+A line belongs to its walk's read until it commits, and a poison in any
+cycle from the line's arrival to its commit drops it. With the line at the
+pins in cycle t, read from the buffer in cycle X (X = t+1 unless it waits),
+taken in X+1 and committed in X+2, the poison of each cycle acts as follows:
+
+=================  ==========================================================
+poison in cycle    what drops the line
+=================  ==========================================================
+before t           the read is in flight, so ``wait_restart`` is set and the
+                   registered check in t+1 discards the line
+t                  the same: the line is written, but the check in t+1 finds
+                   ``wait_restart`` and discards it
+t+1 to X-1         the line is accepted or waiting: the poison clears
+                   ``line_ready`` and advances ``line_gen`` (t+1 is also the
+                   check cycle: the poison wins over the acceptance)
+X (read)           ``line_gen`` advances at the end of X, and the take in
+                   X+1 finds it differs from the value registered at the read
+X+1 (take)         ``poison_now`` of the slot squashes the take
+X+2 (commit)       ``commit_kill``, the message compared with the commit's
+                   own fields, squashes the commit, and the poison wins over
+                   the commit in the slot
+=================  ==========================================================
+
+So with a fixed round trip a poison in any of the cycles t to t+3 drops the
+line, that is a message registered at the invalidation port in t-1 to t+2.
+A dropped line sets no held bit, issues no read, pushes no install and
+builds no response. The walk refetches at once, since its read has
+returned, and the line's entry in the take queue, if any, is popped without
+a read when it reaches the head. The generation is one bit, which is enough
+because it is compared one cycle after it is registered. Every poison of a
+slot advances it, whatever the slot holds.
 
 A message whose mask names any of levels 2 to 5 starts a sweep in cycle t+1.
 The sweep writes all four ways of one set in each bank every cycle and takes
@@ -514,8 +683,8 @@ placement order, and ``scan_in`` and ``scan_out`` are on the south edge. TAP
 flops run on ``tck`` with ``trst_n`` and are not scanned. No chain ends on
 the first stage of a synchronizer. Shift runs at 100 MHz.
 
-Wide registers with one enable (slot request fields, the 512-bit line
-register, queue entries and configuration registers) use ``ptw_clock_gate``.
+Wide registers with one enable (slot request fields, queue entries and
+configuration registers) use ``ptw_clock_gate``.
 Its test enable is ``scan_en``, so each gated register shifts.
 
 Sizes and margins
@@ -538,15 +707,21 @@ from                             to                                             
 ===============================  =============================================  ======
 request handshake (cycle 0)      read handshake (cycle 5)                       5
 read handshake                   line at the pins (cycle 505)                   500
-line at the pins                 response valid (cycle 508), through intake,    3
-                                 take and commit
-response handshake (cycle 508)   next request handshake in the slot (509)       1
-total                            against 512 for 64 slots at 8 cycles a walk    509
+line at the pins                 response valid (cycle 509): written into the   4
+                                 buffer at the pins, read, taken, committed
+response handshake (cycle 509)   next request handshake in the slot (510)       1
+total                            against 512 for 64 slots at 8 cycles a walk    510
 ===============================  =============================================  ======
 
-The next request is granted in cycle 508, because the free count includes
-the slot whose response is handshaken in that cycle. With the 50 slots of this
-build the block completes one walk every 509 / 50 = 10.2 cycles. The limit is the product of the walk
+The next request is granted in cycle 509, because the free count includes
+the slot whose response is handshaken in that cycle. The first full pass,
+with a bypass from a register at the pins, measured 509 cycles; the read of
+the line buffer adds one cycle, so the planned occupancy is 510. The issue
+rule (one read in two cycles) spaces the reads of the slots admitted one a
+cycle after reset in the first turn only, and it costs no cycle of the turn,
+because a slot's line still arrives at least two cycles after the line of
+the slot before it and is read in the next cycle. With the 50 slots of this
+build the block completes one walk every 510 / 50 = 10.2 cycles. The limit is the product of the walk
 interval and ``WALK_SLOTS``, at most 512, so it scales with the slots. The
 testbench prints ``FIGURE walk_interval`` and ``FIGURE walk_slots``. It
 measures the interval over whole turns of the slots, from one completion to
@@ -583,8 +758,15 @@ path                         budget (ps)             what it carries
 ===========================  ======================  =========================================================
 request in, response out     952 - 380 - 30 = 542    pins to port registers, output registers and reset
                                                      gating to pins
-memory in and out            952 - 475 - 30 = 447    includes ``mem_rsp_valid`` to the enable of the line
-                                                     register's clock gate
+memory in and out            952 - 475 - 30 = 447    pins to the registered valid, tag and error, and the
+                                                     write enable at the pins to the take queue of the
+                                                     walk engine
+pins to line-buffer macros   952 - 475 - 30 - 55     ``mem_rsp_data`` through the wrapper's BIST mux to
+                             = 392, less a clock     ``wd_in``; ``mem_rsp_valid`` and the tag's epoch bit
+                             advance of at most      through the epoch select and the valid gate to
+                             30 = 362                ``we_in`` and ``ce_in`` of both macros; the tag's
+                                                     slot bits through the row select to ``addr_in``. About
+                                                     120 um of wire with one buffer level
 invalidation in, inv_ready   952 - 430 - 30 = 492    includes the mask decode on the way into the register
 lookup cycle 1               952 - 30 - 55 = 867     port select, set index (three XOR levels), and about
                                                      400 um of wire from a slice 0 register by way of the
@@ -608,6 +790,20 @@ bit a slot each) are the only signals of the compare that leave the fence,
 and beyond it they reach only flags, which act in the next cycle (see Late
 clears). The port budgets count from the mean clock arrival, at which the
 clock tree aims the port registers (see Clocking).
+
+The pins-to-macro path has no register at the pins, so its budget is the
+input budget of the memory port less the macro setup with its 10% derate,
+about 390 ps, less the clock advance of the two line-buffer macros. Their
+clock pins are placed at or up to 30 ps ahead of the mean arrival, inside
+the 47.6 ps that sign-off allows registers on port paths, so that hold at FF
+with a 0 ps minimum input delay is met by the wire and not by delay cells on
+512 data bits. That leaves about 360 ps for a wire of at most 120 um with
+one buffer level and the wrapper's multiplexer. The write enable and the row
+select are the paths to watch: the enable passes the epoch select (a 2:1
+select of two flops by the tag's epoch bit) and the valid gate, and the row
+passes an AND-OR with the engine's read row, each then fanned out to both
+macros. The engine's read request and read row come from flops, so no pin
+reaches them.
 
 Floorplan
 ---------
@@ -1080,8 +1276,9 @@ before the slot and walk RTL is written. A message model checks that no
 state receives a message it does not expect, that no response or installed
 word is older than the messages before it, that permissions come from one
 version of each entry on the path, and that no walk deadlocks. A pipeline
-model follows the lookup, take and commit stages cycle by cycle with the
-tables and only the bypasses stated here. Four of the rules under
+model follows the lookup, buffer read, take and commit stages cycle by cycle
+with the tables, the take queue, the line generation and only the bypasses
+stated here. Four of the rules under
 Invalidation, poison and sweep carry most of the safety: the higher restart
 level, the drop of held frames at each match, the valid bits of the queue
 entries and the permissions stored with each frame. The message model keeps

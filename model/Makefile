@@ -5,16 +5,22 @@
 
 OUT      ?= ../build/model
 RUMUR    ?= rumur
-TIMEOUT  ?= 300
+TIMEOUT  ?= 900
 # Fixed, so that a caller's CC or CFLAGS cannot change them (no -march=native).
 MODEL_CC     := cc
 MODEL_CFLAGS := -O2 -mcx16 -pthread
 # The models end in a drained state; pipeline.m keeps its drained state
 # moving, so the stuttering check finds a cycle model that stops by itself.
-RFLAGS_messages := --deadlock-detection stuck
-RFLAGS_pipeline := --deadlock-detection stuttering
+# Verifier threads (rumur's default is one a core)
+THREADS  ?= 4
+RFLAGS_messages := --deadlock-detection stuck --threads $(THREADS)
+RFLAGS_pipeline := --deadlock-detection stuttering --threads $(THREADS)
 
-MODELS := messages pipeline
+RFLAGS_pipeline-strays := $(RFLAGS_pipeline)
+
+# pipeline-strays is pipeline.m with a stray line (a line for a slot that is
+# not waiting) and without the liveness check, which takes too long there.
+MODELS := messages pipeline pipeline-strays
 
 .PHONY: all run mutants clean $(MODELS:%=run-%)
 .SECONDARY:
@@ -26,6 +32,13 @@ run: $(MODELS:%=run-%)
 $(OUT)/%.c: %.m | $(OUT)
 	@echo "== rumur $<"
 	$(RUMUR) $(RFLAGS_$*) $< -o $@
+
+$(OUT)/pipeline-strays.m: pipeline.m | $(OUT)
+	sed -e 's/^\(  NSTRAY *: *\)[0-9]*;/\11;/' -e 's/^\(  CHECK_DRAIN *: *\)[a-z]*;/\1false;/' $< > $@
+
+$(OUT)/pipeline-strays.c: $(OUT)/pipeline-strays.m
+	@echo "== rumur $<"
+	$(RUMUR) $(RFLAGS_pipeline-strays) $< -o $@
 
 $(OUT)/%: $(OUT)/%.c
 	@echo "== cc $@"
@@ -69,7 +82,9 @@ MUTANTS := \
   pipeline:max:pass:RULE_RESTART_MAX=false \
   pipeline:late-drop:pass:RULE_DROP_AT_POISON=false \
   pipeline:lookup-level2:fail:RULE_LOOKUP_LEVEL2=false \
-  pipeline:squash-taken:fail:RULE_SQUASH_TAKEN=false
+  pipeline:squash-taken:fail:RULE_SQUASH_TAKEN=false \
+  pipeline:no-generation:fail:RULE_GEN=false \
+  pipeline:no-stray-drop:fail:RULE_STRAY_DROP=false,NSTRAY=1,CHECK_DRAIN=false
 
 mutants: | $(OUT)
 	@mkdir -p $(OUT)/mutants; bad=0; \

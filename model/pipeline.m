@@ -6,11 +6,21 @@
 -- which the ruleset chooses.  Software changes memory between cycles.
 --
 -- Registers: request port register, lookup stages 2 and 3, slot table (two
--- slots), read request per slot, memory request register, reads at memory,
--- memory response input register, line buffer with ready bits, take stage,
--- commit stage, install queue (four entries), directory (one word for each
--- of levels 2 and 3), sweep counter, invalidation register, response queue
--- (one entry with a valid bit), output register.
+-- slots), read request per slot, memory request register (one issue in two
+-- cycles), reads at memory, the line buffer (written from the pins in the
+-- arrival cycle, one row a slot), the registered arrival (valid and slot,
+-- checked in the next cycle), the ready bits, the line generation bit of each
+-- slot, the take queue (slot numbers in arrival order), the buffer read
+-- stage, the take stage, the commit stage, install queue (four entries),
+-- directory (one word for each of levels 2 and 3), sweep counter,
+-- invalidation register, response queue (one entry with a valid bit),
+-- output register.
+--
+-- Memory returns a line in any cycle after its read handshake, so lines may
+-- arrive back to back and wait in the buffer.  It may also send up to NSTRAY
+-- lines for slots that are not waiting (interface: such a line is dropped);
+-- the write enable cannot see the slot state, so a stray line overwrites the
+-- slot's row.
 --
 -- Size: 2 slots, 1 port, 1 context, 2 pages, 3 levels (level 3 stands for
 -- the root level 5, level 2 for the lowest directory level, level 1 for the
@@ -39,6 +49,10 @@ const
   RULE_PERM           : 0;     -- 0 restore with the held frame, 1 keep, 2 clear
   RULE_LOOKUP_LEVEL2  : true;  -- a walk in lookup counts as having passed 3..2
   RULE_SQUASH_TAKEN   : true;  -- a line taken in the compare cycle is squashed at commit
+  RULE_GEN            : true;  -- the take compares the line generation registered at the read
+  RULE_STRAY_DROP     : true;  -- a stray line drops the waiting line of its slot
+  NSTRAY              : 0;     -- stray lines in one run (make model-strays sets 1)
+  CHECK_DRAIN         : true;  -- check that the block can drain (false in pipeline-strays)
 
 type
   SlotId : 0..NSLOT-1;
@@ -71,18 +85,33 @@ type
     held : array [FLvl] of boolean;
     fv   : array [FLvl] of Vec;   -- ghost: path of each held frame
     pacc : PVec;                  -- ghost: accumulated permissions
-    bv   : boolean;               -- line buffer ready bit
-    blvl : Lvl;
+    bv   : boolean;               -- ready bit: an accepted line waits in the buffer
+    lg   : boolean;               -- line generation: toggles at each poison and dropped line
+    blvl : Lvl;                   -- line buffer row (the line at the slot's row)
     bvec : Vec;
+    bjunk: boolean;               -- the row holds a stray line
+    bgz  : boolean;               -- ghost: the walk was poisoned since the row's line arrived
     lvec : Vec;                   -- ghost: path of the response
   end;
 
+  -- Registered arrival: valid, slot, and what the checks find
+  ArrReg : record
+    v     : boolean;
+    s     : SlotId;
+    stray : boolean;              -- the slot was not waiting for a line
+    dead  : boolean;              -- the slot waits to discard its line (wait_restart)
+  end;
+
+  -- Buffer read, take and commit stages
   LineReg : record
     v    : boolean;
     s    : SlotId;
     lvl  : Lvl;
     vec  : Vec;
-    dead : boolean;
+    junk : boolean;
+    gz   : boolean;               -- ghost: poisoned since arrival
+    lg   : boolean;               -- generation registered at the read
+    dead : boolean;               -- take squashed
   end;
 
 var
@@ -97,8 +126,13 @@ var
   lrw  : array [DLvl] of Vec;
   mrv  : boolean;                 -- memory request register
   mrs  : SlotId;
-  rin  : LineReg;                 -- memory response input register
+  rin  : ArrReg;                  -- registered arrival
+  rd   : LineReg;                 -- buffer read stage (taken next cycle)
   tk   : LineReg;                 -- take stage register (committed next cycle)
+  tq   : array [0..NSLOT-1] of SlotId;   -- take queue, head at 0
+  tqn  : 0..NSLOT;
+  lastld : boolean;               -- the memory request register loaded in the last cycle
+  nstray : 0..NSTRAY;
   dirv : array [DLvl] of boolean;
   dirw : array [DLvl] of Vec;
   iql  : array [0..IQCAP-1] of DLvl;
@@ -169,6 +203,7 @@ end;
 function Drained() : boolean;
 begin
   return nreq = NREQ & nchg = NCHG & swn = 0 & !invv & sw = 0 & iqn = 0 & !rqv & !prv &
+         !rin.v & !rd.v & !tk.v & tqn = 0 &
          (forall s : SlotId do slot[s].st = S_FREE end);
 end;
 
@@ -185,18 +220,52 @@ end;
 function MemOk(mr : SCount) : boolean;
 begin
   if mr = NSLOT then return true; end;
-  return slot[mr].rs = R_MEM;
+  -- a stray line goes to a walk past its lookup, the only slots whose row
+  -- can hold a line (a stray for another slot only writes a row that is
+  -- written again before any read)
+  return slot[mr].rs = R_MEM | (nstray < NSTRAY & slot[mr].st = S_WALK);
+end;
+
+function Queued(s : SlotId) : boolean;
+begin
+  for i : 0..NSLOT-1 do
+    if i < tqn then
+      if tq[i] = s then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 procedure FreeSlot(s : SlotId);
 var g : boolean;
+var l : boolean;
 begin
   g := slot[s].gen;
+  l := slot[s].lg;
   undefine slot[s];
   slot[s].st := S_FREE;
   slot[s].gen := g;
+  slot[s].lg := l;
   slot[s].rs := R_NONE;
   slot[s].bv := false;
+end;
+
+-- Read the buffer row of slot s into the read stage
+procedure ReadRow(s : SlotId; v : boolean; g : boolean);
+begin
+  undefine rd;
+  rd.v := v;
+  if v then
+    rd.s := s;
+    rd.junk := slot[s].bjunk;
+    rd.gz := slot[s].bgz;
+    rd.lg := g;
+    if !rd.junk then
+      rd.lvl := slot[s].blvl;
+      rd.vec := slot[s].bvec;
+    end;
+    rd.dead := false;
+  end;
 end;
 
 -- Load the output register from slot s (queue head or commit).
@@ -231,7 +300,14 @@ begin
     slot[s].gen := false;
     slot[s].rs := R_NONE;
     slot[s].bv := false;
+    slot[s].lg := false;
+    slot[s].bjunk := false;
+    slot[s].bgz := false;
   end;
+  undefine rd; rd.v := false;
+  undefine tq; tqn := 0;
+  lastld := false;
+  nstray := 0;
   rqv := false; undefine rqp;
   rdy := true;
   prv := false; undefine prp; undefine prz;
@@ -285,8 +361,13 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
   var r : Lvl;
   var swon : boolean;                  -- sweep active in this cycle
   var swstart : boolean;
-  var oin : LineReg;
+  var oin : ArrReg;
+  var ord : LineReg;
   var otk : LineReg;
+  var direct : boolean;
+  var pop : boolean;
+  var use : boolean;
+  var olastld : boolean;
   var omrv : boolean;
   var omrs : SlotId;
   var oprv : boolean;
@@ -297,7 +378,6 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
   var olrh : array [DLvl] of boolean;
   var olrw : array [DLvl] of Vec;
   var ooutv : boolean;
-  var otook : boolean;                 -- take stage took a line from the buffer
   var pick : 0..NSLOT;
   var outfree : boolean;
   var loaded : boolean;
@@ -314,7 +394,9 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
     -- keep the registers of the start of the cycle
     o := slot;
     oin := rin;
+    ord := rd;
     otk := tk;
+    olastld := lastld;
     omrv := mrv;
     if mrv then omrs := mrs; else undefine omrs; end;
     oprv := prv;
@@ -352,6 +434,10 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
     for s : SlotId do
       if p[s] then
         alias w : slot[s] do
+          -- every poison advances the line generation, and the line in the
+          -- slot's row (if any) is now stale (ghost)
+          w.lg := !w.lg;
+          w.bgz := true;
           r := h;
           if o[s].pz then
             cover "second message before the restart" true;
@@ -373,11 +459,8 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
             cover "poison with a read in flight" true;
           elsif o[s].st = S_WALK | o[s].st = S_RSP | o[s].st = S_PARK then
             -- refetch at once; drop a ready line and any response
-            -- (a buffered line is never present: the take stage is free in
-            -- every cycle, so each line is taken by the bypass)
+            if o[s].bv then cover "poison drops a line that waits in the buffer" true; end;
             w.bv := false;
-            undefine w.blvl;
-            undefine w.bvec;
             undefine w.lvec;
             w.rs := R_REQ;
             undefine w.rlvl;
@@ -442,7 +525,11 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
       alias w : slot[otk.s] do
         if otk.dead then
           cover "commit squashes a line" true;
-        else
+        elsif !p[otk.s] then
+          if otk.junk then error "a line written for another read is committed"; end;
+          if otk.gz then error "a stale line is committed (its walk was poisoned after the line arrived)"; end;
+        end;
+        if !otk.dead & !otk.junk then
           -- an install is pushed unless a sweep is active or starts now
           if otk.lvl >= 2 then
             if !swon & iqn < IQCAP then
@@ -482,76 +569,149 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
     end;
 
     ---------------------------------------------------------------
-    -- Take stage: one ready line from the buffer, or the registered line
-    -- by the bypass when the buffer has none.
+    -- Take stage: the line read from the buffer in the last cycle.  It is
+    -- squashed when the slot's generation moved since the read (a poison
+    -- or a dropped line in the read cycle) or the slot is poisoned now.
     undefine tk;
-    tk.v := false;
-    otook := false;
-    pick := NSLOT;
-    for s : SlotId do
-      if o[s].bv & pick = NSLOT then pick := s; end;
-    end;
-    if pick != NSLOT then
-      tk.v := true;
-      tk.s := pick;
-      tk.lvl := o[pick].blvl;
-      tk.vec := o[pick].bvec;
-      tk.dead := p[pick];
-      if !p[pick] then
-        slot[pick].bv := false;
-        undefine slot[pick].blvl;
-        undefine slot[pick].bvec;
+    tk.v := ord.v;
+    if ord.v then
+      tk := ord;
+      tk.dead := false;
+      if RULE_GEN & ord.lg != o[ord.s].lg then
+        cover "take squashed by the generation" true;
+        tk.dead := true;
       end;
-      otook := true;
+      if RULE_SQUASH_TAKEN & p[ord.s] then
+        cover "take squashed by a poison in the take cycle" true;
+        tk.dead := true;
+      end;
+      -- the registered read clears the ready bit
+      slot[ord.s].bv := false;
     end;
+
+    ---------------------------------------------------------------
+    -- Registered arrival: the slot checks act on the copy of the last cycle.
+    use := false;
     if oin.v then
-      if oin.dead then
-        -- the line of a poisoned read: discard it and refetch
-        cover "line of a poisoned walk discarded" true;
-        alias w : slot[oin.s] do
+      alias w : slot[oin.s] do
+        if oin.stray then
+          -- not the slot's line: it has overwritten the row
+          if o[oin.s].bv & !p[oin.s] & RULE_STRAY_DROP then
+            w.bv := false;
+            w.lg := !w.lg;
+            w.rs := R_REQ;         -- read the same level again
+          end;
+        elsif oin.dead then
+          -- the line of a poisoned read: discard it and refetch
+          cover "line of a poisoned walk discarded" true;
           if !w.wt then error "discarded line for a slot that does not wait for it"; end;
           if w.rs = R_MREG | w.rs = R_MEM then error "discarded line while the walk has another read in flight"; end;
           w.wt := false;
           w.rs := R_REQ;
           undefine w.rlvl;
           undefine w.rvec;
-        endalias;
-      elsif !otook then
-        cover "bypass takes the registered line" true;
-        if p[oin.s] then cover "bypass take in the compare cycle" true; end;
-        tk.v := true;
-        tk.s := oin.s;
-        tk.lvl := oin.lvl;
-        tk.vec := oin.vec;
-        tk.dead := p[oin.s];
-      elsif !p[oin.s] then
-        if slot[oin.s].bv then error "line buffer entry written twice"; end;
-        slot[oin.s].bv := true;
-        slot[oin.s].blvl := oin.lvl;
-        slot[oin.s].bvec := oin.vec;
-      end;
+        else
+          use := true;
+          if p[oin.s] then
+            cover "poison in the check cycle wins over the acceptance" true;
+          else
+            if o[oin.s].bv then error "accepted a line while the slot has a line waiting"; end;
+            w.bv := true;
+          end;
+        end;
+      endalias;
     end;
-    if !RULE_SQUASH_TAKEN & tk.v then
-      -- the poison of the take cycle does not reach the commit
-      tk.dead := false;
+
+    -- Take queue and buffer read: only in a cycle with no line at the pins.
+    -- Empty queue: read the arriving line at once.  Ready head: read and pop
+    -- it.  Head whose line was dropped: pop it without a read, in any cycle.
+    direct := false;
+    pop := false;
+    undefine rd;
+    rd.v := false;
+    if tqn = 0 then
+      if oin.v & mr = NSLOT then
+        direct := true;
+        ReadRow(oin.s, use, o[oin.s].lg);
+      elsif use & mr != NSLOT then
+        cover "a line at the pins delays the read of the line before it" true;
+      end;
+    elsif o[tq[0]].bv then
+      if mr = NSLOT then
+        cover "a line that waited is read" true;
+        ReadRow(tq[0], true, o[tq[0]].lg);
+        pop := true;
+      end;
+    else
+      cover "dropped head popped" true;
+      pop := true;
+    end;
+    if pop then
+      for i : 0..NSLOT-2 do
+        if i + 1 < tqn then tq[i] := tq[i+1]; end;
+      end;
+      undefine tq[tqn-1];
+      tqn := tqn - 1;
+    end;
+    if use & !direct then
+      -- (a refetched line that finds its slot's dropped entry still queued
+      -- takes that entry; it needs a head blocked for several cycles, which
+      -- two slots cannot produce, so the unit test of the engine covers it)
+      if !Queued(oin.s) then
+        if tqn = NSLOT then error "take queue overflow"; end;
+        tq[tqn] := oin.s;
+        tqn := tqn + 1;
+      end;
     end;
 
     ---------------------------------------------------------------
-    -- Memory: the line at the pins enters the input register.
+    -- Memory: the line at the pins is written into the slot's row, and
+    -- valid and slot are registered.
     undefine rin;
     rin.v := false;
     if mr != NSLOT then
       alias w : slot[mr] do
         rin.v := true;
         rin.s := mr;
-        rin.lvl := w.rlvl;
-        rin.vec := w.rvec;
-        rin.dead := w.wt;      -- includes a poison in this cycle
-        w.rs := R_NONE;
-        undefine w.rlvl;
-        undefine w.rvec;
+        if o[mr].rs = R_MEM then
+          rin.stray := false;
+          rin.dead := w.wt;      -- includes a poison in this cycle
+          w.bjunk := false;
+          w.bgz := p[mr];
+          w.blvl := w.rlvl;
+          w.bvec := w.rvec;
+          w.rs := R_NONE;
+          undefine w.rlvl;
+          undefine w.rvec;
+        else
+          nstray := nstray + 1;
+          rin.stray := true;
+          rin.dead := false;
+          w.bjunk := true;
+          w.bgz := false;
+          undefine w.blvl;
+          undefine w.bvec;
+        end;
       endalias;
     end;
+
+    -- Keep the state small: a row that no stage will read again, and a
+    -- generation bit that no read stage holds, are forgotten.  A row is
+    -- read only while its ready bit is set or in the cycle after its line
+    -- arrived, and only the equality of a generation with the registered
+    -- copy matters.
+    for s : SlotId do
+      if !slot[s].bv & !(rin.v & rin.s = s & !rin.stray) then
+        undefine slot[s].blvl;
+        undefine slot[s].bvec;
+        slot[s].bjunk := false;
+        slot[s].bgz := false;
+      end;
+      if !(rd.v & rd.s = s) then
+        slot[s].lg := false;
+      end;
+    end;
+
     -- Memory request register: the read of the last cycle is handshaken.
     if omrv then
       slot[omrs].rs := R_MEM;
@@ -559,10 +719,14 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
     mrv := false;
     undefine mrs;
     -- Issue arbiter: the lowest slot with a read request that is not being
-    -- poisoned in this cycle.  The entry is read from memory now.
+    -- poisoned in this cycle, never in the cycle after a load (one issue in
+    -- two cycles).  The entry is read from memory now.
     pick := NSLOT;
-    for s : SlotId do
-      if o[s].rs = R_REQ & !p[s] & pick = NSLOT & o[s].st = S_WALK then pick := s; end;
+    lastld := false;
+    if !olastld then
+      for s : SlotId do
+        if o[s].rs = R_REQ & !p[s] & pick = NSLOT & o[s].st = S_WALK then pick := s; end;
+      end;
     end;
     if pick != NSLOT then
       alias w : slot[pick] do
@@ -591,6 +755,7 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
         w.rs := R_MREG;
         mrv := true;
         mrs := pick;
+        lastld := true;
       endalias;
     end;
 
@@ -727,6 +892,6 @@ ruleset rq : 0..NPAGE; mr : 0..NSLOT; rr : boolean; iv : boolean do
 end;
 
 liveness "every walk can finish and the block can drain"
-  Drained();
+  !CHECK_DRAIN | Drained();
 
 cover "response valid after two changes" outv & nchg = NCHG & swn = 0 & !invv;

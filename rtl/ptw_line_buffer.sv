@@ -6,11 +6,13 @@ module ptw_line_buffer
   input  logic                 clk,
   input  logic                 rst,
 
+  // Straight from the memory response pins and the epoch compare
   input  logic                 write_valid,
   input  logic [SLOT_BITS-1:0] write_slot,
   input  logic [LINE_BITS-1:0] write_line,
 
-  input  logic                 read_valid,
+  // From flops of the walk engine, one bit a macro
+  input  logic [1:0]           read_request,
   input  logic [SLOT_BITS-1:0] read_slot,
   output logic [LINE_BITS-1:0] read_line,
 
@@ -27,19 +29,23 @@ module ptw_line_buffer
 
   localparam int HALF_BITS = LINE_BITS / 2;
 
-  logic                 access;
   logic [SLOT_BITS-1:0] address;
+  logic [1:0]           enable;
 
-  // Share one port between intake writes and engine reads
-  assign access = write_valid || read_valid;
-  assign address = write_valid ? write_slot : read_slot;
+  // Write both macros from the pins, and read one macro in another cycle
+  // An arriving line writes both single-port macros, so a write overrides a
+  // read request at the macro inputs; the engine does not read in that cycle.
+  // The row is an AND-OR, so the pins pass one gate to the address.
+  assign address = ({SLOT_BITS{write_valid}} & write_slot) | ({SLOT_BITS{!write_valid}} & read_slot);
 
-  // Place line bits 255:0 in macro 0
+  // Place line bits 255:0 (entries 0 to 3) in macro 0, bits 511:256 in macro 1
   for (genvar i = 0; i < 2; i++) begin : g_sram
+    assign enable[i] = write_valid || read_request[i];
+
     ptw_sram_64x256 u_sram (
       .clk(clk),
       .rst(rst),
-      .ce(access),
+      .ce(enable[i]),
       .we(write_valid),
       .addr(address),
       .wdata(write_line[i*HALF_BITS +: HALF_BITS]),
@@ -66,9 +72,9 @@ module ptw_line_buffer
     end
   end
 
-  // Check one access per cycle
-  a_one_access: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !(write_valid && read_valid));
+  // Check that a take reads one macro
+  a_one_macro: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(read_request[0] && read_request[1]));
 `endif
 
 endmodule

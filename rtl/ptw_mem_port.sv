@@ -1,4 +1,4 @@
-// Memory read port
+// Memory read port and line intake
 
 module ptw_mem_port
   import ptw_pkg::*;
@@ -15,7 +15,6 @@ module ptw_mem_port
   input  logic                                 mem_rsp_valid,
   input  logic [MEM_TAG_BITS-1:0]              mem_rsp_tag,
   input  logic                                 mem_rsp_error,
-  input  logic [LINE_BITS-1:0]                 mem_rsp_data,
 
   input  logic [FRAME_BITS-1:0]                root_base,
   input  alloc_t                               alloc,
@@ -46,18 +45,15 @@ module ptw_mem_port
   input  logic [41:0]                          commit_read_line,
   input  logic [2:0]                           commit_read_level,
   input  logic [2:0]                           commit_read_entry,
-  input  logic                                 take_busy,
 
-  output logic                                 line_intake_valid,
+  output logic                                 line_write,
+  output logic [SLOT_BITS-1:0]                 line_write_slot,
+  output logic                                 arrival_valid,
   output logic [SLOT_BITS-1:0]                 arrival_slot,
-  output logic                                 line_valid,
-  output logic [SLOT_BITS-1:0]                 line_slot,
-  output logic                                 line_error,
-  output logic [LINE_BITS-1:0]                 line_data,
-  output logic                                 buffer_write,
-
   output logic                                 line_accept,
-  output logic                                 line_bypass,
+  output logic                                 line_use,
+  output logic                                 line_stray,
+  output logic                                 line_error,
   output logic                                 read_load,
   output logic [SLOT_BITS-1:0]                 read_load_slot,
   output logic [2:0]                           read_load_level,
@@ -186,7 +182,9 @@ module ptw_mem_port
   assign resolve_line = {resolve_frame, line_index(delay_vpn_q[2], resolve_level)};
   assign resolve_drop = resolve_match || resolve_wait;
 
-  // Pick a slot that needs a slow-path read
+  // Pick a slot that needs a slow-path read, round-robin
+  // The pick is the first need_read slot above the slot picked last,
+  // wrapping to the lowest, so a slot waits at most WALK_SLOTS - 1 picks.
 
   logic                       stage_valid_q;
   logic                       stage_poison_q;
@@ -204,8 +202,9 @@ module ptw_mem_port
   logic                       pick_pending_here;
   logic                       pick_root;
   logic                       pick_go;
+  logic [WALK_SLOTS-1:0]      pick_mask_q;
 
-  assign pick_onehot = lowest_slot(slot_need_read);
+  assign pick_onehot = next_slot(slot_need_read, pick_mask_q);
   assign pick_any = slot_need_read != '0 && !stage_live && !hold_valid_q;
   assign pick_slot = encode_slot(pick_onehot);
 
@@ -245,6 +244,15 @@ module ptw_mem_port
   assign issue_level = pick_level;
 
   assign pick_go = pick_any && (pick_root || issue_grant);
+
+  // Move the round-robin mask above each pick that goes ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_mask_q <= '0;
+    end else if (pick_go) begin
+      pick_mask_q <= slots_above(pick_onehot);
+    end
+  end
 
   // Form the slow-path address a cycle later
 
@@ -340,23 +348,33 @@ module ptw_mem_port
   logic [2:0]                 load_entry;
   logic                       epoch_q;
 
-  // Choose the commit read first, then the resolve read, then the slow path
-  // The choice ignores the invalidation compare, which only blocks the load.
-  // A chosen read whose walk is poisoned now loads nothing, and its slot
-  // restarts. This keeps the compare off the slot state and the choice.
-  assign loadable = !req_valid_q || mem_req_ready;
-  assign sel_commit = commit_read_valid;
-  assign sel_resolve = !commit_read_valid && resolve.valid;
-  assign sel_hold = !commit_read_valid && !resolve.valid && hold_valid_q;
-  assign sel_stage = !commit_read_valid && !resolve.valid && !hold_valid_q && stage_live;
+  // Choose a parked slow-path read first, then the commit read, then the
+  // resolve read, then the slow-path stage
+  // A slow-path read that lost its first chance waits in the holding
+  // register and goes first at the next, so it waits at most one load. A
+  // bypass that cannot load sets need_read. The choice ignores the
+  // invalidation compare, which only blocks the load. A chosen read whose
+  // walk is poisoned now loads nothing, and its slot restarts. This keeps
+  // the compare off the slot state and the choice.
+  // Issue rule: the register never loads in the cycle after a load, so
+  // reads issue at most one in two cycles. With a fixed round trip and
+  // mem_req_ready high no two lines then arrive back to back, and each is
+  // read in the next cycle.
+  logic                       last_load_q;
+
+  assign loadable = (!req_valid_q || mem_req_ready) && !last_load_q;
+  assign sel_hold = hold_valid_q;
+  assign sel_commit = !hold_valid_q && commit_read_valid;
+  assign sel_resolve = !hold_valid_q && !commit_read_valid && resolve.valid;
+  assign sel_stage = !hold_valid_q && !commit_read_valid && !resolve.valid && stage_live;
 
   always_comb begin
-    if (sel_commit) begin
+    if (sel_hold) begin
+      sel_kill = hold_match;
+    end else if (sel_commit) begin
       sel_kill = commit_kill;
     end else if (sel_resolve) begin
       sel_kill = resolve_match;
-    end else if (sel_hold) begin
-      sel_kill = hold_match;
     end else begin
       sel_kill = stage_match;
     end
@@ -368,7 +386,12 @@ module ptw_mem_port
   assign take_stage = req_load && sel_stage;
 
   always_comb begin
-    if (sel_commit) begin
+    if (sel_hold) begin
+      load_slot = hold_slot_q;
+      load_line = hold_line_q;
+      load_level = hold_level_q;
+      load_entry = line_entry(hold_vpn_q, hold_level_q);
+    end else if (sel_commit) begin
       load_slot = commit_read_slot;
       load_line = commit_read_line;
       load_level = commit_read_level;
@@ -378,11 +401,6 @@ module ptw_mem_port
       load_line = resolve_line;
       load_level = resolve_level;
       load_entry = line_entry(delay_vpn_q[2], resolve_level);
-    end else if (sel_hold) begin
-      load_slot = hold_slot_q;
-      load_line = hold_line_q;
-      load_level = hold_level_q;
-      load_entry = line_entry(hold_vpn_q, hold_level_q);
     end else begin
       load_slot = stage_slot_q;
       load_line = stage_line;
@@ -460,49 +478,40 @@ module ptw_mem_port
   assign mem_req_tag = {epoch_q, req_slot_q};
 
   // Line intake
+  // Every line of the current epoch is written from the pins straight into
+  // both line buffer macros at its slot's row, in its arrival cycle. Only the
+  // write enable and the row leave here for the macros: the epoch compare
+  // and the valid gate. The data pins go to the line buffer directly.
+  assign line_write = mem_rsp_valid && (mem_rsp_tag[SLOT_BITS] == epoch_q);
+  assign line_write_slot = mem_rsp_tag[SLOT_BITS-1:0];
 
-  logic                       rsp_valid_q;
-  logic [MEM_TAG_BITS-1:0]    rsp_tag_q;
-  logic                       rsp_error_q;
-  logic [LINE_BITS-1:0]       rsp_data_q;
-  logic                       rsp_clk;
-  logic [SLOT_BITS-1:0]       rsp_slot;
-  logic                       rsp_accept;
-  logic                       rsp_use;
+  // Register the write enable, the slot and the error bit
+  logic                       arr_valid_q;
+  logic [SLOT_BITS-1:0]       arr_slot_q;
+  logic                       arr_error_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rsp_valid_q <= 1'b0;
+      arr_valid_q <= 1'b0;
     end else begin
-      rsp_valid_q <= mem_rsp_valid;
+      arr_valid_q <= line_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (mem_rsp_valid) begin
-      rsp_tag_q <= mem_rsp_tag;
-      rsp_error_q <= mem_rsp_error;
+      arr_slot_q <= mem_rsp_tag[SLOT_BITS-1:0];
+      arr_error_q <= mem_rsp_error;
     end
-  end
-
-  ptw_clock_gate u_rsp_gate (
-    .clk(clk),
-    .enable(mem_rsp_valid),
-    .test_enable(scan_en),
-    .gated_clk(rsp_clk)
-  );
-
-  always_ff @(posedge rsp_clk) begin
-    rsp_data_q <= mem_rsp_data;
   end
 
   // Remember the read loaded in the last cycle
   // A line that was at the pins in that cycle cannot answer it, because the
-  // read reaches the pins only now. Such a line is dropped as one for a slot
-  // that is not waiting.
-  logic                       last_load_q;
+  // read reaches the pins only now. Such a line is not the slot's line.
   logic [SLOT_BITS-1:0]       last_load_slot_q;
-  logic                       rsp_too_early;
+  logic                       arr_too_early;
+  logic                       arr_in_range;
+  logic                       arr_waiting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -518,30 +527,21 @@ module ptw_mem_port
     end
   end
 
-  assign rsp_slot = rsp_tag_q[SLOT_BITS-1:0];
-  assign rsp_too_early = last_load_q && last_load_slot_q == rsp_slot;
+  // Check the registered arrival against its slot
+  // A line for a slot with a read in flight is accepted, and discarded by
+  // the slots when the walk waits to restart. A line for any other slot is
+  // stray: it has overwritten that slot's row, so the slots drop a line that
+  // waits there.
+  assign arr_too_early = last_load_q && last_load_slot_q == arr_slot_q;
+  assign arr_in_range = int'(arr_slot_q) < WALK_SLOTS;
+  assign arr_waiting = slot_read_inflight[arr_slot_q[INDEX_BITS-1:0]] && !arr_too_early;
 
-  // Drop a line of the old epoch or for a slot that is not waiting
-  assign rsp_accept = rsp_valid_q
-                      && rsp_tag_q[SLOT_BITS] == epoch_q
-                      && int'(rsp_slot) < WALK_SLOTS
-                      && slot_read_inflight[rsp_slot[INDEX_BITS-1:0]]
-                      && !rsp_too_early;
-
-  // Discard the line of a poisoned walk, else pass it to the engine or
-  // write it into the buffer
-  assign rsp_use = rsp_accept && !slot_wait_restart[rsp_slot[INDEX_BITS-1:0]];
-
-  assign line_intake_valid = rsp_valid_q;
-  assign arrival_slot = mem_rsp_tag[SLOT_BITS-1:0];
-  assign line_valid = rsp_use && !take_busy;
-  assign line_slot = rsp_slot;
-  assign line_error = rsp_error_q;
-  assign line_data = rsp_data_q;
-  assign buffer_write = rsp_use && take_busy;
-
-  assign line_accept = rsp_accept;
-  assign line_bypass = line_valid;
+  assign arrival_valid = arr_valid_q;
+  assign arrival_slot = arr_slot_q;
+  assign line_accept = arr_valid_q && arr_in_range && arr_waiting;
+  assign line_use = line_accept && !slot_wait_restart[arr_slot_q[INDEX_BITS-1:0]];
+  assign line_stray = arr_valid_q && arr_in_range && !arr_waiting;
+  assign line_error = arr_error_q;
 
 `ifndef SYNTHESIS
   // Check only after the first core reset, since the state is undefined before it
@@ -572,6 +572,16 @@ module ptw_mem_port
     req_load |-> !poison_now[load_slot[INDEX_BITS-1:0]]);
   a_kill_is_poison: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     read_load && sel_kill |-> poison_now[load_slot[INDEX_BITS-1:0]]);
+
+  // Check the issue rule and the round-robin pick
+  a_no_load_after_load: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    req_load |=> !req_load);
+  a_pick_onehot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    slot_need_read != '0 |-> $onehot(pick_onehot) && (pick_onehot & slot_need_read) != '0);
+
+  // Check that a line is either the slot's line or stray
+  a_accept_or_stray: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(line_accept && line_stray));
 `endif
 
 endmodule

@@ -144,6 +144,33 @@ package ptw_pkg;
     return requests & ~below;
   endfunction
 
+  // Mark the slots above the set bit of a one-hot vector, in log depth
+  function automatic logic [WALK_SLOTS-1:0] slots_above(input logic [WALK_SLOTS-1:0] onehot);
+    logic [WALK_SLOTS-1:0] above;
+    above = onehot << 1;
+    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
+      above = above | (above << span);
+    end
+    return above;
+  endfunction
+
+  // Pick round-robin: the lowest request inside the mask, else the lowest
+  // request. The two searches run as one over a vector of twice the width,
+  // with the masked copy in the low half.
+  function automatic logic [WALK_SLOTS-1:0] next_slot(input logic [WALK_SLOTS-1:0] requests,
+                                                       input logic [WALK_SLOTS-1:0] mask);
+    logic [2*WALK_SLOTS-1:0] both;
+    logic [2*WALK_SLOTS-1:0] below;
+    logic [2*WALK_SLOTS-1:0] first;
+    both = {requests, requests & mask};
+    below = both << 1;
+    for (int span = 1; span < 2 * WALK_SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    first = both & ~below;
+    return first[WALK_SLOTS-1:0] | first[2*WALK_SLOTS-1:WALK_SLOTS];
+  endfunction
+
   // Read one slot's bit through a decoded select
   // The vector arrives late, so it passes one AND and an OR tree.
   function automatic logic select_slot(input logic [WALK_SLOTS-1:0] bits, input logic [SLOT_BITS-1:0] slot);

@@ -14,7 +14,7 @@ module ptw_slots
   input  resolve_t                             resolve,
 
   input  logic                                 line_accept,
-  input  logic                                 line_bypass,
+  input  logic                                 line_stray,
   input  logic [SLOT_BITS-1:0]                 line_slot,
   input  logic                                 line_error,
   input  logic                                 read_load,
@@ -24,8 +24,8 @@ module ptw_slots
   input  logic [2:0]                           issue_done_level,
   input  logic [PERM_BITS-1:0]                 issue_done_perm,
 
-  input  logic                                 pick_valid,
-  input  logic [SLOT_BITS-1:0]                 pick_slot,
+  input  logic                                 take_valid,
+  input  logic [SLOT_BITS-1:0]                 take_slot,
   input  logic                                 commit_valid,
   input  logic [SLOT_BITS-1:0]                 commit_slot,
   input  logic                                 commit_next,
@@ -58,6 +58,7 @@ module ptw_slots
   output logic [WALK_SLOTS-1:0]                slot_wait_restart,
   output logic [WALK_SLOTS-1:0]                slot_line_ready,
   output logic [WALK_SLOTS-1:0]                slot_line_error,
+  output logic [WALK_SLOTS-1:0]                slot_line_gen,
   output logic [WALK_SLOTS-1:0]                slot_parked,
   output logic [WALK_SLOTS-1:0]                slot_done,
   output logic [WALK_SLOTS-1:0][3:0]           slot_held,
@@ -85,7 +86,8 @@ module ptw_slots
   logic [WALK_SLOTS-1:0]      alloc_here;
   logic [WALK_SLOTS-1:0]      resolve_here;
   logic [WALK_SLOTS-1:0]      line_here;
-  logic [WALK_SLOTS-1:0]      pick_here;
+  logic [WALK_SLOTS-1:0]      stray_here;
+  logic [WALK_SLOTS-1:0]      take_here;
   logic [WALK_SLOTS-1:0]      commit_here;
   logic [WALK_SLOTS-1:0]      issue_here;
   logic [WALK_SLOTS-1:0]      load_read_here;
@@ -97,7 +99,8 @@ module ptw_slots
   assign alloc_here = decode_slot(alloc.valid, alloc.slot);
   assign resolve_here = decode_slot(resolve.valid, resolve.slot);
   assign line_here = decode_slot(line_accept, line_slot);
-  assign pick_here = decode_slot(pick_valid, pick_slot);
+  assign stray_here = decode_slot(line_stray, line_slot);
+  assign take_here = decode_slot(take_valid, take_slot);
   assign commit_here = decode_slot(commit_valid, commit_slot);
   assign issue_here = decode_slot(issue_done, issue_done_slot);
   assign load_read_here = decode_slot(read_load, read_load_slot);
@@ -211,6 +214,7 @@ module ptw_slots
     logic                  need_read_q;
     logic                  line_ready_q;
     logic                  line_error_q;
+    logic                  line_gen_q;
     logic                  wait_restart_q;
     logic [2:0]            restart_level_q;
     logic                  parked_q;
@@ -235,6 +239,7 @@ module ptw_slots
     logic [3:0]            held_kept;
     logic [2:0]            restart_level;
     logic                  read_pending;
+    logic                  line_drop;
     message_t              local_message;
 
     assign local_message = message_copy[s / GROUP];
@@ -298,6 +303,11 @@ module ptw_slots
     end
 
     assign read_pending = read_inflight_q && !line_here[s];
+
+    // Drop a waiting line whose row a stray line has overwritten
+    // A line already read is safe, since its data was registered before the
+    // write, and one read in this cycle is squashed by the generation.
+    assign line_drop = stray_here[s] && line_ready_q;
 
     // Merge every event of this cycle
     always_comb begin
@@ -365,21 +375,30 @@ module ptw_slots
           end
         end
 
-        // Take a returning line, or restart on it after a poison
+        // The line read from the buffer in the last cycle is taken now
+        if (take_here[s]) begin
+          line_ready_d = 1'b0;
+        end
+
+        // Accept a returning line, or restart on it after a poison
+        // The line is already in the buffer. Its error bit stays with the
+        // slot until the line commits.
         if (line_here[s]) begin
           read_inflight_d = 1'b0;
           if (wait_restart_q) begin
             level_d = restart_level_q;
             need_read_d = 1'b1;
             wait_restart_d = 1'b0;
-          end else if (!line_bypass) begin
+          end else begin
             line_ready_d = 1'b1;
             line_error_d = line_error;
           end
         end
 
-        if (pick_here[s]) begin
+        // Read the same level again after a stray line overwrote the row
+        if (line_drop) begin
           line_ready_d = 1'b0;
+          need_read_d = 1'b1;
         end
 
         // Step down a level or build the response
@@ -415,6 +434,17 @@ module ptw_slots
         if (free_here[s]) begin
           valid_d = 1'b0;
         end
+      end
+    end
+
+    // Advance the line generation at each poison and each dropped line
+    // The buffer read registers it, and the take compares, so a line read
+    // in the cycle of a poison or a drop is never committed.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        line_gen_q <= 1'b0;
+      end else if (poison || line_drop) begin
+        line_gen_q <= !line_gen_q;
       end
     end
 
@@ -454,6 +484,7 @@ module ptw_slots
     assign slot_wait_restart[s] = wait_restart_q;
     assign slot_line_ready[s] = line_ready_q;
     assign slot_line_error[s] = line_error_q;
+    assign slot_line_gen[s] = line_gen_q;
     assign slot_parked[s] = parked_q;
     assign slot_done[s] = valid_q && phase_q == PHASE_DONE;
     assign slot_held[s] = held_q;
@@ -524,6 +555,8 @@ module ptw_slots
     (at_port & ~slot_done) == '0);
   a_line_for_waiting_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (line_here & ~slot_read_inflight) == '0);
+  a_ready_not_inflight: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    (slot_line_ready & slot_read_inflight) == '0);
 
   // Check that the finished-walk match is the poison of every finished walk
   a_done_match: assert property (@(posedge clk) disable iff (rst || !reset_seen)

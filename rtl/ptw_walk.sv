@@ -11,6 +11,7 @@ module ptw_walk
   input  logic [WALK_SLOTS-1:0]                poison_now,
   input  logic [WALK_SLOTS-1:0]                slot_line_ready,
   input  logic [WALK_SLOTS-1:0]                slot_line_error,
+  input  logic [WALK_SLOTS-1:0]                slot_line_gen,
   input  logic [WALK_SLOTS-1:0][PERM_BITS-1:0] slot_perm,
   input  logic [WALK_SLOTS-1:0][VPN_BITS-1:0]  slot_vpn,
   input  logic [WALK_SLOTS-1:0][CTX_BITS-1:0]  slot_ctx,
@@ -22,16 +23,15 @@ module ptw_walk
   input  logic [2:0]                           read_load_level,
   input  logic [2:0]                           read_load_entry,
 
-  input  logic                                 line_intake_valid,
+  input  logic                                 line_write,
+  input  logic                                 arrival_valid,
   input  logic [SLOT_BITS-1:0]                 arrival_slot,
-  input  logic                                 line_valid,
-  input  logic [SLOT_BITS-1:0]                 line_slot,
-  input  logic                                 line_error,
-  input  logic [LINE_BITS-1:0]                 line_data,
+  input  logic                                 line_use,
+  output logic [1:0]                           buffer_read,
+  output logic [SLOT_BITS-1:0]                 buffer_read_slot,
   input  logic [LINE_BITS-1:0]                 buffer_line,
-  output logic                                 pick_valid,
-  output logic [SLOT_BITS-1:0]                 pick_slot,
-  output logic                                 take_busy,
+  output logic                                 take_valid,
+  output logic [SLOT_BITS-1:0]                 take_slot,
 
   output logic                                 commit_valid,
   output logic [SLOT_BITS-1:0]                 commit_slot,
@@ -67,11 +67,12 @@ module ptw_walk
 );
 
   localparam int INDEX_BITS = $clog2(WALK_SLOTS);
+  localparam int COUNT_BITS = SLOT_BITS + 1;
 
   // Keep the level and entry index of each slot's read
-  // They are written as the read loads and hold until its line is taken,
-  // because a slot has one read at a time. The take registers them beside
-  // its slot, so the entry select does not wait for a slot field read.
+  // They are written as the read loads and hold until its line commits,
+  // because a slot has one read at a time. The buffer read registers them
+  // beside its slot, so the entry select does not wait for a slot field read.
   logic [2:0]            read_level_q [WALK_SLOTS];
   logic [2:0]            read_entry_q [WALK_SLOTS];
 
@@ -84,78 +85,160 @@ module ptw_walk
     end
   end
 
-  // Pick the lowest ready line unless the intake writes the buffer
-  logic                  pick_q;
-  logic                  pick_squash_q;
-  logic [WALK_SLOTS-1:0] pick_onehot;
-  logic                  pick_allowed;
+  // Take queue: the slots of accepted lines in arrival order
+  // A circular buffer of WALK_SLOTS slot numbers with one queued flag a
+  // slot. A slot has at most one entry: a line that returns while its slot's
+  // dropped entry is still queued takes that entry. So the queue never
+  // overflows.
+  logic [SLOT_BITS-1:0]  queue_q [WALK_SLOTS];
+  logic [SLOT_BITS-1:0]  head_q;
+  logic [SLOT_BITS-1:0]  tail_q;
+  logic [COUNT_BITS-1:0] count_q;
+  logic [WALK_SLOTS-1:0] queued_q;
+  logic [WALK_SLOTS-1:0] head_onehot;
+  logic [SLOT_BITS-1:0]  head_slot;
+  logic                  queue_empty;
+  logic                  head_ready;
 
-  assign pick_allowed = !(line_intake_valid && pick_q);
-  assign pick_onehot = lowest_slot(slot_line_ready);
-  assign pick_valid = slot_line_ready != '0 && pick_allowed;
-  assign pick_slot = encode_slot(pick_onehot);
+  always_comb begin
+    head_slot = '0;
+    for (int p = 0; p < WALK_SLOTS; p++) begin
+      head_onehot[p] = head_q == SLOT_BITS'(p);
+      head_slot = head_slot | ({SLOT_BITS{head_onehot[p]}} & queue_q[p]);
+    end
+  end
+
+  assign queue_empty = count_q == '0;
+  assign head_ready = select_slot(slot_line_ready, head_slot);
+
+  // Choose the read of this cycle from flops
+  // The ready head, oldest first, or with an empty queue the line that
+  // arrived in the last cycle. The macro is the one that holds the entry.
+  logic                  read_head;
+  logic                  read_arrival;
+  logic                  read_want;
+  logic [SLOT_BITS-1:0]  read_slot;
+  logic [WALK_SLOTS-1:0] read_onehot;
+  logic [2:0]            read_level;
+  logic [2:0]            read_entry;
+
+  assign read_head = !queue_empty && head_ready;
+  assign read_arrival = queue_empty && arrival_valid;
+  assign read_want = read_head || read_arrival;
+  assign read_slot = queue_empty ? arrival_slot : head_slot;
+
+  always_comb begin
+    read_level = '0;
+    read_entry = '0;
+    for (int s = 0; s < WALK_SLOTS; s++) begin
+      read_onehot[s] = read_slot == SLOT_BITS'(s);
+      read_level = read_level | ({3{read_onehot[s]}} & read_level_q[s]);
+      read_entry = read_entry | ({3{read_onehot[s]}} & read_entry_q[s]);
+    end
+  end
+
+  assign buffer_read[0] = read_want && !read_entry[2];
+  assign buffer_read[1] = read_want && read_entry[2];
+  assign buffer_read_slot = read_slot;
+
+  // Act on the write enable at the pins
+  // A line at the pins writes both macros, so no read happens then. A head
+  // whose line was dropped (ready bit clear) is popped in any cycle.
+  logic                  read_go;
+  logic                  read_direct;
+  logic                  pop;
+  logic                  push;
+  logic                  arrival_queued;
+
+  assign read_go = read_want && !line_write;
+  assign read_direct = read_arrival && !line_write;
+  assign pop = !queue_empty && (!head_ready || !line_write);
+  assign arrival_queued = select_slot(queued_q, arrival_slot)
+                          && !(pop && head_slot == arrival_slot);
+  assign push = line_use && !read_direct && !arrival_queued;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick_q <= 1'b0;
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+      queued_q <= '0;
     end else begin
-      pick_q <= pick_valid;
+      if (pop) begin
+        head_q <= head_q == SLOT_BITS'(WALK_SLOTS - 1) ? '0 : head_q + 1'b1;
+      end
+      if (push) begin
+        tail_q <= tail_q == SLOT_BITS'(WALK_SLOTS - 1) ? '0 : tail_q + 1'b1;
+      end
+      if (push && !pop) begin
+        count_q <= count_q + 1'b1;
+      end else if (pop && !push) begin
+        count_q <= count_q - 1'b1;
+      end
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        if (push && arrival_slot == SLOT_BITS'(s)) begin
+          queued_q[s] <= 1'b1;
+        end else if (pop && head_slot == SLOT_BITS'(s)) begin
+          queued_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < WALK_SLOTS; p++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (push && tail_q == SLOT_BITS'(p)) begin
+        queue_q[p] <= arrival_slot;
+      end
+    end
+  end
+
+  // Buffer read stage: register the slot, its read record and generation
+  // A poison or a dropped line in the read cycle advances the slot's
+  // generation, so the take finds the registered copy stale.
+  logic                  read_valid_q;
+  logic [SLOT_BITS-1:0]  read_slot_q;
+  logic [2:0]            read_level_reg_q;
+  logic [2:0]            read_entry_reg_q;
+  logic                  read_gen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= (read_head && !line_write) || (read_direct && line_use);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      pick_squash_q <= (pick_onehot & poison_now) != '0;
+    if (read_want) begin
+      read_slot_q <= read_slot;
+      read_level_reg_q <= read_level;
+      read_entry_reg_q <= read_entry;
+      read_gen_q <= select_slot(slot_line_gen, read_slot);
     end
   end
 
-  assign take_busy = pick_q;
+  assign take_valid = read_valid_q;
+  assign take_slot = read_slot_q;
 
-  // Read the record of the picked slot
-  logic [2:0]            pick_level;
-  logic [2:0]            pick_entry;
-
-  always_comb begin
-    pick_level = '0;
-    pick_entry = '0;
-    for (int s = 0; s < WALK_SLOTS; s++) begin
-      pick_level = pick_level | ({3{pick_onehot[s]}} & read_level_q[s]);
-      pick_entry = pick_entry | ({3{pick_onehot[s]}} & read_entry_q[s]);
-    end
-  end
-
-  // Register the slot of the next take with its read record
-  // A take is the line picked in this cycle or, if none, the line now at the
-  // memory response pins. Registering the slot here keeps a multiplexer off
-  // the select lines of the slot field reads, which fan out to every slot.
-  logic [SLOT_BITS-1:0]  take_slot_q;
-  logic [2:0]            take_level_q;
-  logic [2:0]            take_entry_q;
-
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      take_slot_q <= pick_slot;
-      take_level_q <= pick_level;
-      take_entry_q <= pick_entry;
-    end else begin
-      take_slot_q <= arrival_slot;
-      take_level_q <= read_level_q[arrival_slot[INDEX_BITS-1:0]];
-      take_entry_q <= read_entry_q[arrival_slot[INDEX_BITS-1:0]];
-    end
-  end
-
-  // Take the picked line from the buffer, or the registered line
-  logic                  take_valid;
-  logic [LINE_BITS-1:0]  take_line;
+  // Take stage: select the entry from the macro that was read
   logic                  take_error;
   logic                  take_squash;
   logic [PTE_BITS-1:0]   take_entry;
 
-  assign take_valid = pick_q || line_valid;
-  assign take_line = pick_q ? buffer_line : line_data;
-  assign take_error = pick_q ? slot_line_error[take_slot_q[INDEX_BITS-1:0]] : line_error;
-  assign take_squash = (pick_q && pick_squash_q) || select_slot(poison_now, take_slot_q);
-  assign take_entry = take_line[take_entry_q * PTE_BITS +: PTE_BITS];
+  always_comb begin
+    take_entry = '0;
+    for (int e = 0; e < 8; e++) begin
+      if (read_entry_reg_q == 3'(e)) begin
+        take_entry = buffer_line[e*PTE_BITS +: PTE_BITS];
+      end
+    end
+  end
+
+  assign take_error = select_slot(slot_line_error, read_slot_q);
+  assign take_squash = (read_gen_q != select_slot(slot_line_gen, read_slot_q))
+                       || select_slot(poison_now, read_slot_q);
 
   // Register the entry and the slot fields for the commit
   logic                  commit_valid_q;
@@ -188,15 +271,15 @@ module ptw_walk
 
   always_ff @(posedge commit_clk) begin
     commit_squash_q <= take_squash;
-    commit_slot_q <= take_slot_q;
+    commit_slot_q <= read_slot_q;
     commit_error_q <= take_error;
     commit_entry_q <= take_entry;
-    commit_vpn_q <= slot_vpn[take_slot_q[INDEX_BITS-1:0]];
-    commit_ctx_q <= slot_ctx[take_slot_q[INDEX_BITS-1:0]];
-    commit_tag_q <= slot_tag[take_slot_q[INDEX_BITS-1:0]];
-    commit_port_q <= slot_port[take_slot_q[INDEX_BITS-1:0]];
-    commit_perm_q <= slot_perm[take_slot_q[INDEX_BITS-1:0]];
-    commit_level_q <= take_level_q;
+    commit_vpn_q <= slot_vpn[read_slot_q[INDEX_BITS-1:0]];
+    commit_ctx_q <= slot_ctx[read_slot_q[INDEX_BITS-1:0]];
+    commit_tag_q <= slot_tag[read_slot_q[INDEX_BITS-1:0]];
+    commit_port_q <= slot_port[read_slot_q[INDEX_BITS-1:0]];
+    commit_perm_q <= slot_perm[read_slot_q[INDEX_BITS-1:0]];
+    commit_level_q <= read_level_reg_q;
   end
 
   // Decode the entry
@@ -383,17 +466,20 @@ module ptw_walk
     end
   end
 
-  a_take_once: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !(pick_q && line_valid));
-  a_take_slot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    line_valid |-> take_slot_q == line_slot);
+  // Check the take queue
+  a_queue_room: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    push |-> count_q < COUNT_BITS'(WALK_SLOTS) || pop);
+  a_queue_count: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    int'(count_q) == $countones(queued_q));
+  a_read_no_write: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    read_valid_q |-> $past(!line_write));
   a_next_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     live && next |-> commit_level_q inside {[3'd2:3'd5]});
 
   // Check the read record against the page number of the slot
   a_take_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    take_valid && !take_squash |-> take_level_q inside {[3'd1:3'd5]}
-      && take_entry_q == slot_vpn[take_slot_q[INDEX_BITS-1:0]][9 * (take_level_q - 3'd1) +: 3]);
+    take_valid && !take_squash |-> read_level_reg_q inside {[3'd1:3'd5]}
+      && read_entry_reg_q == slot_vpn[read_slot_q[INDEX_BITS-1:0]][9 * (read_level_reg_q - 3'd1) +: 3]);
 `endif
 
 endmodule

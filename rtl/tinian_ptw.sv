@@ -391,6 +391,7 @@ module tinian_ptw
   logic [WALK_SLOTS-1:0]                 slot_wait_restart;
   logic [WALK_SLOTS-1:0]                 slot_line_ready;
   logic [WALK_SLOTS-1:0]                 slot_line_error;
+  logic [WALK_SLOTS-1:0]                 slot_line_gen;
   logic [WALK_SLOTS-1:0]                 slot_parked;
   logic [WALK_SLOTS-1:0]                 slot_done;
   logic [WALK_SLOTS-1:0][3:0]            slot_held;
@@ -400,15 +401,17 @@ module tinian_ptw
   logic [WALK_SLOTS-1:0][1:0]            slot_port;
   logic                                  slots_idle;
 
-  logic                                  line_intake_valid;
-  logic                                  line_valid;
-  logic [SLOT_BITS-1:0]                  line_slot;
-  logic                                  line_error;
-  logic [LINE_BITS-1:0]                  line_data;
-  logic                                  buffer_write;
-  logic [LINE_BITS-1:0]                  buffer_line;
+  logic                                  line_write;
+  logic [SLOT_BITS-1:0]                  line_write_slot;
+  logic                                  arrival_valid;
+  logic [SLOT_BITS-1:0]                  arrival_slot;
   logic                                  line_accept;
-  logic                                  line_bypass;
+  logic                                  line_use;
+  logic                                  line_stray;
+  logic                                  line_error;
+  logic [1:0]                            buffer_read;
+  logic [SLOT_BITS-1:0]                  buffer_read_slot;
+  logic [LINE_BITS-1:0]                  buffer_line;
   logic                                  read_load;
   logic [SLOT_BITS-1:0]                  read_load_slot;
   logic [2:0]                            read_load_level;
@@ -418,9 +421,8 @@ module tinian_ptw
   logic [2:0]                            issue_done_level;
   logic [PERM_BITS-1:0]                  issue_done_perm;
 
-  logic                                  pick_valid;
-  logic [SLOT_BITS-1:0]                  pick_slot;
-  logic                                  take_busy;
+  logic                                  take_valid;
+  logic [SLOT_BITS-1:0]                  take_slot;
   logic                                  commit_valid;
   logic [SLOT_BITS-1:0]                  commit_slot;
   logic                                  commit_next;
@@ -470,7 +472,6 @@ module tinian_ptw
 
   logic [PORTS-1:0]                      at_port_valid;
   logic [PORTS-1:0][SLOT_BITS-1:0]       at_port_slot;
-  logic [SLOT_BITS-1:0]                  arrival_slot;
   logic [PORTS-1:0][SLOT_BITS-1:0]       walk_done_slot;
   logic [PORTS-1:0]                      config_taken;
   logic [PORTS-1:0]                      config_done;
@@ -485,8 +486,8 @@ module tinian_ptw
     .message_load(message_load),
     .resolve(resolve),
     .line_accept(line_accept),
-    .line_bypass(line_bypass),
-    .line_slot(line_slot),
+    .line_stray(line_stray),
+    .line_slot(arrival_slot),
     .line_error(line_error),
     .read_load(read_load),
     .read_load_slot(read_load_slot),
@@ -494,8 +495,8 @@ module tinian_ptw
     .issue_done_slot(issue_done_slot),
     .issue_done_level(issue_done_level),
     .issue_done_perm(issue_done_perm),
-    .pick_valid(pick_valid),
-    .pick_slot(pick_slot),
+    .take_valid(take_valid),
+    .take_slot(take_slot),
     .commit_valid(commit_valid),
     .commit_slot(commit_slot),
     .commit_next(commit_next),
@@ -524,6 +525,7 @@ module tinian_ptw
     .slot_wait_restart(slot_wait_restart),
     .slot_line_ready(slot_line_ready),
     .slot_line_error(slot_line_error),
+    .slot_line_gen(slot_line_gen),
     .slot_parked(slot_parked),
     .slot_done(slot_done),
     .slot_held(slot_held),
@@ -603,7 +605,6 @@ module tinian_ptw
     .mem_rsp_valid(mem_rsp_valid),
     .mem_rsp_tag(mem_rsp_tag),
     .mem_rsp_error(mem_rsp_error),
-    .mem_rsp_data(mem_rsp_data),
     .root_base(root_base),
     .alloc(alloc),
     .resolve(resolve),
@@ -630,16 +631,14 @@ module tinian_ptw
     .commit_read_line(commit_read_line),
     .commit_read_level(commit_read_level),
     .commit_read_entry(commit_read_entry),
-    .take_busy(take_busy),
-    .line_intake_valid(line_intake_valid),
-    .line_valid(line_valid),
-    .line_slot(line_slot),
-    .line_error(line_error),
-    .line_data(line_data),
+    .line_write(line_write),
+    .line_write_slot(line_write_slot),
+    .arrival_valid(arrival_valid),
     .arrival_slot(arrival_slot),
-    .buffer_write(buffer_write),
     .line_accept(line_accept),
-    .line_bypass(line_bypass),
+    .line_use(line_use),
+    .line_stray(line_stray),
+    .line_error(line_error),
     .read_load(read_load),
     .read_load_slot(read_load_slot),
     .read_load_level(read_load_level),
@@ -650,15 +649,15 @@ module tinian_ptw
     .issue_done_perm(issue_done_perm)
   );
 
-  // Line buffer
+  // Line buffer, written from the memory response pins
   ptw_line_buffer u_line_buffer (
     .clk(clk),
     .rst(rst),
-    .write_valid(buffer_write),
-    .write_slot(line_slot),
-    .write_line(line_data),
-    .read_valid(pick_valid),
-    .read_slot(pick_slot),
+    .write_valid(line_write),
+    .write_slot(line_write_slot),
+    .write_line(mem_rsp_data),
+    .read_request(buffer_read),
+    .read_slot(buffer_read_slot),
     .read_line(buffer_line),
     .bist_select(bist_select),
     .bist_ce(bist_ce),
@@ -680,6 +679,7 @@ module tinian_ptw
     .poison_now(poison_now),
     .slot_line_ready(slot_line_ready),
     .slot_line_error(slot_line_error),
+    .slot_line_gen(slot_line_gen),
     .slot_perm(slot_perm),
     .slot_vpn(copy_vpn),
     .slot_ctx(copy_ctx),
@@ -689,16 +689,15 @@ module tinian_ptw
     .read_load_slot(read_load_slot),
     .read_load_level(read_load_level),
     .read_load_entry(read_load_entry),
-    .line_intake_valid(line_intake_valid),
-    .line_valid(line_valid),
-    .line_slot(line_slot),
-    .line_error(line_error),
-    .line_data(line_data),
+    .line_write(line_write),
+    .arrival_valid(arrival_valid),
     .arrival_slot(arrival_slot),
+    .line_use(line_use),
+    .buffer_read(buffer_read),
+    .buffer_read_slot(buffer_read_slot),
     .buffer_line(buffer_line),
-    .pick_valid(pick_valid),
-    .pick_slot(pick_slot),
-    .take_busy(take_busy),
+    .take_valid(take_valid),
+    .take_slot(take_slot),
     .commit_valid(commit_valid),
     .commit_slot(commit_slot),
     .commit_next(commit_next),
@@ -829,6 +828,11 @@ module tinian_ptw
   // Check that the walk engine's read record agrees with the slot
   a_commit_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     commit_valid |-> commit_level == slot_level[commit_slot[$clog2(WALK_SLOTS)-1:0]]);
+
+  // Check that an empty slot table leaves no line in the take queue, the
+  // buffer read or the take and commit stages, which the BIST rule relies on
+  a_idle_no_line: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    slots_idle |-> u_walk.count_q == '0 && !u_walk.read_valid_q && !take_valid && slot_line_ready == '0);
 `endif
 
 endmodule

@@ -11,7 +11,7 @@ module ptw_line_buffer_tb;
   logic                 write_valid = 1'b0;
   logic [SLOT_BITS-1:0] write_slot = '0;
   logic [LINE_BITS-1:0] write_line = '0;
-  logic                 read_valid = 1'b0;
+  logic [1:0]           read_request = 2'b00;
   logic [SLOT_BITS-1:0] read_slot = '0;
   logic [LINE_BITS-1:0] read_line;
   logic [1:0]           bist_fail;
@@ -26,7 +26,7 @@ module ptw_line_buffer_tb;
     .write_valid(write_valid),
     .write_slot(write_slot),
     .write_line(write_line),
-    .read_valid(read_valid),
+    .read_request(read_request),
     .read_slot(read_slot),
     .read_line(read_line),
     .bist_select(1'b0),
@@ -69,13 +69,23 @@ module ptw_line_buffer_tb;
     write_valid = 1'b0;
   endtask
 
-  task automatic read_and_check(input int slot);
+  // Read one macro and compare its half of the line
+  task automatic read_half(input int slot, input int half);
     @(negedge clk);
-    read_valid = 1'b1;
+    read_request = 2'(1 << half);
     read_slot = SLOT_BITS'(slot);
+    #0.1;
+    check($sformatf("slot %0d half %0d enables one macro", slot, half),
+          u_dut.enable == 2'(1 << half) && !u_dut.g_sram[0].u_sram.we && !u_dut.g_sram[1].u_sram.we);
     @(negedge clk);
-    read_valid = 1'b0;
-    check($sformatf("read slot %0d", slot), read_line == expected[slot]);
+    read_request = 2'b00;
+    check($sformatf("read slot %0d half %0d", slot, half),
+          read_line[half*256 +: 256] == expected[slot][half*256 +: 256]);
+  endtask
+
+  task automatic read_and_check(input int slot);
+    read_half(slot, 0);
+    read_half(slot, 1);
   endtask
 
   initial begin
@@ -87,7 +97,7 @@ module ptw_line_buffer_tb;
       write(s, pattern(s, 0));
     end
 
-    $display("reading every slot");
+    $display("reading every slot, one macro at a time");
     for (int s = 63; s >= 0; s--) begin
       read_and_check(s);
     end
@@ -98,16 +108,35 @@ module ptw_line_buffer_tb;
       read_and_check(s);
     end
 
-    $display("reading back to back");
+    $display("a write writes both macros and overrides a read request");
     @(negedge clk);
-    read_valid = 1'b1;
+    write_valid = 1'b1;
+    write_slot = 6'd9;
+    write_line = pattern(9, 2);
+    expected[9] = write_line;
+    read_request = 2'b10;
+    read_slot = 6'd50;
+    #0.1;
+    check("both macros written at the write row", u_dut.g_sram[0].u_sram.ce && u_dut.g_sram[1].u_sram.ce
+          && u_dut.g_sram[0].u_sram.we && u_dut.g_sram[1].u_sram.we
+          && u_dut.g_sram[0].u_sram.addr == 6'd9 && u_dut.g_sram[1].u_sram.addr == 6'd9);
+    @(negedge clk);
+    write_valid = 1'b0;
+    read_request = 2'b00;
+    read_and_check(9);
+    read_and_check(50);
+
+    $display("reading back to back, alternating macros");
+    @(negedge clk);
+    read_request = 2'b01;
     read_slot = 6'd3;
     @(negedge clk);
+    read_request = 2'b10;
     read_slot = 6'd60;
-    check("back to back first", read_line == expected[3]);
+    check("back to back first", read_line[255:0] == expected[3][255:0]);
     @(negedge clk);
-    read_valid = 1'b0;
-    check("back to back second", read_line == expected[60]);
+    read_request = 2'b00;
+    check("back to back second", read_line[511:256] == expected[60][511:256]);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -16,7 +16,6 @@ module ptw_mem_port_tb;
   logic                                mem_rsp_valid = 1'b0;
   logic [MEM_TAG_BITS-1:0]             mem_rsp_tag = '0;
   logic                                mem_rsp_error = 1'b0;
-  logic [LINE_BITS-1:0]                mem_rsp_data = '0;
   logic [FRAME_BITS-1:0]               root_base = 36'h0_0010_0000;
   alloc_t                              alloc = '0;
   resolve_t                            resolve = '0;
@@ -43,15 +42,14 @@ module ptw_mem_port_tb;
   logic [41:0]                         commit_read_line = '0;
   logic [2:0]                          commit_read_level = '0;
   logic [2:0]                          commit_read_entry = '0;
-  logic                                take_busy = 1'b0;
-  logic                                line_intake_valid;
-  logic                                line_valid;
-  logic [SLOT_BITS-1:0]                line_slot;
-  logic                                line_error;
-  logic [LINE_BITS-1:0]                line_data;
-  logic                                buffer_write;
+  logic                                line_write;
+  logic [SLOT_BITS-1:0]                line_write_slot;
+  logic                                arrival_valid;
+  logic [SLOT_BITS-1:0]                arrival_slot;
   logic                                line_accept;
-  logic                                line_bypass;
+  logic                                line_use;
+  logic                                line_stray;
+  logic                                line_error;
   logic                                read_load;
   logic [SLOT_BITS-1:0]                read_load_slot;
   logic [2:0]                          read_load_level;
@@ -76,7 +74,6 @@ module ptw_mem_port_tb;
     .mem_rsp_valid(mem_rsp_valid),
     .mem_rsp_tag(mem_rsp_tag),
     .mem_rsp_error(mem_rsp_error),
-    .mem_rsp_data(mem_rsp_data),
     .root_base(root_base),
     .alloc(alloc),
     .resolve(resolve),
@@ -103,15 +100,14 @@ module ptw_mem_port_tb;
     .commit_read_line(commit_read_line),
     .commit_read_level(commit_read_level),
     .commit_read_entry(commit_read_entry),
-    .take_busy(take_busy),
-    .line_intake_valid(line_intake_valid),
-    .line_valid(line_valid),
-    .line_slot(line_slot),
-    .line_error(line_error),
-    .line_data(line_data),
-    .buffer_write(buffer_write),
+    .line_write(line_write),
+    .line_write_slot(line_write_slot),
+    .arrival_valid(arrival_valid),
+    .arrival_slot(arrival_slot),
     .line_accept(line_accept),
-    .line_bypass(line_bypass),
+    .line_use(line_use),
+    .line_stray(line_stray),
+    .line_error(line_error),
     .read_load(read_load),
     .read_load_slot(read_load_slot),
     .read_load_level(read_load_level),
@@ -178,11 +174,10 @@ module ptw_mem_port_tb;
     slot_ctx[slot] = ctx;
   endtask
 
-  task automatic line(input int slot, input logic epoch, input logic [LINE_BITS-1:0] data);
+  task automatic line(input int slot, input logic epoch, input logic error);
     mem_rsp_valid = 1'b1;
     mem_rsp_tag = {epoch, SLOT_BITS'(slot)};
-    mem_rsp_error = 1'b0;
-    mem_rsp_data = data;
+    mem_rsp_error = error;
   endtask
 
   logic [VPN_BITS-1:0] vpn_a;
@@ -301,6 +296,11 @@ module ptw_mem_port_tb;
     commit_read_slot = 6'd10;
     #0.1;
     check("full register takes nothing", !read_load && mem_req_valid && mem_req_tag[5:0] == 6'd9);
+    cycle();
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd10;
+    #0.1;
+    check("full register still takes nothing", !read_load && mem_req_valid && mem_req_tag[5:0] == 6'd9);
     mem_req_ready = 1'b1;
     #0.1;
     check("register reloads at the handshake", read_load && read_load_slot == 6'd10);
@@ -409,44 +409,126 @@ module ptw_mem_port_tb;
 
     $display("line intake");
     slot_read_inflight[20] = 1'b1;
-    line(20, epoch, {16{32'hCAFE_0020}});
+    line(20, epoch, 1'b1);
+    #0.1;
+    check("write enable from the pins", line_write && line_write_slot == 6'd20);
     cycle();
     #0.1;
-    check("line passed to the engine", line_intake_valid && line_accept && line_valid && line_bypass
-          && !buffer_write && line_slot == 6'd20 && line_data == {16{32'hCAFE_0020}});
-    take_busy = 1'b1;
+    check("line accepted a cycle later", arrival_valid && arrival_slot == 6'd20 && line_accept && line_use
+          && !line_stray && line_error);
+    line(20, !epoch, 1'b0);
     #0.1;
-    check("line written when the engine is busy", line_accept && !line_valid && buffer_write);
-    take_busy = 1'b0;
-    line(20, !epoch, '0);
+    check("old epoch not written", !line_write);
     cycle();
     #0.1;
-    check("old epoch dropped", line_intake_valid && !line_accept && !line_valid && !buffer_write);
-    line(21, epoch, '0);
+    check("old epoch dropped", !arrival_valid && !line_accept && !line_use && !line_stray);
+    line(21, epoch, 1'b0);
+    #0.1;
+    check("line for a slot not waiting is written", line_write && line_write_slot == 6'd21);
     cycle();
     #0.1;
-    check("slot not waiting dropped", !line_accept);
+    check("line for a slot not waiting is stray", arrival_valid && !line_accept && !line_use && line_stray
+          && arrival_slot == 6'd21 && !line_error);
     slot_wait_restart[20] = 1'b1;
-    line(20, epoch, '0);
+    line(20, epoch, 1'b0);
     cycle();
     #0.1;
-    check("poisoned walk line discarded", line_accept && !line_valid && !buffer_write);
+    check("poisoned walk line accepted, not used", line_accept && !line_use && !line_stray);
     slot_wait_restart[20] = 1'b0;
     cycle();
+    #0.1;
+    check("no arrival", !arrival_valid && !line_accept && !line_stray);
 
     $display("line at the pins before its read is raised");
     slot_read_inflight[22] = 1'b0;
     commit_read_valid = 1'b1;
     commit_read_slot = 6'd22;
-    line(22, epoch, '0);
+    line(22, epoch, 1'b0);
     cycle();
     slot_read_inflight[22] = 1'b1;
     #0.1;
-    check("line older than the read dropped", line_intake_valid && !line_accept && !line_valid && !buffer_write);
-    line(22, epoch, {16{32'hCAFE_0022}});
+    check("line older than the read is stray", arrival_valid && !line_accept && !line_use && line_stray);
+    cycle();
+    line(22, epoch, 1'b0);
     cycle();
     #0.1;
-    check("next line accepted", line_accept && line_valid && line_slot == 6'd22);
+    check("next line accepted", line_accept && line_use && arrival_slot == 6'd22);
+    cycle();
+
+    $display("issue rule: no load in the cycle after a load");
+    slot_read_inflight = '0;
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd23;
+    #0.1;
+    check("first commit read loads", read_load && u_dut.req_load);
+    cycle();
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd24;
+    #0.1;
+    check("commit read in the next cycle does not load", !read_load && !u_dut.req_load);
+    cycle();
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd25;
+    #0.1;
+    check("commit read a cycle later loads", read_load && read_load_slot == 6'd25);
+    cycle();
+    cycle();
+
+    $display("slow path picks round-robin");
+    begin
+      int order [$];
+      slot_need_read = '0;
+      slot_level = '0;
+      slot_held = '0;
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        slot_level[s] = 3'd5;
+      end
+      // Slots 30, 5 and 40 wait; slot 5 may not be picked twice before the others
+      slot_need_read[30] = 1'b1;
+      slot_need_read[5] = 1'b1;
+      slot_need_read[40] = 1'b1;
+      for (int c = 0; c < 40 && order.size() < 6; c++) begin
+        #0.1;
+        if (u_dut.pick_go) begin
+          order.push_back(int'(u_dut.pick_slot));
+        end
+        if (read_load) begin
+          // The read loads: the slot stops needing it, and slot 5 asks again at once
+          slot_need_read[read_load_slot[5:0]] = 1'b0;
+          if (read_load_slot == 6'd5) begin
+            slot_need_read[5] = 1'b1;
+          end
+        end
+        cycle();
+      end
+      $display("  picks %p", order);
+      check("round-robin order", order.size() >= 4 && order[0] != order[1] && order[1] != order[2]
+            && order[0] != order[2] && order[3] == 5);
+      slot_need_read = '0;
+      cycle();
+      cycle();
+    end
+
+    $display("a parked slow-path read goes before the commit read");
+    mem_req_ready = 1'b0;
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd32;
+    slot_need_read[33] = 1'b1;
+    slot_level[33] = 3'd5;
+    #0.1;
+    check("commit read fills the register", read_load && read_load_slot == 6'd32);
+    cycle();
+    slot_need_read[33] = 1'b0;
+    cycle();
+    #0.1;
+    check("slow read parked", u_dut.hold_valid_q);
+    mem_req_ready = 1'b1;
+    commit_read_valid = 1'b1;
+    commit_read_slot = 6'd34;
+    #0.1;
+    check("parked read loads first", read_load && read_load_slot == 6'd33 && u_dut.req_load);
+    cycle();
+    cycle();
     cycle();
 
     $display("epoch toggles at reset");

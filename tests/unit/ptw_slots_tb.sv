@@ -14,7 +14,7 @@ module ptw_slots_tb;
   logic                                 message_load = 1'b0;
   resolve_t                             resolve = '0;
   logic                                 line_accept = 1'b0;
-  logic                                 line_bypass = 1'b0;
+  logic                                 line_stray = 1'b0;
   logic [SLOT_BITS-1:0]                 line_slot = '0;
   logic                                 line_error = 1'b0;
   logic                                 read_load = 1'b0;
@@ -23,8 +23,10 @@ module ptw_slots_tb;
   logic [SLOT_BITS-1:0]                 issue_done_slot = '0;
   logic [2:0]                           issue_done_level = '0;
   logic [PERM_BITS-1:0]                 issue_done_perm = '0;
-  logic                                 pick_valid = 1'b0;
-  logic [SLOT_BITS-1:0]                 pick_slot = '0;
+  logic                                 take_valid = 1'b0;
+  logic [SLOT_BITS-1:0]                 take_slot = '0;
+  logic                                 take_next = 1'b0;
+  logic [SLOT_BITS-1:0]                 take_next_slot = '0;
   logic                                 commit_valid = 1'b0;
   logic [SLOT_BITS-1:0]                 commit_slot = '0;
   logic                                 commit_next = 1'b0;
@@ -53,6 +55,7 @@ module ptw_slots_tb;
   logic [WALK_SLOTS-1:0]                slot_wait_restart;
   logic [WALK_SLOTS-1:0]                slot_line_ready;
   logic [WALK_SLOTS-1:0]                slot_line_error;
+  logic [WALK_SLOTS-1:0]                slot_line_gen;
   logic [WALK_SLOTS-1:0]                slot_parked;
   logic [WALK_SLOTS-1:0]                slot_done;
   logic [WALK_SLOTS-1:0][3:0]           slot_held;
@@ -74,7 +77,7 @@ module ptw_slots_tb;
     .message_load(message_load),
     .resolve(resolve),
     .line_accept(line_accept),
-    .line_bypass(line_bypass),
+    .line_stray(line_stray),
     .line_slot(line_slot),
     .line_error(line_error),
     .read_load(read_load),
@@ -83,8 +86,8 @@ module ptw_slots_tb;
     .issue_done_slot(issue_done_slot),
     .issue_done_level(issue_done_level),
     .issue_done_perm(issue_done_perm),
-    .pick_valid(pick_valid),
-    .pick_slot(pick_slot),
+    .take_valid(take_valid),
+    .take_slot(take_slot),
     .commit_valid(commit_valid),
     .commit_slot(commit_slot),
     .commit_next(commit_next),
@@ -113,6 +116,7 @@ module ptw_slots_tb;
     .slot_wait_restart(slot_wait_restart),
     .slot_line_ready(slot_line_ready),
     .slot_line_error(slot_line_error),
+    .slot_line_gen(slot_line_gen),
     .slot_parked(slot_parked),
     .slot_done(slot_done),
     .slot_held(slot_held),
@@ -175,10 +179,12 @@ module ptw_slots_tb;
     alloc = '0;
     resolve = '0;
     line_accept = 1'b0;
-    line_bypass = 1'b0;
+    line_stray = 1'b0;
     read_load = 1'b0;
     issue_done = 1'b0;
-    pick_valid = 1'b0;
+    take_valid = take_next;
+    take_slot = take_next_slot;
+    take_next = 1'b0;
     commit_valid = 1'b0;
     held_set_valid = '0;
     unpark_valid = 1'b0;
@@ -212,11 +218,21 @@ module ptw_slots_tb;
     held_set_slot[level - 1] = SLOT_BITS'(slot);
   endtask
 
-  task automatic line_in(input int slot, input logic bypass);
+  // Accept a line; with taken set, the engine reads it at once, so the
+  // take clears the ready bit in the next cycle
+  task automatic line_in(input int slot, input logic taken);
     line_accept = 1'b1;
-    line_bypass = bypass;
     line_slot = SLOT_BITS'(slot);
     line_error = 1'b0;
+    take_next = taken;
+    take_next_slot = SLOT_BITS'(slot);
+  endtask
+
+  // A line for a slot that is not waiting
+  task automatic stray_in(input int slot);
+    line_stray = 1'b1;
+    line_slot = SLOT_BITS'(slot);
+    line_error = 1'b1;
   endtask
 
   task automatic commit(input int slot, input logic next, input int level, input logic [7:0] perm,
@@ -372,10 +388,10 @@ module ptw_slots_tb;
     cycle();
     line_in(6, 1'b0);
     cycle();
-    pick_valid = 1'b1;
-    pick_slot = 6'd6;
+    take_valid = 1'b1;
+    take_slot = 6'd6;
     cycle();
-    check("picked line cleared", !slot_line_ready[6] && !slot_need_read[6]);
+    check("taken line cleared", !slot_line_ready[6] && !slot_need_read[6]);
     send(make_message(16'h000A, vpn_a, 0, 1));
     commit(6, 1'b0, 1, 8'hF0, 1'b0, 1'b0);
     cycle();
@@ -447,6 +463,43 @@ module ptw_slots_tb;
     #0.1;
     check("empty mask", poison_now == '0);
     cycle();
+
+    $display("line generation, error bit and stray lines");
+    begin
+      logic gen;
+      walk_to(20, vpn_a, 16'h0020, 4'b0001);
+      gen = slot_line_gen[20];
+      send(make_message(16'h0020, vpn_a, 0, 1));
+      cycle();
+      check("a poison advances the generation", slot_line_gen[20] == !gen && slot_wait_restart[20]);
+      walk_to(21, vpn_b, 16'h0021, 4'b0001);
+      gen = slot_line_gen[21];
+      line_in(21, 1'b0);
+      line_error = 1'b1;
+      cycle();
+      check("accepted line ready with its error bit", slot_line_ready[21] && slot_line_error[21]
+            && !slot_read_inflight[21] && slot_line_gen[21] == gen);
+      cycle();
+      check("error bit kept while the line waits", slot_line_ready[21] && slot_line_error[21]);
+      stray_in(21);
+      cycle();
+      check("a stray line drops the waiting line", !slot_line_ready[21] && slot_need_read[21]
+            && slot_level[21] == 3'd1 && slot_line_gen[21] == !gen && !slot_wait_restart[21]);
+      issue(21, 1, 8'hF0);
+      read_load = 1'b1;
+      read_load_slot = 6'd21;
+      cycle();
+      gen = slot_line_gen[21];
+      stray_in(21);
+      cycle();
+      check("a stray line with no waiting line changes nothing", slot_read_inflight[21] && !slot_need_read[21]
+            && !slot_line_ready[21] && slot_line_gen[21] == gen);
+      line_in(21, 1'b1);
+      cycle();
+      check("line read at once is ready for one cycle", slot_line_ready[21]);
+      cycle();
+      check("the take clears it", !slot_line_ready[21]);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
