@@ -315,6 +315,8 @@ ir-cases:
 		grep -q "^$$expected" $(BUILD)/cases/$$name.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 	done
 
+include handoff.mk
+
 # Sign-off's constraint checks on the placed layout
 early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
@@ -347,12 +349,12 @@ routed-signoff: $(BUILD)/final.def
 # The whole sign-off and the project's own checks, from the flow to GDS and the views
 signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
-	xprop xprop-cases power ir ir-cases
+	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
 	routed-signoff equiv equiv-cases equiv-slang equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
-	xprop xprop-cases power ir ir-cases
+	xprop xprop-cases power ir ir-cases bist-sim bist-sim-cases
 	@echo "make: ci done"
 
 clean:

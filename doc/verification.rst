@@ -426,9 +426,10 @@ BIST on the netlists
 
 The sign-off's gate simulation runs every run of the bench, ``test=bist``
 and ``test=bist_fault`` included, on the synthesized netlist and on the
-netlist of ``[files] def`` in ``signoff/tinian_ptw.toml``. Pointing that entry
-at the routed DEF therefore shows BIST on the final netlist, and the project
-has no script of its own for it.
+netlist of ``[files] def`` in ``signoff/tinian_ptw.toml``, which is the final
+layout. ``make bist-sim`` also runs both BIST runs on the final netlist with
+the kit's cell models, in CI and in ``make signoff``, and ``make bist-sim-cases``
+runs the clean BIST with one memory stuck, which must fail on its status.
 
 Results
 ^^^^^^^

@@ -1,0 +1,133 @@
+# Tinian-PTW hand-off views, included by the Makefile
+
+HANDOFF := build/handoff
+MODEL_DIR := $(BUILD)/model
+# Hold the SS model to the block's own port timing. An optimistic model hides a miss at the level above, so it
+# may lie below the block by no more than the interpolation between its table points (5 ps). A pessimistic one
+# costs margin alone. Three memory tag inputs read up to 7.5 ps above the timer on the first hand-off, so the
+# model may lie up to 10 ps above.
+MODEL_OPTIMISM := 5.0
+MODEL_PESSIMISM := 10.0
+IR_REPORT := $(BUILD)/ir/ir.rpt
+
+.PHONY: handoff model-check handoff-cases bist-sim bist-sim-cases
+
+# Files that the finish stage writes beside the final DEF
+$(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_physical.v $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef): \
+	$(BUILD)/final.def
+
+# Virus activity and the drop at 1.25 times its power, made again when the layout or their scripts change
+$(POWER_DIR)/virus.saif: $(NETLIST) $(POWER_DATABASE) $(POWER_SPEF) $(BENCH_FILES) flow/power.tcl tests/gates/cell_models.tcl
+	@$(MAKE) --no-print-directory power
+
+$(IR_REPORT): $(POWER_DIR)/virus.saif $(IR_DATABASE) $(BUMP_SOURCES) flow/ir.tcl signoff/$(DESIGN).limits.toml
+	@$(MAKE) --no-print-directory ir
+	@test $$(grep -c '^PASS V[DS]* worst drop' $@) -eq 2 || { echo "make: $@ does not pass on both rails"; exit 1; }
+
+# Port timing of the final netlist at SS, as sign-off times it, and the SS model held to it
+$(MODEL_DIR)/ports_SS.tsv: $(NETLIST) $(BUILD)/final_SS.spef $(CONSTRAINTS) flow/handoff/port_timing.tcl
+	@mkdir -p $(MODEL_DIR)
+	@echo "make: port timing of $(NETLIST) at SS"
+	@PORT_CORNER=SS PORT_NETLIST=$(NETLIST) PORT_SPEF=$(BUILD)/final_SS.spef PORT_OUT=$@.new \
+		sta -no_splash -exit flow/handoff/port_timing.tcl > $(MODEL_DIR)/port_timing.log 2>&1 \
+		|| { grep -v '^Warning' $(MODEL_DIR)/port_timing.log | tail -n 10; exit 1; }
+	@grep -E '^port_timing: (setup|clock to)' $(MODEL_DIR)/port_timing.log
+	@mv $@.new $@
+
+# A failing check leaves its report as model_SS.txt.new
+model-check: $(MODEL_DIR)/model_SS.txt
+$(MODEL_DIR)/model_SS.txt: $(BUILD)/$(DESIGN)_SS.lib $(MODEL_DIR)/ports_SS.tsv flow/handoff/check_model.py
+	@python3 flow/handoff/check_model.py $(BUILD)/$(DESIGN)_SS.lib $(MODEL_DIR)/ports_SS.tsv \
+		--optimism $(MODEL_OPTIMISM) --pessimism $(MODEL_PESSIMISM) --report $@.new
+	@mv $@.new $@
+
+# Damaged copies of the SS model that the check must refuse
+handoff-cases: $(BUILD)/$(DESIGN)_SS.lib $(MODEL_DIR)/ports_SS.tsv
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/handoff/*.py; do \
+		name=$$(basename $$case .py); expected=$$(sed -n 's/^# expect: //p' $$case); \
+		echo "make: case $$name must give '$$expected'"; \
+		python3 $$case $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/cases/$$name.lib || exit 1; \
+		if python3 flow/handoff/check_model.py $(BUILD)/cases/$$name.lib $(MODEL_DIR)/ports_SS.tsv \
+			--optimism $(MODEL_OPTIMISM) --pessimism $(MODEL_PESSIMISM) --report $(BUILD)/cases/$$name.txt > $(BUILD)/cases/$$name.log 2>&1; then \
+			echo "make: case $$name passed the model check"; exit 1; \
+		fi; \
+		grep -E '^(FAIL|check_model: (unparsed|.* is missing|.*: model .* ps$$))' $(BUILD)/cases/$$name.log | head -n 5; \
+		grep -qF "$$expected" $(BUILD)/cases/$$name.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
+
+# BIST and its injected fault on the final netlist, the bench's own runs as design.json lists them
+BIST_DIR := $(BUILD)/bist
+BIST_RUNS := $(shell python3 -c 'import json,sys; print("\n".join(r.replace(" ", "@") for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if r.startswith("+test=bist")))' $(DESIGN_JSON))
+# Globbing is off, because the fault names hold brackets
+# $(call bist_run,plusargs,log)
+bist_run = set -f; $(call simulate,$(BIST_DIR)/sim.f,$(BENCH_TOP),$(1) +period_ns=$(CLOCK_PERIOD)) > $(2) 2>&1; \
+	status=$$?; tail -n 1 $(2) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(2) && test $$status -eq 0
+
+$(BIST_DIR)/sim.f: $(NETLIST) tests/gates/cell_models.tcl $(DESIGN_JSON)
+	@mkdir -p $(BIST_DIR)
+	@tclsh tests/gates/cell_models.tcl $(BIST_DIR)/cells.v
+	@printf '%s\n' $(BIST_DIR)/cells.v $(NETLIST) $(BENCH_FILES) > $@
+
+bist-sim: $(BIST_DIR)/sim.f
+	@test -n "$(BIST_RUNS)" || { echo "make: $(DESIGN_JSON) lists no BIST run"; exit 1; }
+	@passed=0; failed=0; \
+	for run in $(BIST_RUNS); do \
+		args=$${run//@/ }; name=$$(echo $$args | sed 's/^+test=//; s/ .*//'); \
+		echo "make: BIST run $$name on $(NETLIST): $$args"; \
+		if ( $(call bist_run,$$args,$(BIST_DIR)/$$name.log) ); then \
+			passed=$$((passed + 1)); result=passed; \
+		else \
+			failed=$$((failed + 1)); result=failed; \
+		fi; \
+		grep -E 'BIST done|BIST_STATUS|BENCH (PASS|FAIL)' $(BIST_DIR)/$$name.log | sed 's/^/    /'; \
+		echo "make: BIST run $$name $$result, log in $(BIST_DIR)/$$name.log"; \
+	done; \
+	echo "make: bist-sim $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# A fault that the run does not expect, which the BIST run must refuse
+bist-sim-cases: $(BIST_DIR)/sim.f
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/handoff/*.bist; do \
+		name=$$(basename $$case .bist); expected=$$(sed -n 's/^# expect: //p' $$case); \
+		args=$$(grep -v '^#' $$case | tr '\n' ' '); \
+		echo "make: case $$name must give '$$expected': $$args"; \
+		if ( $(call bist_run,$$args,$(BUILD)/cases/$$name.log) ); then \
+			echo "make: case $$name passed the BIST run"; exit 1; \
+		fi; \
+		grep -E 'BIST_STATUS|BENCH FAIL' $(BUILD)/cases/$$name.log | head -n 3 | sed 's/^/    /'; \
+		grep -qF "$$expected" $(BUILD)/cases/$$name.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
+	done
+
+# Hand-off folder: each file with the target that builds it
+comma := ,
+MODE_CONSTRAINTS := $(foreach name,func shift mbist clocks interfaces,constraints/$(name).sdc)
+# name, source, make target
+HANDOFF_FILES := \
+	$(DESIGN).gds,$(BUILD)/final.gds,gds \
+	$(DESIGN).lef,$(BUILD)/final.lef,final \
+	$(DESIGN).v,$(BUILD)/final.v,final \
+	$(DESIGN)_physical.v,$(BUILD)/final_physical.v,final \
+	$(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib,$(BUILD)/$(DESIGN)_$(corner).lib,views) \
+	$(foreach corner,$(CORNERS),$(DESIGN)_$(corner).spef,$(BUILD)/final_$(corner).spef,final) \
+	$(DESIGN)_func_routed.sdc,$(BUILD)/final.sdc,final \
+	$(foreach file,$(MODE_CONSTRAINTS),$(file),$(file),committed) \
+	pin_order.txt,flow/$(DESIGN)/pin_order.txt,committed \
+	straps.txt,flow/$(DESIGN)/straps.txt,committed \
+	virus.saif,$(POWER_DIR)/virus.saif,power \
+	ir.rpt,$(IR_REPORT),ir \
+	model_SS.txt,$(MODEL_DIR)/model_SS.txt,model-check
+HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(word 2,$(subst $(comma), ,$(entry))))
+
+handoff: $(HANDOFF)/manifest.json
+
+# Copy the folder afresh on every call, so that the manifest names the commit of this call
+$(HANDOFF)/manifest.json: $(HANDOFF_SOURCES) flow/handoff/manifest.py FORCE
+	@echo "make: hand-off views in $(HANDOFF)"
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for entry in $(HANDOFF_FILES); do \
+		IFS=, read -r name source target <<< "$$entry"; \
+		mkdir -p $(HANDOFF)/$$(dirname $$name); cp $$source $(HANDOFF)/$$name; \
+	done
+	@python3 flow/handoff/manifest.py --folder $(HANDOFF) --design $(DESIGN) --out $@ $(HANDOFF_FILES)

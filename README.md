@@ -76,6 +76,9 @@ lists it. Other targets:
 | `make gds`, `make views` | the GDS, and the abstract LEF, netlists, SPEF and one Liberty model a corner |
 | `make signoff` | the whole flow, the whole sign-off run and the project's own checks, outside CI |
 | `make power`, `make ir`, `make ir-cases`, `make ir-maps` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15% and the added straps derated, the feeds and straps lists that must fail, and the drop map of each rail into doc/images |
+| `make handoff` | the hand-off views in `build/handoff/`, with a manifest naming the commit and the target of each file (see the integration notes) |
+| `make model-check`, `make handoff-cases` | the SS timing model held to the block's own port timing, and the damaged models that it must refuse |
+| `make bist-sim`, `make bist-sim-cases` | BIST over all 21 memories, clean and with an injected fault, on the final netlist, and a stuck memory that the clean run must refuse |
 | `make unit` | the unit tests under `tests/unit` |
 | `make scan-sim`, `make xprop`, `make equiv` | scan shift through every chain of the final netlist, control outputs known after reset in four states on the RTL and the netlist, and equivalence of the netlist with the RTL (`NETLIST=PATH` for another netlist) |
 | `make equiv-slang`, `make equiv-reading` | the same proof against a reference that Yosys's slang reader writes, and a check that synthesis reports no sign-keeping size cast in the RTL |
@@ -97,6 +100,7 @@ protocol models. `build/` holds every result and is never committed.
 - [doc/interface.rst](doc/interface.rst): ports, registers, status codes and the outcome where requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs, and the netlist checks
+- [doc/integration.rst](doc/integration.rst): the integration notes, with the hand-off views, pins, clocks, resets, power, test access and known limits
 - [model/README.rst](model/README.rst): the protocol models, their sizes and results
 
 The block is one level, so timing flat across a hierarchy does not apply.
