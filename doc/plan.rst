@@ -731,7 +731,7 @@ warm, so that the figure does not depend on where the window starts.
 Cells and walk slots
 ^^^^^^^^^^^^^^^^^^^^
 
-A slot was estimated at about 250 cells, its 126 flops and about as many
+A slot was estimated at about 250 cells, its 127 flops and about as many
 gates for its compare and control. Placement measured about 800 placed cells
 a slot, with the request copy, the read record and the slot's share of the
 selects and repair buffers, so each step of 2 slots moves the block by about
@@ -887,8 +887,8 @@ and the invalidation pins sit just east of it over the slot region.
 region            place                       contents
 ================  ==========================  ===========================================================
 north band        full width, about 20 um     request registers, response queues and output registers
-                  deep                        under each slice, memory request and line registers
-                                              under the memory pins
+                  deep                        under each slice, memory request registers and the
+                                              registered valid, tag and error of the memory response
 line-buffer pair  middle, under the memory    the two 64x256 macros as a mirrored pair with their pins
                   response pins               facing one shared channel, and the walk engine
 slot region       middle, under the           slot flops and compare, the message register and its
@@ -908,10 +908,12 @@ south edge        pins                        test pins, resets and ``clk``, wit
 The bands leave 176 - 20 - 84 = 72 um for the middle, which holds the 46.8 um
 line-buffer macros. The directory macros take 16 x 16.72 = 267.5 um of the
 width, so 85.5 um remain for the eight pair channels and the centre gap. The
-north band holds about 3,670 flops (four queues of 4 x 135 bits, four 135-bit
-output registers, four 96-bit request registers and the memory registers).
-That is about 1,340 um2 of scan flops in 353 x 20 = 7,060 um2. The fence
-holds the 50 x 126 = 6,300 slot flops and the 4 x 110 = 440 flops of the
+north band holds about 3,170 flops (four queues of 4 x 135 bits, four 135-bit
+output registers, four 96-bit request registers and the memory request
+registers), about 1,160 um2 of scan flops in 353 x 20 = 7,060 um2. The 512
+data bits of a returned line go from the pins straight into the line buffer
+and take no flop in the band. The fence
+holds the 50 x 127 = 6,350 slot flops and the 4 x 110 = 440 flops of the
 message copies (about 2,460 um2 at 0.3645 um2 a scan flop) and the compare
 logic.
 
