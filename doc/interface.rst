@@ -282,14 +282,40 @@ therefore be at least the fabric's longest round trip apart.
 Responses
 ---------
 
-Each response port has a queue. A response that finds its queue full is held
-in the walk slot and enters the queue later. Responses of different walks
-leave a port in any order. Once ``rsp<i>_valid`` is high the response stays
-until the handshake, whatever else happens. The slot becomes free in the
-cycle after the handshake.
+Each response port has a queue of four entries. A response that finds its
+queue full is parked in its walk slot and enters the queue later. Once
+``rsp<i>_valid`` is high the response stays until the handshake, whatever
+else happens. The slot becomes free in the cycle after the handshake.
+
+Each port sends its walk responses in the order in which their walks
+finished, whether a response waited in the queue or was parked. While any
+response of a port is parked, every later response of that port parks
+behind it, so a parked response is never overtaken by a response that
+finished after it. A walk that an invalidation restarts loses its place and
+takes a new one when it finishes again. Responses of different ports are not
+ordered against each other.
+
+A walk response therefore waits only for the walk responses of its port that
+finished before it, which are at most ``WALK_SLOTS`` - 1 (49 in this build).
+Each of them needs one cycle with ``rsp<i>_ready`` high. A parked response
+also waits for its read from the slot-state memories. That read is granted
+within 8 cycles of its request, plus one cycle for each cycle in which a
+walk commit writes those memories (see the design specification,
+Arbitration and bounds).
 
 Port 0 also answers configuration reads. A configuration answer goes out
-ahead of any walk response that is waiting at port 0.
+ahead of any walk response that is waiting at port 0. At most one answer is
+outstanding, and the next read is answered only after that answer's
+handshake, so at least one waiting walk response leaves between two
+answers. A walk response at port 0 can thus be preceded by at most one
+configuration answer for each walk response ahead of it, and one more.
+
+In one rare case the parked order is not kept exactly. Each port numbers its
+parked responses modulo 64. If more than 63 responses of one port park
+while its oldest parked response still waits, which needs invalidations to
+restart parked walks many times over, the later ones share the last number
+and leave in slot order among themselves, still after every response that
+parked before them.
 
 Invalidation
 ------------
@@ -464,8 +490,9 @@ Requests that meet
      - the answer waits in its own register ahead of walk responses, and
        invalidations keep being taken
    * - responses against back-pressure
-     - responses wait in the port queue and then in their slots; other
-       ports are not affected; a full block stops taking requests
+     - responses wait in the port queue and then in their slots, and leave
+       in the order in which their walks finished; other ports are not
+       affected; a full block stops taking requests
    * - a line for a slot that is not waiting, or of the old epoch
      - dropped without effect
    * - BIST started with walks in flight
@@ -491,8 +518,13 @@ cycle, and a request port that shows valid in the first cycle gets ready in
 the next. A sweep starts as the core leaves reset, so the first walks miss in
 the directory.
 
-``trst_n`` resets the test access port alone, asynchronously, and may be low
-for any time of at least one ``tck`` period. It clears the BIST run bit. A
+``trst_n`` resets the test access port alone and may be low for any time of
+at least one ``tck`` period. The reset takes effect at once, without a
+``tck`` edge, and its release is synchronized to ``tck`` by two registers.
+The TAP stays in Test-Logic-Reset through the second rising edge of ``tck``
+after ``trst_n`` rises, whatever ``tms`` is, and follows ``tms`` from the
+third. Any scan must therefore start after those two edges. The reset
+clears the BIST run bit. A
 BIST test that has started goes on to its end. A core reset alone clears the
 BIST engine, so BIST status reads 0 afterwards, and it leaves the TAP's
 registers as they were. A run bit that is still set after a core reset does
@@ -509,7 +541,7 @@ Test access port and BIST
      - data register
    * - 0001
      - IDCODE
-     - 32 bits, 0x1A7E_0FFF; selected after TAP reset
+     - 32 bits, the ``IDCODE`` parameter; selected after TAP reset
    * - 1000
      - BIST_CTRL
      - 1 bit, ``run``; a rise of ``run`` starts BIST
@@ -520,6 +552,35 @@ Test access port and BIST
    * - 1111 and all others
      - BYPASS
      - 1 bit
+
+The instruction register and the ``BIST_CTRL`` register take their new
+value on the falling edge of ``tck`` in Update-IR and Update-DR, and
+``tdo`` changes only on falling edges of ``tck``, as IEEE 1149.1 requires.
+Outside Shift-IR and Shift-DR, ``tdo`` is driven low.
+
+The identification code is the parameter ``IDCODE`` of ``tinian_ptw``, which
+chip integration sets. Its default carries no manufacturer code.
+
+.. list-table:: ``IDCODE`` parameter (32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - default
+   * - 31 to 28
+     - version
+     - 0
+   * - 27 to 12
+     - part number
+     - 0
+   * - 11 to 1
+     - manufacturer identity (JEDEC JEP106 bank and code)
+     - 0
+   * - 0
+     - always 1
+     - 1
+
+The default therefore reads 0x0000_0001.
 
 The fail flags follow the memories in this order: bits 2 to 17 the directory
 memories (bank 0 ways 0 to 3, then banks 1 to 3), bits 18 to 20 the three

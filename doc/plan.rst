@@ -70,7 +70,9 @@ reset      domain  how it acts                              minimum length
 =========  ======  =======================================  ==========================================
 rst_n      clk     both edges sampled by two plain clk      16 rising edges of a running clk
                    registers in ``u_reset_sync``
-trst_n     tck     asynchronous, directly on the TAP flops  one tck period
+trst_n     tck     asserts at once on the TAP flops,        one tck period
+                   released by two tck registers in
+                   ``u_tap.u_reset_sync``
 =========  ======  =======================================  ==========================================
 
 Every clk flop that needs a reset has a synchronous reset from the second
@@ -245,8 +247,9 @@ DONE, at the port                    not compared    nothing, the response is or
 Each response queue has four entries with a valid bit each. A poison clears
 the valid bit of each entry that holds the slot, and the port skips cleared
 entries, so a restarted walk takes a new entry and answers once. The output
-register loads the lowest valid entry, and it does not load a slot that is
-poisoned in that cycle. While a queue has a free entry and one of its slots
+register loads the oldest valid entry, parked slots are read back in the
+order in which they parked, and it does not load a slot that is poisoned in
+that cycle. While a queue has a free entry and one of its slots
 is parked, the port asks for an unpark read, and the two words enter the
 queue a cycle later. An unparked response whose slot is poisoned in the read
 cycle or the cycle after is not entered. On port 0 the configuration answer
@@ -686,6 +689,80 @@ the first stage of a synchronizer. Shift runs at 100 MHz.
 Wide registers with one enable (slot request fields, queue entries and
 configuration registers) use ``ptw_clock_gate``.
 Its test enable is ``scan_en``, so each gated register shifts.
+
+Arbitration and bounds
+----------------------
+
+Every shared resource picks among its requesters in an order that cannot
+starve one of them, or the table below says why a wait has no bound.
+
+The response port keeps the order in which walks finished. Its queue keeps
+an order bit for each pair of entries (six flops), set when an entry is
+written, and the output register loads the oldest live entry. Each response
+that parks takes the port's next number (6 bits). A slot parks at one port
+at a time and at most one response parks a cycle, so one table of numbers
+in ``tinian_ptw``, one per slot (300 flops at 50 slots), serves all four
+ports. Each port searches a cycle ahead for its parked slot whose number is
+due. A number whose slot has restarted is passed over in one cycle, and
+while nothing is parked the due number catches up with the next number to
+be given. While a response of the port is parked or being read back, every
+new response parks too, so the queue never takes a response ahead of a
+parked one. The search is one 6-bit compare per slot followed by a tree of
+2-input selects that gives the lowest matching slot, and it starts from
+registers. When more parks come than numbers are left, the last number is
+shared, and until nothing of the port is parked again a grant no longer
+steps the due number. It moves on in the cycle after no slot holds it.
+
+==============================  ===============================  ======================================
+resource and requesters         pick                             bound on a wait
+==============================  ===============================  ======================================
+lookup, four request ports      round robin, 2-bit pointer       three grants to other ports, while a
+(``u_lookup``)                                                   slot is free
+response port output register   configuration answer on port     the walk responses of the port that
+                                0, then the oldest response      finished earlier (at most
+                                                                 ``WALK_SLOTS`` - 1), and on port 0
+                                                                 one configuration answer before
+                                                                 each of them and one more
+parked responses of one port    park number, oldest first        as above
+queue entry, commit or unpark   any open entry, never both in    none needed
+reservation                     one cycle
+unpark read, four ports         round robin, 2-bit count         three grants to other ports
+(``u_slot_state``)
+slot-state macros 1 and 2       commit write, resolve write,     8 cycles from the request, plus one
+                                slow-path read; after a          for each cycle in which a commit
+                                refused unpark request, commit   writes macro 1 or 2
+                                write, unpark read
+directory way, per bank         sweep, scrub, lookup read,       a scrub waits only for the sweep. An
+                                install                          install waits for a cycle without a
+                                                                 lookup, and is dropped when the
+                                                                 queue of four is full
+install way, per bank           2-bit round-robin counter        not a wait
+configuration read              one answer register              until port 0 takes the answer
+walk slot allocation            oldest first or round robin      bound in the line intake section
+(``u_slots``)
+memory read issue               oldest first or round robin      bound in the line intake section
+(``u_mem_port``)
+walk engine take (``u_walk``)   oldest first or round robin      bound in the line intake section
+==============================  ===============================  ======================================
+
+The directory's choice of the lowest clean way among duplicate hits picks
+data, not a requester, so it needs no bound. Commits come first at the
+slot-state macros because they cannot stall. A lookup in every cycle that
+hits in banks 1 and 2 can keep a resolve write pending in every cycle, so an
+unpark read that waited for idle macros could wait without bound. The slot
+state therefore refuses every unpark request in its first cycle and
+registers the refusal. In the next cycle the unpark read takes macros 1 and
+2 unless a commit writes one of them, and the resolve writes and slow-path
+reads of those macros wait. The grant thus never depends on the slow-path
+read request, which arrives late in the cycle. With the round robin over
+four ports, every unpark request is granted within 8 cycles (at most three
+grants to other ports, two cycles each), plus one cycle for each cycle in
+which a commit writes macro 1 or 2. Such a commit is a park or the frame
+word of level 2 or 3, one per line that the walk engine takes. Resolve
+writes and slow-path reads of macros 1 and 2 lose at most every other cycle
+to unpark reads, apart from the cycles in which an unpark read waits for
+commits. A held resolve word stays pending and is written later, or is replaced by a
+newer one, which the pending words already allow.
 
 Sizes and margins
 -----------------

@@ -34,6 +34,10 @@ module ptw_rsp_port
   input  logic [WALK_SLOTS-1:0]                slot_parked,
   input  logic [WALK_SLOTS-1:0]                slot_done,
   input  logic [WALK_SLOTS-1:0][1:0]           slot_port,
+  input  logic [WALK_SLOTS-1:0][SLOT_BITS-1:0] slot_ticket,
+
+  output logic                                 park_valid,
+  output logic [SLOT_BITS-1:0]                 park_ticket,
 
   output logic                                 unpark_request,
   output logic [SLOT_BITS-1:0]                 unpark_slot,
@@ -72,13 +76,23 @@ module ptw_rsp_port
     return requests & ~below;
   endfunction
 
-  function automatic logic [DEPTH-1:0] highest_entry(input logic [DEPTH-1:0] requests);
-    logic [DEPTH-1:0] above;
-    above = '0;
-    for (int i = DEPTH - 2; i >= 0; i--) begin
-      above[i] = above[i+1] || requests[i+1];
+  // Find the index of the lowest set bit by a tree of 2-input selects
+  // One select per level keeps it shallower than a priority mask followed by
+  // an encoder.
+  function automatic logic [SLOT_BITS-1:0] lowest_index(input logic [WALK_SLOTS-1:0] requests);
+    logic [(1<<SLOT_BITS)-1:0] any;
+    logic [SLOT_BITS-1:0]      index [1<<SLOT_BITS];
+    any = (1<<SLOT_BITS)'(requests);
+    for (int i = 0; i < (1 << SLOT_BITS); i++) begin
+      index[i] = '0;
     end
-    return requests & ~above;
+    for (int level = 0; level < SLOT_BITS; level++) begin
+      for (int i = 0; i < ((1 << SLOT_BITS) >> (level + 1)); i++) begin
+        index[i] = any[2*i] ? index[2*i] : index[2*i+1] | SLOT_BITS'(1 << level);
+        any[i] = any[2*i] || any[2*i+1];
+      end
+    end
+    return index[0];
   endfunction
 
   logic                       out_valid_q;
@@ -92,6 +106,7 @@ module ptw_rsp_port
   logic [DEPTH-1:0]           entry_stale_q;
   logic [DEPTH-1:0]           entry_live;
   logic [DEPTH-1:0]           entry_reserved_q;
+  logic [DEPTH-1:0][DEPTH-1:0] older_q;
   logic [SLOT_BITS-1:0]       entry_slot_q [DEPTH];
   response_t                  entry_q [DEPTH];
   logic                       arrive_valid_q;
@@ -102,11 +117,11 @@ module ptw_rsp_port
   logic                       handshake;
   logic                       out_free;
   logic [DEPTH-1:0]           open;
-  logic                       open_many;
   logic                       commit_direct;
   logic                       commit_queue;
   logic [DEPTH-1:0]           commit_entry_onehot;
   logic [DEPTH-1:0]           reserve_onehot;
+  logic [DEPTH-1:0]           place_onehot;
   logic [DEPTH-1:0]           arrive_onehot;
   logic                       arrive_done;
   logic                       arrive_poison;
@@ -125,10 +140,17 @@ module ptw_rsp_port
   response_t                  arrive_response;
   response_t                  out_d;
   logic [WALK_SLOTS-1:0]      parked_here;
-  logic [WALK_SLOTS-1:0]      parked_first;
+  logic [WALK_SLOTS-1:0]      parked_turn;
+  logic                       parked_any;
+  logic                       park;
+  logic                       order_hold_q;
+  logic [SLOT_BITS-1:0]       park_number_q;
+  logic [SLOT_BITS-1:0]       serve_number_q;
+  logic                       numbers_full;
   logic                       candidate_valid_q;
   logic [SLOT_BITS-1:0]       candidate_slot_q;
   logic                       candidate_live;
+  logic                       shared_q;
 
   // Gather payloads
   assign commit_response = '{
@@ -173,9 +195,11 @@ module ptw_rsp_port
   assign out_free = !out_live || handshake;
 
   // Report where a commit can go, from registers only
+  // While a response of this port is parked or on its way back, every new
+  // response parks behind it, so that no response overtakes a parked one.
   assign open = ~entry_live & ~entry_reserved_q;
-  assign direct_ready = !out_live && (entry_live == '0) && !config_valid;
-  assign queue_ready = open != '0;
+  assign direct_ready = !out_live && (entry_live == '0) && !config_valid && !order_hold_q;
+  assign queue_ready = (open != '0) && !order_hold_q;
 
   assign commit_direct = commit_valid && direct_ready;
   assign commit_queue = commit_valid && !direct_ready && queue_ready;
@@ -189,10 +213,46 @@ module ptw_rsp_port
 
   assign arrive_poison = select_slot(done_match, arrive_slot_q);
 
-  // Offer the oldest-placed entry only
+  // Keep the placement order of the entries
+  // older_q[i][j] is set when entry i was placed before entry j. Only the
+  // pairs with i below j are stored, and the others are their complement. At
+  // most one entry is placed a cycle, a commit or an unparked response,
+  // because no commit enters while an unpark read is on its way.
+  assign place_onehot = commit_entry_onehot | arrive_onehot;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_order_row
+    for (genvar j = 0; j < DEPTH; j++) begin : g_order_column
+      if (i < j) begin : g_pair
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            older_q[i][j] <= 1'b1;
+          end else if (place_onehot[i]) begin
+            older_q[i][j] <= 1'b0;
+          end else if (place_onehot[j]) begin
+            older_q[i][j] <= 1'b1;
+          end
+        end
+      end else if (i > j) begin : g_mirror
+        assign older_q[i][j] = !older_q[j][i];
+      end else begin : g_self
+        assign older_q[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // Offer the oldest live entry
   // The head is chosen from registered bits, and a poisoned head is loaded
   // as stale. This keeps the poison select off the priority logic.
-  assign head = lowest_entry(entry_live);
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      head[i] = entry_live[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != i && entry_live[j] && !older_q[i][j]) begin
+          head[i] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     head_slot = '0;
@@ -267,37 +327,94 @@ module ptw_rsp_port
     out_q <= out_d;
   end
 
-  // Find the lowest parked slot of this port a cycle ahead
-  // The 64-slot priority encoder would otherwise sit in front of the unpark
-  // grant and the slot state address. A candidate that was unparked or
-  // restarted meanwhile is no longer parked and is skipped.
-  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_parked
-    assign parked_here[s] = slot_parked[s] && slot_port[s] == 2'(PORT);
+  // Number the responses that park here
+  // Each park takes the next number, and the unpark search serves the
+  // numbers in order. The count stops one short of a wrap past the number
+  // being served, and later parks then share the last number.
+  assign park = commit_valid && !direct_ready && !queue_ready;
+  assign numbers_full = park_number_q + SLOT_BITS'(1) == serve_number_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_number_q <= '0;
+    end else if (park && !numbers_full) begin
+      park_number_q <= park_number_q + SLOT_BITS'(1);
+    end
   end
 
-  assign parked_first = lowest_slot(parked_here);
+  // Report each park and its number to the ticket table of the top level
+  assign park_valid = park;
+  assign park_ticket = numbers_full ? park_number_q - SLOT_BITS'(1) : park_number_q;
 
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_turn
+    assign parked_here[s] = slot_parked[s] && slot_port[s] == 2'(PORT);
+    assign parked_turn[s] = parked_here[s] && slot_ticket[s] == serve_number_q;
+  end
+
+  assign parked_any = parked_here != '0;
+
+  // Hold new responses back while any response of this port is parked
+  // The hold also covers the cycle after the last unpark grant, so the
+  // reserved entry is placed before a commit can enter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_hold_q <= 1'b0;
+    end else begin
+      order_hold_q <= park || parked_any;
+    end
+  end
+
+  // Find the parked slot whose number is served, a cycle ahead
+  // The 64-slot search would otherwise sit in front of the unpark grant and
+  // the slot state address. A candidate that was unparked or restarted
+  // meanwhile is no longer parked and is skipped. A number whose slot has
+  // restarted is passed over, and with nothing parked the served number
+  // catches up with the next one to be given.
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid_q <= 1'b0;
     end else begin
-      candidate_valid_q <= parked_here != '0;
+      candidate_valid_q <= parked_turn != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_slot_q <= encode_slot(parked_first);
+    candidate_slot_q <= lowest_index(parked_turn);
   end
 
   assign candidate_live = candidate_valid_q && slot_parked[candidate_slot_q[INDEX_BITS-1:0]];
   assign unpark_slot = candidate_slot_q;
 
+  // Remember that a number was shared until nothing of this port is parked
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shared_q <= 1'b0;
+    end else if (park && numbers_full) begin
+      shared_q <= 1'b1;
+    end else if (!parked_any) begin
+      shared_q <= 1'b0;
+    end
+  end
+
+  // Step to the next number after a grant or past a number that no slot holds
+  // After numbers were shared, a grant does not step, and the number is
+  // passed over only once no slot holds it. This keeps the count of its
+  // holders off the path to this register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serve_number_q <= '0;
+    end else if (!parked_any) begin
+      serve_number_q <= park_number_q;
+    end else if ((unpark_grant && !shared_q) || parked_turn == '0) begin
+      serve_number_q <= serve_number_q + SLOT_BITS'(1);
+    end
+  end
+
   // Reserve a queue entry for each unpark read
-  // A commit in this cycle may take the lowest open entry, so the reservation
-  // takes the highest and asks for two open entries when a commit is present.
-  assign open_many = (open & (open - DEPTH'(1))) != '0;
-  assign unpark_request = candidate_live && (open_many || (queue_ready && !commit_valid));
-  assign reserve_onehot = unpark_grant ? highest_entry(open) : '0;
+  // No commit enters the queue while a slot of this port is parked, so the
+  // reservation has the open entries to itself.
+  assign unpark_request = candidate_live && open != '0;
+  assign reserve_onehot = unpark_grant ? lowest_entry(open) : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,6 +527,12 @@ module ptw_rsp_port
       && (arrive_onehot_q & entry_valid_q) == '0);
   a_reserve_open: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     unpark_grant |-> unpark_request && (reserve_onehot & commit_entry_onehot) == '0);
+  a_one_place: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(unpark_request && commit_queue) && $onehot0(place_onehot));
+  a_head_onehot: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    $onehot0(head));
+  a_turn_taken: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    unpark_grant |-> parked_turn[candidate_slot_q[INDEX_BITS-1:0]]);
   a_slot_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     commit_valid |-> int'(commit_slot) < WALK_SLOTS);
 

@@ -84,6 +84,7 @@ module ptw_slot_state
   logic [1:0]                 unpark_port;
   logic [1:0]                 unpark_try;
   logic                       unpark_any;
+  logic                       unpark_refused_q;
 
   logic [1:0]                 issue_macro_q;
 
@@ -117,14 +118,18 @@ module ptw_slot_state
   end
 
   // Grant pending resolve writes below commits
+  // On macros 1 and 2 they also wait in the cycle after an unpark request
+  // was refused, which then goes to the unpark read. Lookups that hit in
+  // banks 1 and 2 can keep a word pending in every cycle, and an unpark read
+  // that waited for free macros would never get its turn.
   assign pend_grant[0] = pend_valid_q[0] && !commit_on[0];
   assign pend_grant[3] = pend_valid_q[3] && !commit_on[0] && !pend_valid_q[0];
-  assign pend_grant[1] = pend_valid_q[1] && !commit_on[1];
-  assign pend_grant[2] = pend_valid_q[2] && !commit_on[2];
+  assign pend_grant[1] = pend_valid_q[1] && !commit_on[1] && !unpark_refused_q;
+  assign pend_grant[2] = pend_valid_q[2] && !commit_on[2] && !unpark_refused_q;
 
   assign busy[0] = commit_on[0] || pend_valid_q[0] || pend_valid_q[3];
-  assign busy[1] = commit_on[1] || pend_valid_q[1];
-  assign busy[2] = commit_on[2] || pend_valid_q[2];
+  assign busy[1] = commit_on[1] || pend_valid_q[1] || unpark_refused_q;
+  assign busy[2] = commit_on[2] || pend_valid_q[2] || unpark_refused_q;
 
   // Grant a slow-path read next
   always_comb begin
@@ -139,12 +144,14 @@ module ptw_slot_state
   assign issue_grant = issue_request && !busy[issue_macro];
   assign issue_on = issue_grant ? 3'(1) << issue_macro : '0;
 
-  // Grant one unpark read last, round robin over the ports
-  // The port to try steps by a 2-bit count that wraps by itself, and each
-  // grant bit compares the chosen port. Synthesis read the earlier form,
-  // a cast of an integer sum, as a port below 2 only, so that ports 2 and 3
-  // never unparked in the netlist.
-  assign unpark_free = !busy[1] && !busy[2] && !issue_on[1] && !issue_on[2];
+  // Grant one unpark read in the cycle after a refusal, round robin over the ports
+  // A request is always refused in its first cycle, so the grant waits
+  // only for commits and never for the slow-path read request, which
+  // arrives late in the cycle. The port to try steps by a 2-bit count that
+  // wraps by itself, and each grant bit compares the chosen port. The
+  // earlier form, a size cast of a signed integer sum, kept its sign, so
+  // ports 2 and 3 indexed below 0 and never unparked in the netlist.
+  assign unpark_free = unpark_refused_q && !commit_on[1] && !commit_on[2];
 
   always_comb begin
     unpark_any = 1'b0;
@@ -171,6 +178,15 @@ module ptw_slot_state
       unpark_last_q <= '0;
     end else if (unpark_any) begin
       unpark_last_q <= unpark_port;
+    end
+  end
+
+  // Remember a refused unpark read for the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unpark_refused_q <= 1'b0;
+    end else begin
+      unpark_refused_q <= unpark_request != '0 && !unpark_any;
     end
   end
 

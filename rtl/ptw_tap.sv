@@ -1,8 +1,7 @@
 // JTAG TAP controller
 
 module ptw_tap #(
-  // Version 1, part A7E0, manufacturer field 7FF (a continuation code, no manufacturer)
-  parameter logic [31:0] IDCODE = 32'h1A7E_0FFF
+  parameter logic [31:0] IDCODE = 32'h0000_0001
 ) (
   input  logic        tck,
   input  logic        trst_n,
@@ -50,6 +49,7 @@ module ptw_tap #(
   logic                   run_q;
   logic                   tdo_q;
   logic                   tap_reset;
+  logic                   trst_released;
   logic                   done_sync;
   logic [STATUS_BITS-1:0] status;
 
@@ -76,8 +76,24 @@ module ptw_tap #(
     endcase
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // Synchronize the release of trst_n to tck
+  // The reset asserts at once and ends on the second rising edge of tck after
+  // trst_n rises, so no TAP flop sees the release close to its own edge.
+  ptw_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0),
+    .ASYNC_RESET(1'b1)
+  ) u_reset_sync (
+    .clk(tck),
+    .rst(!trst_n),
+    .async_in(1'b1),
+    .sync_out(trst_released)
+  );
+
+  assign tap_reset = !trst_released;
+
+  always_ff @(posedge tck or posedge tap_reset) begin
+    if (tap_reset) begin
       state_q <= TEST_LOGIC_RESET;
     end else begin
       state_q <= state_next;
@@ -93,10 +109,9 @@ module ptw_tap #(
     end
   end
 
-  // Update on the rising edge that leaves Update-IR or Update-DR, half a cycle
-  // later than IEEE 1149.1 asks, so that every TAP flop but tdo uses one edge.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // Update on the falling edge in Update-IR
+  always_ff @(negedge tck or posedge tap_reset) begin
+    if (tap_reset) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
       ir_q <= IR_IDCODE;
@@ -106,8 +121,6 @@ module ptw_tap #(
   end
 
   // Synchronize BIST done
-  assign tap_reset = !trst_n;
-
   ptw_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0),
@@ -142,9 +155,9 @@ module ptw_tap #(
     end
   end
 
-  // Update the run bit
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // Update the run bit on the falling edge in Update-DR
+  always_ff @(negedge tck or posedge tap_reset) begin
+    if (tap_reset) begin
       run_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
       run_q <= 1'b0;
@@ -156,8 +169,8 @@ module ptw_tap #(
   assign bist_run = run_q;
 
   // Drive tdo on the falling edge, low outside the shift states
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or posedge tap_reset) begin
+    if (tap_reset) begin
       tdo_q <= 1'b0;
     end else if (state_q == SHIFT_IR) begin
       tdo_q <= ir_shift_q[0];

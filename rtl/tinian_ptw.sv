@@ -2,7 +2,10 @@
 
 module tinian_ptw
   import ptw_pkg::*;
-(
+#(
+  // JTAG identification code, set by chip integration
+  parameter logic [31:0] IDCODE = 32'h0000_0001
+) (
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -727,6 +730,31 @@ module tinian_ptw
     .install(install)
   );
 
+  // Keep one park number per slot
+  // A slot parks at one port at a time, and at most one response parks a
+  // cycle, so the ports share this table.
+  logic [PORTS-1:0]                      park_valid;
+  logic [PORTS-1:0][SLOT_BITS-1:0]       park_ticket;
+  logic [SLOT_BITS-1:0]                  park_ticket_any;
+  logic [WALK_SLOTS-1:0][SLOT_BITS-1:0]  slot_ticket;
+
+  always_comb begin
+    park_ticket_any = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (park_valid[p]) begin
+        park_ticket_any = park_ticket[p];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_ticket
+    always_ff @(posedge clk) begin
+      if (park_valid != '0 && commit_slot == SLOT_BITS'(s)) begin
+        slot_ticket[s] <= park_ticket_any;
+      end
+    end
+  end
+
   // Response ports
   for (genvar i = 0; i < PORTS; i++) begin : g_rsp
     config_response_t port_answer;
@@ -762,6 +790,9 @@ module tinian_ptw
       .slot_parked(slot_parked),
       .slot_done(slot_done),
       .slot_port(slot_port),
+      .slot_ticket(slot_ticket),
+      .park_valid(park_valid[i]),
+      .park_ticket(park_ticket[i]),
       .unpark_request(unpark_request[i]),
       .unpark_slot(unpark_slot[i]),
       .unpark_grant(unpark_grant[i]),
@@ -781,7 +812,9 @@ module tinian_ptw
   assign answer_done = config_done[0];
 
   // Test access port
-  ptw_tap u_tap (
+  ptw_tap #(
+    .IDCODE(IDCODE)
+  ) u_tap (
     .tck(tck),
     .trst_n(trst_n),
     .tms(tms),
@@ -833,6 +866,10 @@ module tinian_ptw
   // buffer read or the take and commit stages, which the BIST rule relies on
   a_idle_no_line: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     slots_idle |-> u_walk.count_q == '0 && !u_walk.read_valid_q && !take_valid && slot_line_ready == '0);
+
+  // Check that the park numbered at a port is the park written to the slot state
+  a_park_ticket: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    $onehot0(park_valid) && (park_valid != '0) == (commit_write_valid && commit_write_park));
 `endif
 
 endmodule

@@ -69,9 +69,9 @@ from = ["rst_n"]
 reason = "core reset pin, sampled on both edges by the two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["trst_n"]
-reason = "the TAP reset clears the TAP registers directly and asynchronously, as an IEEE 1149.1 test reset does, with no synchronizer; its release against tck is not verified here, and the TAP is out of Test-Logic-Reset only after tms walks it there"
+reason = "the TAP reset asserts asynchronously and is released through the two-flop reset synchronizer u_tap.u_reset_sync clocked by tck, which alone drives the TAP flops' resets"
 
 [[crossing]]
 scheme = "synchroniser"

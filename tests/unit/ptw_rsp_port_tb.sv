@@ -38,6 +38,9 @@ module ptw_rsp_port_tb;
   logic [WALK_SLOTS-1:0]           slot_parked = '0;
   logic [WALK_SLOTS-1:0]           slot_done = '0;
   logic [WALK_SLOTS-1:0][1:0]      slot_port = '0;
+  logic [WALK_SLOTS-1:0][SLOT_BITS-1:0] slot_ticket;
+  logic                            park_valid;
+  logic [SLOT_BITS-1:0]            park_ticket;
   logic                            unpark_request;
   logic [SLOT_BITS-1:0]            unpark_slot;
   logic                            unpark_grant = 1'b0;
@@ -59,6 +62,8 @@ module ptw_rsp_port_tb;
   bit                              at_port [SLOTS];
   bit                              answered [SLOTS];
   response_t                       expected [SLOTS];
+  int                              order [$];
+  int                              order_misses = 0;
   logic                            arrival_pending = 1'b0;
   int                              arrival_slot = 0;
   int                              passed = 0;
@@ -97,6 +102,9 @@ module ptw_rsp_port_tb;
     .slot_parked(slot_parked),
     .slot_done(slot_done),
     .slot_port(slot_port),
+    .slot_ticket(slot_ticket),
+    .park_valid(park_valid),
+    .park_ticket(park_ticket),
     .unpark_request(unpark_request),
     .unpark_slot(unpark_slot),
     .unpark_grant(unpark_grant),
@@ -125,6 +133,16 @@ module ptw_rsp_port_tb;
       $display("FAIL %s at %0t", name, $time);
     end
   endtask
+
+  // Drop a slot from the commit order
+  function automatic void forget(input int slot);
+    for (int i = 0; i < order.size(); i++) begin
+      if (order[i] == slot) begin
+        order.delete(i);
+        return;
+      end
+    end
+  endfunction
 
   function automatic response_t make_response(input int slot);
     response_t r;
@@ -160,6 +178,12 @@ module ptw_rsp_port_tb;
                   at_port[walk_done_slot] && !answered[walk_done_slot]);
             check($sformatf("slot %0d payload", walk_done_slot),
                   {rsp_entry, rsp_size, rsp_perm, rsp_status, rsp_ctx, rsp_tag} == expected[walk_done_slot]);
+            check($sformatf("slot %0d leaves in commit order", walk_done_slot),
+                  order.size() > 0 && order[0] == int'(walk_done_slot));
+            if (order.size() == 0 || order[0] != int'(walk_done_slot)) begin
+              order_misses++;
+            end
+            forget(int'(walk_done_slot));
             answered[walk_done_slot] = 1'b1;
             at_port[walk_done_slot] = 1'b0;
             live[walk_done_slot] = 1'b0;
@@ -174,11 +198,18 @@ module ptw_rsp_port_tb;
         answered[commit_slot] = 1'b0;
         live[commit_slot] = 1'b1;
         expected[commit_slot] = commit_response;
+        order.push_back(int'(commit_slot));
         slot_done[commit_slot] <= 1'b1;
         if (!direct_ready && !queue_ready) begin
           parked[commit_slot] = 1'b1;
           slot_parked[commit_slot] <= 1'b1;
         end
+      end
+
+      // Keep the park number of each slot, as the top level does
+      check("park reported", park_valid == (commit_valid && !direct_ready && !queue_ready));
+      if (park_valid) begin
+        slot_ticket[commit_slot] <= park_ticket;
       end
 
       // Clear the parked bit at an unpark grant, as the slots do
@@ -203,6 +234,9 @@ module ptw_rsp_port_tb;
       // Apply poison to the slot model
       for (int s = 0; s < SLOTS; s++) begin
         if (poison_now[s]) begin
+          if (!at_port[s]) begin
+            forget(s);
+          end
           live[s] = 1'b0;
           parked[s] = 1'b0;
           slot_parked[s] <= 1'b0;
@@ -379,6 +413,72 @@ module ptw_rsp_port_tb;
     drain(10);
     check("poisoned arrival never sent", !answered[5]);
 
+    $display("continuous refill under back-pressure");
+    rsp_ready = 1'b0;
+    for (int s = 1; s <= 5; s++) begin
+      commit(s, 1'b0);
+      cycle();
+    end
+    begin
+      int next;
+      next = 6;
+      for (int c = 0; c < 60; c++) begin
+        rsp_ready = c % 2 == 1;
+        if (queue_ready && !live[next]) begin
+          commit(next, 1'b0);
+          next = next == SLOTS - 1 ? 6 : next + 1;
+        end
+        cycle();
+      end
+    end
+    check("first queued responses leave while the queue refills",
+          answered[2] && answered[3] && answered[4] && answered[5]);
+    drain(20);
+    check("refill drained", count_live() == 0);
+
+    $display("parked responses in their turn");
+    rsp_ready = 1'b0;
+    for (int s = 0; s < 5; s++) begin
+      commit(s, 1'b0);
+      cycle();
+    end
+    for (int s = 15; s >= 11; s--) begin
+      commit(s, 1'b0);
+      cycle();
+    end
+    check("five parked", parked[15] && parked[14] && parked[13] && parked[12] && parked[11]);
+    rsp_ready = 1'b1;
+    for (int s = 5; s <= 8; s++) begin
+      commit(s, 1'b0);
+      cycle();
+      check("a new response parks behind the parked ones", parked[s] || answered[15]);
+    end
+    drain(60);
+    check("parked and later responses drained", count_live() == 0);
+    check("no response overtook another", order_misses == 0);
+
+    $display("park numbers used up by restarted parked walks");
+    rsp_ready = 1'b0;
+    for (int s = 0; s < 6; s++) begin
+      commit(s, 1'b0);
+      cycle();
+    end
+    check("oldest parked slot waits", parked[5]);
+    for (int round = 0; round < 70; round++) begin
+      commit(6, 1'b0);
+      cycle();
+      poison_now[6] = 1'b1;
+      cycle();
+    end
+    commit(7, 1'b0);
+    cycle();
+    commit(8, 1'b0);
+    cycle();
+    check("later slots parked", parked[7] && parked[8]);
+    drain(80);
+    check("every parked response sent", answered[5] && answered[7] && answered[8] && count_live() == 0);
+    check("order kept past the used-up numbers", order_misses == 0);
+
     $display("configuration answer ahead of walk responses");
     rsp_ready = 1'b0;
     for (int s = 0; s < 3; s++) begin
@@ -423,8 +523,8 @@ module ptw_rsp_port_tb;
     drain(200);
     check("every live response drained", count_live() == 0);
     check("no configuration answer left", !config_expected);
-    $display("sent %0d walk responses, %0d configuration answers, %0d poisons, %0d unparks",
-             sent, config_sent, poisoned, unparked);
+    $display("sent %0d walk responses, %0d configuration answers, %0d poisons, %0d unparks, %0d out of order",
+             sent, config_sent, poisoned, unparked, order_misses);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

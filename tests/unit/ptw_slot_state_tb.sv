@@ -52,6 +52,9 @@ module ptw_slot_state_tb;
   int                               passed = 0;
   int                               failed = 0;
   int                               data_checks = 0;
+  logic [PORTS-1:0]                 held_request;
+  logic [PORTS-1:0][SLOT_BITS-1:0]  held_slot;
+  int                               random_grants = 0;
 
   ptw_slot_state u_dut (
     .clk(clk),
@@ -228,6 +231,9 @@ module ptw_slot_state_tb;
     check("park blocks unpark", unpark_grant == '0 && u_dut.macro_ce[1] && u_dut.macro_ce[2]
           && u_dut.macro_addr[1] == 7'd41 && u_dut.macro_addr[2] == 7'd41);
     cycle();
+
+    // Leave a cycle without requests, so that no refused unpark is remembered
+    cycle();
     unpark_request = 4'b0100;
     unpark_slot[2] = 6'd20;
     issue(9, 2);
@@ -284,8 +290,15 @@ module ptw_slot_state_tb;
     cycle();
     check("dropped resolve leaves nothing pending", pending_empty);
 
-    $display("round robin over unpark requests");
+    $display("round robin over unpark requests, each granted in the cycle after a refusal");
     for (int i = 0; i < 8; i++) begin
+      unpark_request = 4'b1111;
+      for (int p = 0; p < 4; p++) begin
+        unpark_slot[p] = 6'(p + 40);
+      end
+      #0.1;
+      check($sformatf("unpark refused before grant %0d", i), unpark_grant == '0);
+      cycle();
       unpark_request = 4'b1111;
       for (int p = 0; p < 4; p++) begin
         unpark_slot[p] = 6'(p + 40);
@@ -294,6 +307,63 @@ module ptw_slot_state_tb;
       check($sformatf("unpark grant %0d", i), unpark_grant == 4'(1) << ((i + 3) % 4));
       cycle();
     end
+
+    $display("unpark read against a resolve write and a slow-path read in every cycle");
+    begin
+      int wait_cycles;
+      int longest_wait;
+      int grants;
+
+      wait_cycles = 0;
+      longest_wait = 0;
+      grants = 0;
+      for (int c = 0; c < 64; c++) begin
+        resolve_hits(20 + c % 8, 4'b0110);
+        issue(30 + c % 8, 2 + c % 2);
+        unpark_request = 4'b0010;
+        unpark_slot[1] = 6'(c % WALK_SLOTS);
+        #0.1;
+        if (unpark_grant[1]) begin
+          grants++;
+          wait_cycles = 0;
+        end else begin
+          wait_cycles++;
+        end
+        if (wait_cycles > longest_wait) begin
+          longest_wait = wait_cycles;
+        end
+        cycle();
+      end
+      $display("%0d unpark grants in 64 cycles, longest wait %0d cycles", grants, longest_wait);
+      check("unpark granted against resolve writes", grants >= 30 && longest_wait <= 1);
+      repeat (2) cycle();
+    end
+
+    $display("a refused unpark read still waits for commits");
+    resolve_hits(21, 4'b0010);
+    cycle();
+    resolve_hits(22, 4'b0010);
+    unpark_request = 4'b0001;
+    unpark_slot[0] = 6'd3;
+    #0.1;
+    check("pending write first", held_set_valid == 4'b0010 && unpark_grant == '0);
+    cycle();
+    commit_frame(4, 3, 64'h44);
+    unpark_request = 4'b0001;
+    unpark_slot[0] = 6'd3;
+    #0.1;
+    check("commit before the refused unpark", unpark_grant == '0 && held_set_valid == '0);
+    cycle();
+    unpark_request = 4'b0001;
+    unpark_slot[0] = 6'd3;
+    issue(5, 2);
+    #0.1;
+    check("refused unpark before pending write and read", unpark_grant == 4'b0001
+          && held_set_valid == '0 && !issue_grant);
+    cycle();
+    #0.1;
+    check("pending write after the unpark", held_set_valid == 4'b0010 && held_set_slot[1] == 6'd22);
+    cycle();
 
     $display("frame words read back");
     for (int s = 0; s < WALK_SLOTS; s += 5) begin
@@ -313,6 +383,7 @@ module ptw_slot_state_tb;
     end
 
     $display("random traffic for %0d cycles", RANDOM_CYCLES);
+    held_request = '0;
     for (int c = 0; c < RANDOM_CYCLES; c++) begin
       if ($urandom_range(0, 99) < 40) begin
         if ($urandom_range(0, 3) == 0) begin
@@ -331,12 +402,26 @@ module ptw_slot_state_tb;
       if ($urandom_range(0, 99) < 30) begin
         issue($urandom_range(0, WALK_SLOTS - 1), $urandom_range(1, 4));
       end
+      // Hold each unpark request until its grant, as a response port does
       for (int p = 0; p < 4; p++) begin
-        unpark_request[p] = $urandom_range(0, 99) < 15;
-        unpark_slot[p] = 6'($urandom_range(0, WALK_SLOTS - 1));
+        if (!held_request[p]) begin
+          held_request[p] = $urandom_range(0, 99) < 15;
+          held_slot[p] = 6'($urandom_range(0, WALK_SLOTS - 1));
+        end
+        unpark_request[p] = held_request[p];
+        unpark_slot[p] = held_slot[p];
+      end
+      #0.1;
+      for (int p = 0; p < 4; p++) begin
+        if (unpark_grant[p]) begin
+          held_request[p] = 1'b0;
+          random_grants++;
+        end
       end
       cycle();
     end
+    $display("%0d unpark grants in random traffic", random_grants);
+    check("unpark grants in random traffic", random_grants > RANDOM_CYCLES / 10);
     repeat (4) cycle();
     check("pending words drain", pending_empty);
     $display("%0d read data checks", data_checks);
