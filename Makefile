@@ -25,7 +25,7 @@ FLOW_LIBRARY := flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/$(DESIGN)/pin_order.txt flow/$(DESIGN)/straps.txt
 PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 CTS_INPUTS := flow/cts.tcl flow/report_modes.tcl
-ROUTE_INPUTS := flow/route.tcl flow/report_modes.tcl
+ROUTE_INPUTS := flow/route.tcl flow/report_modes.tcl flow/extract.tcl
 CORNERS := SS TT FF
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -34,7 +34,7 @@ progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
 	check-floorplan-cases check-routed check-routed-cases routed-signoff signoff early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture cell-growth FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -108,13 +108,13 @@ $(BUILD)/route.def: $(BUILD)/keys/route.key $(BUILD)/groute.def
 
 # ECO on the routed layout: it repairs only what still fails, after each new route or change of the script
 eco: $(BUILD)/eco.def
-$(BUILD)/eco.def: $(BUILD)/route.def flow/eco.tcl
+$(BUILD)/eco.def: $(BUILD)/route.def flow/eco.tcl flow/extract.tcl $(FLOW_LIBRARY) $(LAYOUT_HOOKS)
 	@echo "make: ECO"
 	@BUILD_DIR=$(BUILD) $(call layout,flow/eco.tcl) 2>&1 | tee $(BUILD)/logs/eco.log | $(progress)
 
 # Fill, final layout, netlists, abstract, SPEF of each corner and the hand-off constraints
 final: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl
+$(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl flow/extract.tcl flow/report_modes.tcl $(FLOW_LIBRARY) $(LAYOUT_HOOKS)
 	@echo "make: finish"
 	@BUILD_DIR=$(BUILD) $(call layout,flow/final.tcl) 2>&1 | tee $(BUILD)/logs/final.log | $(progress)
 	@BUILD_DIR=$(BUILD) STAGE=final $(call layout,flow/report_modes.tcl) 2>&1 \
@@ -332,6 +332,15 @@ unit:
 picture: $(BUILD)/final.def
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $(BUILD))/final.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Cells added by each stage after placement, by kind and by hold endpoint class
+cell-growth: $(BUILD)/final.def
+	@for stage in place cts groute route eco final; do \
+		echo "make: cells of $$stage"; \
+		BUILD_DIR=$(BUILD) STAGE=$$stage $(call layout,flow/count_cells.tcl) > $(BUILD)/logs/cells_$$stage.log 2>&1 \
+			|| { tail -n 5 $(BUILD)/logs/cells_$$stage.log; exit 1; }; \
+	done
+	@cat $(BUILD)/reports/cell_growth.txt
 
 # Cell density picture of the placed layout
 density-picture: $(BUILD)/place.def

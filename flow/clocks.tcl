@@ -52,11 +52,31 @@ proc macro_clock_hops {distance reach} {
     return [expr {$distance > $reach ? int(ceil($distance / (2.0 * $reach))) : 0}]
 }
 
+# Aim of one macro's clock, in ps from the mean arrival: the first pattern of the aims that matches, or the default
+proc macro_clock_aim_of {name aims default} {
+    foreach {pattern aim} $aims {
+        if {[string match $pattern $name]} { return $aim }
+    }
+    return $default
+}
+
+# Nearest pin of a net to a point, as {distance x y} in database units
+proc nearest_net_pin {net x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin_x $pin_y] }
+    }
+    return $best
+}
+
 # Hang each macro's clock pin on the register tree beside it, through a buffer of its own. The buffer is fed from
-# the tree net near the pin whose arrival, with the buffer and the wire beyond the reach, comes nearest the aim (an
-# offset from the mean arrival of the registers). A macro a little ahead of its registers has easier hold at its
-# inputs.
-proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
+# the tree net whose arrival, with the buffers and the wire of the feed, comes nearest the macro's aim (an
+# offset from the mean arrival of the registers), among the nets with a pin within four times the reach. The first
+# buffer stands at that pin, so that the wire to the macro hangs on buffers, not on the tree. A macro a little
+# ahead of its registers has easier hold at its inputs.
+proc attach_macro_clocks {detached master reach aims default_aim buffer_delay hop_delay wire_delay} {
     set trees [dict create]
     set lines {}
     set index 0
@@ -73,41 +93,39 @@ proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
             dict set trees $root $candidates
         }
         set name [plain_name [$inst getName]]
+        set aim [macro_clock_aim_of $name $aims $default_aim]
         set pin [$inst findITerm clk]
         lassign [$pin getAvgXY] found x y
+
+        # Score each net by its miss of the aim, with a small price on distance to prefer the nearer of two
         set best ""
-        set best_miss 0
-        foreach limit [list $reach [expr {2 * $reach}] [expr {4 * $reach}]] {
-            foreach candidate [dict get $trees $root] {
-                lassign $candidate net driver offset
-                lassign [$driver getLocation] driver_x driver_y
-                set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-                if {$distance > $limit} continue
-                set delay [expr {$buffer_delay * (1 + [macro_clock_hops $distance $reach]) \
-                    + $wire_delay * max(0.0, $distance - $reach)}]
-                set miss [expr {abs($offset + $delay - $aim)}]
-                if {$best eq "" || $miss < $best_miss} {
-                    set best [list $net $offset $distance $driver]
-                    set best_miss $miss
-                }
+        set best_score 0
+        foreach candidate [dict get $trees $root] {
+            lassign $candidate net driver offset
+            lassign [nearest_net_pin $net $x $y] tap tap_x tap_y
+            set distance [ord::dbu_to_microns $tap]
+            if {$distance > 4 * $reach} continue
+            set delay [expr {$buffer_delay + $hop_delay * [macro_clock_hops $distance $reach] + $wire_delay * $distance}]
+            set predicted [expr {$offset + $delay}]
+            set score [expr {abs($predicted - $aim) + 0.05 * $distance}]
+            if {$best eq "" || $score < $best_score} {
+                set best [list $net $offset $distance $tap_x $tap_y $predicted]
+                set best_score $score
             }
-            if {$best ne ""} break
         }
         if {$best eq ""} { error "cts: no net of the $root tree near $name" }
-        lassign $best feed offset distance
+        lassign $best feed offset distance start_x start_y predicted
         $pin connect $feed
 
-        # Place the first buffer beside the feed's driver, so that the wire to the macro hangs on buffers, not on the
-        # tree. A feed beyond the reach gets more buffers along the way, the last beside the pin, so that no buffer
-        # drives more than twice the reach of wire and the pin sees the slew of a short one.
-        lassign [[lindex $best 3] getLocation] driver_x driver_y
+        # A feed beyond the reach gets more buffers along the way, the last beside the pin, so that no buffer
+        # drives more than twice the reach of wire and the pin sees the slew of a short one
         set hops [macro_clock_hops $distance $reach]
         set load $name/clk
         set load_term $pin
         for {set step $hops} {$step >= 0} {incr step -1} {
             set share [expr {$hops ? double($step) / $hops : 0.0}]
-            set buffer_x [expr {round($driver_x + $share * ($x - $driver_x))}]
-            set buffer_y [expr {round($driver_y + $share * ($y - $driver_y))}]
+            set buffer_x [expr {round($start_x + $share * ($x - $start_x))}]
+            set buffer_y [expr {round($start_y + $share * ($y - $start_y))}]
             incr index
             insert_buffer -buffer_cell $master -load_pins [list $load] \
                 -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
@@ -117,11 +135,30 @@ proc attach_macro_clocks {detached master reach aim buffer_delay wire_delay} {
             set load_term [$buffer getFirstInput]
             set load [plain_name [$buffer getName]]/[[$load_term getMTerm] getName]
         }
-        lappend lines [format "%s: fed from %s at %+.1f ps of the mean, driver %.1f um away, %d buffers" \
-            $name [$feed getName] $offset $distance [expr {$hops + 1}]]
+        lappend lines [list $name $aim $predicted [format "fed from %s at %+.1f ps of the mean, %.1f um away, %d buffers" \
+            [$feed getName] $offset $distance [expr {$hops + 1}]]]
     }
     log_step "cts: [llength $detached] macro clock pins hung on the register tree"
     return $lines
+}
+
+# Report each macro's clock against its aim once the feeds stand, and warn where one misses its window
+proc check_macro_clocks {lines window} {
+    set mean [mean_clock_arrival clk]
+    set report {}
+    foreach line $lines {
+        lassign $line name aim predicted text
+        set arrival [clock_arrival clk $name/clk]
+        set offset [expr {$arrival eq "" ? "" : $arrival - $mean}]
+        lappend report [format "%s: aim %+.1f ps, foreseen %+.1f ps, found %+.1f ps of the mean, %s" \
+            $name $aim $predicted $offset $text]
+        foreach {pattern low high} $window {
+            if {[string match $pattern $name] && ($offset < $low || $offset > $high)} {
+                puts "Warning: $name clock at [format %+.1f $offset] ps of the mean, outside $low to $high ps"
+            }
+        }
+    }
+    return $report
 }
 
 # Find the registers on port paths, by the clock pin of each, for the clock that reaches it. Clock ports and
@@ -220,8 +257,9 @@ proc aim_port_registers {clock pins tolerance masters} {
     return $delayed
 }
 
-# Write the skew, the latency and the port register offsets of every clock at every scene
-proc report_clocks {stage scenes} {
+# Write the skew, the latency and the port register offsets of every clock at every scene, and warn where a
+# macro's clock lies outside its window
+proc report_clocks {stage scenes {windows {}}} {
     set path [report_path ${stage}_clocks]
     set channel [open $path w]
     set pins [port_register_pins]
@@ -247,7 +285,13 @@ proc report_clocks {stage scenes} {
             set name [plain_name [$inst getName]]
             set arrival [clock_arrival clk $name/clk $scene]
             if {$arrival eq ""} continue
-            puts $channel [format "%-5s macro %s clock at %+.1f ps of the mean" $scene $name [expr {$arrival - $mean}]]
+            set offset [expr {$arrival - $mean}]
+            puts $channel [format "%-5s macro %s clock at %+.1f ps of the mean" $scene $name $offset]
+            foreach {pattern low high} $windows {
+                if {[string match $pattern $name] && ($offset < $low || $offset > $high)} {
+                    puts "Warning: $name clock at [format %+.1f $offset] ps of the mean at $scene, outside $low to $high ps"
+                }
+            }
         }
         sta::redirect_string_begin
         report_clock_skew -scenes $scene -digits 1

@@ -20,13 +20,18 @@ read_sdc $layout_sdc
 estimate_parasitics -placement
 
 # Hang the macros on the register tree
-set macro_lines [attach_macro_clocks $detached $macro_clock_buffer $macro_clock_reach \
-    $macro_clock_aim $macro_clock_buffer_delay $macro_clock_wire_delay]
+set macro_feeds [attach_macro_clocks $detached $macro_clock_buffer $macro_clock_reach \
+    $macro_clock_aims $macro_clock_aim $macro_clock_buffer_delay $macro_clock_hop_delay $macro_clock_wire_delay]
 estimate_parasitics -placement
+set macro_lines [check_macro_clocks $macro_feeds $macro_clock_windows]
 
 # Aim the port registers at the mean arrival
 set port_pins [port_register_pins]
 aim_port_registers clk $port_pins $port_aim_tolerance $port_aim_buffers
+
+# Stitch the chains again leaf by leaf
+restitch_scan_chains [report_path scan_chains]
+estimate_parasitics -placement
 
 # Repair drive and setup with the propagated clocks
 log_step "cts: repair design"
@@ -38,7 +43,7 @@ repair_timing -setup
 define_corner_scenes $hold_corners
 estimate_parasitics -placement
 log_step "cts: repair hold at [join $hold_corners {, }]"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 adopt_fence_cells
 detailed_placement
 check_placement
@@ -50,7 +55,7 @@ report_stage cts
 save_stage cts
 
 # Report the trees, the port registers and the macros' clocks
-report_clocks cts $hold_corners
+report_clocks cts $hold_corners $macro_clock_windows
 set channel [open [report_path cts_macro_clocks] w]
 puts $channel [join $macro_lines \n]
 close $channel

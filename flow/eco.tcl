@@ -4,16 +4,16 @@ source flow/setup.tcl
 load_stage route
 set_thread_count $threads
 flow_hook eco_begin
-set extract_options {}
-flow_hook extract_begin
 set ::clock_tree_built 1
-read_sdc $layout_sdc
-define_corner_scenes $hold_corners
-set rules $platform_dir/rcx_patterns.rules
+
+# Time every sign-off mode at the slow and fast corners. The layout constraints, which leave scan_en free, pick
+# their own reference register for the port budgets, and hold repaired under them alone missed by 6 ps at sign-off.
+define_mode_scenes $modes $hold_corners
 
 # Measure what is left on the extracted layout
-proc eco_figures {rules} {
-    extract_parasitics -ext_model_file $rules {*}$::extract_options
+proc eco_figures {def} {
+    global modes
+    read_extracted_wires $def $modes
     drt::check_drc -output_file [report_path eco_drc]
     return [dict create setup [worst_slack -max] hold [worst_slack -min] \
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
@@ -25,7 +25,7 @@ proc eco_line {figures} {
             $setup $hold $slew $capacitance $drc]
     }
 }
-set before [eco_figures $rules]
+set before [eco_figures $build_dir/route.def]
 log_step "eco: before, [eco_line $before]"
 
 # Repair only what fails, then route the changed nets again
@@ -44,7 +44,7 @@ if {$repair} {
     }
     if {[dict get $before hold] < 0} {
         log_step "eco: repair hold at [join $hold_corners {, }]"
-        repair_timing -hold -hold_margin $hold_margin
+        repair_hold
         # Hold cells take setup slack: win it back where the hold repair left less than the margin
         log_step "eco: repair setup after the hold cells"
         repair_timing -setup -setup_margin $setup_margin
@@ -55,7 +55,8 @@ if {$repair} {
     global_route -end_incremental
     log_step "eco: detailed route of the changes"
     detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
-    set after [eco_figures $rules]
+    write_def $build_dir/eco.def
+    set after [eco_figures $build_dir/eco.def]
     log_step "eco: after, [eco_line $after]"
 } else {
     log_step "eco: nothing to repair"

@@ -6,8 +6,6 @@ read_db $build_dir/eco.odb
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 flow_hook final_begin
-set extract_options {}
-flow_hook extract_begin
 
 # Fill the rows and join the new cells to the supplies
 filler_placement $fill_cells
@@ -24,9 +22,9 @@ write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 
 # Extract once and write a SPEF for each corner. The kit gives one set of extraction rules, so the three files
 # hold the same values, and each corner differs by its cells alone.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+extract_wires $build_dir/final.def $build_dir/final_$slow_corner.spef
 foreach corner $report_corners {
-    write_spef $build_dir/final_$corner.spef
+    if {$corner ne $slow_corner} { file copy -force $build_dir/final_$slow_corner.spef $build_dir/final_$corner.spef }
 }
 
 # Write the hand-off constraints of the functional mode with the tree built. The driving cell is written without

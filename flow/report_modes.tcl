@@ -3,12 +3,9 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
 read_libraries
-read_cell_libraries FF
 read_db $build_dir/$stage.odb
 source $platform_dir/setRC.tcl
 set_thread_count $threads
-set extract_options {}
-flow_hook extract_begin
 
 # Propagate the clocks once the tree is built, so that the port budgets count from the mean arrival
 set built [expr {$stage ni {floorplan place}}]
@@ -16,21 +13,27 @@ set ::clock_tree_built $built
 if {$built} { set_wire_rc -clock -layer $clock_wire_layer }
 
 # Read each mode's own constraints, as sign-off does, and time each at the slow and the fast corner
-foreach mode $modes {
-    set_mode $mode
-    read_sdc constraints/$mode.sdc
-    foreach corner {SS FF} {
-        set libraries [lmap library [get_libs *_${corner}_nldm_*] { get_name $library }]
-        define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries $macro_masters]
-    }
-}
+define_mode_scenes $modes {SS FF}
 
-# Take wires from the placement, the global routes or the extracted layout
+# Take wires from the placement, the global routes or the extracted layout. The finish stage has written its SPEF.
 switch $stage {
-    floorplan - place - cts { estimate_parasitics -placement; set wires "estimated from placement" }
-    groute { estimate_parasitics -global_routing; set wires "estimated from global routes" }
+    floorplan - place - cts {
+        estimate_parasitics -placement
+        read_mode_constraints $modes
+        set wires "estimated from placement"
+    }
+    groute {
+        estimate_parasitics -global_routing
+        read_mode_constraints $modes
+        set wires "estimated from global routes"
+    }
+    final {
+        read_spef $build_dir/final_SS.spef
+        read_mode_constraints $modes
+        set wires "extracted"
+    }
     default {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+        read_extracted_wires $build_dir/$stage.def $modes
         set wires "extracted"
     }
 }

@@ -28,7 +28,7 @@ if {$step eq "global"} {
     log_step "groute: repair setup"
     repair_timing -setup -setup_margin $setup_margin
     log_step "groute: repair hold at [join $hold_corners {, }]"
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     adopt_fence_cells
     detailed_placement
     check_placement

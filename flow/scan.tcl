@@ -123,20 +123,20 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order one strip of flops so that the chain climbs the west half and comes down the east half, serpentine by
-# bands of rows in each, and so starts and ends near the south edge
-proc order_strip {flops} {
-    set xs [lsort -integer [lmap flop $flops { lindex [inst_centre $flop] 0 }]]
+# Order items given as {key x y} so that the chain climbs the west half and comes down the east half, serpentine
+# by bands of rows in each, and so starts and ends near the south edge. Items given as {key x y arrival} go from
+# the latest clock arrival to the earliest within each band.
+proc serpentine {items} {
+    set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set rise {}
     set fall {}
-    foreach flop $flops {
-        lassign [inst_centre $flop] x y
-        if {$x < $middle} { lappend rise [list $flop $x $y] } else { lappend fall [list $flop $x $y] }
+    foreach item $items {
+        if {[lindex $item 1] < $middle} { lappend rise $item } else { lappend fall $item }
     }
     set order {}
+    set band_height [ord::microns_to_dbu 8.64]
     foreach half [list $rise $fall] direction {up down} {
-        set band_height [ord::microns_to_dbu 8.64]
         set bands [dict create]
         foreach item $half {
             dict lappend bands [expr {[lindex $item 2] / $band_height}] $item
@@ -147,6 +147,7 @@ proc order_strip {flops} {
         foreach key $keys {
             set band [lsort -integer -index 1 [dict get $bands $key]]
             if {$flip} { set band [lreverse $band] }
+            if {[llength [lindex $band 0]] > 3} { set band [lsort -real -decreasing -index 3 $band] }
             foreach item $band { lappend order [lindex $item 0] }
             set flip [expr {!$flip}]
         }
@@ -154,13 +155,76 @@ proc order_strip {flops} {
     return $order
 }
 
-# Stitch the scan flops into balanced chains by location, in strips of equal count from west to east, each from
-# scan_in[i] to scan_out[i], and write the chain report
-proc stitch_scan_chains {report} {
-    global scan_chains scan_buffer_master
-    set block [ord::get_db_block]
+proc order_strip {flops} {
+    return [serpentine [lmap flop $flops { concat [list $flop] [inst_centre $flop] }]]
+}
+
+# Order one strip of flops by clock leaf, so that neighbours on a chain share a leaf net and its arrival. The
+# leaves follow the serpentine by their centres, latest first within a band, so that where a chain steps to
+# another leaf it mostly steps to an earlier one and SI hold is met. The flops of a leaf follow the nearest one left.
+proc order_strip_by_leaf {flops arrivals} {
+    set leaves [dict create]
+    foreach flop $flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+        set x 0
+        set y 0
+        foreach flop $members {
+            lassign [inst_centre $flop] flop_x flop_y
+            incr x $flop_x
+            incr y $flop_y
+        }
+        set count [llength $members]
+        lappend centres [list $leaf [expr {$x / $count}] [expr {$y / $count}] [dict get $arrivals $leaf]]
+    }
+    set order {}
+    set last ""
+    foreach leaf [serpentine $centres] {
+        set left [lmap flop [dict get $leaves $leaf] { concat [list $flop] [inst_centre $flop] }]
+        while {[llength $left]} {
+            set best 0
+            if {$last ne ""} {
+                lassign $last last_x last_y
+                set best_distance ""
+                set index 0
+                foreach item $left {
+                    set distance [expr {abs([lindex $item 1] - $last_x) + abs([lindex $item 2] - $last_y)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                    incr index
+                }
+            }
+            set item [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend order [lindex $item 0]
+            set last [lrange $item 1 2]
+        }
+    }
+    return $order
+}
+
+# End a chain on its last flop that is no synchronizer's first stage
+proc end_off_first_stage {order chain} {
+    if {![is_first_stage [lindex $order end]]} { return $order }
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {![is_first_stage [lindex $order $index]]} break
+    }
+    if {$index < 0} { error "scan: chain $chain holds only first stages" }
+    set flop [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $flop
+    return $order
+}
+
+# Split the scan flops into strips of equal count from west to east, one a chain
+proc scan_strips {} {
+    global scan_chains
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
     }
     set count [llength $flops]
@@ -168,59 +232,73 @@ proc stitch_scan_chains {report} {
     set flops [lmap item [lsort -integer -index 0 [lmap flop $flops { list [lindex [inst_centre $flop] 0] $flop }]] {
         lindex $item 1
     }]
+    set strips {}
+    set start 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+        lappend strips [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+    }
+    return $strips
+}
 
+proc write_chain_line {channel chain order} {
+    puts $channel [format "%2d scan_in\[%d\] scan_out\[%d\] %5d %s %s" $chain $chain $chain [llength $order] \
+        [string map {\\ ""} [[lindex $order 0] getName]] [string map {\\ ""} [[lindex $order end] getName]]]
+}
+
+# Join the flops of one chain in order: the net of scan_in[i]'s buffer to the first SI, each QN to the next SI, and
+# the last QN to the input of scan_out[i]'s buffer
+proc connect_chain {chain order} {
+    global scan_buffer_master
+    set block [ord::get_db_block]
+    set net [$block findNet scan_in_buffer_${chain}_net]
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $net
+        set qn [$flop findITerm QN]
+        if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "scan_chain_[string map {\\ ""} [$flop getName]]"] }
+        set net [$qn getNet]
+    }
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [$out_net getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer_or_inverter [[$driver getInst] getMaster]]} {
+        set input [[$driver getInst] getFirstInput]
+        $input disconnect
+        $input connect $net
+    } else {
+        if {$driver ne "NULL"} { $driver disconnect }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out_net
+    }
+}
+
+# Stitch the scan flops into balanced chains by location, in strips of equal count from west to east, each from
+# scan_in[i] to scan_out[i], and write the chain report
+proc stitch_scan_chains {report} {
+    global scan_chains scan_buffer_master
+    set block [ord::get_db_block]
     set tie_net [$block findNet scan_tie_low]
     set channel [open $report w]
     puts $channel "# chain scan_in scan_out flops first last"
-    set start 0
     set lengths {}
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
-        set order [order_strip [lrange $flops $start [expr {$start + $length - 1}]]]
-        incr start $length
+    set chain 0
+    foreach strip [scan_strips] {
+        set order [end_off_first_stage [order_strip $strip] $chain]
 
-        # End the chain on its last flop that is no synchronizer's first stage
-        if {[is_first_stage [lindex $order end]]} {
-            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-                if {![is_first_stage [lindex $order $index]]} break
-            }
-            if {$index < 0} { error "scan: chain $chain holds only first stages" }
-            set flop [lindex $order $index]
-            set order [lreplace $order $index $index]
-            lappend order $flop
-        }
-
-        # Join scan_in[i] through a buffer to the first SI, and each QN to the next SI
+        # Buffer scan_in[i] for the chain's first SI
         set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_in_buffer_$chain]
         set net [odb::dbNet_create $block scan_in_buffer_${chain}_net]
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm Y] connect $net
-        foreach flop $order {
-            set si [$flop findITerm SI]
-            $si disconnect
-            $si connect $net
-            set qn [$flop findITerm QN]
-            if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "scan_chain_[string map {\\ ""} [$flop getName]]"] }
-            set net [$qn getNet]
-        }
+        connect_chain $chain $order
 
-        # Drive scan_out[i] from the last QN through the port's buffer, which held it low
-        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-        set driver [$out_net getFirstOutput]
-        if {$driver ne "NULL" && [is_buffer_or_inverter [[$driver getInst] getMaster]]} {
-            set input [[$driver getInst] getFirstInput]
-            $input disconnect
-            $input connect $net
-        } else {
-            if {$driver ne "NULL"} { $driver disconnect }
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_out_buffer_$chain]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $out_net
-        }
         lappend lengths [llength $order]
-        puts $channel [format "%2d scan_in\[%d\] scan_out\[%d\] %5d %s %s" $chain $chain $chain [llength $order] \
-            [string map {\\ ""} [[lindex $order 0] getName]] [string map {\\ ""} [[lindex $order end] getName]]]
+        write_chain_line $channel $chain $order
+        incr chain
     }
     close $channel
 
@@ -229,5 +307,49 @@ proc stitch_scan_chains {report} {
         foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
         odb::dbNet_destroy $tie_net
     }
-    log_step "scan: stitched $count flops into $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+    log_step "scan: stitched [expr [join $lengths +]] flops into $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+
+# Stitch the chains again once the clock tree stands, in the same strips but leaf by leaf. Chained by location
+# alone, neighbours sit on different leaves with skew between them, and nearly every SI then needs hold cells.
+proc restitch_scan_chains {report} {
+    set arrivals [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {[dict exists $arrivals $leaf]} continue
+        set arrival [clock_arrival clk [plain_name [$inst getName]]/CLK]
+        dict set arrivals $leaf [expr {$arrival eq "" ? 0.0 : $arrival}]
+    }
+    set channel [open $report w]
+    puts $channel "# chain scan_in scan_out flops first last"
+    set lengths {}
+    set crossings 0
+    set later 0
+    set length 0
+    set chain 0
+    foreach strip [scan_strips] {
+        set order [end_off_first_stage [order_strip_by_leaf $strip $arrivals] $chain]
+        connect_chain $chain $order
+        set previous ""
+        set last ""
+        foreach flop $order {
+            set centre [inst_centre $flop]
+            if {$last ne ""} {
+                set length [expr {$length + abs([lindex $centre 0] - [lindex $last 0]) + abs([lindex $centre 1] - [lindex $last 1])}]
+            }
+            set last $centre
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            if {$previous ne "" && $leaf ne $previous} {
+                incr crossings
+                if {[dict get $arrivals $leaf] > [dict get $arrivals $previous]} { incr later }
+            }
+            set previous $leaf
+        }
+        lappend lengths [llength $order]
+        write_chain_line $channel $chain $order
+        incr chain
+    }
+    close $channel
+    log_step "scan: stitched the chains again by clock leaf, [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $crossings steps between leaves, $later of them to a later leaf, [format %.0f [ord::dbu_to_microns $length]] um from flop to flop"
 }

@@ -92,14 +92,27 @@ set clock_max_slew 50
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_reach 30.0
 set macro_clock_aim -10.0
-set macro_clock_buffer_delay 48.0
-set macro_clock_wire_delay 0.85
+# Clock the line buffer pair up to 30 ps ahead of the mean, so that hold from the memory response pins with their
+# 0 ps minimum input delay is met by the wire, inside the 47.6 ps that sign-off allows registers on port paths.
+# The aim is at SS, where the feeds came 12 to 17 ps further ahead of the mean than at FF.
+set macro_clock_aims {*u_line_buffer.* -22.0}
+set macro_clock_windows {*u_line_buffer.* -30.0 0.0}
+# Delay of a macro clock feed at SS: the buffer at the macro's pin, each buffer before it, and the wire per um
+# (fitted to the feeds of route-4 and of a trial run, of one to three buffers)
+set macro_clock_buffer_delay 47.0
+set macro_clock_hop_delay 12.0
+set macro_clock_wire_delay 0.4
 set port_aim_tolerance 10
 set port_aim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set hold_corners {SS FF}
-set hold_margin 15
-# Setup slack that repair aims to keep in hand on global routes and in the ECO, for the difference between the
-# layout tool's extraction and sign-off's (4 ps on the first layout with the slot readers fenced)
+# Sign-off needs hold slack of 0 after the 8 ps uncertainty of the constraints, and the ECO repairs hold again on
+# extracted wires, so repair keeps only 2 ps in hand
+set hold_margin 2
+# Free the delay cells for hold repair alone, which the bar on *xp* cells above otherwise keeps out. They took
+# half as many hold cells as BUFx2 and BUFx4 did at the clock tree stage.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Setup slack that repair aims to keep in hand on global routes and in the ECO, for the hold cells and routes that
+# come after it
 set setup_margin 10
 set report_corners {SS TT FF}
 set port_skew_share 0.05

@@ -86,6 +86,7 @@ lists it. Other targets:
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
 | `make picture` | the layout picture of the routed design |
 | `make density-picture` | the cell density picture of the placed layout |
+| `make cell-growth` | the cells that each stage after placement adds, by kind and by the class of hold endpoint, in `reports/cell_growth.txt` |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
