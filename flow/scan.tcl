@@ -249,10 +249,28 @@ proc write_chain_line {channel chain order} {
 
 # Join the flops of one chain in order: the net of scan_in[i]'s buffer to the first SI, each QN to the next SI, and
 # the last QN to the input of scan_out[i]'s buffer
+# Find the net that feeds a chain's first SI, following scan_in[i] through the buffers that placement left or
+# added. Repair at placement can remove the stitched input buffer or put another one ahead of it.
+proc chain_head_net {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    while 1 {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}
+        }] ""]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set output [[$inst getFirstOutput] getNet]
+        if {$output eq "NULL"} break
+        set net $output
+    }
+    return $net
+}
+
 proc connect_chain {chain order} {
     global scan_buffer_master
     set block [ord::get_db_block]
-    set net [$block findNet scan_in_buffer_${chain}_net]
+    set net [chain_head_net $chain]
     foreach flop $order {
         set si [$flop findITerm SI]
         $si disconnect
