@@ -33,14 +33,44 @@ into queues, with the earliest cycle at which each may be shown.
    * - ``tb/ptw_tests.svh``
      - the runs, included by ``tb/tinian_ptw_tb.sv`` (the bench needs ``tb``
        as an include folder)
+   * - ``tests/models/fakeram7_64x256.sv``
+     - model of the line-buffer memory, with the package
+       ``fakeram7_64x256_activity`` that counts the writes and reads of each
+       instance for the bench
 
 The memory model answers each line read a set number of cycles after its
 handshake, or after a random number of cycles so that lines come back out
 of order. It can hold ``mem_req_ready`` low at random or on every other
 cycle, return ``mem_rsp_error`` for chosen lines, delay a few lines by
 hundreds of cycles, keep returning lines across a core reset, and send lines
-for slots that wait for none. Each line holds the memory contents of the
-cycle of its handshake.
+for slots that wait for none, at random or for one slot in a window of
+cycles. It can also hold back every line until a given cycle and then
+return them back to back in the order of their reads. Each line holds the
+memory contents of the cycle of its handshake.
+
+Line wait and response order
+----------------------------
+
+In the runs that set it, the bench notes the cycle in which the leaf line of
+each walk arrived, for walks that hit the directory above the leaf and so
+read only that line. Two checks use it:
+
+* The response must be valid at most ``LINE_READ_BOUND_PER_SLOT`` x
+  ``WALK_SLOTS`` - ``LINE_READ_BOUND_LESS`` + ``READ_TO_RESPONSE`` cycles
+  after the line, that is 4 x 50 - 2 + 3 = 201 cycles in this build. These
+  are the bound on a line's wait for its buffer read and the read-to-valid
+  latency of the design specification (Line intake). The latest read is
+  printed.
+* Each port must hand over its walk responses in the order in which their
+  walks finished, parked responses included. A walk finishes at the commit
+  of its leaf line, and lines are read oldest first, so the order of the
+  leaf lines' arrivals is the order in which the walks finished. A walk that
+  a message restarts reads its leaf again and takes its place from the new
+  line. Because a response may only wait for earlier ones, this check also
+  holds the part of the interface specification's bound on a response's
+  wait (Responses) that counts responses. The cycles that a parked response
+  waits for its read from the slot-state memories are not visible at the
+  ports and are not measured.
 
 Checks made in every run
 ------------------------
@@ -70,7 +100,26 @@ Checks made in every run
   handshakes before the read and those before its answer, and the other
   counters never go back.
 * ``tdo`` changes only on a falling edge of ``tck`` or when ``trst_n``
-  falls, inside and outside TAP scans.
+  falls, inside and outside TAP scans. The bench follows the TAP state from
+  ``tms``, with the TAP held in Test-Logic-Reset through the second rising
+  edge of ``tck`` after ``trst_n`` rises. At every rising edge of ``tck`` in
+  a state other than Shift-IR and Shift-DR, ``tdo`` must be 0.
+* ``scan_out`` is known in every cycle after the first reset, and it changes
+  only within a quarter period after a rising edge of ``clk``, while
+  ``scan_en`` is low and ``scan_in`` takes a new random value at every
+  falling edge. At the RTL the outputs are tied low. On a netlist they carry
+  the last flop of each chain, whose value the specification leaves free in
+  functional mode, so the bench checks only that they come from flops and
+  never from an input.
+* No memory read is first shown in the cycle after another read was first
+  shown, because the request register never loads in the cycle after a
+  load.
+* A ``STATUS`` answer shows bit 1 set only if BIST held the ports (or
+  ``inv_ready`` was low while BIST was requested) in some cycle from the
+  read's handshake to the cycle after its answer.
+* At the end of the run, both line-buffer memories were written and read at
+  least once before any BIST, if the run carried walks. The memory model
+  counts the accesses of each instance (below).
 * A watchdog stops a run that reaches its cycle limit, or that has walks
   waiting and no response for 20,000 cycles.
 
@@ -107,40 +156,50 @@ Runs
      - every page size, NOT_PRESENT at each level, BAD_LEAF at 5 and 4,
        MISALIGNED 2 MB and 1 GB, MEM_ERROR at each level, reserved bits,
        permissions over the levels, cold and warm walks with their line
-       reads, one page on four ports and twice on one port
-     - 4,300
-     - every result and line read as expected, each cold response valid 3
-       cycles after its last line, ``DIR_HITS`` and ``WALKS`` exact
+       reads, one page on four ports and twice on one port, then port 1
+       held and then ready in 35% of cycles while its queue is refilled,
+       with parked responses and restarts of waiting walks
+     - 6,700
+     - every result and line read as expected, each cold response valid 4
+       cycles after its last line, ``DIR_HITS`` and ``WALKS`` exact, every
+       port's responses in the order in which their walks finished
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random traffic on all ports, random back-pressure on responses and
        memory, out-of-order and late lines, memory errors, spurious lines,
        random messages and configuration packets, table changes with their
        messages, a moved ``ROOT_BASE`` for seed 2
-     - 51,000 each
+     - 52,000 each
      - every response allowed, counters exact after draining
    * - ``+test=races``
      - messages in each cycle of a walk (R1), restart from each of the 16
        directory hit patterns with every restart level (R2), message and
        line in the same cycle and up to two cycles apart at every level
-       (R3), queued, parked and valid responses behind a held port (R4), a
+       (R3), a leaf-changing message in each cycle from two cycles before a
+       leaf line's arrival to two cycles after its commit, with the line
+       read at once and with six lines arriving right behind it (L2), a
+       message compared in the cycles around the load of a queued response
+       into the output register on every port with the head in several
+       slots, queued, parked and valid responses behind a held port (R4), a
        second message lower and higher than the first, the match rule, and
        cases T1 to T7 of Directed tests from the protocol models
-     - 67,000
-     - responses new after the message, restart reads from the right level,
-       ``POISONS``, ``ECC_ERRORS`` and ``DIR_HITS`` exact
+     - 81,200
+     - responses new after the message, every message up to the commit
+       answered with the new leaf, the next walk of the slot reads only its
+       own line, restart reads from the right level, ``POISONS``,
+       ``ECC_ERRORS`` and ``DIR_HITS`` exact
    * - ``+test=config``
      - reset values, every register, bad addresses, writes to read-only and
        missing registers, a read in the cycle after a write, tags,
        ``ROOT_BASE`` moving the tables, reads against a held port 0 while
        messages arrive every cycle (R7), slots in use in ``STATUS``
-     - 1,900
+     - 2,000
      - values, order of answers and ``inv_ready`` as specified
    * - ``+test=directory``
      - ``ECC_INJECT`` with single-bit and double-bit masks, ``CONTROL``
        lookups and installs, the 256-cycle sweep, its restart, masks that
        start a sweep and masks that do not, four entries in one set of
        every bank with the fourth installed with bad check bits
-     - 20,300
+     - 20,900
      - line reads and counters exact, an entry that hit still hits after the
        scrub of its set
    * - ``+test=resets +seed=3``
@@ -149,23 +208,31 @@ Runs
        alone, both together, an access on every port in the first cycle
        after each, resets in each cycle of the BIST run bit crossing, core
        reset during BIST
-     - 62,500
+     - 56,400
      - no transfer in reset, first cycles as specified, registers reset,
        BIST outcome allowed
    * - ``+test=bist``
      - IDCODE, BYPASS, scans through Pause-IR and Pause-DR, TAP state
        machine reset, March C- over all 21 memories with ports offered,
-       BIST with walks in flight, TAP reset during BIST
-     - 20,600
-     - pass flag, no fail flag, ports held, BIST waits for the walks
+       BIST with walks in flight, TAP reset during BIST, BIST requested
+       with walks in their lookups and waiting for lines of levels 5 to 1
+       (L3), ``STATUS`` reads offered in every cycle as the hold starts
+     - 26,000
+     - pass flag, no fail flag, ports held, BIST waits for the walks, every
+       walk answered correctly and BIST done at least half a test after
+       the last answer
    * - ``+test=bist_fault +sram_fault=NAME +bist_expect=BIT``
      - BIST with bit 0 of address 5 stuck at 1 in one memory
      - 4,400
      - done, pass 0, exactly that fail flag
    * - ``+test=sustained``
-     - four ports, hits above the leaf, 500-cycle memory
-     - 9,000
-     - walk interval x walk slots at most 512
+     - four ports, hits above the leaf, 500-cycle memory, then every port
+       in every cycle with a round trip of 2 to 160 cycles and lines held
+       back and returned in bursts (L1)
+     - 12,300
+     - walk interval x walk slots at most 512, one line read per walk,
+       every leaf line read within the bound, one line that waited 8
+       cycles or more
    * - ``+test=virus``
      - the power virus (below)
      - 6,500
@@ -173,10 +240,12 @@ Runs
    * - ``+test=slots``
      - every walk slot poisoned while reading, as its leaf line is taken,
        while queued or parked and at its port, every slot waiting at every
-       port, a full block
-     - 71,500
+       port, a full block, lines for each slot after its take race until
+       its refetch is raised
+     - 72,400
      - restart reads, ``POISONS`` and the slot of each walk exact, the new
-       leaf after each take race, no read for a response at its port
+       leaf after each take race and the lines for the slot dropped, no
+       read for a response at its port
 
 The sustained run warms the directory, then keeps every request port busy
 with pages whose levels 5 to 2 are held in the directory, so that each walk
@@ -185,6 +254,15 @@ handshake. The run sorts the response handshakes and measures from the one
 after the first turn of the slots to the one ``WALK_SLOTS`` x 10 handshakes
 later. It prints ``FIGURE walk_interval`` (cycles per walk) and
 ``FIGURE walk_slots``.
+
+After the measurement, every request port shows a new page in every cycle
+for 3,000 cycles. Each page has its own leaf line, at entry 0 to 7 of the
+line, so that both line-buffer memories are read. Memory takes a read in 70%
+of the cycles and returns it after 2 to 160 cycles, and every 500 cycles it
+holds back the lines of 150 cycles of reads and returns them back to back.
+Every walk must make exactly one line read, its response must come within
+the wait bound of its leaf line, and at least one leaf line must be read 10
+cycles or more after it arrived, so that the bound was exercised.
 
 The virus run holds every ``req<i>_valid`` high with a new request after each
 handshake, and ``inv_valid`` high with a level-1 message after each
@@ -218,16 +296,80 @@ walks are queued or parked, and each is restarted by a level 3 message and
 then missed by a level 1 message during its level 3 read. A last message that
 covers every page finds only free slots.
 
-All twelve runs take about 8 seconds together on the RTL. The sustained run
-gives a walk interval of 10.18 cycles at 50 slots (509 cycles a walk). The
-virus run completes a walk every 3.2 cycles and returns a line every 2.0
-cycles. About 55% of the walks refetch after a poison, 64% of the messages
-poison at least one walk, and 82% of the lines are the complement of the
-line before.
+All twelve runs take about 26 seconds of processor time together on the RTL
+with the line intake (10 seconds in four parallel runs). The sustained run
+gives a walk interval of 10.20 cycles at 50 slots (510 cycles a walk). In
+its saturated part, 1,056 walks make one line read each, and the latest
+buffer read of a leaf line comes 52 cycles after the line, against the bound
+of 198. The virus run completes a walk every 3.44 cycles and returns a line
+every 2.26 cycles. Its 1,743 walks take 2,655 lines, so about half of them
+refetch after a poison, and 62% of the lines are the complement of the line
+before. The walks run checks the order of 664 responses, and the bist run
+requests BIST with 43 walks in flight, of which 1 is in its lookup and 5, 4,
+5, 4 and 3 wait for lines of levels 5 to 1. One ``STATUS`` answer in the
+bist run shows bit 1.
 
 To add a memory to the fault run, name it by a part of its hierarchical name
 and give its fail flag: bank b and way w of the directory have flag 2 + 4b +
 w, the slot-state memories 18 to 20 and the line-buffer memories 21 and 22.
+
+Checks seen to fail
+-------------------
+
+Each check added with the line intake was run once on an input that it must
+refuse. The damaged inputs were copies of the RTL or the bench outside the
+repository, built with the same sources otherwise. Where the input is the RTL
+of commit cf96ef3, from before the line intake, the bench's own expectations
+of the intake (4 cycles from line to response, the issue rule, the new
+``IDCODE``) were set back to that RTL in the copy, so that the check in the
+row could be reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - damaged input
+     - result
+   * - issue rule, response valid 4 cycles after the last line, line-buffer
+       accesses
+     - the RTL of commit cf96ef3, with the bench as it stands
+     - 11 of 12 runs fail, for example sustained with ``memory read shown
+       in the cycle after the previous read was first shown (tag 41 after
+       40)``, walks with ``response valid 3 cycles after its last line,
+       expected 4 in an idle block``, and directory with ``line-buffer
+       memory tinian_ptw_tb.dut.u_line_buffer.g_sram[0].u_sram.u_macro was
+       not both written and read in a run of 263 walks``
+   * - response order
+     - the RTL of commit cf96ef3, whose response port offers its lowest
+       queue entry
+     - walks fails: ``response port 1 sent tag 00000008a, whose leaf line
+       came in cycle 4799, after a walk whose line came in 4805``
+   * - wait of a line for its read
+     - ``LINE_READ_BOUND_LESS`` set to 149, so that the bound is 51 cycles,
+       one below the latest read that the sustained run measures (52
+       cycles after the line)
+     - sustained fails: ``response for tag 0000004af valid 55 cycles after
+       its leaf line, which was read more than 51 cycles after it
+       arrived``
+   * - a line that waits in the buffer
+     - the RTL of commit cf96ef3, whose lines never wait
+     - sustained fails: no leaf line waited in the buffer (the latest read
+       came 1 cycle after its line)
+   * - ``tdo`` low outside Shift-IR and Shift-DR
+     - the TAP of commit cf96ef3 with ``tdo`` held outside the shift
+       states
+     - bist fails: ``tdo is 1 outside Shift-IR and Shift-DR (TAP state
+       TAP_EXIT1_DR)``
+   * - ``scan_out`` from flops only
+     - the top level of commit cf96ef3 with ``scan_out`` driven from
+       ``scan_in``
+     - every run fails: ``scan_out changed to a885 at 1.904 ns, away from a
+       rising edge of clk``
+   * - ``STATUS`` bit 1
+     - the configuration registers of commit cf96ef3 with bit 1 of
+       ``STATUS`` tied to 1
+     - config fails: ``STATUS reads 0000000000000003, bit 1 set but BIST
+       held the ports in no cycle from the read (cycle 199) to its answer``
 
 Running the bench
 -----------------
@@ -253,6 +395,14 @@ repository root:
 ``+cycles=N`` changes the cycle limit of the watchdog, and ``+length=N`` the
 number of traffic cycles of the random and virus runs.
 
+The bench also runs in the four-state simulator, whose commands are in
+``tools/``. The design must then run in two states from a random start
+state, because the epoch bit of the memory tag has no reset (see Control
+outputs after reset): in four states it stays unknown, every line is
+dropped and the first walk never answers. Only the BIST fault run, which
+makes no walk, passes with the design in four states, and it is the run in
+which the bench's checks of unknown outputs can act.
+
 Specification points settled by the bench
 -----------------------------------------
 
@@ -263,8 +413,13 @@ below and checks only what the specification fixes beyond it.
   dropped. The specification counts a read as in flight only from the cycle
   in which ``mem_req_valid`` rises, so the random runs send such lines.
 * A walk is written into the lowest free slot, which the slots run reads from
-  the memory tag. The response of a lone walk in an idle block is valid 3
-  cycles after its last line is at the pins, through intake, take and commit.
+  the memory tag. The response of a lone walk in an idle block is valid 4
+  cycles after its last line is at the pins, through the buffer write, the
+  read, the take and the commit.
+* A line for a slot whose own line still waits in the buffer overwrites it,
+  and the slot reads that level again (design specification, Line intake).
+  The random runs allow such lines. The runs that check the wait of a line
+  or the exact line reads send none.
 * A lone walk in an idle block, with installs enabled and no sweep running,
   installs every valid non-leaf entry of levels 5 to 2 that it reads. The
   line-read and ``DIR_HITS`` checks of the directed runs rely on this.
@@ -292,8 +447,12 @@ below and checks only what the specification fixes beyond it.
   sent as 0. The ignored bits 95 to 72 of an invalidation are random.
 * ``ROOT_BASE`` plus the context is kept below 2^36, since the address of a
   larger sum is not given.
-* ``STATUS`` bit 1 cannot be read while BIST holds the ports, because
-  ``inv_ready`` is low then. It is only checked to be 0 outside BIST.
+* ``STATUS`` bit 1 can be set only in the answer to a read that is taken in
+  the cycle in which BIST raises its hold, because ``inv_ready`` is low from
+  the next cycle on. The bist run offers a ``STATUS`` read in every cycle
+  around two BIST requests and prints how many answers show bit 1.
+* After ``trst_n`` rises, the bench holds ``tms`` high for five rising edges
+  of ``tck`` and then takes the TAP to Run-Test/Idle.
 * The ports may take a transfer in the first cycle after ``inv_ready`` falls
   for BIST, but not later while BIST holds them.
 * A core reset during the BIST run bit crossing clears BIST, so
@@ -305,6 +464,13 @@ below and checks only what the specification fixes beyond it.
 * The sweep is checked to run from the cycle after its message for 256
   cycles, with a margin of four cycles and the answer delay of a
   configuration read.
+* A walk that a message restarts may finish after the sweep that the same
+  message started, and then installs entries of the new tables. The T7 case
+  therefore accepts a later walk that starts below level 5, as long as its
+  line reads are the end of the new path.
+* Memory reads may be handshaken in consecutive cycles under back-pressure.
+  The bench checks the issue rule where the ports show it: a read is never
+  first shown in the cycle after another read was first shown.
 
 Netlist checks
 --------------
@@ -529,10 +695,15 @@ gate simulation of the same runs on the synthesized netlist.
 Limits of the bench
 -------------------
 
-The bench needs the cell model of the clock gate from the platform. It does
-not check ``scan_out``, which carries no function until the chains are
-stitched in the layout, the value of ``tdo`` outside TAP scans, the number
-of idle cycles around a change of the BIST select, or the arbitration of the
-slot-state memories, which are not visible at the ports. The virus run cannot measure
-how many walks were poisoned at least once, only the refetches that follow
-and the messages counted in ``POISONS``.
+The bench needs the cell model of the clock gate from the platform. It cannot
+tell the tied-low ``scan_out`` of the RTL from the chain ends of a netlist,
+so it checks only that ``scan_out`` is known and comes from flops. It does
+not check the number of idle cycles around a change of the BIST select, or
+the arbitration of the slot-state memories, which are not visible at the
+ports. A ``STATUS`` answer with bit 1 set is seen only when a read is taken
+in the cycle in which the hold starts, which the bench aims at but cannot
+force. The virus run cannot measure how many walks were poisoned at least
+once, only the refetches that follow and the messages counted in
+``POISONS``. The line-buffer counts come from the memory model, so they count
+BIST accesses too. The bench therefore takes them before the first BIST of
+a run.

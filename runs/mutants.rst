@@ -242,3 +242,104 @@ restart read of level 1, and ``POISONS`` must count it. Against the sign-off's
 mutant build, mutant 23 fails at slot 43 with the old leaf in the response,
 and the run without a mutant passes. The other survivors (27, 90, 100 and 105)
 are the ones argued above at their new places.
+
+Tests for the survivors, with the line intake
+=============================================
+
+The line intake and the response order changed ``ptw_mem_port``,
+``ptw_slots``, ``ptw_walk`` and ``ptw_rsp_port``, so the draw moves and the
+survivors above (27, 90, 100 and 105 in signoff-3) are no longer at those
+places. Each of them still marks a behaviour that no run pinned down, and
+the bench now tests each behaviour where the specification fixes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour of the survivor
+     - new test
+     - seen to fail on
+   * - a slow-path read of level 1 waits for the slot's resolve word that
+       is still pending (``pending_valid[0]`` in ``ptw_mem_port``)
+     - sustained: every port requests in every cycle with hits at levels 5
+       to 2, so that resolve words queue up at the slot-state memories and
+       resolve reads often find the request register loaded in the cycle
+       before, and every walk must make exactly one line read
+     - the commit before the line intake with ``pending_valid[0]`` held at
+       0: 1,467 line reads for 1,051 walks
+   * - a walk that is poisoned in the cycle that its line is taken has no
+       read in flight until its refetch is raised (``read_inflight_d`` of
+       one slot in ``ptw_slots``)
+     - slots: after each of the three take races of every slot, a line for
+       that slot in every cycle from two cycles after its leaf line until
+       the slot raises its refetch, with a leaf entry that no page maps, and
+       the walk must still return the new leaf
+     - the commit before the line intake with ``read_inflight_d`` of slot
+       34 kept in that case: slot 34 answers its take race at offset 0 with
+       the entry of the line sent for it (``00000bad000033ff``)
+   * - a message that poisons the head of a response queue in the cycle
+       that the head is loaded into the output register (the poison lookup
+       of the head in ``ptw_rsp_port``)
+     - races: on every port, with the head walk in several slots, a message
+       for the head's page compared from three cycles before to one cycle
+       after the cycle that loads the head, and ``POISONS`` must count a
+       poison exactly when the head became valid after the compare
+     - an internal assertion of the response port before the line intake,
+       with the head slot's bit 1 held at 0 on port 1 (the bench's own
+       checks were not reached)
+   * - commit writes of levels 2 and 3 also write the level 1 frame word
+       (``commit_write_level`` in ``ptw_slot_state``)
+     - none. The extra write goes to the committing slot's own level 1 word
+       while its held bit for level 1 is clear, and the level 2 commit that
+       sets that bit writes the word again. What remains is a delay of
+       resolve writes and slow-path reads of memory 0 within the bounds
+       that the specification states (Arbitration and bounds), which no
+       test at the ports can tell from the arbitration as designed
+     - not applicable
+
+Mutant run on the line intake
+=============================
+
+The sign-off's bench and mutant checks ran on the RTL with the line intake,
+the response order and the TAP changes, with the twelve runs above
+(``signoff run signoff/tinian_ptw.toml --only bench,mutants``), first on a
+snapshot of that RTL and then on its final state, which keeps one park
+number a slot and grants an unpark read in the cycle after its first
+refusal. Both gave the same verdicts, survivors and figures. On the final
+RTL every run passed and the mutant check took 982 seconds:
+
+::
+
+  PASS  bench        16 of 16 items passed, 332 s
+  PASS  mutants      2 of 2 items passed, 982 s
+  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 2 set aside)
+  control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - number
+     - place
+     - reason
+   * - 24 (all)
+     - ``ptw_pkg.sv:179``, one decoded bit of ``select_slot`` stuck at 0 in
+       ``arrival_queued`` of ``u_walk``
+     - the refetched line of that slot is pushed at the tail of the take
+       queue although the slot still has an entry, instead of taking the
+       entry's place. The old entry still reads the line when it reaches
+       the head, and the second entry is popped later without a read, so
+       only one take cycle is lost. A test would need all ``WALK_SLOTS``
+       lines waiting when the slot's line is dropped and its refetch
+       arriving right behind the burst, so that the second entry overflows
+       the queue. No run builds that case yet
+   * - 103 (control)
+     - ``ptw_slot_state.sv:93``, ``commit_write_level == 3'd1`` stuck at 1
+     - the behaviour of survivor 100 of signoff-3 above, which only delays
+       slot-state accesses within the stated bounds
+
+Mutants 18 and 27 were set aside by the check's own rule, as changing only a
+memory's idle pins or reads that no output uses, and were redrawn.
+
+The coverage check on the final RTL passed with 99.325% of lines (1,178 of
+1,186) and 98.279% of branches (514 of 523). The line-buffer path that the
+earlier runs never reached is now covered in every run with walks, and the
+bench reports the writes and reads of both line-buffer memories per run.

@@ -36,7 +36,7 @@ package ptw_ref_pkg;
   localparam bit [7:0] REG_COUNT = 8'h0A;
 
   localparam bit [63:0] ID_VALUE = 64'h5449_4E49_0001_0040;
-  localparam bit [31:0] IDCODE_VALUE = 32'h1A7E_0FFF;
+  localparam bit [31:0] IDCODE_VALUE = 32'h0000_0001;
 
   // TAP instructions
   localparam bit [3:0] IR_IDCODE = 4'b0001;

@@ -19,11 +19,13 @@
     rst_n = 1'b1;
     wait_cycles(3);
     wait (trst_n === 1'b1);
-    tap_move(1'b0);
+    tap_leave_reset();
     if (!wait_sweep) return;
     config_read_register(REG_ID, value);
     walk_slots = int'(value[7:0]);
-    note($sformatf("out of reset, WALK_SLOTS %0d", walk_slots));
+    line_read_bound = LINE_READ_BOUND_PER_SLOT * walk_slots - LINE_READ_BOUND_LESS;
+    note($sformatf("out of reset, WALK_SLOTS %0d, a line is read at most %0d cycles after it returns", walk_slots,
+                   line_read_bound));
     wait_sweep_done();
   endtask
 
@@ -198,9 +200,9 @@
                        cases[index].status, cases[index].size, cases[index].perm));
       walker.path(cases[index].vpn, cases[index].ctx, memory.current, 5, addresses);
       expect_reads(from, addresses, {cases[index].name, ", cold"});
-      if (done.first_valid != last_line_cycle + 3)
-        fail($sformatf("%s on port %0d: response valid %0d cycles after its last line, expected 3 in an idle block",
-                       cases[index].name, index % PORTS, done.first_valid - last_line_cycle));
+      if (done.first_valid != last_line_cycle + LINE_TO_RESPONSE)
+        fail($sformatf("%s on port %0d: response valid %0d cycles after its last line, expected %0d in an idle block",
+                       cases[index].name, index % PORTS, done.first_valid - last_line_cycle, LINE_TO_RESPONSE));
       wait_cycles(12);
     end
     expect_counter(REG_DIR_HITS, hits, 0, "cold walks");
@@ -248,7 +250,75 @@
       foreach (cases[index]) issue(random.below(PORTS), cases[index].vpn, cases[index].ctx, tag);
     wait_quiet();
     set_responses(READY_ALWAYS);
+    response_order();
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS after the directed walks");
+  endtask
+
+  // Page k of a port's level 1 table, each on its own line and at entry k mod 8
+  function automatic bit [44:0] line_page(int i5, int port, int k);
+    return vpn_of(i5, 4, 5, port, (k % 64) * 8 + k % 8);
+  endfunction
+
+  // Responses of one port under back-pressure leave in the order in which their walks finished
+  task automatic response_order();
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    longint poisons;
+    longint taken;
+    longint checked;
+    int next_page [PORTS];
+    int restarts;
+
+    note("response order: port 1 held, then toggling, with its queue refilled");
+    ctx = 16'h0011;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int k = 0; k < 64; k++) void'(map_4k(ctx, line_page(61, port, k)));
+      warm_page(line_page(61, port, 0), ctx);
+      next_page[port] = 1;
+    end
+    read_counter(REG_POISONS, poisons);
+    checked = order_checked;
+    track_leaf = 1;
+    set_memory(MEMORY_ALTERNATE, 100, 14, 14);
+    response_mode[1] = READY_HELD;
+
+    // Park responses behind a full queue
+    for (int index = 0; index < 14; index++) begin
+      issue(1, line_page(61, 1, next_page[1]), ctx, tag);
+      next_page[1]++;
+    end
+    wait_cycles(120);
+
+    // Refill the port while it takes a response in some cycles only
+    restarts = 0;
+    for (int step = 0; step < 1500; step++) begin
+      @(cycle_done);
+      if (step % 300 < 200) response_mode[1] = random.chance(35) ? READY_ALWAYS : READY_HELD;
+      else response_mode[1] = READY_HELD;
+      for (int port = 0; port < PORTS; port++) begin
+        if (request_queue[port].size() == 0 && (port == 1 || random.chance(20))) begin
+          issue(port, line_page(61, port, next_page[port]), ctx, tag);
+          next_page[port] = (next_page[port] + 1) % 64;
+        end
+      end
+
+      // Restart some waiting walks of port 1, which then finish again later
+      if (step % 97 == 50 && message_queue.size() == 0) begin
+        foreach (outstanding[waiting]) begin
+          if (outstanding[waiting].port == 1 && !(rsp_valid[1] === 1'b1 && rsp_tag[1] == waiting)) begin
+            void'(send(OP_INVALIDATE, invalidation(outstanding[waiting].vpn, 0, ctx, 5'h01)));
+            restarts++;
+            break;
+          end
+        end
+      end
+    end
+    response_mode[1] = READY_ALWAYS;
+    wait_quiet();
+    track_leaf = 0;
+    note($sformatf("response order: %0d responses checked, %0d messages for waiting walks of port 1",
+                   order_checked - checked, restarts));
+    if (order_checked - checked < 200) fail($sformatf("response order: only %0d responses checked", order_checked - checked));
   endtask
 
   // ---------------------------------------------------------------------
@@ -619,6 +689,160 @@
     end
   endtask
 
+  // A level 1 message for a walk's leaf line from before its arrival to after its commit
+  // With fillers > 0 that many lines of other walks arrive right behind the
+  // leaf line, so that it waits in the buffer until they have been written.
+  task automatic race_intake(int latency, int fillers);
+    bit [44:0] vpn;
+    bit [44:0] next_vpn;
+    bit [44:0] filler_vpn [$];
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [34:0] next_tag;
+    bit [34:0] filler_tag;
+    completion_t done;
+    read_record_t line;
+    longint poisons;
+    longint taken;
+    string what;
+    int change;
+    int from;
+    int id;
+    int last_poisoned;
+    bit poisoned;
+
+    ctx = 16'h0009;
+    for (int index = 0; index < fillers; index++) begin
+      filler_vpn.push_back(vpn_of(470, 1, 2, 3, index * 8));
+      void'(map_4k(ctx, filler_vpn[index]));
+    end
+    vpn = case_vpn(460);
+    next_vpn = vpn ^ 45'h40;
+    void'(map_4k(ctx, vpn));
+    void'(map_4k(ctx, next_vpn));
+    wait_sweep_done();
+    warm_page(vpn, ctx);
+    warm_page(next_vpn, ctx);
+    foreach (filler_vpn[index]) warm_page(filler_vpn[index], ctx);
+
+    // Poisons in cycles t to t+3 plus the wait drop the line, that is messages taken from t-1 on
+    last_poisoned = fillers + 2;
+    for (int offset = -2; offset <= last_poisoned + 2; offset++) begin
+      what = $sformatf("intake race, %0d lines behind, message %0d cycles after the line", fillers, offset);
+      read_counter(REG_POISONS, poisons);
+      from = read_log.size();
+
+      // Return the leaf line first and the filler lines in the cycles right after it
+      if (fillers > 0) hold_returns_until = cycle + 100;
+      issue(2, vpn, ctx, tag);
+      wait_reads(from, 1);
+      line = read_log[from];
+      if (fillers > 0) begin
+        foreach (filler_vpn[index]) issue(index % 2 == 0 ? 1 : 3, filler_vpn[index], ctx, filler_tag);
+        wait_reads(from, 1 + fillers);
+        if (read_log[from + fillers].accepted >= hold_returns_until) fail($sformatf("%s: filler reads too late", what));
+        line = read_log[from];
+      end
+      if (line.due + offset <= cycle + 1) fail($sformatf("%s: line due too early for the message", what));
+      change = open_change();
+      replace_at(ctx, vpn, 1);
+      id = send(OP_INVALIDATE, invalidation(vpn, 0, ctx, 5'h01), change, line.due + offset);
+      wait_walk(tag, done);
+
+      // Put the next walk into the same slot at once
+      issue(0, next_vpn, ctx, next_tag);
+      wait_message(id, taken);
+      if (taken != line.due + offset) fail($sformatf("%s: message due in cycle %0d taken in %0d", what, line.due + offset, taken));
+      poisoned = done.first_valid > taken + 1;
+      if (offset <= last_poisoned && !poisoned)
+        fail($sformatf("%s: response valid in cycle %0d, before the line could commit, and not refetched", what,
+                       done.first_valid));
+      if (poisoned) expect_reads_after(taken + 1, from, vpn, ctx, change, 1, {what, ", refetch"});
+      wait_walk(next_tag, done);
+      wait_quiet();
+      if (read_log[read_log.size() - 1].address != line_of(path_address(ctx, next_vpn, 1)))
+        fail($sformatf("%s: the next walk in the slot did not end with its own leaf read", what));
+      expect_counter(REG_POISONS, poisons, poisoned, what);
+      hold_returns_until = -1;
+    end
+  endtask
+
+  // A message compared in the cycles around the one in which a queued response is loaded into the output register
+  task automatic race_queue_head(int latency);
+    bit [44:0] first_vpn;
+    bit [44:0] head_vpn;
+    bit [44:0] block_vpn;
+    bit [15:0] ctx;
+    bit [34:0] first_tag;
+    bit [34:0] head_tag;
+    bit [34:0] block_tags [$];
+    bit [34:0] tag;
+    completion_t done;
+    longint poisons;
+    longint taken;
+    longint handover;
+    int change;
+    int other;
+    int from;
+    int id;
+
+    ctx = 16'h000A;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int blocked = 0; blocked < 6; blocked += 1 + port % 2) begin
+        for (int offset = -3; offset <= 1; offset++) begin
+          // Move the head's slot number up by holding walks in the lowest slots
+          read_counter(REG_POISONS, poisons);
+          other = (port + 1) % PORTS;
+          response_mode[other] = READY_HELD;
+          block_tags.delete();
+          for (int index = 0; index < blocked; index++) begin
+            block_vpn = vpn_of(480, 1, port, blocked, index);
+            void'(map_4k(ctx, block_vpn));
+            issue(other, block_vpn, ctx, tag);
+            block_tags.push_back(tag);
+          end
+          first_vpn = vpn_of(481, port, blocked, offset + 3, 1);
+          head_vpn = vpn_of(481, port, blocked, offset + 3, 2);
+          void'(map_4k(ctx, first_vpn));
+          void'(map_4k(ctx, head_vpn));
+          response_mode[port] = READY_HELD;
+          from = read_log.size();
+          issue(port, first_vpn, ctx, first_tag);
+          issue(port, head_vpn, ctx, head_tag);
+          wait_reads(from, 2);
+          wait_reads_settle();
+          if (rsp_valid[port] !== 1'b1 || (rsp_tag[port] != first_tag && rsp_tag[port] != head_tag)) begin
+            fail($sformatf("queue head race: no walk response valid at held port %0d", port));
+            return;
+          end
+          if (rsp_tag[port] == head_tag) begin
+            head_tag = first_tag;
+            first_tag = rsp_tag[port];
+            head_vpn = first_vpn;
+          end
+
+          // Hand over the first response in cycle handover and time the message around it
+          handover = cycle + 12;
+          change = open_change();
+          replace_at(ctx, head_vpn, 1);
+          id = send(OP_INVALIDATE, invalidation(head_vpn, 0, ctx, 5'h01), change, handover + offset);
+          wait_until(handover - 1);
+          response_mode[port] = READY_ALWAYS;
+          wait_walk(first_tag, done);
+          if (done.taken != handover) fail($sformatf("queue head race: first response taken in %0d, not %0d", done.taken, handover));
+          wait_walk(head_tag, done);
+          wait_message(id, taken);
+          response_mode[other] = READY_ALWAYS;
+          foreach (block_tags[index]) wait_walk(block_tags[index], done);
+          wait_quiet();
+          expect_counter(REG_POISONS, poisons, completed[head_tag].first_valid > taken + 1,
+                         $sformatf("queue head race, port %0d, %0d slots held, message %0d cycles from the handshake", port,
+                                   blocked, offset));
+        end
+      end
+    end
+  endtask
+
   // Queued, parked and valid responses behind a held port
   task automatic race_backpressure(int high, int latency);
     bit [44:0] base;
@@ -833,6 +1057,12 @@
     note("message and line in the same cycle and apart, every level (R3)");
     set_memory(MEMORY_ALWAYS, 100, latency, latency);
     race_line(latency);
+    note("message in each cycle from a line's arrival to its commit, and against a line that waits");
+    set_memory(MEMORY_ALWAYS, 100, latency, latency);
+    race_intake(latency, 0);
+    race_intake(latency, 6);
+    note("message as the head of a response queue is offered");
+    race_queue_head(latency);
     note("queued, parked and valid responses (R4)");
     set_memory(MEMORY_ALWAYS, 100, 30, 30);
     race_backpressure(1, 30);
@@ -1403,8 +1633,7 @@
     core_reset(16, 0);
     access_after_reset(pages, 16'h000C, tags);
     wait (trst_n === 1'b1);
-    tap_ir_value = IR_IDCODE;
-    tap_move(1'b0);
+    tap_leave_reset();
     foreach (tags[port]) wait_walk(tags[port], done);
     read_idcode("after both resets");
     bist_status(status);
@@ -1487,8 +1716,7 @@
           trst_n = 1'b1;
         end
       join
-      tap_ir_value = IR_IDCODE;
-      tap_move(1'b0);
+      tap_leave_reset();
       repeat (100) begin
         @(cycle_done);
         if (inv_ready !== 1'b1) started = 1;
@@ -1568,7 +1796,10 @@
     fresh_pages(16'h000D, 180, pages);
     foreach (pages[port]) warm_page(pages[port], 16'h000D);
     bist_free = 1;
-    bist_run_bit(1'b1);
+    fork
+      bist_run_bit(1'b1);
+      status_reads_until_held(3000);
+    join
     started = cycle;
     accepted_before = walks_accepted;
     for (int port = 0; port < PORTS; port++) begin
@@ -1614,7 +1845,6 @@
     // A TAP reset in the middle of the test does not stop it
     wait_cycles(int'(duration) / 3);
     tap_reset_pin(2);
-    tap_move(1'b0);
     read_idcode("TAP reset during BIST");
     if (inv_ready === 1'b1) fail("BIST stopped holding the ports at a TAP reset");
     bist_wait_done(23'h3, "BIST through a TAP reset", finished);
@@ -1623,7 +1853,108 @@
                      duration));
     bist_free = 0;
     wait_quiet();
+    bist_with_walks_at_every_level(duration);
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS after BIST");
+  endtask
+
+  // Offer a STATUS read in every cycle until BIST holds the ports, so that one may be taken as the hold starts
+  task automatic status_reads_until_held(int limit);
+    bit [34:0] tag;
+    for (int step = 0; step < limit && !bist_held_now; step++) begin
+      if (message_queue.size() == 0 && !message_showing) config_read_start(REG_STATUS, tag);
+      @(cycle_done);
+    end
+    message_queue.delete();
+  endtask
+
+  // Request BIST while walks are in their lookups and wait for lines at every level
+  task automatic bist_with_walks_at_every_level(longint duration);
+    bit [47:0] path [$];
+    bit [44:0] cold [$];
+    bit [44:0] warm;
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    walk_t walk;
+    longint finished;
+    longint last_answer;
+    longint held_cycle;
+    int waiting [0:5];
+    int reads_done;
+    int next_warm;
+    bit line_coming;
+
+    note("BIST requested with walks in their lookups and at every level of reads");
+    ctx = 16'h0012;
+    bist_run_bit(1'b0);
+    wait_sweep_done();
+    for (int index = 0; index < 24; index++) begin
+      cold.push_back(vpn_of(8 * index + 3, 5 + index, 6, 7, 8));
+      void'(map_4k(ctx, cold[index]));
+    end
+    for (int index = 0; index < 64; index++) void'(map_4k(ctx, vpn_of(250, 1, 1, 1, index)));
+    warm_page(vpn_of(250, 1, 1, 1, 0), ctx);
+    set_memory(MEMORY_ALWAYS, 100, 90, 90);
+
+    // Start cold walks 20 cycles apart, so that they read different levels when BIST is requested,
+    // and keep port 0 busy with walks that hit the directory until the hold
+    next_warm = 1;
+    fork
+      foreach (cold[index]) begin
+        issue(1 + index % 3, cold[index], ctx, tag);
+        wait_cycles(20);
+      end
+      begin
+        wait_cycles(340);
+        bist_free = 1;
+        bist_run_bit(1'b1);
+      end
+    join_none
+    while (!bist_held_now) begin
+      if (request_queue[0].size() == 0 && outstanding.size() < walk_slots - 8) begin
+        issue(0, vpn_of(250, 1, 1, 1, next_warm), 16'h0012, tag);
+        next_warm = next_warm % 63 + 1;
+      end
+      @(cycle_done);
+    end
+    held_cycle = cycle;
+    request_queue[0].delete();
+
+    // Sort the waiting walks by the level whose line they wait for, 0 for none
+    for (int level = 0; level <= 5; level++) waiting[level] = 0;
+    foreach (outstanding[waiting_tag]) begin
+      walk = outstanding[waiting_tag];
+      if (walk.vpn[44:36] == 9'd250) begin
+        if (walk.accepted >= held_cycle - 4) waiting[0]++;
+        continue;
+      end
+      walker.path(walk.vpn, walk.ctx, memory.current, 5, path);
+      reads_done = 0;
+      foreach (read_log[index])
+        if (read_log[index].accepted >= walk.accepted && read_log[index].accepted <= held_cycle)
+          foreach (path[step]) if (read_log[index].address == line_of(path[step])) reads_done++;
+      line_coming = 0;
+      foreach (returns[index])
+        if (reads_done > 0 && reads_done <= path.size() && returns[index].address == line_of(path[reads_done - 1])) line_coming = 1;
+      if (line_coming) waiting[6 - reads_done]++;
+    end
+    note($sformatf("held in cycle %0d with %0d walks: %0d in their lookups, lines to come at levels 5 to 1: %0d %0d %0d %0d %0d",
+                   held_cycle, outstanding.size(), waiting[0], waiting[5], waiting[4], waiting[3], waiting[2], waiting[1]));
+
+    for (int level = 0; level <= 5; level++)
+      if (waiting[level] == 0)
+        fail($sformatf("BIST with walks in flight: no walk %s when BIST held the ports",
+                       level == 0 ? "in its lookup" : $sformatf("waiting for a level %0d line", level)));
+
+    // Every walk answers correctly before the test starts, and the test passes
+    while (outstanding.size() > 0) @(cycle_done);
+    last_answer = cycle;
+    bist_wait_done(23'h3, "BIST requested with walks at every level", finished);
+    if (finished - last_answer < duration / 2)
+      fail($sformatf("BIST done %0d cycles after the last walk answered, a full test takes about %0d", finished - last_answer,
+                     duration));
+    bist_free = 0;
+    set_memory(MEMORY_ALWAYS, 100, 30, 30);
+    wait_quiet();
   endtask
 
   task automatic test_bist_fault();
@@ -1706,8 +2037,57 @@
     note($sformatf("%0d walks from cycle %0d to %0d", walk_slots * turns, times[first], times[first + walk_slots * turns]));
     $display("FIGURE walk_interval %0.3f", interval);
     $display("FIGURE walk_slots %0d", walk_slots);
+    note($sformatf("slot turn %0.1f cycles", interval * real'(walk_slots)));
     if (interval * real'(walk_slots) > 512.0)
       fail($sformatf("walk interval %0.3f x %0d slots is %0.1f, above 512", interval, walk_slots, interval * real'(walk_slots)));
+    saturated_walks(ctx);
+  endtask
+
+  // Every port requests in every cycle, with a round trip that varies and lines that return in bursts
+  task automatic saturated_walks(bit [15:0] ctx);
+    bit [34:0] tag;
+    longint hits_before;
+    longint walks_before;
+    longint waited;
+    int next_page [PORTS];
+    int total;
+    int from;
+
+    note("every port in every cycle, round trip 2 to 160 cycles, bursts of lines");
+    read_counter(REG_DIR_HITS, hits_before);
+    walks_before = walks_accepted;
+    from = read_log.size();
+    track_leaf = 1;
+    check_leaf_wait = 1;
+    leaf_wait_worst = -1;
+    set_memory(MEMORY_RANDOM, 70, 2, 160);
+    for (int port = 0; port < PORTS; port++) next_page[port] = port * 16;
+    for (int step = 0; step < 3000; step++) begin
+      @(cycle_done);
+      for (int port = 0; port < PORTS; port++) begin
+        while (request_queue[port].size() < 2) begin
+          issue(port, line_page(300, port, next_page[port]), ctx, tag);
+          next_page[port] = (next_page[port] + 1) % 64;
+        end
+      end
+
+      // Hold the lines of 150 cycles of reads, then return them back to back
+      if (step % 500 == 100) hold_returns_until = cycle + 150;
+    end
+    stop_traffic();
+    wait_quiet();
+    track_leaf = 0;
+    check_leaf_wait = 0;
+    set_memory(MEMORY_ALWAYS, 100, 500, 500);
+    total = int'(walks_accepted - walks_before);
+    note($sformatf("%0d walks, a leaf line read at most %0d cycles after it arrived (bound %0d)", total, leaf_wait_worst,
+                   line_read_bound));
+    if (reads_since(from) != total)
+      fail($sformatf("%0d line reads for %0d walks that hit the directory above the leaf, expected one each", reads_since(from),
+                     total));
+    expect_counter(REG_DIR_HITS, hits_before, total, "DIR_HITS of the saturated walks");
+    if (leaf_wait_worst < 10)
+      fail($sformatf("no leaf line waited in the buffer, the latest read was %0d cycles after its arrival", leaf_wait_worst));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1956,7 +2336,13 @@
       change = open_change();
       replace_at(ctx, page, 1);
       id = send(OP_INVALIDATE, invalidation(page, 0, ctx, 5'h01), change, line.due + offset);
+
+      // Send lines for the slot from the cycle after its line was read until its refetch is raised, which it must drop
+      wait_until(line.due + 1);
+      spurious_slot = slot;
+      spurious_until = cycle + 40;
       wait_walk(tag, done);
+      spurious_slot = -1;
       wait_message(id, taken);
       if (taken != line.due + offset)
         fail($sformatf("%s: message due in cycle %0d taken in %0d", what, line.due + offset, taken));
@@ -2112,6 +2498,7 @@
     expect_counter(REG_POISONS, 0, expected_poisons, "POISONS after a message that no walk could match");
     wait_sweep_done();
     expect_register(REG_STATUS, 64'h0, "STATUS after the slot run");
+    note($sformatf("%0d lines sent for slots that wait for nothing after their take races", targeted_spurious_sent));
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS after the slot run");
   endtask
 
@@ -2310,13 +2697,16 @@
     bit [44:0] first_page;
     bit [44:0] second_page;
     bit [44:0] busy_page;
+    bit [47:0] expected [$];
     bit [15:0] ctx;
     bit [34:0] tag;
     completion_t done;
     longint taken;
     int from;
     int change;
+    int count;
     int id;
+    bit same;
     ctx = 16'h0015;
     first_page = case_vpn(470) & ~45'h1FF;
     second_page = first_page | 45'h2;
@@ -2348,7 +2738,14 @@
     wait_sweep_done();
     from = read_log.size();
     walk_once(1, second_page, ctx, done);
-    expect_reads_after(0, from, second_page, ctx, change, 5, "T7 walk after the sweep");
+
+    // The refetch may finish after the sweep and install new entries, so the walk may start below level 5, but only on the new path
+    walker.path(second_page, ctx, change, 5, expected);
+    count = reads_since(from);
+    same = count >= 1 && count <= expected.size();
+    for (int index = 0; same && index < count; index++)
+      if (read_log[from + index].address != line_of(expected[expected.size() - count + index])) same = 0;
+    if (!same) fail($sformatf("T7 walk after the sweep: %0d line reads that are not the end of the new path", count));
   endtask
 
   task automatic race_counterexamples();

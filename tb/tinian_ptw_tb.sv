@@ -9,6 +9,16 @@ module tinian_ptw_tb;
   localparam int PORTS = 4;
   localparam int NO_CHANGE = 0;
 
+  // Line intake of the design specification
+  // A line at the pins in cycle t is read from the buffer in t+1 when it does
+  // not wait, and its response is valid LINE_TO_RESPONSE cycles after t. A
+  // line that waits is read by t + LINE_READ_BOUND_PER_SLOT x WALK_SLOTS -
+  // LINE_READ_BOUND_LESS, and its response follows READ_TO_RESPONSE later.
+  localparam int LINE_TO_RESPONSE = 4;
+  localparam int READ_TO_RESPONSE = 3;
+  localparam int LINE_READ_BOUND_PER_SLOT = 4;
+  localparam int LINE_READ_BOUND_LESS = 2;
+
   // Run settings
   string test_name = "walks";
   int seed = 1;
@@ -50,6 +60,7 @@ module tinian_ptw_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+  ptw_random scan_random = new(64'h5CA9_0001);
 
   logic req_valid [PORTS];
   logic req_ready [PORTS];
@@ -125,6 +136,7 @@ module tinian_ptw_tb;
   longint cycle = 0;
   int errors = 0;
   int walk_slots = 64;
+  int line_read_bound = LINE_READ_BOUND_PER_SLOT * 64 - LINE_READ_BOUND_LESS;
   event cycle_done;
   event tap_update;
 
@@ -215,6 +227,14 @@ module tinian_ptw_tb;
   longint port_taken [PORTS];
   bit [34:0] port_taken_tags [PORTS][$];
 
+  // Leaf lines of walks that read only their leaf, for the wait and order checks
+  bit track_leaf = 0;
+  bit check_leaf_wait = 0;
+  longint leaf_arrival [bit [34:0]];
+  longint order_arrival [PORTS];
+  longint order_checked = 0;
+  longint leaf_wait_worst = -1;
+
   // ---------------------------------------------------------------------
   // Memory model of the fabric hub
 
@@ -258,6 +278,12 @@ module tinian_ptw_tb;
   longint late_returns = 0;
   bit [511:0] last_line = '0;
   longint lines_alternating = 0;
+  bit previous_mem_new = 0;
+  longint line_arrival [bit [47:0]];
+  longint hold_returns_until = -1;
+  int spurious_slot = -1;
+  longint spurious_until = -1;
+  longint targeted_spurious_sent = 0;
 
   // ---------------------------------------------------------------------
   // Invalidation and configuration port
@@ -310,6 +336,10 @@ module tinian_ptw_tb;
   longint spurious_cycle [128];
   longint walks_ring [8];
   longint invalidations_ring [8];
+  bit bist_held_now = 0;
+  bit bist_maybe_held = 0;
+  longint bist_held_changes [$];
+  longint status_bit1_seen = 0;
 
   // ---------------------------------------------------------------------
   // Core reset window
@@ -341,6 +371,7 @@ module tinian_ptw_tb;
       previous_rsp_valid[port] = 0;
     end
     previous_mem_valid = 0;
+    previous_mem_new = 0;
   endfunction
 
   function automatic void track_reset();
@@ -423,8 +454,18 @@ module tinian_ptw_tb;
         $display("[%0d] trace: line %h tag %h error %0d", cycle, line.address, line.tag, line.error);
       lines_returned++;
       last_line_cycle = cycle;
+      if (!line.error) line_arrival[line.address] = cycle;
       if ((line.data ^ last_line) == {8{64'hFFFF_FFFF_FFFF_FFFE}}) lines_alternating++;
       last_line = line.data;
+    end else if (spurious_slot >= 0 && cycle <= spurious_until && epoch_known && !slot_busy(spurious_slot, current_epoch)) begin
+      // A line for one slot that waits for nothing, with a leaf that no page maps
+      mem_rsp_valid = 1'b1;
+      mem_rsp_tag = {current_epoch, 6'(spurious_slot)};
+      mem_rsp_error = 1'b0;
+      for (int word = 0; word < 8; word++)
+        mem_rsp_data[64 * word +: 64] = make_entry(1'b1, 1'b1, 8'hFF, 36'h0_BAD0_0000 | 36'(word));
+      targeted_spurious_sent++;
+      spurious_cycle[mem_rsp_tag] = cycle;
     end else if (spurious_percent > 0 && out_of_reset && epoch_known && random.chance(spurious_percent)) begin
       // Lines for slots that wait for nothing, of either epoch
       epoch = random.chance(50) ? current_epoch : ~current_epoch;
@@ -525,6 +566,17 @@ module tinian_ptw_tb;
     endcase
   endfunction
 
+  // Tell whether BIST held the ports in any cycle of a window
+  function automatic bit bist_held_within(longint from, longint to);
+    bit held;
+    held = 0;
+    foreach (bist_held_changes[index]) begin
+      if (bist_held_changes[index] <= from) held = index % 2 == 0;
+      else if (bist_held_changes[index] <= to && index % 2 == 0) return 1;
+    end
+    return held;
+  endfunction
+
   function automatic void check_config_answer(int port);
     config_read_t read;
     bit [63:0] value;
@@ -567,8 +619,12 @@ module tinian_ptw_tb;
       REG_STATUS: begin
         if (value[63:16] != 0 || value[7:2] != 0)
           fail($sformatf("STATUS reads %h, its unused bits must read 0", value));
-        if (value[1] && !bist_free)
-          fail($sformatf("STATUS reads %h, bit 1 set while no BIST was started", value));
+        if (value[1]) begin
+          status_bit1_seen++;
+          if (!bist_held_within(read.accepted, cycle + 1))
+            fail($sformatf("STATUS reads %h, bit 1 set but BIST held the ports in no cycle from the read (cycle %0d) to its answer",
+                           value, read.accepted));
+        end
         if (value[15:8] > walk_slots)
           fail($sformatf("STATUS reads %h, more slots in use than WALK_SLOTS", value));
       end
@@ -594,6 +650,26 @@ module tinian_ptw_tb;
   // ---------------------------------------------------------------------
   // Walk responses
 
+  // Check the wait of a response after its leaf line
+  function automatic void note_leaf_arrival(bit [34:0] tag, walk_t walk);
+    bit [47:0] addresses [$];
+    bit [47:0] leaf;
+    longint waited;
+    walker.path(walk.vpn, walk.ctx, memory.current, 5, addresses);
+    leaf = line_of(addresses[addresses.size() - 1]);
+    if (!line_arrival.exists(leaf) || line_arrival[leaf] < walk.accepted) begin
+      fail($sformatf("response for tag %h valid before its leaf line %h returned", tag, leaf));
+      return;
+    end
+    leaf_arrival[tag] = line_arrival[leaf];
+    if (!check_leaf_wait) return;
+    waited = cycle - READ_TO_RESPONSE - line_arrival[leaf];
+    if (waited > leaf_wait_worst) leaf_wait_worst = waited;
+    if (waited > line_read_bound)
+      fail($sformatf("response for tag %h valid %0d cycles after its leaf line, which was read more than %0d cycles after it arrived",
+                     tag, cycle - line_arrival[leaf], line_read_bound));
+  endfunction
+
   function automatic void check_walk_response(int port);
     walk_t walk;
     walk_result_t got;
@@ -614,6 +690,7 @@ module tinian_ptw_tb;
     end
     if (rsp_ctx[port] != walk.ctx)
       fail($sformatf("response port %0d tag %h has ctx %h, the request had %h", port, tag, rsp_ctx[port], walk.ctx));
+    if (track_leaf) note_leaf_arrival(tag, walk);
     first = ordering.first_version(cycle);
     walker.acceptable(walk.vpn, walk.ctx, first, memory.current, allowed);
     if (!result_in(got, allowed)) begin
@@ -642,6 +719,14 @@ module tinian_ptw_tb;
       return;
     end
     if (!outstanding.exists(tag)) return;
+    // Responses leave a port in the order in which their walks finished
+    if (leaf_arrival.exists(tag)) begin
+      if (leaf_arrival[tag] < order_arrival[port])
+        fail($sformatf("response port %0d sent tag %h, whose leaf line came in cycle %0d, after a walk whose line came in %0d",
+                       port, tag, leaf_arrival[tag], order_arrival[port]));
+      order_arrival[port] = leaf_arrival[tag];
+      order_checked++;
+    end
     completed[tag] = '{result: '{entry: rsp_entry[port], size: rsp_size[port], perm: rsp_perm[port], status: rsp_status[port]},
                        accepted: outstanding[tag].accepted, first_valid: first_valid[port], taken: cycle, port: port};
     outstanding.delete(tag);
@@ -728,6 +813,8 @@ module tinian_ptw_tb;
     if (late_percent > 0 && random.chance(late_percent)) latency += random.range(300, 1200);
     line.accepted = cycle;
     line.due = cycle + latency;
+    if (line.due < hold_returns_until) line.due = hold_returns_until;
+    if (mem_req_tag[5:0] == spurious_slot) spurious_slot = -1;
     line.tag = mem_req_tag;
     line.address = address;
     line.error = memory.is_error(address) || error_once.exists(address);
@@ -754,6 +841,10 @@ module tinian_ptw_tb;
           fail($sformatf("memory read changed before its handshake: %h tag %h to %h tag %h", previous_mem_addr,
                          previous_mem_tag, mem_req_addr, mem_req_tag));
       end else if (!core_quiet) begin
+        // The request register never loads in the cycle after a load
+        if (previous_mem_new)
+          fail($sformatf("memory read shown in the cycle after the previous read was first shown (tag %h after %h)",
+                         mem_req_tag, previous_mem_tag));
         if (spurious_cycle[mem_req_tag] == cycle - 1)
           note($sformatf("slot %0d raises a read one cycle after a line with its tag that it must drop (tag %h)",
                          mem_req_tag[5:0], mem_req_tag));
@@ -775,6 +866,7 @@ module tinian_ptw_tb;
     end else if (waiting && !core_quiet) begin
       fail("mem_req_valid dropped before its handshake");
     end
+    previous_mem_new = mem_req_valid === 1'b1 && !waiting && !core_quiet;
     previous_mem_valid = mem_req_valid === 1'b1;
     previous_mem_ready = mem_req_ready;
     previous_mem_addr = mem_req_addr;
@@ -795,6 +887,13 @@ module tinian_ptw_tb;
     end
     if (bist_free && inv_ready !== 1'b1 && !hold_now && !core_quiet) bist_hold_cycles++;
     else bist_hold_cycles = 0;
+    bist_held_now = bist_hold_cycles > 0;
+
+    // A low inv_ready under a second configuration read may hide a BIST hold as well
+    if ((bist_free && inv_ready !== 1'b1 && !core_quiet) != bist_maybe_held) begin
+      bist_maybe_held = !bist_maybe_held;
+      bist_held_changes.push_back(cycle);
+    end
     if (message_showing && inv_ready === 1'b1 && !core_quiet) take_message();
   endfunction
 
@@ -805,12 +904,18 @@ module tinian_ptw_tb;
     drive_response_ready();
     drive_memory();
     drive_messages();
+    if (scan_en === 1'b0) scan_in = 16'(scan_random.next());
+    if (bist_free && !buffer_counts_frozen) begin
+      sample_buffer_counts();
+      buffer_counts_frozen = 1;
+    end
     // Judge the outputs only once the first reset has acted, since a netlist starts in a random state
     if (reset_seen) begin
       monitor_messages();
       monitor_requests();
       monitor_responses();
       monitor_memory();
+      if ($isunknown(scan_out)) fail($sformatf("scan_out is %b, unknown after reset", scan_out));
     end
     walks_ring[cycle % 8] = walks_taken;
     invalidations_ring[cycle % 8] = invalidations_taken;
@@ -1084,6 +1189,97 @@ module tinian_ptw_tb;
       fail($sformatf("tdo changed at %0.3f ns, away from a falling edge of tck", $realtime));
   end
 
+  // Follow the TAP state from tms, and check that tdo is low outside Shift-IR and Shift-DR
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  int tap_release_edges = 0;
+  longint tdo_idle_checks = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // The TAP stays in Test-Logic-Reset through the second rising edge of tck after trst_n rises
+  always @(posedge tck or negedge trst_n) begin
+    if (trst_n !== 1'b1) begin
+      tap_state = TAP_RESET;
+      tap_release_edges = 0;
+    end else begin
+      if (trst_fall_time >= 0.0 && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR) begin
+        tdo_idle_checks++;
+        if (tdo !== 1'b0) fail($sformatf("tdo is %b outside Shift-IR and Shift-DR (TAP state %s)", tdo, tap_state.name()));
+      end
+      if (tap_release_edges < 2) tap_release_edges++;
+      else tap_state = tap_next(tap_state, tms);
+    end
+  end
+
+  // Check that scan_out is known and moves only with the rising edge of clk while scan_en is low
+  realtime clk_rise_time = -1.0;
+  longint scan_out_changes = 0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(scan_out) begin
+    if (reset_seen && scan_en === 1'b0) begin
+      scan_out_changes++;
+      if ($realtime - clk_rise_time > period_ns / 4.0)
+        fail($sformatf("scan_out changed to %h at %0.3f ns, away from a rising edge of clk", scan_out, $realtime));
+    end
+  end
+
+  // Take the line-buffer access counts before any BIST, since March C- accesses every row
+  longint unsigned buffer_writes [$];
+  longint unsigned buffer_reads [$];
+  longint walks_before_bist = 0;
+  bit buffer_counts_frozen = 0;
+
+  function automatic void sample_buffer_counts();
+    buffer_writes = fakeram7_64x256_activity::writes;
+    buffer_reads = fakeram7_64x256_activity::reads;
+    walks_before_bist = walks_accepted;
+  endfunction
+
+  function automatic void check_buffer_counts();
+    if (!buffer_counts_frozen) sample_buffer_counts();
+    if (fakeram7_64x256_activity::names.size() != 2) begin
+      fail($sformatf("%0d line-buffer memories found, expected 2", fakeram7_64x256_activity::names.size()));
+      return;
+    end
+    foreach (fakeram7_64x256_activity::names[index]) begin
+      if (buffer_counts_frozen)
+        note($sformatf("line buffer %s: %0d writes, %0d reads before BIST", fakeram7_64x256_activity::names[index],
+                       buffer_writes[index], buffer_reads[index]));
+      else
+        note($sformatf("line buffer %s: %0d writes, %0d reads", fakeram7_64x256_activity::names[index], buffer_writes[index],
+                       buffer_reads[index]));
+      if (walks_before_bist > 0 && (buffer_writes[index] == 0 || buffer_reads[index] == 0))
+        fail($sformatf("line-buffer memory %s was not both written and read in a run of %0d walks",
+                       fakeram7_64x256_activity::names[index], walks_before_bist));
+    end
+  endfunction
+
   bit tap_ir_loaded = 0;
   bit [3:0] tap_ir_value = IR_IDCODE;
   time last_update_time;
@@ -1196,9 +1392,17 @@ module tinian_ptw_tb;
     @(negedge tck);
     #3.0;
     trst_n = 1'b0;
+    tms = 1'b1;
     repeat (periods) @(negedge tck);
     #3.0;
     trst_n = 1'b1;
+    tap_leave_reset();
+  endtask
+
+  // Hold tms high over the two edges that the TAP spends in reset after trst_n rises, then go to Run-Test/Idle
+  task automatic tap_leave_reset();
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
     tap_ir_value = IR_IDCODE;
   endtask
 
@@ -1314,6 +1518,9 @@ module tinian_ptw_tb;
     set_responses(READY_ALWAYS);
     $display("[0] %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     run_test();
+    check_buffer_counts();
+    note($sformatf("%0d tdo checks outside scans, %0d scan_out changes, %0d responses checked for order, STATUS bit 1 set in %0d reads",
+                   tdo_idle_checks, scan_out_changes, order_checked, status_bit1_seen));
     if (errors == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("[%0d] %s: %0d walks checked", cycle, test_name, walks_accepted);
