@@ -208,9 +208,19 @@ module ptw_config
   assign answer_busy = answer_busy_q;
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since a random start state is
+  // undefined before it
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the one-answer rule
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(config_read && answer_busy_q))
         else $error("configuration read while an answer is outstanding");
       assert (!(answer_taken && !answer_valid_q))

@@ -244,9 +244,19 @@ module ptw_dir_bank
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since a random start state is
+  // undefined before it
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one access per macro and a free port for every install
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!install_write || !(sweep_write || scrub_valid_q || lookup_read || hold))
         else $error("install into a busy bank");
       for (int way = 0; way < WAYS; way++) begin

@@ -152,9 +152,19 @@ module ptw_inval
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since a random start state is
+  // undefined before it
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a waiting read is never overwritten
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(handshake && read_pending_q && answer_busy))
         else $error("message taken over a waiting configuration read");
     end

@@ -378,9 +378,19 @@ module ptw_lookup
   end
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since a random start state is
+  // undefined before it
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check grants, takes and the install queue
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert ($onehot0(grant))
         else $error("more than one port granted");
       assert ($onehot0(port_taken))

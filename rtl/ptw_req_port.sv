@@ -72,9 +72,19 @@ module ptw_req_port
   assign tag = tag_q;
 
 `ifndef SYNTHESIS
+  // Check only after the first core reset, since a random start state is
+  // undefined before it
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the grant rule
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!grant || request)
         else $error("grant to a port that shows no request");
     end
