@@ -4,8 +4,9 @@ Design review
 The architecture was read twice against the requirements by readers who had
 no part in writing it, each working concrete cases through it step by step.
 The table keeps every fault that a case could show, what was changed, and the
-test or run that covers it. Rows R1 to R14 come from the first reading and
-rows S1 to S5 from the second. The test names are runs of the top-level
+test or run that covers it. Rows R1 to R14 come from the first reading,
+rows S1 to S5 from the second, and rows L1 to L4 from a reading of the line
+intake, in which every returned line passes through the line buffer. The test names are runs of the top-level
 testbench (see the verification guide), and "unit" names a unit test under
 ``tests/unit``.
 
@@ -193,3 +194,59 @@ testbench (see the verification guide), and "unit" names a unit test under
        after each change of the select, which covers the 10 ns that shift
        mode checks.
      - shift-mode timing of the select paths; ``test=bist``
+   * - L1
+     - In the sustained workload the slots are admitted one a cycle, so their
+       lines return one a cycle 500 cycles later. Each arrival writes both
+       single-port line-buffer macros, so no take can read until the burst
+       ends, and the turn grows to about 560 cycles. Poisoned refetches can
+       keep arrivals in every cycle, so a waiting line is never taken.
+     - serious
+     - The memory port never issues a read in the cycle after a read, so with
+       a fixed round trip every take reads in the cycle after its line. With
+       a varying round trip, lines wait in a take queue in arrival order, and
+       the wait from the pins to the buffer read is at most
+       4 x ``WALK_SLOTS`` - 2 cycles (198 at 50 slots).
+     - ``test=sustained``: turn at most 512 (510 measured) and, in its
+       saturated part with round trips of 2 to 160 cycles, the wait bound
+       and one read a walk; the issue rule and the wait bound are checked in
+       every run; ``test=virus``; the walk engine and memory port unit tests
+   * - L2
+     - A line is at the pins in cycle 100 while a matching message is
+       registered. The line passes the slot checks in 101, and the walk is
+       poisoned in 101 and refetches. The take in 102 and the commit in 103
+       fall outside a two-stage discard window, so the old leaf is answered
+       after the message and the refetched line lands on the slot's next
+       walk. A line that waits in the buffer meets the same fault.
+     - serious
+     - A line belongs to its walk's read until it commits. A poison in any
+       cycle from its arrival to its commit clears the slot's ready bit and
+       advances its generation bit, and a commit whose generation is stale is
+       dropped.
+     - the pipeline model with the read stage, whose check that no stale line
+       commits fails when the generation compare is removed;
+       ``test=races``: a message at every offset from two cycles before a
+       line's arrival to two cycles after its commit, with the line read at
+       once and with six lines arriving behind it; ``test=slots``
+   * - L3
+     - If the memory port stops issuing when BIST is requested, a walk with a
+       level done never gets its next read and new walks keep arriving, so
+       BIST never starts. If BIST starts once no read is in flight, March C-
+       overwrites the frames of walks still in flight.
+     - serious
+     - BIST keeps its rule: the block stops taking requests and messages, lets
+       every admitted walk finish with its reads and answer, and only then
+       idles the memories and changes the select.
+     - ``test=bist``: BIST requested with walks in their lookups and waiting
+       for lines of levels 5 to 1 (43 in flight in the last run), every
+       answer checked and BIST passing; the RTL check that an empty slot
+       table leaves no line in the take queue or the read and take stages
+   * - L4
+     - The input budget of the memory response pins to the line buffer left
+       out the macros' own clock advance, and an advance of 45 ps left 2.6 ps
+       under the 47.6 ps that sign-off allows registers on port paths.
+     - minor
+     - The line-buffer macros are clocked at most 30 ps ahead of the mean
+       arrival, which leaves about 360 ps for the path from the pins.
+     - sign-off's clocks and port budget checks; the layout's clock report
+       of the line-buffer macros against their window of -30 to 0 ps
+       (``reports/cts_clocks.txt``); ``make check-routed``

@@ -15,6 +15,11 @@ are given in the interface specification and are not repeated here. Figures
 that rest on the typical-only SRAM models are estimates, and figures from the
 routed layout are kept in the run records.
 
+The RTL is frozen at commit 5e227c1, with the line intake, the response
+order and the test access port of this specification. Any later RTL change
+needs a reason from a report, a review finding or a failing test, and its
+commit message names that reason.
+
 Data flow
 ---------
 
