@@ -34,7 +34,7 @@ progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
 	check-floorplan-cases check-routed check-routed-cases routed-signoff signoff early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture cell-growth FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture cell-growth intake-report FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -333,6 +333,10 @@ picture: $(BUILD)/final.def
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $(BUILD))/final.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Timing of the memory response pins into the line buffer, its hold cells and the macros' clock
+intake-report: $(BUILD)/final.def
+	@BUILD_DIR=$(BUILD) $(call layout,flow/report_intake.tcl) 2>&1 | tee $(BUILD)/logs/intake.log | $(progress)
+
 # Cells added by each stage after placement, by kind and by hold endpoint class
 cell-growth: $(BUILD)/final.def
 	@for stage in place cts groute route eco final; do \
@@ -358,7 +362,7 @@ routed-signoff: $(BUILD)/final.def
 # The whole sign-off and the project's own checks, from the flow to GDS and the views
 signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
-	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases
+	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \

@@ -86,6 +86,7 @@ lists it. Other targets:
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
 | `make picture` | the layout picture of the routed design |
 | `make density-picture` | the cell density picture of the placed layout |
+| `make intake-report` | setup at SS and hold at FF into the line-buffer macros from the memory response pins, the hold cells on those paths and the macros' clock against the mean, in `reports/intake.txt` |
 | `make cell-growth` | the cells that each stage after placement adds, by kind and by the class of hold endpoint, in `reports/cell_growth.txt` |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
