@@ -1330,7 +1330,7 @@ slot-state tiles fall to 16.12 mV on VSS. The straps take two more M7 pairs
 than the core grid had over the 70 um of the stack, about 52 of its 261 M7
 tracks, and none in the north band, and M6 is unchanged. The record is in
 ``runs/ir_straps.rst``, and the maps below are those of its run ir-6, the
-whole flow rebuilt with the straps list (route-5).
+whole flow rebuilt with the straps list (route-straps).
 
 .. image:: images/ir_vdd.png
    :alt: VDD drop map of run ir-6, worst 16.57 mV between the line buffers

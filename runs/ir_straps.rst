@@ -15,7 +15,7 @@ run    what was analysed
 ir-4   route-4 as built, with an empty straps list
 ir-5   a copy of route-4's final database whose grid the grid script rebuilt
        from the straps list, so that the cells and wires are those of ir-4
-ir-6   route-5, the whole flow from the floorplan to the finish stage with the
+ir-6   route-straps, the whole flow from the floorplan to the finish stage with the
        straps list, and its own virus power
 =====  ==========================================================================
 
@@ -122,18 +122,18 @@ Track cost
 A pair with its spacing to the next wire blocks about 26 of the 0.064 um M7
 tracks. Over the stack, 261 tracks wide and 70 um high, the straps take
 about 78 tracks where the core grid took 26, and they end at the memories,
-below the north band. M6 is unchanged. Global routing of route-5 confirms
+below the north band. M6 is unchanged. Global routing of route-straps confirms
 this:
 
 =============================================  ===================  ===================
-global route                                   route-4              route-5
+global route                                   route-4              route-straps
 =============================================  ===================  ===================
 M7 capacity (resource)                         1,150,239            1,147,157
 M6 capacity (resource)                         1,363,261            1,363,261
 tracks over the adjusted capacity at the end   27 on 27 edges       23 on 23 edges
 =============================================  ===================  ===================
 
-Detailed routing of route-5 ended with no violation. Its ECO left the layout
+Detailed routing of route-straps ended with no violation. Its ECO left the layout
 timing at +23.8 ps of setup and +15.0 ps of hold (route-4: +17.8 and +15.0),
 and 3 router violations on M4 between two signal nets at (175.06, 142.08),
 beside the east edge of line buffer 0 and far from the straps.
@@ -152,11 +152,11 @@ passed to the analysis as the Makefile change in the hand-off gives:
 Not run, and what failed
 ------------------------
 
-Sign-off was not run on route-5, so there is no sign-off timing, DRC or LVS
-with the straps, and no sign-off drop at 1.0 times. The figures of route-5
+Sign-off was not run on route-straps, so there is no sign-off timing, DRC or LVS
+with the straps, and no sign-off drop at 1.0 times. The figures of route-straps
 come from the layout tool's own timing and router. Timing after the straps
 is for the next full rebuild's route, ECO and sign-off, and the 3 ECO router
-violations of route-5 must be cleared there. The netlist has not been
+violations of route-straps must be cleared there. The netlist has not been
 simulated with delays, so the 25% glitch allowance is not measured. The
 cases were run with a copy of the Makefile that carries the proposed change,
 and the current Makefile's ``ir-cases`` stops at the new case, which needs
