@@ -686,8 +686,11 @@ Scan and clock gating
 ---------------------
 
 Each clk flop is on one of 16 scan chains, except the flops of the reset
-synchronizer. The chains are balanced within one flop and stitched in
-placement order, and ``scan_in`` and ``scan_out`` are on the south edge. TAP
+synchronizer. The chains are balanced within one flop. They are first
+stitched in placement order, in 16 strips from west to east, and stitched
+again in the same strips once the clock tree stands, leaf by leaf, so that
+neighbours on a chain share a clock leaf and the scan inputs need few hold
+cells. ``scan_in`` and ``scan_out`` are on the south edge. TAP
 flops run on ``tck`` with ``trst_n`` and are not scanned. No chain ends on
 the first stage of a synchronizer. Shift runs at 100 MHz.
 
@@ -887,6 +890,16 @@ passes an AND-OR with the engine's read row, each then fanned out to both
 macros. The engine's read request and read row come from flops, so no pin
 reaches them.
 
+The routed layout shows that the wire alone cannot meet hold at FF within
+that advance. The hold check of a data bit needs the memory's hold time with
+its derate (55 ps), the 8 ps uncertainty and about 30 ps between the early
+arrival at the reference register and the late arrival at the memory, about
+93 ps in all, which the clock advance and the path from the pin must give.
+The path (input buffer, multiplexer and 20 to 30 um of wire) gives 35 to
+50 ps at FF, and an advance of 30 ps at SS is only 18 to 22 ps at FF. The
+data bits therefore carry hold cells, and their setup at SS pays for them
+(``runs/line_buffer_clock.rst`` and ``runs/closure.rst``).
+
 Floorplan
 ---------
 
@@ -1057,10 +1070,17 @@ Clocking
 and 2. The tree builder balances the flops and the clock gates. The macro
 clock pins are connected to the register tree after it is built, next to the
 registers that drive and capture each macro, through a buffer beside the
-tree net that feeds it. A macro fed from beyond the reach (30 um) gets one
-more buffer for each 60 um of wire, the last beside its clock pin, so that
-no buffer drives more than 60 um and the pin's slew stays that of a short
-wire. Because sign-off holds the port
+tree net that feeds it. The feed is chosen among the tree nets within
+120 um so that the macro's clock lands at its aim, from a delay model of the
+feed (the last buffer, each buffer before it and the wire), and a buffer
+stands at least every 60 um, the last beside the clock pin, so that the
+pin's slew stays that of a short wire. The directory and slot-state macros
+aim 10 ps ahead of the mean arrival. The line-buffer pair aims 22 ps ahead,
+inside a window of 30 ps to 0 ps ahead, because its data pins are written
+from the memory response pins with a 0 ps minimum input delay. In the
+routed layout the pair came only 1 to 9 ps ahead (run route-11,
+``runs/closure.rst``), so hold at FF on its data bits is met by hold cells,
+not by the wire. Because sign-off holds the port
 registers within 47.6 ps of the mean arrival over all ``clk`` sinks, the tree
 aims the north band and the message register copies at the mean arrival, not
 ahead of it.

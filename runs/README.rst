@@ -256,6 +256,105 @@ tap cells.
      - 102,289
      - 63.98 % of 64,474 um2
      - `slot readers <signoff_second.rst>`_
+   * - density-1
+     - uncommitted tree on cf96ef3 (placement aimed at 45 %)
+     - global route
+     - +18.8 (global route)
+     - 0
+     - +15.0 at FF (global route)
+     - 31 edges over adjusted capacity, all with free tracks
+     - not routed
+     - 99,796
+     - 63.91 % of 64,474 um2
+     - `north-west <place_northwest.rst>`_
+   * - route-straps
+     - uncommitted tree on cf96ef3 (M7 straps over the slot-state memories)
+     - ECO, finish
+     - +23.8 (the layout tool's own, before the report fixes)
+     - 0
+     - +15.0 (the layout tool's own)
+     - 23 tracks over adjusted capacity
+     - 3 after the ECO
+     - 100,718
+     - 63.77 % of 64,474 um2
+     - `straps <ir_straps.rst>`_
+   * - route-5
+     - uncommitted tree on cf96ef3 (cell growth and report fixes, line buffer aim -15 ps)
+     - ECO, finish; sign-off slack and electrical
+     - +21.4 (sign-off)
+     - 0
+     - +1.4 at FF
+     - not recorded
+     - 0 after the ECO
+     - 83,364
+     - 61.70 % of 64,474 um2
+     - `cell growth <cell_growth.rst>`_
+   * - route-6
+     - as route-5, line buffer aim -22 ps
+     - ECO, finish; sign-off slack and electrical
+     - +13.5 (sign-off)
+     - 0
+     - +2.1 at FF
+     - not recorded
+     - 0 after the ECO
+     - 84,209
+     - 61.87 % of 64,474 um2
+     - `cell growth <cell_growth.rst>`_
+   * - route-7
+     - f59b405 (line intake and response order, flow of route-4)
+     - ECO, finish; sign-off slack and electrical
+     - -74.7 (sign-off)
+     - -2.529
+     - +2.0 at FF
+     - not recorded
+     - 0 after the ECO
+     - not counted
+     - not measured
+     - `closure <closure.rst>`_
+   * - route-8
+     - b6758de
+     - clock tree, stopped in the scan restitch
+     - none
+     - none
+     - none
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+     - `closure <closure.rst>`_
+   * - route-9
+     - 0c30f0d
+     - ECO, finish
+     - +6.3 (flow, agrees with sign-off)
+     - 0
+     - +1.9 at FF
+     - 508 tracks on 506 edges over adjusted capacity, all with free tracks
+     - 5 after routing, 0 after the ECO
+     - 89,077
+     - 62.79 % of 64,474 um2
+     - `closure <closure.rst>`_
+   * - route-10
+     - uncommitted tree on 0c30f0d (line buffer aim -50 ps)
+     - ECO, finish
+     - +11.1 (flow)
+     - 0
+     - +1.8 at FF
+     - not recorded
+     - 16 after the ECO
+     - not counted
+     - not measured
+     - `closure <closure.rst>`_
+   * - route-11
+     - 353dcba (frozen RTL 5e227c1)
+     - ECO, finish, GDS, views; whole sign-off (signoff-5)
+     - SIGNOFF5_SETUP
+     - SIGNOFF5_TNS
+     - SIGNOFF5_HOLD
+     - 508 tracks on 506 edges over adjusted capacity, all with free tracks
+     - 0 after the ECO, SIGNOFF5_DRC
+     - 89,077
+     - 62.79 % of 64,474 um2
+     - `closure <closure.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their

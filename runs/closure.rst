@@ -1,0 +1,105 @@
+Closure of the frozen RTL
+=========================
+
+The RTL was frozen at commit 5e227c1 with the line intake, the response
+order and the test access port of the specification. This record follows the
+layout of that RTL from its first route to the whole sign-off run signoff-5,
+on the frozen outline of 365.58 x 182.79 um.
+
+First route of the new RTL
+--------------------------
+
+Run route-7 took the intake and response-order RTL (f59b405) through the
+flow as it stood before the cell growth and report fixes
+(``runs/cell_growth.rst``, ``runs/report_agreement.rst``). Its ECO timed the
+routed layout without wires and reported -36.1 ps, while the mode report read
++36.8 ps. Sign-off's slack and electrical checks found the truth:
+
+::
+
+  fail setup/func/SS: -0.074692 ns (at least 0), u_mem_port.stage_root_q$_DFF_P_/QN to
+       u_mem_port.req_line_q[9]$_DFF_P_/D; 202 of 36892 endpoints miss, by 2.529 ns in all
+  fail slew/func/SS: 11 pins over; worst load_slew63751/A 0.4131 ns (at most 0.32)
+
+Both misses came from the flow's timing, which the report fixes cured, and
+neither returned once the ECO timed the extracted wires.
+
+Route-8 was the first run with every flow change of this closure. Its
+restitch of the scan chains stopped on a null net: repair at placement had
+removed the input buffer of chain 5, whose net the restitch looked up by
+name. The restitch now follows each ``scan_in`` port through the buffers that
+placement left (commit 0c30f0d), and route-9 ran on that fix to the finish.
+Route-11 is the same flow on the frozen RTL. It wrote a DEF identical to that
+of route-9, since the only RTL change between them is in simulation checks,
+so the flow repeats exactly.
+
+Line intake timing
+------------------
+
+``make intake-report`` times the memory response pins into the line-buffer
+macros on the final layout of route-11, at SS for setup and FF for hold:
+
+===============  =====  ============  ===========  ======
+pins             macro  setup SS      hold FF      pins
+===============  =====  ============  ===========  ======
+data             0      +6.3 ps       +25.7 ps     256
+data             1      +11.9 ps      +12.1 ps     256
+write enable     0      +9.4 ps       +44.8 ps     1
+write enable     1      +11.4 ps      +40.0 ps     1
+row select       0      +8.4 ps       +28.5 ps     6
+row select       1      +10.5 ps      +23.9 ps     6
+chip enable      0      +59.7 ps      +31.2 ps     1
+chip enable      1      +72.8 ps      +27.8 ps     1
+===============  =====  ============  ===========  ======
+
+The data bits are the worst setup paths of the block. Each of 511 of the 512
+carries two hold cells (1,096 in all, about 190 ps at SS), because hold at FF
+is not met by the wire. The pair was aimed 22 ps ahead of the mean arrival
+when its clock was hung on the tree, and the feeds placed it 29.8 and 30.0 ps
+ahead. By the end of the clock tree stage it stood only 1.7 and 1.9 ps ahead
+at SS, and in the routed layout 7.5 and 0.9 ps ahead at SS and 9.1 and 5.0 ps
+at FF. Run route-10 aimed the pair 50 ps ahead, came 54.6 and 66.3 ps ahead at
+the hanging and 0.3 ps ahead and 17.3 ps behind at the end of the stage. Its
+ECO ended at +11.1 ps of setup with 16 router markers, so it was not taken.
+The drift came from the flow's own aim of the port registers, which took
+the two memories for port registers and put a buffer in front of each
+(``runs/line_buffer_clock.rst``). The fix was tried on the clock tree stage
+and routing but is not in the flow of route-11. The same record shows that
+hold by the wire is out of reach at an advance of 30 ps: the hold time of
+the memory, the uncertainty and the early and late split of the clock need
+about 93 ps at FF, and the path from the pins gives 35 to 50 ps. One delay
+cell a bit would serve where the repair now puts two. Both points stay
+open for the next closure run.
+
+North band
+----------
+
+The 512-bit line register, its clock gate and the bypass are gone. In the
+final layout of route-4 the north band (the top 20 um of the core) held
+414 flops of the memory port and its clock gate, and in route-11 it holds
+57. The band holds more flops in all, 3,247 against 3,116, because the lower
+placement density (``runs/place_northwest.rst``) lets 1,165 flops of the
+request copies spread into it. Its cells fall from 22,211 to 15,201, mostly
+hold cells (7,438 to 1,204), and their area from 2,844 to 2,375 um2.
+
+Results
+-------
+
+====================================  ====================  ====================
+figure                                route-4 (34c460f)     route-11 (353dcba)
+====================================  ====================  ====================
+synthesized cells, registers          65,422, 16,606        68,937, 16,945
+placed cells                          76,960                83,123
+final cells                           102,289               89,077
+hold cells                            21,864                3,276
+routed utilization                    63.98 %               62.79 %
+SLVT share                            8.0 %                 14.2 %
+global route, over adjusted capacity  27 tracks             508 tracks on 506 edges, all with free tracks
+router markers after the ECO          0                     0
+setup at SS (sign-off)                +27.4 ps              see signoff-5
+hold at FF (sign-off)                 +6.3 ps               see signoff-5
+====================================  ====================  ====================
+
+Setup fell because the new input paths into the line buffer carry the hold
+cells above, and hold at FF because hold repair now aims at the 8 ps
+uncertainty and not 15 ps past it.
