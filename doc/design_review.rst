@@ -249,4 +249,7 @@ testbench (see the verification guide), and "unit" names a unit test under
        arrival, which leaves about 360 ps for the path from the pins.
      - sign-off's clocks and port budget checks; the layout's clock report
        of the line-buffer macros against their window of -30 to 0 ps
-       (``reports/cts_clocks.txt``); ``make check-routed``
+       (``reports/cts_clocks.txt``); ``make check-routed``;
+       ``make intake-report``. The routed layout shows that hold at FF on
+       the data bits is not met by the wire at this advance, so they carry
+       hold cells (``runs/line_buffer_clock.rst``)
