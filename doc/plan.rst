@@ -1056,7 +1056,8 @@ stay empty, since no net leads there.
 
 .. figure:: images/placed_density.png
 
-   Cell density of the placed layout in 10 um bins, run density-1. Macros
+   Cell density of the placed layout in 10 um bins, run route-11 (the
+   first picture of this aim, run density-1, is in the run record). Macros
    read as full bins, and the fence is the outlined rectangle east of the
    line buffer.
 
