@@ -279,17 +279,38 @@ proc connect_chain {chain order} {
         if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "scan_chain_[string map {\\ ""} [$flop getName]]"] }
         set net [$qn getNet]
     }
+    # Take over the port's last buffer, but not an inverter, which repair may have paired with another that the
+    # new chain end would then leave out, inverting the chain
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver [$out_net getFirstOutput]
-    if {$driver ne "NULL" && [is_buffer_or_inverter [[$driver getInst] getMaster]]} {
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set input [[$driver getInst] getFirstInput]
         $input disconnect
         $input connect $net
     } else {
-        if {$driver ne "NULL"} { $driver disconnect }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_out_buffer_$chain]
+        if {$driver ne "NULL"} { remove_dead_drivers $driver }
+        set name scan_out_buffer_$chain
+        for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} { set name scan_out_buffer_${chain}_$index }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $out_net
+    }
+}
+
+# Take a driver off its net and remove it, with the buffers and inverters before it that then drive nothing
+proc remove_dead_drivers {driver} {
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set output [$driver getNet]
+        $driver disconnect
+        if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+            odb::dbNet_destroy $output
+        }
+        if {![is_buffer_or_inverter [$inst getMaster]]} return
+        set net [[$inst getFirstInput] getNet]
+        odb::dbInst_destroy $inst
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} return
+        set driver [$net getFirstOutput]
     }
 }
 
