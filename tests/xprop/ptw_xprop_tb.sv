@@ -318,6 +318,10 @@ module ptw_xprop_tb;
     inv_valid = 1'b0;
     mem_rsp_valid = 1'b0;
     scanning = 1'b1;
+
+    // Turn the design's own checks off for the shift, since they describe the functional mode and the shift
+    // clocks every gated register with its enable forced
+    $assertoff(0, dut);
     scan_en = 1'b1;
     repeat (chain_flops + 1) @(negedge clk);
     $display("xprop: shifted %0d cycles, checking scan_out for %0d more", chain_flops, SCAN_CHECK_CYCLES);
