@@ -262,7 +262,7 @@ POWER_DIR := $(BUILD)/power
 BENCH_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 BENCH_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 CLOCK_PERIOD := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
-VIRUS_ARGS := +test=virus +period_ns=$(CLOCK_PERIOD)
+VIRUS_ARGS := +test=virus +period_ns=$(CLOCK_PERIOD) +gate_level
 POWER_DATABASE ?= $(BUILD)/final.odb
 POWER_SPEF ?= $(BUILD)/final_TT.spef
 power: $(NETLIST)

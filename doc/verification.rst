@@ -104,7 +104,10 @@ Checks made in every run
   ``tms``, with the TAP held in Test-Logic-Reset through the second rising
   edge of ``tck`` after ``trst_n`` rises. At every rising edge of ``tck`` in
   a state other than Shift-IR and Shift-DR, ``tdo`` must be 0.
-* ``scan_out`` is known in every cycle after the first reset, and it changes
+* ``scan_out`` is known in every cycle after the first reset, except in a
+  four-state run of a netlist (plusarg ``+gate_level``, which the virus power
+  run and ``make bist-sim`` give), where a chain end can hold memory data
+  that is still unknown. It changes
   only within a quarter period after a rising edge of ``clk``, while
   ``scan_en`` is low and ``scan_in`` takes a new random value at every
   falling edge. At the RTL the outputs are tied low. On a netlist they carry
