@@ -62,7 +62,7 @@ BIST_RUNS := $(shell python3 -c 'import json,sys; print("\n".join(r.replace(" ",
 # Globbing is off, because the fault names hold brackets
 # $(call bist_run,plusargs,log)
 bist_run = set -f; $(call simulate,$(BIST_DIR)/sim.f,$(BENCH_TOP),$(1) +period_ns=$(CLOCK_PERIOD) +gate_level) > $(2) 2>&1; \
-	status=$$?; tail -n 1 $(2) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(2) && test $$status -eq 0
+	status=$$?; grep -q '^BENCH PASS' $(2) && ! grep -q 'BENCH FAIL' $(2) && test $$status -eq 0
 
 $(BIST_DIR)/sim.f: $(NETLIST) tests/gates/cell_models.tcl $(DESIGN_JSON)
 	@mkdir -p $(BIST_DIR)

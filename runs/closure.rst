@@ -33,11 +33,34 @@ Route-11 is the same flow on the frozen RTL. It wrote a DEF identical to that
 of route-9, since the only RTL change between them is in simulation checks,
 so the flow repeats exactly.
 
+The scan shift of route-11 failed on chain 10, which returned its pattern
+inverted after its 1,056 flops:
+
+::
+
+  ERROR: tests/scan/ptw_scan_tb.sv:116: scan: chain 10 never returned the pattern
+  run_scan: simulation exit 1, '15 passed, 1 failed'
+
+Repair at placement had put a pair of inverters in front of ``scan_out[10]``,
+and the restitch after the clock tree took over the last of them as the
+port's buffer, which left the other out of the chain. The restitch now takes
+over a buffer only, and otherwise drives the port from a new buffer and
+removes the inverters that then drive nothing (commit fa96dfb). Route-12
+is the flow with that fix, and the whole sign-off run signoff-5 is on it.
+Sign-off does not trace the chains, so only the project's own scan shift
+saw this fault.
+
+The four-state check of the RTL then failed in its scan shift, where the
+walk engine's check of the read record fired twice. The shift clocks every
+gated register with its enable forced, so the design's checks, which
+describe the functional mode, are now turned off for the shift (commit
+38b6594).
+
 Line intake timing
 ------------------
 
 ``make intake-report`` times the memory response pins into the line-buffer
-macros on the final layout of route-11, at SS for setup and FF for hold:
+macros on the final layout of route-12, at SS for setup and FF for hold:
 
 ===============  =====  ============  ===========  ======
 pins             macro  setup SS      hold FF      pins
@@ -64,7 +87,7 @@ ECO ended at +11.1 ps of setup with 16 router markers, so it was not taken.
 The drift came from the flow's own aim of the port registers, which took
 the two memories for port registers and put a buffer in front of each
 (``runs/line_buffer_clock.rst``). The fix was tried on the clock tree stage
-and routing but is not in the flow of route-11. The same record shows that
+and routing but is not in the flow of route-12. The same record shows that
 hold by the wire is out of reach at an advance of 30 ps: the hold time of
 the memory, the uncertainty and the early and late split of the clock need
 about 93 ps at FF, and the path from the pins gives 35 to 50 ps. One delay
@@ -76,17 +99,17 @@ North band
 
 The 512-bit line register, its clock gate and the bypass are gone. In the
 final layout of route-4 the north band (the top 20 um of the core) held
-414 flops of the memory port and its clock gate, and in route-11 it holds
-57. The band holds more flops in all, 3,247 against 3,116, because the lower
-placement density (``runs/place_northwest.rst``) lets 1,165 flops of the
-request copies spread into it. Its cells fall from 22,211 to 15,201, mostly
-hold cells (7,438 to 1,204), and their area from 2,844 to 2,375 um2.
+414 flops of the memory port and its clock gate, and in route-12 it holds
+58. The band holds more flops in all, 3,251 against 3,116, because the lower
+placement density (``runs/place_northwest.rst``) lets 1,167 flops of the
+request copies spread into it. Its cells fall from 22,211 to 14,858, mostly
+hold cells (7,438 to 1,154), and their area from 2,844 to 2,347 um2.
 
 Results
 -------
 
 ====================================  ====================  ====================
-figure                                route-4 (34c460f)     route-11 (353dcba)
+figure                                route-4 (34c460f)     route-12 (fa96dfb)
 ====================================  ====================  ====================
 synthesized cells, registers          65,422, 16,606        68,937, 16,945
 placed cells                          76,960                83,123
