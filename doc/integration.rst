@@ -12,9 +12,9 @@ clocking and power grid in the design specification (Tinian-PTW design
 specification). This page gives what you need to place, time, power and
 test the block at the chip level.
 
-Unless a run is named, the figures below come from the route-4 layout of
-commit 34c460f and its whole sign-off run, signoff-4, which ends in SIGNOFF
-PASS. The hand-off views and their checks on that layout are run handoff-1.
+Unless a run is named, the figures below come from the route-12 layout of
+commit fa96dfb and its whole sign-off run, signoff-5, which ends in SIGNOFF
+PASS. The hand-off views and their checks on that layout are run handoff-2.
 
 Views
 -----
@@ -32,9 +32,9 @@ against the block's own timing, and copies the views into
 ``THREADS=N`` to set the threads of synthesis and simulation. The SS port
 timing of the check takes about 12 minutes.
 
-Run handoff-1 built the views on the existing route-4 layout and ran the
-power, drop, model and BIST steps again on it. A rebuild of the whole flow
-from a clean checkout by ``make handoff`` has not been run yet.
+Run handoff-2 built the views on the route-12 layout of a clean tree at
+commit 9ea1212, whose flow inputs are those of fa96dfb. A rebuild of the
+whole flow from a clean checkout by ``make handoff`` has not been run yet.
 
 .. list-table:: Contents of ``build/handoff``
    :header-rows: 1
@@ -137,7 +137,7 @@ pessimistic one costs margin alone, and three memory tag inputs read up to
 copies of the model (an arc shifted by 50 ps either way, a pin left out and
 a file cut short), which it must refuse.
 
-.. list-table:: SS model against the block (run handoff-1)
+.. list-table:: SS model against the block (run handoff-2)
    :header-rows: 1
 
    * - arcs
@@ -145,10 +145,10 @@ a file cut short), which it must refuse.
      - model less block
    * - setup of inputs
      - 1,009
-     - -0.7 to +7.5 ps
+     - -4.0 to +8.7 ps
    * - clock to output
      - 588
-     - +0.2 to +4.1 ps
+     - +0.1 to +3.0 ps
 
 The other 47 ports have no timed path in the functional mode, and the model
 gives them no arc either: ``scan_en``, which the mode holds at 0, the 24
@@ -329,7 +329,7 @@ well under the width at which wide copper dishes in polishing ("Chemical
 mechanical planarization overview", the paragraph on dishing), and the
 analysis still raises their resistance by 15%.
 
-.. list-table:: Static drop at 1.25 times the virus power (run handoff-1)
+.. list-table:: Static drop at 1.25 times the virus power (run handoff-2)
    :header-rows: 1
 
    * - rail
@@ -337,19 +337,22 @@ analysis still raises their resistance by 15%.
      - limit
      - where
    * - VDD
-     - 15.9 mV (2.27%)
+     - 16.5 mV (2.35%)
      - 3% (21 mV)
-     - the slot-state memories at the east edge
+     - a row end in the directory gap at (253.7, 87.2) um
    * - VSS
-     - 18.4 mV (2.63%)
+     - 17.1 mV (2.44%)
      - 3% (21 mV)
-     - the slot-state memories at the east edge
+     - directory bank 0, way 1
 
-The load of that analysis is 172.3 mW, which includes the stated SRAM powers
+The load of that analysis is 170.6 mW, which includes the stated SRAM powers
 (3.0 mW for each 256x128, 1.5 mW for each 128x64 and 2.5 mW for each 64x256
-macro). The sign-off run measured 136.7 mW at 1.0 times the virus power and
-a drop of 1.88% on VDD and 2.05% on VSS (signoff-4). ``straps.txt`` is
-empty, because the meshes above meet the limit without local straps.
+macro). The sign-off run measured 135.7 mW at 1.0 times the virus power and
+a drop of 1.86% on VDD and 1.71% on VSS (signoff-5). ``straps.txt`` adds
+three pairs of M7 straps over the slot-state memories, whose current
+otherwise reached M8 through one pair of the core's straps, and the drop
+analysis raises their resistance for the copper that polishing removes
+(see the design specification, Power grid).
 
 Test access port
 ----------------
@@ -415,7 +418,7 @@ To run it:
 After the test the block sweeps the directory and takes requests again. A
 core reset clears the status to 0.
 With no walk in flight, a test takes about 3,740 ``clk`` cycles (3.6 us)
-on the final netlist (run handoff-1).
+on the final netlist (run handoff-2).
 
 ``make bist-sim`` runs the testbench's two BIST runs on the final netlist:
 ``test=bist``, in which every memory must pass, also through a TAP reset and

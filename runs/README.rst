@@ -346,14 +346,25 @@ tap cells.
      - `closure <closure.rst>`_
    * - route-11
      - 353dcba (frozen RTL 5e227c1)
-     - ECO, finish, GDS, views; whole sign-off (signoff-5)
-     - SIGNOFF5_SETUP
-     - SIGNOFF5_TNS
-     - SIGNOFF5_HOLD
+     - ECO, finish, GDS, views; whole sign-off stopped after slack; scan shift failed on chain 10
+     - +6.3 (flow, agrees with sign-off)
+     - 0
+     - +1.9 at FF
      - 508 tracks on 506 edges over adjusted capacity, all with free tracks
-     - 0 after the ECO, SIGNOFF5_DRC
+     - 0 after the ECO
      - 89,077
      - 62.79 % of 64,474 um2
+     - `closure <closure.rst>`_
+   * - route-12
+     - fa96dfb (scan polarity fix, frozen RTL)
+     - ECO, finish, GDS, views; whole sign-off signoff-5, SIGNOFF PASS
+     - +5.8 (sign-off)
+     - 0
+     - +2.0 at FF
+     - not recorded
+     - 0 after the ECO, 0 in sign-off
+     - 87,433
+     - 62.59 % of 64,474 um2
      - `closure <closure.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
@@ -363,6 +374,6 @@ where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
 ``signoff.csv`` holds the main figures of the last passing whole sign-off run
-(signoff-4, commit 34c460f for the layout and c1f6f77 for the bench). The
+(signoff-5, route-12 of commit fa96dfb, with the bench of 38b6594). The
 sign-off command writes it with ``--record``, and later whole runs compare
 their figures with it. It is not edited by hand.

@@ -65,23 +65,24 @@ macros on the final layout of route-12, at SS for setup and FF for hold:
 ===============  =====  ============  ===========  ======
 pins             macro  setup SS      hold FF      pins
 ===============  =====  ============  ===========  ======
-data             0      +6.3 ps       +25.7 ps     256
-data             1      +11.9 ps      +12.1 ps     256
-write enable     0      +9.4 ps       +44.8 ps     1
-write enable     1      +11.4 ps      +40.0 ps     1
-row select       0      +8.4 ps       +28.5 ps     6
-row select       1      +10.5 ps      +23.9 ps     6
-chip enable      0      +59.7 ps      +31.2 ps     1
-chip enable      1      +72.8 ps      +27.8 ps     1
+data             0      +11.5 ps      +19.0 ps     256
+data             1      +10.0 ps      +9.7 ps      256
+write enable     0      +29.6 ps      +44.4 ps     1
+write enable     1      +29.9 ps      +41.2 ps     1
+row select       0      +6.0 ps       +27.5 ps     6
+row select       1      +6.2 ps       +24.2 ps     6
+chip enable      0      +64.1 ps      +30.7 ps     1
+chip enable      1      +50.7 ps      +27.9 ps     1
 ===============  =====  ============  ===========  ======
 
-The data bits are the worst setup paths of the block. Each of 511 of the 512
-carries two hold cells (1,096 in all, about 190 ps at SS), because hold at FF
-is not met by the wire. The pair was aimed 22 ps ahead of the mean arrival
-when its clock was hung on the tree, and the feeds placed it 29.8 and 30.0 ps
-ahead. By the end of the clock tree stage it stood only 1.7 and 1.9 ps ahead
-at SS, and in the routed layout 7.5 and 0.9 ps ahead at SS and 9.1 and 5.0 ps
-at FF. Run route-10 aimed the pair 50 ps ahead, came 54.6 and 66.3 ps ahead at
+The row selects and the data bits are among the worst setup paths of the
+block. Every one of the 512 data bits carries hold cells (1,151 in all, two
+a bit for most, about 190 ps at SS), because hold at FF is not met by the
+wire. The pair was aimed 22 ps ahead of the mean arrival when its clock was
+hung on the tree, and the feeds placed it 29.8 and 30.0 ps ahead. By the end
+of the clock tree stage it stood only 1.7 and 1.9 ps ahead at SS (route-9),
+and in the routed layout of route-12 it stands 6.3 and 1.7 ps ahead at SS
+and 8.1 and 5.7 ps at FF. Run route-10 aimed the pair 50 ps ahead, came 54.6 and 66.3 ps ahead at
 the hanging and 0.3 ps ahead and 17.3 ps behind at the end of the stage. Its
 ECO ended at +11.1 ps of setup with 16 router markers, so it was not taken.
 The drift came from the flow's own aim of the port registers, which took
@@ -113,16 +114,36 @@ figure                                route-4 (34c460f)     route-12 (fa96dfb)
 ====================================  ====================  ====================
 synthesized cells, registers          65,422, 16,606        68,937, 16,945
 placed cells                          76,960                83,123
-final cells                           102,289               89,077
-hold cells                            21,864                3,276
-routed utilization                    63.98 %               62.79 %
-SLVT share                            8.0 %                 14.2 %
+final cells                           102,289               87,433
+hold cells                            21,864                2,955
+routed utilization                    63.98 %               62.59 %
+SLVT share                            8.0 %                 20.2 %
 global route, over adjusted capacity  27 tracks             508 tracks on 506 edges, all with free tracks
 router markers after the ECO          0                     0
-setup at SS (sign-off)                +27.4 ps              see signoff-5
-hold at FF (sign-off)                 +6.3 ps               see signoff-5
+setup at SS (sign-off)                +27.4 ps              +5.8 ps (signoff-5)
+hold at SS, FF (sign-off)             +20.6 ps, +6.3 ps     +15.5 ps, +2.0 ps (signoff-5)
+static drop, sign-off at 1.0 times    2.05 % (VSS)          1.86 % (VDD, 13.0 mV)
 ====================================  ====================  ====================
 
 Setup fell because the new input paths into the line buffer carry the hold
-cells above, and hold at FF because hold repair now aims at the 8 ps
-uncertainty and not 15 ps past it.
+cells above and the ECO of route-12 had to win back 41.7 ps (which raised
+the SLVT share), and hold at FF fell because hold repair now aims at the
+8 ps uncertainty and not 15 ps past it. The whole sign-off run signoff-5 on
+route-12 ends in SIGNOFF PASS with 28 checks passed and 6 not applicable:
+
+::
+
+  PASS  slack        72 of 72 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed (141 of the die's 703 windows)
+  PASS  ir           drop/VDD 1.8561 % (at most 3), drop/VSS 1.7139 %
+  PASS  mutants      all 96.7 % (29 of 30), control 95 % (19 of 20)
+  PASS  coverage     lines 99.3 %, branches 98.3 %
+  PASS  gatesim      24 of 24 items passed
+  SIGNOFF PASS tinian_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench of signoff-5 is that of commit 38b6594. Commit 0c20f16 later lets
+a four-state netlist run (``+gate_level``) hold an unknown ``scan_out``,
+which only the project's own virus and BIST runs on the netlist give, and
+commit 9ea1212 reads the BIST runs' verdict anywhere in their log. The
+surviving mutants 24 and 103 are explained in ``runs/mutants.rst``.

@@ -8,50 +8,65 @@ levels in a directory of 16 SRAM macros. Walks keep their state in 50 walk
 slots, invalidations poison and restart the walks that they touch, and a
 background sweep clears the directory. It is one flat block, `tinian_ptw`, in
 ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 21 fakeram macros and
-about 77,000 placed cells.
+about 83,000 placed cells. Every returned line is written from the memory
+response pins into the line buffer, and responses leave each port in the
+order in which they were queued.
+
+The RTL is frozen at commit 5e227c1. A later RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
 
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
-The picture is the routed layout of run route-4 (commit 34c460f), with the
-power grid hidden. The whole sign-off run on it, signoff-4, ends in
+The picture is the routed layout of run route-12 (commit fa96dfb), with the
+power grid hidden. The whole sign-off run on it, signoff-5, ends in
 SIGNOFF PASS, with every mode timed at SS, TT and FF, and its figures are in
-[runs/signoff.csv](runs/signoff.csv). What is still open stands in
-[signoff/pending](signoff/pending).
+[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is
+empty.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup +27.4 ps (sign-off, extracted wires) | 34c460f, signoff-4 |
-| hold at SS and FF, 8 ps uncertainty | met | +20.6 ps at SS, +6.3 ps at FF | 34c460f, signoff-4 |
-| scan shift at 10 ns, 16 balanced chains | met | setup +4,815.7 ps; 16 chains of 1,034 to 1,035 flops | 34c460f, signoff-4 and `make scan-sim` |
-| memory BIST at the core clock | met | setup +27.4 ps (the func paths); BIST passes on both netlists | 34c460f, signoff-4 |
-| port budgets 380, 475, 430 ps and port skew | met | port registers -20.3 to +20.4 ps of the mean arrival (bar 47.6 ps), sign-off clocks check passes | 34c460f, signoff-4 and `make check-routed` |
-| clock-pin slew at TT | at most 60 ps | 43.1 ps, worst memory clock pin | 34c460f, `make check-routed` |
-| slew | 320 ps | no pin over | 34c460f, signoff-4 |
-| throughput: walk interval x slots | at most 512 cycles | 10.18 x 50 = 509 cycles | 34c460f, bench `test=sustained` |
-| SLVT share | at most 25% of cells | 8.0% | 34c460f, route-4 |
-| utilization | 63% on the routed layout | 63.98% | 34c460f, route-4 |
-| outline | 2:1 rectangle | die 365.58 x 182.79 um (66,825 um2), proposed for freezing | 34c460f, route-4 |
-| cells | about 80,000 | 65,422 synthesized, 76,960 placed at 50 walk slots, 102,289 in the final layout | 34c460f, route-4 |
-| static IR drop at 1.25 x virus power, M8 and M9 +15% | within 3% per rail | VDD 2.27% (15.9 mV), VSS 2.63% (18.4 mV) at 172.3 mW, extracted wires at TT | 34c460f route-4, `make ir` |
-| static IR drop, sign-off at 1.0 x | within 3% | VDD 1.88% (13.2 mV), VSS 2.05% (14.3 mV) at 136.7 mW | 34c460f, signoff-4 |
-| router violations | none | none after the ECO, none in sign-off's routing check | 34c460f, route-4 and signoff-4 |
-| testbench on RTL | every run passes | 12 of 12 | c1f6f77 |
-| testbench on the netlists | every run passes | 24 of 24, from three random starts and from all ones | 34c460f, signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | c1f6f77, signoff-4 and runs/mutants.rst |
-| coverage | 90% of lines and branches | 98.4% and 97.3% | c1f6f77, signoff-4 |
-| equivalence, netlist to RTL | proved | proved on the final netlist in 22 s | 34c460f, `make equiv` |
-| sign-off | SIGNOFF PASS in all modes at SS and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable | 34c460f, signoff-4 |
+| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup +5.8 ps (sign-off, extracted wires) | fa96dfb, signoff-5 |
+| hold at SS and FF, 8 ps uncertainty | met | +15.5 ps at SS, +2.0 ps at FF | fa96dfb, signoff-5 |
+| scan shift at 10 ns, 16 balanced chains | met | setup +4,800.7 ps; 16 chains of 1,055 to 1,056 flops shift clean | fa96dfb, signoff-5 and `make scan-sim` |
+| memory BIST at the core clock | met | setup +6.1 ps (mbist); BIST passes on both netlists and in `make bist-sim` | fa96dfb, signoff-5 |
+| port budgets 380, 475, 430 ps and port skew | met | port registers -21.5 to +38.1 ps of the mean arrival at SS (bar 47.6 ps), sign-off clocks check passes | fa96dfb, signoff-5 and `make check-routed` |
+| clock-pin slew at TT | at most 60 ps | 40.5 ps, worst clock pin | fa96dfb, `make check-routed` |
+| slew | 320 ps | no pin over | fa96dfb, signoff-5 |
+| throughput: walk interval x slots | at most 512 cycles | 10.2 x 50 = 510 cycles | 38b6594, bench `test=sustained` in signoff-5 |
+| line intake | hold at FF on the line-buffer data by the wire, at most 30 ps clock advance | not met: the pair is 1.7 to 8.1 ps ahead, and 1,151 hold cells sit on the 512 data bits (see runs/closure.rst) | fa96dfb, route-12, `make intake-report` |
+| SLVT share | at most 25% of cells | 20.2% | fa96dfb, route-12 |
+| utilization | 63% on the routed layout | 62.59% | fa96dfb, route-12 |
+| outline | 2:1 rectangle, die at most 66,825 um2 | die 365.58 x 182.79 um (66,824 um2), frozen with the pin order | fa96dfb, signoff-5 |
+| cells | about 80,000 | 68,916 synthesized, 83,123 placed at 50 walk slots, 87,433 in the final layout | fa96dfb, route-12 |
+| static IR drop at 1.25 x virus power, M8 and M9 +15%, added straps derated | within 3% per rail | VDD 2.35% (16.5 mV), VSS 2.44% (17.1 mV), extracted wires at TT | fa96dfb route-12, `make ir` |
+| static IR drop, sign-off at 1.0 x | within 3% | VDD 1.86% (13.0 mV), VSS 1.71% at 135.7 mW | fa96dfb, signoff-5 |
+| router violations | none | none after the ECO, none in sign-off's routing check | fa96dfb, route-12 and signoff-5 |
+| testbench on RTL | every run passes | 12 of 12 | 9ea1212 |
+| testbench on the netlists | every run passes | 24 of 24, from three random starts and from all ones | fa96dfb, signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 38b6594, signoff-5 and runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.3% and 98.3% | 38b6594, signoff-5 |
+| equivalence, netlist to RTL | proved | proved on the final netlist against both readings of the RTL, in 25 s and 30 s | fa96dfb, `make equiv`, `make equiv-slang` |
+| hand-off timing model | within -5 to +10 ps of the block | setup of 1,009 inputs -4.0 to +8.7 ps, clock to output of 588 outputs +0.1 to +3.0 ps | fa96dfb, `make model-check` |
+| sign-off | SIGNOFF PASS in all modes at SS and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable | fa96dfb, signoff-5 |
 
-Closed: every target above. Open: the one row of
-[signoff/pending](signoff/pending), the unused line buffer, which needs an
-architecture decision before the RTL freezes. The locked `cells` limit is the
-ceiling of sign-off's size check, set at twice the level's estimate, and not
-the size target. The target of about 80,000 cells is held by the placed count
-at the chosen `WALK_SLOTS` in the table above. Known weaknesses, among them an out-of-range
-read that the RTL simulator and synthesis resolve differently, are in
-[doc/verification.rst](doc/verification.rst). The run records are in
+Setup and hold slack fell from those of signoff-4 (+27.4 ps and +6.3 ps at
+FF). The memory response pins now write the line buffer straight, and the
+hold cells on those 512 data bits take their setup margin, and hold repair
+now aims at the 8 ps uncertainty instead of 15 ps past it, which cut the
+final cells from 102,289 to 87,433 ([runs/cell_growth.rst](runs/cell_growth.rst),
+[runs/closure.rst](runs/closure.rst)). Open: hold by the wire on the
+line-buffer data, which needs about 93 ps at FF against the 35 to 50 ps of
+the path and an advance of at most 30 ps, with the line-buffer clock fix
+that [runs/line_buffer_clock.rst](runs/line_buffer_clock.rst) tried and that
+is not yet in the flow. 46 walk slots would come nearest 80,000 placed cells
+(about 800 a slot) and were not run. The release run
+(`signoff run --release` and a tag) has not been made. The locked `cells`
+limit is the ceiling of sign-off's size check, set at twice the level's
+estimate, and not the size target. Known weaknesses, among them an
+out-of-range read that the RTL simulator and synthesis resolve differently,
+are in [doc/verification.rst](doc/verification.rst). The run records are in
 [runs/](runs/README.rst).
 
 ## Building and testing
