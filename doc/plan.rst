@@ -1350,14 +1350,14 @@ they take the isolated loss of 25 nm and a derate of 1.333. With them the
 slot-state tiles fall to 16.12 mV on VSS. The straps take two more M7 pairs
 than the core grid had over the 70 um of the stack, about 52 of its 261 M7
 tracks, and none in the north band, and M6 is unchanged. The record is in
-``runs/ir_straps.rst``, and the maps below are those of its run ir-6, the
-whole flow rebuilt with the straps list (route-straps).
+``runs/ir_straps.rst``. The maps below are those of route-12, the layout of
+the frozen RTL with the straps list, drawn by ``make ir-maps``.
 
 .. image:: images/ir_vdd.png
-   :alt: VDD drop map of run ir-6, worst 16.57 mV between the line buffers
+   :alt: VDD drop map of route-12, worst 16.47 mV at a row end in the directory gap (253.7, 87.2) um
 
 .. image:: images/ir_vss.png
-   :alt: VSS drop map of run ir-6, worst 17.25 mV at the top of directory bank 2
+   :alt: VSS drop map of route-12, worst 17.11 mV at directory bank 0, way 1
 
 
 The next tiles are the two ends of the directory on VSS (17.1 mV), which

@@ -107,8 +107,9 @@ worst VSS tile is the east end of the directory and the worst VDD pin a
 clock leaf buffer at the top of the gap between ways 2 and 3 of directory
 bank 2. In ir-6 the placement moved the worst pins to short row pieces: VDD
 between the two line buffers (176.1, 146.6) and VSS at two clock leaf buffers
-at the top of the same directory gap (258.9, 86.9). The maps of ir-6 are
-``ir_vdd.png`` and ``ir_vss.png``.
+at the top of the same directory gap (258.9, 86.9). The maps of ir-6 were
+``ir_vdd.png`` and ``ir_vss.png``, which now show route-12
+(``runs/closure.rst``).
 
 ::
 
