@@ -147,3 +147,10 @@ a four-state netlist run (``+gate_level``) hold an unknown ``scan_out``,
 which only the project's own virus and BIST runs on the netlist give, and
 commit 9ea1212 reads the BIST runs' verdict anywhere in their log. The
 surviving mutants 24 and 103 are explained in ``runs/mutants.rst``.
+
+Continuous integration
+----------------------
+
+A clean clone of commit 9ea1212 ran ``.ci/run`` with ``HOME`` unset in
+52 minutes and passed. The commits after it change documents and run
+records only.
