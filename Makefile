@@ -359,11 +359,13 @@ routed-signoff: $(BUILD)/final.def
 		grep -q '^check_routing: no unlisted miss' $(BUILD)/logs/check_routing.log
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/ci_slack
 
-# The whole sign-off and the project's own checks, from the flow to GDS and the views
+# The whole sign-off and the project's own checks, from the flow to GDS and the views. A release run passes
+# SIGNOFF_ARGS="--release --record", which refuses any open item.
 signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
-	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report \
+	check-floorplan check-floorplan-cases
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
 	routed-signoff equiv equiv-cases equiv-slang equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
