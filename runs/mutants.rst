@@ -343,3 +343,46 @@ The coverage check on the final RTL passed with 99.325% of lines (1,178 of
 1,186) and 98.279% of branches (514 of 523). The line-buffer path that the
 earlier runs never reached is now covered in every run with walks, and the
 bench reports the writes and reads of both line-buffer memories per run.
+
+A test for survivor 24
+======================
+
+The races run now has a phase after the intake races in which every walk
+slot waits for a leaf line that the memory holds back. The 50 lines then
+return in consecutive cycles, one ready slot first and a group of eight
+slots right behind it. A message drops each group line while it waits in the
+take queue, and the refetched lines are sent one a cycle straight after the
+burst. Every refetch but the last is therefore accepted while the queue
+holds 50 entries and the next line is at the pins. A second entry of one
+slot would overflow the queue there and overwrite its oldest entry. Eight
+rounds move the group on by seven slots, so every slot is refetched once in
+that position. Every walk must answer within the wait bound after its last
+leaf line, and ``POISONS`` must count the eight messages of each round.
+
+The mutant bench was rebuilt from the sign-off's files of mutant 24 with the
+new bench and run with ``+test=races``. The mutated compare is the one with
+slot 33, and the run stops in the round that refetches slots 28 to 35:
+
+::
+
+  BENCH FAIL: cycle 52988: full take queue, 8 slots from slot 28 refetched: the walk in slot 36 got no response by cycle 52987, its line was lost from the take queue
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of ``+test=races``
+     - result
+   * - mutant bench, no mutant
+     - BENCH PASS in 4.3 s of CPU, longest wait in the phase 59 cycles
+       (bound 198)
+   * - mutant bench, mutant 24
+     - BENCH FAIL after 2.6 s of CPU, walk in slot 36 lost
+   * - mutant bench, mutant 103
+     - BENCH PASS in 4.7 s of CPU, still a survivor as argued above
+   * - RTL bench
+     - BENCH PASS in 5.8 s of CPU
+
+The phase adds about 2,100 cycles to the races run, which takes 83,294
+cycles in all. The other eleven bench runs still pass on the RTL. The
+sign-off's mutant check was not rerun with the new bench, so the verdicts in
+the table above stand until it is.

@@ -767,6 +767,154 @@
     end
   endtask
 
+  // Stop the run when a walk is lost, since its slot never frees again
+  function automatic void give_up(string message);
+    fail(message);
+    $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // Dropped lines refetched while the take queue is full
+  // Every slot waits for a leaf line that the memory holds back, and then
+  // all lines return back to back. The lines of a group of slots are dropped
+  // while they wait, and their refetched lines follow the burst one a cycle.
+  // Each refetch but the last is accepted with the queue full and the next
+  // line at the pins, so a refetch must take its slot's old entry. A second
+  // entry would overwrite the oldest one, whose walk then never answers.
+  task automatic race_full_queue();
+    bit [44:0] pages [$];
+    bit [47:0] leaves [$];
+    bit [34:0] tags [$];
+    bit [34:0] tag;
+    int page_of_slot [int];
+    int slot_of_page [int];
+    int group [$];
+    int order [$];
+    line_t held [$];
+    line_t refetched [$];
+    completion_t done;
+    longint poisons;
+    longint burst;
+    longint deadline;
+    longint waited;
+    longint worst;
+    bit [15:0] ctx;
+    string what;
+    int covered;
+    int rounds;
+    int first;
+    int from;
+    int slot;
+    int found;
+
+    ctx = 16'h0016;
+    covered = 7;
+    for (int index = 0; index < walk_slots; index++) begin
+      pages.push_back(vpn_of(490, 1, 2, 3, index * 8));
+      void'(map_4k(ctx, pages[index]));
+    end
+    wait_sweep_done();
+    warm_page(pages[0], ctx);
+    foreach (pages[index]) leaves.push_back(line_of(path_address(ctx, pages[index], 1)));
+
+    // Move the group on each round, so that every slot is once refetched ahead of another refetch
+    rounds = (walk_slots + covered - 1) / covered;
+    worst = 0;
+    for (int round = 0; round < rounds; round++) begin
+      group.delete();
+      for (int step = 0; step <= covered; step++) group.push_back((round * covered + step) % walk_slots);
+      first = (round * covered + covered + 1) % walk_slots;
+      what = $sformatf("full take queue, %0d slots from slot %0d refetched", group.size(), group[0]);
+      wait_quiet();
+      read_counter(REG_POISONS, poisons);
+
+      // Start a walk in every slot and hold its leaf line
+      hold_returns_until = cycle + 100000;
+      from = read_log.size();
+      tags.delete();
+      foreach (pages[index]) begin
+        issue(index % PORTS, pages[index], ctx, tag);
+        tags.push_back(tag);
+      end
+      wait_reads(from, walk_slots);
+      page_of_slot.delete();
+      slot_of_page.delete();
+      for (int index = from; index < read_log.size(); index++) begin
+        slot = int'(read_log[index].tag[5:0]);
+        found = -1;
+        foreach (leaves[page]) if (read_log[index].address == leaves[page]) found = page;
+        if (found < 0 || page_of_slot.exists(slot))
+          give_up($sformatf("%s: read %h tag %h is not the only leaf read of its slot", what, read_log[index].address,
+                            read_log[index].tag));
+        page_of_slot[slot] = found;
+        slot_of_page[found] = slot;
+      end
+      if (returns.size() != walk_slots) give_up($sformatf("%s: %0d lines held, expected %0d", what, returns.size(), walk_slots));
+
+      // Return the lines back to back, one ready slot first and the group right behind it
+      burst = cycle + 2;
+      order = group;
+      order.push_front(first);
+      held = returns;
+      returns.delete();
+      foreach (order[position])
+        foreach (held[index]) if (held[index].tag[5:0] == 6'(order[position])) returns.push_back(held[index]);
+      foreach (held[index]) begin
+        found = 0;
+        foreach (order[position]) if (held[index].tag[5:0] == 6'(order[position])) found = 1;
+        if (!found) returns.push_back(held[index]);
+      end
+      foreach (returns[index]) returns[index].due = burst;
+
+      // Drop each group line after it was accepted
+      foreach (group[step])
+        void'(send(OP_INVALIDATE, invalidation(pages[page_of_slot[group[step]]], 0, ctx, 5'h01), NO_CHANGE, burst + step + 3));
+
+      // Move the refetched lines right behind the burst, in group order
+      do begin
+        @(cycle_done);
+        found = 0;
+        foreach (returns[index]) if (returns[index].accepted >= burst) found++;
+        if (cycle > burst + 4 * walk_slots) give_up($sformatf("%s: %0d of %0d refetch reads seen", what, found, group.size()));
+      end while (found < group.size());
+      if (returns.size() == group.size())
+        give_up($sformatf("%s: the refetch reads came after the burst had ended", what));
+      held = returns;
+      returns.delete();
+      refetched.delete();
+      foreach (held[index]) if (held[index].accepted < burst) returns.push_back(held[index]);
+      foreach (group[step])
+        foreach (held[index])
+          if (held[index].accepted >= burst && held[index].tag[5:0] == 6'(group[step])) refetched.push_back(held[index]);
+      foreach (refetched[index]) begin
+        if (refetched[index].address != leaves[page_of_slot[group[index]]])
+          give_up($sformatf("%s: slot %0d refetched %h instead of its leaf line", what, group[index], refetched[index].address));
+        refetched[index].due = burst;
+        returns.push_back(refetched[index]);
+      end
+      hold_returns_until = -1;
+
+      // Every walk answers within the wait bound after its last leaf line
+      deadline = burst + walk_slots + group.size() + line_read_bound + READ_TO_RESPONSE;
+      foreach (tags[index]) begin
+        while (!completed.exists(tags[index]) && cycle <= deadline) @(cycle_done);
+        if (!completed.exists(tags[index]))
+          give_up($sformatf("%s: the walk in slot %0d got no response by cycle %0d, its line was lost from the take queue",
+                            what, slot_of_page[index], deadline));
+        done = completed[tags[index]];
+        waited = done.first_valid - READ_TO_RESPONSE - line_arrival[leaves[index]];
+        if (waited > worst) worst = waited;
+        if (waited > line_read_bound)
+          fail($sformatf("%s: the line of slot %0d was read %0d cycles after it arrived, more than %0d", what,
+                         slot_of_page[index], waited, line_read_bound));
+      end
+      wait_quiet();
+      expect_counter(REG_POISONS, poisons, group.size(), what);
+      note($sformatf("%s behind a burst of %0d lines from cycle %0d", what, walk_slots, burst));
+    end
+    note($sformatf("full take queue: a line waited at most %0d cycles, the bound is %0d", worst, line_read_bound));
+  endtask
+
   // A message compared in the cycles around the one in which a queued response is loaded into the output register
   task automatic race_queue_head(int latency);
     bit [44:0] first_vpn;
@@ -1061,6 +1209,8 @@
     set_memory(MEMORY_ALWAYS, 100, latency, latency);
     race_intake(latency, 0);
     race_intake(latency, 6);
+    note("lines dropped and refetched while every slot waits in the take queue");
+    race_full_queue();
     note("message as the head of a response queue is offered");
     race_queue_head(latency);
     note("queued, parked and valid responses (R4)");
