@@ -1081,7 +1081,12 @@ inside a window of 30 ps to 0 ps ahead, because its data pins are written
 from the memory response pins with a 0 ps minimum input delay. In the
 routed layout the pair came only 1 to 9 ps ahead (run route-11,
 ``runs/closure.rst``), so hold at FF on its data bits is met by hold cells,
-not by the wire. Because sign-off holds the port
+not by the wire. The port register aim undoes the feed's aim, since it takes
+the pair's clock pins for port registers and buffers them back to the mean
+(``runs/line_buffer_clock.rst``). The released flow keeps that behaviour,
+because even a full 30 ps advance leaves over 200 bits of each macro short
+of hold at FF, and hold repair places about two delay cells a bit where one
+HB4xp67 a bit would serve. Because sign-off holds the port
 registers within 47.6 ps of the mean arrival over all ``clk`` sinks, the tree
 aims the north band and the message register copies at the mean arrival, not
 ahead of it.
