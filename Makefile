@@ -33,7 +33,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
-	check-floorplan-cases check-routed check-routed-cases routed-signoff signoff early function unit picture ci clean tools-check \
+	check-floorplan-cases check-routed check-routed-cases routed-check routed-signoff signoff early function unit picture ci clean tools-check \
 	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture cell-growth intake-report FORCE
 all: place
 
@@ -352,16 +352,19 @@ density-picture: $(BUILD)/place.def
 		openroad -no_init -no_splash -exit flow/density_picture.tcl
 
 # Unrouted nets and router markers on the final layout, and sign-off's slack check; each fails on a miss that
-# signoff/pending does not list. Sign-off's own routing check takes about an hour here, so it runs in make signoff.
-routed-signoff: $(BUILD)/final.def
+# signoff/pending does not list. Sign-off's own routing check takes about an hour here, so it runs in make signoff,
+# whose whole run also times every mode.
+routed-check: $(BUILD)/final.def
 	@CHECK_DEF=$(BUILD)/final.def CHECK_DRC=$(BUILD)/reports/eco_drc.txt openroad -no_splash -exit flow/check_routing.tcl 2>&1 \
 		| tee $(BUILD)/logs/check_routing.log | grep -E '^(PASS|FAIL|OPEN|check_routing|Error)'; \
 		grep -q '^check_routing: no unlisted miss' $(BUILD)/logs/check_routing.log
+
+routed-signoff: routed-check
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/ci_slack
 
 # The whole sign-off and the project's own checks, from the flow to GDS and the views. A release run passes
 # SIGNOFF_ARGS="--release --record", which refuses any open item.
-signoff: final gds views check-routed check-routed-cases routed-signoff equiv equiv-cases equiv-slang equiv-slang-cases \
+signoff: final gds views check-routed check-routed-cases routed-check equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
 	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report \
 	check-floorplan check-floorplan-cases
