@@ -170,6 +170,7 @@ module tinian_ptw_tb;
   bit reset_seen = 0;
   bit core_quiet = 1;
   int resets_seen = 0;
+  int epoch_read_resets = 0;
   longint reset_entry_cycle = -1;
   longint reset_exit_cycle = -1;
 
@@ -857,12 +858,15 @@ module tinian_ptw_tb;
           fail($sformatf("memory read of %h while no walk is waiting", mem_req_addr));
         if (epoch_reset == resets_seen && mem_req_tag[6] != current_epoch)
           fail($sformatf("memory read with epoch %0d, earlier reads since the reset had %0d", mem_req_tag[6], current_epoch));
+        // Expect one toggle for each core reset since the last read, since several resets can pass without a read
         if (epoch_reset != resets_seen) begin
-          if (epoch_known && mem_req_tag[6] == current_epoch)
-            fail($sformatf("epoch bit %0d did not toggle at the core reset", current_epoch));
+          if (epoch_known && mem_req_tag[6] != (current_epoch ^ 1'((resets_seen - epoch_read_resets) % 2)))
+            fail($sformatf("epoch bit %0d after %0d core resets since a read with epoch %0d", mem_req_tag[6],
+                           resets_seen - epoch_read_resets, current_epoch));
           current_epoch = mem_req_tag[6];
           epoch_known = 1;
           epoch_reset = resets_seen;
+          epoch_read_resets = resets_seen;
         end
       end
       if (mem_req_ready && !core_quiet) accept_read();
