@@ -3,7 +3,7 @@
 package ptw_pkg;
 
   // Sizing
-  parameter int WALK_SLOTS = 50;
+  parameter int WALK_SLOTS = 48;
   parameter int SLOT_BITS = 6;
   parameter int PORTS = 4;
   parameter int BANKS = 4;
