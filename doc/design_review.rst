@@ -205,7 +205,7 @@ testbench (see the verification guide), and "unit" names a unit test under
        a fixed round trip every take reads in the cycle after its line. With
        a varying round trip, lines wait in a take queue in arrival order, and
        the wait from the pins to the buffer read is at most
-       4 x ``WALK_SLOTS`` - 2 cycles (198 at 50 slots).
+       4 x ``WALK_SLOTS`` - 2 cycles (190 at 48 slots).
      - ``test=sustained``: turn at most 512 (510 measured) and, in its
        saturated part with round trips of 2 to 160 cycles, the wait bound
        and one read a walk; the issue rule and the wait bound are checked in

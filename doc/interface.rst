@@ -185,7 +185,7 @@ one request every second cycle. The four ports together can hand over one
 request a cycle.
 
 Each accepted request owns one walk slot from its handshake to its response
-handshake. There are ``WALK_SLOTS`` slots (50 in this build). When every
+handshake. There are ``WALK_SLOTS`` slots (48 in this build). When every
 slot is taken, every ``req<i>_ready`` stays low.
 
 Walks

@@ -15,8 +15,10 @@ are given in the interface specification and are not repeated here. Figures
 that rest on the typical-only SRAM models are estimates, and figures from the
 routed layout are kept in the run records.
 
-The RTL is frozen at commit 5e227c1, with the line intake, the response
-order and the test access port of this specification. Any later RTL change
+The RTL is frozen at commit 3657742, with the line intake, the response
+order and the test access port of this specification, and 48 walk slots.
+The one change after the first freeze at 5e227c1 sets ``WALK_SLOTS`` from 50
+to 48 to come nearest the planned cell count. Any later RTL change
 needs a reason from a report, a review finding or a failing test, and its
 commit message names that reason.
 
@@ -406,7 +408,7 @@ Bound on a line's wait
 
 Let W be ``WALK_SLOTS``. Assume that memory returns each read once and sends
 no line for a slot that is not waiting. A line L that arrives in cycle t is
-read from the buffer by cycle t + 4W - 2 (198 cycles at W = 50, 254 at
+read from the buffer by cycle t + 4W - 2 (190 cycles at W = 48, 254 at
 W = 64), so its commit is at most in t + 4W and its response valid at most
 in t + 4W + 1.
 
@@ -709,7 +711,7 @@ an order bit for each pair of entries (six flops), set when an entry is
 written, and the output register loads the oldest live entry. Each response
 that parks takes the port's next number (6 bits). A slot parks at one port
 at a time and at most one response parks a cycle, so one table of numbers
-in ``tinian_ptw``, one per slot (300 flops at 50 slots), serves all four
+in ``tinian_ptw``, one per slot (288 flops at 48 slots), serves all four
 ports. Each port searches a cycle ahead for its parked slot whose number is
 due. A number whose slot has restarted is passed over in one cycle, and
 while nothing is parked the due number catches up with the next number to
@@ -805,8 +807,8 @@ the line buffer adds one cycle, so the planned occupancy is 510. The issue
 rule (one read in two cycles) spaces the reads of the slots admitted one a
 cycle after reset in the first turn only, and it costs no cycle of the turn,
 because a slot's line still arrives at least two cycles after the line of
-the slot before it and is read in the next cycle. With the 50 slots of this
-build the block completes one walk every 510 / 50 = 10.2 cycles. The limit is the product of the walk
+the slot before it and is read in the next cycle. With the 48 slots of this
+build the block completes one walk every 510 / 48 = 10.6 cycles. The limit is the product of the walk
 interval and ``WALK_SLOTS``, at most 512, so it scales with the slots. The
 testbench prints ``FIGURE walk_interval`` and ``FIGURE walk_slots``. It
 measures the interval over whole turns of the slots, from one completion to
@@ -820,13 +822,18 @@ A slot was estimated at about 250 cells, its 127 flops and about as many
 gates for its compare and control. Placement measured about 800 placed cells
 a slot, with the request copy, the read record and the slot's share of the
 selects and repair buffers, so each step of 2 slots moves the block by about
-1,600 cells. ``WALK_SLOTS`` is 50 in this build and can be
+1,600 cells. ``WALK_SLOTS`` is 48 in this build and can be
 16 to 64. It cannot exceed 64, because each slot owns one of the 64
 line-buffer lines, two of the 128 slot-state rows and a 6-bit memory tag.
 Trial placement set the value: 50 slots give 79,015 placed cells, the count
 nearest 80,000 (place-10). With the slot readers fenced the same RTL places
 76,960 cells (route-4). 52 slots would come nearer 80,000 but, at the interval
 measured at 50, would miss the throughput (10.18 x 52 = 529 cycles against 512).
+The line intake raised the count at 50 slots to 83,170 placed cells, so the
+value was set again on the RTL of the intake: 46 slots place 78,497 cells,
+48 slots 80,061 and 50 slots 83,170 (``runs/walk_slots.rst``). ``WALK_SLOTS``
+is therefore 48, and the turn of 510 cycles still gives 10.6 x 48 = 510
+against 512.
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -1008,7 +1015,7 @@ output registers, four 96-bit request registers and the memory request
 registers), about 1,160 um2 of scan flops in 353 x 20 = 7,060 um2. The 512
 data bits of a returned line go from the pins straight into the line buffer
 and take no flop in the band. The fence
-holds the 50 x 127 = 6,350 slot flops and the 4 x 110 = 440 flops of the
+holds the 48 x 127 = 6,096 slot flops and the 4 x 110 = 440 flops of the
 message copies (about 2,460 um2 at 0.3645 um2 a scan flop) and the compare
 logic.
 

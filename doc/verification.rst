@@ -57,7 +57,7 @@ read only that line. Two checks use it:
 
 * The response must be valid at most ``LINE_READ_BOUND_PER_SLOT`` x
   ``WALK_SLOTS`` - ``LINE_READ_BOUND_LESS`` + ``READ_TO_RESPONSE`` cycles
-  after the line, that is 4 x 50 - 2 + 3 = 201 cycles in this build. These
+  after the line, that is 4 x 48 - 2 + 3 = 193 cycles in this build. These
   are the bound on a line's wait for its buffer read and the read-to-valid
   latency of the design specification (Line intake). The latest read is
   printed.
@@ -301,13 +301,13 @@ covers every page finds only free slots.
 
 All twelve runs take about 26 seconds of processor time together on the RTL
 with the line intake (10 seconds in four parallel runs). The sustained run
-gives a walk interval of 10.20 cycles at 50 slots (510 cycles a walk). In
+gives a walk interval of 10.625 cycles at 48 slots (510 cycles a walk). In
 its saturated part, 1,056 walks make one line read each, and the latest
-buffer read of a leaf line comes 52 cycles after the line, against the bound
-of 198. The virus run completes a walk every 3.44 cycles and returns a line
-every 2.26 cycles. Its 1,743 walks take 2,655 lines, so about half of them
+buffer read of a leaf line comes 49 cycles after the line, against the bound
+of 190. The virus run completes a walk every 3.45 cycles and returns a line
+every 2.29 cycles. Its 1,739 walks take 2,623 lines, so about half of them
 refetch after a poison, and 62% of the lines are the complement of the line
-before. The walks run checks the order of 664 responses, and the bist run
+before. The walks run checks the order of 660 responses, and the bist run
 requests BIST with 43 walks in flight, of which 1 is in its lookup and 5, 4,
 5, 4 and 3 wait for lines of levels 5 to 1. One ``STATUS`` answer in the
 bist run shows bit 1.

@@ -12,8 +12,10 @@ about 83,000 placed cells. Every returned line is written from the memory
 response pins into the line buffer, and responses leave each port in the
 order in which they were queued.
 
-The RTL is frozen at commit 5e227c1. A later RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit message.
+The RTL is frozen at commit 3657742, whose one change after the first freeze
+(5e227c1) sets 48 walk slots to come nearest the planned cell count. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
