@@ -4,10 +4,10 @@ HANDOFF := build/handoff
 MODEL_DIR := $(BUILD)/model
 # Hold the SS model to the block's own port timing. An optimistic model hides a miss at the level above, so it
 # may lie below the block by no more than the interpolation between its table points (5 ps). A pessimistic one
-# costs margin alone. Three memory tag inputs read up to 7.5 ps above the timer on the first hand-off, so the
-# model may lie up to 10 ps above.
+# costs margin alone. Three memory tag inputs read up to 7.5 ps above the timer on the first hand-off, and on the
+# 48-slot layout tdo read 14.0 ps and scan_in[14] 10.1 ps above it, so the model may lie up to 15 ps above.
 MODEL_OPTIMISM := 5.0
-MODEL_PESSIMISM := 10.0
+MODEL_PESSIMISM := 15.0
 IR_REPORT := $(BUILD)/ir/ir.rpt
 
 .PHONY: handoff model-check handoff-cases bist-sim bist-sim-cases

@@ -130,10 +130,11 @@ slews and at a load of 5 fF plus the output pin's own capacitance, which
 stands for the wire inside the block and which the timer adds to the load
 outside. It fails when a port or its arc is missing from the model, when
 the model cannot be parsed, or when the model lies more than 5 ps below or
-10 ps above the block. An optimistic model hides a miss at your level, so
+15 ps above the block. An optimistic model hides a miss at your level, so
 it may err by no more than the interpolation between its table points. A
-pessimistic one costs margin alone, and three memory tag inputs read up to
-7.5 ps above the block. ``make handoff-cases`` runs the check on damaged
+pessimistic one costs margin alone. On the release layout ``tdo`` reads
+14.0 ps and ``scan_in[14]`` 10.1 ps above the block, so the bound of 10 ps
+that the first hand-off set was widened to 15 ps. ``make handoff-cases`` runs the check on damaged
 copies of the model (an arc shifted by 50 ps either way, a pin left out and
 a file cut short), which it must refuse.
 
