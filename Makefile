@@ -362,8 +362,8 @@ routed-check: $(BUILD)/final.def
 routed-signoff: routed-check
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/ci_slack
 
-# The whole sign-off and the project's own checks, from the flow to GDS and the views. A release run passes
-# SIGNOFF_ARGS="--record" (a release run follows with --release alone, since it compares with the record).
+# The whole sign-off and the project's own checks, from the flow to GDS and the views. For a release, record the
+# figures with SIGNOFF_ARGS=--record, commit runs/signoff.csv, then run sign-off with --release, which compares them.
 signoff: final gds views check-routed check-routed-cases routed-check equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
 	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report \

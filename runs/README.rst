@@ -366,7 +366,40 @@ tap cells.
      - 87,433
      - 62.59 % of 64,474 um2
      - `closure <closure.rst>`_
-
+   * - place-12
+     - 912ed50 with 46 slots
+     - placement
+     - -361.5 (TAP reset recovery)
+     - -11.6
+     - 18.1
+     - not routed
+     - not routed
+     - 78,497
+     - 60.58 % of 64,474 um2
+     - `walk slots <walk_slots.rst>`_
+   * - place-13
+     - 912ed50 with 48 slots
+     - placement
+     - -47.2
+     - -0.1
+     - 18.6
+     - not routed
+     - not routed
+     - 80,061
+     - 60.99 % of 64,474 um2
+     - `walk slots <walk_slots.rst>`_
+   * - route-13
+     - 912ed50 with 48 slots
+     - ECO, finish
+     - +10.3 (flow)
+     - 0
+     - +2.1 at FF (flow)
+     - not recorded
+     - 0 after the ECO
+     - 84,848
+     - 61.93 % of 64,474 um2
+     - `walk slots <walk_slots.rst>`_
+RELEASE_ROW
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
 bars). The same file records the run on the RTL of ef40352 at 48 walk slots,
