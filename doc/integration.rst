@@ -2,8 +2,8 @@ Tinian-PTW integration notes
 ============================
 
 Tinian-PTW is one flat hard block, ``tinian_ptw``, in ASAP7. Its die is
-365.58 x 182.79 um (66,825 um2) with the long edges north and south. It
-holds 21 fakeram macros and about 102,000 cells in the final layout, runs its
+365.58 x 182.79 um (66,824 um2) with the long edges north and south. It
+holds 21 fakeram macros and about 85,000 cells in the final layout (84,848), runs its
 core clock at 952 ps (1.05 GHz) at the SS corner, and uses M1 to M7 for
 signals and M8 and M9 for power alone. The GPU places four copies, one in
 each memory-management partition. The functions and the port protocol are
@@ -12,9 +12,10 @@ clocking and power grid in the design specification (Tinian-PTW design
 specification). This page gives what you need to place, time, power and
 test the block at the chip level.
 
-Unless a run is named, the figures below come from the route-12 layout of
-commit fa96dfb and its whole sign-off run, signoff-5, which ends in SIGNOFF
-PASS. The hand-off views and their checks on that layout are run handoff-2.
+Unless a run is named, the figures below come from the route-14 layout of
+commit 3657742 (48 walk slots) and its whole sign-off run, signoff-6, which
+ends in SIGNOFF PASS. The hand-off views and their checks come from the
+release build of the same layout.
 
 Views
 -----
@@ -32,9 +33,8 @@ against the block's own timing, and copies the views into
 ``THREADS=N`` to set the threads of synthesis and simulation. The SS port
 timing of the check takes about 12 minutes.
 
-Run handoff-2 built the views on the route-12 layout of a clean tree at
-commit 9ea1212, whose flow inputs are those of fa96dfb. A rebuild of the
-whole flow from a clean checkout by ``make handoff`` has not been run yet.
+The release build made every view from a clean checkout with ``make
+signoff``, which builds the hand-off on the way (``runs/release.rst``).
 
 .. list-table:: Contents of ``build/handoff``
    :header-rows: 1
@@ -138,7 +138,7 @@ that the first hand-off set was widened to 15 ps. ``make handoff-cases`` runs th
 copies of the model (an arc shifted by 50 ps either way, a pin left out and
 a file cut short), which it must refuse.
 
-.. list-table:: SS model against the block (run handoff-2)
+.. list-table:: SS model against the block (route-14)
    :header-rows: 1
 
    * - arcs
@@ -146,10 +146,10 @@ a file cut short), which it must refuse.
      - model less block
    * - setup of inputs
      - 1,009
-     - -4.0 to +8.7 ps
+     - -3.7 to +10.1 ps
    * - clock to output
      - 588
-     - +0.1 to +3.0 ps
+     - -0.5 to +14.0 ps
 
 The other 47 ports have no timed path in the functional mode, and the model
 gives them no arc either: ``scan_en``, which the mode holds at 0, the 24
@@ -330,7 +330,7 @@ well under the width at which wide copper dishes in polishing ("Chemical
 mechanical planarization overview", the paragraph on dishing), and the
 analysis still raises their resistance by 15%.
 
-.. list-table:: Static drop at 1.25 times the virus power (run handoff-2)
+.. list-table:: Static drop at 1.25 times the virus power (route-14)
    :header-rows: 1
 
    * - rail
@@ -338,18 +338,18 @@ analysis still raises their resistance by 15%.
      - limit
      - where
    * - VDD
-     - 16.5 mV (2.35%)
+     - 14.2 mV (2.03%)
      - 3% (21 mV)
-     - a row end in the directory gap at (253.7, 87.2) um
+     - slot-state memory 0 at (347.2, 99.4) um
    * - VSS
      - 17.1 mV (2.44%)
      - 3% (21 mV)
      - directory bank 0, way 1
 
-The load of that analysis is 170.6 mW, which includes the stated SRAM powers
+The load of that analysis is 169.7 mW, which includes the stated SRAM powers
 (3.0 mW for each 256x128, 1.5 mW for each 128x64 and 2.5 mW for each 64x256
-macro). The sign-off run measured 135.7 mW at 1.0 times the virus power and
-a drop of 1.86% on VDD and 1.71% on VSS (signoff-5). ``straps.txt`` adds
+macro). The sign-off run measured 135.0 mW at 1.0 times the virus power and
+a drop of 1.53% on VDD and 1.64% on VSS (signoff-6). ``straps.txt`` adds
 three pairs of M7 straps over the slot-state memories, whose current
 otherwise reached M8 through one pair of the core's straps, and the drop
 analysis raises their resistance for the copper that polishing removes
@@ -419,7 +419,7 @@ To run it:
 After the test the block sweeps the directory and takes requests again. A
 core reset clears the status to 0.
 With no walk in flight, a test takes about 3,740 ``clk`` cycles (3.6 us)
-on the final netlist (run handoff-2).
+on the final netlist (route-14).
 
 ``make bist-sim`` runs the testbench's two BIST runs on the final netlist:
 ``test=bist``, in which every memory must pass, also through a TAP reset and
@@ -433,7 +433,7 @@ Scan
 Every ``clk`` register is on one of 16 scan chains, except the two registers
 of the core reset synchronizer. TAP registers run on ``tck`` and are not
 scanned. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains hold
-1,034 or 1,035 registers each, 16,556 in all, and are balanced within one
+1,029 or 1,030 registers each, 16,477 in all, and are balanced within one
 register. Hold ``scan_en`` high for the whole shift, and shift at 100 MHz
 (10 ns). Every clock gate takes ``scan_en`` as its test enable, so gated
 registers shift too. The ASAP7 scan register has only an inverting output,

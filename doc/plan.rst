@@ -1063,7 +1063,7 @@ stay empty, since no net leads there.
 
 .. figure:: images/placed_density.png
 
-   Cell density of the placed layout in 10 um bins, run route-11 (the
+   Cell density of the placed layout in 10 um bins, run route-14 (the
    first picture of this aim, run density-1, is in the run record). Macros
    read as full bins, and the fence is the outlined rectangle east of the
    line buffer.
@@ -1362,14 +1362,15 @@ they take the isolated loss of 25 nm and a derate of 1.333. With them the
 slot-state tiles fall to 16.12 mV on VSS. The straps take two more M7 pairs
 than the core grid had over the 70 um of the stack, about 52 of its 261 M7
 tracks, and none in the north band, and M6 is unchanged. The record is in
-``runs/ir_straps.rst``. The maps below are those of route-12, the layout of
-the frozen RTL with the straps list, drawn by ``make ir-maps``.
+``runs/ir_straps.rst``. The maps below are those of route-14, the released
+layout of the frozen RTL at 48 walk slots with the straps list, drawn by
+``make ir-maps``.
 
 .. image:: images/ir_vdd.png
-   :alt: VDD drop map of route-12, worst 16.47 mV at a row end in the directory gap (253.7, 87.2) um
+   :alt: VDD drop map of route-14, worst 14.20 mV at slot-state memory 0 (347.2, 99.4) um
 
 .. image:: images/ir_vss.png
-   :alt: VSS drop map of route-12, worst 17.11 mV at directory bank 0, way 1
+   :alt: VSS drop map of route-14, worst 17.08 mV at directory bank 0, way 1
 
 
 The next tiles are the two ends of the directory on VSS (17.1 mV), which

@@ -399,7 +399,18 @@ tap cells.
      - 84,848
      - 61.93 % of 64,474 um2
      - `walk slots <walk_slots.rst>`_
-RELEASE_ROW
+   * - route-14
+     - 3657742 from a clean checkout (48 slots, frozen RTL)
+     - ECO, finish, GDS, views, hand-off; whole sign-off signoff-6, SIGNOFF PASS; release-1
+     - +10.6 (sign-off)
+     - 0
+     - +2.1 at FF
+     - not recorded
+     - 0 after the ECO, 0 in sign-off
+     - 84,848
+     - 61.93 % of 64,474 um2
+     - `release <release.rst>`_
+
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
 bars). The same file records the run on the RTL of ef40352 at 48 walk slots,
@@ -407,6 +418,6 @@ where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
 ``signoff.csv`` holds the main figures of the last passing whole sign-off run
-(signoff-5, route-12 of commit fa96dfb, with the bench of 38b6594). The
+(signoff-6, route-14 of commit 3657742, written at commit 9a89058). The
 sign-off command writes it with ``--record``, and later whole runs compare
 their figures with it. It is not edited by hand.

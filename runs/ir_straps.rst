@@ -167,3 +167,13 @@ OpenROAD's own drop map was tried first. Its solver read the same layout
 18.64 mV on VSS against 18.42 mV, took 8 minutes 39 seconds, and drew both
 nets' maps alike, so the maps are drawn from the analysis's own voltages by
 ``flow/ir_map.py``.
+
+Timing after the straps
+-----------------------
+
+The straps of this record stand in every later layout. The whole sign-off
+runs signoff-5 (route-12) and signoff-6 (route-14, 48 slots) ran after the
+last strap and ended in SIGNOFF PASS, with +10.6 ps of setup and +2.1 ps of
+hold at FF in signoff-6. On route-14 ``make ir`` gives 14.20 mV (2.03%) on
+VDD and 17.08 mV (2.44%) on VSS at 169.68 mW, with no tile above the aim of
+19.61 mV, so no strap was added for 48 slots (``release.rst``).

@@ -386,3 +386,7 @@ The phase adds about 2,100 cycles to the races run, which takes 83,294
 cycles in all. The other eleven bench runs still pass on the RTL. The
 sign-off's mutant check was not rerun with the new bench, so the verdicts in
 the table above stand until it is.
+
+The whole sign-off run signoff-6 (route-14, 48 slots, with this phase)
+caught 30 of 30 mutants of the first draw and 19 of 20 of the control draw.
+Survivor 103 remains, for the reason given above.
