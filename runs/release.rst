@@ -64,7 +64,16 @@ The worst setup end at SS is the enable of a slot's request clock gate
 (``u_request_copy.g_slot[40].u_request_gate.u_icg/ENA``), and the worst
 hold end at FF a scan input of a slot flop.
 
-RELEASE_RESULT
+release-1, ``signoff run signoff/tinian_ptw.toml --release`` on the same
+build at commit 9a89058, judged every check again, found nothing open and
+held the figures to the record::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS tinian_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 73 minutes at the configuration's settings, most of it in the
+routing and drop checks. The tag ``v1.0`` is on the commit of this record,
+whose RTL, constraints and flow equal those of 3657742.
 
 Own checks
 ----------

@@ -23,8 +23,9 @@ The picture is the routed layout of run route-14 (commit 3657742, built from
 a clean checkout), with the power grid hidden. Its whole sign-off run,
 signoff-6, ends in SIGNOFF PASS with every mode timed at SS, TT and FF, and
 its figures are in [runs/signoff.csv](runs/signoff.csv). The release run,
-release-1, is `signoff run --release` on the same build at commit 9a89058
-([runs/release.rst](runs/release.rst)). [signoff/pending](signoff/pending)
+release-1, is `signoff run --release` on the same build at commit 9a89058,
+and it ends in SIGNOFF PASS with nothing open and its figures equal to the
+record ([runs/release.rst](runs/release.rst)). [signoff/pending](signoff/pending)
 is empty.
 
 ## Targets and results
