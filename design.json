@@ -21,6 +21,7 @@
     "rtl/ptw_mem_port.sv",
     "rtl/ptw_line_buffer.sv",
     "rtl/ptw_rsp_port.sv",
+    "rtl/ptw_id_cells.sv",
     "rtl/ptw_tap.sv",
     "rtl/ptw_mbist.sv",
     "rtl/tinian_ptw.sv"

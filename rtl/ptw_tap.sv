@@ -52,6 +52,7 @@ module ptw_tap #(
   logic                   trst_released;
   logic                   done_sync;
   logic [STATUS_BITS-1:0] status;
+  logic [31:0]            id_code;
 
   // Advance the TAP state
   always_comb begin
@@ -137,11 +138,18 @@ module ptw_tap #(
   // synchronizer of their own.
   assign status = done_sync ? {bist_fail_map, bist_pass, 1'b1} : '0;
 
+  // Read the identification code from its tie cells
+  ptw_id_cells #(
+    .IDCODE(IDCODE)
+  ) u_id_cells (
+    .code(id_code)
+  );
+
   // Capture and shift the selected data register
   always_ff @(posedge tck) begin
     if (state_q == CAPTURE_DR) begin
       unique case (ir_q)
-        IR_IDCODE:      dr_shift_q <= IDCODE;
+        IR_IDCODE:      dr_shift_q <= id_code;
         IR_BIST_CTRL:   dr_shift_q <= {31'b0, run_q};
         IR_BIST_STATUS: dr_shift_q <= {{(32 - STATUS_BITS){1'b0}}, status};
         default:        dr_shift_q <= '0;

@@ -3,7 +3,7 @@
 module tinian_ptw
   import ptw_pkg::*;
 #(
-  // JTAG identification code, set by chip integration
+  // JTAG identification code of the release, changed later only in metal
   parameter logic [31:0] IDCODE = 32'h0000_0001
 ) (
   input  logic                   clk,

@@ -47,15 +47,17 @@ done
 
 args=(--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" -Mdir "$out/obj" -o sim)
 
-# Kit cells instantiated in RTL (the clock gate) come from the platform's own models
+# Kit cells instantiated in RTL (the clock gate and the identification code's ties) come from the platform's models
 if [ "$(jq -r '.platform' design.json)" = "asap7" ]; then
-  cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-  if [ ! -f "$cells" ]; then
-    echo "run_bench: cell models $cells not found"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-  args+=(-v "$cells")
+  models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+  for cells in "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"; do
+    if [ ! -f "$cells" ]; then
+      echo "run_bench: cell models $cells not found"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    args+=(-v "$cells")
+  done
 fi
 for inc in "${incs[@]}"; do args+=("-I$inc"); done
 for define in "${defines[@]}"; do args+=("+define+$define"); done

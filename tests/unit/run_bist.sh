@@ -6,6 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/infra/unit
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ties=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 mkdir -p "$out"
 
@@ -24,7 +25,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns
     "$root/tests/models/fakeram_256x128.sv" \
     "$root/tests/models/fakeram7_128x64.sv" \
     "$root/tests/models/fakeram7_64x256.sv" \
-    "$cells" \
+    "$cells" -v "$ties" \
     "$root/tests/unit/ptw_bist_tb.sv" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "build failed"

@@ -7,6 +7,7 @@ cd "$root"
 out=build/unit
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ties=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("tinian_ptw.sv")))')
 models=(tests/models/fakeram_256x128.sv tests/models/fakeram7_128x64.sv tests/models/fakeram7_64x256.sv)
 passed=0
@@ -18,7 +19,7 @@ run_one() {
   shift 2
   echo "unit: $name"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
-      --assert --top-module "$top" -Mdir "$out/$name" "$@" "${rtl[@]}" "${models[@]}" "$cells" \
+      --assert --top-module "$top" -Mdir "$out/$name" "$@" "${rtl[@]}" "${models[@]}" "$cells" -v "$ties" \
       "tests/unit/$top.sv" > "$out/$name.build.log" 2>&1; then
     echo "unit: $name build failed, see $out/$name.build.log"
     failed=$((failed + 1))
