@@ -225,6 +225,9 @@ proc aim_port_registers {clock pins tolerance masters} {
     foreach item $offsets {
         lassign $item offset pin
         if {$offset >= -$tolerance} continue
+
+        # Pass by the memories' clock pins, since their feeds set their own aims
+        if {[get_property [get_cells -of_objects [get_pins $pin]] is_memory]} continue
         dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
     }
     set index 0
@@ -299,4 +302,79 @@ proc report_clocks {stage scenes {windows {}}} {
     }
     close $channel
     log_step "clock report in $path"
+}
+
+# Give each line-buffer data pin that misses hold one delay cell, the smallest that meets the margin at the hold
+# corners (the fast one sets it), and no larger than the slow corner's setup allows. These pins take the memory response from ports
+# with a 0 ps minimum input delay, and general hold repair stacked about two cells on each.
+proc insert_intake_delays {masters margin setup_margin} {
+    global macro_halo hold_corners
+    set pins [get_pins {u_line_buffer.g_sram*.u_sram.u_macro/wd_in*}]
+    if {[llength $pins] != 512} { error "intake: found [llength $pins] line-buffer data pins, expected 512" }
+    set inserted {}
+    set index 0
+    foreach pin $pins {
+        set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $hold_corners] 0]
+        if {$path eq ""} { error "intake: no hold path into [get_full_name $pin]" }
+        if {[get_property $path slack] >= $margin} continue
+
+        # Put the cell just outside the macro's halo, level with its pin
+        set iterm [sta::sta_to_db_pin $pin]
+        set macro [[$iterm getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set outside [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+        set x [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? [$macro xMin] - $outside : [$macro xMax] + $outside}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        insert_buffer -buffer_cell [lindex $masters 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name intake_delay_$index -net_name intake_delay_net_$index
+        lappend inserted [list $pin [get_full_name [get_cells [[[[$iterm getNet] getFirstOutput] getInst] getName]]] 0]
+        incr index
+    }
+    estimate_parasitics -placement
+
+    # Step each cell up the list while hold still misses, and step it back where setup at SS then misses
+    set held {}
+    for {set round 1} {$round < [llength $masters]} {incr round} {
+        set grown {}
+        set next {}
+        foreach item $inserted {
+            lassign $item pin name size
+            if {$name ni $held && $size + 1 < [llength $masters]
+                    && [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $hold_corners] 0] slack] < $margin} {
+                incr size
+                replace_cell [get_cells $name] [lindex $masters $size]
+                lappend grown $name
+            }
+            lappend next [list $pin $name $size]
+        }
+        set inserted $next
+        if {![llength $grown]} break
+        estimate_parasitics -placement
+        set next {}
+        set shrunk 0
+        foreach item $inserted {
+            lassign $item pin name size
+            if {$name in $grown
+                    && [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes SS] 0] slack] < $setup_margin} {
+                incr size -1
+                replace_cell [get_cells $name] [lindex $masters $size]
+                lappend held $name
+                incr shrunk
+            }
+            lappend next [list $pin $name $size]
+        }
+        set inserted $next
+        if {$shrunk} { estimate_parasitics -placement }
+    }
+
+    set counts [dict create]
+    set missed 0
+    foreach item $inserted {
+        lassign $item pin name size
+        dict incr counts [lindex $masters $size]
+        if {[get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $hold_corners] 0] slack] < $margin} { incr missed }
+    }
+    log_step "intake: [llength $inserted] delay cells on the line-buffer data pins ($counts), $missed still short of hold"
 }

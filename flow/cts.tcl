@@ -42,6 +42,8 @@ repair_timing -setup
 # Repair hold at the slow and the fast corner
 define_corner_scenes $hold_corners
 estimate_parasitics -placement
+log_step "cts: delay cells on the line-buffer data pins"
+insert_intake_delays $intake_delay_cells $intake_hold_margin $setup_margin
 log_step "cts: repair hold at [join $hold_corners {, }]"
 repair_hold
 adopt_fence_cells

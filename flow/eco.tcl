@@ -19,6 +19,25 @@ proc eco_figures {def} {
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         drc [count_violations [report_path eco_drc]]]
 }
+# Find the signal nets named by the markers of a router report
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set channel [open $report]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+    close $channel
+    set nets {}
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+proc reaches_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
 proc eco_line {figures} {
     dict with figures {
         return [format "setup %.1f ps, hold %.1f ps, %d slew, %d capacitance, %d router violations" \
@@ -58,6 +77,29 @@ if {$repair} {
     write_def $build_dir/eco.def
     set after [eco_figures $build_dir/eco.def]
     log_step "eco: after, [eco_line $after]"
+
+    # Route the nets of the router's last markers afresh. A search from the same wires ends where the first one did,
+    # so the nets that pass by, reaching no macro pin, take double spacing: two long nets dropped to M4 at the line
+    # buffer's pin edge between the stubs of its data pins and broke the end-of-line rules there.
+    create_ndr -name eco_spaced -spacing *2
+    for {set round 1} {$round <= 3 && [dict get $after drc] > 0} {incr round} {
+        set nets [marker_nets [report_path eco_drc]]
+        set spaced 0
+        foreach net $nets {
+            if {![reaches_macro $net]} {
+                assign_ndr -ndr eco_spaced -net [$net getName]
+                incr spaced
+            }
+        }
+        log_step "eco: rerouting [llength $nets] nets of [dict get $after drc] router violations, $spaced of them spaced, round $round"
+        global_route -start_incremental
+        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+        detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
+        write_def $build_dir/eco.def
+        set after [eco_figures $build_dir/eco.def]
+        log_step "eco: after round $round, [eco_line $after]"
+    }
 } else {
     log_step "eco: nothing to repair"
     set after $before

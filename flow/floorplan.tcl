@@ -33,6 +33,10 @@ place_slots $directory_top $line_buffer_east
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Fix the identification code's tie pairs beside the TAP, outside the clock channel
+place_id_ties
+keep_id_ties
+
 # Build and check the power grid
 build_grid
 check_power_grid -net VDD -floorplanning

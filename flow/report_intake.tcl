@@ -32,15 +32,24 @@ foreach {label pattern} {data wd_in* "write enable" we_in "row select" addr_in* 
     }
 }
 
-# Count the hold cells between the data pins of the memory response and the macros
+# Count the delay cells, one at most a pin, and the hold cells between the memory response data pins and the macros
 set delayed 0
 set cells {}
+set delay_cells {}
 foreach port [get_ports mem_rsp_data*] {
-    set found [lsearch -all -inline [lmap cell [get_fanout -from $port -only_cells -levels 6] { get_full_name $cell }] hold*]
+    set fanout [lmap cell [get_fanout -from $port -only_cells -levels 6] { get_full_name $cell }]
+    set found [lsearch -all -inline $fanout hold*]
     if {[llength $found]} { incr delayed }
     lappend cells {*}$found
+    lappend delay_cells {*}[lsearch -all -inline $fanout intake_delay*]
 }
 set cells [llength [lsort -unique $cells]]
+set delay_cells [lsort -unique $delay_cells]
+set kinds [dict create]
+foreach cell $delay_cells {
+    dict incr kinds [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+}
+puts $channel "delay cells on the memory response data pins: [llength $delay_cells] of at most 512 ($kinds)"
 puts $channel "hold cells after the memory response data pins: $cells on $delayed of 512 pins"
 
 # Give the macros' clock against the mean arrival at each corner
@@ -53,5 +62,5 @@ foreach scene {func_SS func_FF} {
     }
 }
 close $channel
-log_step [format "intake: worst setup %.1f ps at SS, worst hold %.1f ps at FF, %d hold cells on %d data pins, report in %s" \
-    $worst_setup $worst_hold $cells $delayed $path]
+log_step [format "intake: worst setup %.1f ps at SS, worst hold %.1f ps at FF, %d delay cells, %d hold cells on %d data pins, report in %s" \
+    $worst_setup $worst_hold [llength $delay_cells] $cells $delayed $path]

@@ -314,6 +314,22 @@ proc remove_dead_drivers {driver} {
     }
 }
 
+# Fix a port's buffer in the row nearest its pin, so that the pin sees one cell's input and not the wire to the
+# chain's head, which gave four scan inputs 7 to 11 fF and a hold arc in the fast model that the block did not meet
+proc place_beside_pin {buffer port} {
+    set block [ord::get_db_block]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set core [$block getCoreArea]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1), [$core yMax] - 1)}]
+    set row [row_at $x $y]
+    if {$row eq ""} { error "scan: no row beside $port" }
+    set start [free_run $row [expr {$x - [[$buffer getMaster] getWidth] / 2}] [[$buffer getMaster] getWidth] \
+        [fixed_spans] [ord::microns_to_dbu 10.0]]
+    if {$start eq ""} { error "scan: no room for the buffer of $port" }
+    place_fixed $buffer $start $row FIRM
+}
+
 # Stitch the scan flops into balanced chains by location, in strips of equal count from west to east, each from
 # scan_in[i] to scan_out[i], and write the chain report
 proc stitch_scan_chains {report} {
@@ -333,6 +349,7 @@ proc stitch_scan_chains {report} {
         set net [odb::dbNet_create $block scan_in_buffer_${chain}_net]
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm Y] connect $net
+        place_beside_pin $buffer "scan_in\[$chain\]"
         connect_chain $chain $order
 
         lappend lengths [llength $order]

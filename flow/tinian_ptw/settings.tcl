@@ -49,6 +49,10 @@ set hold_buffers_per_input 5
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set hold_reach 6.0
 
+# Floorplan: identification-code tie pairs, eight to a row with a pair's width between them
+set id_cluster_pairs_per_row 8
+set id_cluster_gap 0.324
+
 # Floorplan: routing layers and power grid
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -83,6 +87,15 @@ set routed_utilization_band {60.0 66.0}
 set slvt_limit 25.0
 set threads 6
 
+# Placement: spare groups on a 40 um grid, each with a few bits' worth of gates and two scan flops
+set spare_pitch 40.0
+set spare_gates {NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AOI22xp5_ASAP7_75t_R 2 OAI22xp5_ASAP7_75t_R 2
+    XOR2xp5_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops 2
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_shortest_row 25.0
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -114,6 +127,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Setup slack that repair aims to keep in hand on global routes and in the ECO, for the hold cells and routes that
 # come after it
 set setup_margin 10
+# Delay cells for the line-buffer data pins, one a pin, smallest first. They keep more hold slack in hand than
+# general repair, which reads wires a little worse and at 2 ps resized the port buffers ahead of them into delay
+# cells as well, 127 ps at SS, and broke setup there.
+set intake_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set intake_hold_margin 8
 set report_corners {SS TT FF}
 set port_skew_share 0.05
 set clock_slew_limit 60.0
