@@ -36,7 +36,7 @@ package ptw_ref_pkg;
   localparam bit [7:0] REG_COUNT = 8'h0A;
 
   localparam bit [63:0] ID_VALUE = 64'h5449_4E49_0001_0040;
-  localparam bit [31:0] IDCODE_VALUE = 32'h0000_0001;
+  localparam bit [31:0] IDCODE_REFERENCE = 32'h0000_0001;
 
   // TAP instructions
   localparam bit [3:0] IR_IDCODE = 4'b0001;
@@ -74,6 +74,21 @@ package ptw_ref_pkg;
 
   function automatic string result_text(walk_result_t result);
     return $sformatf("status %0d entry %h size %0d perm %h", result.status, result.entry, result.size, result.perm);
+  endfunction
+
+  // Read an expected identification code from eight hex digits, giving an empty string or the reason to refuse it
+  function automatic string idcode_from_text(string text, output bit [31:0] code);
+    byte character;
+    code = '0;
+    if (text.len() != 8) return $sformatf("expected IDCODE '%s' is not eight hex digits", text);
+    for (int index = 0; index < 8; index++) begin
+      character = text[index];
+      if (!(character inside {["0":"9"], ["a":"f"], ["A":"F"]}))
+        return $sformatf("expected IDCODE '%s' is not eight hex digits", text);
+    end
+    code = 32'(text.atohex());
+    if (!code[0]) return $sformatf("expected IDCODE %08h has bit 0 at 0, which IEEE 1149.1 sets in every code", code);
+    return "";
   endfunction
 
   // Address arithmetic

@@ -1934,8 +1934,7 @@
     tap_scan_paused(1'b1, 4, {60'h0, IR_IDCODE}, 2, value);
     if (value[1:0] != 2'b01) fail($sformatf("instruction register captured %b, its two low bits must be 01", value[3:0]));
     tap_scan_paused(1'b0, 32, 64'h0, 13, value);
-    if (value[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE read through a pause in Shift-DR gave %h, expected %h", value[31:0], IDCODE_VALUE));
+    check_idcode("through a pause in Shift-DR", value[31:0]);
     tap_reset_fsm();
     read_idcode("after five TMS ones");
     bist_status(status);
@@ -2005,6 +2004,37 @@
     wait_quiet();
     bist_with_walks_at_every_level(duration);
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS after BIST");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Identification code
+
+  task automatic test_idcode();
+    bit [31:0] first;
+    bit [31:0] code;
+    bit [63:0] value;
+    bit [3:0] captured;
+    string figure;
+
+    start_run(30, 0);
+    read_idcode_value("after trst_n", first);
+    note($sformatf("after trst_n: IDCODE %08h", first));
+
+    // Leave IDCODE, so that only Test-Logic-Reset can bring it back
+    tap_ir(IR_BYPASS, captured);
+    tap_reset_fsm();
+    read_idcode_value("after five TMS ones", code);
+    note($sformatf("after five TMS ones: IDCODE %08h", code));
+
+    // Load IDCODE from BYPASS and read it with a stop in Pause-DR
+    tap_ir(IR_BYPASS, captured);
+    tap_ir(IR_IDCODE, captured);
+    tap_scan_paused(1'b0, 32, 64'h0, 13, value);
+    check_idcode("through a pause in Shift-DR", value[31:0]);
+    note($sformatf("through Pause-DR: IDCODE %08h", value[31:0]));
+
+    figure = $sformatf("%08h", first);
+    $display("FIGURE idcode_read 0x%s", figure.toupper());
   endtask
 
   // Offer a STATUS read in every cycle until BIST holds the ports, so that one may be taken as the hold starts
@@ -2924,6 +2954,7 @@
       "sustained": test_sustained();
       "virus": test_virus();
       "slots": test_slots();
+      "idcode": test_idcode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_cycles(20);

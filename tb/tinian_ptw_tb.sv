@@ -26,6 +26,7 @@ module tinian_ptw_tb;
   longint cycle_limit = 400000;
   longint trace_from = -1;
   int spurious_override = -1;
+  bit [31:0] idcode_expected = IDCODE_REFERENCE;
 
   // Clocks
   logic clk = 1'b0;
@@ -1375,11 +1376,21 @@ module tinian_ptw_tb;
     if (tap_ir_value != code) tap_ir(code, captured);
   endtask
 
-  task automatic read_idcode(string what);
+  function automatic void check_idcode(string what, bit [31:0] code);
+    if (code != idcode_expected) fail($sformatf("%s: IDCODE reads %08h, expected %08h", what, code, idcode_expected));
+  endfunction
+
+  task automatic read_idcode_value(string what, output bit [31:0] code);
     bit [63:0] value;
     tap_select(IR_IDCODE);
     tap_dr(32, 64'h0, value);
-    if (value[31:0] != IDCODE_VALUE) fail($sformatf("%s: IDCODE reads %h, expected %h", what, value[31:0], IDCODE_VALUE));
+    code = value[31:0];
+    check_idcode(what, code);
+  endtask
+
+  task automatic read_idcode(string what);
+    bit [31:0] code;
+    read_idcode_value(what, code);
   endtask
 
   task automatic bist_status(output bit [22:0] status);
@@ -1495,6 +1506,21 @@ module tinian_ptw_tb;
     return deepest;
   endfunction
 
+  // Take the expected identification code from +idcode=HEX, and end the run at once on a code that no TAP may hold
+  function automatic void read_expected_idcode();
+    string text;
+    string problem;
+    if (!$value$plusargs("idcode=%s", text)) return;
+    problem = idcode_from_text(text, idcode_expected);
+    if (problem == "") begin
+      $display("[0] %s: expecting IDCODE %08h", test_name, idcode_expected);
+      return;
+    end
+    fail(problem);
+    $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  endfunction
+
   `include "ptw_tests.svh"
 
   // ---------------------------------------------------------------------
@@ -1524,6 +1550,7 @@ module tinian_ptw_tb;
     for (int level = 1; level <= 5; level++) open_perms[level] = 8'hFF;
     set_responses(READY_ALWAYS);
     $display("[0] %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    read_expected_idcode();
     run_test();
     check_buffer_counts();
     note($sformatf("%0d tdo checks outside scans, %0d scan_out changes, %0d responses checked for order, STATUS bit 1 set in %0d reads",
