@@ -2,12 +2,21 @@
 
 HANDOFF := build/handoff
 MODEL_DIR := $(BUILD)/model
-# Hold the SS model to the block's own port timing. An optimistic model hides a miss at the level above, so it
-# may lie below the block by no more than the interpolation between its table points (5 ps). A pessimistic one
-# costs margin alone. Three memory tag inputs read up to 7.5 ps above the timer on the first hand-off, and on the
-# 48-slot layout tdo read 14.0 ps and scan_in[14] 10.1 ps above it, so the model may lie up to 15 ps above.
+# Checks of each corner's model. Chip integration times setup with the SS model and hold with the FF model, and
+# takes the latest and earliest outputs of TT and FF.
+MODEL_CHECKS_SS := setup clock_to_output
+MODEL_CHECKS_TT := clock_to_output min_clock_to_output
+MODEL_CHECKS_FF := hold clock_to_output min_clock_to_output
+
+# Hold each model to the block's own port timing, each check on its safe side: a larger setup or hold, a later
+# latest output and an earlier earliest output. An optimistic model hides a miss at the level above, so it may err
+# by no more than the interpolation between its table points (5 ps). A pessimistic one costs margin alone, so it
+# may err by 15 ps. On release 1.0 the largest pessimism was 10.1 ps (setup of scan_in[14] at SS), 9.8 ps (hold
+# of rsp0_ready at FF) and 7.2 ps (latest output of tdo at SS), and no earliest output lay more than 1.0 ps early.
 MODEL_OPTIMISM := 5.0
 MODEL_PESSIMISM := 15.0
+# $(call model_limits,corner)
+model_limits = $(foreach check,$(MODEL_CHECKS_$(1)),--check $(check)=$(MODEL_OPTIMISM)$(comma)$(MODEL_PESSIMISM))
 IR_REPORT := $(BUILD)/ir/ir.rpt
 
 .PHONY: handoff model-check handoff-cases bist-sim bist-sim-cases
@@ -24,35 +33,38 @@ $(IR_REPORT): $(POWER_DIR)/virus.saif $(IR_DATABASE) $(BUMP_SOURCES) flow/ir.tcl
 	@$(MAKE) --no-print-directory ir
 	@test $$(grep -c '^PASS V[DS]* worst drop' $@) -eq 2 || { echo "make: $@ does not pass on both rails"; exit 1; }
 
-# Port timing of the final netlist at SS, as sign-off times it, and the SS model held to it
-$(MODEL_DIR)/ports_SS.tsv: $(NETLIST) $(BUILD)/final_SS.spef $(CONSTRAINTS) flow/handoff/port_timing.tcl
+# Port timing of the final netlist at each corner, as sign-off times it
+$(MODEL_DIR)/ports_%.tsv: $(NETLIST) $(BUILD)/final_%.spef $(CONSTRAINTS) flow/handoff/port_timing.tcl
 	@mkdir -p $(MODEL_DIR)
-	@echo "make: port timing of $(NETLIST) at SS"
-	@PORT_CORNER=SS PORT_NETLIST=$(NETLIST) PORT_SPEF=$(BUILD)/final_SS.spef PORT_OUT=$@.new \
-		sta -no_splash -exit flow/handoff/port_timing.tcl > $(MODEL_DIR)/port_timing.log 2>&1 \
-		|| { grep -v '^Warning' $(MODEL_DIR)/port_timing.log | tail -n 10; exit 1; }
-	@grep -E '^port_timing: (setup|clock to)' $(MODEL_DIR)/port_timing.log
+	@echo "make: port timing of $(NETLIST) at $*: $(MODEL_CHECKS_$*)"
+	@PORT_CORNER=$* PORT_CHECKS="$(MODEL_CHECKS_$*)" PORT_NETLIST=$(NETLIST) PORT_SPEF=$(BUILD)/final_$*.spef \
+		PORT_OUT=$@.new sta -no_splash -exit flow/handoff/port_timing.tcl > $(MODEL_DIR)/port_timing_$*.log 2>&1 \
+		|| { grep -v '^Warning' $(MODEL_DIR)/port_timing_$*.log | tail -n 10; exit 1; }
+	@grep -E '^port_timing: ((min_)?clock_to_output|setup|hold)' $(MODEL_DIR)/port_timing_$*.log
 	@mv $@.new $@
 
-# A failing check leaves its report as model_SS.txt.new
-model-check: $(MODEL_DIR)/model_SS.txt
-$(MODEL_DIR)/model_SS.txt: $(BUILD)/$(DESIGN)_SS.lib $(MODEL_DIR)/ports_SS.tsv flow/handoff/check_model.py
-	@python3 flow/handoff/check_model.py $(BUILD)/$(DESIGN)_SS.lib $(MODEL_DIR)/ports_SS.tsv \
-		--optimism $(MODEL_OPTIMISM) --pessimism $(MODEL_PESSIMISM) --report $@.new
+# Each corner's model held to the block. A failing check leaves its report as model_<corner>.txt.new.
+model-check: $(foreach corner,$(CORNERS),$(MODEL_DIR)/model_$(corner).txt)
+$(MODEL_DIR)/model_%.txt: $(BUILD)/$(DESIGN)_%.lib $(MODEL_DIR)/ports_%.tsv flow/handoff/check_model.py
+	@python3 flow/handoff/check_model.py $(BUILD)/$(DESIGN)_$*.lib $(MODEL_DIR)/ports_$*.tsv \
+		$(call model_limits,$*) --report $@.new
 	@mv $@.new $@
 
-# Damaged copies of the SS model that the check must refuse
-handoff-cases: $(BUILD)/$(DESIGN)_SS.lib $(MODEL_DIR)/ports_SS.tsv
+# Damaged copies of the models that the check must refuse. A case names its corner, SS where it names none.
+handoff-cases: $(foreach corner,$(CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib $(MODEL_DIR)/ports_$(corner).tsv)
 	@mkdir -p $(BUILD)/cases
-	@for case in tests/cases/handoff/*.py; do \
+	@declare -A limits=($(foreach corner,$(CORNERS),[$(corner)]='$(call model_limits,$(corner))')); \
+	for case in tests/cases/handoff/*.py; do \
 		name=$$(basename $$case .py); expected=$$(sed -n 's/^# expect: //p' $$case); \
-		echo "make: case $$name must give '$$expected'"; \
-		python3 $$case $(BUILD)/$(DESIGN)_SS.lib $(BUILD)/cases/$$name.lib || exit 1; \
-		if python3 flow/handoff/check_model.py $(BUILD)/cases/$$name.lib $(MODEL_DIR)/ports_SS.tsv \
-			--optimism $(MODEL_OPTIMISM) --pessimism $(MODEL_PESSIMISM) --report $(BUILD)/cases/$$name.txt > $(BUILD)/cases/$$name.log 2>&1; then \
+		corner=$$(sed -n 's/^# corner: //p' $$case); corner=$${corner:-SS}; \
+		echo "make: case $$name on the $$corner model must give '$$expected'"; \
+		python3 $$case $(BUILD)/$(DESIGN)_$$corner.lib $(BUILD)/cases/$$name.lib || exit 1; \
+		if python3 flow/handoff/check_model.py $(BUILD)/cases/$$name.lib $(MODEL_DIR)/ports_$$corner.tsv \
+			$${limits[$$corner]} --report $(BUILD)/cases/$$name.txt > $(BUILD)/cases/$$name.log 2>&1; then \
 			echo "make: case $$name passed the model check"; exit 1; \
 		fi; \
-		grep -E '^(FAIL|check_model: (unparsed|.* is missing|.*: model .* ps$$))' $(BUILD)/cases/$$name.log | head -n 5; \
+		grep -E '^(FAIL|check_model: (unparsed|.* is missing|.* not timed|.* has no .* arc|.*: model .* ps, (optimistic|pessimistic)$$))' \
+			$(BUILD)/cases/$$name.log | head -n 5; \
 		grep -qF "$$expected" $(BUILD)/cases/$$name.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 	done
 
@@ -117,7 +129,7 @@ HANDOFF_FILES := \
 	straps.txt,flow/$(DESIGN)/straps.txt,committed \
 	virus.saif,$(POWER_DIR)/virus.saif,power \
 	ir.rpt,$(IR_REPORT),ir \
-	model_SS.txt,$(MODEL_DIR)/model_SS.txt,model-check
+	$(foreach corner,$(CORNERS),model_$(corner).txt,$(MODEL_DIR)/model_$(corner).txt,model-check)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(word 2,$(subst $(comma), ,$(entry))))
 
 handoff: $(HANDOFF)/manifest.json

@@ -198,28 +198,47 @@ def read_model(path, cell_name):
 
 
 def read_ports(path):
-    ports = {}
+    rows = {}
+    checks = None
+    names = ('direction', 'check', 'clock', 'edge', 'value', 'endpoint', 'rise_slew', 'fall_slew', 'clock_slew', 'load',
+             'underated')
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
+            if line.startswith('# corner '):
+                words = line.split()
+                if len(words) < 4 or words[3] != 'checks':
+                    raise Unparsed(f"{path} line {number}: no checks in the corner line")
+                checks = words[4:]
+                continue
             if line.startswith('#') or not line.strip():
                 continue
             fields = line.rstrip('\n').split('\t')
             if len(fields) != 12:
                 raise Unparsed(f"{path} line {number}: {len(fields)} fields, not 12")
-            names = ('direction', 'clock', 'edge', 'kind', 'value', 'endpoint', 'rise_slew', 'fall_slew', 'clock_slew',
-                     'load', 'underated')
-            ports[fields[0]] = dict(zip(names, fields[1:]))
-    if not ports:
+            row = dict(zip(names, fields[1:]))
+            if (fields[0], row['check']) in rows:
+                raise Unparsed(f"{path} line {number}: {fields[0]} {row['check']} timed twice")
+            rows[fields[0], row['check']] = row
+    if checks is None:
+        raise Unparsed(f"{path} names no corner and checks")
+    if not rows:
         raise Unparsed(f"{path} lists no ports")
-    return ports
+    return checks, rows
 
 
-# The setup that the model asks of an input, the worse of a rising and a falling input, each at its own slew
-def model_setup(arcs, port):
+# Checks on the inputs and on the outputs. The sign turns the difference, model less block, into pessimism, which
+# is positive where the model is safe for the level above: a larger setup or hold, a later latest output and an
+# earlier earliest output.
+CHECKS = {'setup': ('input', 1), 'hold': ('input', 1), 'clock_to_output': ('output', 1),
+          'min_clock_to_output': ('output', -1)}
+
+
+# The setup or hold that the model asks of an input, the worse of a rising and a falling input, each at its own slew
+def model_constraint(arcs, port, check):
     found = []
+    edge = 'rising' if port['edge'] == 'rise' else 'falling'
     for attributes, tables in arcs:
-        edge = 'rising' if port['edge'] == 'rise' else 'falling'
-        if attributes.get('related_pin') != port['clock'] or attributes.get('timing_type') != f'setup_{edge}':
+        if attributes.get('related_pin') != port['clock'] or attributes.get('timing_type') != f'{check}_{edge}':
             continue
         for table, slew in (('rise_constraint', 'rise_slew'), ('fall_constraint', 'fall_slew')):
             if table in tables:
@@ -229,12 +248,14 @@ def model_setup(arcs, port):
     return max(found) if found else None
 
 
-# The latest clock to output of the model, from the late arcs (the early ones carry sdf_cond). The timer adds the
-# output pin's own capacitance, which stands for the wire inside the block, to the load outside.
-def model_clock_to_output(arcs, port, capacitance=0.0):
+# The latest or earliest clock to output of the model, from the late or the early arcs (the early ones carry
+# sdf_cond). The timer adds the output pin's own capacitance, which stands for the wire inside the block, to the
+# load outside.
+def model_clock_to_output(arcs, port, check, capacitance=0.0):
     found = []
+    early = check == 'min_clock_to_output'
     for attributes, tables in arcs:
-        if attributes.get('related_pin') != port['clock'] or 'sdf_cond' in attributes:
+        if attributes.get('related_pin') != port['clock'] or ('sdf_cond' in attributes) != early:
             continue
         if attributes.get('timing_type') != ('rising_edge' if port['edge'] == 'rise' else 'falling_edge'):
             continue
@@ -243,7 +264,39 @@ def model_clock_to_output(arcs, port, capacitance=0.0):
                 point = {'input_net_transition': float(port['clock_slew']),
                          'total_output_net_capacitance': float(port['load']) + capacitance}
                 found.append(tables[table].at(point))
-    return max(found) if found else None
+    if not found:
+        return None
+    return min(found) if early else max(found)
+
+
+# Timing types of the model's arcs for each check
+def arc_types(check):
+    if check in ('setup', 'hold'):
+        return (f'{check}_rising', f'{check}_falling')
+    return ('rising_edge', 'falling_edge')
+
+
+def has_arc(pin, check):
+    for attributes, tables in pin['arcs']:
+        if attributes.get('timing_type') in arc_types(check):
+            if check in ('setup', 'hold') or ('sdf_cond' in attributes) == (check == 'min_clock_to_output'):
+                return True
+    return False
+
+
+def limit(text):
+    try:
+        check, bounds = text.split('=')
+        optimism, pessimism = (float(value) for value in bounds.split(','))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is not CHECK=OPTIMISM,PESSIMISM")
+    if check not in CHECKS:
+        raise argparse.ArgumentTypeError(f"unknown check {check}")
+    return check, optimism, pessimism
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', text)]
 
 
 def main():
@@ -251,86 +304,138 @@ def main():
     parser.add_argument('model')
     parser.add_argument('ports')
     parser.add_argument('--cell', default='tinian_ptw')
-    parser.add_argument('--optimism', type=float, required=True, help='ps that the model may lie below the block')
-    parser.add_argument('--pessimism', type=float, required=True, help='ps that the model may lie above the block')
+    parser.add_argument('--check', type=limit, action='append', required=True,
+                        help='CHECK=OPTIMISM,PESSIMISM in ps, the bounds of the model against the block')
     parser.add_argument('--report', required=True)
     options = parser.parse_args()
+    limits = {check: (optimism, pessimism) for check, optimism, pessimism in options.check}
 
     print(f"check_model: reading {options.model}")
     try:
         pins = read_model(options.model, options.cell)
-        ports = read_ports(options.ports)
+        timed_checks, timed = read_ports(options.ports)
     except (Unparsed, OSError, ValueError) as error:
         print(f"check_model: unparsed: {error}")
         print("FAIL model: the model or the port timing cannot be read")
         return 1
-    print(f"check_model: {len(pins)} pins in the model, {len(ports)} ports timed")
+    ports = {}
+    for (name, check), row in timed.items():
+        ports.setdefault(name, row['direction'])
+    print(f"check_model: {len(pins)} pins in the model, {len(ports)} ports timed for {' '.join(timed_checks)}")
 
     failures = []
+    for check in limits:
+        if check not in timed_checks:
+            failures.append(f"{check} is not timed in {options.ports}")
     rows = []
-    for name in sorted(ports, key=lambda text: [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', text)]):
-        port = ports[name]
+    skipped = {check: [] for check in limits}
+    for name in sorted(ports, key=natural):
+        direction = ports[name]
         if name not in pins:
             failures.append(f"{name} is missing from the model")
-            rows.append((name, port['kind'], '-', port['value'], '-', 'MISSING'))
+            rows.append((name, '-', '-', '-', '-', '-', 'MISSING'))
             continue
         pin = pins[name]
-        if pin['direction'] != port['direction']:
-            failures.append(f"{name} is an {pin['direction']} in the model and an {port['direction']} in the netlist")
-        if port['kind'] == 'unparsed':
-            failures.append(f"{name}: the block's timing of this port could not be read")
-            rows.append((name, 'unparsed', '-', '-', '-', 'UNPARSED'))
+        if pin['direction'] != direction:
+            failures.append(f"{name} is an {pin['direction']} in the model and an {direction} in the netlist")
+        if (name, 'clock') in timed:
+            for check in limits:
+                if CHECKS[check][0] == direction:
+                    skipped[check].append((name, 'clock port'))
+            rows.append((name, 'clock', '-', '-', '-', '-', 'skipped, clock port'))
             continue
-        if port['kind'] == 'clock':
-            rows.append((name, 'clock', '-', '-', '-', 'no arc'))
+        if not any(CHECKS[check][0] == direction for check in limits):
+            rows.append((name, '-', '-', '-', '-', '-', f"no {direction} check at this corner"))
             continue
-        if port['kind'] == 'none':
-            timed = [attributes.get('timing_type', '') for attributes, tables in pin['arcs']]
-            arcs = [kind for kind in timed if kind.startswith('setup_') or kind in ('rising_edge', 'falling_edge')]
-            if arcs:
-                failures.append(f"{name} has a {arcs[0]} arc in the model, but no timed path in the block")
-            rows.append((name, 'none', '-', '-', '-', 'ARC IN MODEL' if arcs else 'no arc'))
-            continue
-        block = float(port['value'])
-        if port['kind'] == 'setup':
-            model = model_setup(pin['arcs'], port)
-        else:
-            underated = model_clock_to_output(pin['arcs'], port, pin['capacitance'])
-            model = None if underated is None else underated * block / float(port['underated'])
-        if model is None:
-            failures.append(f"{name} has no {port['kind']} arc to the {port['edge']} of {port['clock']} in the model")
-            rows.append((name, port['kind'], port['clock'], f"{block:.1f}", '-', 'NO ARC'))
-            continue
-        difference = model - block
-        verdict = 'ok' if -options.optimism <= difference <= options.pessimism else 'OUT'
-        if verdict != 'ok':
-            failures.append(f"{name} {port['kind']}: model {model:.1f} ps, block {block:.1f} ps, {difference:+.1f} ps")
-        rows.append((name, port['kind'], port['clock'], f"{block:.1f}", f"{model:.1f}", f"{difference:+.1f} {verdict}"))
+        for check, (optimism, pessimism) in limits.items():
+            if CHECKS[check][0] != direction:
+                continue
+            port = timed.get((name, check))
+            if port is None:
+                failures.append(f"{name} {check}: not timed in the block")
+                rows.append((name, check, '-', '-', '-', '-', 'NOT TIMED'))
+                continue
+            if port['value'] == 'unparsed':
+                failures.append(f"{name} {check}: the block's timing of this port could not be read")
+                rows.append((name, check, '-', '-', '-', '-', 'UNPARSED'))
+                continue
+            if port['value'] == 'none':
+                if has_arc(pin, check):
+                    failures.append(f"{name} has a {check} arc in the model, but no timed path in the block")
+                    rows.append((name, check, '-', '-', '-', '-', 'ARC IN MODEL'))
+                else:
+                    skipped[check].append((name, 'no timed path in the block and no arc in the model'))
+                    rows.append((name, check, '-', '-', '-', '-', 'skipped, no path and no arc'))
+                continue
+            block = float(port['value'])
+            if check in ('setup', 'hold'):
+                model = model_constraint(pin['arcs'], port, check)
+            else:
+                underated = model_clock_to_output(pin['arcs'], port, check, pin['capacitance'])
+                model = None if underated is None else underated * block / float(port['underated'])
+            if model is None:
+                failures.append(f"{name} has no {check} arc to the {port['edge']} of {port['clock']} in the model")
+                rows.append((name, check, port['clock'], f"{block:.1f}", '-', '-', 'NO ARC'))
+                continue
+            difference = model - block
+            margin = CHECKS[check][1] * difference
+            verdict = 'ok' if -optimism <= margin <= pessimism else 'OUT'
+            if verdict != 'ok':
+                side = 'optimistic' if margin < 0 else 'pessimistic'
+                failures.append(f"{name} {check}: model {model:.1f} ps, block {block:.1f} ps, {difference:+.1f} ps, "
+                                f"{side}")
+            rows.append((name, check, port['clock'], f"{block:.1f}", f"{model:.1f}", f"{difference:+.1f}", verdict))
 
-    extra = sorted(set(pins) - set(ports))
+    extra = sorted(set(pins) - set(ports), key=natural)
     for name in extra:
         failures.append(f"{name} is in the model but not a port of the netlist")
 
+    # Sum up each check: the ports compared, their extremes, and the ports skipped with the reason
+    summary = []
+    for check, (optimism, pessimism) in limits.items():
+        compared = [row for row in rows if row[1] == check and row[6] in ('ok', 'OUT')]
+        if compared:
+            low = min(compared, key=lambda row: CHECKS[check][1] * float(row[5]))
+            high = max(compared, key=lambda row: CHECKS[check][1] * float(row[5]))
+            summary.append(f"{check}: {len(compared)} ports compared, model less block {low[5]} ps ({low[0]}) "
+                           f"to {high[5]} ps ({high[0]}), most optimistic first")
+        else:
+            summary.append(f"{check}: no port compared")
+        bounds = (f"-{optimism} to +{pessimism}" if CHECKS[check][1] > 0 else f"-{pessimism} to +{optimism}")
+        summary.append(f"{check}: model less block allowed from {bounds} ps")
+        reasons = {}
+        for name, reason in skipped[check]:
+            reasons.setdefault(reason, []).append(name)
+        for reason, names in reasons.items():
+            summary.append(f"{check}: {len(names)} ports skipped, {reason}: {' '.join(names)}")
+        if not compared:
+            failures.append(f"{check}: no port compared")
+
     with open(options.report, 'w') as handle:
-        handle.write(f"Timing model {options.model} against the block's own port timing\n")
-        handle.write(f"model less block from -{options.optimism} to +{options.pessimism} ps\n\n")
-        handle.write(f"{'port':28} {'check':16} {'clock':6} {'block (ps)':>11} {'model (ps)':>11}  difference\n")
+        handle.write(f"Timing model {options.model} against the block's own port timing in {options.ports}\n")
+        handle.write("A positive difference is a later time in the model. The model may be pessimistic, never\n")
+        handle.write("optimistic beyond the bound: smaller setup or hold, or an earlier latest or later earliest output.\n\n")
+        for line in summary:
+            handle.write(line + '\n')
+        handle.write(f"\n{'port':28} {'check':20} {'clock':6} {'block (ps)':>11} {'model (ps)':>11} "
+                     f"{'difference':>11}  verdict\n")
         for row in rows:
-            handle.write(f"{row[0]:28} {row[1]:16} {row[2]:6} {row[3]:>11} {row[4]:>11}  {row[5]}\n")
-    for kind in ('setup', 'clock_to_output'):
-        differences = [float(row[5].split()[0]) for row in rows if row[1] == kind and row[5].endswith(('ok', 'OUT'))]
-        if differences:
-            print(f"check_model: {kind} of {len(differences)} ports, model less block "
-                  f"{min(differences):+.1f} to {max(differences):+.1f} ps")
+            handle.write(f"{row[0]:28} {row[1]:20} {row[2]:6} {row[3]:>11} {row[4]:>11} {row[5]:>11}  {row[6]}\n")
+        if failures:
+            handle.write('\n')
+            for line in failures:
+                handle.write(f"FAIL {line}\n")
+    for line in summary:
+        print(f"check_model: {line}")
     for line in failures[:20]:
         print(f"check_model: {line}")
     if len(failures) > 20:
         print(f"check_model: {len(failures) - 20} more in {options.report}")
     print(f"check_model: every port's pair in {options.report}")
     if failures:
-        print(f"FAIL model: {len(failures)} ports outside -{options.optimism} to +{options.pessimism} ps, missing or unread")
+        print(f"FAIL model: {len(failures)} ports or checks outside their bounds, missing or unread")
         return 1
-    print(f"PASS model: every port within -{options.optimism} to +{options.pessimism} ps")
+    print(f"PASS model: every port of {', '.join(limits)} within its bounds")
     return 0
 
 

@@ -6,6 +6,10 @@ set corner $::env(PORT_CORNER)
 set netlist $::env(PORT_NETLIST)
 set spef $::env(PORT_SPEF)
 set output $::env(PORT_OUT)
+set checks [expr {[info exists ::env(PORT_CHECKS)] ? $::env(PORT_CHECKS) : {setup clock_to_output}}]
+foreach check $checks {
+    if {$check ni {setup hold clock_to_output min_clock_to_output}} { error "port_timing: unknown check $check" }
+}
 proc log_step {text} { puts "port_timing: $text" }
 
 # Read the cells of this corner, the netlist, the functional constraints with the tree built, and the wires
@@ -66,16 +70,23 @@ proc arrival_tag {pin tag} {
 with_output_to_variable summary { report_wns }
 log_step [string trim $summary]
 
-# Find the clock port's own drive delay, early and late, at the first pin inside the block
+# Find the clock port's own drive delay of each edge, early and late, at the first pin inside the block
 set clock_drive {}
 foreach clock [get_clocks *] {
     set name [get_name $clock]
+    set period [get_property $clock period]
     set clock_net [get_nets $name]
     set inside [lindex [get_pins -of_objects $clock_net -filter "direction == input"] 0]
     lassign [arrival_tag $inside "($name ^) "] rise_early rise_late
-    if {$rise_early eq "" || $rise_early eq "---"} { error "port_timing: no arrival of $name at [get_full_name $inside]" }
-    dict set clock_drive $name [list $rise_early $rise_late [get_property $clock period]]
-    log_step "clock $name enters at [get_full_name $inside], drive $rise_early to $rise_late ps"
+    lassign [arrival_tag $inside "($name v) "] - - fall_early fall_late
+    foreach value [list $rise_early $rise_late $fall_early $fall_late] {
+        if {$value eq "" || $value eq "---"} { error "port_timing: no arrival of $name at [get_full_name $inside]" }
+    }
+    set fall_early [expr {$fall_early - $period / 2.0}]
+    set fall_late [expr {$fall_late - $period / 2.0}]
+    dict set clock_drive $name [list $rise_early $rise_late $fall_early $fall_late $period]
+    log_step [format "clock %s enters at %s, drive %.2f to %.2f ps rising, %.2f to %.2f ps falling" $name \
+        [get_full_name $inside] $rise_early $rise_late $fall_early $fall_late]
 }
 
 # Keep a path that this script cannot read, and mark its port, so that the check fails on it
@@ -90,18 +101,20 @@ proc unparsed {port text} {
     return [list - unparsed - -]
 }
 
-# Give the setup that the worst path from an input port needs at the block's pins: the data time from the
-# port pin to the endpoint, plus the endpoint's setup, less the capture clock's arrival from the clock pin
-proc input_setup {port} {
+# Give the setup or hold that the worst path from an input port needs at the block's pins. Setup is the data time
+# from the port pin to the endpoint, plus the endpoint's setup, less the capture clock's arrival from the clock
+# pin. Hold is that clock arrival plus the endpoint's hold, less the data time.
+proc input_check {port check} {
     global clock_drive
-    with_output_to_variable text [list report_checks -from [get_ports $port] -path_delay max \
+    set delay_type [expr {$check eq "setup" ? "max" : "min"}]
+    with_output_to_variable text [list report_checks -from [get_ports $port] -path_delay $delay_type \
         -format full_clock_expanded -fields {slew} -digits 3]
     if {![regexp {Startpoint: \S+ \(input port clocked by (\S+)\)} $text -> launch_clock]} { return {} }
     regexp {Endpoint: (\S+)} $text -> endpoint
     set part data
     set port_time ""
     set arrival ""
-    set setup ""
+    set library ""
     set edge_time ""
     set clock_in ""
     set clock_pin_time ""
@@ -127,17 +140,20 @@ proc input_setup {port} {
             set clock_in [lindex $numbers end-1]
         } elseif {[regexp {^[\^v] \S+ \(} $description]} {
             set clock_pin_time $time
-        } elseif {$description in {"library setup time" "library recovery time"}} {
-            set setup [expr {-[lindex $numbers end-1]}]
-        } elseif {$description eq "max_delay"} {
+        } elseif {$check eq "setup" && $description in {"library setup time" "library recovery time"}} {
+            set library [expr {-[lindex $numbers end-1]}]
+        } elseif {$check eq "hold" && $description in {"library hold time" "library removal time"}} {
+            set library [lindex $numbers end-1]
+        } elseif {$description in {max_delay min_delay}} {
             set exception 1
         }
     }
-    if {$port_time eq "" || $arrival eq "" || $setup eq ""} { return [unparsed $port $text] }
+    if {$port_time eq "" || $arrival eq "" || $library eq ""} { return [unparsed $port $text] }
 
     # A path under set_max_delay -ignore_clock_latency shows no capture clock, so take the endpoint's clock
     # arrival from the timer
     if {$exception} {
+        if {$check ne "setup"} { return [unparsed $port "hold under a delay exception\n$text"] }
         set clock_name $launch_clock
         set edge [expr {[string match "*(falling edge-triggered*" $text] ? "fall" : "rise"}]
         set clock_pin [get_pins -quiet $endpoint/CLK]
@@ -146,73 +162,92 @@ proc input_setup {port} {
         lassign [arrival_tag $clock_pin $tag] rise_early rise_late fall_early
         set early [expr {$edge eq "rise" ? $rise_early : $fall_early}]
         if {$early eq "" || $early eq "---"} { return [unparsed $port "no $clock_name arrival at $endpoint/CLK\n$text"] }
-        set edge_time [expr {$edge eq "rise" ? 0.0 : [lindex [dict get $clock_drive $clock_name] 2] / 2.0}]
+        lassign [dict get $clock_drive $clock_name] drive_rise - drive_fall - period
+        set edge_time [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
         set clock_pin_time $early
-        set clock_in [lindex [dict get $clock_drive $clock_name] 0]
+        set clock_in [expr {$edge eq "rise" ? $drive_rise : $drive_fall}]
     }
     if {$edge_time eq "" || $clock_in eq "" || $clock_pin_time eq "" || $edge eq ""} { return [unparsed $port $text] }
-    set value [expr {($arrival - $port_time) + $setup - ($clock_pin_time - $edge_time - $clock_in)}]
+    set data [expr {$arrival - $port_time}]
+    set clock [expr {$clock_pin_time - $edge_time - $clock_in}]
+    set value [expr {$check eq "setup" ? $data + $library - $clock : $clock + $library - $data}]
     return [list $clock_name $value $endpoint $edge]
 }
 
-# Give the latest clock to output time at an output port, from the clock pin
-proc output_delay {port} {
+# Give the latest or earliest clock to output time at an output port, from the clock pin
+proc output_delay {port check} {
     global clock_drive
     foreach clock [dict keys $clock_drive] {
-        lassign [dict get $clock_drive $clock] early late period
+        lassign [dict get $clock_drive $clock] drive_rise_early drive_rise_late drive_fall_early drive_fall_late period
         foreach {tag edge edge_time} [list "($clock ^) " rise 0.0 "($clock v) " fall [expr {$period / 2.0}]] {
             lassign [arrival_tag [get_ports $port] $tag] rise_early rise_late fall_early fall_late
-            set worst ""
-            foreach value [list $rise_late $fall_late] {
-                if {$value eq "" || $value eq "---"} continue
-                if {$worst eq "" || $value > $worst} { set worst $value }
+            if {$check eq "clock_to_output"} {
+                set values [list $rise_late $fall_late]
+                set drive [set drive_${edge}_late]
+            } else {
+                set values [list $rise_early $fall_early]
+                set drive [set drive_${edge}_early]
             }
-            if {$worst ne ""} { return [list $clock [expr {$worst - $edge_time - $late}] - $edge] }
+            set worst ""
+            foreach value $values {
+                if {$value eq "" || $value eq "---"} continue
+                if {$worst eq "" || ($check eq "clock_to_output" ? $value > $worst : $value < $worst)} { set worst $value }
+            }
+            if {$worst ne ""} { return [list $clock [expr {$worst - $edge_time - $drive}] - $edge] }
         }
     }
     return {}
 }
 
-# Time every port as sign-off does
+# Time every port as sign-off does, one row a port and check
 set results {}
-set counts {setup 0 clock_to_output 0 none 0}
+set counts {}
 set pattern [expr {[info exists ::env(PORT_ONLY)] ? $::env(PORT_ONLY) : "*"}]
 set ports [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
-log_step "[llength $ports] ports"
+log_step "[llength $ports] ports, checks $checks"
+set timed 0
 foreach port $ports {
     set object [get_ports $port]
     set direction [get_property $object direction]
     if {[dict exists $clock_drive $port]} {
-        dict set results $port [list $direction $port - clock - - - - - -]
+        lappend results [list $port $direction clock $port - - - - - - - -]
         continue
     }
-    set rise_slew [get_property $object slew_max_rise]
-    set fall_slew [get_property $object slew_max_fall]
-    if {$direction eq "input"} {
-        set found [input_setup $port]
-        set kind setup
-    } else {
-        set found [output_delay $port]
-        set kind clock_to_output
+    set listed 0
+    foreach check $checks {
+        set input [expr {$check in {setup hold}}]
+        if {$input != ($direction eq "input")} continue
+        set listed 1
+        set slew_type [expr {$check in {setup clock_to_output} ? "max" : "min"}]
+        set rise_slew [get_property $object slew_${slew_type}_rise]
+        set fall_slew [get_property $object slew_${slew_type}_fall]
+        set found [expr {$input ? [input_check $port $check] : [output_delay $port $check]}]
+        if {![llength $found]} {
+            dict incr counts "$check none"
+            lappend results [list $port $direction $check - - none - $rise_slew $fall_slew - - -]
+            continue
+        }
+        lassign $found clock value endpoint edge
+        if {$value eq "unparsed"} {
+            dict incr counts "$check unparsed"
+            lappend results [list $port $direction $check - - unparsed - $rise_slew $fall_slew - - -]
+            continue
+        }
+        dict incr counts $check
+
+        # Take the clock slew that each check sees, early for setup and the earliest output, late for the others
+        set clock_type [expr {$check in {setup min_clock_to_output} ? "min" : "max"}]
+        set clock_slew [get_property [get_ports $clock] slew_${clock_type}_$edge]
+        set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : "-"}]
+        lappend results [list $port $direction $check $clock $edge [format %.3f $value] $endpoint $rise_slew $fall_slew \
+            $clock_slew $load -]
     }
-    if {![llength $found]} {
-        dict incr counts none
-        dict set results $port [list $direction - - none - - $rise_slew $fall_slew - -]
-        continue
-    }
-    lassign $found clock value endpoint edge
-    if {$value eq "unparsed"} {
-        dict incr counts none
-        dict set results $port [list $direction - - unparsed - - $rise_slew $fall_slew - -]
-        continue
-    }
-    dict incr counts $kind
-    set clock_slew [get_property [get_ports $clock] [expr {$kind eq "setup" ? "slew_min_$edge" : "slew_max_$edge"}]]
-    set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : "-"}]
-    dict set results $port [list $direction $clock $edge $kind [format %.3f $value] $endpoint $rise_slew $fall_slew $clock_slew $load]
-    if {[dict get $counts $kind] % 250 == 0} { log_step "[dict get $counts $kind] ports timed for $kind" }
+
+    # List a port that no check of this corner times, so that the model's pin is still matched
+    if {!$listed} { lappend results [list $port $direction untimed - - - - - - - - -] }
+    if {[incr timed] % 250 == 0} { log_step "$timed ports timed" }
 }
-log_step "setup of [dict get $counts setup] inputs, clock to output of [dict get $counts clock_to_output] outputs, [dict get $counts none] ports without a path"
+dict for {key count} $counts { log_step "$key: $count ports" }
 
 # Time the outputs again without the derates. The model holds its delay arcs without them, and the level that
 # integrates the block applies its own derate to the model's arcs, so the check needs the ratio.
@@ -220,18 +255,20 @@ unset_timing_derate
 with_output_to_variable summary { report_wns }
 set ratios {}
 set channel [open $output w]
-puts $channel "# port direction clock edge kind value_ps endpoint rise_slew_ps fall_slew_ps clock_slew_ps load_ff underated_ps"
-dict for {port fields} $results {
-    set underated -
-    if {[lindex $fields 3] eq "clock_to_output"} {
-        set underated [format %.3f [lindex [output_delay $port] 1]]
-        lappend ratios [expr {[lindex $fields 4] / $underated}]
+puts $channel "# port direction check clock edge value_ps endpoint rise_slew_ps fall_slew_ps clock_slew_ps load_ff underated_ps"
+puts $channel "# corner $corner checks $checks"
+foreach fields $results {
+    lassign $fields port direction check
+    if {$check in {clock_to_output min_clock_to_output} && [string is double -strict [lindex $fields 5]]} {
+        set underated [format %.3f [lindex [output_delay $port $check] 1]]
+        lset fields end $underated
+        dict lappend ratios $check [expr {[lindex $fields 5] / $underated}]
     }
-    puts $channel [join [concat [list $port] $fields [list $underated]] \t]
+    puts $channel [join $fields \t]
 }
 close $channel
-if {[llength $ratios]} {
-    set ratios [lsort -real $ratios]
-    log_step [format "clock to output over underated: %.4f to %.4f" [lindex $ratios 0] [lindex $ratios end]]
+dict for {check values} $ratios {
+    set values [lsort -real $values]
+    log_step [format "%s over underated: %.4f to %.4f" $check [lindex $values 0] [lindex $values end]]
 }
 log_step "ports in $output"
