@@ -21,7 +21,7 @@ RTL_HEADERS := $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*.svh $(fold
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/scan.tcl flow/reports.tcl \
-	flow/clocks.tcl flow/$(DESIGN)/settings.tcl
+	flow/clocks.tcl flow/spares.tcl flow/$(DESIGN)/settings.tcl
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/$(DESIGN)/pin_order.txt flow/$(DESIGN)/straps.txt
 PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 CTS_INPUTS := flow/cts.tcl flow/report_modes.tcl
@@ -316,6 +316,43 @@ ir-cases:
 	done
 
 include handoff.mk
+include idcode.mk
+include change.mk
+
+# The change kept for tests: a new identification code, held to the release and checked as a hand-off would be
+TEST_CHANGE := tests/cases/eco/id_code_change.tcl
+CHANGE_SIGNOFF := signoff/$(DESIGN)_id_change.toml
+CHANGE_RTL_FILES = $(addprefix $(CHANGE_BUILD)/rtl/,$(notdir $(RTL_FILES)))
+change_list = $(sort $(wildcard eco/*.tcl)) $(CHANGE_FILES)
+.PHONY: change-rtl change-check change-signoff
+
+# Write the RTL as the changes leave it, with its design file for sign-off
+change-rtl:
+	@mkdir -p $(CHANGE_BUILD)
+	@python3 flow/changed_rtl.py --out $(CHANGE_BUILD) $(change_list)
+
+# Apply the change without routing, then prove the netlist equal to the changed RTL and read the code through the TAP
+change-check:
+	@$(MAKE) --no-print-directory metal-change-netlist CHANGE_FILES=$(TEST_CHANGE)
+	@$(MAKE) --no-print-directory change-rtl CHANGE_FILES=$(TEST_CHANGE)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(CHANGE_BUILD)/final.v EQUIV_RTL_FILES="$(CHANGE_RTL_FILES)" \
+		EQUIV_FOLDER=change_equiv
+	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
+
+# Route the change, synthesize the changed RTL for the proof, and run the change's whole sign-off
+change-signoff: final
+	@$(MAKE) --no-print-directory metal-change CHANGE_FILES=$(TEST_CHANGE)
+	@$(MAKE) --no-print-directory change-rtl CHANGE_FILES=$(TEST_CHANGE)
+	@echo "make: GDS of the changed layout"
+	@klayout -zz -r flow/gds.py -rd def_file=$(CHANGE_BUILD)/final.def -rd gds_file=$(CHANGE_BUILD)/final.gds \
+		-rd platform=$(PLATFORM) 2>&1 | tee $(CHANGE_BUILD)/gds.log | { grep -E '^(gds:|ERROR)' || true; }
+	@echo "make: synthesis of the changed RTL"
+	@printf '%s\n' $(CHANGE_RTL_FILES) > $(CHANGE_BUILD)/rtl.f
+	@$(call synthesize,$(DESIGN),$(CHANGE_BUILD)/rtl.f,$(RTL_INCLUDE),constraints/layout.sdc,$(CHANGE_BUILD)) \
+		> $(CHANGE_BUILD)/synth.log 2>&1 || { tail -n 30 $(CHANGE_BUILD)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
+	signoff run $(CHANGE_SIGNOFF) --out build/signoff/$(DESIGN)_id_change
+
 
 # Sign-off's constraint checks on the placed layout
 early: $(BUILD)/place.def
@@ -367,12 +404,13 @@ routed-signoff: routed-check
 signoff: final gds views check-routed check-routed-cases routed-check equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
 	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report \
-	check-floorplan check-floorplan-cases
+	check-floorplan check-floorplan-cases idcode-sim idcode-cases metal-change-cases
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
+	@$(MAKE) --no-print-directory change-signoff
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
 	routed-signoff equiv equiv-cases equiv-slang equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
-	xprop xprop-cases power ir ir-cases bist-sim bist-sim-cases
+	xprop xprop-cases power ir ir-cases bist-sim bist-sim-cases idcode-sim idcode-cases metal-change-cases change-check
 	@echo "make: ci done"
 
 clean:
