@@ -9,7 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-ID_CODE = re.compile(r"^\s*set_id_code\s+(0x[0-9A-Fa-f]{1,8})\s*(#.*)?$")
+ID_CODE = re.compile(r"^\s*set_id_code\s+(0x[0-9A-Fa-f_]+)\s*(#.*)?$")
 DEFAULT = re.compile(r"(parameter\s+logic\s*\[31:0\]\s*IDCODE\s*=\s*)32'h[0-9A-Fa-f_]+")
 
 
@@ -50,7 +50,9 @@ def main():
         for line in path.read_text().splitlines():
             match = ID_CODE.match(line)
             if match:
-                code = int(match.group(1), 16)
+                code = int(match.group(1).replace("_", ""), 16)
+                if code >> 32:
+                    fail(f"{change} gives a code of more than 32 bits")
         patch = path.with_suffix(".patch")
         if patch.is_file():
             result = subprocess.run(["patch", "-s", "-p2", "-d", str(out / "rtl"), "-i", str(patch.resolve())])
