@@ -34,7 +34,7 @@ progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
 	check-floorplan-cases check-routed check-routed-cases routed-check routed-signoff signoff early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture cell-growth intake-report FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture spare-map cell-growth intake-report FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -369,6 +369,10 @@ unit:
 picture: $(BUILD)/final.def
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $(BUILD))/final.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Map of the spare groups and the identification-code ties over the cell density of the final layout
+spare-map: $(BUILD)/final.def
+	python3 flow/spare_map.py $(BUILD)/final.def $(PLATFORM) doc/images/spares.png runs/spare_groups.rst
 
 # Timing of the memory response pins into the line buffer, its hold cells and the macros' clock
 intake-report: $(BUILD)/final.def
