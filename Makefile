@@ -324,19 +324,29 @@ TEST_CHANGE := tests/cases/eco/id_code_change.tcl
 CHANGE_SIGNOFF := signoff/$(DESIGN)_id_change.toml
 CHANGE_RTL_FILES = $(addprefix $(CHANGE_BUILD)/rtl/,$(notdir $(RTL_FILES)))
 change_list = $(sort $(wildcard eco/*.tcl)) $(CHANGE_FILES)
-.PHONY: change-rtl change-check change-signoff
+.PHONY: change-rtl change-synth change-check change-signoff
 
 # Write the RTL as the changes leave it, with its design file for sign-off
 change-rtl:
 	@mkdir -p $(CHANGE_BUILD)
 	@python3 flow/changed_rtl.py --out $(CHANGE_BUILD) $(change_list)
 
-# Apply the change without routing, then prove the netlist equal to the changed RTL and read the code through the TAP
+# Synthesize the changed RTL, for sign-off's proof and for the stages that guide the project's own
+change-synth:
+	@echo "make: synthesis of the changed RTL"
+	@printf '%s\n' $(CHANGE_RTL_FILES) > $(CHANGE_BUILD)/rtl.f
+	@$(call synthesize,$(DESIGN),$(CHANGE_BUILD)/rtl.f,$(RTL_INCLUDE),constraints/layout.sdc,$(CHANGE_BUILD)) \
+		> $(CHANGE_BUILD)/synth.log 2>&1 || { tail -n 30 $(CHANGE_BUILD)/synth.log; exit 1; }
+
+# Apply the change without routing, then prove the netlist equal to the changed RTL and read the code through the
+# TAP. The proof takes its register hints from the changed RTL's synthesis: with the release's, no relation between
+# the registers was found.
 change-check:
 	@$(MAKE) --no-print-directory metal-change-netlist CHANGE_FILES=$(TEST_CHANGE)
 	@$(MAKE) --no-print-directory change-rtl CHANGE_FILES=$(TEST_CHANGE)
+	@$(MAKE) --no-print-directory change-synth
 	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(CHANGE_BUILD)/final.v EQUIV_RTL_FILES="$(CHANGE_RTL_FILES)" \
-		EQUIV_FOLDER=change_equiv
+		EQUIV_STAGES=$(CHANGE_BUILD)/stages EQUIV_FOLDER=change_equiv
 	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
 
 # Route the change, synthesize the changed RTL for the proof, and run the change's whole sign-off
@@ -346,10 +356,7 @@ change-signoff: final
 	@echo "make: GDS of the changed layout"
 	@klayout -zz -r flow/gds.py -rd def_file=$(CHANGE_BUILD)/final.def -rd gds_file=$(CHANGE_BUILD)/final.gds \
 		-rd platform=$(PLATFORM) 2>&1 | tee $(CHANGE_BUILD)/gds.log | { grep -E '^(gds:|ERROR)' || true; }
-	@echo "make: synthesis of the changed RTL"
-	@printf '%s\n' $(CHANGE_RTL_FILES) > $(CHANGE_BUILD)/rtl.f
-	@$(call synthesize,$(DESIGN),$(CHANGE_BUILD)/rtl.f,$(RTL_INCLUDE),constraints/layout.sdc,$(CHANGE_BUILD)) \
-		> $(CHANGE_BUILD)/synth.log 2>&1 || { tail -n 30 $(CHANGE_BUILD)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory change-synth
 	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
 	signoff run $(CHANGE_SIGNOFF) --out build/signoff/$(DESIGN)_id_change
 
