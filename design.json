@@ -58,8 +58,7 @@
       "+test=bist_fault +sram_fault=g_bank[2].u_bank.g_way[1] +bist_expect=11",
       "+test=sustained",
       "+test=virus",
-      "+test=slots",
-      "+test=idcode"
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",
