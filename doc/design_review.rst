@@ -10,6 +10,13 @@ intake, in which every returned line passes through the line buffer. The test na
 testbench (see the verification guide), and "unit" names a unit test under
 ``tests/unit``.
 
+A later reading took the architecture's part on spare cells, the
+identification code held in tie cells and metal-only changes of the hardened
+block, and worked the same kind of cases through it. It showed four serious
+faults and one minor one, rows E1 to E5. Their fixes are part of the
+architecture, and their last column names the check that shows each fix on
+the layout with spares or on a changed layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -253,3 +260,55 @@ testbench (see the verification guide), and "unit" names a unit test under
        ``make intake-report``. The routed layout shows that hold at FF on
        the data bits is not met by the wire at this advance, so they carry
        hold cells (``runs/line_buffer_clock.rst``)
+   * - E1
+     - The scan stitch gathers every scan flop by its cell type. Spare flops
+       placed after global placement would join the chains with a tied or
+       open clock and cut every chain that they sit on. A fix that later
+       clocks a spare flop would then leave a functional flop on no chain.
+     - serious
+     - Spare flops take a leaf of the clock tree and are stitched like any
+       other flop, with their scan enable on ``scan_en``. Only the data
+       input is tied. A fix rewires the data input and the output alone.
+     - ``make scan-sim``: all 16 chains shifted on the layout with spares;
+       the chain balance in the floorplan check
+   * - E2
+     - The router of a metal-only change also moves neighbouring wires, the
+       clock trunk among them, and tie pairs beside the TAP would sit in the
+       channel where the trunk leaves ``clk``. Setting all 31 bits reroutes
+       31 nets there and shifts the insertion delay under a top that was
+       balanced to the release's views. Hold at FF, with 2.1 ps of margin,
+       can then fail with no metal-only repair left.
+     - serious
+     - The tie pairs stand outside the clock channel. A change routes its own
+       nets alone, on M1 to M3, and holds the wiring of every other net. The
+       whole timing sign-off runs on the changed layout.
+     - sign-off's frozen comparison and a whole sign-off run of the changed
+       layout in ``make signoff``
+   * - E3
+     - A code given to make as an argument leaves nothing in the repository.
+       A clean rebuild at the commit that the hand-off manifest names brings
+       back the old code, and the next change is built without it.
+     - serious
+     - Every change, the code included, is a committed file under ``eco/``
+       with its own sign-off configuration, and the changes are applied in
+       order.
+     - ``make signoff``: the changed layout rebuilt from committed files in a
+       clean checkout
+   * - E4
+     - Routed databases are not committed, so the frozen comparison starts
+       from a rebuild. After a tool update that moves a few cells, a change
+       passes its comparison with the rebuild while its base layers differ
+       from those of the release that was handed off.
+     - serious
+     - The release commits a checksum of its cells and their placement. A
+       change first holds the rebuild to it and stops on a difference.
+     - the change target refusing a rebuild with one cell moved (a case in
+       ``tests/cases``)
+   * - E5
+     - A routed metal-only change in CI would add about 20 minutes of
+       detailed routing to every landing.
+     - minor
+     - CI applies the change without routing and runs the equivalence proof
+       and the TAP read of the code on that netlist. The routed change and
+       its frozen comparison run in ``make signoff``.
+     - the CI time in the run record

@@ -27,14 +27,15 @@ You build every view with one command from a checkout of the repository:
     make handoff
 
 This runs the flow as far as needed (synthesis, layout, GDS, timing views,
-the virus power run and the drop analysis), checks the SS timing model
-against the block's own timing, and copies the views into
+the virus power run and the drop analysis), checks the timing models of the
+three corners against the block's own timing, and copies the views into
 ``build/handoff/``. Only steps whose inputs changed are run again. Give make
-``THREADS=N`` to set the threads of synthesis and simulation. The SS port
-timing of the check takes about 12 minutes.
+``THREADS=N`` to set the threads of synthesis and simulation. The port timing
+of the check took about 17 minutes at SS, 6 at FF and 2 at TT on release
+1.0's layout.
 
 The release build made every view from a clean checkout with ``make
-signoff``, which builds the hand-off on the way (``runs/release.rst``).
+signoff``, which builds the hand-off on the way (``runs/release_1.1.rst``).
 
 .. list-table:: Contents of ``build/handoff``
    :header-rows: 1
@@ -80,8 +81,8 @@ signoff``, which builds the hand-off on the way (``runs/release.rst``).
    * - ``straps.txt``
      - local straps added to clear hot spots
      - committed
-   * - ``model_SS.txt``
-     - the SS model against the block's own timing, port by port
+   * - ``model_SS.txt``, ``_TT.txt``, ``_FF.txt``
+     - each model against the block's own timing, port by port
      - ``make model-check``
    * - ``manifest.json``
      - the commit, whether the tree was clean, and for each file the make
@@ -110,51 +111,107 @@ functional ones without their driving cells, so that no arc holds a driver
 from outside the block. The SRAM macros have a typical view alone, so every model times
 them at typical with a 10% derate, as sign-off does.
 
-The setup arcs of the model include the block's own 5% OCV derates. Its
-clock-to-output arcs leave them out, so your level applies its own late
-derate to them as to any cell arc (at every output the derated arrival is
-1.051 to 1.053 times the underated one). The hold arcs, the TT and FF
-models and the clock-tree delays of the model are not checked against the
-block. The model also leaves out path exceptions with ``-through`` or
-``-to`` inside the block (the bounds on the crossings between ``clk`` and
-``tck``), which can only make it tighter.
+The setup and hold arcs of the model include the block's own 5% OCV
+derates and leave out the clock uncertainty, so your level applies its own.
+Its clock-to-output arcs leave the derates out, so your level applies its
+own late and early derates to them as to any cell arc. The earliest arcs are
+the timing groups with an ``sdf_cond``. The clock-tree delays of the model
+are not checked against the block. The model also leaves out path exceptions
+with ``-through`` or ``-to`` inside the block (the bounds on the crossings
+between ``clk`` and ``tck``), which can only make it tighter.
 
-``make model-check`` times every port of the final netlist at SS with the
-SS SPEF and the functional constraints, as sign-off times them. For an
-input the figure is the worst data path from the pin to a register or
-macro, plus that endpoint's setup, less the clock's arrival there from the
-``clk`` pin. For an output it is the latest arrival at the pin from the
-``clk`` pin. The driving cells of the constraints are left out of both
-sides. The check then reads ``tinian_ptw_SS.lib`` at the same pin and clock
-slews and at a load of 5 fF plus the output pin's own capacitance, which
-stands for the wire inside the block and which the timer adds to the load
-outside. It fails when a port or its arc is missing from the model, when
-the model cannot be parsed, or when the model lies more than 5 ps below or
-15 ps above the block. An optimistic model hides a miss at your level, so
-it may err by no more than the interpolation between its table points. A
-pessimistic one costs margin alone. On the release layout ``tdo`` reads
-14.0 ps and ``scan_in[14]`` 10.1 ps above the block, so the bound of 10 ps
-that the first hand-off set was widened to 15 ps. ``make handoff-cases`` runs the check on damaged
-copies of the model (an arc shifted by 50 ps either way, a pin left out and
-a file cut short), which it must refuse.
+``make model-check`` times every port of the final netlist at each corner
+with that corner's SPEF and the functional constraints, as sign-off times
+them, and holds the model of that corner to it.
 
-.. list-table:: SS model against the block (route-14)
+.. list-table:: Checks of each model
    :header-rows: 1
 
-   * - arcs
+   * - model
+     - arcs checked
+   * - SS
+     - setup of inputs, latest clock to output
+   * - TT
+     - latest and earliest clock to output
+   * - FF
+     - hold of inputs, latest and earliest clock to output
+
+For an input the setup figure is the worst data path from the pin to a
+register or macro, plus that endpoint's setup, less the clock's arrival
+there from the clock pin. The hold figure is the clock's arrival at the
+endpoint of the worst hold path, plus its hold, less the shortest data path
+from the pin. For an output the figures are the latest and the earliest
+arrival at the pin from the clock pin of the launching edge. The driving
+cells of the constraints are left out of both sides. The check then reads
+the model at the same pin and clock slews and at a load of 5 fF plus the
+output pin's own capacitance, which stands for the wire inside the block and
+which the timer adds to the load outside.
+
+The check fails when a port or its arc is missing from the model, when the
+model or the port timing cannot be parsed, when a port that a check needs
+was not timed, or when the model lies more than 5 ps on the unsafe side of
+the block or more than 15 ps on the safe side. The unsafe side is a smaller
+setup or hold, an earlier latest output or a later earliest output. Each of
+these hides a miss at your level, so the model may err there by no more than
+the interpolation between its table points. A pessimistic model costs margin
+alone. A port is skipped only where the block has no timed path and the
+model no arc, and the report names every skipped port with the reason.
+``make handoff-cases`` runs the check on damaged copies of the models, which
+it must refuse: a setup or hold arc shifted to the unsafe side, a latest
+output made early, an earliest output made late, a hold arc or a pin left
+out, and a file cut short.
+
+.. list-table:: Models against the block (route-17, release 1.1)
+   :header-rows: 1
+
+   * - model
+     - arcs
      - ports
      - model less block
-   * - setup of inputs
+   * - SS
+     - setup of inputs
      - 1,009
-     - -3.7 to +10.1 ps
-   * - clock to output
+     - -6.1 to +4.4 ps
+   * - SS
+     - latest clock to output
      - 588
-     - -0.5 to +14.0 ps
+     - +1.2 to +3.1 ps
+   * - TT
+     - latest clock to output
+     - 588
+     - +0.8 to +2.6 ps
+   * - TT
+     - earliest clock to output
+     - 588
+     - -0.5 to +0.8 ps
+   * - FF
+     - hold of inputs
+     - 1,007
+     - +0.4 to +3.9 ps
+   * - FF
+     - latest clock to output
+     - 588
+     - +1.0 to +2.4 ps
+   * - FF
+     - earliest clock to output
+     - 588
+     - -0.1 to +0.9 ps
 
-The other 47 ports have no timed path in the functional mode, and the model
+For the earliest outputs a positive figure is the safe side. The SS model
+reads the setup of three memory response data inputs 5.1 to 6.1 ps below
+the block (``mem_rsp_data[21]``, ``[6]`` and ``[31]``). Their paths into the
+line buffer end in a delay cell, and the check allows 7 ps on setup at SS for
+this reason, so add 7 ps of setup margin on the memory response data inputs
+at your level. Every other arc lies within 5 ps. On release 1.0 the FF hold
+arcs of four scan inputs lay up to 7.3 ps below the block, because each
+input drove the wire to its chain's head. Their buffers now stand beside the
+pins, and the FF hold arcs of every input lie on the safe side.
+
+The other ports have no timed path in the functional mode, and the model
 gives them no arc either: ``scan_en``, which the mode holds at 0, the 24
-invalidation payload bits that are not read, and the 22 memory address bits
-that are always 0. ``clk`` and ``tck`` carry the clock arcs.
+invalidation payload bits that are not read, the 22 memory address bits that
+are always 0, and for hold ``rst_n`` and ``trst_n``, whose hold is dropped.
+``clk`` and ``tck`` carry the clock arcs.
 
 Pins and edges
 --------------
@@ -371,7 +428,7 @@ on falling edges of ``tck`` alone.
      - data register
    * - 0001
      - IDCODE
-     - 32 bits, the ``IDCODE`` parameter; selected after a TAP reset
+     - 32 bits, the identification code (below); selected after a TAP reset
    * - 1000
      - BIST_CTRL
      - 1 bit, ``run``; a rise of ``run`` starts BIST
@@ -383,10 +440,76 @@ on falling edges of ``tck`` alone.
      - BYPASS
      - 1 bit
 
-The identification code is the parameter ``IDCODE`` of the top module
-``tinian_ptw``. Its default, 0x0000_0001, carries no manufacturer code, so
-set it when you instantiate the block. The fields are given in the
-interface specification (Test access port and BIST).
+The identification code of the release is 0x0000_0001, which carries no
+part number or manufacturer identity. It is held in the layout by 31 pairs of
+tie cells, and you cannot set it when you instantiate the hardened block. To
+give the block your own code, have it changed in metal (next section). The
+fields are given in the interface specification (Test access port and BIST).
+
+Changes in metal
+----------------
+
+After hand-off the block changes only by a change of metal and vias, so that
+its four placements keep their base layers. Each change is a Tcl file under
+``eco/``, named ``NN_name.tcl`` and committed. ``make metal-change`` rebuilds
+the release database from the commit, holds it to the checksum of the
+release's cells and placement in ``eco/release_cells.sha256`` and stops on a
+difference, then applies every file of ``eco/`` in name order, so that a later
+change carries the earlier ones. It routes only the nets that the changes
+touched, on M1 to M3, holds the wiring of every other net as it was, and
+writes the changed layout into ``build/tinian_ptw_change/`` with a report
+(``change.txt``) of the nets touched and their wires, the nets that differ
+from the release (only those of the change may) and the router's markers.
+
+To set your own identification code, commit a file such as
+``eco/01_id_code.tcl`` holding one line, ``set_id_code 0x3A6CF5E3`` for
+example. Bit 0 must be 1. Each bit that differs from the release moves its net
+from one tie cell of its pair to the other, which changes wires and vias and
+no cell. ``tests/cases/eco/id_code_change.tcl`` is such a change, and
+``make signoff`` applies it as the example below.
+
+Each change has its own sign-off configuration with the release's limits and
+a ``[frozen]`` table, as ``signoff/tinian_ptw_id_change.toml`` has for the
+example: sign-off compares the changed layout with the release (the same
+cells in the same places, the same pins, pin order and outline, the clock
+tree, and the wiring of M4 to M9), proves the changed netlist equal to the
+RTL as the change leaves it (``make change-rtl`` writes that RTL and its
+design file, with the bench told the new code), and times every mode at SS,
+TT and FF on the changed layout, since the new wires load their neighbours.
+``make idcode-sim NETLIST=build/tinian_ptw_change/final.v
+IDCODE_EXPECT=3A6CF5E3`` reads the code through the TAP on the changed
+netlist. In CI, ``make change-check`` applies the example without routing and
+runs the equivalence proof and the TAP read on that netlist.
+
+.. list-table:: Files and commands of a change
+   :header-rows: 1
+
+   * - file or command
+     - use
+   * - ``eco/NN_name.tcl``
+     - the change, with ``set_id_code``, ``nearest_spare``, ``connect_spare_pin``
+       and ``disconnect_pin`` (``eco/README.rst``)
+   * - ``eco/NN_name.patch``
+     - the RTL change of a logic fix, applied to a copy of the RTL for the proof
+   * - ``eco/release_cells.sha256``
+     - the release's cells and placement, written by ``make release-checksum``
+   * - ``make metal-change``, ``make metal-change-netlist``
+     - the changed layout, routed, or its netlist without routing
+   * - ``make metal-change-cases``
+     - a rebuild with one cell moved, a held wire moved and a stray shape,
+       each of which must be refused
+
+A logic fix can use the spare groups: 28 groups of 20 cells (NAND2, NOR2,
+AOI22, OAI22 and XOR2 gates, inverters, buffers, two scan flops and a tie
+cell) stand on a 40 um grid over the standard-cell area and in each 40 um
+square of the slot fence and the north band. A group holds a few bits of a
+2:1 select, a 4-bit compare or a counter bit with its flop. A spare flop is
+already clocked by the tree and on a scan chain, so a fix rewires its data
+input and output alone. A fix needs its cells within one group's reach of the
+logic that it changes, and it must meet timing on M1 to M3 wires alone. No
+spare stands in the memories' pin channels or in the clock channel at the
+south centre, and a fix that needs more cells than the groups near it hold
+needs a new layout.
 
 Running BIST
 ------------
@@ -460,24 +583,48 @@ Known limits
 ------------
 
 - The SRAM macros have a typical Liberty view alone. Every corner times them
-  at typical with a 10% derate, so every figure that rests on them, the SS
-  and FF models among them, is an estimate.
-- Only the setup and clock-to-output arcs of the SS model are checked
-  against the block. Its hold arcs and the TT and FF models are not.
+  at typical with a 10% derate, and the drop analysis adds the stated power
+  of each macro to its typical Liberty power, so every figure that rests on
+  them (the timing models, the power and the drop among them) is an
+  estimate.
+- The hold arcs of the SS and TT models, the setup arcs of the TT and FF
+  models and the clock-tree delays of every model are not checked against
+  the block. The SS model's setup arcs of three memory response data inputs
+  lie up to 6.1 ps below the block, past the 5 ps that the other arcs keep
+  (Timing model).
 - The timing models have no noise or crosstalk data, and the extraction
   rules of the kit are the same at every corner, so the SPEF files of the
   three corners hold the same values.
-- The equivalence proof takes its reference from the synthesis front end,
-  so it proves the netlist equal to synthesis's reading of the RTL. The gate
-  simulation of the testbench on both netlists covers the difference
-  (Tinian-PTW testbench, BIST on the netlists).
-- The testbench does not check ``tdo`` outside TAP scans, the idle cycles
-  around a change of the BIST select, or the arbitration of the slot-state
-  memories, which are not visible at the ports.
-- The two line-buffer memories are never written in this build, because
-  every returned line reaches the walk engine by a bypass. The change that
-  routes every line through the buffer is open, and it will change the
-  netlist and the timing of the memory response pins.
-- The only DRC deck for ASAP7 is the flow's own, and the GDS has no metal
-  fill.
-- No ATPG patterns or fault coverage come with the scan chains.
+- The equivalence proofs compare the netlist with two readings of the RTL,
+  one by the synthesis front end and one by the slang reader. Both readings
+  give an unknown value where the RTL reads past the end of an array, and
+  the proof may match it with any value. A netlist that resolves such a read
+  otherwise than the RTL simulator therefore passes both, and only the gate
+  simulation of the testbench on the synthesized and final netlists can
+  show it (Tinian-PTW testbench, Equivalence).
+- The top-level testbench cannot see the idle cycles around a change of the
+  BIST select or the arbitration of the slot-state memories, because neither
+  shows at the ports. The unit tests of the BIST engine and the slot-state
+  memories check both, on the RTL alone. A ``STATUS`` answer with bit 1 set
+  is checked only when a read happens to be taken in the cycle in which the
+  BIST hold starts.
+- Every simulation of a netlist, sign-off's included, uses the project's own
+  memory models in ``tests/models``, because the kit gives the memories as
+  empty modules. The project's netlist simulations also read the kit's
+  cell models without their specify blocks, so they show function, and the
+  netlist's timing rests on static timing alone.
+- The kit has no sign-off decks. DRC runs the flow's own deck on 141 of the
+  die's 703 windows of 10 um, and markers of rules that stock blocks also
+  break do not fail it. LVS holds each cell's layout to the library's and
+  traces the metal and vias to every pin, with the memories as black boxes,
+  and extracts no device. The GDS has no metal fill.
+- The technology LEF of the kit states no antenna rules, so neither the
+  router nor sign-off checks antennas.
+- No ATPG patterns or fault coverage come with the scan chains, and the scan
+  simulation checks shift alone, not capture.
+- A logic fix in metal needs spare cells within reach of the logic that it
+  changes, and wires on M1 to M3 alone. The 28 spare groups leave out the
+  memories' pin channels and the clock channel, and each holds 20 cells.
+- The release identification code, 0x0000_0001, carries no part number and
+  no manufacturer identity. Another value needs a metal-only change of the
+  hardened block (Tinian-PTW interface, Test access port and BIST).

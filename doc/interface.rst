@@ -541,7 +541,7 @@ Test access port and BIST
      - data register
    * - 0001
      - IDCODE
-     - 32 bits, the ``IDCODE`` parameter; selected after TAP reset
+     - 32 bits, the identification code (below); selected after TAP reset
    * - 1000
      - BIST_CTRL
      - 1 bit, ``run``; a rise of ``run`` starts BIST
@@ -558,15 +558,20 @@ value on the falling edge of ``tck`` in Update-IR and Update-DR, and
 ``tdo`` changes only on falling edges of ``tck``, as IEEE 1149.1 requires.
 Outside Shift-IR and Shift-DR, ``tdo`` is driven low.
 
-The identification code is the parameter ``IDCODE`` of ``tinian_ptw``, which
-chip integration sets. Its default carries no manufacturer code.
+The identification code is wired in the layout. Bit 0 is tied to 1, and
+each of bits 31 to 1 has a pair of tie cells of the kit in the wrapper
+``ptw_id_cells``, one tie-high and one tie-low (``TIEHIx1_ASAP7_75t_R`` and
+``TIELOx1_ASAP7_75t_R``), with the bit's net on the output of one of them.
+The release reads 0x0000_0001. The code is not set when you instantiate the
+block. A different value is set only by a metal-only change of the hardened
+block, which moves the net of each changed bit to the other cell of its pair.
 
-.. list-table:: ``IDCODE`` parameter (32 bits)
+.. list-table:: Identification code (32 bits)
    :header-rows: 1
 
    * - bits
      - field
-     - default
+     - release value
    * - 31 to 28
      - version
      - 0
@@ -579,8 +584,6 @@ chip integration sets. Its default carries no manufacturer code.
    * - 0
      - always 1
      - 1
-
-The default therefore reads 0x0000_0001.
 
 The fail flags follow the memories in this order: bits 2 to 17 the directory
 memories (bank 0 ways 0 to 3, then banks 1 to 3), bits 18 to 20 the three

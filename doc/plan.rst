@@ -1085,16 +1085,16 @@ stands at least every 60 um, the last beside the clock pin, so that the
 pin's slew stays that of a short wire. The directory and slot-state macros
 aim 10 ps ahead of the mean arrival. The line-buffer pair aims 22 ps ahead,
 inside a window of 30 ps to 0 ps ahead, because its data pins are written
-from the memory response pins with a 0 ps minimum input delay. In the
-routed layout the pair came only 1 to 9 ps ahead (run route-11,
-``runs/closure.rst``), so hold at FF on its data bits is met by hold cells,
-not by the wire. The port register aim undoes the feed's aim, since it takes
-the pair's clock pins for port registers and buffers them back to the mean
-(``runs/line_buffer_clock.rst``). The released flow keeps that behaviour,
-because even a full 30 ps advance leaves over 200 bits of each macro short
-of hold at FF, and hold repair places about two delay cells a bit where one
-HB4xp67 a bit would serve. Because sign-off holds the port
-registers within 47.6 ps of the mean arrival over all ``clk`` sinks, the tree
+from the memory response pins with a 0 ps minimum input delay. The port
+register aim passes by the memories' clock pins, so the pair keeps the
+feed's aim. Before release 1.1 it took them for port registers and buffered
+them back to the mean (``runs/line_buffer_clock.rst``). Each of the 512 data
+bits then gets one delay cell, HB1xp67 to HB4xp67, the smallest that meets
+hold at SS and FF with 8 ps in hand and that setup at SS allows, put in by
+the clock tree stage before general hold repair, which reads wires a little
+worse and would otherwise resize the port buffers ahead of the bits into
+delay cells as well. ``make intake-report`` counts them.
+Because sign-off holds the port registers within 47.6 ps of the mean arrival over all ``clk`` sinks, the tree
 aims the north band and the message register copies at the mean arrival, not
 ahead of it.
 
@@ -1385,6 +1385,93 @@ Threshold voltage
 
 Cells are LVT and RVT by default. SLVT is used only on paths whose slack
 needs it, and it must stay at or below 25% of the cells.
+
+Spare cells and the identification code
+---------------------------------------
+
+The block is hardened once and placed four times in the GPU, so after hand-off
+it can change only by a new layout or by a change of metal and vias. The
+layout therefore carries spare cells for small logic fixes, and the TAP
+identification code sits in tie cells whose outputs a change of metal can
+swap.
+
+Identification code
+^^^^^^^^^^^^^^^^^^^
+
+Bit 0 of the code is 1 and is tied in the RTL. Each of bits 31 to 1 has a
+pair of kit cells in ``ptw_id_cells``, a ``TIEHIx1_ASAP7_75t_R`` and a
+``TIELOx1_ASAP7_75t_R``, and the bit's net leaves one of them. The ``IDCODE``
+parameter of the release picks the cell, and a value with bit 0 at 0 stops
+elaboration. The capture stage of the IDCODE register reads the wrapper's
+outputs, so synthesis cannot fold the code into it, and both cells of a pair
+stay in the netlist. The floorplan places the 31 pairs side by side, eight
+to a row on every second row, in one fixed cluster just above the directory
+and west of the channel between banks 1 and 2, 1.4 um clear of the channel's
+halo. The clock trunk leaves ``clk`` through that channel, so a change of the
+code reroutes no wire beside it. The pairs and their nets are kept through
+every repair.
+
+Spare cells
+^^^^^^^^^^^
+
+The spare groups are added after the first global placement and before the
+chains are stitched. A group holds the cells below, enough for a few bits of
+a 2:1 select, a 4-bit compare or a counter bit with its flop. The gates sit in
+one row and the flops, tie, inverters and buffers in the row above, and the
+group is fixed in place.
+
+=====================  =====  ==================================================
+cell                   count  use
+=====================  =====  ==================================================
+NAND2x1, NOR2x1        3 + 3  selects, enables, compare reduction
+AOI22xp5, OAI22xp5     2 + 2  2:1 selects with an enable
+XOR2xp5                2      compare and count bits
+INVx1, BUFx2           3 + 2  polarity and drive
+SDFHx1                 2      a register bit, scanned and clocked
+TIELOx1                1      ties every spare input low
+=====================  =====  ==================================================
+
+Groups stand on a 40 um grid over the standard-cell area, and one more group
+stands in each 40 um square of the slot fence and of the north band, where the
+invalidation compare, the port registers and the response queues would take
+most fixes. Rows that macros cut shorter than 25 um are passed over, because
+the pin channels of the directory and the line buffer hold the memories' input
+logic and the channel at the south centre holds the TAP and the clock root.
+That leaves 13 grid groups, 6 fence groups and 9 north-band groups, 28 groups
+of 20 cells, which is 560 cells and 61.2 um2 (run route-15). With the 62 tie
+cells of the code they are 0.7% of the cells.
+
+Spare gates and their tie cells are kept through every repair, so that
+buffer removal and sizing leave them in place. Spare flops are not, since the
+tree builder stops on an untouchable flop. They take the register tree's
+clock and ``scan_en`` when they are made, only their data input is tied, and
+the stitch puts them on the chains like any other flop. The chains stay 16,
+balanced within one flop. A fix that uses a spare flop rewires its data input
+and its output alone, and the flop keeps its clock leaf and its chain place.
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+Each change is a committed Tcl file under ``eco/``, named ``NN_name.tcl`` and
+applied in name order on the routed database of the release, so a clean
+rebuild of any commit gives the layout that was handed off and a later change
+carries the earlier ones. A change of the identification code is one such
+file that holds the new value. Before any change, the flow holds the rebuilt
+release database to the checksum of its cells and placement that the release
+committed (``eco/release_cells.sha256``) and stops on a difference. It then
+reconnects the nets of the change to tie or spare cells, routes only those
+nets, on M1 to M3, with every other net's wiring held as it was, and writes a
+new layout.
+
+A change may rewire the pins of spare cells and of tie cells, move a net from
+one cell of a tie pair to the other, and add wires and vias on M1 to M3. It
+may not add, remove, resize or move a cell, touch the clock tree or a power
+net, or change a wire above M3. Sign-off's frozen comparison, in a
+configuration of the change's own, holds the changed layout to the release
+(base layers, pins, pin order, outline and clock tree, and the wiring of M4 to
+M9). The equivalence proof compares the changed netlist with the RTL as the
+change leaves it, and the rest of sign-off, timing at every corner included,
+runs on the changed layout, since the new wires load their neighbours.
 
 Protocol models
 ---------------

@@ -249,6 +249,11 @@ Runs
      - restart reads, ``POISONS`` and the slot of each walk exact, the new
        leaf after each take race and the lines for the slot dropped, no
        read for a response at its port
+   * - ``+test=idcode``
+     - IDCODE after ``trst_n``, after five TMS ones from BYPASS and
+       through a stop in Pause-DR
+     - 3,400
+     - every read equal to the expected code
 
 The sustained run warms the directory, then keeps every request port busy
 with pages whose levels 5 to 2 are held in the directory, so that each walk
@@ -599,6 +604,31 @@ netlist of ``[files] def`` in ``signoff/tinian_ptw.toml``, which is the final
 layout. ``make bist-sim`` also runs both BIST runs on the final netlist with
 the kit's cell models, in CI and in ``make signoff``, and ``make bist-sim-cases``
 runs the clean BIST with one memory stuck, which must fail on its status.
+
+Identification code
+^^^^^^^^^^^^^^^^^^^
+
+The TAP takes its identification code from tie cells in
+``u_tap.u_id_cells``, so a change of metal alone can give a netlist a code
+other than the RTL default of ``00000001``. The bench expects the code that
+you give as ``+idcode=HEX`` (eight hex digits without a prefix, default
+``00000001``), and every IDCODE read of every run compares with it. A value
+that is not eight hex digits, or whose bit 0 is 0, ends the run at once with
+``BENCH FAIL``. ``+test=idcode`` reads the code after ``trst_n``, after five
+TMS ones from BYPASS and through a stop in Pause-DR, in about 150 ``tck``
+cycles, and prints ``FIGURE idcode_read`` with the first value read.
+``make idcode-sim`` runs it on ``NETLIST`` with the kit's cell models and
+passes only on ``BENCH PASS`` with exit status 0. After a metal change, give
+the new code, for example ``make idcode-sim IDCODE_EXPECT=3A6CF5E3``.
+``make idcode-cases`` must see two faults refused. A copy of the netlist
+with the net of bit 7 moved to the other cell of its pair must fail the read
+with the code that results, and ``IDCODE`` set to ``B5E36D2A`` must stop
+elaboration in the slang reader and in Verilator lint, which both read the
+default code cleanly first. Note that the bench build takes Verilator's
+warnings as non-fatal, so there such a code only warns. Sign-off runs every
+entry with the same plusargs on the RTL and on the netlists, so a changed
+layout is signed off with a design file whose RTL and plusargs carry the new
+code (``make change-rtl``).
 
 Results
 ^^^^^^^

@@ -176,4 +176,4 @@ runs signoff-5 (route-12) and signoff-6 (route-14, 48 slots) ran after the
 last strap and ended in SIGNOFF PASS, with +10.6 ps of setup and +2.1 ps of
 hold at FF in signoff-6. On route-14 ``make ir`` gives 14.20 mV (2.03%) on
 VDD and 17.08 mV (2.44%) on VSS at 169.68 mW, with no tile above the aim of
-19.61 mV, so no strap was added for 48 slots (``release.rst``).
+19.61 mV, so no strap was added for 48 slots (``release_1.0.rst``).

@@ -180,7 +180,7 @@ slot's ``need_read_q`` in the fence, gets longer::
 The clock tree and its repair recover it, and slack at global route lies
 within the spread between draws at both settings (-9.7 to +25.9 ps).
 The picture of density-1 was ``doc/images/placed_density.png``, which now shows
-the placement of route-14 (``runs/release.rst``) with the same aim.
+the placement of route-14 (``runs/release_1.0.rst``) with the same aim.
 
 Not checked
 -----------

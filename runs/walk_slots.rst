@@ -167,4 +167,4 @@ expected the memory tag's epoch to differ from that of the last read after
 any number of core resets. Twelve resets passed without a read, so the epoch
 was rightly unchanged. The check now expects one toggle for each reset since
 the last read. The whole sign-off of 48 slots is the release run
-(``release.rst``).
+(``release_1.0.rst``).

@@ -1,0 +1,26 @@
+Releases
+========
+
+Each release is a commit whose clean checkout rebuilds the hand-off with
+``make signoff``, a whole sign-off run recorded in ``signoff.csv`` at that
+time, a ``signoff run --release`` on the same build, and the hand-off
+manifest that ``make handoff`` wrote in that build. The manifests are kept
+here as ``make handoff`` wrote them (``flow/handoff/manifest.py``), with the
+commit that the build came from and the sha256 of every file. Git tags of the
+same names mark the commits in the repository where the release was made, but
+a clone does not always carry tags, so this list is the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - tag
+     - commit
+     - layout and sign-off runs
+     - hand-off manifest
+   * - 1.0
+     - ``v1.0``
+     - 2188170 (release record); layout from 3657742, record 9a89058
+     - route-14, signoff-6 (record), release-1 (``--release``), in
+       ``release_1.0.rst``
+     - ``releases/1.0_manifest.json``, written at 120077f
