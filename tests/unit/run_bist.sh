@@ -20,6 +20,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns
     "$root/rtl/ptw_sram_256x128.sv" \
     "$root/rtl/ptw_sram_128x64.sv" \
     "$root/rtl/ptw_sram_64x256.sv" \
+    "$root/rtl/ptw_id_cells.sv" \
     "$root/rtl/ptw_tap.sv" \
     "$root/rtl/ptw_mbist.sv" \
     "$root/tests/models/fakeram_256x128.sv" \
