@@ -1,3 +1,3 @@
 # Cells and placement of the release, written by flow/placement_checksum.tcl (make release-checksum)
 # from final.odb, one sorted line per instance: name, master, x, y, orientation, status
-e443cdffeffefdfb63a3ed7243ec6d2ade892ff9e57bb64cc209ef4eb9e1a7a6  836216 instances
+218b9ce295e6e53f336899e33f8af092b69d2c158560c09c4b6f364e83b0c675  836159 instances

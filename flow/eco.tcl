@@ -100,6 +100,26 @@ if {$repair} {
         set after [eco_figures $build_dir/eco.def]
         log_step "eco: after round $round, [eco_line $after]"
     }
+
+    # Repair hold again where the rerouting left less than the floor. After the first reroute the flow read
+    # +0.6 ps on a line-buffer data pin and sign-off -1.3 ps, so the floor keeps more in hand than the repair margin.
+    set eco_hold_floor 4
+    if {[dict get $after hold] < $eco_hold_floor} {
+        log_step "eco: repair hold to $eco_hold_floor ps after rerouting"
+        global_route -start_incremental
+        set repair_margin $hold_margin
+        set hold_margin $eco_hold_floor
+        repair_hold
+        set hold_margin $repair_margin
+        adopt_fence_cells
+        detailed_placement
+        check_placement
+        global_route -end_incremental
+        detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
+        write_def $build_dir/eco.def
+        set after [eco_figures $build_dir/eco.def]
+        log_step "eco: after the hold repair, [eco_line $after]"
+    }
 } else {
     log_step "eco: nothing to repair"
     set after $before
