@@ -4,17 +4,17 @@ tinian_ptw,bench_virus_end_ns,6074.7
 tinian_ptw,bench_virus_start_ns,362.7
 tinian_ptw,bench_walk_interval,10.625
 tinian_ptw,bench_walk_slots,48
-tinian_ptw,cell_area_um2,12978.9
+tinian_ptw,cell_area_um2,12959.8
 tinian_ptw,core_area_um2,64474.1
 tinian_ptw,die_area_um2,66824.4
 tinian_ptw,excepted_endpoints,162
 tinian_ptw,exceptions,13
-tinian_ptw,hold_slack_ns,0.002082
+tinian_ptw,hold_slack_ns,0.002669
 tinian_ptw,max_delays_ns,30.952
 tinian_ptw,period_ns,0.952
-tinian_ptw,power_mw,135.037
-tinian_ptw,setup_slack_ns,0.010636
-tinian_ptw,synth_cells,67065
-tinian_ptw,timed_endpoints,110015
+tinian_ptw,power_mw,134.759
+tinian_ptw,setup_slack_ns,0.020109
+tinian_ptw,synth_cells,68845
+tinian_ptw,timed_endpoints,110183
 tinian_ptw,walk_slot_cycles,510
-tinian_ptw,wire_length_um,1.25576e+06
+tinian_ptw,wire_length_um,1.1976e+06
