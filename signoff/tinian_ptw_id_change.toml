@@ -12,9 +12,9 @@ synth = "build/tinian_ptw_change/synth.v"
 def = "build/tinian_ptw_change/final.def"
 gds = "build/tinian_ptw_change/final.gds"
 
-# Metal and vias alone: the release's cells in their places, its pins, outline and clock tree
+# Metal and vias alone: the release's cells in their places, its pins, outline and clock tree. The changed nets
+# lose their old wires on every layer, so no layer is held whole.
 [frozen]
 start = "build/tinian_ptw/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9"]
 reason = "a change of metal and vias routes only its own nets, on M1 to M3, on the routed release layout"
