@@ -471,8 +471,9 @@ no cell. ``tests/cases/eco/id_code_change.tcl`` is such a change, and
 Each change has its own sign-off configuration with the release's limits and
 a ``[frozen]`` table, as ``signoff/tinian_ptw_id_change.toml`` has for the
 example: sign-off compares the changed layout with the release (the same
-cells in the same places, the same pins, pin order and outline, the clock
-tree, and the wiring of M4 to M9), proves the changed netlist equal to the
+cells in the same places, the same pins, pin order and outline, and the clock
+tree, while the flow's net comparison holds the wiring of every other net),
+proves the changed netlist equal to the
 RTL as the change leaves it (``make change-rtl`` writes that RTL and its
 design file, with the bench told the new code), and times every mode at SS,
 TT and FF on the changed layout, since the new wires load their neighbours.

@@ -1464,12 +1464,15 @@ nets, on M1 to M3, with every other net's wiring held as it was, and writes a
 new layout.
 
 A change may rewire the pins of spare cells and of tie cells, move a net from
-one cell of a tie pair to the other, and add wires and vias on M1 to M3. It
-may not add, remove, resize or move a cell, touch the clock tree or a power
-net, or change a wire above M3. Sign-off's frozen comparison, in a
+one cell of a tie pair to the other, remove the old wires of the nets that it
+changes on any layer, and add wires and vias on M1 to M3. It may not add,
+remove, resize or move a cell, touch the clock tree, a power net or the wires
+of any other net, or add a wire above M3. Sign-off's frozen comparison, in a
 configuration of the change's own, holds the changed layout to the release
-(base layers, pins, pin order, outline and clock tree, and the wiring of M4 to
-M9). The equivalence proof compares the changed netlist with the RTL as the
+(base layers, pins, pin order, outline and clock tree), and the flow's own
+net comparison holds every other net's wiring to the release. The release's
+router took the bit nets of the code up to M6 on their way from the tie
+cluster to the TAP, so a change of the code removes wires and vias there. The equivalence proof compares the changed netlist with the RTL as the
 change leaves it, and the rest of sign-off, timing at every corner included,
 runs on the changed layout, since the new wires load their neighbours.
 

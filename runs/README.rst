@@ -409,7 +409,95 @@ tap cells.
      - 0 after the ECO, 0 in sign-off
      - 84,848
      - 61.93 % of 64,474 um2
-     - `release <release.rst>`_
+     - `release 1.0 <release_1.0.rst>`_
+   * - place-14
+     - uncommitted tree on fe1ee1a (spares, ties)
+     - placement
+     - -569.4
+     - -4.7
+     - 18.0
+     - not routed
+     - not routed
+     - 82,003
+     - 61.25 % of 64,474 um2
+     - `spares <spares.rst>`_
+   * - place-15
+     - uncommitted tree on fe1ee1a (short rows skipped)
+     - placement
+     - -163.2
+     - -3.3
+     - 19.5
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - `spares <spares.rst>`_
+   * - place-16
+     - uncommitted tree on fe1ee1a (repair after legalizing)
+     - placement
+     - +28.5
+     - 0
+     - 19.5
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - `spares <spares.rst>`_
+   * - route-15
+     - uncommitted tree on fe1ee1a (intake cells, scan inputs at their pins)
+     - ECO, finish
+     - +15.0 (flow)
+     - 0
+     - +2.0 at FF (flow)
+     - 0
+     - 6 after the ECO
+     - 84,748
+     - 61.89 % of 64,474 um2
+     - `spares <spares.rst>`_
+   * - route-16
+     - 22e172e
+     - ECO with marker reroute, finish
+     - +15.0 (flow)
+     - 0
+     - +2.0 at FF (flow)
+     - 0
+     - 0 after the ECO
+     - 84,748
+     - 61.89 % of 64,474 um2
+     - `spares <spares.rst>`_
+   * - route-17
+     - 18ebea4 from a clean checkout
+     - ECO, finish, GDS, views; whole sign-off signoff-7, stopped after its slack check failed
+     - not recorded (run stopped)
+     - 0
+     - -1.3 at FF, mem_rsp_data[35] into line-buffer macro 0
+     - 0
+     - 0 after the ECO
+     - 84,748
+     - 61.89 % of 64,474 um2
+     - `release 1.1 <release_1.1.rst>`_
+   * - route-18
+     - 6336d85 in the same checkout (ECO with a 4 ps hold floor)
+     - ECO, finish, GDS, views, hand-off; whole sign-off signoff-8
+     - +20.1 (sign-off)
+     - 0
+     - +2.7 at FF (sign-off)
+     - 0
+     - 0 after the ECO, 0 in sign-off
+     - 84,818
+     - 61.90 % of 64,474 um2
+     - `release 1.1 <release_1.1.rst>`_
+   * - change-1
+     - 6336d85, test change on route-18
+     - metal-only change routed on M1 to M3; its own whole sign-off
+     - see the record
+     - 0
+     - see the record
+     - not applicable
+     - 0 router violations
+     - 84,748
+     - 61.89 % of 64,474 um2
+     - `release 1.1 <release_1.1.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
@@ -418,6 +506,6 @@ where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
 ``signoff.csv`` holds the main figures of the last passing whole sign-off run
-(signoff-6, route-14 of commit 3657742, written at commit 9a89058). The
+(signoff-8, route-18 of commit 6336d85, written at commit 0bbfad3). The
 sign-off command writes it with ``--record``, and later whole runs compare
 their figures with it. It is not edited by hand.
