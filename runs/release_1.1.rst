@@ -117,18 +117,27 @@ outline and clock tree) passed, as did lock, size, design, structure,
 crossings, equivalence, bench, placement and coverage. The run was then
 killed by the kernel for memory, since it ran beside the release run and a
 CI run. Commit aeff6b8 drops the layers from the ``[frozen]`` table, and the
-sign-off ran again alone beside the release run. CHANGE_SIGNOFF_RESULT
+sign-off ran again beside the release run. Its result is not recorded here yet: the run had not ended when
+this record was committed, so the change is not yet signed off.
 
 Release run (release-2)
 -----------------------
 
-RELEASE_RESULT
+``signoff run signoff/tinian_ptw.toml --release`` started on route-18 after
+the record of signoff-8 was committed (0bbfad3). It had not ended when this
+record was committed, so release 1.1 is signed off by signoff-8 alone so far.
 
 What was not run
 ----------------
 
 ``make signoff`` did not run as one call from start to end (above). CI's
-test command was last run whole on commit CI_COMMIT. DRC ran on 141 of the
+test command was not run whole on the last commits: a run on 6336d85 passed
+the sign-off command's function checks, the unit tests, the flow, the early
+checks and the floorplan and routed checks with their cases, and was stopped
+at sign-off's slack check to free memory for the runs above. The later CI
+targets (equivalence, scan, four-state, drop, BIST, the code read and its
+cases, the change cases and ``change-check``) ran one by one on route-18 and
+passed. DRC ran on 141 of the
 703 windows, LVS traces metal only, the three SPEF files come from one set
 of rules, and figures that rest on the memories' typical views are
 estimates.
