@@ -4,36 +4,24 @@
 
 import re
 import sys
+from pathlib import Path
 
-source, target = sys.argv[1:3]
-text = open(source).read()
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "handoff"))
+from liberty_edit import group_end, pin_group, read_case, shift_delay_tables, shift_values, timing_groups, write_case
 
+text, target = read_case()
 
-# Find the group that opens at an index, up to its closing brace
-def group_end(text, start):
-    depth = 0
-    for position in range(text.index('{', start), len(text)):
-        if text[position] == '{':
-            depth += 1
-        elif text[position] == '}':
-            depth -= 1
-            if depth == 0:
-                return position + 1
-    sys.exit(f"hold_arc_dropped: unbalanced group at {start}")
-
-
-# Cut out each timing group of the pin that holds a hold table
-pin = text.index('pin("mem_rsp_valid")')
-pin_end = group_end(text, pin)
-body = text[pin:pin_end]
+# Cut each hold group out of the pin, from its line to its closing brace
+start, end = pin_group(text, "mem_rsp_valid")
+body = text[start:end]
 dropped = 0
-for match in reversed(list(re.finditer(r'timing\(\)', body))):
-    end = group_end(body, match.start())
-    if re.search(r'timing_type : hold_(rising|falling);', body[match.start():end]):
-        line_start = body.rindex('\n', 0, match.start()) + 1
-        body = body[:line_start] + body[end + 1:]
+for timing in reversed(list(timing_groups(body))):
+    if re.search(r'timing_type : hold_(rising|falling);', timing):
+        position = body.index(timing)
+        line_start = body.rindex('\n', 0, position) + 1
+        body = body[:line_start] + body[position + len(timing) + 1:]
         dropped += 1
 if not dropped:
     sys.exit("hold_arc_dropped: mem_rsp_valid has no hold arc")
-open(target, 'w').write(text[:pin] + body + text[pin_end:])
+write_case(text, start, end, body, target)
 print(f"hold_arc_dropped: {dropped} hold arcs of mem_rsp_valid removed in {target}")

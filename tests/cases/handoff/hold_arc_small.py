@@ -4,39 +4,22 @@
 
 import re
 import sys
+from pathlib import Path
 
-source, target = sys.argv[1:3]
-text = open(source).read()
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "handoff"))
+from liberty_edit import group_end, pin_group, read_case, shift_delay_tables, shift_values, timing_groups, write_case
 
-
-# Find the group that opens at an index, up to its closing brace
-def group_end(text, start):
-    depth = 0
-    for position in range(text.index('{', start), len(text)):
-        if text[position] == '{':
-            depth += 1
-        elif text[position] == '}':
-            depth -= 1
-            if depth == 0:
-                return position + 1
-    sys.exit(f"hold_arc_small: unbalanced group at {start}")
-
+text, target = read_case()
 
 # Lower every value of the pin's hold tables
-pin = text.index('pin("inv_valid")')
-pin_end = group_end(text, pin)
-body = text[pin:pin_end]
+start, end = pin_group(text, "inv_valid")
+body = text[start:end]
 shifted = 0
-for match in re.finditer(r'timing\(\)', body):
-    timing = body[match.start():group_end(body, match.start())]
-    if not re.search(r'timing_type : hold_(rising|falling);', timing):
-        continue
-    new = re.sub(r'values\("([^)]*)"\)',
-                 lambda values: re.sub(r'-?\d+(\.\d+)?', lambda number: f"{float(number.group(0)) - 20:.2f}", values.group(0)),
-                 timing)
-    body = body.replace(timing, new)
-    shifted += 1
+for timing in timing_groups(body):
+    if re.search(r'timing_type : hold_(rising|falling);', timing):
+        body = body.replace(timing, shift_values(timing, -20))
+        shifted += 1
 if not shifted:
     sys.exit("hold_arc_small: inv_valid has no hold arc")
-open(target, 'w').write(text[:pin] + body + text[pin_end:])
+write_case(text, start, end, body, target)
 print(f"hold_arc_small: {shifted} hold arcs of inv_valid 20 ps smaller in {target}")

@@ -3,39 +3,22 @@
 
 import re
 import sys
+from pathlib import Path
 
-source, target = sys.argv[1:3]
-text = open(source).read()
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "handoff"))
+from liberty_edit import group_end, pin_group, read_case, shift_delay_tables, shift_values, timing_groups, write_case
 
+text, target = read_case()
 
-# Find the group that opens at an index, up to its closing brace
-def group_end(text, start):
-    depth = 0
-    for position in range(text.index('{', start), len(text)):
-        if text[position] == '{':
-            depth += 1
-        elif text[position] == '}':
-            depth -= 1
-            if depth == 0:
-                return position + 1
-    sys.exit(f"setup_arc_late: unbalanced group at {start}")
-
-
-# Shift every value of the pin's setup tables
-pin = text.index('pin("inv_valid")')
-pin_end = group_end(text, pin)
-body = text[pin:pin_end]
+# Raise every value of the pin's setup tables
+start, end = pin_group(text, "inv_valid")
+body = text[start:end]
 shifted = 0
-for match in re.finditer(r'timing\(\)', body):
-    timing = body[match.start():group_end(body, match.start())]
-    if 'setup_rising' not in timing:
-        continue
-    new = re.sub(r'values\("([^)]*)"\)',
-                 lambda values: re.sub(r'-?\d+(\.\d+)?', lambda number: f"{float(number.group(0)) + 50:.2f}", values.group(0)),
-                 timing)
-    body = body.replace(timing, new)
-    shifted += 1
+for timing in timing_groups(body):
+    if 'setup_rising' in timing:
+        body = body.replace(timing, shift_values(timing, 50))
+        shifted += 1
 if not shifted:
     sys.exit("setup_arc_late: inv_valid has no setup arc")
-open(target, 'w').write(text[:pin] + body + text[pin_end:])
+write_case(text, start, end, body, target)
 print(f"setup_arc_late: {shifted} setup arcs of inv_valid 50 ps later in {target}")
