@@ -37,7 +37,7 @@ recursive call of the equivalence cases, which does not take make's ``-o``,
 recomputed them and built the flow once more, and the final DEF and netlist
 came out byte for byte equal to route-18 (sha256 5aff2c15... and
 70107b42...). The routed identification-code change (change-1) and its
-sign-off, and the release run, are below.
+sign-off, and the release run, which did not end, are below.
 
 Sign-off
 --------
@@ -124,8 +124,15 @@ Release run (release-2)
 -----------------------
 
 ``signoff run signoff/tinian_ptw.toml --release`` started on route-18 after
-the record of signoff-8 was committed (0bbfad3). It had not ended when this
-record was committed, so release 1.1 is signed off by signoff-8 alone so far.
+the record of signoff-8 was committed (0bbfad3), beside the change's
+sign-off. After 24 minutes the two runs left 5 GB of the machine's 47 GB
+free, and one had already been killed by the kernel for memory once (above),
+so the release run was stopped to let the change's sign-off end. By then it
+had passed lock, size, design, structure, crossings, equiv, placement, lvs,
+bench, coverage, rtl and gatesim on the same build. The release run is
+therefore not complete, and release 1.1 rests on signoff-8 (SIGNOFF PASS with
+the figures recorded in ``signoff.csv``). Run it again alone on a build of
+this commit: ``signoff run signoff/tinian_ptw.toml --release``.
 
 What was not run
 ----------------

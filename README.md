@@ -29,8 +29,8 @@ from committed files under `eco/` ([doc/plan.rst](doc/plan.rst), Spare cells
 and the identification code). Its whole sign-off run, signoff-8, ends in
 SIGNOFF PASS with every mode timed at SS, TT and FF, and its figures are in [runs/signoff.csv](runs/signoff.csv).
 The identification-code change kept for tests, routed on that layout
-(change-1), and the release run (release-2) are in
-[runs/release_1.1.rst](runs/release_1.1.rst). [signoff/pending](signoff/pending) is empty.
+(change-1), and the release run (release-2), stopped for memory before it
+ended, are in [runs/release_1.1.rst](runs/release_1.1.rst). [signoff/pending](signoff/pending) is empty.
 
 ![Spare groups (white boxes) and the identification-code ties (magenta) over the cell density of route-18, in 10 um bins from blue (empty) to red (full), with the macros in dark red and the slot fence outlined](doc/images/spares.png)
 
@@ -94,8 +94,9 @@ Tag `v1.1` marks the release, and [runs/releases.rst](runs/releases.rst)
 lists every release with its commit, its sign-off runs and its hand-off
 manifest, since a clone does not always carry tags. The release was built from a clean checkout with `make signoff`, with
 the stops and reruns that [runs/release_1.1.rst](runs/release_1.1.rst)
-records, and `signoff run signoff/tinian_ptw.toml --release` ran on that
-build after the record was committed. `make
+records. `signoff run signoff/tinian_ptw.toml --release` started on that
+build after the record was committed and was stopped for memory before it
+ended, so the release rests on signoff-8 and its record. `make
 handoff` writes these files into `build/handoff/`, with `manifest.json` naming
 the commit and the make target of each:
 
