@@ -24,3 +24,11 @@ a clone does not always carry tags, so this list is the record.
      - route-14, signoff-6 (record), release-1 (``--release``), in
        ``release_1.0.rst``
      - ``releases/1.0_manifest.json``, written at 120077f
+   * - 1.1
+     - ``v1.1``
+     - the commit that the tag names; layout from 6336d85 (route-18, in a
+       checkout built clean at 18ebea4), record 0bbfad3
+     - route-18, signoff-8 (record); change-1 and its sign-off; the
+       ``--release`` run was stopped for memory before it ended, in
+       ``release_1.1.rst``
+     - ``releases/1.1_manifest.json``, written at 6336d85
