@@ -88,3 +88,12 @@ chains                 1,029 to 1,030       1,033 to 1,034
 The line-buffer data bits carry 512 delay cells in route-16 (HB1xp67 214,
 HB2xp67 202, HB3xp67 96 at the clock tree stage). The sign-off figures of the
 clean-checkout build are in ``release_1.1.rst``.
+
+Map of the spare groups
+-----------------------
+
+``make spare-map`` draws the groups over the cell density of the final
+layout (``doc/images/spares.png``, route-18: white boxes for the groups,
+magenta for the tie cluster) and lists their places.
+
+.. include:: spare_groups.rst
