@@ -81,7 +81,8 @@ groups leave out the memories' pin channels and the clock channel; the flow's
 utilization reads 61.90%, against 61.93% for release 1.0; and the
 model check and the design check each stopped the clean build once, and
 sign-off failed hold once, before the commits that mended them (see the
-release record). Mutant 103 survives and only changes timing within the stated
+release record). The `--release` run of 1.1 did not end, since it was
+stopped for memory. Mutant 103 survives and only changes timing within the stated
 bounds. Known weaknesses are in [doc/verification.rst](doc/verification.rst),
 [doc/integration.rst](doc/integration.rst) (Known limits) and the release
 record. The locked `cells` limit is the ceiling of sign-off's size check, set
