@@ -489,10 +489,10 @@ tap cells.
      - `release 1.1 <release_1.1.rst>`_
    * - change-1
      - 6336d85, test change on route-18
-     - metal-only change routed on M1 to M3; its own whole sign-off
-     - see the record
+     - metal-only change routed on M1 to M3; its own whole sign-off, SIGNOFF FAIL on power, ir and record (configuration)
+     - +20.1 (sign-off)
      - 0
-     - see the record
+     - +3.3 at FF (sign-off)
      - not applicable
      - 0 router violations
      - 84,748

@@ -117,8 +117,36 @@ outline and clock tree) passed, as did lock, size, design, structure,
 crossings, equivalence, bench, placement and coverage. The run was then
 killed by the kernel for memory, since it ran beside the release run and a
 CI run. Commit aeff6b8 drops the layers from the ``[frozen]`` table, and the
-sign-off ran again beside the release run. Its result is not recorded here yet: the run had not ended when
-this record was committed, so the change is not yet signed off.
+sign-off ran again (``signoff run signoff/tinian_ptw_id_change.toml``) and
+ended in SIGNOFF FAIL with 27 checks passed::
+
+  PASS  frozen       5 of 5 items passed
+  PASS  slack        72 of 72 items passed
+  PASS  routing      6 of 6 items passed
+  SIGNOFF FAIL tinian_ptw_id_change (not signed off): 27 passed; failed: power, ir, record
+
+Sign-off's frozen comparison found 0 cells added, removed, resized or moved,
+0 changes to base layers, pins, pin order, outline and clock tree, and 18 nets
+rerouted. Equivalence, rtl, bench, gate simulation, coverage, DRC, LVS and
+every timing check passed on the changed layout:
+
+=====================  ====================  ====================
+figure                 release (signoff-8)   change-1
+=====================  ====================  ====================
+setup, func at SS      +20.1 ps              +20.1 ps
+setup, func at FF      +181.6 ps             +182.2 ps
+hold at SS, TT, FF     +9.2, +6.7, +2.7 ps   +11.6, +6.7, +3.3 ps
+shift setup at SS      +4,789.6 ps           +4,789.5 ps
+=====================  ====================  ====================
+
+Power and drop failed to run, not on a figure: the shared settings name the
+power workload ``test=virus``, and the change's design file gives every bench
+run ``+idcode=3A6CF5E3``, so no run matched it (``power.workload is plusargs,
+or one of the bench's runs``). The record check failed because
+``signoff.csv`` has no row for the change's configuration. The next run needs
+the workload set in each configuration (``test=virus,idcode=3A6CF5E3`` for
+this change) and one run with ``--record``. The change is therefore not
+signed off.
 
 Release run (release-2)
 -----------------------

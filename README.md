@@ -67,7 +67,7 @@ commits change only documents and records.
 | coverage | 90% of lines and branches | 99.3% and 98.3% | 99.3%, 98.3% | signoff-8 |
 | equivalence, netlist to RTL | proved | proved on the final netlist against both readings of the RTL | proved | `make equiv`, `make equiv-slang` on route-18 |
 | hand-off timing models | within 5 ps optimistic (7 ps for setup at SS) and 15 ps pessimistic | SS setup -6.1 to +4.4 ps, SS, TT and FF outputs -0.5 to +3.1 ps, FF hold +0.4 to +3.9 ps | SS alone: -3.7 to +14.0 ps | `make model-check` on route-18 |
-| identification-code change | metal only, frozen against the release, SIGNOFF PASS | 18 of bits 31 to 1 flipped (0x3A6C_F5E3), 18 nets rerouted on M1 to M3 and every other net's wiring held, equivalence proved, code read through the TAP; its sign-off is in the release record | none | change-1 |
+| identification-code change | metal only, frozen against the release, SIGNOFF PASS | 18 of bits 31 to 1 flipped (0x3A6C_F5E3), 18 nets rerouted on M1 to M3 and every other net's wiring held, equivalence proved, code read through the TAP; its sign-off passed 27 checks, frozen (0 cells added, moved or removed, 18 nets rerouted) and timing at every corner among them, and failed power, ir and record on its configuration | none | change-1 |
 | sign-off | SIGNOFF PASS in all modes at SS, TT and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS | signoff-8 |
 
 Closed in release 1.1: spare cells on the chains and the tree, the
@@ -82,7 +82,8 @@ utilization reads 61.90%, against 61.93% for release 1.0; and the
 model check and the design check each stopped the clean build once, and
 sign-off failed hold once, before the commits that mended them (see the
 release record). The `--release` run of 1.1 did not end, since it was
-stopped for memory. Mutant 103 survives and only changes timing within the stated
+stopped for memory, and the change's sign-off ended in SIGNOFF FAIL on power,
+drop and record, whose workload and record its configuration lacks. Mutant 103 survives and only changes timing within the stated
 bounds. Known weaknesses are in [doc/verification.rst](doc/verification.rst),
 [doc/integration.rst](doc/integration.rst) (Known limits) and the release
 record. The locked `cells` limit is the ceiling of sign-off's size check, set
