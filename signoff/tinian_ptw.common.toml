@@ -81,6 +81,3 @@ scheme = "qualified"
 from = ["u_mbist.pass*", "u_mbist.fail_map*"]
 reason = "pass and the fail flags are static while done is high, and the TAP captures them only behind its synchronized done"
 
-# Power workload
-[power]
-workload = "test=virus"

@@ -10,3 +10,7 @@ patience = 2
 synth = "build/tinian_ptw/synth.v"
 def = "build/tinian_ptw/final.def"
 gds = "build/tinian_ptw/final.gds"
+
+# Power workload: the power virus, the bench run +test=virus
+[power]
+workload = "test=virus"

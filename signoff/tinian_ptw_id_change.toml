@@ -18,3 +18,7 @@ gds = "build/tinian_ptw_change/final.gds"
 start = "build/tinian_ptw/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a change of metal and vias routes only its own nets, on M1 to M3, on the routed release layout"
+
+# Power workload: the power virus, the bench run +test=virus, which the changed design file runs with +idcode=3A6CF5E3 as all its runs
+[power]
+workload = "test=virus,idcode=3A6CF5E3"
