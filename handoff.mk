@@ -13,15 +13,14 @@ MODEL_CHECKS_FF := hold clock_to_output min_clock_to_output
 # by no more than the interpolation between its table points (5 ps). A pessimistic one costs margin alone, so it
 # may err by 15 ps. On release 1.0 the largest pessimism was 10.1 ps (setup of scan_in[14] at SS), 9.8 ps (hold
 # of rsp0_ready at FF) and 7.2 ps (latest output of tdo at SS), and no earliest output lay more than 1.0 ps early.
-# Setup at SS may err by 7 ps: on release 1.1 the model read three of the 512 memory response data inputs, whose
-# paths into the line buffer end in a delay cell, 5.1 to 6.1 ps below the block (mem_rsp_data[21] the most). Every
-# other input lay within 5 ps of it. The integration notes ask for that margin on these inputs.
+# Release 1.1 allowed 7 ps for setup at SS, where its model read three memory response data inputs 5.1 to 6.1 ps
+# below the block; the views now give the layout tool's timer the slews that the sign-off timer sees there
+# (flow/views.tcl, runs/model_setup.rst), and every check is held to 5 ps again.
 MODEL_OPTIMISM := 5.0
-MODEL_OPTIMISM_setup := 7.0
 MODEL_PESSIMISM := 15.0
 # $(call model_limits,corner)
 model_limits = $(foreach check,$(MODEL_CHECKS_$(1)),\
-	--check $(check)=$(or $(MODEL_OPTIMISM_$(check)),$(MODEL_OPTIMISM))$(comma)$(MODEL_PESSIMISM))
+	--check $(check)=$(MODEL_OPTIMISM)$(comma)$(MODEL_PESSIMISM))
 IR_REPORT := $(BUILD)/ir/ir.rpt
 
 .PHONY: handoff model-check handoff-cases bist-sim bist-sim-cases
