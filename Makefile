@@ -358,7 +358,7 @@ change-signoff: final
 		-rd platform=$(PLATFORM) 2>&1 | tee $(CHANGE_BUILD)/gds.log | { grep -E '^(gds:|ERROR)' || true; }
 	@$(MAKE) --no-print-directory change-synth
 	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
-	signoff run $(CHANGE_SIGNOFF) --out build/signoff/$(DESIGN)_id_change
+	signoff run $(CHANGE_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_id_change
 
 
 # Sign-off's constraint checks on the placed layout
