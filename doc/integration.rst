@@ -161,7 +161,7 @@ it must refuse: a setup or hold arc shifted to the unsafe side, a latest
 output made early, an earliest output made late, a hold arc or a pin left
 out, and a file cut short.
 
-.. list-table:: Models against the block (route-17, release 1.1)
+.. list-table:: Models against the block (route-18, views of commit fc14bd4, release 1.1)
    :header-rows: 1
 
    * - model
@@ -171,7 +171,7 @@ out, and a file cut short.
    * - SS
      - setup of inputs
      - 1,009
-     - -6.1 to +4.4 ps
+     - -1.1 to +4.4 ps
    * - SS
      - latest clock to output
      - 588
@@ -187,7 +187,7 @@ out, and a file cut short.
    * - FF
      - hold of inputs
      - 1,007
-     - +0.4 to +3.9 ps
+     - +0.7 to +3.9 ps
    * - FF
      - latest clock to output
      - 588
@@ -197,15 +197,19 @@ out, and a file cut short.
      - 588
      - -0.1 to +0.9 ps
 
-For the earliest outputs a positive figure is the safe side. The SS model
-reads the setup of three memory response data inputs 5.1 to 6.1 ps below
-the block (``mem_rsp_data[21]``, ``[6]`` and ``[31]``). Their paths into the
-line buffer end in a delay cell, and the check allows 7 ps on setup at SS for
-this reason, so add 7 ps of setup margin on the memory response data inputs
-at your level. Every other arc lies within 5 ps. On release 1.0 the FF hold
-arcs of four scan inputs lay up to 7.3 ps below the block, because each
-input drove the wire to its chain's head. Their buffers now stand beside the
-pins, and the FF hold arcs of every input lie on the safe side.
+For the earliest outputs a positive figure is the safe side. Every arc lies
+within 5 ps of the block on the unsafe side, so no margin beyond your own is
+needed on any input. The views are written with the BIST select register
+left free rather than held by case analysis: the sign-off timer propagates
+the slews of held nets into the gates that they feed, and on the line
+intake's AOI21s that slowed the inverters behind them by 5 ps, which the
+layout tool's timer did not see while the select was held. Release 1.1's
+first models read three memory response data inputs up to 6.1 ps below the
+block for that reason (``runs/model_setup.rst``). The ports and arc kinds of
+the models are the same either way. On release 1.0 the FF hold arcs of four
+scan inputs lay up to 7.3 ps below the block, because each input drove the
+wire to its chain's head. Their buffers now stand beside the pins, and the
+FF hold arcs of every input lie on the safe side.
 
 The other ports have no timed path in the functional mode, and the model
 gives them no arc either: ``scan_en``, which the mode holds at 0, the 24
@@ -590,9 +594,7 @@ Known limits
   estimate.
 - The hold arcs of the SS and TT models, the setup arcs of the TT and FF
   models and the clock-tree delays of every model are not checked against
-  the block. The SS model's setup arcs of three memory response data inputs
-  lie up to 6.1 ps below the block, past the 5 ps that the other arcs keep
-  (Timing model).
+  the block.
 - The timing models have no noise or crosstalk data, and the extraction
   rules of the kit are the same at every corner, so the SPEF files of the
   three corners hold the same values.
