@@ -72,8 +72,8 @@ held the figures to the record::
   SIGNOFF PASS tinian_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 It took 73 minutes at the configuration's settings, most of it in the
-routing and drop checks. The tag ``v1.0`` is on the commit of this record,
-whose RTL, constraints and flow equal those of 3657742.
+routing and drop checks. Release 1.0 is the commit of this record (2188170
+in ``releases.rst``), whose RTL, constraints and flow equal those of 3657742.
 
 Own checks
 ----------

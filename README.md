@@ -92,9 +92,8 @@ in [runs/](runs/README.rst).
 
 ## Release 1.1
 
-Tag `v1.1` marks the release, and [runs/releases.rst](runs/releases.rst)
-lists every release with its commit, its sign-off runs and its hand-off
-manifest, since a clone does not always carry tags. The release was built from a clean checkout with `make signoff`, with
+[runs/releases.rst](runs/releases.rst) lists every release with its commit,
+its sign-off runs and its hand-off manifest. The release was built from a clean checkout with `make signoff`, with
 the stops and reruns that [runs/release_1.1.rst](runs/release_1.1.rst)
 records. `signoff run signoff/tinian_ptw.toml --release` started on that
 build after the record was committed and was stopped for memory before it
