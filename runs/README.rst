@@ -498,6 +498,28 @@ tap cells.
      - 84,748
      - 61.89 % of 64,474 um2
      - `release 1.1 <release_1.1.rst>`_
+   * - rel17
+     - a5b2d73 from a fresh clone, one ``make signoff``
+     - the whole flow, project checks, whole sign-off signoff-9 (--record); layout byte for byte route-18's
+     - +20.1 (sign-off)
+     - 0
+     - +2.7 at FF (sign-off)
+     - 0
+     - 0 after the ECO, 0 in sign-off
+     - 84,818
+     - 61.90 % of 64,474 um2
+     - `release 1.1 <release_1.1.rst>`_
+   * - change-2
+     - a5b2d73, test change on rel17's build
+     - metal-only change routed on M1 to M3; its own whole sign-off, SIGNOFF PASS (--record)
+     - +20.1 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - not applicable
+     - 0 router violations
+     - 84,818
+     - 61.90 % of 64,474 um2
+     - `release 1.1 <release_1.1.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
@@ -505,7 +527,8 @@ bars). The same file records the run on the RTL of ef40352 at 48 walk slots,
 where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
-``signoff.csv`` holds the main figures of the last passing whole sign-off run
-(signoff-8, route-18 of commit 6336d85, written at commit 0bbfad3). The
+``signoff.csv`` holds the main figures of the last passing whole sign-off runs
+(signoff-9 for ``tinian_ptw`` and change-2's for ``tinian_ptw_id_change``,
+both of rel17 at commit a5b2d73, written at commit 8b4aa3c). The
 sign-off command writes it with ``--record``, and later whole runs compare
 their figures with it. It is not edited by hand.

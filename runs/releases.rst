@@ -22,9 +22,9 @@ carries no tags: this list is the record of the releases.
        ``release_1.0.rst``
      - ``releases/1.0_manifest.json``, written at 120077f
    * - 1.1
-     - the commit of its release record; layout from 6336d85 (route-18, in a
-       checkout built clean at 18ebea4), record 0bbfad3
-     - route-18, signoff-8 (record); change-1 and its sign-off; the
-       ``--release`` run was stopped for memory before it ended, in
-       ``release_1.1.rst``
-     - ``releases/1.1_manifest.json``, written at 6336d85
+     - the commit of ``release_1.1.rst``'s last record; rel17 built it from a
+       fresh clone of a5b2d73 (layout route-18, first built at 6336d85),
+       record 8b4aa3c
+     - rel17 (``make signoff``), signoff-9 and change-2's sign-off (record),
+       release-3 (``--release``), in ``release_1.1.rst``
+     - ``releases/1.1_manifest.json``, written by rel17 at a5b2d73

@@ -21,70 +21,79 @@ failing test, named in its commit message.
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
 The picture is the routed layout of release 1.1, run route-18 (commit
-6336d85, in a checkout built clean at 18ebea4), with the power grid hidden. Release
-1.1 keeps the RTL function, floorplan, pin order, outline and targets of
-release 1.0 and adds 28 spare groups, the tie cells of the identification
-code, one delay cell on each line-buffer data bit and metal-only changes
-from committed files under `eco/` ([doc/plan.rst](doc/plan.rst), Spare cells
-and the identification code). Its whole sign-off run, signoff-8, ends in
-SIGNOFF PASS with every mode timed at SS, TT and FF, and its figures are in [runs/signoff.csv](runs/signoff.csv).
-The identification-code change kept for tests, routed on that layout
-(change-1), and the release run (release-2), stopped for memory before it
-ended, are in [runs/release_1.1.rst](runs/release_1.1.rst). [signoff/pending](signoff/pending) is empty.
+6336d85, in a checkout built clean at 18ebea4), with the power grid hidden.
+Release 1.1's release run, rel17, rebuilt it byte for byte from a fresh clone
+of a5b2d73 in one `make signoff` call. Release 1.1 keeps the RTL function,
+floorplan, pin order, outline and targets of release 1.0 and adds 28 spare
+groups, the tie cells of the identification code, one delay cell on each
+line-buffer data bit and metal-only changes from committed files under
+`eco/` ([doc/plan.rst](doc/plan.rst), Spare cells and the identification
+code). Its whole sign-off run, signoff-9, ends in SIGNOFF PASS with every
+mode timed at SS, TT and FF, and its figures are in
+[runs/signoff.csv](runs/signoff.csv). The identification-code change kept for
+tests, routed on that build (change-2), ends its own whole sign-off in
+SIGNOFF PASS, frozen against the release. The release run of sign-off
+(release-3) is in [runs/release_1.1.rst](runs/release_1.1.rst).
+[signoff/pending](signoff/pending) is empty.
 
 ![Spare groups (white boxes) and the identification-code ties (magenta) over the cell density of route-18, in 10 um bins from blue (empty) to red (full), with the macros in dark red and the slot fence outlined](doc/images/spares.png)
 
 ## Targets and results
 
-The figures come from route-18 and signoff-8 unless the row names another
+The figures come from route-18 and signoff-9 unless the row names another
 run, and release 1.0's figures (route-14, signoff-6) stand beside them where
-they moved. The flow and constraints of commit 6336d85 built them. Later
-commits change only documents and records.
+they moved. rel17 built them from a fresh clone of commit a5b2d73, whose flow
+and constraints equal those of 6336d85 (route-18), and its sign-off figures
+equal signoff-8's. Later commits change only documents and records.
 
 | target | specification | measured, release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup +20.1 ps (sign-off, extracted wires) | +10.6 ps | signoff-8 |
-| hold at SS and FF, 8 ps uncertainty | met | +9.2 ps at SS, +6.7 ps at TT, +2.7 ps at FF | +10.6 ps at SS, +2.1 ps at FF | signoff-8 |
-| scan shift at 10 ns, 16 balanced chains | met | setup +4,789.6 ps; 16 chains of 1,033 to 1,034 flops, the 56 spare flops among them, shift clean | 1,029 to 1,030 | signoff-8 and `make scan-sim` |
-| memory BIST at the core clock | met | setup +20.1 ps (mbist); BIST passes on both netlists and in `make bist-sim`, with its injected fault | same | signoff-8 and `make bist-sim` |
-| port budgets 380, 475, 430 ps and port skew | met | port registers -22.4 to +22.8 ps of the mean arrival at SS (bar 47.6 ps), sign-off clocks check passes | -16.8 to +18.0 ps | signoff-8 and `make check-routed` |
-| clock-pin slew at TT | at most 60 ps | 40.5 ps (sign-off), 40.5 ps with the memory clock pins (own check) | 36.0, 40.9 ps | signoff-8 and `make check-routed` |
-| slew | 320 ps | no pin over, worst 259.2 ps | 229.8 ps | signoff-8 |
-| throughput: walk interval x slots | at most 512 cycles | 10.625 x 48 = 510 cycles | 510 cycles | bench `test=sustained` in signoff-8 |
+| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup +20.1 ps (sign-off, extracted wires) | +10.6 ps | signoff-9 |
+| hold at SS and FF, 8 ps uncertainty | met | +9.2 ps at SS, +6.7 ps at TT, +2.7 ps at FF | +10.6 ps at SS, +2.1 ps at FF | signoff-9 |
+| scan shift at 10 ns, 16 balanced chains | met | setup +4,789.6 ps; 16 chains of 1,033 to 1,034 flops, the 56 spare flops among them, shift clean | 1,029 to 1,030 | signoff-9 and `make scan-sim` |
+| memory BIST at the core clock | met | setup +20.1 ps (mbist); BIST passes on both netlists and in `make bist-sim`, with its injected fault | same | signoff-9 and `make bist-sim` |
+| port budgets 380, 475, 430 ps and port skew | met | port registers -22.4 to +22.8 ps of the mean arrival at SS (bar 47.6 ps), sign-off clocks check passes | -16.8 to +18.0 ps | signoff-9 and `make check-routed` |
+| clock-pin slew at TT | at most 60 ps | 40.5 ps (sign-off), 40.5 ps with the memory clock pins (own check) | 36.0, 40.9 ps | signoff-9 and `make check-routed` |
+| slew | 320 ps | no pin over, worst 259.2 ps | 229.8 ps | signoff-9 |
+| throughput: walk interval x slots | at most 512 cycles | 10.625 x 48 = 510 cycles | 510 cycles | bench `test=sustained` in signoff-9 |
 | line intake | hold at FF on the line-buffer data, clock at most 30 ps ahead | one delay cell on each of the 512 data bits (214 HB1xp67, 202 HB2xp67, 96 HB3xp67) and 5 hold cells from the ECO on 5 bits; data setup +42.3 ps at SS, hold +4.6 ps at FF; the pair 12.7 to 22.4 ps ahead at SS | 1,090 hold cells on 492 bits | route-18, `make intake-report` |
 | SLVT share | at most 25% of cells | 16.2% | 12.9% | route-18 |
 | utilization | 63% on the routed layout | 61.90% | 61.93% | route-18 |
-| outline | 2:1 rectangle, die at most 66,825 um2 | die 365.58 x 182.79 um (66,824 um2), pin order unchanged | same | signoff-8 |
-| cells | about 80,000 | 68,845 synthesized (sign-off's count), 82,586 placed with 560 spare and 62 tie cells, 84,818 in the final layout | 67,065, 80,061, 84,848 | signoff-8, route-18 |
+| outline | 2:1 rectangle, die at most 66,825 um2 | die 365.58 x 182.79 um (66,824 um2), pin order unchanged | same | signoff-9 |
+| cells | about 80,000 | 68,845 synthesized (sign-off's count), 82,586 placed with 560 spare and 62 tie cells, 84,818 in the final layout | 67,065, 80,061, 84,848 | signoff-9, route-18 |
 | spare cells | about 35 groups, about 700 cells, under 1% | 28 groups of 20 cells, 560 cells and 61.2 um2 (0.7% of the cells with the ties) | none | route-18, `make spare-map` |
-| static IR drop at 1.25 x virus power, M8 and M9 +15%, added straps derated | within 3% per rail | VDD 2.35% (16.5 mV), VSS 2.44% (17.1 mV) at 169.3 mW | 2.03%, 2.44% | route-18, `make ir` |
-| static IR drop, sign-off at 1.0 x | within 3% | VDD 1.76% (12.3 mV), VSS 1.62% (11.4 mV) at 134.8 mW | 1.53%, 1.64% | signoff-8 |
-| router violations | none | none after the ECO, none in sign-off's routing check | none | route-18, signoff-8 |
-| DRC and LVS | no class of error beyond a stock block's | pass | pass | signoff-8 |
-| testbench on RTL | every run passes | 12 of 12 | 12 of 12 | signoff-8 |
-| testbench on the netlists | every run passes | 24 of 24, from three random starts and from all ones; `make idcode-sim` reads 0x0000_0001 | 24 of 24 | signoff-8 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-8 |
-| coverage | 90% of lines and branches | 99.3% and 98.3% | 99.3%, 98.3% | signoff-8 |
+| static IR drop at 1.25 x virus power, M8 and M9 +15%, added straps derated | within 3% per rail | VDD 2.35% (16.5 mV), VSS 2.44% (17.1 mV) at 169.3 mW | 2.03%, 2.44% | rel17, `make ir` |
+| static IR drop, sign-off at 1.0 x | within 3% | VDD 1.76% (12.3 mV), VSS 1.62% (11.4 mV) at 134.8 mW | 1.53%, 1.64% | signoff-9 |
+| router violations | none | none after the ECO, none in sign-off's routing check | none | route-18, signoff-9 |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass | signoff-9 |
+| testbench on RTL | every run passes | 12 of 12 | 12 of 12 | signoff-9 |
+| testbench on the netlists | every run passes | 24 of 24, from three random starts and from all ones; `make idcode-sim` reads 0x0000_0001 | 24 of 24 | signoff-9 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-9 |
+| coverage | 90% of lines and branches | 99.3% and 98.3% | 99.3%, 98.3% | signoff-9 |
 | equivalence, netlist to RTL | proved | proved on the final netlist against both readings of the RTL | proved | `make equiv`, `make equiv-slang` on route-18 |
-| hand-off timing models | within 5 ps optimistic (7 ps for setup at SS) and 15 ps pessimistic | SS setup -6.1 to +4.4 ps, SS, TT and FF outputs -0.5 to +3.1 ps, FF hold +0.4 to +3.9 ps | SS alone: -3.7 to +14.0 ps | `make model-check` on route-18 |
-| identification-code change | metal only, frozen against the release, SIGNOFF PASS | 18 of bits 31 to 1 flipped (0x3A6C_F5E3), 18 nets rerouted on M1 to M3 and every other net's wiring held, equivalence proved, code read through the TAP; its sign-off passed 27 checks, frozen (0 cells added, moved or removed, 18 nets rerouted) and timing at every corner among them, and failed power, ir and record on its configuration | none | change-1 |
-| sign-off | SIGNOFF PASS in all modes at SS, TT and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF PASS | signoff-8 |
+| hand-off timing models | within 5 ps optimistic and 15 ps pessimistic | SS setup -1.1 to +4.4 ps, SS, TT and FF outputs -0.5 to +3.1 ps, FF hold +0.7 to +3.9 ps (views of fc14bd4) | SS alone: -3.7 to +14.0 ps | rel17, `make model-check` |
+| identification-code change | metal only, frozen against the release, SIGNOFF PASS | 18 of bits 31 to 1 flipped (0x3A6C_F5E3), 18 nets rerouted on M1 to M3 and every other net's wiring held, equivalence proved, code read through the TAP; SIGNOFF PASS, 29 checks passed, frozen with 0 cells added, removed, resized or moved and 18 nets rerouted; setup +20.1 ps at SS, hold +3.3 ps at FF | none | change-2 (rel17) |
+| sign-off | SIGNOFF PASS in all modes at SS, TT and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable (signoff-9); release run release-3 started on the same build, result in the release record | SIGNOFF PASS | signoff-9, release-3 |
 
 Closed in release 1.1: spare cells on the chains and the tree, the
 identification code settable in metal, scripted metal-only changes held to
 the release, one delay cell a line-buffer data bit, the FF hold and TT and FF
-output arcs of the models held to the block, and the integration notes'
-known limits read again. Still open: the SS model's setup arcs of three
-memory response data inputs lie 5.1 to 6.1 ps below the block, so the check
-allows 7 ps there and the integration notes ask for that margin; the spare
-groups leave out the memories' pin channels and the clock channel; the flow's
-utilization reads 61.90%, against 61.93% for release 1.0; and the
-model check and the design check each stopped the clean build once, and
-sign-off failed hold once, before the commits that mended them (see the
-release record). The `--release` run of 1.1 did not end, since it was
-stopped for memory, and the change's sign-off ended in SIGNOFF FAIL on power,
-drop and record, whose workload and record its configuration lacks. Mutant 103 survives and only changes timing within the stated
-bounds. Known weaknesses are in [doc/verification.rst](doc/verification.rst),
+output arcs of the models held to the block, the integration notes' known
+limits read again, the SS model's setup arcs within 5 ps of the block again
+(the views leave the BIST select free, so the model's timer sees the slews
+that sign-off's timer propagates; [runs/model_setup.rst](runs/model_setup.rst)),
+each sign-off configuration with its own power workload, the change's whole
+sign-off with its record row, and one clean `make signoff` from a fresh clone
+to its end without a stop (rel17, 3 h 6 min). Still open: the spare groups
+leave out the memories' pin channels and the clock channel (28 groups, not
+about 35); the flow's utilization reads 61.90%, against 61.93% for release
+1.0; the layout flow repairs timing with the layout tool's timer, which gives
+nets held by case analysis smaller slews than sign-off's timer, so its own
+slack on the line intake reads up to a few ps better than sign-off's (the
+ECO's 4 ps hold floor covers it on this layout); the change's port checks
+move by 2.4 ps at SS against the release's, a cause not traced. Mutant 103
+survives and only changes timing within the stated bounds. Known weaknesses
+are in [doc/verification.rst](doc/verification.rst),
 [doc/integration.rst](doc/integration.rst) (Known limits) and the release
 record. The locked `cells` limit is the ceiling of sign-off's size check, set
 at twice the level's estimate, and not the size target. The run records are
@@ -93,11 +102,12 @@ in [runs/](runs/README.rst).
 ## Release 1.1
 
 [runs/releases.rst](runs/releases.rst) lists every release with its commit,
-its sign-off runs and its hand-off manifest. The release was built from a clean checkout with `make signoff`, with
-the stops and reruns that [runs/release_1.1.rst](runs/release_1.1.rst)
-records. `signoff run signoff/tinian_ptw.toml --release` started on that
-build after the record was committed and was stopped for memory before it
-ended, so the release rests on signoff-8 and its record. `make
+its sign-off runs and its hand-off manifest. Release 1.1 was built from a
+fresh clone with an empty build folder by one `make signoff
+SIGNOFF_ARGS=--record` call, run rel17, and `signoff run
+signoff/tinian_ptw.toml --release` then ran on that build (release-3);
+[runs/release_1.1.rst](runs/release_1.1.rst) records both, with the wall
+time of each stage and the peak memory of each sign-off. `make
 handoff` writes these files into `build/handoff/`, with `manifest.json` naming
 the commit and the make target of each:
 
