@@ -56,7 +56,7 @@ change routed, with its checksum hold       41 s
 change GDS, synthesis, code read            2 min 11 s
 change sign-off (--record)                  57 min 36 s     28.2 GB
 ``make signoff`` in all                     3 h 5 min 38 s  28.2 GB
-release-3 (``--release``), alone            running    
+release-3 (``--release``), alone            57 min 1 s      26.3 GB
 ==========================================  ==============  ===========
 
 Sign-off of the block (signoff-9)
@@ -141,10 +141,32 @@ Release run (release-3)
 -----------------------
 
 ``signoff run signoff/tinian_ptw.toml --release --out
-build/signoff/tinian_ptw_release`` started at 08:21 on rel17's build, with
-the checkout brought to 8b4aa3c (the record of ``signoff.csv``; no file that
-the build reads changed), alone on the machine. Its result is not yet
-recorded here.
+build/signoff/tinian_ptw_release`` ran from 08:21 to 09:18 on rel17's build,
+with the checkout brought to 8b4aa3c (the record of ``signoff.csv``; no file
+that the build reads changed), alone on the machine. It judged every check
+again, found nothing open and held the figures to the record::
+
+  PASS  slack        72 of 72 items passed, 1117 s
+  PASS  routing      6 of 6 items passed, 3408 s
+  PASS  ir           2 of 2 items passed, 3409 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS tinian_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 57 minutes with a peak of 26.3 GB in use. A whole sign-off of this
+block therefore needs about an hour and 26 to 28 GB here; two at once do not
+fit beside anything else, and the four whole runs of a release with two
+configurations take about four hours one after another.
+
+What rel17 did not run
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI's test command (``make ci``) was not run on these commits on this
+machine; it runs on a clean clone when they land, and none of its targets
+changed besides the sign-off configurations. ``--release`` ran for the
+block's configuration only; the change's configuration was recorded by its
+whole run in rel17 and not run with ``--release``. DRC ran on 141 of the 703
+windows, LVS traces metal only, the three SPEF files come from one set of
+rules, and figures that rest on the memories' typical views are estimates.
 
 First build (18ebea4) and its stops
 -----------------------------------

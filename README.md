@@ -33,7 +33,8 @@ mode timed at SS, TT and FF, and its figures are in
 [runs/signoff.csv](runs/signoff.csv). The identification-code change kept for
 tests, routed on that build (change-2), ends its own whole sign-off in
 SIGNOFF PASS, frozen against the release. The release run of sign-off
-(release-3) is in [runs/release_1.1.rst](runs/release_1.1.rst).
+(release-3) ends in SIGNOFF PASS with nothing open; both are in
+[runs/release_1.1.rst](runs/release_1.1.rst).
 [signoff/pending](signoff/pending) is empty.
 
 ![Spare groups (white boxes) and the identification-code ties (magenta) over the cell density of route-18, in 10 um bins from blue (empty) to red (full), with the macros in dark red and the slot fence outlined](doc/images/spares.png)
@@ -73,7 +74,7 @@ equal signoff-8's. Later commits change only documents and records.
 | equivalence, netlist to RTL | proved | proved on the final netlist against both readings of the RTL | proved | `make equiv`, `make equiv-slang` on route-18 |
 | hand-off timing models | within 5 ps optimistic and 15 ps pessimistic | SS setup -1.1 to +4.4 ps, SS, TT and FF outputs -0.5 to +3.1 ps, FF hold +0.7 to +3.9 ps (views of fc14bd4) | SS alone: -3.7 to +14.0 ps | rel17, `make model-check` |
 | identification-code change | metal only, frozen against the release, SIGNOFF PASS | 18 of bits 31 to 1 flipped (0x3A6C_F5E3), 18 nets rerouted on M1 to M3 and every other net's wiring held, equivalence proved, code read through the TAP; SIGNOFF PASS, 29 checks passed, frozen with 0 cells added, removed, resized or moved and 18 nets rerouted; setup +20.1 ps at SS, hold +3.3 ps at FF | none | change-2 (rel17) |
-| sign-off | SIGNOFF PASS in all modes at SS, TT and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable (signoff-9); release run release-3 started on the same build, result in the release record | SIGNOFF PASS | signoff-9, release-3 |
+| sign-off | SIGNOFF PASS in all modes at SS, TT and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable (signoff-9); `--release` on the same build (release-3): SIGNOFF PASS, 29 passed, nothing open | SIGNOFF PASS | signoff-9, release-3 |
 
 Closed in release 1.1: spare cells on the chains and the tree, the
 identification code settable in metal, scripted metal-only changes held to
