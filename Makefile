@@ -34,7 +34,7 @@ progress = { grep --line-buffered -E '^(flow:|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan place cts groute route eco final gds views timing model check-floorplan \
 	check-floorplan-cases check-routed check-routed-cases routed-check routed-signoff signoff early function unit picture ci clean tools-check \
-	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture spare-map cell-growth intake-report FORCE
+	scan-sim scan-sim-cases xprop xprop-rtl xprop-netlist xprop-cases feed-points power ir ir-maps ir-cases density-picture spare-map cell-growth intake-report path-classes FORCE
 all: place
 
 # Stage keys: a hash of each stage's inputs by content, chained to the stage before.
@@ -257,17 +257,38 @@ feed-points:
 	@test -f $(BUILD)/bumps.txt || { echo "make: no $(BUILD)/bumps.txt, so run make floorplan first"; exit 1; }
 	tclsh flow/feed_points.tcl $(BUILD)/bumps.txt $(BUMP_SOURCES)
 
-# Virus power of the final layout, from the netlist's simulated activity and the extracted wires at TT
-POWER_DIR := $(BUILD)/power
+# Grades: GRADE=1050 (the default) for the specification's 952 ps, GRADE=1150 for 869 ps. The grade names the
+# constraints, the design file whose clk period the bench runs at, and the limits that give the SRAM power.
+GRADE ?= 1050
+ifeq ($(GRADE),1050)
+GRADE_SUFFIX :=
+GRADE_DESIGN := $(DESIGN_JSON)
+else ifeq ($(GRADE),1150)
+GRADE_SUFFIX := _1150
+GRADE_DESIGN := $(BUILD)/design_1150.json
+else
+$(error GRADE is 1050 or 1150, not $(GRADE))
+endif
+GRADE_LIMITS := signoff/$(DESIGN)$(GRADE_SUFFIX).limits.toml
+GRADE_FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+
+# The design file of the 1.15 GHz grade, written from design.json with the grade's period
+$(BUILD)/design_1150.json: $(DESIGN_JSON) constraints/grades.sdc flow/grade_design.py
+	@mkdir -p $(BUILD)
+	@python3 flow/grade_design.py $(DESIGN_JSON) constraints/grades.sdc 1150 $@
+
+# Virus power of the final layout at the grade's period, from the netlist's simulated activity and the extracted
+# wires at TT
+POWER_DIR := $(BUILD)/power$(GRADE_SUFFIX)
 BENCH_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 BENCH_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
-CLOCK_PERIOD := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
-VIRUS_ARGS := +test=virus +period_ns=$(CLOCK_PERIOD) +gate_level
+CLOCK_PERIOD = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(GRADE_DESIGN))
+VIRUS_ARGS = +test=virus +period_ns=$(CLOCK_PERIOD) +gate_level
 POWER_DATABASE ?= $(BUILD)/final.odb
 POWER_SPEF ?= $(BUILD)/final_TT.spef
-power: $(NETLIST)
+power: $(NETLIST) $(GRADE_DESIGN)
 	@mkdir -p $(POWER_DIR)
-	@echo "make: virus run on $(NETLIST)"
+	@echo "make: virus run on $(NETLIST) at $(CLOCK_PERIOD) ns"
 	@tclsh tests/gates/cell_models.tcl $(POWER_DIR)/cells.v
 	@printf '%s\n' $(POWER_DIR)/cells.v $(NETLIST) $(BENCH_FILES) > $(POWER_DIR)/sim.f
 	@$(call simulate,$(POWER_DIR)/sim.f,$(BENCH_TOP),$(VIRUS_ARGS)) > $(POWER_DIR)/virus.log 2>&1 || { tail -n 5 $(POWER_DIR)/virus.log; exit 1; }
@@ -277,26 +298,28 @@ power: $(NETLIST)
 		echo "make: activity from $$start ns"; \
 		$(call simulate_activity,$(POWER_DIR)/sim.f,$(BENCH_TOP),$(VIRUS_ARGS),$(BENCH_TOP).dut,$$start,$(POWER_DIR)/virus.saif) \
 			> $(POWER_DIR)/activity.log 2>&1 || { tail -n 5 $(POWER_DIR)/activity.log; exit 1; }
-	@POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR)/virus.saif POWER_OUT=$(POWER_DIR)/instances.tsv \
+	@POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(GRADE_FUNC_SDC) POWER_ACTIVITY=$(POWER_DIR)/virus.saif POWER_OUT=$(POWER_DIR)/instances.tsv \
 		$(call layout,flow/power.tcl) 2>&1 | tee $(POWER_DIR)/power.log | { grep -E '^(power:|Error)' || true; }
 
-# Static drop at 1.25 times the virus power with derated M8 and M9; give IR_DATABASE and IR_POWER for a later layout
+# Static drop at 1.25 times the grade's virus power with derated M8 and M9, and the grade's SRAM power; give
+# IR_DATABASE and IR_POWER for a later layout
 IR_DATABASE ?= $(BUILD)/final.odb
 IR_POWER ?= $(POWER_DIR)/instances.tsv
+IR_DIR := $(BUILD)/ir$(GRADE_SUFFIX)
 STRAPS := flow/$(DESIGN)/straps.txt
 # $(call drop_analysis,feed points,output folder,added straps)
-drop_analysis = IR_DATABASE=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_SOURCES=$(1) IR_LIMITS=signoff/$(DESIGN).limits.toml \
+drop_analysis = IR_DATABASE=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_SOURCES=$(1) IR_LIMITS=$(GRADE_LIMITS) \
 	IR_STRAPS=$(3) IR_OUT=$(2) $(call layout,flow/ir.tcl)
 ir:
 	@test -f $(IR_POWER) || { echo "make: no instance powers in $(IR_POWER), so run make power first"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@echo "make: drop analysis of $(IR_DATABASE)"
-	@$(call drop_analysis,$(BUMP_SOURCES),$(BUILD)/ir,$(STRAPS)) 2>&1 | tee $(BUILD)/logs/ir.log | { grep -E '^(ir:|PASS|FAIL|Error)' || true; }
+	@$(call drop_analysis,$(BUMP_SOURCES),$(IR_DIR),$(STRAPS)) 2>&1 | tee $(BUILD)/logs/ir$(GRADE_SUFFIX).log | { grep -E '^(ir:|PASS|FAIL|Error)' || true; }
 
-# Drop maps of the last analysis, one a rail, into doc/images
+# Drop maps of the grade's last analysis, one a rail, into doc/images (ir_vdd.png, ir_vdd_1150.png and so on)
 ir-maps:
-	@test -f $(BUILD)/ir/outlines.txt || { echo "make: no drop analysis in $(BUILD)/ir, so run make ir first"; exit 1; }
-	python3 flow/ir_map.py $(BUILD)/ir doc/images
+	@test -f $(IR_DIR)/outlines.txt || { echo "make: no drop analysis in $(IR_DIR), so run make ir first"; exit 1; }
+	python3 flow/ir_map.py $(IR_DIR) doc/images $(GRADE_SUFFIX)
 
 # Bad feeds and straps lists that the drop analysis must refuse
 ir-cases:
@@ -384,6 +407,13 @@ spare-map: $(BUILD)/final.def
 # Timing of the memory response pins into the line buffer, its hold cells and the macros' clock
 intake-report: $(BUILD)/final.def
 	@BUILD_DIR=$(BUILD) $(call layout,flow/report_intake.tcl) 2>&1 | tee $(BUILD)/logs/intake.log | $(progress)
+
+# Endpoints that miss setup at SS or hold at FF in func and mbist, by class, on a saved stage (CLASS_STAGE=place,
+# cts, groute, route or eco)
+CLASS_STAGE ?= place
+path-classes:
+	@BUILD_DIR=$(BUILD) STAGE=$(CLASS_STAGE) $(call layout,flow/report_classes.tcl) 2>&1 \
+		| tee $(BUILD)/logs/classes_$(CLASS_STAGE).log | $(progress)
 
 # Cells added by each stage after placement, by kind and by hold endpoint class
 cell-growth: $(BUILD)/final.def

@@ -21,7 +21,7 @@ MODEL_PESSIMISM := 15.0
 # $(call model_limits,corner)
 model_limits = $(foreach check,$(MODEL_CHECKS_$(1)),\
 	--check $(check)=$(MODEL_OPTIMISM)$(comma)$(MODEL_PESSIMISM))
-IR_REPORT := $(BUILD)/ir/ir.rpt
+IR_REPORT := $(IR_DIR)/ir.rpt
 
 .PHONY: handoff model-check handoff-cases bist-sim bist-sim-cases
 
@@ -33,7 +33,7 @@ $(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_physical.v $(foreach corner
 $(POWER_DIR)/virus.saif: $(NETLIST) $(POWER_DATABASE) $(POWER_SPEF) $(BENCH_FILES) flow/power.tcl tests/gates/cell_models.tcl
 	@$(MAKE) --no-print-directory power
 
-$(IR_REPORT): $(POWER_DIR)/virus.saif $(IR_DATABASE) $(BUMP_SOURCES) flow/ir.tcl signoff/$(DESIGN).limits.toml
+$(IR_REPORT): $(POWER_DIR)/virus.saif $(IR_DATABASE) $(BUMP_SOURCES) flow/ir.tcl $(GRADE_LIMITS)
 	@$(MAKE) --no-print-directory ir
 	@test $$(grep -c '^PASS V[DS]* worst drop' $@) -eq 2 || { echo "make: $@ does not pass on both rails"; exit 1; }
 

@@ -17,17 +17,13 @@ set scan_out [get_ports {scan_out*}]
 set tap_in [get_ports {tms tdi}]
 set tap_out [get_ports {tdo}]
 
-# Budgets by mode
+# Budgets by mode: the grade's budgets (grades.sdc) in func and mbist, 25% of the clock in shift
 set test_budget [expr {0.25 * $clk_period}]
 set tap_budget [expr {0.25 * $tck_period}]
 if {$mode eq "shift"} {
     set slice_budget $test_budget
     set memory_budget $test_budget
     set inval_budget $test_budget
-} else {
-    set slice_budget 380
-    set memory_budget 475
-    set inval_budget 430
 }
 
 # L2 TLB request and response ports

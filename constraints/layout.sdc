@@ -1,9 +1,11 @@
 # Tinian-PTW constraints for synthesis and layout
 # The functional clock with scan_en and the BIST select left free, so that one set of constraints covers the
-# paths of all three modes and hold repair sees the shift paths.
+# paths of all three modes and hold repair sees the shift paths. The layout is closed at the 1.15 GHz grade, whose period
+# and budgets leave every register and port path less time than the 1.05 GHz grade's.
 
 set mode layout
-set clk_period 952
+set grade 1150
+source constraints/grades.sdc
 source constraints/clocks.sdc
 source constraints/interfaces.sdc
 

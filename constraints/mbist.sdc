@@ -1,7 +1,7 @@
 # Tinian-PTW memory BIST mode
 
 set mode mbist
-set clk_period 952
+source constraints/grades.sdc
 source constraints/clocks.sdc
 
 # Hold scan off, because scan_en is low while BIST runs.

@@ -76,6 +76,7 @@ def draw_box(image, box, to_pixel, ink, fill=None):
 
 def main():
     analysis, images = Path(sys.argv[1]), Path(sys.argv[2])
+    suffix = sys.argv[3] if len(sys.argv) > 3 else ""
     images.mkdir(parents=True, exist_ok=True)
 
     # Read the die, the scale, the macros, the added straps and the feed points
@@ -160,7 +161,7 @@ def main():
         draw_text(scale, f"{net} {np.nanmax(drop):.2f} mV", 40, 16, 1)
 
         big = np.repeat(np.repeat(image, 2, axis=0), 2, axis=1)
-        path = images / f"ir_{net.lower()}.png"
+        path = images / f"ir_{net.lower()}{suffix}.png"
         write_png(path, big)
         print(f"ir_map: {path}, worst {np.nanmax(drop):.2f} mV on a scale to {limit:.0f} mV")
 

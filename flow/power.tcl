@@ -19,9 +19,12 @@ foreach macro $macro_masters {
 puts "power: reading $database"
 read_db $database
 
-# Take the extracted wires of a routed layout, else estimate them from the placement
+# Take the extracted wires of a routed layout, else estimate them from the placement. The grade's functional
+# constraints give the clk period at which the activity is counted.
 set mode func
-read_sdc constraints/func.sdc
+set power_sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/func.sdc"}]
+puts "power: constraints $power_sdc"
+read_sdc $power_sdc
 source $platform_dir/setRC.tcl
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     puts "power: wires from $::env(POWER_SPEF)"

@@ -69,7 +69,7 @@ proc define_mode_scenes {modes corners} {
     }
     foreach mode $modes {
         set_mode $mode
-        read_sdc constraints/$mode.sdc
+        read_sdc [dict get $::mode_constraints $mode]
         foreach corner $corners {
             set libraries [lmap library [get_libs *_${corner}_nldm_*] { get_name $library }]
             define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries $macro_masters]
@@ -107,7 +107,7 @@ proc extract_wires {def spef} {
 proc read_mode_constraints {modes} {
     foreach mode $modes {
         set_mode $mode
-        read_sdc constraints/$mode.sdc
+        read_sdc [dict get $::mode_constraints $mode]
     }
 }
 

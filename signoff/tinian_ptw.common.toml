@@ -1,9 +1,10 @@
 # Tinian-PTW sign-off settings shared by the release and its metal-only changes
 
-# Modes
+# Modes, each configuration naming its grade: grade = "" for the 1.05 GHz grade, "_1150" for the 1.15 GHz grade.
+# Shift runs at 10 ns in both.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -11,7 +12,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/mbist$grade.sdc"]
 
 # Memories, with the project's models in place of the kit's stubs
 [[macro]]

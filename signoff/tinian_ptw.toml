@@ -6,6 +6,10 @@ include = [
 design = "design.json"
 patience = 2
 
+# The 1.05 GHz grade's constraints
+[vars]
+grade = ""
+
 [files]
 synth = "build/tinian_ptw/synth.v"
 def = "build/tinian_ptw/final.def"

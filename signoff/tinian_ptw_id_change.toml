@@ -7,6 +7,10 @@ include = [
 design = "build/tinian_ptw_change/design.json"
 patience = 2
 
+# The 1.05 GHz grade's constraints
+[vars]
+grade = ""
+
 [files]
 synth = "build/tinian_ptw_change/synth.v"
 def = "build/tinian_ptw_change/final.def"

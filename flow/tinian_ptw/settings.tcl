@@ -9,6 +9,8 @@ set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set layout_sdc constraints/layout.sdc
 set modes {func shift mbist}
+# Each mode's constraints at the grade that the layout is closed at, the 1.15 GHz grade
+set mode_constraints {func constraints/func_1150.sdc shift constraints/shift.sdc mbist constraints/mbist_1150.sdc}
 
 # Floorplan: a 2:1 die whose core holds the placed and routed cells at 63%
 set site asap7sc7p5t
