@@ -1,7 +1,8 @@
 # Tinian-PTW failing paths by class on a saved stage
 # Every endpoint that misses setup at SS or hold at FF in func and mbist, the worst path to each, sorted into the
 # classes of the 1.15 GHz grade's closure: the line intake (data, write enable, row select), the directory, the
-# invalidation compare and poison, the slot state, the port paths of each interface, BIST and the rest by unit.
+# clock gate enables, the invalidation compare and poison, the slot state, the port paths of each interface, BIST
+# and the rest by unit.
 # For each class: the endpoints that miss, the worst slack and the total, in ps. The table goes to
 # reports/<stage>_classes.txt, and the worst path of each class follows it.
 
@@ -46,7 +47,7 @@ proc port_group {name} {
 # The class of one path, from its start and end pins; the first rule that matches wins
 proc path_class {start end} {
     # The line buffer's macro pins: data, write enable and chip enable with the mask, row
-    if {[regexp {u_line_buffer.*u_macro/(\w+)$} $end -> pin]} {
+    if {[regexp {u_line_buffer.*u_macro/(\w+)(\[\d+\])?$} $end -> pin]} {
         switch -glob -- $pin {
             wd_in* { return "line intake: data" }
             addr_in* { return "line intake: row select" }
@@ -55,6 +56,7 @@ proc path_class {start end} {
     }
     if {[regexp {g_bank.*u_macro/} $start]} { return "directory read" }
     if {[regexp {g_bank.*u_macro/} $end]} { return "directory write and address" }
+    if {[regexp {^(\w+)(\[\d+\])?\..*u_icg/ENA$} $end -> unit index]} { return "clock gate enable: $unit$index" }
     if {[string match *poison* $end] || [string match u_inval.* $start] || [string match u_inval.* $end]} {
         return "invalidation compare and poison"
     }
