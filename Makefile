@@ -4,6 +4,7 @@ DESIGN := tinian_ptw
 BUILD := build/$(DESIGN)
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1150 := signoff/$(DESIGN)_1150.toml
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -212,7 +213,8 @@ check-floorplan-cases: $(BUILD)/place.def
 		grep -q "^$$expected" $(BUILD)/cases/$$name.check.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 	done
 
-# Routed utilization, threshold mix, routed layers and port register clocks on the final layout
+# Routed utilization, threshold mix, routed layers, and port register clocks and clock-pin slew on the final layout
+# under each grade's functional constraints
 check-routed: $(BUILD)/final.def
 	@echo "make: routed layout checks"
 	@failed=0; \
@@ -229,10 +231,10 @@ check-routed: $(BUILD)/final.def
 	}; \
 	CHECK_DEF=$(BUILD)/final.def judge $(BUILD)/logs/check_floorplan.log openroad -no_splash -exit flow/check_floorplan.tcl || failed=1; \
 	CHECK_DEF=$(BUILD)/final.def judge $(BUILD)/logs/check_cells.log openroad -no_splash -exit flow/check_cells.tcl || failed=1; \
-	for corner in $(CORNERS); do \
-		CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final_$$corner.spef CHECK_CORNER=$$corner \
-			judge $(BUILD)/logs/check_clocks_$$corner.log openroad -no_splash -exit flow/check_clocks.tcl || failed=1; \
-	done; \
+	for corner in $(CORNERS); do for grade in '' _1150; do \
+		CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final_$$corner.spef CHECK_CORNER=$$corner CHECK_SDC=constraints/func$$grade.sdc \
+			judge $(BUILD)/logs/check_clocks_$$corner$$grade.log openroad -no_splash -exit flow/check_clocks.tcl || failed=1; \
+	done; done; \
 	exit $$failed
 
 # Damaged copies of the final layout that the routed checks must refuse, each naming its check
@@ -345,14 +347,16 @@ include change.mk
 # The change kept for tests: a new identification code, held to the release and checked as a hand-off would be
 TEST_CHANGE := tests/cases/eco/id_code_change.tcl
 CHANGE_SIGNOFF := signoff/$(DESIGN)_id_change.toml
+CHANGE_SIGNOFF_1150 := signoff/$(DESIGN)_id_change_1150.toml
 CHANGE_RTL_FILES = $(addprefix $(CHANGE_BUILD)/rtl/,$(notdir $(RTL_FILES)))
 change_list = $(sort $(wildcard eco/*.tcl)) $(CHANGE_FILES)
 .PHONY: change-rtl change-synth change-check change-signoff
 
-# Write the RTL as the changes leave it, with its design file for sign-off
+# Write the RTL as the changes leave it, with its design file for sign-off at each grade
 change-rtl:
 	@mkdir -p $(CHANGE_BUILD)
 	@python3 flow/changed_rtl.py --out $(CHANGE_BUILD) $(change_list)
+	@python3 flow/grade_design.py $(CHANGE_BUILD)/design.json constraints/grades.sdc 1150 $(CHANGE_BUILD)/design_1150.json
 
 # Synthesize the changed RTL, for sign-off's proof and for the stages that guide the project's own
 change-synth:
@@ -372,7 +376,8 @@ change-check:
 		EQUIV_STAGES=$(CHANGE_BUILD)/stages EQUIV_FOLDER=change_equiv
 	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
 
-# Route the change, synthesize the changed RTL for the proof, and run the change's whole sign-off
+# Route the change, synthesize the changed RTL for the proof, and run the change's whole sign-off under each grade's
+# limits, one after the other, since the changed layout ships in both bins
 change-signoff: final
 	@$(MAKE) --no-print-directory metal-change CHANGE_FILES=$(TEST_CHANGE)
 	@$(MAKE) --no-print-directory change-rtl CHANGE_FILES=$(TEST_CHANGE)
@@ -382,6 +387,7 @@ change-signoff: final
 	@$(MAKE) --no-print-directory change-synth
 	@$(MAKE) --no-print-directory idcode-sim NETLIST=$(CHANGE_BUILD)/final.v IDCODE_EXPECT=$$(cat $(CHANGE_BUILD)/id_code.txt)
 	signoff run $(CHANGE_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_id_change
+	signoff run $(CHANGE_SIGNOFF_1150) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_id_change_1150
 
 
 # Sign-off's constraint checks on the placed layout
@@ -404,7 +410,8 @@ picture: $(BUILD)/final.def
 spare-map: $(BUILD)/final.def
 	python3 flow/spare_map.py $(BUILD)/final.def $(PLATFORM) doc/images/spares.png runs/spare_groups.rst
 
-# Timing of the memory response pins into the line buffer, its hold cells and the macros' clock
+# Timing of the memory response pins into the line buffer at both grades, each data bit's place in its window, its
+# delay cells and hold cells, and the macros' clock
 intake-report: $(BUILD)/final.def
 	@BUILD_DIR=$(BUILD) $(call layout,flow/report_intake.tcl) 2>&1 | tee $(BUILD)/logs/intake.log | $(progress)
 
@@ -437,17 +444,20 @@ routed-check: $(BUILD)/final.def
 		| tee $(BUILD)/logs/check_routing.log | grep -E '^(PASS|FAIL|OPEN|check_routing|Error)'; \
 		grep -q '^check_routing: no unlisted miss' $(BUILD)/logs/check_routing.log
 
-routed-signoff: routed-check
+routed-signoff: routed-check $(BUILD)/design_1150.json
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/ci_slack
+	signoff run $(SIGNOFF_CONFIG_1150) --only slack --out build/signoff/ci_slack_1150
 
-# The whole sign-off and the project's own checks, from the flow to GDS and the views. For a release, record the
-# figures with SIGNOFF_ARGS=--record, commit runs/signoff.csv, then run sign-off with --release, which compares them.
+# The whole sign-off and the project's own checks, from the flow to GDS and the views, with the block's whole
+# sign-off at each grade, one after the other. The change's two sign-offs follow on the same build with
+# make change-signoff. For a release, record the figures with SIGNOFF_ARGS=--record, commit runs/signoff.csv, then
+# run sign-off with --release on each configuration, which compares them.
 signoff: final gds views check-routed check-routed-cases routed-check equiv equiv-cases equiv-slang equiv-slang-cases \
 	equiv-reading equiv-reading-cases scan-sim scan-sim-cases \
 	xprop xprop-cases power ir ir-cases handoff handoff-cases bist-sim bist-sim-cases intake-report \
-	check-floorplan check-floorplan-cases idcode-sim idcode-cases metal-change-cases
+	check-floorplan check-floorplan-cases idcode-sim idcode-cases metal-change-cases $(BUILD)/design_1150.json
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
-	@$(MAKE) --no-print-directory change-signoff
+	signoff run $(SIGNOFF_CONFIG_1150) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_1150
 
 ci: function unit place early check-floorplan check-floorplan-cases final check-routed check-routed-cases \
 	routed-signoff equiv equiv-cases equiv-slang equiv-reading equiv-reading-cases scan-sim scan-sim-cases \

@@ -21,7 +21,6 @@ MODEL_PESSIMISM := 15.0
 # $(call model_limits,corner)
 model_limits = $(foreach check,$(MODEL_CHECKS_$(1)),\
 	--check $(check)=$(MODEL_OPTIMISM)$(comma)$(MODEL_PESSIMISM))
-IR_REPORT := $(IR_DIR)/ir.rpt
 
 .PHONY: handoff model-check handoff-cases bist-sim bist-sim-cases
 
@@ -29,13 +28,20 @@ IR_REPORT := $(IR_DIR)/ir.rpt
 $(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_physical.v $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef): \
 	$(BUILD)/final.def
 
-# Virus activity and the drop at 1.25 times its power, made again when the layout or their scripts change
-$(POWER_DIR)/virus.saif: $(NETLIST) $(POWER_DATABASE) $(POWER_SPEF) $(BENCH_FILES) flow/power.tcl tests/gates/cell_models.tcl
-	@$(MAKE) --no-print-directory power
+# Virus activity and the drop at 1.25 times its power at each grade, made again when the layout or their scripts
+# change: power/ and ir/ at 952 ps, power_1150/ and ir_1150/ at 869 ps
+# $(call grade_drop,grade,suffix)
+define grade_drop
+$(BUILD)/power$(2)/virus.saif: $(NETLIST) $(POWER_DATABASE) $(POWER_SPEF) $(BENCH_FILES) flow/power.tcl tests/gates/cell_models.tcl \
+		$(if $(2),$(BUILD)/design_1150.json,$(DESIGN_JSON))
+	@$$(MAKE) --no-print-directory power GRADE=$(1)
 
-$(IR_REPORT): $(POWER_DIR)/virus.saif $(IR_DATABASE) $(BUMP_SOURCES) flow/ir.tcl $(GRADE_LIMITS)
-	@$(MAKE) --no-print-directory ir
-	@test $$(grep -c '^PASS V[DS]* worst drop' $@) -eq 2 || { echo "make: $@ does not pass on both rails"; exit 1; }
+$(BUILD)/ir$(2)/ir.rpt: $(BUILD)/power$(2)/virus.saif $(IR_DATABASE) $(BUMP_SOURCES) flow/ir.tcl signoff/$(DESIGN)$(2).limits.toml
+	@$$(MAKE) --no-print-directory ir GRADE=$(1)
+	@test $$$$(grep -c '^PASS V[DS]* worst drop' $$@) -eq 2 || { echo "make: $$@ does not pass on both rails"; exit 1; }
+endef
+$(eval $(call grade_drop,1050,))
+$(eval $(call grade_drop,1150,_1150))
 
 # Port timing of the final netlist at each corner, as sign-off times it
 $(MODEL_DIR)/ports_%.tsv: $(NETLIST) $(BUILD)/final_%.spef $(CONSTRAINTS) flow/handoff/port_timing.tcl
@@ -116,24 +122,31 @@ bist-sim-cases: $(BIST_DIR)/sim.f
 		grep -qF "$$expected" $(BUILD)/cases/$$name.log || { echo "make: case $$name failed otherwise"; exit 1; }; \
 	done
 
-# Hand-off folder: each file with the target that builds it
+# Hand-off folder: each file with the target that builds it and the grade that it serves (1050 for 952 ps, 1150 for
+# 869 ps, or both). The mode constraints select the grade by the variable grade (grades.sdc), which the _1150 files
+# set; the routed constraints are written once for each grade.
 comma := ,
-MODE_CONSTRAINTS := $(foreach name,func shift mbist clocks interfaces,constraints/$(name).sdc)
-# name, source, make target
+MODE_CONSTRAINTS := $(foreach name,func shift mbist clocks interfaces grades,constraints/$(name).sdc)
+GRADE_CONSTRAINTS := $(foreach name,func_1150 mbist_1150,constraints/$(name).sdc)
+# name, source, make target, grade
 HANDOFF_FILES := \
-	$(DESIGN).gds,$(BUILD)/final.gds,gds \
-	$(DESIGN).lef,$(BUILD)/final.lef,final \
-	$(DESIGN).v,$(BUILD)/final.v,final \
-	$(DESIGN)_physical.v,$(BUILD)/final_physical.v,final \
-	$(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib,$(BUILD)/$(DESIGN)_$(corner).lib,views) \
-	$(foreach corner,$(CORNERS),$(DESIGN)_$(corner).spef,$(BUILD)/final_$(corner).spef,final) \
-	$(DESIGN)_func_routed.sdc,$(BUILD)/final.sdc,final \
-	$(foreach file,$(MODE_CONSTRAINTS),$(file),$(file),committed) \
-	pin_order.txt,flow/$(DESIGN)/pin_order.txt,committed \
-	straps.txt,flow/$(DESIGN)/straps.txt,committed \
-	virus.saif,$(POWER_DIR)/virus.saif,power \
-	ir.rpt,$(IR_REPORT),ir \
-	$(foreach corner,$(CORNERS),model_$(corner).txt,$(MODEL_DIR)/model_$(corner).txt,model-check)
+	$(DESIGN).gds,$(BUILD)/final.gds,gds,both \
+	$(DESIGN).lef,$(BUILD)/final.lef,final,both \
+	$(DESIGN).v,$(BUILD)/final.v,final,both \
+	$(DESIGN)_physical.v,$(BUILD)/final_physical.v,final,both \
+	$(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib,$(BUILD)/$(DESIGN)_$(corner).lib,views,both) \
+	$(foreach corner,$(CORNERS),$(DESIGN)_$(corner).spef,$(BUILD)/final_$(corner).spef,final,both) \
+	$(DESIGN)_func_routed.sdc,$(BUILD)/final.sdc,final,1050 \
+	$(DESIGN)_func_routed_1150.sdc,$(BUILD)/final_1150.sdc,final,1150 \
+	$(foreach file,$(MODE_CONSTRAINTS),$(file),$(file),committed,both) \
+	$(foreach file,$(GRADE_CONSTRAINTS),$(file),$(file),committed,1150) \
+	pin_order.txt,flow/$(DESIGN)/pin_order.txt,committed,both \
+	straps.txt,flow/$(DESIGN)/straps.txt,committed,both \
+	virus.saif,$(BUILD)/power/virus.saif,power,1050 \
+	virus_1150.saif,$(BUILD)/power_1150/virus.saif,power@GRADE=1150,1150 \
+	ir.rpt,$(BUILD)/ir/ir.rpt,ir,1050 \
+	ir_1150.rpt,$(BUILD)/ir_1150/ir.rpt,ir@GRADE=1150,1150 \
+	$(foreach corner,$(CORNERS),model_$(corner).txt,$(MODEL_DIR)/model_$(corner).txt,model-check,both)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(word 2,$(subst $(comma), ,$(entry))))
 
 handoff: $(HANDOFF)/manifest.json
@@ -143,7 +156,7 @@ $(HANDOFF)/manifest.json: $(HANDOFF_SOURCES) flow/handoff/manifest.py FORCE
 	@echo "make: hand-off views in $(HANDOFF)"
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for entry in $(HANDOFF_FILES); do \
-		IFS=, read -r name source target <<< "$$entry"; \
+		IFS=, read -r name source target grade <<< "$$entry"; \
 		mkdir -p $(HANDOFF)/$$(dirname $$name); cp $$source $(HANDOFF)/$$name; \
 	done
 	@python3 flow/handoff/manifest.py --folder $(HANDOFF) --design $(DESIGN) --out $@ $(HANDOFF_FILES)

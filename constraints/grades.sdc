@@ -1,8 +1,11 @@
 # Tinian-PTW grades: the clk period in func and mbist and the request, memory and invalidation port budgets, in ps
 # A mode file sets grade to 1150 before it sources this file for the 1.15 GHz grade; without it, the 1.05 GHz grade.
+# The request is taken and cleared here, since a session that reads several constraint files may share their
+# variables, and the next file would otherwise inherit the grade.
 
-if {![info exists grade]} { set grade 1050 }
-switch -- $grade {
+set selected_grade [expr {[info exists grade] ? $grade : 1050}]
+unset -nocomplain grade
+switch -- $selected_grade {
     1050 {
         # The specification's period and budgets
         set clk_period 952
@@ -19,6 +22,6 @@ switch -- $grade {
         set inval_budget 392.8
     }
     default {
-        error "grades.sdc: no grade $grade, only 1050 and 1150"
+        error "grades.sdc: no grade $selected_grade, only 1050 and 1150"
     }
 }

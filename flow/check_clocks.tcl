@@ -6,7 +6,9 @@ source flow/scan.tcl
 source flow/clocks.tcl
 proc log_step {text} { puts "check_clocks: $text" }
 set corner $::env(CHECK_CORNER)
-puts "check_clocks: reading $::env(CHECK_DEF) at $corner"
+# The grade's functional constraints, which give the period that the port registers' bar is a share of
+set constraints [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
+puts "check_clocks: reading $::env(CHECK_DEF) at $corner under $constraints"
 
 # Read the layout, the cells of this corner, its parasitics and the functional constraints with the tree built
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -20,7 +22,7 @@ foreach flavour $flavours {
 foreach macro $macro_masters { read_liberty $platform_dir/lib/NLDM/$macro.lib }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints
 read_spef $::env(CHECK_SPEF)
 
 set failures 0

@@ -27,19 +27,21 @@ foreach corner $report_corners {
     if {$corner ne $slow_corner} { file copy -force $build_dir/final_$slow_corner.spef $build_dir/final_$corner.spef }
 }
 
-# Write the hand-off constraints of the functional mode with the tree built. The driving cell is written without
-# its library, so that each corner's session takes the cell from its own Liberty.
+# Write the hand-off constraints of the functional mode with the tree built, one file for each grade. The driving
+# cell is written without its library, so that each corner's session takes the cell from its own Liberty.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-write_sdc $build_dir/final.raw.sdc
-set source [open $build_dir/final.raw.sdc]
-set target [open $build_dir/final.sdc w]
-foreach line [split [read $source] \n] {
-    if {[string match set_driving_cell* $line]} { regsub -all {\s-library\s+\S+} $line "" line }
-    puts $target $line
+foreach {suffix constraints} {"" constraints/func.sdc _1150 constraints/func_1150.sdc} {
+    read_sdc $constraints
+    write_sdc $build_dir/final.raw.sdc
+    set source [open $build_dir/final.raw.sdc]
+    set target [open $build_dir/final$suffix.sdc w]
+    foreach line [split [read $source] \n] {
+        if {[string match set_driving_cell* $line]} { regsub -all {\s-library\s+\S+} $line "" line }
+        puts $target $line
+    }
+    close $source
+    close $target
+    file delete $build_dir/final.raw.sdc
 }
-close $source
-close $target
-file delete $build_dir/final.raw.sdc
 report_stage final
 log_step "final: layout, netlists, abstract, SPEF and constraints in $build_dir"

@@ -29,7 +29,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument('--folder', required=True)
 parser.add_argument('--design', required=True)
 parser.add_argument('--out', required=True)
-parser.add_argument('entries', nargs='+', help='name,source,make target')
+parser.add_argument('entries', nargs='+', help='name,source,make target (@ for a space),grade (1050, 1150 or both)')
 options = parser.parse_args()
 
 # Record the commit and whether the tree held changes that are not in it
@@ -44,19 +44,23 @@ print(f"manifest: commit {commit['describe']}, {'clean' if commit['clean'] else 
 
 files = []
 for entry in options.entries:
-    name, source, target = entry.split(',')
+    fields = entry.split(',')
+    if len(fields) != 4 or fields[3] not in ('1050', '1150', 'both'):
+        sys.exit(f"manifest: entry {entry} is not name,source,target,grade with a grade of 1050, 1150 or both")
+    name, source, target, grade = fields
     path = os.path.join(options.folder, name)
     if not os.path.isfile(path):
         sys.exit(f"manifest: {path} is missing")
     files.append({
         'file': name,
         'source': source,
-        'target': 'committed file' if target == 'committed' else f'make {target}',
+        'target': 'committed file' if target == 'committed' else 'make ' + target.replace('@', ' '),
+        'grade': {'1050': '1.05 GHz (952 ps)', '1150': '1.15 GHz (869 ps)', 'both': 'both grades'}[grade],
         'bytes': os.path.getsize(path),
         'sha256': sha256(path),
         'modified': datetime.datetime.fromtimestamp(os.path.getmtime(source), datetime.timezone.utc).isoformat(timespec='seconds'),
     })
-    print(f"manifest: {name:32} {files[-1]['target']:18} {files[-1]['sha256'][:16]}")
+    print(f"manifest: {name:32} {files[-1]['target']:18} {files[-1]['grade']:18} {files[-1]['sha256'][:16]}")
 
 manifest = {
     'design': options.design,
