@@ -10,6 +10,10 @@ intake, in which every returned line passes through the line buffer. The test na
 testbench (see the verification guide), and "unit" names a unit test under
 ``tests/unit``.
 
+A reading of the architecture's section on the 1.15 GHz grade gave rows G1
+to G5, whose fixes are part of release 1.2; an RTL change made for that grade
+would add a row of its own here, with its review and pipeline model run.
+
 A later reading took the architecture's part on spare cells, the
 identification code held in tie cells and metal-only changes of the hardened
 block, and worked the same kind of cases through it. It showed four serious
@@ -312,3 +316,74 @@ the layout with spares or on a changed layout.
        and the TAP read of the code on that netlist. The routed change and
        its frozen comparison run in ``make signoff``.
      - the CI time in the run record
+   * - G1
+     - The port budgets were scaled to 40%, 50% and 45% of the period as if
+       the specification set them so, but it gives 380, 475 and 430 ps, and
+       the fabric hub's extra 95 ps is flight time that does not shrink with
+       the clock. 45% was also below 430 / 952 (45.2%), which gave the block
+       1.5 ps. Held in ps, the line intake has no window at 869 ps.
+     - serious
+     - The shares are a choice and the faster grade's requirement on the top
+       level, stated in the design specification and the integration notes,
+       each rounded up so that the block never gets more than its share
+       (40%, 50%, 45.2%). The faster grade is offered with the shares alone,
+       and the miss at budgets held in ps is written down with its
+       arithmetic (the design specification, "The 1.15 GHz grade").
+     - ``signoff/tinian_ptw_1150.limits.toml`` with the shares; the line
+       intake's window at both grades in the design specification and
+       ``make intake-report``
+   * - G2
+     - Sign-off measures port budgets from the mean ``clk`` arrival over the
+       registers. Useful skew on internal registers moves that mean (3,300
+       flops 20 ps late move it 4 ps), and with it every port path's
+       reference, while the line-buffer pair's clock stays. At 869 ps the
+       intake's window is a few ps wide, so skew added after the intake is
+       sized takes back its setup or its FF hold, and moves the port
+       registers' offsets.
+     - serious
+     - Useful skew is settled first, early and late in balance where it can
+       be; the port registers are aimed and the line intake sized after it,
+       at the clock tree stage, and both reports are read again on the final
+       layout.
+     - ``make intake-report`` and the port register check of ``make
+       check-routed`` at both grades on the final layout, and sign-off's
+       clocks check in both configurations
+   * - G3
+     - The re-based identification-code change was to be signed off only
+       under the faster grade's limits, a file of the project's own, so no
+       locked limit held the changed layout, which ships in the 1.05 GHz bin
+       too.
+     - serious
+     - The change is signed off under each grade's limits in a configuration
+       of its own (``signoff/tinian_ptw_id_change.toml`` and
+       ``tinian_ptw_id_change_1150.toml``), each with its frozen table, its
+       workload and its record row.
+     - the change's two whole sign-off runs in ``make change-signoff`` after
+       ``make signoff``, on the same build
+   * - G4
+     - The rule for an RTL change at 869 ps held it only to the port cycles
+       of the locked testbench and the netlist-to-RTL proof. A retimed
+       invalidation compare, take or commit stage could then land without
+       the pipeline model and without review, and the proof compares the
+       netlist with the new RTL, not with the old.
+     - serious
+     - An RTL change keeps the specification's cycle rules (the compare in
+       the cycle after a message is registered, the drop of any line not
+       committed when its walk is poisoned), is made and run first in the
+       pipeline model, and is reviewed as an architecture change before it
+       lands.
+     - for each RTL change of the grade: the pipeline model run and a row in
+       this table, then the whole testbench and the equivalence proof
+   * - G5
+     - The section claimed that the walk rate in walks per ns rises with the
+       clock. With a round trip fixed in time (476 ns, 548 cycles at 869 ps)
+       a slot's turn is about 558 cycles, and 48 slots give the same walks
+       per ns as at 952 ps. The locked bench answers in exactly 500 cycles,
+       so it cannot show this.
+     - minor
+     - The throughput bar is stated for a 500-cycle round trip; with memory
+       latency fixed in time the faster grade's walk rate equals the
+       1.05 GHz grade's, and the integration notes say so.
+     - the integration notes and the design specification; the bench's
+       ``test=sustained`` run at each grade's period (sign-off's bench check
+       in both configurations)

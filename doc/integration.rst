@@ -62,22 +62,28 @@ signoff``, which builds the hand-off on the way (``runs/release_1.1.rst``).
      - extracted wires of each corner
      - ``make final``
    * - ``constraints/func.sdc``, ``shift.sdc``, ``mbist.sdc``
-     - constraints of each mode, with ``clocks.sdc`` and ``interfaces.sdc``,
-       which they source
+     - constraints of each mode at the 1.05 GHz grade, with ``clocks.sdc``,
+       ``interfaces.sdc`` and ``grades.sdc``, which they source
      - committed
-   * - ``tinian_ptw_func_routed.sdc``
-     - functional constraints as the timer reads them on the routed layout,
-       with every port delay tied to its reference register
+   * - ``constraints/func_1150.sdc``, ``mbist_1150.sdc``
+     - the func and mbist constraints at the 1.15 GHz grade; shift is the
+       same at both grades
+     - committed
+   * - ``tinian_ptw_func_routed.sdc``, ``tinian_ptw_func_routed_1150.sdc``
+     - functional constraints of each grade as the timer reads them on the
+       routed layout, with every port delay tied to its reference register
      - ``make final``
    * - ``pin_order.txt``
      - the frozen pin order of both edges
      - committed
-   * - ``virus.saif``
-     - activity of every net in the power-virus run of the testbench
-     - ``make power``
-   * - ``ir.rpt``
-     - static drop at 1.25 times the virus power
-     - ``make ir``
+   * - ``virus.saif``, ``virus_1150.saif``
+     - activity of every net in the power-virus run of the testbench at
+       952 ps and at 869 ps
+     - ``make power``, ``make power GRADE=1150``
+   * - ``ir.rpt``, ``ir_1150.rpt``
+     - static drop at 1.25 times each grade's virus power, with its SRAM
+       power
+     - ``make ir``, ``make ir GRADE=1150``
    * - ``straps.txt``
      - local straps added to clear hot spots
      - committed
@@ -88,6 +94,11 @@ signoff``, which builds the hand-off on the way (``runs/release_1.1.rst``).
      - the commit, whether the tree was clean, and for each file the make
        target that built it and its SHA-256
      - ``make handoff``
+
+The manifest names the grade that each file serves: the 1.05 GHz grade
+(952 ps), the 1.15 GHz grade (869 ps) or both. The layout, the netlists, the
+LEF, the SPEF and the timing models serve both; the constraints, the
+activity and the drop report are per grade.
 
 Check ``commit.clean`` in the manifest before you take a set of views. A
 set built from a tree with uncommitted changes lists those files under
@@ -266,6 +277,13 @@ invalidation payload bits 95 to 72 are not read.
 Clocks and port budgets
 -----------------------
 
+The block is signed off on one layout at two grades: the 1.05 GHz grade,
+``clk`` at 952 ps with the specification's budgets in ps, and the 1.15 GHz
+grade, ``clk`` at 869 ps with each budget as its share of the period. Time
+the block with the constraints of the grade that your chip runs: the
+``_1150`` files and ``tinian_ptw_func_routed_1150.sdc`` for 1.15 GHz, the
+others for 1.05 GHz.
+
 .. list-table::
    :header-rows: 1
 
@@ -274,7 +292,8 @@ Clocks and port budgets
      - uncertainty (setup, hold)
      - use
    * - ``clk``
-     - 952 ps in the func and mbist modes, 10 ns in scan shift
+     - 952 ps in the func and mbist modes (869 ps at the 1.15 GHz grade),
+       10 ns in scan shift
      - 30 ps, 8 ps
      - every core register and the 21 macros
    * - ``tck``
@@ -286,8 +305,8 @@ Each budget is the share of the ``clk`` period that the block leaves
 outside, at both the input and the output of an interface. It counts from
 the mean clock arrival at the block's registers, so your clock must reach
 the ``clk`` pin with the latency that your side of each path assumes. The
-block holds every register on a port path within 47.6 ps (5% of the period)
-of that mean. The SS model gives the insertion delay from the ``clk`` pin as
+block holds every register on a port path within 5% of the period of that
+mean (47.6 ps at 952 ps, 43.45 ps at 869 ps). The SS model gives the insertion delay from the ``clk`` pin as
 269 to 468 ps for a rising clock at zero slew.
 
 .. list-table:: Port budgets
@@ -295,22 +314,47 @@ of that mean. The SS model gives the insertion delay from the ``clk`` pin as
 
    * - interface
      - ports
-     - budget outside the block
+     - budget outside the block, 1.05 GHz grade
+     - 1.15 GHz grade
    * - L2 TLB request and response
      - ``req<i>_*``, ``rsp<i>_*``
      - 380 ps
+     - 40% of the period, 347.6 ps
    * - fabric hub memory port
      - ``mem_req_*``, ``mem_rsp_*``
      - 475 ps
+     - 50%, 434.5 ps
    * - invalidation and configuration
      - ``inv_*``
      - 430 ps
+     - 45.2%, 392.8 ps
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 25% of the ``clk`` period (238 ps in func, 2.5 ns in shift)
+     - 25% (217.25 ps in func, 2.5 ns in shift)
    * - TAP
      - ``tms``, ``tdi``, ``tdo``
      - 25% of the ``tck`` period (5 ns)
+     - the same
+
+The shares of the 1.15 GHz grade are the requirement that this grade sets on
+the top level. They are a choice, not a property of the neighbours: each
+keeps the share of 952 ps that the specification gives the outside, rounded
+up so that the block never gets more than its share. The fabric hub's extra
+time is mostly flight time, which does not shrink with the clock, so at
+1.15 GHz your side of the memory port gives up about 40 ps of the 83 ps that
+the period loses. Budgets held at 380, 475 and 430 ps at 869 ps would leave
+the line intake, which has no register at the pins, without a window
+(the design specification, section "The 1.15 GHz grade"), and the block is
+not offered so.
+
+The throughput bar (the walk interval times the walk slots, at most 512
+cycles) is stated for a memory round trip of 500 cycles, and the block meets
+it at both grades. With memory latency fixed in time, as a real fabric
+gives it, the round trip is more cycles at 869 ps (476 ns is 548 cycles), and
+the 48 slots then complete the same walks per ns at 1.15 GHz as at 1.05 GHz:
+the faster grade raises the walk rate only where memory answers in fewer ns,
+and the rate of lookups that hit the directory.
 
 In scan shift every functional port also has 25% of the 10 ns period. The
 minimum input and output delay is 0 ps, so hold at the pins is met by the
@@ -470,12 +514,16 @@ To set your own identification code, commit a file such as
 example. Bit 0 must be 1. Each bit that differs from the release moves its net
 from one tie cell of its pair to the other, which changes wires and vias and
 no cell. ``tests/cases/eco/id_code_change.tcl`` is such a change, and
-``make signoff`` applies it as the example below.
+``make change-signoff`` applies it as the example below.
 
-Each change has its own sign-off configuration with the release's limits and
-a ``[frozen]`` table, as ``signoff/tinian_ptw_id_change.toml`` has for the
-example: sign-off compares the changed layout with the release (the same
-cells in the same places, the same pins, pin order and outline, and the clock
+A changed layout ships in both bins, so each change is signed off twice,
+under each grade's limits, in configurations of its own with a ``[frozen]``
+table, as ``signoff/tinian_ptw_id_change.toml`` (the specification's limits
+at 952 ps) and ``signoff/tinian_ptw_id_change_1150.toml`` (the 1.15 GHz
+grade's limits) do for the example; ``make change-signoff`` routes the
+example on the release build and runs both, one after the other. Each
+sign-off compares the changed layout with the release (the same cells in the
+same places, the same pins, pin order and outline, and the clock
 tree, while the flow's net comparison holds the wiring of every other net),
 proves the changed netlist equal to the
 RTL as the change leaves it (``make change-rtl`` writes that RTL and its
@@ -485,6 +533,15 @@ TT and FF on the changed layout, since the new wires load their neighbours.
 IDCODE_EXPECT=3A6CF5E3`` reads the code through the TAP on the changed
 netlist. In CI, ``make change-check`` applies the example without routing and
 runs the equivalence proof and the TAP read on that netlist.
+
+A change in metal on a block of an earlier release is made from that
+release's commit (``runs/releases.rst`` lists them), whose
+``eco/release_cells.sha256``, ``eco/`` files and sign-off configurations
+belong to its layout: check out that commit, commit the change there on a
+branch, and build it as above. Release 1.1's checksum and change files stay
+with its commit, and a change made from the 1.2 commit cannot apply to a 1.1
+block, whose cells and places differ, since the rebuild stops on the
+checksum.
 
 .. list-table:: Files and commands of a change
    :header-rows: 1

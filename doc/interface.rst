@@ -159,7 +159,7 @@ block is driven from a register.
      - meaning
    * - ``clk``
      - in
-     - core clock, 952 ps
+     - core clock, 952 ps (869 ps at the 1.15 GHz grade)
    * - ``rst_n``
      - in
      - core reset, active low
@@ -172,6 +172,35 @@ block is driven from a register.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - the 16 scan chains
+
+Port timing
+^^^^^^^^^^^
+
+The block is signed off at two grades on one layout. The function and every
+cycle at the ports are the same at both; only the clock period and the time
+that the block leaves outside each interface differ. Each budget is an input
+delay and an output delay at the block's pins, counted from the mean
+``clk`` arrival at its registers; the minimum input and output delay is
+0 ps at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - 1.05 GHz grade (``clk`` 952 ps)
+     - 1.15 GHz grade (``clk`` 869 ps)
+   * - ``req<i>_*``, ``rsp<i>_*``
+     - 380 ps outside the block
+     - 40% of the period, 347.6 ps
+   * - ``mem_req_*``, ``mem_rsp_*``
+     - 475 ps
+     - 50%, 434.5 ps
+   * - ``inv_*``
+     - 430 ps
+     - 45.2%, 392.8 ps
+   * - ``scan_*``, ``tms``, ``tdi``, ``tdo``, and every port in scan shift
+     - 25% of the clock (``clk`` at 10 ns in shift, ``tck`` at 20 ns)
+     - the same
 
 Requests
 --------

@@ -53,18 +53,18 @@ Clocks, resets and modes
 =======  ==================  ======================================  =========================
 clock    pin                 period                                  drives
 =======  ==================  ======================================  =========================
-clk      south edge, centre  952 ps in func and mbist, 10 ns in      functional logic, the 21
-                             shift                                   macros, the BIST engine
+clk      south edge, centre  952 ps in func and mbist (869 ps at     functional logic, the 21
+                             the 1.15 GHz grade), 10 ns in shift     macros, the BIST engine
 tck      south edge          20 ns, asynchronous to clk              TAP and BIST control
 =======  ==================  ======================================  =========================
 
-======  =======================  ===================================  ===================
-mode    constraints              held by case analysis                clocks
-======  =======================  ===================================  ===================
-func    constraints/func.sdc     ``scan_en`` = 0, BIST select = 0     clk 952 ps, tck 20 ns
-shift   constraints/shift.sdc    ``scan_en`` = 1                      clk 10 ns, tck 20 ns
-mbist   constraints/mbist.sdc    ``scan_en`` = 0, BIST select = 1     clk 952 ps, tck 20 ns
-======  =======================  ===================================  ===================
+======  ==========================================  ===================================  ===========================
+mode    constraints (1.05 GHz; 1.15 GHz grade)      held by case analysis                clocks
+======  ==========================================  ===================================  ===========================
+func    constraints/func.sdc; func_1150.sdc         ``scan_en`` = 0, BIST select = 0     clk 952 ps (869 ps), tck 20 ns
+shift   constraints/shift.sdc at both grades        ``scan_en`` = 1                      clk 10 ns, tck 20 ns
+mbist   constraints/mbist.sdc; mbist_1150.sdc       ``scan_en`` = 0, BIST select = 1     clk 952 ps (869 ps), tck 20 ns
+======  ==========================================  ===================================  ===========================
 
 The BIST select is the output of one register in the BIST engine
 (``select_q`` in ``u_mbist``), and the func and mbist constraints name its
@@ -906,6 +906,138 @@ The path (input buffer, multiplexer and 20 to 30 um of wire) gives 35 to
 50 ps at FF, and an advance of 30 ps at SS is only 18 to 22 ps at FF. The
 data bits therefore carry hold cells, and their setup at SS pays for them
 (``runs/line_buffer_clock.rst`` and ``runs/closure.rst``).
+
+The 1.15 GHz grade
+------------------
+
+The GPU's faster bin runs every memory-management partition at 1.15 GHz, and
+the block is hardened once for both bins. Release 1.2 therefore closes one
+layout at a ``clk`` period of 869 ps at SS, 0.63 V, 100 C and signs it off
+twice: under the specification's limits at 952 ps, which do not change
+(``signoff/tinian_ptw.toml``), and under the faster grade's own limits at
+869 ps (``signoff/tinian_ptw_1150.toml``). The function at the ports, the
+testbench, the 48 walk slots, the outline, the pin order, the modes, the
+corners, the uncertainties, the 16 scan chains and the 25% SLVT limit are the
+same at both grades.
+
+=====================================  ====================  ====================  ===========================================
+figure                                 1.05 GHz grade        1.15 GHz grade        reason
+=====================================  ====================  ====================  ===========================================
+``clk`` in func and mbist              952 ps                869 ps                1 / 1.15 GHz, rounded down
+request and response ports             380 ps (40%)          40%, 347.6 ps         each budget keeps its share of 952 ps,
+                                                                                   rounded up (below)
+memory port                            475 ps (50%)          50%, 434.5 ps         as above
+invalidation port                      430 ps (45.2%)        45.2%, 392.8 ps       as above; 392.788 ps held at 392.8
+test pins, every port in shift         25%                   25%                   unchanged; shift at 10 ns, TCK at 20 ns
+SRAM power for analysis                3.0, 1.5, 2.5 mW      3.29, 1.65, 2.74 mW   stated at the core clock, so scaled by
+                                                                                   1.15 / 1.05 and rounded up
+static drop at 1.25 x virus power      3% per rail           3% per rail           the virus at 869 ps draws more (below)
+hold                                   SS, TT, FF            SS, TT, FF            unchanged
+SLVT share                             at most 25%           at most 25%           unchanged
+throughput                             interval x slots      interval x slots      the bar is stated for the bench's
+                                       <= 512 cycles         <= 512 cycles         500-cycle round trip (below)
+utilization of the routed layout       61.9% to 63%          61.9% to 63%          the frozen outline
+=====================================  ====================  ====================  ===========================================
+
+The period and the three budgets of each grade stand in one place,
+``constraints/grades.sdc``. The func and mbist constraints take them from
+there, and ``func_1150.sdc`` and ``mbist_1150.sdc`` only select the faster
+grade, so the two grades share every other line. The flow constrains the
+layout at 869 ps, which leaves every register and port path less time than
+952 ps does.
+
+Port budgets as shares
+^^^^^^^^^^^^^^^^^^^^^^
+
+The specification gives the budgets in ps at 952 ps. At the faster grade
+each keeps its share of the period, rounded up so that the block never gets
+more than that share, and the integration notes state these shares as the
+faster grade's requirement on the top level. This is a choice and not a
+property of the neighbours: the fabric hub's extra 95 ps is mostly flight
+time, which does not shrink with the clock, so at 1.15 GHz the top level
+gives up its share of the 83 ps, about 40 ps on the memory port.
+
+Held in ps instead, the budgets would take from the block's side of each
+port path 32.4 ps (request and response, 380 against 347.6 ps), 40.5 ps
+(memory, 475 against 434.5 ps) and 37.2 ps (invalidation, 430 against
+392.8 ps) more than the shares do. The line intake shows what that costs.
+Its window is fixed by setup at SS against hold at FF with a 0 ps minimum
+input delay: a data bit's delay cell moves its arrival within the window, so
+setup and hold can be traded, but their sum is the window and no cell widens
+it. ``make intake-report`` on release 1.1's layout (route-18, read under
+both grades' constraints at commit 0e3e1a5) gives:
+
+======================================  ==============  ====================  ====================
+line intake data, worst bit             952 ps          869 ps, shares        869 ps, held in ps
+======================================  ==============  ====================  ====================
+setup at SS                             +42.3 ps        -0.2 ps               -40.7 ps
+hold at FF (0 ps minimum input delay)   +4.6 ps         +4.6 ps               +4.6 ps
+narrowest window (setup + hold)         73.4 ps         30.9 ps               -9.6 ps
+======================================  ==============  ====================  ====================
+
+The period takes 83 ps from the window and the memory budget's share gives
+40.5 ps of it back, so with shares the window shrinks by 42.5 ps and stays
+open (30.9 ps at its narrowest bit), and the layout closes it by the delay
+cells, the macros' clock arrival and the wire from the pins. With 475 ps held
+the window shrinks by the whole 83 ps, and on release 1.1's layout its
+narrowest bit misses by 9.6 ps even with all its hold margin traded away, in
+steps that the four delay cells allow only roughly. The plan's estimate of
+about 29 ps was made before this measurement. A register at the pins would
+widen the window, but it adds a cycle to every line and changes the
+function at the ports, so the faster grade is offered with the shares alone.
+
+Closing the faster grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every register path with less than 83 ps of setup slack at SS on the 1.1
+layout fails at 869 ps, and every port path with less than its budget's
+share of the 83 ps. A placed trial at 869 ps (``runs/trial_1150.rst``) lists
+the failing paths by class at placement and at global route, and each class
+is closed at its cause, worst first, by placement, sizing, threshold voltage,
+the clock tree and useful skew on registers that no port path bounds, inside
+the frozen outline and pin order.
+
+Sign-off measures each port budget from the mean ``clk`` arrival over all
+registers, so skew on internal registers moves the reference of every port
+path (3,300 registers 20 ps late move it 4 ps). Useful skew is therefore
+settled first, early and late in balance where it can be; the port registers
+are then aimed at the mean and the line intake sized last, on the final
+clock tree, and the intake and port register reports are read again on the
+final layout at both grades.
+
+An RTL change is made only for a path that these cannot close, and its
+commit names the report that shows it. It keeps the specification's cycle
+rules (the compare in the cycle after a message is registered, the drop of
+any line not committed when its walk is poisoned) and every cycle at the
+ports as the locked testbench sees them. It is made and run first in the
+pipeline model, reviewed as an architecture change with the specification
+and the change alone, entered in ``doc/design_review.rst``, and then held to
+the whole testbench and the equivalence proof, and the RTL freeze moves to
+it.
+
+Drop and threshold voltage
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The virus draws more at 869 ps: its dynamic power scales with the clock, and
+the SRAM figures rise by 9.6 to 10%. Release 1.1's final layout dropped 2.35% (VDD)
+and 2.44% (VSS) at 952 ps, so about 2.6% and 2.7% are expected at 869 ps,
+inside the 3% with little room for the added SLVT, repair and leakage. The
+drop is therefore read at 869 ps at every placed trial (2.16% and 2.67% on
+the trial's placement), and local straps are added where the map shows a hot
+spot. The SLVT share rises from 16.2% and stays at most 25%.
+
+Throughput at the faster grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bar, the walk interval times the slots at most 512 cycles, holds in
+cycles with the testbench's 500-cycle round trip, and the bench's
+``test=sustained`` run gives it at each grade's period. A memory round trip
+that is fixed in time instead (476 ns, 500 cycles at 952 ps) is 548 cycles
+at 869 ps, a slot's turn is then about 558 cycles, and the 48 slots give the
+same walks per ns as at 952 ps. The faster grade therefore raises the walk
+rate only where memory answers in fewer ns, and the rate of lookups that hit
+the directory. The locked bench answers in exactly 500 cycles and cannot
+show this.
 
 Floorplan
 ---------
