@@ -1,0 +1,3 @@
+# Layout tool settings at the start of this stage
+
+source tools/hooks/effort.tcl
