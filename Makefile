@@ -22,7 +22,7 @@ RTL_HEADERS := $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*.svh $(fold
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := flow/setup.tcl flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/scan.tcl flow/reports.tcl \
-	flow/clocks.tcl flow/spares.tcl flow/$(DESIGN)/settings.tcl
+	flow/clocks.tcl flow/spares.tcl flow/threshold.tcl flow/$(DESIGN)/settings.tcl
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/$(DESIGN)/pin_order.txt flow/$(DESIGN)/straps.txt
 PLACE_INPUTS := flow/place.tcl flow/report_modes.tcl
 CTS_INPUTS := flow/cts.tcl flow/report_modes.tcl

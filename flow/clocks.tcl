@@ -376,5 +376,27 @@ proc insert_intake_delays {masters margin setup_margin} {
         dict incr counts [lindex $masters $size]
         if {[get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $hold_corners] 0] slack] < $margin} { incr missed }
     }
-    log_step "intake: [llength $inserted] delay cells on the line-buffer data pins ($counts), $missed still short of hold"
+    # Keep the cells through every later repair. Setup repair at high effort otherwise took 232 of the 512 out
+    # again as buffers that cost setup, and hold repair put general hold cells in their place (runs/closure_1150.rst).
+    foreach item $inserted {
+        set_dont_touch [get_cells [lindex $item 1]]
+    }
+    log_step "intake: [llength $inserted] delay cells on the line-buffer data pins ($counts), $missed still short of hold, kept"
+}
+
+# Give every clock gate one stronger, faster master before the tree is built. The netlist's gate (ICGx1, RVT)
+# drove its branch's root buffer slowly, and the tree clocked the slot request gates up to 230 ps before their
+# registers, which their enables paid for at 869 ps (runs/closure_1150.rst).
+proc size_clock_gates {master} {
+    set library_cell [lindex [get_lib_cells */$master] 0]
+    if {$library_cell eq ""} { error "cts: no clock gate cell $master" }
+    set count 0
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        if {[[$gate getMaster] getName] ne $master} {
+            replace_cell [get_cells [plain_name [$gate getName]]] $library_cell
+            incr count
+        }
+    }
+    log_step "cts: $count clock gates sized to $master"
 }

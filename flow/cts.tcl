@@ -8,7 +8,8 @@ flow_hook cts_begin
 # Price clock wires on M5, where the tree is routed, not at the platform's average clock layer
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Build the trees of clk and tck on the registers alone
+# Size the clock gates, then build the trees of clk and tck on the registers alone
+size_clock_gates $clock_gate_master
 set detached [detach_macro_clocks]
 log_step "cts: building the trees"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -46,6 +47,7 @@ log_step "cts: delay cells on the line-buffer data pins"
 insert_intake_delays $intake_delay_cells $intake_hold_margin $setup_margin
 log_step "cts: repair hold at [join $hold_corners {, }]"
 repair_hold
+limit_slvt $slvt_aim $slvt_margin
 adopt_fence_cells
 detailed_placement
 check_placement

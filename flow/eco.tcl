@@ -68,6 +68,7 @@ if {$repair} {
         log_step "eco: repair setup after the hold cells"
         repair_timing -setup -setup_margin $setup_margin
     }
+    limit_slvt $slvt_aim $slvt_margin
     adopt_fence_cells
     detailed_placement
     check_placement

@@ -29,6 +29,7 @@ if {$step eq "global"} {
     repair_timing -setup -setup_margin $setup_margin
     log_step "groute: repair hold at [join $hold_corners {, }]"
     repair_hold
+    limit_slvt $slvt_aim $slvt_margin
     adopt_fence_cells
     detailed_placement
     check_placement

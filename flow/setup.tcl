@@ -3,7 +3,7 @@
 set design tinian_ptw
 set build_dir $::env(BUILD_DIR)
 source flow/$design/settings.tcl
-foreach part {pins macros grid scan reports clocks spares} {
+foreach part {pins macros grid scan reports clocks spares threshold} {
     source flow/$part.tcl
 }
 

@@ -83,10 +83,13 @@ set scan_buffer_master BUFx2_ASAP7_75t_R
 set place_density 0.45
 set port_buffer_master BUFx2_ASAP7_75t_R
 set placed_utilization_window {56.0 63.0}
-# Hold the routed layout within 3 points of the target. The cell area grows 8 to 24% from the scan netlist to
-# routing, about 2,000 um2 on 12,400 um2 of cells, which is 3 points of the core.
-set routed_utilization_band {60.0 66.0}
+# Hold the routed layout to 61.9 to 63%: the frozen outline was sized for 63%, and release 1.1 routed at 61.90%
+set routed_utilization_band {61.9 63.0}
 set slvt_limit 25.0
+# Each repairing stage ends with SLVT at most at this aim, cells with more than the margin of setup slack in hand
+# going back to LVT, so that the routed layout stays under the limit with room for the ECO
+set slvt_aim 22.0
+set slvt_margin 40.0
 set threads 6
 
 # Placement: spare groups on a 40 um grid, each with a few bits' worth of gates and two scan flops
@@ -100,7 +103,12 @@ set spare_shortest_row 25.0
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The root buffer also heads each branch behind a clock gate, where a BUFx24 loaded the gate and slowed it; a
+# BUFx12f took 16 ps off the mean arrival and up to 50 ps off the time from a gate to its registers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Clock gates: the LVT and SLVT gates of size 2 and 3 took the mean arrival from 354 to 307-311 ps and the longest
+# time from a gate to its registers from 206 to 151-161 ps; SLVT size 2 was the quickest
+set clock_gate_master ICGx2_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_max_slew 50
