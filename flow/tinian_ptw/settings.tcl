@@ -33,8 +33,10 @@ set directory_channel 8.0
 set directory_pair_gap 1.08
 set directory_bank_gap 2.16
 
-# Floorplan: line buffer pair under the memory pins, around one channel
-set line_buffer_channel 12.0
+# Floorplan: line buffer pair under the memory pins, around one channel. The pair's 1,056 pins face each other
+# across it, with the 512 intake delay cells; at 869 ps, with more repair cells, a 12 um channel was the most
+# congested place of the die (127% of what detailed routing can fill) and held most router markers.
+set line_buffer_channel 18.0
 
 # Floorplan: slot fence under the invalidation pins, slot state macros on its east side
 set slot_fence_density 0.55
