@@ -1,3 +1,3 @@
 # Cells and placement of the release, written by flow/placement_checksum.tcl (make release-checksum)
 # from final.odb, one sorted line per instance: name, master, x, y, orientation, status
-218b9ce295e6e53f336899e33f8af092b69d2c158560c09c4b6f364e83b0c675  836159 instances
+ed3182bc9ee28d9096e872fb1f9d26d4ecd559b3b499b21512464d61f5faec94  829494 instances

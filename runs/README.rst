@@ -520,6 +520,61 @@ tap cells.
      - 84,818
      - 61.90 % of 64,474 um2
      - `release 1.1 <release_1.1.rst>`_
+   * - trial-1150
+     - 3e152e1 at 869 ps
+     - global route, the 1.1 flow at the 1.15 GHz grade's period
+     - -75.1 (869 ps)
+     - -27.9
+     - -3.8 (SS), -10.2 (FF)
+     - 192 congested cells
+     - not routed
+     - 88,010
+     - 62.42 % of 64,474 um2
+     - `placed trial at 869 ps <trial_1150.rst>`_
+   * - a1
+     - 5ed01eb on 3e152e1 (high repair effort)
+     - ECO, stopped as its reroutes diverged
+     - -30.0 at global route, -38.1 routed (869 ps)
+     - -3.6 at global route
+     - -4.3 (SS), -8.7 (FF) at global route
+     - 192 congested cells
+     - 101 after detailed route, 78 after three ECO reroutes
+     - not read
+     - 62.55 % at global route
+     - `closure at 869 ps <closure_1150.rst>`_
+   * - a3
+     - uncommitted tree, 41de16e but the SLVT step
+     - finish
+     - +10.2 (869 ps), +0.2 before the ECO
+     - 0
+     - +4.0 at FF
+     - 106 congested cells
+     - 2 after detailed route, 0 after the ECO
+     - 83,703
+     - 62.05 % of 64,474 um2 (SLVT 26.3 %)
+     - `closure at 869 ps <closure_1150.rst>`_
+   * - a4
+     - 41de16e
+     - ECO, stopped on 91 router markers
+     - -18.2 at global route, +9.6 in the ECO (869 ps)
+     - -1.2 at global route
+     - +2.2 in the ECO
+     - 118 congested cells
+     - 164 after detailed route
+     - not read
+     - not read
+     - `closure at 869 ps <closure_1150.rst>`_
+   * - a5
+     - c9bff78 (18 um line-buffer channel)
+     - finish
+     - +11.4 (869 ps, layout tool)
+     - 0
+     - +4.1 at FF
+     - 54 congested cells
+     - 0 after detailed route and the ECO
+     - 85,584
+     - 62.18 % of 64,474 um2 (SLVT 21.2 %)
+     - `closure at 869 ps <closure_1150.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their

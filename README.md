@@ -7,8 +7,11 @@ from four L2 TLB slices, walks a five-level radix page table of 64-bit entries
 levels in a directory of 16 SRAM macros. Walks keep their state in 48 walk
 slots, invalidations poison and restart the walks that they touch, and a
 background sweep clears the directory. It is one flat block, `tinian_ptw`, in
-ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 21 fakeram macros and
-about 80,000 placed cells. Every returned line is written from the memory
+ASAP7 with 21 fakeram macros and about 80,000 placed cells, hardened once for
+two grades: 1.05 GHz (952 ps at SS, 0.63 V, 100 C, the specification's
+limits) and 1.15 GHz (869 ps, the project's own limits in
+`signoff/tinian_ptw_1150.limits.toml`, with each port budget as its share of
+the period). Every returned line is written from the memory
 response pins into the line buffer, and responses leave each port in the
 order in which they were queued.
 
@@ -17,6 +20,18 @@ from 31 pairs of tie cells (`ptw_id_cells`), so that a change of metal alone
 can set it in the hardened block. Before it the freeze was at 3657742 (48 walk
 slots). A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
+
+Release 1.2 is being closed: the flow now constrains the layout at 869 ps
+and `make signoff` signs the one layout off at both grades. The placed
+trial at 869 ps, the three closure attempts and their causes (repair effort;
+clock gates, the intake's delay cells and SLVT; the line-buffer channel) are
+in [runs/trial_1150.rst](runs/trial_1150.rst) and
+[runs/closure_1150.rst](runs/closure_1150.rst). Run a5 (commit c9bff78)
+reaches the finish with +11.4 ps of setup at 869 ps and +4.1 ps of hold at
+FF by the layout tool's timer, no router marker, 62.18% utilization and
+21.2% SLVT; its sign-off figures, the release run and the re-based
+metal-only flow follow in the release record. Until then the figures below
+are release 1.1's, at commit a5b2d73.
 
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
