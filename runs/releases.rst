@@ -28,3 +28,16 @@ carries no tags: this list is the record of the releases.
      - rel17 (``make signoff``), signoff-9 and change-2's sign-off (record),
        release-3 (``--release``), in ``release_1.1.rst``
      - ``releases/1.1_manifest.json``, written by rel17 at a5b2d73
+
+A change in metal on a block of an earlier release
+--------------------------------------------------
+
+Each release's ``eco/release_cells.sha256``, ``eco/`` change files and
+sign-off configurations belong to its own layout. A change in metal on a
+block of release 1.1 is therefore made from 1.1's commit (a5b2d73, whose
+checksum is ``218b9ce2...`` over 836,159 instances): check that commit out,
+commit the change under ``eco/`` on a branch from it, and build it there
+with ``make metal-change`` and the change's sign-off, as the integration
+notes describe. From release 1.2 on, the checksum and the change files are
+those of the 1.2 layout, and ``make metal-change`` stops on a 1.1 database,
+whose cells and places differ.
