@@ -1124,7 +1124,8 @@ north band        full width, about 20 um     request registers, response queues
                   deep                        under each slice, memory request registers and the
                                               registered valid, tag and error of the memory response
 line-buffer pair  middle, under the memory    the two 64x256 macros as a mirrored pair with their pins
-                  response pins               facing one shared channel, and the walk engine
+                  response pins               facing one shared channel of 18 um (12 um up to release
+                                              1.1), and the walk engine
 slot region       middle, under the           slot flops and compare, the message register and its
                   invalidation pins, fenced   copies, and the gates that select one slot's fields for
                                               the walk engine, memory port and response ports
@@ -1207,7 +1208,12 @@ Clocking
 --------
 
 ``clk`` enters at the centre of the south edge, in the gap between banks 1
-and 2. The tree builder balances the flops and the clock gates. The macro
+and 2. The tree builder balances the flops and the clock gates. Every clock
+gate is an ``ICGx2`` in SLVT in the layout (the netlist's ``ICGx1`` in RVT,
+sized before the tree is built), and the tree's roots, which also head each
+gated branch, are ``BUFx12f``: a weak gate driving a large root buffer put
+the slot request gates up to 257 ps ahead of their registers, and their
+enables missed at 869 ps (``runs/closure_1150.rst``). The macro
 clock pins are connected to the register tree after it is built, next to the
 registers that drive and capture each macro, through a buffer beside the
 tree net that feeds it. The feed is chosen among the tree nets within
@@ -1516,7 +1522,11 @@ Threshold voltage
 -----------------
 
 Cells are LVT and RVT by default. SLVT is used only on paths whose slack
-needs it, and it must stay at or below 25% of the cells.
+needs it, and it must stay at or below 25% of the cells. Repair at the
+layout tool's high effort, which the 869 ps grade needs, used SLVT on cells
+with 35 to 150 ps of slack in hand and reached 26.3%, so each repairing stage
+ends by giving SLVT cells with more than 40 ps in hand their LVT twin until
+SLVT is at most 22%.
 
 Spare cells and the identification code
 ---------------------------------------
