@@ -21,8 +21,10 @@ foreach vt {L R SL} {
     read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Bar the platform's cells, the flop without a scan twin, and SLVT, which layout repair brings in where slack needs it
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL}
+# Bar the platform's cells, the flop without a scan twin, and SLVT, which layout repair brings in where slack needs it.
+# Bar the full adder too: the layout tool's model writer leaves out its output-to-output arc (CON to SN), and the SS
+# model of the 869 ps layout read the four paths from rsp<i>_ready through one full adder 4.7 to 6.9 ps optimistic.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL FAx1_ASAP7*}
 
 # Keep every register of the RTL under its own name and polarity, so that scan, equivalence and sign-off find them
 set_register_policy keep
