@@ -6,7 +6,9 @@ set slow_corner SS
 set liberty_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set flavours {L R SL}
 set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# The full adder is barred as in synthesis, since the timing model of a path through its output-to-output arc
+# came out optimistic (runs/closure_1150.rst)
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* FAx1_ASAP7*}
 set layout_sdc constraints/layout.sdc
 set modes {func shift mbist}
 # Each mode's constraints at the grade that the layout is closed at, the 1.15 GHz grade
