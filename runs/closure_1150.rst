@@ -214,3 +214,69 @@ at its 55% density. Outline, pins and every other macro stay.
      - 85,584 cells, 62.18%, LVT 20.1%, RVT 58.7%, SLVT 21.2%
 
 a5 is the layout that goes on to the checks and sign-off below.
+
+Hand-off models and the full adder (run a6)
+-------------------------------------------
+
+a5 passed the routed checks at both grades (utilization 62.18%, SLVT 21.2%,
+port registers -27.5 to +19.5 ps of the mean at SS against bars of 47.6 and
+43.45 ps, clock-pin slew 41.1 ps at TT), the line intake (data setup +67.4 ps
+at SS at 952 ps and +24.9 ps at 869 ps, hold +4.6 ps at FF; narrowest window
+109.9 and 67.4 ps), the drop at both grades (VDD 2.40% and VSS 2.44% at
+952 ps, 2.63% and 2.67% at 869 ps) and sign-off's slack and electrical checks
+at 952 ps (72 of 72 and 19 of 19). Its SS timing model failed the hand-off
+check on four inputs:
+
+::
+
+  FAIL rsp0_ready setup: model 122.0 ps, block 128.6 ps, -6.6 ps, optimistic
+  FAIL rsp1_ready setup: model 130.5 ps, block 136.1 ps, -5.6 ps, optimistic
+  FAIL rsp2_ready setup: model 118.3 ps, block 125.2 ps, -6.9 ps, optimistic
+  (rsp3_ready -4.7 ps; every other input within -0.5 to +3.7 ps)
+
+The worst path from each of the four runs into the lookup arbiter's
+``last_grant_q`` through one full adder, ``FAx1``, from ``CI`` or ``A`` to
+its carry ``CON`` and on to its sum ``SN`` (20.4 to 24.0 ps), an arc from
+one output of the cell to another. Both timers time that arc, and the
+layout tool's own report of the path gives 127.6 ps for rsp2_ready, but its
+model writer leaves the output-to-output arc out, so the model's arc is
+shorter. No other input's worst path passes a full adder. Synthesis and the
+layout repairs now bar ``FAx1`` (commits 9aae7eb and 240e4b0), which run a6
+takes from synthesis on.
+
+.. list-table:: Runs after the full adder was barred (the layout tool's timer; hold at FF)
+   :header-rows: 1
+
+   * - run, change
+     - global route setup
+     - routed setup before / after the ECO
+     - hold after the ECO
+     - utilization, SLVT
+   * - a6: no full adder (68,614 synthesized cells, 69,895 with it)
+     - -35.2 ps
+     - -12.6 / +3.1 ps
+     - +4.1 ps
+     - 61.88%, 20.1%
+   * - a7: a6 with repair keeping 20 ps in hand instead of 10
+     - -20.9 ps
+     - -9.7 / +9.3 ps
+     - +4.2 ps
+     - 61.88%, 20.2%
+   * - a8: a7 with spare groups on a 35 um grid
+     - -17.5 ps
+     - -3.1 / +0.2 ps
+     - +4.2 ps
+     - 62.04%, 15.2%
+
+a6's SS model held every input within -0.6 to +1.5 ps of the block, and its
+clock-to-output arcs within -0.3 to +2.0 ps: the full adder was the whole
+cause. Sign-off read a6 at 869 ps with setup +2.2 ps and hold +4.0 ps (slack
+72 of 72, electrical 19 of 19), but its routed utilization, 61.88%, lies
+under the release's 61.9%. a7 kept more slack in hand and read +9.3 ps, with
+the same area. The plan asks for about 35 spare groups, and a 40 um grid
+gave 28 (560 cells): a 35 um grid gives 41 groups (820 cells, under 1% of
+the cells; 36 to 38 um give 42), the nearest that the grid reaches, and
+takes the layout to 62.04%. a8's worst paths then ran from the memory
+response tag into the line buffer's row select (+0.2 ps) and into the walk
+queue (+0.5 ps), with the line-buffer pair clocked 22 ps ahead of the mean
+to help its data bits' hold, which their delay cells now give.

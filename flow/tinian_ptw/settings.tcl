@@ -96,8 +96,9 @@ set slvt_aim 22.0
 set slvt_margin 40.0
 set threads 6
 
-# Placement: spare groups on a 40 um grid, each with a few bits' worth of gates and two scan flops
-set spare_pitch 40.0
+# Placement: spare groups on a 35 um grid, each with a few bits' worth of gates and two scan flops. The plan asks
+# for about 35 groups; a 40 um grid gave 28.
+set spare_pitch 35.0
 set spare_gates {NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AOI22xp5_ASAP7_75t_R 2 OAI22xp5_ASAP7_75t_R 2
     XOR2xp5_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2}
 set spare_flop SDFHx1_ASAP7_75t_R
@@ -121,8 +122,10 @@ set macro_clock_reach 30.0
 set macro_clock_aim -10.0
 # Clock the line buffer pair up to 30 ps ahead of the mean, so that hold from the memory response pins with their
 # 0 ps minimum input delay is met by the wire, inside the 47.6 ps that sign-off allows registers on port paths.
-# The aim is at SS, where the feeds came 12 to 17 ps further ahead of the mean than at FF.
-set macro_clock_aims {*u_line_buffer.* -22.0}
+# The aim is at SS, where the feeds came 12 to 17 ps further ahead of the mean than at FF. Each data bit has a
+# delay cell sized for its hold after the aim, and at 869 ps the row select and the write enable from the memory
+# response tag set the setup of the intake (run a8: +0.2 ps), so the pair aims 10 ps ahead rather than 22.
+set macro_clock_aims {*u_line_buffer.* -10.0}
 set macro_clock_windows {*u_line_buffer.* -30.0 0.0}
 # Delay of a macro clock feed at SS: the buffer at the macro's pin, each buffer before it, and the wire per um
 # (fitted to the feeds of route-4 and of a trial run, of one to three buffers)
@@ -139,8 +142,9 @@ set hold_margin 2
 # half as many hold cells as BUFx2 and BUFx4 did at the clock tree stage.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Setup slack that repair aims to keep in hand on global routes and in the ECO, for the hold cells and routes that
-# come after it
-set setup_margin 10
+# come after it. 10 ps left +3.1 ps at 869 ps after the ECO (run a6), too little for the few ps by which sign-off's
+# timer reads some port paths worse than the layout tool's.
+set setup_margin 20
 # Delay cells for the line-buffer data pins, one a pin, smallest first. They keep more hold slack in hand than
 # general repair, which reads wires a little worse and at 2 ps resized the port buffers ahead of them into delay
 # cells as well, 127 ps at SS, and broke setup there.
