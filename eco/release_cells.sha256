@@ -1,3 +1,3 @@
 # Cells and placement of the release, written by flow/placement_checksum.tcl (make release-checksum)
 # from final.odb, one sorted line per instance: name, master, x, y, orientation, status
-ed3182bc9ee28d9096e872fb1f9d26d4ecd559b3b499b21512464d61f5faec94  829494 instances
+5ea0efc0daba3759126f30aed80a447fa4cea99737693e0fd616a0a428d059da  828913 instances
