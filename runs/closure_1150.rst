@@ -280,3 +280,40 @@ takes the layout to 62.04%. a8's worst paths then ran from the memory
 response tag into the line buffer's row select (+0.2 ps) and into the walk
 queue (+0.5 ps), with the line-buffer pair clocked 22 ps ahead of the mean
 to help its data bits' hold, which their delay cells now give.
+
+Run a10 (commit 37e615b) is a8 with the line-buffer pair aimed 10 ps ahead
+of the mean instead of 22. It read -18.4 ps at global route, -2.7 ps routed
+before the ECO and +3.5 ps after it, with +4.1 ps of hold at FF, no router
+marker, 84,361 cells (83,482 placed), 62.13% utilization and 19.4% SLVT. Its
+worst paths run from the memory response tag into the walk queue (+3.5 to
++4.0 ps); the row select into the line buffer left the list. a10 is the
+layout of release 1.2's sign-off runs, and the release checksum is its own
+(commit c082554).
+
+.. list-table:: Attempts at the causes, and where each left the worst setup at 869 ps
+   :header-rows: 1
+
+   * - attempt
+     - cause
+     - runs
+     - worst setup, layout tool (sign-off where run)
+   * - trial
+     - none changed
+     - trial-1150
+     - -75.1 ps at global route
+   * - 1
+     - repair effort
+     - a1, a2
+     - -30.0 ps at global route; ECO diverged on congestion
+   * - 2
+     - clock gates and tree roots, the intake's delay cells, SLVT
+     - a3, a4
+     - +10.2 ps (a3, sign-off 72 of 72 slack items at 869 ps); a4 stopped on router markers
+   * - 3
+     - the line-buffer channel
+     - a5
+     - +11.4 ps, routed clean; its SS model failed on the full adder
+   * - follow-ups
+     - full adder, slack in hand, spare groups, line-buffer clock aim
+     - a6 to a10
+     - a6 +3.1 (+2.2), a8 +0.2 (+1.9), a10 +3.5
