@@ -148,11 +148,12 @@ The test command, which `.ci/run` calls after installing what it needs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
-unit tests, and the flow at full size from synthesis through detailed
-routing, the ECO and the finish stage, with the sign-off command's early
-checks on the placed layout. On the final layout it runs the floorplan,
-cell and clock checks, the gate that fails on unrouted nets and router
-markers, the sign-off command's slack check, the equivalence proof, the
+unit tests, and the flow at full size at 869 ps from synthesis through
+detailed routing, the ECO and the finish stage, with the sign-off command's
+early checks on the placed layout. On the final layout it runs the floorplan
+and cell checks, the clock checks under each grade's constraints, the gate
+that fails on unrouted nets and router markers, the sign-off command's slack
+check at both grades (952 ps and 869 ps), the equivalence proof, the
 scan shift and four-state simulations, the drop analysis, the identification
 code read on the netlist and the test change of the code applied without
 routing, proved and read, each with the damaged inputs that it must refuse. A miss fails CI unless signoff/pending
@@ -162,13 +163,13 @@ lists it. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final` | one stage of the flow into `build/tinian_ptw/`, redone only when the content of its inputs changes |
 | `make gds`, `make views` | the GDS, and the abstract LEF, netlists, SPEF and one Liberty model a corner |
-| `make signoff` | the whole flow, the whole sign-off run and the project's own checks, then the test change routed with its own whole sign-off, outside CI |
-| `make power`, `make ir`, `make ir-cases`, `make ir-maps` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15% and the added straps derated, the feeds and straps lists that must fail, and the drop map of each rail into doc/images |
+| `make signoff` | the whole flow, the project's own checks and the block's whole sign-off at each grade (`signoff/tinian_ptw.toml` at 952 ps, then `signoff/tinian_ptw_1150.toml` at 869 ps), outside CI |
+| `make power`, `make ir`, `make ir-cases`, `make ir-maps` | virus power of the final netlist, the drop at 1.25 times it with M8 and M9 raised 15% and the added straps derated, the feeds and straps lists that must fail, and the drop map of each rail into doc/images; `GRADE=1150` for the 869 ps period and that grade's SRAM power |
 | `make handoff` | the hand-off views in `build/handoff/`, with a manifest naming the commit and the target of each file (see the integration notes) |
 | `make model-check`, `make handoff-cases` | the timing model of each corner held to the block's own port timing (SS setup and outputs, TT outputs, FF hold and outputs), and the damaged models that it must refuse |
 | `make idcode-sim`, `make idcode-cases` | the identification code read through the TAP on a netlist (`IDCODE_EXPECT=HEX` for a changed one), and a moved tie bit and a code with bit 0 at 0 that must be refused |
 | `make metal-change`, `make metal-change-netlist`, `make metal-change-cases` | the changes under `eco/` (and `CHANGE_FILES`) applied to the release held to `eco/release_cells.sha256`, routed on M1 to M3 or as a netlist alone, and the moved cell, moved wire and stray shape that must be refused |
-| `make change-check`, `make change-signoff` | the test change of the identification code without routing, with its equivalence proof and TAP read (in CI), and routed with its whole sign-off (in `make signoff`) |
+| `make change-check`, `make change-signoff` | the test change of the identification code without routing, with its equivalence proof and TAP read (in CI), and routed on the release build with its two whole sign-offs, under each grade's limits (after `make signoff`) |
 | `make release-checksum` | the checksum of the release's cells and placement, committed with a release |
 | `make spare-map` | the map of the spare groups and ties in `doc/images/spares.png` and `runs/spare_groups.rst` |
 | `make bist-sim`, `make bist-sim-cases` | BIST over all 21 memories, clean and with an injected fault, on the final netlist, and a stuck memory that the clean run must refuse |
@@ -179,7 +180,8 @@ lists it. Other targets:
 | `make model` | the Murphi models of the invalidation protocol (outside CI, about 4 minutes) |
 | `make picture` | the layout picture of the routed design |
 | `make density-picture` | the cell density picture of the placed layout |
-| `make intake-report` | setup at SS and hold at FF into the line-buffer macros from the memory response pins, the delay cells (at most 512) and hold cells on those paths and the macros' clock against the mean, in `reports/intake.txt` |
+| `make intake-report` | setup at SS at each grade and hold at FF into the line-buffer macros from the memory response pins, each data bit's place in its window (`reports/intake_bits.txt`), the delay cells (at most 512) and hold cells on those paths and the macros' clock against the mean, in `reports/intake.txt` |
+| `make path-classes` | the endpoints that miss setup at SS or hold at FF in func and mbist on a saved stage (`CLASS_STAGE=place`, `groute` and so on), by class, with the worst path of each |
 | `make cell-growth` | the cells that each stage after placement adds, by kind and by the class of hold endpoint, in `reports/cell_growth.txt` |
 | `tests/run_bench.sh` | the top-level testbench in Verilator, run by run |
 
