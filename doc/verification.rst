@@ -5,7 +5,10 @@ The testbench ``tinian_ptw_tb`` drives the block at its ports and checks every
 response against a reference model written from the interface specification
 (Tinian-PTW interface). It instantiates the design once as ``dut`` and never
 looks inside it. The core clock period comes from ``+period_ns`` (sign-off
-adds ``+period_ns=0.952``), and ``tck`` runs at 20 ns with a phase that
+adds ``+period_ns=0.952`` under ``signoff/tinian_ptw.toml`` and
+``+period_ns=0.869`` under ``signoff/tinian_ptw_1150.toml``, whose design file
+gives the faster grade's period; the bench itself is the same at both), and
+``tck`` runs at 20 ns with a phase that
 depends on the seed. A run is chosen with ``+test=NAME`` and ``+seed=N``. It
 prints its progress, then ``BENCH PASS``, or ``BENCH FAIL`` with the cycle and
 the reason of each failed check.
