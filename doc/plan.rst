@@ -1500,15 +1500,22 @@ they take the isolated loss of 25 nm and a derate of 1.333. With them the
 slot-state tiles fall to 16.12 mV on VSS. The straps take two more M7 pairs
 than the core grid had over the 70 um of the stack, about 52 of its 261 M7
 tracks, and none in the north band, and M6 is unchanged. The record is in
-``runs/ir_straps.rst``. The maps below are those of route-14, the released
-layout of the frozen RTL at 48 walk slots with the straps list, drawn by
-``make ir-maps``.
+``runs/ir_straps.rst``. The maps below are those of run a10, the layout of
+release 1.2, drawn by ``make ir-maps`` at 952 ps and ``make ir-maps
+GRADE=1150`` at 869 ps, whose virus draws 9.5% more and whose SRAM power is
+the faster grade's.
 
 .. image:: images/ir_vdd.png
-   :alt: VDD drop map of route-14, worst 14.20 mV at slot-state memory 0 (347.2, 99.4) um
+   :alt: VDD drop map of run a10 at 952 ps, worst 15.90 mV (2.27%) at slot-state memory 0 (350.3, 99.4) um
 
 .. image:: images/ir_vss.png
-   :alt: VSS drop map of route-14, worst 17.08 mV at directory bank 0, way 1
+   :alt: VSS drop map of run a10 at 952 ps, worst 17.10 mV (2.44%) at directory bank 0, way 1
+
+.. image:: images/ir_vdd_1150.png
+   :alt: VDD drop map of run a10 at 869 ps, worst 17.40 mV (2.49%) at slot-state memory 0
+
+.. image:: images/ir_vss_1150.png
+   :alt: VSS drop map of run a10 at 869 ps, worst 18.71 mV (2.67%) at directory bank 0, way 1
 
 
 The next tiles are the two ends of the directory on VSS (17.1 mV), which
