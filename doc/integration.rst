@@ -3,8 +3,9 @@ Tinian-PTW integration notes
 
 Tinian-PTW is one flat hard block, ``tinian_ptw``, in ASAP7. Its die is
 365.58 x 182.79 um (66,824 um2) with the long edges north and south. It
-holds 21 fakeram macros and about 85,000 cells in the final layout (84,848), runs its
-core clock at 952 ps (1.05 GHz) at the SS corner, and uses M1 to M7 for
+holds 21 fakeram macros and about 85,000 cells in the final layout (84,361 in
+release 1.2), runs its core clock at 952 ps (1.05 GHz) or, at the faster
+grade, 869 ps (1.15 GHz) at the SS corner, and uses M1 to M7 for
 signals and M8 and M9 for power alone. The GPU places four copies, one in
 each memory-management partition. The functions and the port protocol are
 in the interface specification (Tinian-PTW interface), and the floorplan,
@@ -14,8 +15,9 @@ test the block at the chip level.
 
 Unless a run is named, the figures below come from the route-14 layout of
 commit 3657742 (48 walk slots) and its whole sign-off run, signoff-6, which
-ends in SIGNOFF PASS. The hand-off views and their checks come from the
-release build of the same layout.
+ends in SIGNOFF PASS. Figures of release 1.2 name run a10 (commit 37e615b),
+the layout signed off at both grades, whose hand-off views and checks come
+from its own build.
 
 Views
 -----
@@ -172,7 +174,7 @@ it must refuse: a setup or hold arc shifted to the unsafe side, a latest
 output made early, an earliest output made late, a hold arc or a pin left
 out, and a file cut short.
 
-.. list-table:: Models against the block (route-18, views of commit fc14bd4, release 1.1)
+.. list-table:: Models against the block (run a10, release 1.2; release 1.1's in brackets)
    :header-rows: 1
 
    * - model
@@ -182,31 +184,31 @@ out, and a file cut short.
    * - SS
      - setup of inputs
      - 1,009
-     - -1.1 to +4.4 ps
+     - -0.6 to +9.6 ps (-1.1 to +4.4)
    * - SS
      - latest clock to output
      - 588
-     - +1.2 to +3.1 ps
+     - +0.3 to +1.9 ps (+1.2 to +3.1)
    * - TT
      - latest clock to output
      - 588
-     - +0.8 to +2.6 ps
+     - +0.2 to +1.5 ps (+0.8 to +2.6)
    * - TT
      - earliest clock to output
      - 588
-     - -0.5 to +0.8 ps
+     - -1.1 to +0.2 ps (-0.5 to +0.8)
    * - FF
      - hold of inputs
      - 1,007
-     - +0.7 to +3.9 ps
+     - +0.0 to +3.7 ps (+0.7 to +3.9)
    * - FF
      - latest clock to output
      - 588
-     - +1.0 to +2.4 ps
+     - +0.2 to +1.2 ps (+1.0 to +2.4)
    * - FF
      - earliest clock to output
      - 588
-     - -0.1 to +0.9 ps
+     - -0.8 to +0.2 ps (-0.1 to +0.9)
 
 For the earliest outputs a positive figure is the safe side. Every arc lies
 within 5 ps of the block on the unsafe side, so no margin beyond your own is
@@ -306,8 +308,10 @@ outside, at both the input and the output of an interface. It counts from
 the mean clock arrival at the block's registers, so your clock must reach
 the ``clk`` pin with the latency that your side of each path assumes. The
 block holds every register on a port path within 5% of the period of that
-mean (47.6 ps at 952 ps, 43.45 ps at 869 ps). The SS model gives the insertion delay from the ``clk`` pin as
-269 to 468 ps for a rising clock at zero slew.
+mean (47.6 ps at 952 ps, 43.45 ps at 869 ps). On release 1.2 the mean
+insertion delay from the ``clk`` pin is 309.7 ps at SS, 232.4 ps at TT and
+189.2 ps at FF, and the port registers lie -23.1 to +20.6 ps from it at SS
+(run a10, ``make check-routed``).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -435,25 +439,30 @@ well under the width at which wide copper dishes in polishing ("Chemical
 mechanical planarization overview", the paragraph on dishing), and the
 analysis still raises their resistance by 15%.
 
-.. list-table:: Static drop at 1.25 times the virus power (route-14)
+.. list-table:: Static drop at 1.25 times the virus power (run a10, release 1.2)
    :header-rows: 1
 
    * - rail
-     - worst drop
+     - 952 ps
+     - 869 ps
      - limit
      - where
    * - VDD
-     - 14.2 mV (2.03%)
+     - 15.9 mV (2.27%)
+     - 17.4 mV (2.49%)
      - 3% (21 mV)
-     - slot-state memory 0 at (347.2, 99.4) um
+     - slot-state memory 0 at (350.3, 99.4) um
    * - VSS
      - 17.1 mV (2.44%)
+     - 18.7 mV (2.67%)
      - 3% (21 mV)
      - directory bank 0, way 1
 
-The load of that analysis is 169.7 mW, which includes the stated SRAM powers
-(3.0 mW for each 256x128, 1.5 mW for each 128x64 and 2.5 mW for each 64x256
-macro). The sign-off run measured 135.0 mW at 1.0 times the virus power and
+The load of that analysis is 169.5 mW at 952 ps and 185.6 mW at 869 ps,
+which include the stated SRAM powers of each grade (3.0, 1.5 and 2.5 mW for
+each 256x128, 128x64 and 64x256 macro at 952 ps; 3.29, 1.65 and 2.74 mW at
+869 ps). On route-14, the layout of release 1.0, the figures were 2.03% and
+2.44% at 169.7 mW. The sign-off run measured 135.0 mW at 1.0 times the virus power and
 a drop of 1.53% on VDD and 1.64% on VSS (signoff-6). ``straps.txt`` adds
 three pairs of M7 straps over the slot-state memories, whose current
 otherwise reached M8 through one pair of the core's straps, and the drop
