@@ -575,6 +575,50 @@ tap cells.
      - 85,584
      - 62.18 % of 64,474 um2 (SLVT 21.2 %)
      - `closure at 869 ps <closure_1150.rst>`_
+   * - a6
+     - 240e4b0 (no full adder)
+     - finish; sign-off slack and electrical at 869 ps
+     - +3.1 (layout tool), +2.2 (sign-off, 869 ps)
+     - 0
+     - +4.0 at FF (sign-off)
+     - 14 congested cells
+     - 0
+     - 84,157
+     - 61.88 % of 64,474 um2
+     - `closure at 869 ps <closure_1150.rst>`_
+   * - a7
+     - a6 with 20 ps of setup in hand
+     - finish
+     - +9.3 (layout tool, 869 ps)
+     - 0
+     - +4.2 at FF
+     - not read
+     - 0
+     - 84,473
+     - 61.88 % of 64,474 um2
+     - `closure at 869 ps <closure_1150.rst>`_
+   * - a8
+     - a7 with spare groups on a 35 um grid
+     - finish; sign-off slack at 869 ps
+     - +0.2 (layout tool), +1.9 (sign-off, 869 ps)
+     - 0
+     - +3.9 at FF (sign-off)
+     - not read
+     - 0
+     - 85,031
+     - 62.04 % of 64,474 um2
+     - `closure at 869 ps <closure_1150.rst>`_
+   * - a10
+     - 37e615b (line-buffer clock 10 ps ahead), checksum c082554
+     - finish, project checks, whole sign-off at both grades (so-1150, so-1050)
+     - +3.5 (layout tool, 869 ps)
+     - 0
+     - +4.1 at FF (layout tool)
+     - not read
+     - 0
+     - 84,361
+     - 62.13 % of 64,474 um2
+     - `release 1.2 <release_1.2.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their

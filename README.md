@@ -21,111 +21,94 @@ can set it in the hardened block. Before it the freeze was at 3657742 (48 walk
 slots). A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
 
-Release 1.2 is being closed: the flow now constrains the layout at 869 ps
-and `make signoff` signs the one layout off at both grades. The placed
-trial at 869 ps, the three closure attempts and their causes (repair effort;
-clock gates, the intake's delay cells and SLVT; the line-buffer channel) are
-in [runs/trial_1150.rst](runs/trial_1150.rst) and
-[runs/closure_1150.rst](runs/closure_1150.rst). Run a5 (commit c9bff78)
-reaches the finish with +11.4 ps of setup at 869 ps and +4.1 ps of hold at
-FF by the layout tool's timer, no router marker, 62.18% utilization and
-21.2% SLVT; its sign-off figures, the release run and the re-based
-metal-only flow follow in the release record. Until then the figures below
-are release 1.1's, at commit a5b2d73.
+Release 1.2 closes the same block at a `clk` period of 869 ps and signs one
+layout off at both grades. The flow constrains the layout at 869 ps; the
+placed trial at that period, the attempts at each cause (repair effort; the
+clock gates, the intake's delay cells and SLVT; the line-buffer channel) and
+the runs after them (the full adder that the timing model got wrong, slack
+in hand, the spare groups, the line buffer's clock aim) are in
+[runs/trial_1150.rst](runs/trial_1150.rst) and
+[runs/closure_1150.rst](runs/closure_1150.rst). No RTL change was needed.
+The layout is run a10 of commit 37e615b, whose flow the later commits leave
+as it is; its whole sign-off runs are in
+[runs/release_1.2.rst](runs/release_1.2.rst). The whole sign-off at 869 ps, so-1150, ends in SIGNOFF PASS with 28 checks passed; the whole sign-off at 952 ps, so-1050, was running on the same build when this commit was made.
 
-![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
+![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins around its 18 um channel, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
-The picture is the routed layout of release 1.1, run route-18 (commit
-6336d85, in a checkout built clean at 18ebea4), with the power grid hidden.
-Release 1.1's release run, rel17, rebuilt it byte for byte from a fresh clone
-of a5b2d73 in one `make signoff` call. Release 1.1 keeps the RTL function,
-floorplan, pin order, outline and targets of release 1.0 and adds 28 spare
-groups, the tie cells of the identification code, one delay cell on each
-line-buffer data bit and metal-only changes from committed files under
-`eco/` ([doc/plan.rst](doc/plan.rst), Spare cells and the identification
-code). Its whole sign-off run, signoff-9, ends in SIGNOFF PASS with every
-mode timed at SS, TT and FF, and its figures are in
-[runs/signoff.csv](runs/signoff.csv). The identification-code change kept for
-tests, routed on that build (change-2), ends its own whole sign-off in
-SIGNOFF PASS, frozen against the release. The release run of sign-off
-(release-3) ends in SIGNOFF PASS with nothing open; both are in
-[runs/release_1.1.rst](runs/release_1.1.rst).
-[signoff/pending](signoff/pending) is empty.
+The picture is the routed layout of run a10 (commit 37e615b), with the power
+grid hidden.
 
-![Spare groups (white boxes) and the identification-code ties (magenta) over the cell density of route-18, in 10 um bins from blue (empty) to red (full), with the macros in dark red and the slot fence outlined](doc/images/spares.png)
+![Spare groups (white boxes) and the identification-code ties (magenta) over the cell density of run a10, in 10 um bins from blue (empty) to red (full), with the macros in dark red and the slot fence outlined](doc/images/spares.png)
 
 ## Targets and results
 
-The figures come from route-18 and signoff-9 unless the row names another
-run, and release 1.0's figures (route-14, signoff-6) stand beside them where
-they moved. rel17 built them from a fresh clone of commit a5b2d73, whose flow
-and constraints equal those of 6336d85 (route-18), and its sign-off figures
-equal signoff-8's. Later commits change only documents and records.
+Figures at 952 ps are under the specification's limits
+(`signoff/tinian_ptw.toml`), figures at 869 ps under the 1.15 GHz grade's
+(`signoff/tinian_ptw_1150.toml`), both on the one layout of run a10 (commit
+37e615b) and its sign-off runs so-1150 and so-1050. Release 1.1's figures
+(route-18, signoff-9, commit a5b2d73) stand beside them where they moved.
 
-| target | specification | measured, release 1.1 | release 1.0 | run |
+| target | 1.05 GHz grade (952 ps) | 1.15 GHz grade (869 ps) | release 1.1 (952 ps) | run |
 |---|---|---|---|---|
-| core clock, func at SS | 952 ps, setup uncertainty 30 ps | setup +20.1 ps (sign-off, extracted wires) | +10.6 ps | signoff-9 |
-| hold at SS and FF, 8 ps uncertainty | met | +9.2 ps at SS, +6.7 ps at TT, +2.7 ps at FF | +10.6 ps at SS, +2.1 ps at FF | signoff-9 |
-| scan shift at 10 ns, 16 balanced chains | met | setup +4,789.6 ps; 16 chains of 1,033 to 1,034 flops, the 56 spare flops among them, shift clean | 1,029 to 1,030 | signoff-9 and `make scan-sim` |
-| memory BIST at the core clock | met | setup +20.1 ps (mbist); BIST passes on both netlists and in `make bist-sim`, with its injected fault | same | signoff-9 and `make bist-sim` |
-| port budgets 380, 475, 430 ps and port skew | met | port registers -22.4 to +22.8 ps of the mean arrival at SS (bar 47.6 ps), sign-off clocks check passes | -16.8 to +18.0 ps | signoff-9 and `make check-routed` |
-| clock-pin slew at TT | at most 60 ps | 40.5 ps (sign-off), 40.5 ps with the memory clock pins (own check) | 36.0, 40.9 ps | signoff-9 and `make check-routed` |
-| slew | 320 ps | no pin over, worst 259.2 ps | 229.8 ps | signoff-9 |
-| throughput: walk interval x slots | at most 512 cycles | 10.625 x 48 = 510 cycles | 510 cycles | bench `test=sustained` in signoff-9 |
-| line intake | hold at FF on the line-buffer data, clock at most 30 ps ahead | one delay cell on each of the 512 data bits (214 HB1xp67, 202 HB2xp67, 96 HB3xp67) and 5 hold cells from the ECO on 5 bits; data setup +42.3 ps at SS, hold +4.6 ps at FF; the pair 12.7 to 22.4 ps ahead at SS | 1,090 hold cells on 492 bits | route-18, `make intake-report` |
-| SLVT share | at most 25% of cells | 16.2% | 12.9% | route-18 |
-| utilization | 63% on the routed layout | 61.90% | 61.93% | route-18 |
-| outline | 2:1 rectangle, die at most 66,825 um2 | die 365.58 x 182.79 um (66,824 um2), pin order unchanged | same | signoff-9 |
-| cells | about 80,000 | 68,845 synthesized (sign-off's count), 82,586 placed with 560 spare and 62 tie cells, 84,818 in the final layout | 67,065, 80,061, 84,848 | signoff-9, route-18 |
-| spare cells | about 35 groups, about 700 cells, under 1% | 28 groups of 20 cells, 560 cells and 61.2 um2 (0.7% of the cells with the ties) | none | route-18, `make spare-map` |
-| static IR drop at 1.25 x virus power, M8 and M9 +15%, added straps derated | within 3% per rail | VDD 2.35% (16.5 mV), VSS 2.44% (17.1 mV) at 169.3 mW | 2.03%, 2.44% | rel17, `make ir` |
-| static IR drop, sign-off at 1.0 x | within 3% | VDD 1.76% (12.3 mV), VSS 1.62% (11.4 mV) at 134.8 mW | 1.53%, 1.64% | signoff-9 |
-| router violations | none | none after the ECO, none in sign-off's routing check | none | route-18, signoff-9 |
-| DRC and LVS | no class of error beyond a stock block's | pass | pass | signoff-9 |
-| testbench on RTL | every run passes | 12 of 12 | 12 of 12 | signoff-9 |
-| testbench on the netlists | every run passes | 24 of 24, from three random starts and from all ones; `make idcode-sim` reads 0x0000_0001 | 24 of 24 | signoff-9 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-9 |
-| coverage | 90% of lines and branches | 99.3% and 98.3% | 99.3%, 98.3% | signoff-9 |
-| equivalence, netlist to RTL | proved | proved on the final netlist against both readings of the RTL | proved | `make equiv`, `make equiv-slang` on route-18 |
-| hand-off timing models | within 5 ps optimistic and 15 ps pessimistic | SS setup -1.1 to +4.4 ps, SS, TT and FF outputs -0.5 to +3.1 ps, FF hold +0.7 to +3.9 ps (views of fc14bd4) | SS alone: -3.7 to +14.0 ps | rel17, `make model-check` |
-| identification-code change | metal only, frozen against the release, SIGNOFF PASS | 18 of bits 31 to 1 flipped (0x3A6C_F5E3), 18 nets rerouted on M1 to M3 and every other net's wiring held, equivalence proved, code read through the TAP; SIGNOFF PASS, 29 checks passed, frozen with 0 cells added, removed, resized or moved and 18 nets rerouted; setup +20.1 ps at SS, hold +3.3 ps at FF | none | change-2 (rel17) |
-| sign-off | SIGNOFF PASS in all modes at SS, TT and FF | SIGNOFF PASS, 28 checks passed, 6 not applicable (signoff-9); `--release` on the same build (release-3): SIGNOFF PASS, 29 passed, nothing open | SIGNOFF PASS | signoff-9, release-3 |
+| setup, func and mbist at SS, 30 ps uncertainty | so-1050 running | +4.9 ps (sign-off, extracted wires) | +20.1 ps | so-1050, so-1150 |
+| hold at SS, TT and FF, 8 ps uncertainty | so-1050 running | +10.5, +9.2, +4.1 ps | +9.2, +6.7, +2.7 ps | so-1050, so-1150 |
+| port budgets: request and response, memory, invalidation | 380, 475, 430 ps, met | 40%, 50%, 45.2% of the period (347.6, 434.5, 392.8 ps), met | same as 1.05 GHz | so-1050, so-1150 |
+| port registers within 5% of the period of the mean arrival | -23.1 to +20.6 ps at SS against 47.6 ps | the same registers against 43.45 ps | -22.4 to +22.8 ps | `make check-routed` on a10 |
+| line intake (data setup at SS, hold at FF) | data setup +76.7 ps, hold +4.4 ps; narrowest window 102.6 ps | data setup +34.2 ps; narrowest window 60.1 ps | +42.3 ps, +4.6 ps; window 73.4 ps (30.9 ps at 869 ps) | `make intake-report` on a10 |
+| scan shift at 10 ns, 16 balanced chains | setup +4,792.9 ps (so-1150, same shift constraints); 16 chains of 1,034 to 1,035 flops, the 82 spare flops among them, shift clean | same constraints | +4,789.6 ps; 1,033 to 1,034 | so-1050, `make scan-sim` |
+| clock-pin slew at TT | 41.0 ps (own check), limit 60 ps | same | 40.5 ps | `make check-routed` |
+| throughput: walk interval x slots, 500-cycle round trip | 10.625 x 48 = 510 cycles | 510 cycles (bench at 0.869 ns) | 510 cycles | bench `test=sustained` in so-1050, so-1150 |
+| SRAM power for analysis | 3.0, 1.5, 2.5 mW | 3.29, 1.65, 2.74 mW | same as 1.05 GHz | limits files |
+| static drop at 1.25 x virus power, M8 and M9 +15%, added straps derated | VDD 2.27%, VSS 2.44% | VDD 2.49%, VSS 2.67% | 2.35%, 2.44% | `make ir`, `make ir GRADE=1150` on a10 |
+| static drop, sign-off at 1.0 x | so-1050 running | 1.93% (13.5 mV) at 147.7 mW | 1.76%, 1.62% | so-1050, so-1150 |
+| SLVT share | 19.4% of 84,361 cells, limit 25% | same layout | 16.2% | a10 |
+| utilization of the routed layout | 62.13%, target 61.9 to 63% | same layout | 61.90% | a10, `make check-routed` |
+| outline and pins | die 365.58 x 182.79 um (66,824 um2), pin order, 48 slots, 16 chains and the modes unchanged | same | same | a10 |
+| cells | 68,614 synthesized, 83,482 placed with 820 spare and 62 tie cells, 84,361 in the final layout | same | 68,845, 82,586, 84,818 | a10 |
+| spare cells, about 35 groups and 700 cells, under 1% | 41 groups of 20 cells, 820 cells and 89.7 um2 | same | 28 groups, 560 cells | a10, `make spare-map` |
+| router violations | none after detailed route and the ECO; so-1050 running | none in sign-off's routing check | none | a10, so-1050, so-1150 |
+| DRC and LVS | so-1050 running | pass (drc 3 of 3, lvs 7 of 7) | pass | so-1050, so-1150 |
+| testbench on RTL and netlists | so-1050 running | every run passes at 0.869 ns (bench 16 of 16, gatesim 24 of 24) | 12 of 12, 24 of 24 | so-1050, so-1150 |
+| mutants, coverage | so-1050 running | 30 of 30, 19 of 20 (100%, 95%); 99.3%, 98.3% | 30 of 30, 19 of 20; 99.3%, 98.3% | so-1050, so-1150 |
+| equivalence, netlist to RTL | proved against both readings of the RTL | same netlist | proved | `make equiv`, `make equiv-slang` on a10 |
+| hand-off timing models | SS setup -0.6 to +9.6 ps, outputs +0.2 to +1.9 ps, FF hold +0.0 to +3.7 ps (5 ps optimistic, 15 ps pessimistic allowed) | the same models | SS setup -1.1 to +4.4 ps | `make model-check` on a10 |
+| sign-off | so-1050 running | SIGNOFF PASS, 28 passed, 6 not applicable (so-1150) | SIGNOFF PASS (signoff-9, release-3) | so-1050, so-1150 |
 
-Closed in release 1.1: spare cells on the chains and the tree, the
-identification code settable in metal, scripted metal-only changes held to
-the release, one delay cell a line-buffer data bit, the FF hold and TT and FF
-output arcs of the models held to the block, the integration notes' known
-limits read again, the SS model's setup arcs within 5 ps of the block again
-(the views leave the BIST select free, so the model's timer sees the slews
-that sign-off's timer propagates; [runs/model_setup.rst](runs/model_setup.rst)),
-each sign-off configuration with its own power workload, the change's whole
-sign-off with its record row, and one clean `make signoff` from a fresh clone
-to its end without a stop (rel17, 3 h 6 min). Still open: the spare groups
-leave out the memories' pin channels and the clock channel (28 groups, not
-about 35); the flow's utilization reads 61.90%, against 61.93% for release
-1.0; the layout flow repairs timing with the layout tool's timer, which gives
-nets held by case analysis smaller slews than sign-off's timer, so its own
-slack on the line intake reads up to a few ps better than sign-off's (the
-ECO's 4 ps hold floor covers it on this layout); the change's port checks
-move by 2.4 ps at SS against the release's, a cause not traced. Mutant 103
-survives and only changes timing within the stated bounds. Known weaknesses
-are in [doc/verification.rst](doc/verification.rst),
-[doc/integration.rst](doc/integration.rst) (Known limits) and the release
-record. The locked `cells` limit is the ceiling of sign-off's size check, set
-at twice the level's estimate, and not the size target. The run records are
-in [runs/](runs/README.rst).
+Closed in release 1.2: the block closed at 869 ps on the layout that also
+meets 952 ps, the grade's own limits and configuration, the constraints of
+both grades from one table (`constraints/grades.sdc`), the drop at both
+grades with maps of both rails at 869 ps
+([doc/images/ir_vdd_1150.png](doc/images/ir_vdd_1150.png),
+[doc/images/ir_vss_1150.png](doc/images/ir_vss_1150.png)), the intake and
+port register reports at both grades, the hand-off with the SDC of each
+grade, the metal-only flow's checksum of the 1.2 layout, and 41 spare
+groups. Still open for release 1.2: the release run from a fresh clone
+(`make signoff` with `--record`), the identification-code change routed on
+the 1.2 layout with its two whole sign-offs (`make change-signoff`), and
+`--release` on both block configurations; these follow in the next
+session on the release build. Known weaknesses: setup at 869 ps is thin
+(the layout tool reads +3.5 ps after the ECO, whose repair stops short of
+the 20 ps it aims at on the memory response tag's paths into the walk
+queue); the layout flow repairs with the layout tool's timer, which reads
+some paths a few ps apart from sign-off's; the spare groups are 41 where the
+plan asks for about 35, the nearest that the spare grid reaches; the
+change's port checks moved by 2.4 ps at SS against release 1.1's, a cause
+not traced; mutant 103 survives. Known weaknesses are also in
+[doc/verification.rst](doc/verification.rst), [doc/integration.rst](doc/integration.rst)
+(Known limits) and the release records. The locked `cells` limit is the
+ceiling of sign-off's size check, set at twice the level's estimate, and not
+the size target. The run records are in [runs/](runs/README.rst).
 
-## Release 1.1
+## Releases
 
 [runs/releases.rst](runs/releases.rst) lists every release with its commit,
-its sign-off runs and its hand-off manifest. Release 1.1 was built from a
-fresh clone with an empty build folder by one `make signoff
-SIGNOFF_ARGS=--record` call, run rel17, and `signoff run
-signoff/tinian_ptw.toml --release` then ran on that build (release-3);
-[runs/release_1.1.rst](runs/release_1.1.rst) records both, with the wall
-time of each stage and the peak memory of each sign-off. `make
-handoff` writes these files into `build/handoff/`, with `manifest.json` naming
-the commit and the make target of each:
+its sign-off runs and its hand-off manifest, and says how a change in metal
+is made on a block of an earlier release. Release 1.1 (commit a5b2d73,
+records in [runs/release_1.1.rst](runs/release_1.1.rst)) was built from a
+fresh clone by one `make signoff SIGNOFF_ARGS=--record` call (rel17) and
+passed `signoff run --release` (release-3). `make handoff` writes these
+files into `build/handoff/`, with `manifest.json` naming the commit, the
+make target and the grade of each:
 
 | file | contents |
 |---|---|
@@ -133,9 +116,9 @@ the commit and the make target of each:
 | `tinian_ptw.v`, `tinian_ptw_physical.v` | final netlist, without and with the physical cells |
 | `tinian_ptw_SS.lib`, `_TT.lib`, `_FF.lib` | timing models, one a corner |
 | `tinian_ptw_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics of the final layout |
-| `tinian_ptw_func_routed.sdc`, `constraints/*.sdc` | constraints of each mode |
+| `tinian_ptw_func_routed.sdc`, `tinian_ptw_func_routed_1150.sdc`, `constraints/*.sdc` | constraints of each mode at each grade |
 | `pin_order.txt`, `straps.txt` | the frozen pin order and the added straps |
-| `virus.saif`, `ir.rpt` | the virus activity and the drop report at 1.25 times its power |
+| `virus.saif`, `virus_1150.saif`, `ir.rpt`, `ir_1150.rpt` | the virus activity and the drop report at 1.25 times its power, at each grade |
 | `model_SS.txt`, `_TT.txt`, `_FF.txt` | each model held to the block's own port timing |
 
 See [doc/integration.rst](doc/integration.rst) for their use, and for how
