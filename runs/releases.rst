@@ -28,6 +28,14 @@ carries no tags: this list is the record of the releases.
      - rel17 (``make signoff``), signoff-9 and change-2's sign-off (record),
        release-3 (``--release``), in ``release_1.1.rst``
      - ``releases/1.1_manifest.json``, written by rel17 at a5b2d73
+   * - 1.2 (being released)
+     - layout from 37e615b (run a10), checksum c082554; the release commit
+       follows the release run
+     - a10's project checks and whole sign-offs so-1150 (869 ps) and
+       so-1050 (952 ps), in ``release_1.2.rst``; the release run from a
+       fresh clone, the change's two sign-offs and ``--release`` on both
+       configurations still to run
+     - not yet written
 
 A change in metal on a block of an earlier release
 --------------------------------------------------
