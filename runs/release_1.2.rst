@@ -96,3 +96,70 @@ slew 41.0 ps, drop at 1.0 times the virus power 1.93% (13.5 mV) at
 coverage 99.3% of lines and 98.3% of branches, the bench at 0.869 ns with a
 walk interval of 10.625 at 48 slots (510 cycles). FF hold is better than
 release 1.1's +2.7 ps.
+
+so-1050: the specification's limits
+-----------------------------------
+
+``signoff run signoff/tinian_ptw.toml --record``, 14:43 to 15:41 on the
+same build, alone on the machine's memory (peak 25.9 GB used):
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  structure    7 of 7 items passed, 36 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 58 s
+  PASS  crossings    9 of 9 items passed, 114 s
+  PASS  equiv        6 of 6 items passed, 118 s
+  PASS  bench        16 of 16 items passed, 403 s
+  PASS  grid         7 of 7 items passed, 414 s
+  PASS  coverage     3 of 3 items passed, 525 s
+  PASS  lvs          7 of 7 items passed, 762 s
+  PASS  placement    4 of 4 items passed, 797 s
+  PASS  rtl          7 of 7 items passed, 799 s
+  PASS  macros       15 of 15 items passed, 1002 s
+  PASS  power        4 of 4 items passed, 1045 s
+  PASS  gatesim      24 of 24 items passed, 1050 s
+  PASS  parasitics   3 of 3 items passed, 1062 s
+  PASS  electrical   19 of 19 items passed, 1062 s
+  PASS  slack        72 of 72 items passed, 1068 s
+  PASS  corners      14 of 14 items passed, 1068 s
+  PASS  drc          3 of 3 items passed, 1101 s
+  PASS  mutants      2 of 2 items passed, 1207 s
+  PASS  ir           2 of 2 items passed, 1282 s
+  PASS  exceptions   3 of 3 items passed, 3160 s
+  PASS  constrained  26 of 26 items passed, 3162 s
+  PASS  clocks       24 of 24 items passed, 3162 s
+  PASS  sdc          30 of 30 items passed, 3168 s
+  PASS  routing      6 of 6 items passed, 3448 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tinian_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +47.4 ps at SS in func and mbist (+139.0 ps at TT, +181.1 ps at FF),
+above release 1.1's +20.1 ps; the memory response paths that bound setup
+at 869 ps gain 83 ps of period but lose 40.5 ps of the memory budget's share
+back, so setup at 952 ps is 42.5 ps above the faster grade's and not 83 ps.
+Hold +10.5, +9.2 and +4.1 ps at SS, TT and FF (release 1.1: +9.2, +6.7,
++2.7 ps), scan shift setup +4,792.9 ps, drop at 1.0 times the virus power
+1.76% (12.3 mV) at 134.9 mW, mutants 100% and 95%, coverage 99.3% and
+98.3%, clock-pin slew 41.0 ps, port skew 23.1 ps. Both runs wrote their
+figures to ``signoff.csv`` with ``--record`` (rows ``tinian_ptw`` and
+``tinian_ptw_1150``); the release run from a fresh clone will write them
+again.
+
+Still to run for release 1.2
+----------------------------
+
+- ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty
+  build folder, which must rebuild a10's layout (checksum c082554's
+  ``eco/release_cells.sha256``) and pass both whole sign-offs;
+- ``make change-signoff`` on that build: the identification-code change
+  routed on the 1.2 layout and signed off under both grades' limits;
+- ``signoff run --release`` on both block configurations, one after the
+  other, and the hand-off manifest of the release build.

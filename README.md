@@ -31,7 +31,7 @@ in hand, the spare groups, the line buffer's clock aim) are in
 [runs/closure_1150.rst](runs/closure_1150.rst). No RTL change was needed.
 The layout is run a10 of commit 37e615b, whose flow the later commits leave
 as it is; its whole sign-off runs are in
-[runs/release_1.2.rst](runs/release_1.2.rst). The whole sign-off at 869 ps, so-1150, ends in SIGNOFF PASS with 28 checks passed; the whole sign-off at 952 ps, so-1050, was running on the same build when this commit was made.
+[runs/release_1.2.rst](runs/release_1.2.rst). Both whole sign-offs on that layout end in SIGNOFF PASS with 28 checks passed: so-1150 at 869 ps and so-1050 at 952 ps.
 
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins around its 18 um channel, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
@@ -50,29 +50,29 @@ Figures at 952 ps are under the specification's limits
 
 | target | 1.05 GHz grade (952 ps) | 1.15 GHz grade (869 ps) | release 1.1 (952 ps) | run |
 |---|---|---|---|---|
-| setup, func and mbist at SS, 30 ps uncertainty | so-1050 running | +4.9 ps (sign-off, extracted wires) | +20.1 ps | so-1050, so-1150 |
-| hold at SS, TT and FF, 8 ps uncertainty | so-1050 running | +10.5, +9.2, +4.1 ps | +9.2, +6.7, +2.7 ps | so-1050, so-1150 |
+| setup, func and mbist at SS, 30 ps uncertainty | +47.4 ps (sign-off, extracted wires) | +4.9 ps (sign-off, extracted wires) | +20.1 ps | so-1050, so-1150 |
+| hold at SS, TT and FF, 8 ps uncertainty | +10.5, +9.2, +4.1 ps | +10.5, +9.2, +4.1 ps | +9.2, +6.7, +2.7 ps | so-1050, so-1150 |
 | port budgets: request and response, memory, invalidation | 380, 475, 430 ps, met | 40%, 50%, 45.2% of the period (347.6, 434.5, 392.8 ps), met | same as 1.05 GHz | so-1050, so-1150 |
 | port registers within 5% of the period of the mean arrival | -23.1 to +20.6 ps at SS against 47.6 ps | the same registers against 43.45 ps | -22.4 to +22.8 ps | `make check-routed` on a10 |
 | line intake (data setup at SS, hold at FF) | data setup +76.7 ps, hold +4.4 ps; narrowest window 102.6 ps | data setup +34.2 ps; narrowest window 60.1 ps | +42.3 ps, +4.6 ps; window 73.4 ps (30.9 ps at 869 ps) | `make intake-report` on a10 |
-| scan shift at 10 ns, 16 balanced chains | setup +4,792.9 ps (so-1150, same shift constraints); 16 chains of 1,034 to 1,035 flops, the 82 spare flops among them, shift clean | same constraints | +4,789.6 ps; 1,033 to 1,034 | so-1050, `make scan-sim` |
+| scan shift at 10 ns, 16 balanced chains | setup +4,792.9 ps; 16 chains of 1,034 to 1,035 flops, the 82 spare flops among them, shift clean | same constraints | +4,789.6 ps; 1,033 to 1,034 | so-1050, `make scan-sim` |
 | clock-pin slew at TT | 41.0 ps (own check), limit 60 ps | same | 40.5 ps | `make check-routed` |
 | throughput: walk interval x slots, 500-cycle round trip | 10.625 x 48 = 510 cycles | 510 cycles (bench at 0.869 ns) | 510 cycles | bench `test=sustained` in so-1050, so-1150 |
 | SRAM power for analysis | 3.0, 1.5, 2.5 mW | 3.29, 1.65, 2.74 mW | same as 1.05 GHz | limits files |
 | static drop at 1.25 x virus power, M8 and M9 +15%, added straps derated | VDD 2.27%, VSS 2.44% | VDD 2.49%, VSS 2.67% | 2.35%, 2.44% | `make ir`, `make ir GRADE=1150` on a10 |
-| static drop, sign-off at 1.0 x | so-1050 running | 1.93% (13.5 mV) at 147.7 mW | 1.76%, 1.62% | so-1050, so-1150 |
+| static drop, sign-off at 1.0 x | 1.76% (12.3 mV) at 134.9 mW | 1.93% (13.5 mV) at 147.7 mW | 1.76%, 1.62% | so-1050, so-1150 |
 | SLVT share | 19.4% of 84,361 cells, limit 25% | same layout | 16.2% | a10 |
 | utilization of the routed layout | 62.13%, target 61.9 to 63% | same layout | 61.90% | a10, `make check-routed` |
 | outline and pins | die 365.58 x 182.79 um (66,824 um2), pin order, 48 slots, 16 chains and the modes unchanged | same | same | a10 |
 | cells | 68,614 synthesized, 83,482 placed with 820 spare and 62 tie cells, 84,361 in the final layout | same | 68,845, 82,586, 84,818 | a10 |
 | spare cells, about 35 groups and 700 cells, under 1% | 41 groups of 20 cells, 820 cells and 89.7 um2 | same | 28 groups, 560 cells | a10, `make spare-map` |
-| router violations | none after detailed route and the ECO; so-1050 running | none in sign-off's routing check | none | a10, so-1050, so-1150 |
-| DRC and LVS | so-1050 running | pass (drc 3 of 3, lvs 7 of 7) | pass | so-1050, so-1150 |
-| testbench on RTL and netlists | so-1050 running | every run passes at 0.869 ns (bench 16 of 16, gatesim 24 of 24) | 12 of 12, 24 of 24 | so-1050, so-1150 |
-| mutants, coverage | so-1050 running | 30 of 30, 19 of 20 (100%, 95%); 99.3%, 98.3% | 30 of 30, 19 of 20; 99.3%, 98.3% | so-1050, so-1150 |
+| router violations | none after detailed route and the ECO; none in sign-off's routing check | none in sign-off's routing check | none | a10, so-1050, so-1150 |
+| DRC and LVS | pass (drc 3 of 3, lvs 7 of 7) | pass (drc 3 of 3, lvs 7 of 7) | pass | so-1050, so-1150 |
+| testbench on RTL and netlists | every run passes at 0.952 ns (bench 16 of 16, gatesim 24 of 24) | every run passes at 0.869 ns (bench 16 of 16, gatesim 24 of 24) | 12 of 12, 24 of 24 | so-1050, so-1150 |
+| mutants, coverage | 30 of 30, 19 of 20 (100%, 95%); 99.3%, 98.3% | 30 of 30, 19 of 20 (100%, 95%); 99.3%, 98.3% | 30 of 30, 19 of 20; 99.3%, 98.3% | so-1050, so-1150 |
 | equivalence, netlist to RTL | proved against both readings of the RTL | same netlist | proved | `make equiv`, `make equiv-slang` on a10 |
 | hand-off timing models | SS setup -0.6 to +9.6 ps, outputs +0.2 to +1.9 ps, FF hold +0.0 to +3.7 ps (5 ps optimistic, 15 ps pessimistic allowed) | the same models | SS setup -1.1 to +4.4 ps | `make model-check` on a10 |
-| sign-off | so-1050 running | SIGNOFF PASS, 28 passed, 6 not applicable (so-1150) | SIGNOFF PASS (signoff-9, release-3) | so-1050, so-1150 |
+| sign-off | SIGNOFF PASS, 28 passed, 6 not applicable (so-1050) | SIGNOFF PASS, 28 passed, 6 not applicable (so-1150) | SIGNOFF PASS (signoff-9, release-3) | so-1050, so-1150 |
 
 Closed in release 1.2: the block closed at 869 ps on the layout that also
 meets 952 ps, the grade's own limits and configuration, the constraints of
