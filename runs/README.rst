@@ -619,6 +619,17 @@ tap cells.
      - 84,361
      - 62.13 % of 64,474 um2
      - `release 1.2 <release_1.2.rst>`_
+   * - so-1150, so-1050
+     - 37e615b (run a10), checksum c082554
+     - whole sign-off at 869 ps and at 952 ps, both SIGNOFF PASS with 28 passed (--record)
+     - +4.9 (869 ps), +47.4 (952 ps), sign-off
+     - 0
+     - +4.1 at FF (sign-off)
+     - not applicable
+     - 0 in sign-off's routing check
+     - 84,361
+     - 62.13 % of 64,474 um2
+     - `release 1.2 <release_1.2.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
@@ -627,7 +638,8 @@ where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
 ``signoff.csv`` holds the main figures of the last passing whole sign-off runs
-(signoff-9 for ``tinian_ptw`` and change-2's for ``tinian_ptw_id_change``,
-both of rel17 at commit a5b2d73, written at commit 8b4aa3c). The
+(so-1050 for ``tinian_ptw`` and so-1150 for ``tinian_ptw_1150``, both of run
+a10 at commit 37e615b with checksum c082554, written at commit 154a4cf, and
+change-2's for ``tinian_ptw_id_change``, of rel17 at commit a5b2d73). The
 sign-off command writes it with ``--record``, and later whole runs compare
 their figures with it. It is not edited by hand.
