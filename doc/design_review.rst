@@ -359,7 +359,8 @@ the layout with spares or on a changed layout.
        ``tinian_ptw_id_change_1150.toml``), each with its frozen table, its
        workload and its record row.
      - the change's two whole sign-off runs in ``make change-signoff`` after
-       ``make signoff``, on the same build
+       ``make signoff``: change-1050 and change-1150 on the 1.2 layout, both
+       SIGNOFF PASS with the frozen comparison (``runs/release_1.2.rst``)
    * - G4
      - The rule for an RTL change at 869 ps held it only to the port cycles
        of the locked testbench and the netlist-to-RTL proof. A retimed

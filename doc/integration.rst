@@ -17,7 +17,10 @@ Unless a run is named, the figures below come from the route-14 layout of
 commit 3657742 (48 walk slots) and its whole sign-off run, signoff-6, which
 ends in SIGNOFF PASS. Figures of release 1.2 name run a10 (commit 37e615b),
 the layout signed off at both grades, whose hand-off views and checks come
-from its own build.
+from its own build. The release build of 1.2 is run rel19, a fresh clone of
+commit e5301a0 that rebuilt a10's layout exactly (the release checksum, and
+every sign-off figure equal); the files that it handed off, with their
+sha256 and grade, are listed in ``runs/releases/1.2_manifest.json``.
 
 Views
 -----

@@ -630,6 +630,39 @@ tap cells.
      - 84,361
      - 62.13 % of 64,474 um2
      - `release 1.2 <release_1.2.rst>`_
+   * - rel19
+     - e5301a0 from a fresh clone, one ``make signoff SIGNOFF_ARGS=--release``
+     - the whole flow, project checks, whole sign-off of both configurations with the release bars, SIGNOFF PASS with 29 passed each; every recorded figure equal to so-1050's and so-1150's
+     - +47.4 (952 ps), +4.9 (869 ps), sign-off
+     - 0
+     - +4.1 at FF (sign-off)
+     - not applicable
+     - 0 in sign-off's routing check
+     - 84,361
+     - 62.13 % of 64,474 um2
+     - `release 1.2 <release_1.2.rst>`_
+   * - change-1050
+     - c082554, test change on a10's build
+     - metal-only change routed on M1 to M3; whole sign-off under the specification's limits, SIGNOFF PASS with 29 passed (--record)
+     - +47.4 (sign-off, 952 ps)
+     - 0
+     - +4.1 at FF (sign-off)
+     - not applicable
+     - 0 router violations
+     - 84,361
+     - 62.13 % of 64,474 um2
+     - `release 1.2 <release_1.2.rst>`_
+   * - change-1150
+     - c082554, test change on a10's build
+     - the same change's whole sign-off under the 1.15 GHz grade's limits, SIGNOFF PASS with 29 passed (--record)
+     - +4.9 (sign-off, 869 ps)
+     - 0
+     - +4.1 at FF (sign-off)
+     - not applicable
+     - 0 router violations
+     - 84,361
+     - 62.13 % of 64,474 um2
+     - `release 1.2 <release_1.2.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
@@ -639,7 +672,11 @@ both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
 ``signoff.csv`` holds the main figures of the last passing whole sign-off runs
 (so-1050 for ``tinian_ptw`` and so-1150 for ``tinian_ptw_1150``, both of run
-a10 at commit 37e615b with checksum c082554, written at commit 154a4cf, and
-change-2's for ``tinian_ptw_id_change``, of rel17 at commit a5b2d73). The
-sign-off command writes it with ``--record``, and later whole runs compare
-their figures with it. It is not edited by hand.
+a10 at commit 37e615b with checksum c082554, written at commit 154a4cf;
+change-1050 for ``tinian_ptw_id_change`` and change-1150 for
+``tinian_ptw_id_change_1150``, the change routed on a10's build in the
+worktree of c082554). The sign-off command writes it with ``--record``, and
+later whole runs compare their figures with it: rel19's ``--release`` runs
+found every figure of both block configurations equal. The committed file
+is the one that the change's sign-offs wrote in that worktree, copied whole.
+It is not edited by hand.

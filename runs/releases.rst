@@ -9,6 +9,11 @@ here as ``make handoff`` wrote them (``flow/handoff/manifest.py``), with the
 commit that the build came from and the sha256 of every file. The repository
 carries no tags: this list is the record of the releases.
 
+Release 1.2 recorded its figures from the whole sign-offs of run a10's
+build, and its fresh clone ran ``make signoff`` with ``--release``, so that
+sign-off's record check compared every figure of the rebuilt layout with
+the recorded ones (all equal) while it applied the release bars.
+
 .. list-table::
    :header-rows: 1
 
@@ -28,14 +33,15 @@ carries no tags: this list is the record of the releases.
      - rel17 (``make signoff``), signoff-9 and change-2's sign-off (record),
        release-3 (``--release``), in ``release_1.1.rst``
      - ``releases/1.1_manifest.json``, written by rel17 at a5b2d73
-   * - 1.2 (being released)
-     - layout from 37e615b (run a10), checksum c082554; the release commit
-       follows the release run
-     - a10's project checks and whole sign-offs so-1150 (869 ps) and
-       so-1050 (952 ps), in ``release_1.2.rst``; the release run from a
-       fresh clone, the change's two sign-offs and ``--release`` on both
-       configurations still to run
-     - not yet written
+   * - 1.2
+     - e5301a0 (release run); layout from 37e615b (run a10), checksum
+       c082554; the commit of ``release_1.2.rst``'s last record carries the
+       records
+     - so-1050 and so-1150 (record, on a10's build), rel19 (``make signoff``
+       from a fresh clone with ``--release``, both configurations), change-1050
+       and change-1150 (the identification-code change routed on 1.2, with
+       record), in ``release_1.2.rst``
+     - ``releases/1.2_manifest.json``, written by rel19 at e5301a0
 
 A change in metal on a block of an earlier release
 --------------------------------------------------

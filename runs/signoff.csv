@@ -42,17 +42,36 @@ tinian_ptw_id_change,bench_virus_end_ns,6074.7
 tinian_ptw_id_change,bench_virus_start_ns,362.7
 tinian_ptw_id_change,bench_walk_interval,10.625
 tinian_ptw_id_change,bench_walk_slots,48
-tinian_ptw_id_change,cell_area_um2,12959.8
+tinian_ptw_id_change,cell_area_um2,13110.7
 tinian_ptw_id_change,core_area_um2,64474.1
 tinian_ptw_id_change,die_area_um2,66824.4
 tinian_ptw_id_change,excepted_endpoints,162
 tinian_ptw_id_change,exceptions,13
-tinian_ptw_id_change,hold_slack_ns,0.003295
+tinian_ptw_id_change,hold_slack_ns,0.004073
 tinian_ptw_id_change,max_delays_ns,30.952
 tinian_ptw_id_change,period_ns,0.952
-tinian_ptw_id_change,power_mw,134.759
-tinian_ptw_id_change,setup_slack_ns,0.020109
-tinian_ptw_id_change,synth_cells,68828
-tinian_ptw_id_change,timed_endpoints,110183
+tinian_ptw_id_change,power_mw,134.939
+tinian_ptw_id_change,setup_slack_ns,0.047444
+tinian_ptw_id_change,synth_cells,68915
+tinian_ptw_id_change,timed_endpoints,110261
 tinian_ptw_id_change,walk_slot_cycles,510
-tinian_ptw_id_change,wire_length_um,1.19762e+06
+tinian_ptw_id_change,wire_length_um,1.18632e+06
+tinian_ptw_id_change_1150,bench_cycles,6529
+tinian_ptw_id_change_1150,bench_virus_end_ns,5548.9
+tinian_ptw_id_change_1150,bench_virus_start_ns,328.9
+tinian_ptw_id_change_1150,bench_walk_interval,10.625
+tinian_ptw_id_change_1150,bench_walk_slots,48
+tinian_ptw_id_change_1150,cell_area_um2,13110.7
+tinian_ptw_id_change_1150,core_area_um2,64474.1
+tinian_ptw_id_change_1150,die_area_um2,66824.4
+tinian_ptw_id_change_1150,excepted_endpoints,162
+tinian_ptw_id_change_1150,exceptions,13
+tinian_ptw_id_change_1150,hold_slack_ns,0.004073
+tinian_ptw_id_change_1150,max_delays_ns,30.869
+tinian_ptw_id_change_1150,period_ns,0.869
+tinian_ptw_id_change_1150,power_mw,147.656
+tinian_ptw_id_change_1150,setup_slack_ns,0.004944
+tinian_ptw_id_change_1150,synth_cells,68915
+tinian_ptw_id_change_1150,timed_endpoints,110261
+tinian_ptw_id_change_1150,walk_slot_cycles,510
+tinian_ptw_id_change_1150,wire_length_um,1.18632e+06

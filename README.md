@@ -31,7 +31,12 @@ in hand, the spare groups, the line buffer's clock aim) are in
 [runs/closure_1150.rst](runs/closure_1150.rst). No RTL change was needed.
 The layout is run a10 of commit 37e615b, whose flow the later commits leave
 as it is; its whole sign-off runs are in
-[runs/release_1.2.rst](runs/release_1.2.rst). Both whole sign-offs on that layout end in SIGNOFF PASS with 28 checks passed: so-1150 at 869 ps and so-1050 at 952 ps.
+[runs/release_1.2.rst](runs/release_1.2.rst). Both whole sign-offs on that
+layout end in SIGNOFF PASS with 28 checks passed: so-1150 at 869 ps and
+so-1050 at 952 ps. The release run rel19, one `make signoff` with the
+release bars from a fresh clone of commit e5301a0, rebuilt that layout
+exactly and ended in SIGNOFF PASS with 29 passed under both configurations,
+its record check finding every figure equal to the recorded one.
 
 ![Routed layout: the 16 directory memories along the south edge, the line buffer pair under the memory pins around its 18 um channel, the fenced slot region (grey) with the three slot-state memories to its east, and the signal wires on M2 to M7](doc/images/routed.png)
 
@@ -72,7 +77,8 @@ Figures at 952 ps are under the specification's limits
 | mutants, coverage | 30 of 30, 19 of 20 (100%, 95%); 99.3%, 98.3% | 30 of 30, 19 of 20 (100%, 95%); 99.3%, 98.3% | 30 of 30, 19 of 20; 99.3%, 98.3% | so-1050, so-1150 |
 | equivalence, netlist to RTL | proved against both readings of the RTL | same netlist | proved | `make equiv`, `make equiv-slang` on a10 |
 | hand-off timing models | SS setup -0.6 to +9.6 ps, outputs +0.2 to +1.9 ps, FF hold +0.0 to +3.7 ps (5 ps optimistic, 15 ps pessimistic allowed) | the same models | SS setup -1.1 to +4.4 ps | `make model-check` on a10 |
-| sign-off | SIGNOFF PASS, 28 passed, 6 not applicable (so-1050) | SIGNOFF PASS, 28 passed, 6 not applicable (so-1150) | SIGNOFF PASS (signoff-9, release-3) | so-1050, so-1150 |
+| sign-off | SIGNOFF PASS, 28 passed, 6 not applicable (so-1050); with the release bars from a fresh clone, 29 passed, every recorded figure equal (rel19) | SIGNOFF PASS, 28 passed, 6 not applicable (so-1150); 29 passed with the release bars (rel19) | SIGNOFF PASS (signoff-9, release-3) | so-1050, so-1150, rel19 |
+| the identification-code change in metal, signed off | SIGNOFF PASS, 29 passed; 0 cells added, moved or resized, 18 nets rerouted | SIGNOFF PASS, 29 passed; setup +4.9 ps, hold +4.1 ps at FF, each slack item within 0.1 ps of the block | SIGNOFF PASS (change-2) | change-1050, change-1150 |
 
 Closed in release 1.2: the block closed at 869 ps on the layout that also
 meets 952 ps, the grade's own limits and configuration, the constraints of
@@ -81,19 +87,19 @@ grades with maps of both rails at 869 ps
 ([doc/images/ir_vdd_1150.png](doc/images/ir_vdd_1150.png),
 [doc/images/ir_vss_1150.png](doc/images/ir_vss_1150.png)), the intake and
 port register reports at both grades, the hand-off with the SDC of each
-grade, the metal-only flow's checksum of the 1.2 layout, and 41 spare
-groups. Still open for release 1.2: the release run from a fresh clone
-(`make signoff` with `--record`), the identification-code change routed on
-the 1.2 layout with its two whole sign-offs (`make change-signoff`), and
-`--release` on both block configurations; these follow in the next
-session on the release build. Known weaknesses: setup at 869 ps is thin
+grade, the metal-only flow's checksum of the 1.2 layout, 41 spare
+groups, the release run from a fresh clone with `--release` at both grades
+(rel19), and the identification-code change routed on the 1.2 layout and
+signed off under both grades' limits (change-1050, change-1150). Nothing of
+release 1.2 is open. Known weaknesses: setup at 869 ps is thin
 (the layout tool reads +3.5 ps after the ECO, whose repair stops short of
 the 20 ps it aims at on the memory response tag's paths into the walk
 queue); the layout flow repairs with the layout tool's timer, which reads
 some paths a few ps apart from sign-off's; the spare groups are 41 where the
-plan asks for about 35, the nearest that the spare grid reaches; the
-change's port checks moved by 2.4 ps at SS against release 1.1's, a cause
-not traced; mutant 103 survives. Known weaknesses are also in
+plan asks for about 35, the nearest that the spare grid reaches;
+release 1.1's change moved its port checks by 2.4 ps at SS, a cause never
+traced (on 1.2 the change moves no slack item by more than 0.1 ps); mutant
+103 survives. Known weaknesses are also in
 [doc/verification.rst](doc/verification.rst), [doc/integration.rst](doc/integration.rst)
 (Known limits) and the release records. The locked `cells` limit is the
 ceiling of sign-off's size check, set at twice the level's estimate, and not
@@ -103,10 +109,15 @@ the size target. The run records are in [runs/](runs/README.rst).
 
 [runs/releases.rst](runs/releases.rst) lists every release with its commit,
 its sign-off runs and its hand-off manifest, and says how a change in metal
-is made on a block of an earlier release. Release 1.1 (commit a5b2d73,
-records in [runs/release_1.1.rst](runs/release_1.1.rst)) was built from a
-fresh clone by one `make signoff SIGNOFF_ARGS=--record` call (rel17) and
-passed `signoff run --release` (release-3). `make handoff` writes these
+is made on a block of an earlier release. Release 1.2 (commit e5301a0,
+records in [runs/release_1.2.rst](runs/release_1.2.rst)) was built from a
+fresh clone by one `make signoff SIGNOFF_ARGS=--release` call (rel19), which
+rebuilt the layout of run a10 and passed the release bars at both grades
+with every figure equal to the recorded ones; its manifest is
+[runs/releases/1.2_manifest.json](runs/releases/1.2_manifest.json). Release
+1.1 (commit a5b2d73, records in [runs/release_1.1.rst](runs/release_1.1.rst))
+was built by `make signoff SIGNOFF_ARGS=--record` (rel17) and passed
+`signoff run --release` (release-3). `make handoff` writes these
 files into `build/handoff/`, with `manifest.json` naming the commit, the
 make target and the grade of each:
 
@@ -140,7 +151,10 @@ check at both grades (952 ps and 869 ps), the equivalence proof, the
 scan shift and four-state simulations, the drop analysis, the identification
 code read on the netlist and the test change of the code applied without
 routing, proved and read, each with the damaged inputs that it must refuse. A miss fails CI unless signoff/pending
-lists it. Other targets:
+lists it. From a fresh clone with an empty HOME, `.ci/run` took 80 minutes
+(run ci20, commit 627bda0, beside other runs on the machine); it first says
+how much disk and memory the build has, and stops at once with under 12 GB
+of free disk, since the build writes about 9 GB. Other targets:
 
 | target | what it does |
 |---|---|
