@@ -151,8 +151,9 @@ check at both grades (952 ps and 869 ps), the equivalence proof, the
 scan shift and four-state simulations, the drop analysis, the identification
 code read on the netlist and the test change of the code applied without
 routing, proved and read, each with the damaged inputs that it must refuse. A miss fails CI unless signoff/pending
-lists it. From a fresh clone with an empty HOME, `.ci/run` took 80 minutes
-(run ci20, commit 627bda0, beside other runs on the machine); it first says
+lists it. From a fresh clone with an empty HOME, `.ci/run` passed in 75
+minutes on commit d9f7494 with the machine to itself (run ci21), and in 80
+minutes on 627bda0 beside the release run (ci20); it first says
 how much disk and memory the build has, and stops at once with under 12 GB
 of free disk, since the build writes about 9 GB. Other targets:
 
