@@ -395,7 +395,7 @@ early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # Unit tests of the RTL units
 unit:

@@ -141,7 +141,7 @@ The test command, which `.ci/run` calls after installing what it needs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
 unit tests, and the flow at full size at 869 ps from synthesis through
 detailed routing, the ECO and the finish stage, with the sign-off command's
 early checks on the placed layout. On the final layout it runs the floorplan
