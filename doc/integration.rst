@@ -477,8 +477,8 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
 instruction register and the ``BIST_CTRL`` register take their new value on
-the falling edge of ``tck`` in Update-IR and Update-DR, and ``tdo`` changes
-on falling edges of ``tck`` alone.
+the falling edge of ``tck`` in Update-IR and Update-DR. ``tdo`` changes on
+falling edges of ``tck`` alone, and goes low at once when ``trst_n`` falls.
 
 .. list-table:: TAP instructions
    :header-rows: 1
@@ -573,9 +573,9 @@ checksum.
      - a rebuild with one cell moved, a held wire moved and a stray shape,
        each of which must be refused
 
-A logic fix can use the spare groups: 28 groups of 20 cells (NAND2, NOR2,
+A logic fix can use the spare groups: 41 groups of 20 cells (NAND2, NOR2,
 AOI22, OAI22 and XOR2 gates, inverters, buffers, two scan flops and a tie
-cell) stand on a 40 um grid over the standard-cell area and in each 40 um
+cell) stand on a 35 um grid over the standard-cell area and in each 35 um
 square of the slot fence and the north band. A group holds a few bits of a
 2:1 select, a 4-bit compare or a counter bit with its flop. A spare flop is
 already clocked by the tree and on a scan chain, so a fix rewires its data
@@ -615,8 +615,15 @@ To run it:
 
 After the test the block sweeps the directory and takes requests again. A
 core reset clears the status to 0.
-With no walk in flight, a test takes about 3,740 ``clk`` cycles (3.6 us)
-on the final netlist (route-14).
+
+With no walk in flight, a test takes about 2,620 ``clk`` cycles (2.5 us at
+952 ps) from the update of the run bit to the release of the ports. The
+figure is derived from the schedule of the BIST engine (``ptw_mbist``), not
+measured. March C- makes 10 operations on each of 256 addresses with every
+memory side by side, and the quiesce, select, drain and release windows add 4, 16,
+17 and 16 cycles. The testbench's ``test=bist`` run prints about 3,740
+cycles for the same test, because it counts up to the ``BIST_STATUS`` scan
+through the TAP that reads done.
 
 ``make bist-sim`` runs the testbench's two BIST runs on the final netlist:
 ``test=bist``, in which every memory must pass, also through a TAP reset and
@@ -695,7 +702,7 @@ Known limits
 - No ATPG patterns or fault coverage come with the scan chains, and the scan
   simulation checks shift alone, not capture.
 - A logic fix in metal needs spare cells within reach of the logic that it
-  changes, and wires on M1 to M3 alone. The 28 spare groups leave out the
+  changes, and wires on M1 to M3 alone. The 41 spare groups leave out the
   memories' pin channels and the clock channel, and each holds 20 cells.
 - The release identification code, 0x0000_0001, carries no part number and
   no manufacturer identity. Another value needs a metal-only change of the

@@ -222,11 +222,11 @@ Walks
 
 The virtual page number splits into five 9-bit indices, level 5 in bits 44
 to 36 down to level 1 in bits 8 to 0. The level 5 table of context ``c`` is
-the 4 KB table at ``ROOT_BASE x 4096 + c x 4096``. Each entry is 8 bytes, so
-the level L entry lies at byte ``table x 4096 + index(L) x 8`` of memory,
-where ``table`` is the frame of the level L table. A line read fetches the
-64-byte line that holds it, and bits 5 to 3 of the address pick the entry in
-the line.
+the 4 KB table at ((``ROOT_BASE`` + c) modulo 2^36) x 4096. Each entry is 8
+bytes, so the level L entry lies at byte ``table x 4096 + index(L) x 8`` of
+memory, where ``table`` is the frame of the level L table. A line read
+fetches the 64-byte line that holds it, and bits 5 to 3 of the address pick
+the entry in the line.
 
 .. list-table:: Page-table entry (64 bits)
    :header-rows: 1
@@ -236,7 +236,7 @@ the line.
      - meaning
    * - 0
      - valid
-     - 0 ends the walk with status 1
+     - 0 ends the walk with status 1, whatever the other bits
    * - 1
      - leaf
      - at level 3 a 1 GB page, at level 2 a 2 MB page; at level 1 ignored
@@ -325,7 +325,7 @@ takes a new one when it finishes again. Responses of different ports are not
 ordered against each other.
 
 A walk response therefore waits only for the walk responses of its port that
-finished before it, which are at most ``WALK_SLOTS`` - 1 (49 in this build).
+finished before it, which are at most ``WALK_SLOTS`` - 1 (47 in this build).
 Each of them needs one cycle with ``rsp<i>_ready`` high. A parked response
 also waits for its read from the slot-state memories. That read is granted
 within 8 cycles of its request, plus one cycle for each cycle in which a
@@ -340,11 +340,11 @@ answers. A walk response at port 0 can thus be preceded by at most one
 configuration answer for each walk response ahead of it, and one more.
 
 In one rare case the parked order is not kept exactly. Each port numbers its
-parked responses modulo 64. If more than 63 responses of one port park
-while its oldest parked response still waits, which needs invalidations to
-restart parked walks many times over, the later ones share the last number
-and leave in slot order among themselves, still after every response that
-parked before them.
+parked responses modulo 64. If more than 63 responses of one port, the
+oldest included, park while its oldest parked response still waits, which
+needs invalidations to restart parked walks many times over, the later ones
+share the last number and leave in slot order among themselves, still after
+every response that parked before them.
 
 Invalidation
 ------------
@@ -381,8 +381,8 @@ built counts as having used every level. A message with an empty mask
 matches nothing.
 
 Take a message handshaken in cycle t. In cycle t+1 it is compared with every
-walk whose response has not been valid at its port by cycle t+1. A matching
-walk is poisoned.
+walk whose request was handshaken by cycle t and whose response has not been
+valid at its port by cycle t+1. A matching walk is poisoned.
 
 - Its restart level is H, or the higher of H and the restart level of an
   earlier message that poisoned it and has not yet been served.
@@ -397,8 +397,9 @@ walk is poisoned.
 - A line that returns in cycle t or later for a matching walk is never
   installed in the directory and never used for a response.
 
-A response that was valid at its port in cycle t+1 or earlier is ordered
-before the message and is delivered unchanged.
+A walk finishes only once messages stop matching it long enough to read the
+rest of its walk. A response that was valid at its port in cycle t+1 or
+earlier is ordered before the message and is delivered unchanged.
 
 A message whose mask names any of levels 2 to 5 also starts a sweep of the
 directory in cycle t+1. The sweep takes 256 cycles. While it runs, every
@@ -419,8 +420,16 @@ The read is answered on response port 0 with the read's tag, ``ctx``,
 ``size`` and ``perm`` at 0, and status 5, or status 6 for an address with no
 register. Port 0 holds one answer at a time. A second read that arrives while
 the first answer has not been handshaken is held at the invalidation port,
-and ``inv_ready`` is low from the cycle after that second handshake until the
-first answer is handshaken. No other message lowers ``inv_ready``.
+and ``inv_ready`` is low from the cycle after that second handshake through
+the cycle in which the first answer is handshaken. A read taken in that
+cycle is not held. No other message lowers ``inv_ready``.
+
+A read returns the registers as they stand in the cycle after its handshake
+(a held read, in the cycle after the first answer's handshake). A counter
+shows an event up to three cycles after it, a poison counted from its
+compare in t+1. The answer is valid at port 0 in the third cycle after the
+read's handshake (a held read, after the first answer's handshake), or in
+the cycle after port 0's earlier response is handshaken if that is later.
 
 .. list-table:: Configuration registers (64 bits each)
    :header-rows: 1
@@ -433,7 +442,7 @@ first answer is handshaken. No other message lowers ``inv_ready``.
    * - 0x00
      - ``ID``
      - read
-     - 0x5449_4E49_0001_0032
+     - 0x5449_4E49_0001_0030
      - block identifier; bits 7 to 0 give ``WALK_SLOTS``
    * - 0x01
      - ``CONTROL``
@@ -444,7 +453,8 @@ first answer is handshaken. No other message lowers ``inv_ready``.
      - ``ROOT_BASE``
      - read, write
      - 0
-     - bits 35 to 0: frame of the level 5 table of context 0
+     - bits 35 to 0: frame of the level 5 table of context 0; other bits
+       read 0
    * - 0x03
      - ``ECC_INJECT``
      - read, write
@@ -456,7 +466,8 @@ first answer is handshaken. No other message lowers ``inv_ready``.
      - read
      - 0
      - bit 0 sweep in progress, bit 1 BIST holds the ports, bits 15 to 8
-       walk slots in use
+       walk slots in use (a slot counts from the second cycle after its
+       request's handshake through the cycle of its response's handshake)
    * - 0x05
      - ``WALKS``
      - read
@@ -466,7 +477,8 @@ first answer is handshaken. No other message lowers ``inv_ready``.
      - ``DIR_HITS``
      - read
      - 0
-     - lookups that hit at one level or more, 32 bits
+     - lookups that hit at one level or more, including those whose hits
+       are ignored because a message poisoned the walk, 32 bits
    * - 0x07
      - ``ECC_ERRORS``
      - read
@@ -476,12 +488,14 @@ first answer is handshaken. No other message lowers ``inv_ready``.
      - ``INVALIDATIONS``
      - read
      - 0
-     - invalidation messages taken, 32 bits
+     - messages with ``inv_op`` 0 taken, empty masks included, 32 bits
    * - 0x09
      - ``POISONS``
      - read
      - 0
      - invalidation messages that poisoned at least one walk, 32 bits
+
+Bits 63 to 32 of the five counters read 0.
 
 A directory word whose check bits show an error is treated as a miss at its
 level, counted in ``ECC_ERRORS`` and cleared. You can inject such errors
@@ -543,19 +557,19 @@ takes or offers a transfer, every walk and queued response is lost, the
 configuration registers return to their reset values and the epoch bit
 toggles once. In the first cycle after the core leaves reset, every
 ``ready`` and ``valid`` output is still low. ``inv_ready`` rises in the next
-cycle, and a request port that shows valid in the first cycle gets ready in
-the next. A sweep starts as the core leaves reset, so the first walks miss in
-the directory.
+cycle. One of the request ports that show valid in the first cycle gets ready
+in the next, and the others follow one a cycle in round-robin order. A sweep
+starts as the core leaves reset, so the first walks miss in the directory.
 
 ``trst_n`` resets the test access port alone and may be low for any time of
 at least one ``tck`` period. The reset takes effect at once, without a
 ``tck`` edge, and its release is synchronized to ``tck`` by two registers.
 The TAP stays in Test-Logic-Reset through the second rising edge of ``tck``
 after ``trst_n`` rises, whatever ``tms`` is, and follows ``tms`` from the
-third. Any scan must therefore start after those two edges. The reset
-clears the BIST run bit. A
-BIST test that has started goes on to its end. A core reset alone clears the
-BIST engine, so BIST status reads 0 afterwards, and it leaves the TAP's
+third. Any scan must therefore start after those two edges. A TAP reset, by
+``trst_n`` or by Test-Logic-Reset through ``tms``, clears the BIST run bit.
+A BIST test that has started goes on to its end. A core reset alone clears
+the BIST engine, so BIST status reads 0 afterwards, and it leaves the TAP's
 registers as they were. A run bit that is still set after a core reset does
 not start BIST again. Write it to 0 and then to 1 to start a new test.
 
@@ -584,8 +598,9 @@ Test access port and BIST
 
 The instruction register and the ``BIST_CTRL`` register take their new
 value on the falling edge of ``tck`` in Update-IR and Update-DR, and
-``tdo`` changes only on falling edges of ``tck``, as IEEE 1149.1 requires.
-Outside Shift-IR and Shift-DR, ``tdo`` is driven low.
+``tdo`` changes only on falling edges of ``tck``, as IEEE 1149.1 requires,
+and goes low at once when ``trst_n`` falls. Outside Shift-IR and Shift-DR,
+``tdo`` is driven low.
 
 The identification code is wired in the layout. Bit 0 is tied to 1, and
 each of bits 31 to 1 has a pair of tie cells of the kit in the wrapper

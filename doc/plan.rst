@@ -105,11 +105,13 @@ data registers and can be used throughout, and ``BIST_STATUS`` reads 0
 afterwards. The run bit crosses into clk through a synchronizer whose reset
 value is 1, and the engine starts only on a rise of the synchronized bit. A
 run bit that is still set after a core reset therefore does not start BIST
-again, and a rise of the run bit during the core reset is lost as well. You
-must write it to 0 and then to 1 to start a test.
+again, and a rise during the core reset, or before the first rising edge of
+``clk`` after the core leaves reset, is lost as well. You must write it to 0
+and then to 1 to start a test.
 
-A TAP reset alone puts the TAP in Test-Logic-Reset with IDCODE selected and
-clears the run bit. Functional traffic does not see it. A BIST test that has
+A TAP reset alone puts the TAP in Test-Logic-Reset with IDCODE selected. A
+TAP reset, by ``trst_n`` or by Test-Logic-Reset through ``tms``, clears the
+run bit. Functional traffic does not see it. A BIST test that has
 started goes on to its end, and you can read its status once the TAP is out
 of reset. Hold ``tms`` high while ``trst_n`` rises, so that the controller
 stays in Test-Logic-Reset whatever ``tck`` edge the release meets.
@@ -1221,9 +1223,9 @@ tree net that feeds it. The feed is chosen among the tree nets within
 feed (the last buffer, each buffer before it and the wire), and a buffer
 stands at least every 60 um, the last beside the clock pin, so that the
 pin's slew stays that of a short wire. The directory and slot-state macros
-aim 10 ps ahead of the mean arrival. The line-buffer pair aims 22 ps ahead,
-inside a window of 30 ps to 0 ps ahead, because its data pins are written
-from the memory response pins with a 0 ps minimum input delay. The port
+aim 10 ps ahead of the mean arrival. The line-buffer pair aims 10 ps ahead
+as well, inside a window of 30 ps to 0 ps ahead, because its data pins are
+written from the memory response pins with a 0 ps minimum input delay. The port
 register aim passes by the memories' clock pins, so the pair keeps the
 feed's aim. Before release 1.1 it took them for port registers and buffered
 them back to the mean (``runs/line_buffer_clock.rst``). Each of the 512 data
@@ -1580,15 +1582,14 @@ SDFHx1                 2      a register bit, scanned and clocked
 TIELOx1                1      ties every spare input low
 =====================  =====  ==================================================
 
-Groups stand on a 40 um grid over the standard-cell area, and one more group
-stands in each 40 um square of the slot fence and of the north band, where the
+Groups stand on a 35 um grid over the standard-cell area, and one more group
+stands in each 35 um square of the slot fence and of the north band, where the
 invalidation compare, the port registers and the response queues would take
 most fixes. Rows that macros cut shorter than 25 um are passed over, because
 the pin channels of the directory and the line buffer hold the memories' input
 logic and the channel at the south centre holds the TAP and the clock root.
-That leaves 13 grid groups, 6 fence groups and 9 north-band groups, 28 groups
-of 20 cells, which is 560 cells and 61.2 um2 (run route-15). With the 62 tie
-cells of the code they are 0.7% of the cells.
+That leaves 41 groups of 20 cells, which is 820 cells and 89.7 um2 (run
+a10). With the 62 tie cells of the code they are 1.0% of the cells.
 
 Spare gates and their tie cells are kept through every repair, so that
 buffer removal and sizing leave them in place. Spare flops are not, since the

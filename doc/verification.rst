@@ -441,23 +441,9 @@ below and checks only what the specification fixes beyond it.
 * A walk in its lookup is not matched by a message that names level 1 only.
 * A read raised in the cycle after a message (t + 1) may still belong to the
   old path. Only reads handshaken from t + 2 on must follow the restart.
-* ``inv_ready`` rises in the cycle after the first configuration answer is
-  handshaken, and is low from the cycle after the second read until then.
-* After a core reset, one request port gets ready in the cycle after the
-  first cycle out of reset, and all four ports that showed valid in that
-  first cycle are taken within four cycles.
-* Unused bits of ``STATUS`` and the upper 32 bits of the counters read 0.
-  Bits 63 to 36 of ``ROOT_BASE`` are not checked.
-* ``INVALIDATIONS`` counts messages with ``inv_op`` = 0, empty masks
-  included, and no configuration packets or no-operations.
-* A configuration read may return any value that the register held between
-  the read handshake and its answer. ``WALKS`` and ``INVALIDATIONS`` are
-  checked against the handshakes up to two cycles before the read and up to
-  the answer.
+* Unused bits of ``STATUS`` read 0.
 * Bits of a configuration packet that the specification does not name are
   sent as 0. The ignored bits 95 to 72 of an invalidation are random.
-* ``ROOT_BASE`` plus the context is kept below 2^36, since the address of a
-  larger sum is not given.
 * ``STATUS`` bit 1 can be set only in the answer to a read that is taken in
   the cycle in which BIST raises its hold, because ``inv_ready`` is low from
   the next cycle on. The bist run offers a ``STATUS`` read in every cycle
