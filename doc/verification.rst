@@ -729,3 +729,12 @@ once, only the refetches that follow and the messages counted in
 ``POISONS``. The line-buffer counts come from the memory model, so they count
 BIST accesses too. The bench therefore takes them before the first BIST of
 a run.
+
+Some register points that the interface specification states are checked
+more loosely. A configuration read is checked against any value that the
+register held between the read's handshake and its answer, and ``WALKS``
+and ``INVALIDATIONS`` against the handshakes from two cycles before the read
+through the answer, not at the exact cycle given. Bits 63 to 36 of a
+``ROOT_BASE`` read are not checked, and ``ROOT_BASE`` plus the context is
+kept below 2^36, so the wrap of the level 5 table address is never
+exercised.
