@@ -88,11 +88,13 @@ the layout with spares or on a changed layout.
      - A read is in flight when the core is reset. A new walk takes the same
        slot, and the old line is taken as its level 5 entry.
      - serious
-     - The memory tag carries an epoch bit that toggles at each core reset,
-       and a line with the other epoch is dropped. Core resets must be at
-       least the fabric's longest round trip apart.
+     - A line must return within 4,096 cycles of its read, and the block
+       makes no read in the first 4,096 cycles after a core reset, so every
+       old line has returned, and is dropped, before a new walk reads. The
+       memory tag also carries an epoch bit that toggles at each core reset.
      - ``test=resets``: core reset with reads in flight whose lines return
-       afterwards
+       afterwards, and two core resets a few tens to a few hundred cycles
+       apart with the old lines returned after new walks took their slots
    * - R7
      - Port 0 is back-pressured and its queue is full. A configuration read
        waits in the invalidation register with ``inv_ready`` low, and 20

@@ -395,12 +395,13 @@ low until the second at which it is sampled high. During that time every
 ``ready`` and ``valid`` output is low, so no port takes or offers a transfer.
 The minimum of 16 edges covers a reset that interrupts BIST.
 
-Each core reset toggles the epoch bit of the memory tag (``mem_req_tag[6]``),
-and the block drops any line whose tag carries the other epoch. The epoch
-bit itself has no reset. Two core resets must therefore be at least the
-fabric's longest round trip apart, or a line read before the first reset
-could return after the second with a matching epoch and be taken as the
-answer to a new read.
+Your memory fabric must return every line within 4,096 ``clk`` cycles of
+its read's handshake. After each core reset the block makes no memory read
+for 4,096 cycles, so the lines of reads from before the reset have all
+returned, and are dropped, before any new walk reads. Core resets of the
+minimum length may then follow each other at any spacing. Each core reset
+also toggles the epoch bit of the memory tag (``mem_req_tag[6]``), and the
+block drops any line whose tag carries the other epoch.
 
 ``trst_n`` resets the TAP alone. It clears the BIST run bit but does not
 stop a test that has started. The TAP stays in Test-Logic-Reset through the

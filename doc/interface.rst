@@ -301,12 +301,14 @@ Memory reads
 
 A walk has at most one line read outstanding. The block counts a read as in
 flight from the moment it raises ``mem_req_valid`` for it. The line must
-return on ``mem_rsp_*`` with the read's tag, once, at any later time; lines of
-different reads may return in any order. A returning line whose epoch bit
-differs from the current epoch, or whose slot is not waiting for a line, is
-dropped. The epoch bit toggles at each core reset, so a line that a read
-before the reset returns afterwards is never used. Two core resets must
-therefore be at least the fabric's longest round trip apart.
+return on ``mem_rsp_*`` with the read's tag, once, within 4,096 ``clk``
+cycles of the read's handshake. Lines of different reads may return in any
+order. The block makes no read in the first 4,096 cycles after the core
+leaves reset, so every line of a read from before a core reset has returned
+before the first read after it, whatever the spacing of the resets. A
+returning line whose slot is not waiting for a line, or whose epoch bit
+differs from the current epoch, is dropped. The epoch bit toggles at each
+core reset.
 
 Responses
 ---------
@@ -416,6 +418,14 @@ A configuration write (``inv_op`` = 1) carries the data in ``inv_data`` bits
 71 to 64. Writes to read-only or missing registers are ignored. The write
 takes effect in the cycle after the handshake.
 
+A write of ``ROOT_BASE`` handshaken in cycle t also acts as a message of
+every context with level 5 in its mask and every page. In cycle t+1 it
+poisons every walk whose request was handshaken by cycle t and whose
+response has not been valid at its port by cycle t+1, so each of them
+restarts at level 5 under the new value, and it starts a sweep of the
+directory. Every walk taken after the write thus reads the new tables, and
+no invalidation is needed after the write.
+
 The read is answered on response port 0 with the read's tag, ``ctx``,
 ``size`` and ``perm`` at 0, and status 5, or status 6 for an address with no
 register. Port 0 holds one answer at a time. A second read that arrives while
@@ -493,7 +503,8 @@ the cycle after port 0's earlier response is handshaken if that is later.
      - ``POISONS``
      - read
      - 0
-     - invalidation messages that poisoned at least one walk, 32 bits
+     - invalidation messages and ``ROOT_BASE`` writes that poisoned at least
+       one walk, 32 bits
 
 Bits 63 to 32 of the five counters read 0.
 
@@ -524,11 +535,13 @@ Requests that meet
        message
    * - a line and a matching message in the same cycle
      - the line is discarded and the walk refetches
-   * - a configuration write of ``ROOT_BASE`` or ``CONTROL`` while walks
-       are in flight
-     - free: each walk's level 5 read uses either value, and lookups in
-       progress may use either setting; send an invalidation with level 5
-       in its mask after changing ``ROOT_BASE``
+   * - a configuration write of ``ROOT_BASE`` while walks are in flight
+     - every walk that has not been valid at its port by cycle t+1 restarts
+       at level 5 under the new value, and the directory is swept (see
+       Configuration); a response valid at its port by then is delivered
+       unchanged
+   * - a configuration write of ``CONTROL`` while walks are in flight
+     - free: lookups in progress may use either setting
    * - a configuration read while port 0 is back-pressured
      - the answer waits in its own register ahead of walk responses, and
        invalidations keep being taken
@@ -559,7 +572,9 @@ toggles once. In the first cycle after the core leaves reset, every
 ``ready`` and ``valid`` output is still low. ``inv_ready`` rises in the next
 cycle. One of the request ports that show valid in the first cycle gets ready
 in the next, and the others follow one a cycle in round-robin order. A sweep
-starts as the core leaves reset, so the first walks miss in the directory.
+starts as the core leaves reset, so the first walks miss in the directory,
+and they make their first line reads after the 4,096 cycles given under
+Memory reads.
 
 ``trst_n`` resets the test access port alone and may be low for any time of
 at least one ``tck`` period. The reset takes effect at once, without a

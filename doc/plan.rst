@@ -117,8 +117,14 @@ of reset. Hold ``tms`` high while ``trst_n`` rises, so that the controller
 stays in Test-Logic-Reset whatever ``tck`` edge the release meets.
 
 When both resets are asserted together, each has the effect above, and the
-order of release is free. The epoch bit is not reset, so two core resets must
-be spaced as the interface specification states.
+order of release is free.
+
+After a core reset the memory port loads no read for 4,096 cycles, the
+longest round trip that the interface specification allows a line. Every
+line of a read from before the reset has therefore returned before the
+first read after it, and, with no slot waiting, it is dropped as stray. This
+holds at any spacing of core resets, which the epoch bit alone could not
+ensure, because it is one bit and is not reset.
 
 Units
 -----
@@ -143,9 +149,9 @@ instance                   module               function
 ``u_walk``                 ptw_walk             take queue, buffer read, decode and commit, installs,
                                                 responses
 ``u_mem_port``             ptw_mem_port         read issue (round-robin slow path, one issue in two
-                                                cycles), memory request register, write enable of
-                                                the line buffer, registered arrival and its slot
-                                                checks, epoch
+                                                cycles), memory request register, quiet count after
+                                                reset, write enable of the line buffer, registered
+                                                arrival and its slot checks, epoch
 ``u_line_buffer``          ptw_line_buffer      the two 64x256 macros, one 64-byte line a slot,
                                                 written from the pins (macro 0 holds line bits 255
                                                 to 0, entries 0 to 3)
@@ -272,9 +278,11 @@ handshaken and it did not load in the previous cycle, from four sources in
 this order: the holding register of the slow path, the commit bypass (the
 next read of a walk whose entry commits now), the resolve bypass (the first
 read after a lookup) and the slow-path stage. A bypass that cannot load sets
-the slot's ``need_read``. The slow path picks a ``need_read`` slot in cycle
-X, reads its frame word from the slot-state memories and forms the address
-in X+1, with a one-entry holding register in front of the request register.
+the slot's ``need_read``. The request register does not load in the first
+4,096 cycles after a core reset (Clocks, resets and modes). The slow path
+picks a ``need_read`` slot in cycle X, reads its frame word from the
+slot-state memories and forms the address in X+1, with a one-entry holding
+register in front of the request register.
 A slow-path read of level L uses the stored word only when ``held[L]`` is
 set, and otherwise the walk reads level 5 with all permissions set. Loading
 the request register sets ``read_inflight``.
@@ -310,9 +318,10 @@ both line-buffer macros, at the row of the slot that ``mem_rsp_tag`` names,
 in the cycle in which it arrives. Macro 0 holds entries 0 to 3 (line bits 255
 to 0) and macro 1 entries 4 to 7. There is no register at the data pins. The
 write enable is ``mem_rsp_valid`` with the tag's epoch bit equal to the
-current epoch, so a line of a read from before a core reset is never
-written. The epoch bit is a flop, so the compare is a 2:1 select by the tag
-bit. The data passes only the wrapper's BIST multiplexer, and the write
+current epoch. A line of a read from two or more resets before that passes
+it arrives in the quiet time after the last reset, when no slot waits, and
+is dropped as stray. The epoch bit is a flop, so the compare is a 2:1
+select by the tag bit. The data passes only the wrapper's BIST multiplexer, and the write
 enable and the row select pass only the epoch compare, the valid gate, the
 write-or-read select of the row and the fan-out to both macros. The read
 request of the walk engine comes from flops, and a write in the same cycle
@@ -438,7 +447,10 @@ Invalidation, poison and sweep
 
 The message is decoded while it enters its register in cycle t. The decode
 gives the highest masked level H, the compare mask of bits 44 to T, and
-whether the message starts a sweep. In cycle t+1 the message is compared with
+whether the message starts a sweep. A configuration write of ``ROOT_BASE``
+enters the same register as a message of every context (``all_ctx``), with
+H = 5, an empty compare mask and a sweep, because every directory entry and
+every walk in flight came from the old tables. In cycle t+1 the message is compared with
 each slot that is not at its port and with the request being written into a
 slot. A match sets ``poison_now`` for the slot in that cycle. This squashes
 the walk engine, clears queue entries, blocks output-register loads and drops

@@ -92,7 +92,9 @@ Checks made in every run
 * ``mem_req_addr`` bits 63 to 48 and 5 to 0 are 0 in every cycle. A slot
   raises no read while its read of the same epoch is in flight, and no read
   is made while no walk waits. The epoch bit is the same for every read
-  between two core resets and toggles at each reset.
+  between two core resets and toggles at each reset. No read is shown in
+  the first 4,096 cycles after the core leaves reset, and the memory model
+  itself returns every line within 4,096 cycles of its read's handshake.
 * From the second rising edge that samples ``rst_n`` low to the first cycle
   after the core leaves reset, every ``ready`` and ``valid`` output is low.
 * Configuration answers come on port 0 in the order of the reads, with
@@ -133,9 +135,10 @@ Reference model
 ---------------
 
 The page-table memory is sparse and keeps the history of every 64-bit entry.
-Tables are built before traffic starts. Each later change of the tables, or a
-write of ``ROOT_BASE``, opens a new version, and the message that announces it
-is linked to that version. The walker follows the specification: level 5
+Tables are built before traffic starts. Each later change of the tables opens
+a new version, and the message that announces it is linked to that version.
+A write of ``ROOT_BASE`` opens a new version that is its own message, taken
+in the cycle of the write's handshake. The walker follows the specification: level 5
 down to level 1, entry addresses from ``ROOT_BASE`` and the context,
 permissions ANDed over the path, the status codes, the page sizes and their
 alignment rules.
@@ -165,7 +168,7 @@ Runs
        reads, one page on four ports and twice on one port, then port 1
        held and then ready in 35% of cycles while its queue is refilled,
        with parked responses and restarts of waiting walks
-     - 6,700
+     - 10,500
      - every result and line read as expected, each cold response valid 4
        cycles after its last line, ``DIR_HITS`` and ``WALKS`` exact, every
        port's responses in the order in which their walks finished
@@ -174,7 +177,7 @@ Runs
        memory, out-of-order and late lines, memory errors, spurious lines,
        random messages and configuration packets, table changes with their
        messages, a moved ``ROOT_BASE`` for seed 2
-     - 52,000 each
+     - 51,300 each
      - every response allowed, counters exact after draining
    * - ``+test=races``
      - messages in each cycle of a walk (R1), restart from each of the 16
@@ -188,7 +191,7 @@ Runs
        slots, queued, parked and valid responses behind a held port (R4), a
        second message lower and higher than the first, the match rule, and
        cases T1 to T7 of Directed tests from the protocol models
-     - 81,200
+     - 86,800
      - responses new after the message, every message up to the commit
        answered with the new leaf, the next walk of the slot reads only its
        own line, restart reads from the right level, ``POISONS``,
@@ -197,24 +200,34 @@ Runs
      - reset values, every register, bad addresses, writes to read-only and
        missing registers, a read in the cycle after a write, tags,
        ``ROOT_BASE`` moving the tables, reads against a held port 0 while
-       messages arrive every cycle (R7), slots in use in ``STATUS``
-     - 2,000
-     - values, order of answers and ``inv_ready`` as specified
+       messages arrive every cycle (R7), slots in use in ``STATUS``, a
+       ``ROOT_BASE`` write while a walk that hit the old level 4 entry
+       waits for a level 3 line of the old tables held past the sweep of
+       another context's level 5 message, and a later walk of that page
+     - 6,500
+     - values, order of answers and ``inv_ready`` as specified; every walk
+       taken after a ``ROOT_BASE`` write reads and answers from the new
+       tables
    * - ``+test=directory``
      - ``ECC_INJECT`` with single-bit and double-bit masks, ``CONTROL``
        lookups and installs, the 256-cycle sweep, its restart, masks that
        start a sweep and masks that do not, four entries in one set of
-       every bank with the fourth installed with bad check bits
-     - 20,900
+       every bank with the fourth installed with bad check bits, a walk of a
+       context cached under the old tables taken 0 to 6 cycles after a
+       ``ROOT_BASE`` write, and a walk of the same page after the sweep
+     - 29,900
      - line reads and counters exact, an entry that hit still hits after the
-       scrub of its set
+       scrub of its set, each walk after the write reading level 5 at the
+       new root
    * - ``+test=resets +seed=3``
      - core reset at its minimum of 16 edges and at odd lengths up to 23
        edges in mid-traffic with lines returning after it (R6), TAP reset
        alone, both together, an access on every port in the first cycle
        after each, resets in each cycle of the BIST run bit crossing, core
-       reset during BIST
-     - 56,400
+       reset during BIST, two core resets 30, 100 and 300 cycles apart with
+       slot 0's level 5 line held across both and returned after a new walk
+       has taken slot 0
+     - 77,400
      - no transfer in reset, first cycles as specified, registers reset,
        BIST outcome allowed
    * - ``+test=bist``
@@ -235,20 +248,20 @@ Runs
      - four ports, hits above the leaf, 500-cycle memory, then every port
        in every cycle with a round trip of 2 to 160 cycles and lines held
        back and returned in bursts (L1)
-     - 12,300
+     - 16,100
      - walk interval x walk slots at most 512, one line read per walk,
        every leaf line read within the bound, one line that waited 8
        cycles or more
    * - ``+test=virus``
      - the power virus (below)
-     - 6,500
+     - 10,400
      - every response allowed, every lookup hits, messages poison walks
    * - ``+test=slots``
      - every walk slot poisoned while reading, as its leaf line is taken,
        while queued or parked and at its port, every slot waiting at every
        port, a full block, lines for each slot after its take race until
        its refetch is raised
-     - 72,400
+     - 73,300
      - restart reads, ``POISONS`` and the slot of each walk exact, the new
        leaf after each take race and the lines for the slot dropped, no
        read for a response at its port
@@ -327,13 +340,12 @@ w, the slot-state memories 18 to 20 and the line-buffer memories 21 and 22.
 Checks seen to fail
 -------------------
 
-Each check added with the line intake was run once on an input that it must
-refuse. The damaged inputs were copies of the RTL or the bench outside the
-repository, built with the same sources otherwise. Where the input is the RTL
-of commit cf96ef3, from before the line intake, the bench's own expectations
-of the intake (4 cycles from line to response, the issue rule, the new
-``IDCODE``) were set back to that RTL in the copy, so that the check in the
-row could be reached.
+Each check below was run once on an input that it must refuse. The damaged
+inputs were copies of the RTL or the bench outside the repository, built with
+the same sources otherwise. Where the input is the RTL of commit cf96ef3, from
+before the line intake, the bench's own expectations of the intake (4 cycles
+from line to response, the issue rule, the new ``IDCODE``) were set back to
+that RTL in the copy, so that the check in the row could be reached.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +393,26 @@ row could be reached.
        ``STATUS`` tied to 1
      - config fails: ``STATUS reads 0000000000000003, bit 1 set but BIST
        held the ports in no cycle from the read (cycle 199) to its answer``
+   * - memory model's return within 4,096 cycles
+     - the bench with the bound set to 400 cycles, against the sustained
+       run's 500-cycle memory
+     - sustained fails: ``memory model returned line 000100000000 tag 40
+       500 cycles after its read, more than 400``
+   * - walks after a ``ROOT_BASE`` write, and a write ordering its own
+       version
+     - the RTL of commit 60e7c0a, whose ``ROOT_BASE`` write neither
+       poisons walks nor sweeps the directory
+     - config fails: ``page X handshaken after the write: answered from the
+       old tables``, with its line reads on the old path; directory fails
+       for walks handshaken 0 and 1 cycles after the write (the error
+       limit ends the run there)
+   * - no read in the first 4,096 cycles after a core reset, and old lines
+       after two close core resets
+     - the RTL of commit 60e7c0a, whose only guard is the one-bit epoch
+     - every run fails the quiet-time check (``memory read of ... in cycle
+       732 after the core left reset, none is allowed in the first
+       4096``); resets fails with ``core resets 30 cycles apart: walk of
+       page 1fffffe85b93 after the second reset got status 1 entry 0``
 
 Running the bench
 -----------------

@@ -1,3 +1,3 @@
 # Cells and placement of the release, written by flow/placement_checksum.tcl (make release-checksum)
 # from final.odb, one sorted line per instance: name, master, x, y, orientation, status
-5ea0efc0daba3759126f30aed80a447fa4cea99737693e0fd616a0a428d059da  828913 instances
+d0a28fac89b46f4d0b63b3d1fa947a6b79263102860bf04944f919ca3d55d949  827666 instances

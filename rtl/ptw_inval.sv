@@ -32,6 +32,7 @@ module ptw_inval
 
   logic                handshake;
   logic                is_invalidate;
+  logic                root_write;
   logic [4:0]          level_mask;
   logic [5:0]          size;
   logic [2:0]          level;
@@ -49,10 +50,12 @@ module ptw_inval
   logic [71:0]         data_q;
   logic [VPN_BITS-1:0] compare_mask_q;
   logic [2:0]          level_q;
+  logic                all_ctx_q;
 
   assign inv_ready = ready_q && !rst;
   assign handshake = inv_valid && inv_ready;
   assign is_invalidate = inv_op == OP_INVALIDATE;
+  assign root_write = inv_op == OP_CFG_WRITE && inv_data[71:64] == REG_ROOT_BASE;
   assign level_mask = inv_data[71:67];
   assign size = inv_data[50:45];
 
@@ -76,14 +79,18 @@ module ptw_inval
   end
 
   // Offer the next message to the copies in the slot table
+  // A write of ROOT_BASE is a level 5 message of every context and every
+  // page: it poisons every walk and clears the directory, since every entry
+  // came from the old tables.
   assign message_load = handshake;
   assign message_next = '{
-    valid: handshake && is_invalidate && level_mask != 5'd0,
+    valid: handshake && ((is_invalidate && level_mask != 5'd0) || root_write),
+    all_ctx: root_write,
     ctx: inv_data[66:51],
     base: inv_data[44:0],
-    compare_mask: compare_mask,
-    level: level,
-    sweep: handshake && is_invalidate && level_mask[4:1] != 4'd0
+    compare_mask: root_write ? '0 : compare_mask,
+    level: root_write ? 3'd5 : level,
+    sweep: handshake && ((is_invalidate && level_mask[4:1] != 4'd0) || root_write)
   };
 
   // Register the message
@@ -110,11 +117,13 @@ module ptw_inval
 
   always_ff @(posedge data_clk) begin
     data_q <= inv_data;
-    compare_mask_q <= compare_mask;
-    level_q <= level;
+    compare_mask_q <= message_next.compare_mask;
+    level_q <= message_next.level;
+    all_ctx_q <= root_write;
   end
 
   assign message.valid = message_valid_q;
+  assign message.all_ctx = all_ctx_q;
   assign message.ctx = data_q[66:51];
   assign message.base = data_q[44:0];
   assign message.compare_mask = compare_mask_q;

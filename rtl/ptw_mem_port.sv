@@ -362,7 +362,23 @@ module ptw_mem_port
   // read in the next cycle.
   logic                       last_load_q;
 
-  assign loadable = (!req_valid_q || mem_req_ready) && !last_load_q;
+  // No read loads in the first RETURN_BOUND cycles after a core reset, so
+  // every line of a read from before the reset has returned by the first
+  // read after it, and no walk takes such a line.
+  logic [$clog2(RETURN_BOUND)-1:0] quiet_count_q;
+  logic                       reads_open_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_count_q <= '0;
+      reads_open_q <= 1'b0;
+    end else if (!reads_open_q) begin
+      quiet_count_q <= quiet_count_q + 1'b1;
+      reads_open_q <= &quiet_count_q;
+    end
+  end
+
+  assign loadable = (!req_valid_q || mem_req_ready) && !last_load_q && reads_open_q;
   assign sel_hold = hold_valid_q;
   assign sel_commit = !hold_valid_q && commit_read_valid;
   assign sel_resolve = !hold_valid_q && !commit_read_valid && resolve.valid;
@@ -465,8 +481,8 @@ module ptw_mem_port
   end
 
   // Toggle the epoch at each core reset
-  // The epoch is not reset, so a line of a read from before the reset can
-  // never match a new walk in the same slot.
+  // The epoch is not reset. A line whose tag carries the other epoch is not
+  // written.
   always_ff @(posedge clk) begin
     if (reset_start) begin
       epoch_q <= !epoch_q;

@@ -20,6 +20,8 @@ package ptw_pkg;
   parameter int STATUS_BITS = 3;
   parameter int LINE_BITS = 512;
   parameter int MEM_TAG_BITS = 7;
+  // Longest memory round trip, from a read's handshake to its line, in cycles
+  parameter int RETURN_BOUND = 4096;
 
   // Response status codes
   typedef enum logic [2:0] {
@@ -96,8 +98,10 @@ package ptw_pkg;
   } resolve_t;
 
   // Registered invalidation message, decoded for the slot compare
+  // A write of ROOT_BASE makes a message of every context (all_ctx).
   typedef struct packed {
     logic valid;
+    logic all_ctx;
     logic [CTX_BITS-1:0] ctx;
     logic [VPN_BITS-1:0] base;
     logic [VPN_BITS-1:0] compare_mask;
@@ -130,7 +134,7 @@ package ptw_pkg;
     input logic [CTX_BITS-1:0]    ctx,
     input logic [2:0]             level
   );
-    return msg.valid && ctx == msg.ctx && level <= msg.level
+    return msg.valid && (msg.all_ctx || ctx == msg.ctx) && level <= msg.level
            && ((vpn ^ msg.base) & msg.compare_mask) == '0;
   endfunction
 

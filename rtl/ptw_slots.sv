@@ -155,6 +155,7 @@ module ptw_slots
   for (genvar c = 0; c < COPIES; c++) begin : g_message
     logic                  valid_q;
     logic                  copy_clk;
+    logic                  all_ctx_q;
     logic [CTX_BITS-1:0]   ctx_q;
     logic [VPN_BITS-1:0]   base_q;
     logic [VPN_BITS-1:0]   compare_mask_q;
@@ -176,6 +177,7 @@ module ptw_slots
     );
 
     always_ff @(posedge copy_clk) begin
+      all_ctx_q <= message_next.all_ctx;
       ctx_q <= message_next.ctx;
       base_q <= message_next.base;
       compare_mask_q <= message_next.compare_mask;
@@ -184,6 +186,7 @@ module ptw_slots
 
     assign message_copy[c] = '{
       valid: valid_q,
+      all_ctx: all_ctx_q,
       ctx: ctx_q,
       base: base_q,
       compare_mask: compare_mask_q,
@@ -541,7 +544,7 @@ module ptw_slots
   for (genvar c = 0; c < COPIES; c++) begin : g_copy_check
     a_message_copy: assert property (@(posedge clk) disable iff (rst || !reset_seen)
       message_copy[c].valid == message.valid
-      && (!message.valid || (message_copy[c].ctx == message.ctx && message_copy[c].base == message.base
+      && (!message.valid || (message_copy[c].all_ctx == message.all_ctx && message_copy[c].ctx == message.ctx && message_copy[c].base == message.base
                              && message_copy[c].compare_mask == message.compare_mask
                              && message_copy[c].level == message.level)));
   end

@@ -26,3 +26,5 @@ reason = "a change of metal and vias routes only its own nets, on M1 to M3, on t
 # Power workload: the power virus, the bench run +test=virus, which the changed design file runs with +idcode=3A6CF5E3 as all its runs, at 0.869 ns
 [power]
 workload = "test=virus,idcode=3A6CF5E3"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -1416,6 +1416,217 @@
     wait_quiet();
     expect_register(REG_STATUS, 64'h0, "STATUS after the held responses");
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS");
+
+    root_base_in_flight();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ROOT_BASE writes against walks
+
+  localparam bit [35:0] ROOT_OLD = 36'h2_5C03_4CC2;
+  localparam bit [35:0] ROOT_NEW = 36'h3_A07B_2474;
+
+  // Map a 4 KB page under a given root, whatever ROOT_BASE holds
+  function automatic bit [63:0] map_at_root(bit [35:0] root, bit [15:0] ctx, bit [44:0] vpn, bit [7:0] leaf_perm);
+    bit [35:0] frame;
+    bit [47:0] address;
+    bit [63:0] entry;
+    frame = root_frame(root, ctx);
+    for (int level = 5; level >= 2; level--) begin
+      address = entry_address(frame, vpn, level);
+      entry = builder.entry_at(address);
+      if (!entry[0] || entry[1]) begin
+        entry = make_entry(1'b1, 1'b0, path_perms[level], builder.allocate());
+        builder.set_entry(address, entry);
+      end
+      frame = entry[47:12];
+    end
+    entry = make_entry(1'b1, 1'b0, leaf_perm, builder.allocate());
+    builder.set_entry(entry_address(frame, vpn, 1), entry);
+    return entry;
+  endfunction
+
+  task automatic move_root(bit [35:0] root);
+    longint taken;
+    config_write_register(REG_ROOT_BASE, 64'(root));
+    invalidate('0, 45, 16'h0000, 5'h10, last_root_change, 0, taken);
+    wait_sweep_done();
+  endtask
+
+  // Check a walk's answer against one version, naming the answer of the old root
+  function automatic void expect_root_result(completion_t done, bit [44:0] vpn, bit [15:0] ctx, int version, string what);
+    walk_result_t expected;
+    expected = walker.walk(vpn, ctx, version);
+    if (done.result == expected) return;
+    if (done.result == walker.walk(vpn, ctx, version - 1))
+      fail($sformatf("%s: answered from the old tables, %s, expected %s", what, result_text(done.result), result_text(expected)));
+    else fail($sformatf("%s: got %s, expected %s", what, result_text(done.result), result_text(expected)));
+  endfunction
+
+  // Check that the reads since a point are the last reads of the page's path in a version
+  function automatic void expect_path_end(int from, bit [44:0] vpn, bit [15:0] ctx, int version, string what);
+    bit [47:0] expected [$];
+    int count;
+    bit same;
+    walker.path(vpn, ctx, version, 5, expected);
+    count = reads_since(from);
+    same = count >= 1 && count <= expected.size();
+    for (int index = 0; same && index < count; index++)
+      if (read_log[from + index].address != line_of(expected[expected.size() - count + index])) same = 0;
+    if (!same) expect_reads(from, expected, what);
+  endfunction
+
+  // A walk that hit entries of the old root is answered after a sweep that another message started
+  task automatic root_base_in_flight();
+    bit [44:0] page_y;
+    bit [44:0] page_x;
+    bit [44:0] page_other;
+    bit [15:0] ctx;
+    bit [15:0] ctx_other;
+    bit [47:0] expected [$];
+    bit [47:0] allowed [$];
+    bit [34:0] tag;
+    completion_t done;
+    longint write_at;
+    longint taken;
+    longint held_until;
+    int from;
+    int first_after;
+    int first_stray;
+    int stray;
+    int change;
+    int id;
+    bit found;
+
+    note("ROOT_BASE write with a walk that hit the old root's entries");
+    ctx = 16'h0064;
+    ctx_other = 16'h001C;
+    page_y = 45'h18F8_4BEE_9625;
+    page_x = 45'h18F8_4FE2_9625;
+    page_other = 45'h0A31_0C05_2E07;
+    set_memory(MEMORY_ALWAYS, 100, 10, 10);
+    void'(map_at_root(ROOT_OLD, ctx, page_y, 8'hEF));
+    void'(map_at_root(ROOT_OLD, ctx, page_x, 8'hEF));
+    void'(map_at_root(ROOT_OLD, ctx_other, page_other, 8'hEF));
+    void'(map_at_root(ROOT_NEW, ctx, page_y, 8'hDF));
+    void'(map_at_root(ROOT_NEW, ctx, page_x, 8'hDF));
+    void'(map_at_root(ROOT_NEW, ctx_other, page_other, 8'hDF));
+    move_root(ROOT_OLD);
+    warm_page(page_other, ctx_other);
+
+    // Install levels 5 to 2 of the old root with a walk of page Y
+    note("walk of page Y under the old root");
+    from = read_log.size();
+    walk_once(0, page_y, ctx, done);
+    expect_root_result(done, page_y, ctx, memory.current, "page Y before the write");
+    walker.path(page_y, ctx, memory.current, 5, expected);
+    expect_reads(from, expected, "page Y before the write");
+    wait_cycles(20);
+
+    // Write ROOT_BASE, then page X four cycles later with its first line held past the sweep
+    write_at = cycle + 2;
+    held_until = write_at + 315;
+    hold_returns_until = held_until;
+    from = read_log.size();
+    id = send(OP_WRITE, config_write(REG_ROOT_BASE, 64'(ROOT_NEW)), NO_CHANGE, write_at);
+    issue(1, page_x, ctx, tag, write_at + 3);
+    void'(send(OP_INVALIDATE, invalidation('0, 45, ctx_other, 5'h10), NO_CHANGE, write_at + 15));
+    wait_message(id, taken);
+    change = last_root_change;
+    note($sformatf("ROOT_BASE written in cycle %0d, page X requested, level 5 message of context %h sent", taken, ctx_other));
+    wait_reads(from, 1);
+    hold_returns_until = -1;
+    note($sformatf("page X handshaken in cycle %0d, first read %h in cycle %0d held until cycle %0d",
+                   outstanding.exists(tag) ? outstanding[tag].accepted : -1, read_log[from].address, read_log[from].accepted,
+                   read_log[from].due));
+    if (taken != write_at) fail($sformatf("ROOT_BASE write meant for cycle %0d taken in %0d", write_at, taken));
+    wait_walk(tag, done);
+    note($sformatf("page X answered in cycle %0d with %s", done.first_valid, result_text(done.result)));
+    if (done.accepted != taken + 4)
+      fail($sformatf("page X handshaken %0d cycles after the write, meant 4", done.accepted - taken));
+    expect_root_result(done, page_x, ctx, change, "page X handshaken after the write");
+    expect_reads_after(taken, from, page_x, ctx, change, 5, "page X reads after the write");
+
+    // Walk the page again, from whatever the first walk installed
+    note("second walk of page X");
+    wait_until(taken + 400);
+    from = read_log.size();
+    walk_once(2, page_x, ctx, done);
+    expect_root_result(done, page_x, ctx, change, "second walk of page X");
+    expect_path_end(from, page_x, ctx, change, "second walk of page X");
+
+    // Check that every read after the write lies on a path of the new root
+    first_after = 0;
+    while (first_after < read_log.size() && read_log[first_after].accepted <= taken) first_after++;
+    allowed.delete();
+    walker.path(page_x, ctx, change, 5, expected);
+    foreach (expected[index]) allowed.push_back(line_of(expected[index]));
+    walker.path(page_other, ctx_other, change, 5, expected);
+    foreach (expected[index]) allowed.push_back(line_of(expected[index]));
+    stray = 0;
+    for (int index = first_after; index < read_log.size(); index++) begin
+      found = 0;
+      foreach (allowed[line]) if (allowed[line] == read_log[index].address) found = 1;
+      if (!found) begin
+        if (stray == 0) first_stray = index;
+        stray++;
+      end
+    end
+    if (stray > 0)
+      fail($sformatf("%0d of %0d reads after the ROOT_BASE write are on no path of the new root, the first %h tag %h in cycle %0d",
+                     stray, read_log.size() - first_after, read_log[first_stray].address, read_log[first_stray].tag,
+                     read_log[first_stray].accepted));
+    else note($sformatf("%0d reads after the write, all under the new root", read_log.size() - first_after));
+    move_root(36'h0);
+  endtask
+
+  // A walk of a context cached under the old root, handshaken in each cycle after the write
+  task automatic root_base_cycles();
+    bit [44:0] page;
+    bit [15:0] ctx;
+    bit [47:0] expected [$];
+    bit [34:0] tag;
+    completion_t done;
+    longint write_at;
+    longint taken;
+    string what;
+    int from;
+    int change;
+    int id;
+
+    ctx = 16'h001D;
+    page = 45'h1C07_7A3B_0D19;
+    set_memory(MEMORY_ALWAYS, 100, 10, 10);
+    void'(map_at_root(ROOT_OLD, ctx, page, 8'hEF));
+    void'(map_at_root(ROOT_NEW, ctx, page, 8'hBF));
+    for (int offset = 0; offset <= 6; offset++) begin
+      what = $sformatf("walk handshaken %0d cycles after the ROOT_BASE write", offset);
+      note(what);
+      move_root(ROOT_OLD);
+      warm_page(page, ctx);
+
+      // Show the request so that its handshake falls offset cycles after the write
+      write_at = cycle + 3;
+      from = read_log.size();
+      id = send(OP_WRITE, config_write(REG_ROOT_BASE, 64'(ROOT_NEW)), NO_CHANGE, write_at);
+      issue(3, page, ctx, tag, write_at + offset - 1);
+      wait_message(id, taken);
+      change = last_root_change;
+      wait_walk(tag, done);
+      if (done.accepted - taken != offset)
+        fail($sformatf("%s: handshaken %0d cycles after the write instead", what, done.accepted - taken));
+      expect_root_result(done, page, ctx, change, what);
+      expect_reads_after(taken, from, page, ctx, change, 5, what);
+
+      // Walk the page again after the sweep, from level 5 since the sweep installed nothing
+      wait_sweep_done();
+      from = read_log.size();
+      walk_once(0, page, ctx, done);
+      expect_root_result(done, page, ctx, change, {what, ", later walk"});
+      walker.path(page, ctx, change, 5, expected);
+      expect_reads(from, expected, {what, ", later walk"});
+    end
+    move_root(36'h0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1652,6 +1863,9 @@
 
     directory_ways();
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS");
+
+    wait_quiet();
+    root_base_cycles();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1712,6 +1926,96 @@
     held_cycle = held_seen;
   endtask
 
+  // Move the held lines read in a window of cycles to a new due cycle, keeping the queue in due order
+  function automatic void retime_lines(longint accepted_from, longint accepted_before, longint due);
+    line_t lines [$];
+    int position;
+    lines = returns;
+    returns.delete();
+    foreach (lines[index]) begin
+      if (lines[index].accepted >= accepted_from && lines[index].accepted < accepted_before) lines[index].due = due;
+      position = returns.size();
+      while (position > 0 && returns[position - 1].due > lines[index].due) position--;
+      returns.insert(position, lines[index]);
+    end
+  endfunction
+
+  // Two minimum-length core resets with a line of slot 0 from before the first held until after the second
+  task automatic reset_pair(int spacing, int first_index, bit [44:0] page_new);
+    bit [44:0] pages [PORTS];
+    bit [44:0] between [3];
+    bit [15:0] ctx;
+    bit [34:0] tag;
+    bit [34:0] tag_new;
+    completion_t done;
+    read_record_t old_read;
+    longint first_reset;
+    longint exit_cycle;
+    longint release_cycle;
+    string what;
+    int from;
+    int found;
+
+    ctx = 16'h000D;
+    what = $sformatf("core resets %0d cycles apart", spacing);
+    note($sformatf("%s, a line of slot 0 from before both held until after the second", what));
+    set_memory(MEMORY_ALWAYS, 100, 20, 20);
+    for (int port = 0; port < PORTS; port++) begin
+      pages[port] = vpn_of(first_index + port, 7, 8, 9, 10);
+      void'(builder.map(ctx, pages[port], 1, make_entry(1'b1, 1'b0, 8'hEF, builder.allocate()), path_perms));
+    end
+    foreach (between[index]) begin
+      between[index] = vpn_of(first_index + PORTS + index, 7, 8, 9, 10);
+      void'(builder.map(ctx, between[index], 1, make_entry(1'b1, 1'b0, 8'hEF, builder.allocate()), path_perms));
+    end
+
+    // Start a walk on every port from an idle block, so that slot 0 makes the first read
+    wait_quiet();
+    hold_returns_until = cycle + 100000;
+    from = read_log.size();
+    for (int port = 0; port < PORTS; port++) issue(port, pages[port], ctx, tag);
+    wait_reads(from, PORTS);
+    found = -1;
+    for (int index = from; index < read_log.size(); index++) if (read_log[index].tag[5:0] == 0 && found < 0) found = index;
+    if (found < 0) begin
+      fail($sformatf("%s: no read of slot 0 among the first %0d reads", what, PORTS));
+      hold_returns_until = -1;
+      return;
+    end
+    old_read = read_log[found];
+    note($sformatf("slot 0 read %h tag %h in cycle %0d, line held", old_read.address, old_read.tag, old_read.accepted));
+
+    // Reset, start walks that may read with the other epoch, and reset again
+    first_reset = cycle;
+    core_reset(16, 0);
+    stop_traffic();
+    for (int index = 0; index < 3; index++) issue(index, between[index], ctx, tag, cycle + 2);
+    wait_cycles(spacing);
+    note($sformatf("second core reset, %0d walks were taken and %0d reads made after the first", outstanding.size(),
+                   read_log.size() - from - PORTS));
+    core_reset(16, 0);
+    stop_traffic();
+    exit_cycle = cycle + 2;
+
+    // Start a walk in slot 0, and return the old lines ahead of every read made since the first reset
+    issue(1, page_new, ctx, tag_new, exit_cycle);
+    retime_lines(0, first_reset, exit_cycle + 40);
+    retime_lines(first_reset, cycle + 1, exit_cycle + 60);
+    hold_returns_until = exit_cycle + 80;
+    release_cycle = exit_cycle + 40;
+    note($sformatf("page %h of context %h requested, lines read before the first reset return in cycle %0d, %0d cycles after the slot 0 read",
+                   page_new, ctx, release_cycle, release_cycle - old_read.accepted));
+    wait_until(exit_cycle + 80);
+    hold_returns_until = -1;
+    wait_walk(tag_new, done);
+    note($sformatf("%s: walk after the second reset answered in cycle %0d with %s", what, done.first_valid,
+                   result_text(done.result)));
+    if (done.result != walker.walk(page_new, ctx, memory.current))
+      fail($sformatf("%s: walk of page %h after the second reset got %s, expected %s", what, page_new,
+                     result_text(done.result), result_text(walker.walk(page_new, ctx, memory.current))));
+    wait_quiet();
+  endtask
+
   task automatic test_resets();
     bit [44:0] pages [PORTS];
     bit [34:0] tags [PORTS];
@@ -1725,6 +2029,7 @@
     longint exit_cycle;
     int offset;
     int length;
+    int spacings [3] = '{30, 100, 300};
     bit started;
 
     start_run(60);
@@ -1753,6 +2058,9 @@
       wait_cycles(200);
     end
     set_responses(READY_ALWAYS);
+
+    void'(builder.map(16'h000D, 45'h1FFF_FFE8_5B93, 1, make_entry(1'b1, 1'b0, 8'hEF, builder.allocate()), path_perms));
+    foreach (spacings[index]) reset_pair(spacings[index], 200 + 10 * index, 45'h1FFF_FFE8_5B93);
     set_memory(MEMORY_ALWAYS, 100, 30, 30);
 
     note("TAP reset alone in mid-traffic");

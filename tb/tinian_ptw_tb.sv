@@ -19,6 +19,9 @@ module tinian_ptw_tb;
   localparam int LINE_READ_BOUND_PER_SLOT = 4;
   localparam int LINE_READ_BOUND_LESS = 2;
 
+  // Longest round trip of a line, and the time without reads after a core reset
+  localparam int RETURN_BOUND = 4096;
+
   // Run settings
   string test_name = "walks";
   int seed = 1;
@@ -174,6 +177,7 @@ module tinian_ptw_tb;
   int epoch_read_resets = 0;
   longint reset_entry_cycle = -1;
   longint reset_exit_cycle = -1;
+  int quiet_read_reset = -1;
 
   // ---------------------------------------------------------------------
   // Request ports
@@ -450,6 +454,9 @@ module tinian_ptw_tb;
     if (returns.size() > 0 && returns[0].due <= cycle) begin
       line = returns.pop_front();
       if (line.due < cycle) late_returns++;
+      if (cycle - line.accepted > RETURN_BOUND)
+        fail($sformatf("memory model returned line %h tag %h %0d cycles after its read, more than %0d", line.address, line.tag,
+                       cycle - line.accepted, RETURN_BOUND));
       mem_rsp_valid = 1'b1;
       mem_rsp_tag = line.tag;
       mem_rsp_error = line.error;
@@ -553,6 +560,8 @@ module tinian_ptw_tb;
             change = ordering.begin_change(cycle);
             memory.write(ROOT_KEY, config_model.root_base);
             last_root_change = change;
+            // The write poisons every walk like a level 5 message, so it orders its own version
+            ordering.ordered(change, cycle);
           end
           default: ;
         endcase
@@ -857,6 +866,12 @@ module tinian_ptw_tb;
           fail($sformatf("slot %0d raises a read while its read of the same epoch is still in flight", mem_req_tag[5:0]));
         if (outstanding.size() == 0)
           fail($sformatf("memory read of %h while no walk is waiting", mem_req_addr));
+        // Report only the first early read of each reset, since a design without the quiet time makes many
+        if (reset_exit_cycle >= 0 && cycle - (reset_exit_cycle - 1) < RETURN_BOUND && quiet_read_reset != resets_seen) begin
+          quiet_read_reset = resets_seen;
+          fail($sformatf("memory read of %h tag %h in cycle %0d after the core left reset, none is allowed in the first %0d",
+                         mem_req_addr, mem_req_tag, cycle - (reset_exit_cycle - 1) + 1, RETURN_BOUND));
+        end
         if (epoch_reset == resets_seen && mem_req_tag[6] != current_epoch)
           fail($sformatf("memory read with epoch %0d, earlier reads since the reset had %0d", mem_req_tag[6], current_epoch));
         // Expect one toggle for each core reset since the last read, since several resets can pass without a read

@@ -203,14 +203,27 @@ module ptw_inval_tb;
 
     // Configuration write
     $display("configuration write");
+    offer(OP_CFG_WRITE, {8'h01, 64'h0000_000a_bcde_f012});
+    step();
+    idle();
+    #0.1;
+    check(config_write && config_address == 8'h01 && config_data == 64'h0000_000a_bcde_f012, "write passed on");
+    check(!message.valid && !inval_taken, "write is no invalidation");
+    step();
+    check(!config_write, "write for one cycle");
+
+    // Write of ROOT_BASE, a level 5 message of every context
+    $display("root base write");
     offer(OP_CFG_WRITE, {8'h02, 64'h0000_000a_bcde_f012});
     step();
     idle();
     #0.1;
-    check(config_write && config_address == 8'h02 && config_data == 64'h0000_000a_bcde_f012, "write passed on");
-    check(!message.valid && !inval_taken, "write is no invalidation");
+    check(config_write && config_address == 8'h02 && config_data == 64'h0000_000a_bcde_f012, "root write passed on");
+    check(message.valid && message.all_ctx && message.sweep && message.level == 3'd5 && message.compare_mask == '0,
+          "root write is a message of every context and page");
+    check(!inval_taken, "root write is not counted as an invalidation");
     step();
-    check(!config_write, "write for one cycle");
+    check(!config_write && !message.valid, "root write for one cycle");
 
     // Configuration read answered at once
     $display("one configuration read");

@@ -191,6 +191,30 @@ module ptw_mem_port_tb;
     rst = 1'b0;
     @(negedge clk);
 
+    // Offer a commit read in every cycle of the quiet window
+    // The first cycle out of reset has passed above.
+    $display("no read in the first %0d cycles after reset", RETURN_BOUND);
+    begin
+      int loads;
+      loads = 0;
+      for (int count = 1; count < RETURN_BOUND; count++) begin
+        commit_read_valid = 1'b1;
+        commit_read_slot = 6'd5;
+        #0.1;
+        if (read_load || mem_req_valid) loads++;
+        cycle();
+      end
+      check("no read loads in the quiet window", loads == 0);
+      commit_read_valid = 1'b1;
+      commit_read_slot = 6'd5;
+      #0.1;
+      check("first read loads after the quiet window", read_load && u_dut.req_load);
+      cycle();
+      check("first read after the quiet window shown", mem_req_valid && mem_req_tag[5:0] == 6'd5);
+      cycle();
+      cycle();
+    end
+
     $display("resolve read below the deepest hit");
     alloc_request(3, vpn_a, 16'h0042);
     cycle();
@@ -537,6 +561,7 @@ module ptw_mem_port_tb;
     cycle();
     cycle();
     rst = 1'b0;
+    repeat (RETURN_BOUND) cycle();
     commit_read_valid = 1'b1;
     commit_read_slot = 6'd1;
     cycle();

@@ -10,6 +10,7 @@ module ptw_xprop_tb;
   localparam real CLK_PERIOD = 0.952;
   localparam real TCK_PERIOD = 20.0;
   localparam int RESET_EDGES = 16;
+  localparam int QUIET_CYCLES = 4096;
   localparam int TRAFFIC_CYCLES = 600;
   localparam int SCAN_CHECK_CYCLES = 32;
   localparam int MEMORY_LATENCY = 20;
@@ -290,7 +291,9 @@ module ptw_xprop_tb;
     // Traffic on every port while the TAP shifts IDCODE out
     wait (!in_reset);
     @(negedge clk);
-    $display("xprop: core out of reset in cycle %0d, traffic for %0d cycles", cycle, TRAFFIC_CYCLES);
+    // Offer traffic through the first cycles out of reset, in which the block makes no memory read
+    $display("xprop: core out of reset in cycle %0d, traffic for %0d cycles after %0d without reads", cycle,
+             TRAFFIC_CYCLES, QUIET_CYCLES);
     traffic = 1'b1;
     fork
       begin
@@ -306,7 +309,7 @@ module ptw_xprop_tb;
         tap_step(1'b1, 1'b0);
         tap_step(1'b0, 1'b0);
       end
-      repeat (TRAFFIC_CYCLES) @(negedge clk);
+      repeat (QUIET_CYCLES + TRAFFIC_CYCLES) @(negedge clk);
     join
 
     // Shift every chain full of known bits, then check scan_out
@@ -361,7 +364,7 @@ module ptw_xprop_tb;
   initial begin
     int flops;
     if (!$value$plusargs("chain_flops=%d", flops)) flops = 0;
-    #(CLK_PERIOD * (RESET_EDGES + TRAFFIC_CYCLES + flops + 2000) + TCK_PERIOD * 64);
+    #(CLK_PERIOD * (RESET_EDGES + QUIET_CYCLES + TRAFFIC_CYCLES + flops + 2000) + TCK_PERIOD * 64);
     $error("xprop: watchdog expired in cycle %0d", cycle);
     $finish;
   end
