@@ -24,5 +24,5 @@ A change file calls these commands:
    * - ``disconnect_pin INSTANCE PIN``
      - Disconnects a pin; a spare cell's input goes back to its group's tie cell
 
-``release_cells.sha256`` is written by ``make release-checksum`` from the release's final database and is committed
-with the release.
+``release_cells.sha256`` is written by ``make release-checksum`` from the final database of the layout that the
+changes apply to, and is committed with it: run b1 of commit 6295694. Release 1.2's is at commit e5301a0.
