@@ -536,8 +536,9 @@ Requests that meet
    * - a line and a matching message in the same cycle
      - the line is discarded and the walk refetches
    * - a configuration write of ``ROOT_BASE`` while walks are in flight
-     - every walk that has not been valid at its port by cycle t+1 restarts
-       at level 5 under the new value, and the directory is swept (see
+     - every walk handshaken by the write's cycle t that has not been valid
+       at its port by cycle t+1 restarts at level 5 under the new value,
+       later walks read the new tables, and the directory is swept (see
        Configuration); a response valid at its port by then is delivered
        unchanged
    * - a configuration write of ``CONTROL`` while walks are in flight

@@ -663,6 +663,39 @@ tap cells.
      - 84,361
      - 62.13 % of 64,474 um2
      - `release 1.2 <release_1.2.rst>`_
+   * - b1
+     - 6295694 (the ``ROOT_BASE`` and core reset repairs)
+     - finish, project checks of ``make signoff``
+     - +15.0 (layout tool, 869 ps); -14.1 routed before the ECO
+     - 0
+     - +4.0 at FF (layout tool)
+     - not read
+     - 0
+     - 86,764
+     - 62.33 % of 64,474 um2
+     - `b1 <b1.rst>`_
+   * - b1-1050
+     - 6295694 (run b1)
+     - whole sign-off at 952 ps, SIGNOFF PASS with 28 passed (--record)
+     - +57.0 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - not applicable
+     - 0 in sign-off's routing check
+     - 86,764
+     - 62.33 % of 64,474 um2
+     - `b1 <b1.rst>`_
+   * - b1-1150
+     - 6295694 (run b1)
+     - whole sign-off at 869 ps, SIGNOFF PASS with 28 passed (--record)
+     - +14.5 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - not applicable
+     - 0 in sign-off's routing check
+     - 86,764
+     - 62.33 % of 64,474 um2
+     - `b1 <b1.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
@@ -670,13 +703,16 @@ bars). The same file records the run on the RTL of ef40352 at 48 walk slots,
 where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
-``signoff.csv`` holds the main figures of the last passing whole sign-off runs
-(so-1050 for ``tinian_ptw`` and so-1150 for ``tinian_ptw_1150``, both of run
-a10 at commit 37e615b with checksum c082554, written at commit 154a4cf;
-change-1050 for ``tinian_ptw_id_change`` and change-1150 for
-``tinian_ptw_id_change_1150``, the change routed on a10's build in the
-worktree of c082554). The sign-off command writes it with ``--record``, and
-later whole runs compare their figures with it: rel19's ``--release`` runs
-found every figure of both block configurations equal. The committed file
-is the one that the change's sign-offs wrote in that worktree, copied whole.
-It is not edited by hand.
+``signoff.csv`` holds the main figures of the last passing whole sign-off
+runs: b1-1050 for ``tinian_ptw`` and b1-1150 for ``tinian_ptw_1150``, both of
+run b1 at commit 6295694, and change-1050 for ``tinian_ptw_id_change`` and
+change-1150 for ``tinian_ptw_id_change_1150``, the change routed on release
+1.2's layout a10 in the worktree of c082554. The sign-off command writes it
+with ``--record``, and every later whole run compares its figures with it.
+Release 1.2's rows for the block, from so-1050 and so-1150, are in the file at
+commit e5301a0, where rel19's ``--release`` runs found every figure of both
+block configurations equal. b1's first whole run at 952 ps failed that
+comparison against them, because the 4,096 cycles without reads after reset
+moved the bench cycles and the virus window and the new layout's wire length
+is 4.2% longer, so b1-1150 and b1-1050 were run with ``--record``. The file is
+not edited by hand.
