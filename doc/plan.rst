@@ -199,7 +199,10 @@ c      The arbiter grants, in round-robin order, one port that shows valid
 Bank k holds the entries of level k+2, so one lookup probes levels 5 to 2 at
 once and the directory serves one lookup a cycle. The deepest hit is the
 lowest level found. Without a hit the walk reads level 5, whose table is
-``ROOT_BASE`` + context.
+``ROOT_BASE`` + context. The memory port adds the two in cycle 3, from the
+value that ``ROOT_BASE`` holds in cycle 4, so that a ``ROOT_BASE`` write
+handshaken in cycle 2, whose message restarts the walk in cycle 3, is
+already in the level 5 address that cycle 4 forms.
 
 Walks and slots
 ---------------

@@ -203,11 +203,17 @@ Runs
        messages arrive every cycle (R7), slots in use in ``STATUS``, a
        ``ROOT_BASE`` write while a walk that hit the old level 4 entry
        waits for a level 3 line of the old tables held past the sweep of
-       another context's level 5 message, and a later walk of that page
-     - 6,500
+       another context's level 5 message, and a later walk of that page, a
+       ``ROOT_BASE`` write handshaken in each cycle from 10 before to 8
+       after a request's handshake, cold on ports 0 and 2 and warm on ports
+       1 and 3, with a page whose leaf moves and one that the new tables do
+       not map, memory answering after 24 cycles
+     - 41,500
      - values, order of answers and ``inv_ready`` as specified; every walk
        taken after a ``ROOT_BASE`` write reads and answers from the new
-       tables
+       tables; every walk handshaken by the write's cycle and not valid at
+       its port in the next cycle reads level 5 at the new root after the
+       write and answers from the new tables
    * - ``+test=directory``
      - ``ECC_INJECT`` with single-bit and double-bit masks, ``CONTROL``
        lookups and installs, the 256-cycle sweep, its restart, masks that
@@ -406,6 +412,13 @@ that RTL in the copy, so that the check in the row could be reached.
        old tables``, with its line reads on the old path; directory fails
        for walks handshaken 0 and 1 cycles after the write (the error
        limit ends the run there)
+   * - a ``ROOT_BASE`` write in each cycle around a request's handshake
+     - the RTL of commit d3abe0a, whose memory port formed the level 5
+       frame from ``ROOT_BASE`` as it stood a cycle before the resolve
+     - config fails for the write handshaken 2 cycles after the request,
+       cold and warm, on all four walks of that offset: ``answered from the
+       old tables``, with the first read at the old level 5 line
+       ``00000844a880``; every other offset passes
    * - no read in the first 4,096 cycles after a core reset, and old lines
        after two close core resets
      - the RTL of commit 60e7c0a, whose only guard is the one-bit epoch

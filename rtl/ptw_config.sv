@@ -26,6 +26,7 @@ module ptw_config
   output logic                  lookup_enable,
   output logic                  install_enable,
   output logic [FRAME_BITS-1:0] root_base,
+  output logic [FRAME_BITS-1:0] root_base_next,
   output logic [7:0]            ecc_inject,
 
   // Status and events
@@ -48,6 +49,7 @@ module ptw_config
 
   logic [1:0]                   control_q;
   logic                         root_clk;
+  logic                         root_write;
   logic [FRAME_BITS-1:0]        root_base_q;
   logic                         inject_clk;
   logic [7:0]                   ecc_inject_q;
@@ -79,9 +81,11 @@ module ptw_config
   assign install_enable = control_q[1];
 
   // Root base
+  assign root_write = config_write && config_address == REG_ROOT_BASE;
+
   ptw_clock_gate u_root_gate (
     .clk(clk),
-    .enable(rst || (config_write && config_address == REG_ROOT_BASE)),
+    .enable(rst || root_write),
     .test_enable(scan_en),
     .gated_clk(root_clk)
   );
@@ -95,6 +99,19 @@ module ptw_config
   end
 
   assign root_base = root_base_q;
+
+  // Give the value in effect from the next cycle on
+  // A root frame loaded in the cycle of a write must already take the new
+  // value, since the walk it serves is restarted by that write's message.
+  always_comb begin
+    if (rst) begin
+      root_base_next = '0;
+    end else if (root_write) begin
+      root_base_next = config_data[FRAME_BITS-1:0];
+    end else begin
+      root_base_next = root_base_q;
+    end
+  end
 
   // Check-bit injection mask
   ptw_clock_gate u_inject_gate (

@@ -17,6 +17,7 @@ module ptw_mem_port
   input  logic                                 mem_rsp_error,
 
   input  logic [FRAME_BITS-1:0]                root_base,
+  input  logic [FRAME_BITS-1:0]                root_base_next,
   input  alloc_t                               alloc,
   input  resolve_t                             resolve,
   input  message_t                             message,
@@ -142,9 +143,10 @@ module ptw_mem_port
       end
     end
 
+    // Take the root as it will stand at the resolve, a ROOT_BASE write included
     if (d == 2) begin : g_root
       always_ff @(posedge stage_clk) begin
-        root_frame_q <= root_base + FRAME_BITS'(delay_ctx_q[1]);
+        root_frame_q <= root_base_next + FRAME_BITS'(delay_ctx_q[1]);
       end
     end
 
@@ -572,6 +574,10 @@ module ptw_mem_port
   // Check that the request copy tracks the lookup
   a_resolve_tracks_alloc: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     resolve.valid |-> delay_valid_q[2] && delay_slot_q[2] == resolve.slot);
+
+  // Check that a resolve reads the root in effect in its own cycle
+  a_resolve_root: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    delay_valid_q[2] |-> root_frame_q == root_base + FRAME_BITS'(delay_ctx_q[2]));
 
   // Check the slow path state
   a_pick_level: assert property (@(posedge clk) disable iff (rst || !reset_seen)

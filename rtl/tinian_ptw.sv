@@ -228,6 +228,7 @@ module tinian_ptw
   logic                              install_enable;
   logic [7:0]                        ecc_inject;
   logic [FRAME_BITS-1:0]             root_base;
+  logic [FRAME_BITS-1:0]             root_base_next;
   logic                              sweep_active;
   logic                              lookup_hit;
   logic [4:0]                        ecc_errors;
@@ -374,6 +375,7 @@ module tinian_ptw
     .lookup_enable(lookup_enable),
     .install_enable(install_enable),
     .root_base(root_base),
+    .root_base_next(root_base_next),
     .ecc_inject(ecc_inject),
     .sweep_active(sweep_active),
     .hold(bist_hold),
@@ -609,6 +611,7 @@ module tinian_ptw
     .mem_rsp_tag(mem_rsp_tag),
     .mem_rsp_error(mem_rsp_error),
     .root_base(root_base),
+    .root_base_next(root_base_next),
     .alloc(alloc),
     .resolve(resolve),
     .message(message),

@@ -1418,6 +1418,7 @@
     expect_counter(REG_WALKS, 0, walks_taken, "WALKS");
 
     root_base_in_flight();
+    root_base_offsets();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1626,6 +1627,142 @@
       walker.path(page, ctx, change, 5, expected);
       expect_reads(from, expected, {what, ", later walk"});
     end
+    move_root(36'h0);
+  endtask
+
+  // A ROOT_BASE write handshaken in each cycle around a request's handshake
+
+  localparam bit [35:0] ROOT_MOVED = 36'h5_14D1_1EFA;
+
+  function automatic string write_offset_text(int offset);
+    string side;
+    int distance;
+    if (offset == 0) return "in the cycle of the request's handshake";
+    side = "after";
+    if (offset < 0) side = "before";
+    distance = offset < 0 ? -offset : offset;
+    if (distance == 1) return $sformatf("1 cycle %s the request's handshake", side);
+    return $sformatf("%0d cycles %s the request's handshake", distance, side);
+  endfunction
+
+  // Tell whether a line lies on a page's path in a version
+  function automatic bit on_path(bit [47:0] line, bit [44:0] vpn, bit [15:0] ctx, int version);
+    bit [47:0] addresses [$];
+    walker.path(vpn, ctx, version, 5, addresses);
+    foreach (addresses[index]) if (line_of(addresses[index]) == line) return 1;
+    return 0;
+  endfunction
+
+  // Walk a page from ROOT_BASE 0 with the write to ROOT_MOVED handshaken offset cycles after the request
+  task automatic root_base_around(bit [44:0] page, bit [15:0] ctx, int port, int offset, bit warm, string what,
+                                  output bit met);
+    bit [47:0] expected [$];
+    bit [34:0] tag;
+    completion_t done;
+    longint handshake;
+    longint taken;
+    longint after;
+    string text;
+    int errors_before;
+    int from;
+    int first;
+    int change;
+    int id;
+
+    met = 0;
+    move_root(36'h0);
+    if (warm) warm_page(page, ctx);
+
+    // Show the request and the write so that their handshakes lie offset cycles apart
+    handshake = cycle + 14;
+    from = read_log.size();
+    issue(port, page, ctx, tag, handshake - 1);
+    id = send(OP_WRITE, config_write(REG_ROOT_BASE, 64'(ROOT_MOVED)), NO_CHANGE, handshake + offset);
+    wait_message(id, taken);
+    change = last_root_change;
+    wait_walk(tag, done);
+    if (taken - done.accepted != offset) begin
+      fail($sformatf("%s: write handshaken %0d cycles after the request instead", what, taken - done.accepted));
+      return;
+    end
+    met = 1;
+    if (offset >= 0 && done.first_valid <= taken + 1)
+      fail($sformatf("%s: response valid in cycle %0d, before the write could restart the walk", what, done.first_valid));
+
+    // Check that reads before the write begin the old path, at level 5 when cold and at the leaf when warm
+    first = from;
+    while (first < read_log.size() && read_log[first].accepted <= taken) first++;
+    walker.path(page, ctx, change - 1, warm ? 1 : 5, expected);
+    if (offset >= 6 && first == from)
+      fail($sformatf("%s: no line read before the write, so the directory state was not seen", what));
+    for (int index = from; index < first; index++)
+      if (index - from >= expected.size() || read_log[index].address != line_of(expected[index - from])) begin
+        fail($sformatf("%s: read %h in cycle %0d before the write is not on the old path from level %0d", what,
+                       read_log[index].address, read_log[index].accepted, warm ? 1 : 5));
+        break;
+      end
+
+    // Check the answer, then the reads after the write
+    // Skip an old-path read handshaken in the cycle after the write, because
+    // the walk may raise it before the write's compare and discards its line.
+    errors_before = errors;
+    expect_root_result(done, page, ctx, change, what);
+    if (errors == errors_before) begin
+      after = taken;
+      if (first < read_log.size() && read_log[first].accepted == taken + 1 && on_path(read_log[first].address, page, ctx,
+                                                                                      change - 1))
+        after = taken + 1;
+      expect_reads_after(after, from, page, ctx, change, 5, what);
+    end else begin
+      text = "";
+      for (int index = from; index < read_log.size(); index++)
+        text = {text, $sformatf(" %h (cycle %0d)", read_log[index].address, read_log[index].accepted)};
+      note($sformatf("%s: request handshaken in cycle %0d, write in %0d, reads%s", what, done.accepted, taken, text));
+    end
+  endtask
+
+  // Walks with a ROOT_BASE write from 10 cycles before to 8 cycles after their handshake
+  task automatic root_base_offsets();
+    bit [44:0] pages [2];
+    bit [15:0] ctx;
+    string what;
+    bit met;
+    int errors_before;
+    int first_offset;
+    int last_offset;
+    int expected;
+    int cases;
+    int port;
+
+    ctx = 16'h844A;
+    pages = '{45'h115F_A0BE_AC93, 45'h0A3C_5D17_2E41};
+    set_memory(MEMORY_ALWAYS, 100, 24, 24);
+    void'(map_at_root(36'h0, ctx, pages[0], 8'hEF));
+    void'(map_at_root(ROOT_MOVED, ctx, pages[0], 8'hBF));
+
+    // Leave the second page unmapped under the new root, so that its status changes too
+    void'(map_at_root(36'h0, ctx, pages[1], 8'hEF));
+
+    // Run each offset cold on ports 0 and 2, warm on ports 1 and 3
+    errors_before = errors;
+    first_offset = -10;
+    last_offset = 8;
+    expected = (last_offset - first_offset + 1) * 2 * $size(pages);
+    cases = 0;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      note($sformatf("ROOT_BASE write %s, cold and warm", write_offset_text(offset)));
+      for (int warm = 0; warm < 2; warm++)
+        foreach (pages[index]) begin
+          port = 2 * index + warm;
+          what = $sformatf("write %s, %s page %h on port %0d", write_offset_text(offset), warm ? "warm" : "cold",
+                           pages[index], port);
+          root_base_around(pages[index], ctx, port, offset, warm, what, met);
+          if (met) cases++;
+        end
+    end
+    if (cases != expected)
+      fail($sformatf("%0d of %0d walks met their ROOT_BASE write at the intended offset", cases, expected));
+    note($sformatf("%0d walks around a ROOT_BASE write, %0d errors", cases, errors - errors_before));
     move_root(36'h0);
   endtask
 

@@ -23,6 +23,7 @@ module ptw_config_tb;
   logic                  lookup_enable;
   logic                  install_enable;
   logic [FRAME_BITS-1:0] root_base;
+  logic [FRAME_BITS-1:0] root_base_next;
   logic [7:0]            ecc_inject;
   logic                  sweep_active = 1'b0;
   logic                  hold = 1'b0;
@@ -54,6 +55,7 @@ module ptw_config_tb;
     .lookup_enable(lookup_enable),
     .install_enable(install_enable),
     .root_base(root_base),
+    .root_base_next(root_base_next),
     .ecc_inject(ecc_inject),
     .sweep_active(sweep_active),
     .hold(hold),
@@ -151,6 +153,34 @@ module ptw_config_tb;
     write_register(REG_ROOT_BASE, 64'hffff_fff9_8765_4321);
     read_register(REG_ROOT_BASE, data, status);
     check(data == 64'h9_8765_4321 && root_base == 36'h9_8765_4321, "ROOT_BASE keeps 36 bits");
+
+    // Next value of ROOT_BASE
+    $display("next ROOT_BASE");
+    check(root_base_next == root_base, "root_base_next holds the present value");
+    config_write = 1'b1;
+    config_address = REG_ROOT_BASE;
+    config_data = 64'hffff_fff2_468a_ce13;
+    #0.1;
+    check(root_base_next == 36'h2_468a_ce13 && root_base == 36'h9_8765_4321, "root_base_next gives the value written");
+    step();
+    config_write = 1'b0;
+    #0.1;
+    check(root_base == 36'h2_468a_ce13 && root_base_next == root_base, "root_base_next follows ROOT_BASE after the write");
+    config_write = 1'b1;
+    config_address = REG_CONTROL;
+    config_data = 64'h7_1111_2223;
+    #0.1;
+    check(root_base_next == 36'h2_468a_ce13, "root_base_next ignores a write of CONTROL");
+    step();
+    config_write = 1'b0;
+    config_read = 1'b1;
+    config_address = REG_ROOT_BASE;
+    config_data = 64'h5_5555_5555;
+    #0.1;
+    check(root_base_next == 36'h2_468a_ce13, "root_base_next ignores a read of ROOT_BASE");
+    config_read = 1'b0;
+    config_data = '0;
+    write_register(REG_CONTROL, 64'h3);
     write_register(REG_ECC_INJECT, 64'h1234_5681);
     read_register(REG_ECC_INJECT, data, status);
     check(data == 64'h81 && ecc_inject == 8'h81, "ECC_INJECT keeps 8 bits");
@@ -225,6 +255,12 @@ module ptw_config_tb;
     $display("reset");
     write_register(REG_ROOT_BASE, 64'h5);
     rst = 1'b1;
+    config_write = 1'b1;
+    config_address = REG_ROOT_BASE;
+    config_data = 64'h7;
+    #0.1;
+    check(root_base_next == '0 && root_base == 36'h5, "root_base_next is 0 in reset, a write included");
+    config_write = 1'b0;
     repeat (2) step();
     rst = 1'b0;
     step();

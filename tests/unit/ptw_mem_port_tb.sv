@@ -17,6 +17,9 @@ module ptw_mem_port_tb;
   logic [MEM_TAG_BITS-1:0]             mem_rsp_tag = '0;
   logic                                mem_rsp_error = 1'b0;
   logic [FRAME_BITS-1:0]               root_base = 36'h0_0010_0000;
+  logic [FRAME_BITS-1:0]               root_base_next;
+  logic                                root_write = 1'b0;
+  logic [FRAME_BITS-1:0]               root_written = '0;
   alloc_t                              alloc = '0;
   resolve_t                            resolve = '0;
   message_t                            message = '0;
@@ -62,6 +65,9 @@ module ptw_mem_port_tb;
   int                                  passed = 0;
   int                                  failed = 0;
 
+  // Give the next root as the configuration registers do
+  assign root_base_next = root_write ? root_written : root_base;
+
   ptw_mem_port u_dut (
     .clk(clk),
     .rst(rst),
@@ -75,6 +81,7 @@ module ptw_mem_port_tb;
     .mem_rsp_tag(mem_rsp_tag),
     .mem_rsp_error(mem_rsp_error),
     .root_base(root_base),
+    .root_base_next(root_base_next),
     .alloc(alloc),
     .resolve(resolve),
     .message(message),
@@ -245,6 +252,29 @@ module ptw_mem_port_tb;
     resolve.hit = 4'b0000;
     cycle();
     check("root read address", mem_req_valid && mem_req_addr == line_address(root_base + 36'h107, vpn_b, 5));
+
+    $display("root frame loaded in the cycle of a ROOT_BASE write");
+    alloc_request(26, vpn_b, 16'h0026);
+    cycle();
+    cycle();
+    root_write = 1'b1;
+    root_written = 36'h5_14d1_1efa;
+    cycle();
+    root_base = root_written;
+    root_write = 1'b0;
+    resolve.valid = 1'b1;
+    resolve.slot = 6'd26;
+    resolve.hit = 4'b0000;
+    cycle();
+    check("root read at the new root", mem_req_valid && mem_req_addr == line_address(36'h5_14d1_1efa + 36'h26, vpn_b, 5));
+
+    // Restore the root with no resolve in flight
+    root_write = 1'b1;
+    root_written = 36'h0_0010_0000;
+    cycle();
+    root_base = root_written;
+    root_write = 1'b0;
+    cycle();
 
     $display("poisoned lookup reads the root");
     alloc_request(5, vpn_a, 16'h0042);
