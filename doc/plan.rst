@@ -1253,6 +1253,17 @@ Because sign-off holds the port registers within 47.6 ps of the mean arrival ove
 aims the north band and the message register copies at the mean arrival, not
 ahead of it.
 
+The tree is aimed on estimated wires. On the routed layout the ECO delays the
+clock of each leaf group whose registers capture a path with less than 10 ps
+of setup slack at SS, by one buffer in front of the group's clock pins, as
+far as the group's own launch paths keep 5 ps, its data pins keep the ECO's
+4 ps hold floor at FF, and the group stays within 25 ps after the mean
+arrival, inside sign-off's 43.5 ps bar at 869 ps. It does so once on the
+routed wires and once more after its first reroute. On run b2 this closed
+the memory response tag's paths into the take queue, whose port registers
+sat within a few ps of the mean but whose paths from the pins were 166 um
+long.
+
 Power grid
 ----------
 

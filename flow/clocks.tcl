@@ -260,6 +260,89 @@ proc aim_port_registers {clock pins tolerance masters} {
     return $delayed
 }
 
+# Mean offset of a group of register clock pins from the clock's mean arrival at one scene
+proc capture_offset {clock pins mean scene} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [clock_arrival $clock $pin $scene] - $mean}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delay the clock of the leaf groups whose registers capture the paths that have less setup slack than the aim on
+# the routed layout. The tree is aimed on estimated wires, and on extracted ones the take queue's port registers
+# fell short of the memory response tag's paths (run b2). A group takes one buffer in front of its clock pins, the
+# one that gives the largest shift that keeps the group within the tolerance after the mean, every register of
+# the group launching with the margin in hand, and its data pins the hold margin. Clock gates and memories keep
+# the aims of the tree.
+proc delay_early_captures {clock scene aim tolerance masters launch_margin hold_margin} {
+    set mean [mean_clock_arrival $clock $scene]
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $aim] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell eq "" || [get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+        if {$clock_pin eq ""} continue
+        set need [expr {$aim - [get_property $path slack]}]
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        if {![dict exists $nets $net] || [dict get $nets $net] < $need} { dict set nets $net $need }
+    }
+    set index 0
+    set delayed 0
+    dict for {net need} $nets {
+        # Take the whole leaf, registers only
+        set loads {}
+        set plain 1
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro] || [get_property $cell is_memory]
+                    || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+                set plain 0
+                break
+            }
+            lappend loads $pin
+        }
+        if {!$plain || $loads eq {}} continue
+
+        # Bound the shift by the tolerance, the launch slack and the hold slack of the data pins
+        set offset [capture_offset $clock $loads $mean $scene]
+        set room [expr {$tolerance - $offset}]
+        foreach pin $loads {
+            set cell [get_cells -of_objects [get_pins $pin]]
+            set launch [lindex [find_timing_paths -from $cell -path_delay max] 0]
+            if {$launch ne ""} { set room [expr {min($room, [get_property $launch slack] - $launch_margin)}] }
+            foreach data [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"] {
+                set capture [lindex [find_timing_paths -to $data -path_delay min] 0]
+                if {$capture ne ""} { set room [expr {min($room, [get_property $capture slack] - $hold_margin)}] }
+            }
+        }
+        if {$room <= 0} continue
+
+        # Try each buffer and keep the largest shift within the room
+        set best ""
+        set best_shift 0.0
+        foreach master $masters {
+            incr index
+            set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+                -buffer_name capture_clock_delay_$index -net_name capture_clock_delay_net_$index]
+            set shift [expr {[capture_offset $clock $loads $mean $scene] - $offset}]
+            remove_buffers [list [get_full_name $buffer]]
+            if {$shift > $best_shift && $shift <= $room} {
+                set best $master
+                set best_shift $shift
+            }
+        }
+        if {$best eq ""} continue
+        incr index
+        insert_buffer -buffer_cell $best -load_pins [get_pins $loads] \
+            -buffer_name capture_clock_delay_$index -net_name capture_clock_delay_net_$index
+        incr delayed
+        log_step [format "eco: %s, %d registers at %+.1f ps of the mean, %.1f ps short of the aim, delayed %.1f ps by %s" \
+            $net [llength $loads] $offset $need $best_shift $best]
+    }
+    log_step "eco: $delayed of [dict size $nets] leaf groups of late captures delayed"
+    return $delayed
+}
+
 # Write the skew, the latency and the port register offsets of every clock at every scene, and warn where a
 # macro's clock lies outside its window
 proc report_clocks {stage scenes {windows {}}} {

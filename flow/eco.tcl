@@ -44,6 +44,10 @@ proc eco_line {figures} {
             $setup $hold $slew $capacitance $drc]
     }
 }
+# Keep hold slack above a floor in the ECO. After the first reroute the flow read +0.6 ps on a line-buffer data pin
+# and sign-off -1.3 ps, so the floor keeps more in hand than the repair margin.
+set eco_hold_floor 4
+
 set before [eco_figures $build_dir/route.def]
 log_step "eco: before, [eco_line $before]"
 
@@ -53,6 +57,10 @@ dict with before {
 }
 if {$repair} {
     global_route -start_incremental
+    if {[dict get $before setup] < $capture_delay_aim} {
+        delay_early_captures clk func_SS $capture_delay_aim $capture_delay_tolerance $port_aim_buffers \
+            $capture_launch_margin $eco_hold_floor
+    }
     if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
         log_step "eco: repair design"
         repair_design
@@ -79,6 +87,25 @@ if {$repair} {
     set after [eco_figures $build_dir/eco.def]
     log_step "eco: after, [eco_line $after]"
 
+    # Delay the captures again on the rerouted wires, where the repair has moved the launch slack of the groups
+    # passed over in the first round
+    if {[dict get $after setup] < $capture_delay_aim} {
+        global_route -start_incremental
+        if {[delay_early_captures clk func_SS $capture_delay_aim $capture_delay_tolerance $port_aim_buffers \
+                $capture_launch_margin $eco_hold_floor] > 0} {
+            log_step "eco: repair setup after the capture delays"
+            repair_timing -setup -setup_margin $setup_margin
+            adopt_fence_cells
+            detailed_placement
+            check_placement
+        }
+        global_route -end_incremental
+        detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
+        write_def $build_dir/eco.def
+        set after [eco_figures $build_dir/eco.def]
+        log_step "eco: after the capture delays, [eco_line $after]"
+    }
+
     # Route the nets of the router's last markers afresh. A search from the same wires ends where the first one did,
     # so the nets that pass by, reaching no macro pin, take double spacing: two long nets dropped to M4 at the line
     # buffer's pin edge between the stubs of its data pins and broke the end-of-line rules there.
@@ -102,9 +129,7 @@ if {$repair} {
         log_step "eco: after round $round, [eco_line $after]"
     }
 
-    # Repair hold again where the rerouting left less than the floor. After the first reroute the flow read
-    # +0.6 ps on a line-buffer data pin and sign-off -1.3 ps, so the floor keeps more in hand than the repair margin.
-    set eco_hold_floor 4
+    # Repair hold again where the rerouting left less than the floor
     if {[dict get $after hold] < $eco_hold_floor} {
         log_step "eco: repair hold to $eco_hold_floor ps after rerouting"
         global_route -start_incremental

@@ -134,6 +134,13 @@ set macro_clock_hop_delay 12.0
 set macro_clock_wire_delay 0.4
 set port_aim_tolerance 10
 set port_aim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# The ECO delays the leaf groups of registers that capture paths with less than 10 ps of setup slack at SS on the
+# routed layout, up to 25 ps after the mean arrival, which keeps 18 ps within sign-off's 43.5 ps bar on port
+# registers at 869 ps. The smallest buffer shifts a leaf by about 19 ps, so a tolerance of 20 left most of the take
+# queue's groups at +2 ps of the mean undelayed (run b2). Each register keeps 5 ps of launch slack.
+set capture_delay_aim 10
+set capture_delay_tolerance 25
+set capture_launch_margin 5
 set hold_corners {SS FF}
 # Sign-off needs hold slack of 0 after the 8 ps uncertainty of the constraints, and the ECO repairs hold again on
 # extracted wires, so repair keeps only 2 ps in hand
