@@ -25,4 +25,4 @@ A change file calls these commands:
      - Disconnects a pin; a spare cell's input goes back to its group's tie cell
 
 ``release_cells.sha256`` is written by ``make release-checksum`` from the final database of the layout that the
-changes apply to, and is committed with it: run b1 of commit 6295694. Release 1.2's is at commit e5301a0.
+changes apply to, and is committed with it: run b2 of commit 47cd556. Release 1.2's is at commit e5301a0.

@@ -1,3 +1,3 @@
 # Cells and placement of the release, written by flow/placement_checksum.tcl (make release-checksum)
 # from final.odb, one sorted line per instance: name, master, x, y, orientation, status
-d0a28fac89b46f4d0b63b3d1fa947a6b79263102860bf04944f919ca3d55d949  827666 instances
+79073c220ed7c616315ccf6216e2a4592aa227f909357c1a78de6023fadb259b  830074 instances
