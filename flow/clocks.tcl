@@ -209,10 +209,10 @@ proc port_register_offsets {clock pins {scene ""}} {
     return [list $mean [lsort -real -index 0 $offsets]]
 }
 
-# Mean offset of a group of register clock pins from the clock's mean arrival
-proc group_offset {clock pins mean} {
+# Mean offset of a group of register clock pins from the clock's mean arrival, at one scene if given
+proc group_offset {clock pins mean {scene ""}} {
     set total 0.0
-    foreach pin $pins { set total [expr {$total + [clock_arrival $clock $pin] - $mean}] }
+    foreach pin $pins { set total [expr {$total + [clock_arrival $clock $pin $scene] - $mean}] }
     return [expr {$total / [llength $pins]}]
 }
 
@@ -260,13 +260,6 @@ proc aim_port_registers {clock pins tolerance masters} {
     return $delayed
 }
 
-# Mean offset of a group of register clock pins from the clock's mean arrival at one scene
-proc capture_offset {clock pins mean scene} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [clock_arrival $clock $pin $scene] - $mean}] }
-    return [expr {$total / [llength $pins]}]
-}
-
 # Delay the clock of the leaf groups whose registers capture the paths that have less setup slack than the aim on
 # the routed layout. The tree is aimed on estimated wires, and on extracted ones the take queue's port registers
 # fell short of the memory response tag's paths (run b2). A group takes one buffer in front of its clock pins, the
@@ -304,7 +297,7 @@ proc delay_early_captures {clock scene aim tolerance masters launch_margin hold_
         if {!$plain || $loads eq {}} continue
 
         # Bound the shift by the tolerance, the launch slack and the hold slack of the data pins
-        set offset [capture_offset $clock $loads $mean $scene]
+        set offset [group_offset $clock $loads $mean $scene]
         set room [expr {$tolerance - $offset}]
         foreach pin $loads {
             set cell [get_cells -of_objects [get_pins $pin]]
@@ -324,7 +317,7 @@ proc delay_early_captures {clock scene aim tolerance masters launch_margin hold_
             incr index
             set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
                 -buffer_name capture_clock_delay_$index -net_name capture_clock_delay_net_$index]
-            set shift [expr {[capture_offset $clock $loads $mean $scene] - $offset}]
+            set shift [expr {[group_offset $clock $loads $mean $scene] - $offset}]
             remove_buffers [list [get_full_name $buffer]]
             if {$shift > $best_shift && $shift <= $room} {
                 set best $master

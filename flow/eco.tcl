@@ -44,6 +44,16 @@ proc eco_line {figures} {
             $setup $hold $slew $capacitance $drc]
     }
 }
+# Route the changes in detail and measure the result
+proc route_changes {label} {
+    global build_dir route_iterations
+    global_route -end_incremental
+    detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
+    write_def $build_dir/eco.def
+    set figures [eco_figures $build_dir/eco.def]
+    log_step "eco: $label, [eco_line $figures]"
+    return $figures
+}
 # Keep hold slack above a floor in the ECO. After the first reroute the flow read +0.6 ps on a line-buffer data pin
 # and sign-off -1.3 ps, so the floor keeps more in hand than the repair margin.
 set eco_hold_floor 4
@@ -80,12 +90,8 @@ if {$repair} {
     adopt_fence_cells
     detailed_placement
     check_placement
-    global_route -end_incremental
     log_step "eco: detailed route of the changes"
-    detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
-    write_def $build_dir/eco.def
-    set after [eco_figures $build_dir/eco.def]
-    log_step "eco: after, [eco_line $after]"
+    set after [route_changes after]
 
     # Delay the captures again on the rerouted wires, where the repair has moved the launch slack of the groups
     # passed over in the first round
@@ -99,11 +105,7 @@ if {$repair} {
             detailed_placement
             check_placement
         }
-        global_route -end_incremental
-        detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
-        write_def $build_dir/eco.def
-        set after [eco_figures $build_dir/eco.def]
-        log_step "eco: after the capture delays, [eco_line $after]"
+        set after [route_changes "after the capture delays"]
     }
 
     # Route the nets of the router's last markers afresh. A search from the same wires ends where the first one did,
@@ -122,11 +124,7 @@ if {$repair} {
         log_step "eco: rerouting [llength $nets] nets of [dict get $after drc] router violations, $spaced of them spaced, round $round"
         global_route -start_incremental
         foreach net $nets { odb::dbWire_destroy [$net getWire] }
-        global_route -end_incremental
-        detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
-        write_def $build_dir/eco.def
-        set after [eco_figures $build_dir/eco.def]
-        log_step "eco: after round $round, [eco_line $after]"
+        set after [route_changes "after round $round"]
     }
 
     # Repair hold again where the rerouting left less than the floor
@@ -140,11 +138,7 @@ if {$repair} {
         adopt_fence_cells
         detailed_placement
         check_placement
-        global_route -end_incremental
-        detailed_route -output_drc [report_path eco_route_drc] -droute_end_iter $route_iterations -verbose 1
-        write_def $build_dir/eco.def
-        set after [eco_figures $build_dir/eco.def]
-        log_step "eco: after the hold repair, [eco_line $after]"
+        set after [route_changes "after the hold repair"]
     }
 } else {
     log_step "eco: nothing to repair"
