@@ -17,9 +17,10 @@ Unless a run is named, the figures below come from the route-14 layout of
 commit 3657742 (48 walk slots) and its whole sign-off run, signoff-6, which
 ends in SIGNOFF PASS. Figures of release 1.2 name run a10 (commit 37e615b),
 the layout signed off at both grades, whose hand-off views and checks come
-from its own build. Run b1 (commit 6295694) is the layout of the RTL that
-repairs the ``ROOT_BASE`` write and close core resets, signed off at both
-grades but not released, and its figures name it. The release build of 1.2 is run rel19, a fresh clone of
+from its own build. Run b2 (commit 47cd556) is the layout of the RTL that
+repairs the ``ROOT_BASE`` write and close core resets (commits 6295694 and
+7564c19), signed off at both grades but not released, and its figures name
+it. The release build of 1.2 is run rel19, a fresh clone of
 commit e5301a0 that rebuilt a10's layout exactly (the release checksum, and
 every sign-off figure equal); the files that it handed off, with their
 sha256 and grade, are listed in ``runs/releases/1.2_manifest.json``.
@@ -179,7 +180,7 @@ it must refuse: a setup or hold arc shifted to the unsafe side, a latest
 output made early, an earliest output made late, a hold arc or a pin left
 out, and a file cut short.
 
-.. list-table:: Models against the block (run b1; release 1.2's, run a10, in brackets)
+.. list-table:: Models against the block (run b2; release 1.2's, run a10, in brackets)
    :header-rows: 1
 
    * - model
@@ -189,31 +190,31 @@ out, and a file cut short.
    * - SS
      - setup of inputs
      - 1,009
-     - -0.7 to +3.8 ps (-0.6 to +9.6)
+     - -0.5 to +3.7 ps (-0.6 to +9.6)
    * - SS
      - latest clock to output
      - 588
-     - +0.1 to +2.1 ps (+0.3 to +1.9)
+     - -0.2 to +2.0 ps (+0.3 to +1.9)
    * - TT
      - latest clock to output
      - 588
-     - +0.1 to +1.9 ps (+0.2 to +1.5)
+     - -0.1 to +1.6 ps (+0.2 to +1.5)
    * - TT
      - earliest clock to output
      - 588
-     - -1.0 to +0.8 ps (-1.1 to +0.2)
+     - -1.1 to +0.2 ps (-1.1 to +0.2)
    * - FF
      - hold of inputs
      - 1,007
-     - -1.8 to +1.2 ps (+0.0 to +3.7)
+     - +0.1 to +0.9 ps (+0.0 to +3.7)
    * - FF
      - latest clock to output
      - 588
-     - -0.1 to +1.8 ps (+0.2 to +1.2)
+     - -0.2 to +1.3 ps (+0.2 to +1.2)
    * - FF
      - earliest clock to output
      - 588
-     - -0.9 to +0.9 ps (-0.8 to +0.2)
+     - -1.1 to +0.2 ps (-0.8 to +0.2)
 
 For the earliest outputs a positive figure is the safe side. Every arc lies
 within 5 ps of the block on the unsafe side, so no margin beyond your own is
@@ -227,9 +228,7 @@ block for that reason (``runs/model_setup.rst``). The ports and arc kinds of
 the models are the same either way. On release 1.0 the FF hold arcs of four
 scan inputs lay up to 7.3 ps below the block, because each input drove the
 wire to its chain's head. Their buffers now stand beside the pins. On
-release 1.2 the FF hold arcs of every input lie on the safe side; on b1 the
-model reads hold up to 1.8 ps below the block (``req1_vpn[6]``), within the
-5 ps bound.
+release 1.2 and on b2 the FF hold arcs of every input lie on the safe side.
 
 The other ports have no timed path in the functional mode, and the model
 gives them no arc either: ``scan_en``, which the mode holds at 0, the 24
@@ -315,9 +314,9 @@ outside, at both the input and the output of an interface. It counts from
 the mean clock arrival at the block's registers, so your clock must reach
 the ``clk`` pin with the latency that your side of each path assumes. The
 block holds every register on a port path within 5% of the period of that
-mean (47.6 ps at 952 ps, 43.45 ps at 869 ps). On run b1 the mean
-insertion delay from the ``clk`` pin is 317.1 ps at SS, 236.8 ps at TT and
-192.1 ps at FF, and the port registers lie -13.6 to +28.0 ps from it at SS
+mean (47.6 ps at 952 ps, 43.45 ps at 869 ps). On run b2 the mean
+insertion delay from the ``clk`` pin is 312.2 ps at SS, 233.2 ps at TT and
+189.1 ps at FF, and the port registers lie -19.2 to +29.4 ps from it at SS
 (``make check-routed``). On release 1.2 (run a10) they are 309.7, 232.4 and
 189.2 ps, with the port registers -23.1 to +20.6 ps from the mean at SS.
 
@@ -448,7 +447,7 @@ well under the width at which wide copper dishes in polishing ("Chemical
 mechanical planarization overview", the paragraph on dishing), and the
 analysis still raises their resistance by 15%.
 
-.. list-table:: Static drop at 1.25 times the virus power (run b1; release 1.2's, run a10, in brackets)
+.. list-table:: Static drop at 1.25 times the virus power (run b2; release 1.2's, run a10, in brackets)
    :header-rows: 1
 
    * - rail
@@ -457,17 +456,17 @@ analysis still raises their resistance by 15%.
      - limit
      - where
    * - VDD
-     - 14.0 mV, 2.00% (15.9 mV, 2.27%)
-     - 15.3 mV, 2.19% (17.4 mV, 2.49%)
+     - 16.2 mV, 2.31% (15.9 mV, 2.27%)
+     - 17.7 mV, 2.53% (17.4 mV, 2.49%)
      - 3% (21 mV)
-     - slot-state memory 0 at (350.9, 99.4) um
+     - slot-state memory 0 at (350.5, 99.4) um
    * - VSS
-     - 17.1 mV, 2.44% (17.1 mV, 2.44%)
-     - 18.7 mV, 2.67% (18.7 mV, 2.67%)
+     - 17.1 mV, 2.45% (17.1 mV, 2.44%)
+     - 18.7 mV, 2.68% (18.7 mV, 2.67%)
      - 3% (21 mV)
      - directory bank 0, way 1
 
-The load of that analysis on b1 is 170.5 mW at 952 ps and 186.5 mW at 869 ps
+The load of that analysis on b2 is 170.7 mW at 952 ps and 186.7 mW at 869 ps
 (169.5 and 185.6 mW on a10), which include the stated SRAM powers of each
 grade (3.0, 1.5 and 2.5 mW for each 256x128, 128x64 and 64x256 macro at 952
 ps; 3.29, 1.65 and 2.74 mW at 869 ps). On route-14, the layout of release 1.0,

@@ -1615,7 +1615,7 @@ most fixes. Rows that macros cut shorter than 25 um are passed over, because
 the pin channels of the directory and the line buffer hold the memories' input
 logic and the channel at the south centre holds the TAP and the clock root.
 That leaves 25 grid groups, 6 fence groups and 10 north-band groups, 41
-groups of 20 cells, which is 820 cells and 89.7 um2 (run b1). With the 62 tie
+groups of 20 cells, which is 820 cells and 89.7 um2 (runs b1 and b2). With the 62 tie
 cells of the code they are 1.0% of the cells.
 
 Spare gates and their tie cells are kept through every repair, so that

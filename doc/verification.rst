@@ -783,3 +783,11 @@ through the answer, not at the exact cycle given. Bits 63 to 36 of a
 ``ROOT_BASE`` read are not checked, and ``ROOT_BASE`` plus the context is
 kept below 2^36, so the wrap of the level 5 table address is never
 exercised.
+
+The ``ROOT_BASE`` write around a request's handshake is run at one memory
+latency (24 cycles) and with one walk in flight at a time. A write in those
+cycles meets the walk in its lookup or with its first read, at level 5 or at
+the leaf, so a restart while the walk waits for a level 4, 3 or 2 line comes
+only from the random runs and the older directed cases. A warm page shows
+its directory state only where the write comes 6 or more cycles after the
+request, because earlier writes restart the walk before its first read.

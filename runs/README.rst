@@ -696,6 +696,39 @@ tap cells.
      - 86,764
      - 62.33 % of 64,474 um2
      - `b1 <b1.rst>`_
+   * - b2
+     - 47cd556 (RTL of 7564c19, the ECO's capture delays)
+     - flow from synthesis to the finish, project checks of ``make signoff``
+     - +8.0 (layout tool, 869 ps); -41.3 routed before the ECO
+     - 0
+     - +4.1 at FF (layout tool)
+     - not read
+     - 0
+     - 85,020
+     - 62.16 % of 64,474 um2
+     - `b2 <b2.rst>`_
+   * - b2-1050
+     - 47cd556 (run b2)
+     - whole sign-off at 952 ps, SIGNOFF PASS with 28 passed (--record)
+     - +49.1 (sign-off)
+     - 0
+     - +4.1 at FF (sign-off)
+     - not applicable
+     - 0 in sign-off's routing check
+     - 85,020
+     - 62.16 % of 64,474 um2
+     - `b2 <b2.rst>`_
+   * - b2-1150
+     - 47cd556 (run b2)
+     - whole sign-off at 869 ps, SIGNOFF PASS with 28 passed (--record)
+     - +6.6 (sign-off)
+     - 0
+     - +4.1 at FF (sign-off)
+     - not applicable
+     - 0 in sign-off's routing check
+     - 85,020
+     - 62.16 % of 64,474 um2
+     - `b2 <b2.rst>`_
 
 The first run of the sign-off mutant check, on commit 85ee5d7, is recorded in
 `mutants.rst <mutants.rst>`_ (23 of 30 and 13 of 20 caught, both under their
@@ -704,15 +737,14 @@ where the new tests and the slots run bring it to 28 of 30 and 17 of 20, over
 both bars, and the run of signoff-4, with 29 of 30 and 17 of 20.
 
 ``signoff.csv`` holds the main figures of the last passing whole sign-off
-runs: b1-1050 for ``tinian_ptw`` and b1-1150 for ``tinian_ptw_1150``, both of
-run b1 at commit 6295694, and change-1050 for ``tinian_ptw_id_change`` and
+runs: b2-1050 for ``tinian_ptw`` and b2-1150 for ``tinian_ptw_1150``, both of
+run b2 at commit 47cd556, and change-1050 for ``tinian_ptw_id_change`` and
 change-1150 for ``tinian_ptw_id_change_1150``, the change routed on release
 1.2's layout a10 in the worktree of c082554. The sign-off command writes it
 with ``--record``, and every later whole run compares its figures with it.
 Release 1.2's rows for the block, from so-1050 and so-1150, are in the file at
 commit e5301a0, where rel19's ``--release`` runs found every figure of both
-block configurations equal. b1's first whole run at 952 ps failed that
-comparison against them, because the 4,096 cycles without reads after reset
-moved the bench cycles and the virus window and the new layout's wire length
-is 4.2% longer, so b1-1150 and b1-1050 were run with ``--record``. The file is
-not edited by hand.
+block configurations equal, and b1's at commit d3abe0a. b2-1150 and b2-1050
+were run with ``--record`` because the layout is new, with its wire length
+3.4% over b1's and its setup slack at 869 ps 6.6 ps against 14.5 ps, outside
+the comparison's 2%. The file is not edited by hand.
