@@ -284,10 +284,10 @@ at 952 ps and the CI run's flow side by side.
 CI
 --
 
-A fresh clone of commit 95dee53 ran ``.ci/run`` with an empty HOME (ci23,
-17:55 on), beside both whole sign-offs. Its flow rebuilt b2's layout byte
-for byte: ``final.def`` and ``final.v`` are identical to those of the build
-that was signed off.
+A fresh clone of commit 95dee53 ran ``.ci/run`` with an empty HOME (ci23),
+beside both whole sign-offs, and passed in 6,821 s (``make: ci done``). Its
+flow rebuilt b2's layout byte for byte: ``final.def`` and ``final.v`` are
+identical to those of the build that was signed off.
 
 Not run on b2: the identification-code change's routed sign-offs (``make
 change-signoff``); CI's ``make change-check`` applies the change to b2

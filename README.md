@@ -164,9 +164,10 @@ proof, the scan shift and four-state simulations, the drop analysis, the
 identification code read on the netlist and the test change of the code
 applied without routing, proved and read, each with the damaged inputs that
 it must refuse. A miss fails CI unless signoff/pending lists it. From a
-fresh clone with an empty HOME, `.ci/run` passed in 94 minutes on commit
-6295694 beside the whole sign-off of b1 (run ci22), and in 75 minutes on
-d9f7494 with the machine to itself (ci21); it first says how much disk and
+fresh clone with an empty HOME, `.ci/run` passed in 114 minutes on commit
+95dee53 beside both whole sign-offs of b2 (run ci23), rebuilding b2's layout
+byte for byte, and in 75 minutes on d9f7494 with the machine to itself
+(ci21); it first says how much disk and
 memory the build has, and stops at once with under 12 GB of free disk, since
 the build writes about 9 GB. Other targets:
 
